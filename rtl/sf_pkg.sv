@@ -4,7 +4,7 @@ package sf_pkg;
   // Sizes
   localparam int CORES = 8;
   localparam int SLICES = 4;
-  localparam int PENDING_PER_CORE = 4;
+  localparam int PENDING_PER_CORE = 5;
   localparam int SYSTEM_SLOTS = 8;
   localparam int SYSTEM_CREDITS = 8;
   localparam int SETS_PER_SLICE = 64;
