@@ -1,0 +1,149 @@
+=================
+Integration notes
+=================
+
+Danburite-SF is delivered to the chip as one hard block, ``snoop_filter``,
+about 285 x 280 um in ASAP7. It contains four placed copies of the hardened
+slice ``filter_slice`` and the two macros of the system snoop queue, so the
+chip sees one layout, one abstract and one timing model. The slice views are
+delivered too, for flat timing across both levels.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds the views of both levels from the routed databases
+and writes them under ``build/handoff/``, one folder per level.
+
+====================  =========================================================
+view                  content
+====================  =========================================================
+GDS                   the merged layout, with the slices and standard cells.
+                      The kit gives the ``fakeregfile_64x64`` macro as an
+                      abstract only, so its cells are empty in the GDS and
+                      the chip team must merge the memory layout.
+LEF                   abstract with pins, obstructions up to M7 and the M9
+                      supply pins
+Liberty               one timing model per corner, SS (0.63 V, 100 C) and FF
+                      (0.77 V, 0 C), written from the routed block with
+                      extracted parasitics
+netlist               the final Verilog netlist, with the slices as modules
+                      of their own
+SPEF                  parasitics per corner, for the top and for the slice
+SDC                   one per mode, ``func`` and ``shift``, as used for
+                      sign-off
+====================  =========================================================
+
+The late change is delivered as a second set from the ECO database, with the
+same pins and outline. Nothing in these views is committed to the
+repository.
+
+
+Clocks and resets
+=================
+
+========================  ===========================================  ==========
+pin                       what the chip supplies                       shift mode
+========================  ===========================================  ==========
+``clk``                   core clock, 888.8 ps (1.125 GHz)             10 ns
+``fabric_clk``            AHB clock, 2000 ps (500 MHz), asynchronous   10 ns
+                          to ``clk``
+``rst_n``                 core-domain reset, active low, asynchronous  from pin
+                          assert, held for at least four ``clk``
+                          cycles with the clock running
+``fabric_rst_n``          fabric-domain reset, active low, as above    from pin
+                          with ``fabric_clk``
+========================  ===========================================  ==========
+
+The two clocks have no phase relation, and every crossing inside the block is
+synchronized. Each reset may be applied alone. A core-domain reset alone
+discards the filter's transactions in flight and leaves it in broadcast mode
+until software sets CONTROL.FILTER_ENABLE, and a fabric-domain reset alone
+also returns it to broadcast mode. *Danburite-SF interface* (section Resets)
+gives the details and the bounds on ready after reset.
+
+
+Ports and budgets
+=================
+
+Core ports 0 to 3 are on the north edge and 4 to 7 on the south edge, so the
+block should sit between the two rows of cores. The system snoop port, the
+result port, the AHB-Lite port, the clocks, resets and scan pins are on the
+east edge, toward the coherence controller.
+
+================================  =================================
+ports                             external delay allowed (``func``)
+================================  =================================
+``coreN_req_*``, ``coreN_snp_*``  360 ps
+``sys_snp_*``, ``result_*``       445 ps
+``ahb_*``                         900 ps on ``fabric_clk``
+================================  =================================
+
+The block meets its side of these budgets, and the chip's paths to and from
+the pins must fit in the rest of the period. Every port, field and encoding is
+in *Danburite-SF interface*.
+
+
+Scan and modes
+==============
+
+The block has full scan with 20 chains on ``scan_in[19:0]`` and
+``scan_out[19:0]``. Chains 0 to 15 are in the slices (``4*s+c`` for slice s,
+chain c), 16 to 18 are the top's core-domain chains and 19 is its fabric-domain
+chain. In ``shift`` mode both clocks run at 10 ns and ``scan_en`` and
+``test_mode`` are held at 1. ``test_mode`` makes each reset synchronizer pass
+the pin reset through, and ``scan_en`` forces every clock gate on and holds
+the macros' read and write enables low, so scan never disturbs the tag
+memories. The macros themselves are not tested by scan, and the block has no
+memory self-test. The chain lengths are reported in the run records once the
+chains are stitched.
+
+
+Contracts
+=========
+
+The filter is correct only when the cores and the coherence controller keep
+the contracts of *Danburite-SF interface* (section Contracts). In short:
+
+* Cores accept snoops without waiting for their own requests, and may stall
+  them only until their own SNOOP_ACKs are accepted.
+* The coherence controller completes fills and write-backs without waiting
+  for the filter.
+* A core has at most one lookup outstanding per line and per request id, and
+  at most ``PENDING_PER_CORE`` entries per slice, counting a miss as two until
+  its victim's EVICT is sent or the victim is known clean.
+* Every READ or READ_UNIQUE is followed by a FILL, and every dirty EVICT by an
+  EVICT_DONE.
+* A core answers snoops to an evicted dirty line from its write-back buffer
+  until the write-back completes.
+* After a core-domain reset alone, software invalidates the caches before it
+  enables the filter again.
+
+Power
+=====
+
+The block's grid uses M7 to M9 at the top, with M8 and M9 carrying power
+only, and its ``VDD`` and ``VSS`` pins are on M9. The chip's grid connects to
+them on M9 or above and must not route signals on M8 or M9 over the block.
+The slices' grids reach M6 and are fed from the top's M7 straps.
+
+The specification allows a static drop of 3% per rail inside the block,
+measured from its M9 pins, split into 1% in the slices and 2% at the top. The
+chip's own drop to the pins is outside this budget. Sign-off analyses each
+memory macro at no less than 3 mW, and a slice's sixteen macros at about 100
+to 107 mW under the sustained workload. These power figures are estimates
+(see *Danburite-SF snoop filter*, section Power grid and IR drop). The block's
+total power comes from the sign-off power run on the top's workload.
+
+
+What is estimated
+=================
+
+* Macro timing, power and area come from a typical-only Liberty and an
+  abstract LEF, so the stage B margin, the macro power and the IR figures are
+  estimates, and the memory layout is not part of the GDS.
+* The slice port budgets are provisional until the top's first placement.
+* The cell counts (24,000 per slice, 14,000 to 18,000 at the top) are
+  estimates until the first synthesis.
+* At the time of writing no level has been built or signed off. The README
+  and the run records give the measured figures as they are made.

@@ -1,0 +1,553 @@
+======================
+Danburite-SF interface
+======================
+
+The filter is seen through the ports of its top level, ``snoop_filter``. Each
+of the eight cores has a request channel into the filter and a snoop channel
+out of it. The coherence controller sends external snoops on the system snoop
+port and takes one result per lookup on the four lanes of the result port.
+Software reaches the registers over AHB-Lite. Inside, the top talks to the
+four copies of ``filter_slice`` over the slice ports, which are listed here
+too because the slice has a bench of its own. All field layouts come from the
+package ``sf_pkg``. How the filter works is explained in *Danburite-SF snoop
+filter*.
+
+
+Ports
+=====
+
+Top ports
+---------
+
+Every core-domain port is sampled and driven on the rising edge of ``clk``,
+and every ``ahb_`` port on the rising edge of ``fabric_clk``. The budget is
+the external delay that the specification allows in ``func`` mode, for inputs
+and outputs alike.
+
+=============================  ====  =====  ==========  =========  ======
+port                           dir   width  clock       side       budget
+=============================  ====  =====  ==========  =========  ======
+``clk``                        in    1                  east
+``rst_n``                      in    1      async       east
+``fabric_clk``                 in    1                  east
+``fabric_rst_n``               in    1      async       east
+``scan_en``                    in    1                  east
+``test_mode``                  in    1                  east
+``scan_in``                    in    20     per chain   east
+``scan_out``                   out   20     per chain   east
+``coreN_req_valid``            in    1      clk         N or S     360 ps
+``coreN_req_ready``            out   1      clk         N or S     360 ps
+``coreN_req_data``             in    48     clk         N or S     360 ps
+``coreN_snp_valid``            out   1      clk         N or S     360 ps
+``coreN_snp_ready``            in    1      clk         N or S     360 ps
+``coreN_snp_data``             out   44     clk         N or S     360 ps
+``sys_snp_valid``              in    1      clk         east       445 ps
+``sys_snp_ready``              out   1      clk         east       445 ps
+``sys_snp_data``               in    64     clk         east       445 ps
+``result_valid``               out   4      clk         east       445 ps
+``result_ready``               in    4      clk         east       445 ps
+``result_data``                out   192    clk         east       445 ps
+``ahb_hsel``                   in    1      fabric_clk  east       900 ps
+``ahb_haddr``                  in    12     fabric_clk  east       900 ps
+``ahb_htrans``                 in    2      fabric_clk  east       900 ps
+``ahb_hwrite``                 in    1      fabric_clk  east       900 ps
+``ahb_hsize``                  in    3      fabric_clk  east       900 ps
+``ahb_hwdata``                 in    32     fabric_clk  east       900 ps
+``ahb_hready``                 in    1      fabric_clk  east       900 ps
+``ahb_hreadyout``              out   1      fabric_clk  east       900 ps
+``ahb_hresp``                  out   1      fabric_clk  east       900 ps
+``ahb_hrdata``                 out   32     fabric_clk  east       900 ps
+=============================  ====  =====  ==========  =========  ======
+
+N runs from 0 to 7. Core ports 0 to 3 are on the north edge and 4 to 7 on the
+south edge. Result lane s belongs to slice s and uses ``result_valid[s]``,
+``result_ready[s]`` and ``result_data[48*s +: 48]``. Scan chain
+``scan_in[4*s+c]`` to ``scan_out[4*s+c]`` is chain c of slice s, chains 16 to
+18 are the top's core-domain chains and chain 19 is its fabric-domain chain.
+
+Slice ports
+-----------
+
+The slice has one clock, and its ``rst_n`` is synchronous, driven by the
+top's core-domain reset synchronizer. All slice pins are on one edge, the
+north edge as drawn (the top mirrors slices 2 and 3 so that their pins face
+south). Every input goes into a flop and every output comes from a flop, with
+at most a buffer between.
+
+=================  ====  =====  ============================================
+port               dir   width  content
+=================  ====  =====  ============================================
+``clk``            in    1      core clock
+``rst_n``          in    1      synchronous reset, active low
+``scan_en``        in    1
+``test_mode``      in    1
+``scan_in``        in    4      chains 0 to 3
+``scan_out``       out   4      chains 0 to 3
+``lk_valid``       in    1
+``lk_ready``       out   1
+``lk_data``        in    52     ``lookup_t``
+``up_valid``       in    1
+``up_ready``       out   1
+``up_data``        in    48     ``update_t``
+``rs_valid``       out   1
+``rs_ready``       in    1
+``rs_data``        out   84     ``slice_result_t``
+``credit_valid``   out   1      one system-snoop credit returned this cycle
+=================  ====  =====  ============================================
+
+Handshakes
+----------
+
+Every channel with ``_valid`` and ``_ready`` moves one item at a rising clock
+edge at which both are 1. The sender keeps valid high and the data unchanged
+from the cycle in which it raises valid until the transfer. The receiver may
+raise or lower ready in any cycle, and the sender must not wait for ready
+before it raises valid. The four result lanes are independent channels.
+``credit_valid`` has no handshake and returns one credit in each cycle in
+which it is 1. The slice returns exactly one credit for each system snoop, in
+the cycle after the snoop passes stage B without going back to wait.
+
+No port accepts a transfer while the logic behind it is in reset. Outside
+reset, ``up_ready`` is always 1, so a slice never stalls an update.
+``lk_ready`` is low only while the input register is held, which happens when
+stage A takes a replay or no result-queue entry can be reserved.
+
+
+Encodings
+=========
+
+States and ops
+--------------
+
+=====  ========  ===============================================
+code   state     meaning
+=====  ========  ===============================================
+00     I         not held
+01     S         shared, clean
+10     EM        exclusive or modified
+11     reserved  never produced before the late change, and
+                 treated as not S by the snoop rule
+=====  ========  ===============================================
+
+====  ==============================  =========================  ==================
+code  core request op (3 bits)        lookup op (2 bits)         update op (2 bits)
+====  ==============================  =========================  ==================
+0     ``REQ_NONE`` (invalid)          ``LK_READ``                ``UP_FILL``
+1     ``REQ_READ``                    ``LK_READ_UNIQUE``         ``UP_EVICT``
+2     ``REQ_READ_UNIQUE``             ``LK_SNOOP_SHARED``        ``UP_EVICT_DONE``
+3     ``REQ_FILL``                    ``LK_SNOOP_INVALIDATE``    ``UP_SNOOP_ACK``
+4     ``REQ_EVICT``
+5     ``REQ_EVICT_DONE``
+6     ``REQ_SNOOP_ACK``
+7     ``REQ_RESERVED`` (invalid)
+====  ==============================  =========================  ==================
+
+The top maps each core request to one lookup or one update with the same name.
+A system snoop becomes ``LK_SNOOP_INVALIDATE`` when its invalidate bit is 1
+and ``LK_SNOOP_SHARED`` otherwise. A request with op 0 or 7 is dropped at the
+core port and sets that core's BAD_OP bit.
+
+Core request, 48 bits
+---------------------
+
+=======  ===========================  ============  =================================
+bits     READ, READ_UNIQUE            EVICT         FILL, EVICT_DONE, SNOOP_ACK
+=======  ===========================  ============  =================================
+2:0      op                           op            op
+40:3     line (PA[43:6])              line          line
+42:41    id[1:0]                      way           way
+43       id[2]                        dirty         FILL and SNOOP_ACK: state[0]
+44       ignored                      ignored       FILL and SNOOP_ACK: state[1]
+47:45    reserved, ignored            reserved      reserved
+=======  ===========================  ============  =================================
+
+A READ or READ_UNIQUE carries the core's 3-bit request id in bits 43:41. A
+FILL carries the granted state, S or EM. A SNOOP_ACK carries the core's new
+state, I, S or EM. EVICT_DONE carries the way, and the filter ignores its
+bits 44:43. Bits of the line address give the slice (bits 4:3 of the request,
+PA[7:6]), the set (bits 10:5, PA[13:8]) and the tag (bits 40:11,
+PA[43:14]).
+
+System snoop, 64 bits
+---------------------
+
+=======  ==============  ==================================================
+bits     field           meaning
+=======  ==============  ==================================================
+0        invalidate      1 for SNOOP_INVALIDATE, 0 for SNOOP_SHARED
+8:1      tag             returned in the result lane's id field
+46:9     line            PA[43:6]
+63:47    reserved        ignored
+=======  ==============  ==================================================
+
+Slice lookup, ``lookup_t``, 52 bits
+-----------------------------------
+
+=======  ==========  ========================================================
+bits     field       meaning
+=======  ==========  ========================================================
+3:0      source      core 0 to 7, or 8 (``SOURCE_SYSTEM``) for the system
+                     snoop port
+11:4     id          the core's request id in bits 2:0 (bits 7:3 zero), or
+                     the system snoop's tag
+13:12    op          lookup op
+51:14    line        line address
+=======  ==========  ========================================================
+
+Slice update, ``update_t``, 48 bits
+-----------------------------------
+
+=======  ==========  ========================================================
+bits     field       meaning
+=======  ==========  ========================================================
+2:0      core        the core that sent the update
+4:3      op          update op
+6:5      way         the core's way
+8:7      state       FILL and SNOOP_ACK only
+9        dirty       EVICT only
+47:10    line        line address
+=======  ==========  ========================================================
+
+The slice ignores a field that its op does not use.
+
+Slice result, ``slice_result_t``, 84 bits
+-----------------------------------------
+
+=================  ==========  ==============================================
+bits               field       meaning
+=================  ==========  ==============================================
+3:0                source      as in the lookup
+11:4               id          as in the lookup
+13:12              op          as in the lookup
+14+4k+1 : 14+4k    way         core k's way (k = 0 to 7)
+14+4k+3 : 14+4k+2  state       core k's state
+83:46              line        as in the lookup
+=================  ==========  ==============================================
+
+Result lane, ``lane_t``, 48 bits
+--------------------------------
+
+=================  ==========  ==============================================
+bits               field       meaning
+=================  ==========  ==============================================
+3:0                source      core 0 to 7, or 8 for a system snoop
+11:4               id          request id (zero-extended) or system tag
+13:12              op          lookup op
+14+4k+1 : 14+4k    way         core k's way (k = 0 to 7)
+14+4k+3 : 14+4k+2  state       core k's state
+46                 broadcast   1 when the lookup was dispatched in broadcast
+                               mode
+47                 reserved    0
+=================  ==========  ==============================================
+
+For every core k the state is the result of its tag compare, the requester's
+own copy included. A core whose compare misses reports state I and way 0. The
+hit mask is the set of cores whose state is not I. The lane carries no line
+address, so the coherence controller matches a lane to its request by source
+and id.
+
+Filtered snoop, ``snoop_t``, 44 bits
+------------------------------------
+
+=======  ==========  ========================================================
+bits     field       meaning
+=======  ==========  ========================================================
+0        invalidate  1 for READ_UNIQUE and SNOOP_INVALIDATE
+1        broadcast   1 when dispatched in broadcast mode
+3:2      way         the snooped core's way from the compare
+5:4      state       the snooped core's state from the compare
+43:6     line        line address
+=======  ==========  ========================================================
+
+
+Results and snoops
+==================
+
+Outside reset, each accepted lookup gives exactly one result on its slice's
+lane. In filter
+mode (CONTROL.FILTER_ENABLE is 1 as the core domain holds it) the lookup sends
+a snoop to each core k other than the requester for which
+
+* the state of core k is not I, and
+* the op invalidates (READ_UNIQUE, SNOOP_INVALIDATE) or the state of core k is
+  not S.
+
+A system snoop has no requester, so every core can be snooped. In broadcast
+mode every core other than the requester is snooped, and the lane and every
+snoop carry broadcast = 1. The way and state fields still carry the compare
+result, which may then be incomplete. A lookup is dispatched in the mode that
+the core domain holds in the cycle when its result enters the dispatch
+register.
+
+Without contention, a lookup accepted at a slice's ``lk_`` pins in cycle M
+gives ``rs_valid`` in cycle M+5, against the specification's 7. A core request
+accepted at the core port in cycle T gives its snoops at the core ports in
+cycle T+9, against the specification's 12.
+
+The slice leaves a result on ``rs_`` until it is accepted. The top pops a
+result from its slice only when the lane and all of its snoops have been
+accepted, so a core that holds ``coreN_snp_ready`` low or a lane held by
+``result_ready`` stalls that slice's further results.
+
+
+Ordering
+========
+
+The next-cycle rule
+-------------------
+
+Each slice orders every update against every lookup at the lookup's tag
+compare. A lookup compared in cycle C sees every update accepted at the slice's
+``up_`` pins in a cycle up to C-1, and none accepted in C or later. A lookup
+accepted at the ``lk_`` pins in cycle M and not sent to wait is compared in
+M+3, so it sees every update accepted in a cycle N <= M+2. If such a lookup is
+held in the input register for h cycles, it is compared in M+3+h.
+
+For checking, a result that appears at ``rs_`` first in cycle R, for a lookup
+accepted in M, reflects the copies as they stood after all updates accepted
+up to C-1, for one C with M+3 <= C <= R-2. All eight cores' fields come from
+the same C. When R = M+5, C is M+3. A lookup's last compare never falls while
+another FILL or EVICT entry is open on its line.
+
+Where requests meet on one line or resource
+-------------------------------------------
+
+The outcomes below follow from the rule above and the pending table. Where
+the order is free, the outcome may be either one, and a bench must accept
+both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - A lookup and an update to one line reach the slice in the same or
+       adjacent cycles (lookup at ``lk_`` in M, update at ``up_`` in N)
+     - With N <= M+2 the lookup sees the update, and with N >= M+3 it does
+       not. For example, a FILL in M+2 shows in the result, and a SNOOP_ACK in
+       M+3 does not. A dirty EVICT in N <= M+2 sends the lookup to wait until
+       its EVICT_DONE, and one in M+3 or later leaves the result as before
+       the EVICT.
+   * - A lookup finds a FILL or EVICT entry on its line
+     - It waits and is compared only after the FILL or EVICT_DONE that
+       retires the entry, so its result shows that FILL, or I in the evicted
+       way.
+   * - A FILL retires an entry while another lookup matches it
+     - The lookup is never lost. If the FILL was accepted at ``up_`` in the
+       cycle before the lookup's stage A (N = M+1), the entry counts as gone
+       and the lookup proceeds and sees the FILL. If it was accepted in
+       N = M+2 or later, the lookup waits, the retirement wakes it, and its
+       replay sees the FILL.
+   * - Two cores' lookups to one line
+     - Their order at a slice is the arbiter's and is free. The first to
+       reach stage A proceeds, and a READ or READ_UNIQUE takes a FILL entry.
+       The second waits until that FILL and then sees the first core with its
+       granted state. A system snoop behind a core's FILL entry waits the
+       same way.
+   * - A woken lookup and a new lookup to one line
+     - The new lookup waits behind the older waiting slot, and the older one
+       is replayed first. Replays go oldest first, by the cycle in which a
+       lookup first entered stage A, and for the system head by the cycle in
+       which it became head.
+   * - SNOOP_ACK against a pending lookup
+     - A SNOOP_ACK retires no entry and wakes no lookup. A waiting lookup sees
+       it at its later compare. A lookup in flight sees it by the next-cycle
+       rule. One that does not still shows the core's old state and may snoop
+       the core again, which the core answers from its current state.
+   * - Updates of different cores to one line
+     - Each writes only its own core's copy, and their order is free.
+   * - A core's update and a later lookup of the same core
+     - The lookup never passes the update at the top, so it sees it.
+   * - A core's lookup and a later update of the same core
+     - The update may pass the lookup at the top while the lookup is queued.
+       The slice orders them by the next-cycle rule as they arrive.
+   * - System snoops
+     - The results of system snoops on one slice's lane appear in the order
+       in which the snoops were accepted at ``sys_snp``, and so do their
+       snoops to any one core. Between slices, and between system snoops and
+       core lookups on one lane, the order is free.
+   * - Several slices' snoops to one core
+     - Each core's snoop output takes the four slices in round-robin order,
+       so every slice with a snoop waiting is served within four transfers.
+       Snoops from one slice arrive in that slice's result order, and the
+       order between slices is free.
+   * - A lane and the snoops of the same result
+     - Their order is free. The slice's next result follows only after all of
+       them are accepted.
+   * - Many woken lookups while ``rs_ready`` is low
+     - A replay enters stage A only with a result-queue entry, so no result
+       is lost. Updates are still accepted, and ``lk_ready`` falls once the
+       input register is held.
+   * - A core's lookups to different slices
+     - Their order is free. Lookups of one core to one slice are forwarded in
+       order.
+   * - An update that finds no entry to retire
+     - A FILL still writes its tag word and an EVICT_DONE does nothing. With
+       the contracts kept this does not happen.
+   * - AHB accesses during a core-domain reset
+     - See `AHB behaviour`_.
+
+
+Contracts
+=========
+
+The filter is correct only when the cores and the coherence controller keep
+these rules.
+
+1. Cores accept snoops without waiting for their own requests to be accepted.
+   A core may hold ``coreN_snp_ready`` low only while one of its own
+   SNOOP_ACKs has not yet been accepted at ``coreN_req``.
+2. The coherence controller completes fills and write-backs without waiting
+   for this block.
+3. One core has at most one lookup outstanding per line, from its READ or
+   READ_UNIQUE until its FILL of that line.
+4. Every READ or READ_UNIQUE is later followed by that core's FILL of the
+   line, and every dirty EVICT by its EVICT_DONE.
+5. A core keeps at most ``PENDING_PER_CORE`` entries outstanding per slice,
+   counting each READ or READ_UNIQUE until its FILL and each dirty EVICT until
+   its EVICT_DONE. It counts a miss as two entries until it has sent its
+   victim's EVICT or knows that the victim is clean. ID[7:0] gives
+   ``PENDING_PER_CORE``.
+6. A core has at most one READ or READ_UNIQUE outstanding per request id, so
+   at most eight, and reuses an id only after the FILL of the lookup that last
+   used it.
+7. Until its write-back completes, a core answers a snoop to a dirty line that
+   it has evicted from its write-back buffer and supplies the data.
+8. A core sends its updates in the order in which its cache changes, with the
+   way that the cache uses. A FILL grants S or EM, and a SNOOP_ACK reports I,
+   S or EM.
+9. A core accepts a snoop to a line that it no longer holds, or holds in a
+   lower state than the snoop shows, and answers from its current state.
+10. A reset of the core domain alone loses every transaction in flight (see
+    `Resets`_). The cores then send no FILL or EVICT_DONE for a request sent
+    before the reset, and software invalidates the caches before it sets
+    FILTER_ENABLE again.
+
+A core that keeps rule 5 never waits for a credit at the top. If a request
+that is next in line for its slice finds no credit, it waits and sets the
+core's CREDIT_WAIT bit.
+
+
+Resets
+======
+
+Both resets are asynchronous and active low at the pins, and each clock must
+run while its reset is low. Registers reset synchronously behind a reset
+synchronizer, so the outputs reach their reset values within four cycles of
+the pin falling. Transfers in those cycles are lost with everything else.
+
+=======================  ==================================================
+reset                    effect
+=======================  ==================================================
+``rst_n`` alone          Every transaction in flight at the top and in the
+                         slices is discarded. The snoop queue, lookup
+                         queues, credits (back to ``PENDING_PER_CORE`` and
+                         8), ERROR and the counters are cleared. The slices
+                         sweep I into every copy. CONTROL.FILTER_ENABLE is
+                         cleared through the crossing and held clear while
+                         the core domain is in reset, so the filter restarts
+                         in broadcast mode. The fabric domain keeps running.
+``fabric_rst_n`` alone   ID, CONTROL and STATUS return to their defaults
+                         and both halves of every register crossing reset.
+                         CONTROL.FILTER_ENABLE becomes 0, and the core
+                         domain takes it through the crossing and switches
+                         to broadcast mode. No core or system transaction is
+                         lost, and ERROR and the counters keep their values.
+both                     Everything is reset.
+=======================  ==================================================
+
+While ``rst_n`` is low and during the sweep after it, every core-domain
+``_ready`` and ``_valid`` output is 0 and STATUS.CORE_READY reads 0. The sweep
+takes 64 cycles. ``coreN_req_ready``, ``sys_snp_ready`` and, in the slice,
+``lk_ready`` and ``up_ready`` rise at most 80 cycles after ``rst_n`` rises,
+and a transfer in the first cycle of ready is accepted normally. The slice's
+``rst_n`` behaves the same way, with its ready outputs at most 72 cycles after
+it rises.
+
+The top's credit counters saturate at their starting value, to guard
+against an update of a transaction that was lost in a core reset.
+
+During ``fabric_rst_n``, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY. A
+transfer started in the first cycle after the reset ends is served normally.
+
+Broadcast mode
+==============
+
+CONTROL.FILTER_ENABLE is 0 after either reset, so the filter starts in
+broadcast mode, in which every lookup snoops every other core (see `Results
+and snoops`_). Software sets the bit once the caches are known to be empty or
+have been invalidated. STATUS.FILTER_ACTIVE shows the value as the core
+domain holds it, a few cycles after the write.
+
+
+Registers
+=========
+
+The registers are 32 bits wide, on ``fabric_clk``, at ``ahb_haddr[11:0]``.
+
+==========  ============  ======  ======  ==================================
+offset      name          access  domain  reset value
+==========  ============  ======  ======  ==================================
+0x000       ID            RO      fabric  0x0001_8404 with
+                                          ``PENDING_PER_CORE`` = 4
+0x004       CONTROL       RW      fabric  0x0000_0000
+0x008       STATUS        RO      fabric  0x0000_0000, then CORE_READY
+                                          rises after the sweep
+0x00C       ERROR         RW1C    core    0x0000_0000
+0x010+4*s   LOOKUPS[s]    RO      core    0x0000_0000
+0x020+4*s   UPDATES[s]    RO      core    0x0000_0000
+==========  ============  ======  ======  ==================================
+
+s runs from 0 to 3. Every other offset reads 0 and ignores writes, with an
+OKAY response.
+
+======================  =======  ================================================
+field                   bits     meaning
+======================  =======  ================================================
+ID.PENDING_PER_CORE     7:0      core slots per slice
+ID.SLICES               11:8     4
+ID.CORES                15:12    8
+ID.VERSION              31:16    0x0001
+CONTROL.FILTER_ENABLE   0        1 selects filter mode. Reset 0, cleared by a
+                                 core-domain reset and held clear while it
+                                 lasts.
+STATUS.CORE_READY       0        the core domain is out of reset and its sweep
+                                 is done
+STATUS.FILTER_ACTIVE    1        FILTER_ENABLE as the core domain holds it
+ERROR.CREDIT_WAIT       7:0      bit N: core N waited for a credit
+ERROR.BAD_OP            15:8     bit 8+N: core N sent op 0 or 7, and the
+                                 request was dropped
+LOOKUPS[s]              31:0     lookups accepted at slice s's ``lk_`` port,
+                                 wrapping
+UPDATES[s]              31:0     updates accepted at slice s's ``up_`` port,
+                                 wrapping
+======================  =======  ================================================
+
+Unlisted bits read 0. Writing 1 to an ERROR bit clears it, and an error in
+the same cycle as the clear leaves the bit set. A replay is not counted as a
+lookup. A counter read returns the value at some cycle during the access.
+
+AHB behaviour
+-------------
+
+A transfer is started by ``ahb_hsel`` = 1, ``ahb_htrans`` = NONSEQ or SEQ and
+``ahb_hready`` = 1. IDLE and BUSY get a zero-wait OKAY and have no effect.
+Only word accesses are defined. Other sizes act as word accesses, and
+``ahb_haddr[1:0]`` is ignored.
+
+* Fabric-domain registers (ID, CONTROL, STATUS) and unmapped offsets answer
+  with zero wait states.
+* Core-domain registers (ERROR, LOOKUPS, UPDATES) go through a handshake
+  crossing, and ``ahb_hreadyout`` is low for at most 8 fabric cycles before
+  the OKAY.
+* While the core domain is in reset or sweeping, a core-domain register
+  answers at once with the two-cycle ERROR response (``ahb_hreadyout`` 0 with
+  ``ahb_hresp`` 1, then both 1), and a write has no effect.
+  ``ahb_hreadyout`` is never held low for it.
+* An access that is inside the crossing when the core domain enters reset ends
+  within the same 8 fabric cycles, with OKAY if the core half had answered
+  and with ERROR otherwise.
+* The fabric-domain registers answer normally during a core-domain reset. A
+  write of 1 to CONTROL.FILTER_ENABLE then has no effect, because the bit is
+  held clear.
