@@ -1,0 +1,4 @@
+# M8 and M9 carry only the power grid. The platform gives them no resistance, which stops the flow's own
+# drop analysis, so they take the values of the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,37 @@
+# Timing view of the slice at one corner
+#
+# Run once per corner, each in a session of its own: with both corners loaded, the fast view would take
+# the slow clock-to-output and hide hold misses at the top. The constraints come without their
+# set_driving_cell lines, which would otherwise add the port driver's delay to every arc.
+
+set corner $::env(VIEW_CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set process [dict get {slow SS fast FF} $corner]
+
+foreach vt {RVT LVT SLVT} {
+  foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${process}_nldm_*.lib*] {
+    read_liberty $lib
+  }
+}
+read_liberty $lib_dir/fakeregfile_64x64.lib
+
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef} {
+  read_lef $lef_dir/$lef
+}
+read_def $::env(SLICE_SOURCE_DEF)
+read_sdc $::env(SLICE_VIEW_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# A routed slice brings its tree and extracted wires; a placed one is timed with an ideal clock
+if {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""} {
+  read_spef $::env(SLICE_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
+set name [[ord::get_db_block] getName]
+write_timing_model -library_name ${name}_$corner -cell_name $name $::env(SLICE_LIB)
+puts "timing view of $name at the $corner corner written to $::env(SLICE_LIB)"
