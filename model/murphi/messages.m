@@ -81,7 +81,7 @@ var
   core_transaction : array [Core] of Transaction;
   system_transaction : array [SystemSlot] of Transaction;
   system_outstanding : SystemCount;
-  next_issue : Sequence;
+  next_sequence : Sequence;
   next_compare : Sequence;
 
 -- State order
@@ -301,7 +301,7 @@ begin
     system_transaction[s].active := false;
   endfor;
   system_outstanding := 0;
-  next_issue := 0;
+  next_sequence := 0;
   next_compare := 0;
 end;
 
@@ -483,12 +483,12 @@ ruleset invalidate : boolean do
     system_outstanding := system_outstanding + 1;
     if anyone_waiting() | line_blocked() then
       system_queue[system_queue_count].op := op;
-      system_queue[system_queue_count].sequence := next_issue;
+      system_queue[system_queue_count].sequence := next_sequence;
       system_queue_count := system_queue_count + 1;
     else
-      compare_system(op, next_issue);
+      compare_system(op, next_sequence);
     endif;
-    next_issue := (next_issue + 1) % 4;
+    next_sequence := (next_sequence + 1) % 4;
   end;
 endruleset;
 

@@ -106,7 +106,7 @@ var
   credits : Credits;
   credit_returns : 0..2;
 
--- Tag helpers
+-- Tag functions
 function hit(entry : TagEntry; line : Line) : TagState;
 begin
   if entry.state = TAG_I then
