@@ -1,0 +1,99 @@
+# Tool bindings of the top's layout flow. Synthesis runs gatesyn, and every layout step runs ORFS on
+# laypnr. The slice's bindings come from flow.mk.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+
+TOP_BUILD = $(PROJECT_ROOT)/build/flow_top
+TOP_FLOW_DIR = $(PROJECT_ROOT)/flow/snoop_filter
+TOP_CONFIG = $(TOP_FLOW_DIR)/config.mk
+TOP_SDC = $(PROJECT_ROOT)/constraints/snoop_filter/func.sdc
+TOP_NETLIST = $(TOP_BUILD)/synth/snoop_filter.v
+TOP_RTL ?= $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
+# The slice's own file only declares the black box's ports; its body is not read.
+TOP_SOURCES = $(PROJECT_ROOT)/rtl/sf_pkg.sv $(wildcard $(PROJECT_ROOT)/rtl/lib/sf_*.sv) $(TOP_RTL) \
+	$(PROJECT_ROOT)/rtl/slice/filter_slice.sv
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/snoop_filter/base
+
+# Slice views. Until the slice is routed they come from its placed DEF; set SLICE_SOURCE_DEF to the
+# routed DEF and SLICE_SPEF to its extracted parasitics for the routed views.
+SLICE_VIEWS = $(TOP_BUILD)/slice
+SLICE_SOURCE_DEF ?= $(SLICE_BUILD)/placed.def
+SLICE_SPEF ?=
+SLICE_DEF = $(SLICE_VIEWS)/filter_slice.def
+SLICE_LEF = $(SLICE_VIEWS)/filter_slice.lef
+SLICE_LIB_SLOW = $(SLICE_VIEWS)/filter_slice_slow.lib
+SLICE_LIB_FAST = $(SLICE_VIEWS)/filter_slice_fast.lib
+SLICE_VIEW_SDC = $(SLICE_VIEWS)/filter_slice_views.sdc
+
+TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
+	OPENROAD_EXE=$(LAYOUT) SYNTH_NETLIST_FILES=$(TOP_NETLIST) NUM_CORES=$(NUM_CORES) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-synth top-slice-views top-floorplan top-place top-placed-def top-picture top-placed-timing \
+	top-check-floorplan slice-check-floorplan top-clean-layout
+
+$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+	mkdir -p $(dir $@)
+	$(SYNTHESIS) $(PROJECT_ROOT)/tools/synth.tcl snoop_filter $(TOP_SDC) $@ $(TOP_SOURCES) \
+	  > $(TOP_BUILD)/synth/snoop_filter.log 2>&1 || (tail -30 $(TOP_BUILD)/synth/snoop_filter.log; false)
+
+top-synth: $(TOP_NETLIST)
+
+# Slice abstract and one timing view per corner, each corner in a session of its own
+$(SLICE_VIEW_SDC): $(SLICE_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+# A copy, so that a new run of the slice flow can't change the source halfway
+$(SLICE_DEF): $(SLICE_SOURCE_DEF)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(SLICE_LEF): $(SLICE_DEF) $(TOP_FLOW_DIR)/slice_abstract.tcl
+	SLICE_SOURCE_DEF=$(SLICE_DEF) SLICE_LEF=$@ \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(TOP_FLOW_DIR)/slice_abstract.tcl \
+	  > $(SLICE_VIEWS)/abstract.log 2>&1 || (tail -20 $(SLICE_VIEWS)/abstract.log; false)
+
+$(SLICE_VIEWS)/filter_slice_%.lib: $(SLICE_DEF) $(SLICE_VIEW_SDC) $(TOP_FLOW_DIR)/slice_timing_view.tcl
+	VIEW_CORNER=$* SLICE_SOURCE_DEF=$(SLICE_DEF) SLICE_VIEW_SDC=$(SLICE_VIEW_SDC) SLICE_SPEF=$(SLICE_SPEF) \
+	  SLICE_LIB=$@ $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(TOP_FLOW_DIR)/slice_timing_view.tcl \
+	  > $(SLICE_VIEWS)/view_$*.log 2>&1 || (tail -20 $(SLICE_VIEWS)/view_$*.log; false)
+
+top-slice-views: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+
+# The stock synthesis step is skipped, as for the slice.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+	rm -rf $(TOP_RESULTS)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $@
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v top-slice-views
+	$(TOP_ORFS) floorplan
+
+top-place: $(TOP_RESULTS)/1_2_yosys.v top-slice-views
+	$(TOP_ORFS) place
+
+# The flow's make does not see a change of the layout scripts: clear the stages before a new run.
+top-clean-layout:
+	$(TOP_ORFS) clean_floorplan clean_place
+
+# These read what top-place left, and never start it themselves.
+top-placed-def:
+	$(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(TOP_FLOW_DIR)/write_placed_def.tcl
+
+top-picture:
+	$(PICTURE) -exit -no_init -threads $(NUM_CORES) $(TOP_FLOW_DIR)/picture.tcl
+
+top-placed-timing:
+	$(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(TOP_FLOW_DIR)/placed_timing.tcl \
+	  > $(TOP_BUILD)/reports/placed_timing.log 2>&1
+
+# Floorplan and scan targets of each level, held against the placed DEF and the flow's settings
+top-check-floorplan:
+	python3 $(PROJECT_ROOT)/flow/check_floorplan.py --level snoop_filter --config $(TOP_CONFIG) \
+	  --def $(TOP_BUILD)/placed.def --lef $(SLICE_LEF)
+
+slice-check-floorplan:
+	python3 $(PROJECT_ROOT)/flow/check_floorplan.py --level filter_slice --config $(SLICE_CONFIG) \
+	  --def $(SLICE_BUILD)/placed.def
