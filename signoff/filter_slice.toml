@@ -1,0 +1,37 @@
+# filter_slice sign-off
+include = "signoff/filter_slice.limits.toml"
+design = "designs/filter_slice.json"
+
+[files]
+synth = "build/flow_slice/synth/filter_slice.v"
+def = "build/flow_slice/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/filter_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/filter_slice/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/lib/fakeregfile_64x64.sv"]
+
+# Port budgets, derived from the top in the plan
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and the chains are stitched after global placement"
+
+[power]
+workload = "test=workload"
+macro_mw.fakeregfile_64x64 = 3.0
