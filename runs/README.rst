@@ -1,0 +1,109 @@
+Runs
+====
+
+One row for each layout run that decided something. Slack is at SS with 5% OCV and 25 ps setup
+uncertainty, from the flow's own timer at the stage reached (ideal clocks before the tree). Overflow is
+that of a trial global route. Utilization counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - slice-p1
+     - slice
+     - before 4465488
+     - placement
+     - +19.4
+     - 0
+     - n/a
+     - 888
+     - n/a
+     - 56% of 110.16 x 118.8 um
+     - `slice placement <slice_placement.rst>`_
+   * - slice-p2
+     - slice
+     - before 4465488
+     - placement
+     - +46.3
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 55%
+     - `slice placement <slice_placement.rst>`_
+   * - slice-p3
+     - slice
+     - before 4465488
+     - placement
+     - +0.8
+     - 0
+     - n/a
+     - 3,573
+     - n/a
+     - 61%
+     - `slice placement <slice_placement.rst>`_
+   * - slice-p4
+     - slice
+     - before 4465488
+     - placement
+     - +23.6
+     - 0
+     - n/a
+     - 3
+     - n/a
+     - 61%
+     - `slice placement <slice_placement.rst>`_
+   * - slice-p5
+     - slice
+     - before 4465488
+     - placement
+     - -7.9
+     - n/a
+     - n/a
+     - 1
+     - n/a
+     - 61%
+     - `slice placement <slice_placement.rst>`_
+   * - slice-p6
+     - slice
+     - 4465488
+     - placement
+     - +6.5
+     - 0
+     - -8.9
+     - 3
+     - n/a
+     - 61.1%
+     - `slice placement <slice_placement.rst>`_
+   * - top-p1
+     - top
+     - b6ddd84
+     - placement
+     - -936.7
+     - -251,783
+     - n/a
+     - n/a
+     - n/a
+     - 75.1% with slices
+     - `top placement <top_placement.rst>`_
+   * - top-p3
+     - top
+     - b6ddd84
+     - placement
+     - -1,601.4
+     - -558,739
+     - +15.4
+     - 6.1% of the die over 100%
+     - n/a
+     - 75.1% with slices
+     - `top placement <top_placement.rst>`_
