@@ -62,6 +62,8 @@ puts $file [format "all %6d" $total]
 close $file
 
 # Congestion
+# The router writes its report only when it finds overflow, so an old one is removed first.
+file delete -force $reports/congestion.rpt
 set_global_routing_layer_adjustment M2-M6 0.25
 set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $reports/congestion.rpt -verbose

@@ -40,6 +40,18 @@ module filter_slice
   // Chains are stitched in the layout flow.
   assign scan_out = '0;
 
+  // Reset register
+  // The pin drives this one flop, and every reset in the slice fans out from it. The port flops also
+  // reset from the pin itself, so that the ports still drop at the first edge of a reset.
+  logic reset_n;
+  logic port_reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  assign port_reset_n = rst_n & reset_n;
+
   // Input registers
   logic    sweeping;
   logic    lookup_valid;
@@ -50,7 +62,8 @@ module filter_slice
 
   slice_input_registers inputs (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
+    .port_rst_n(port_reset_n),
     .sweep_done(!sweeping),
     .lk_valid(lk_valid),
     .lk_ready(lk_ready),
@@ -70,6 +83,7 @@ module filter_slice
   logic    enter;
   logic    stage_a_valid;
   set_t    stage_a_set;
+  tag_t    stage_a_tag;
   logic    stage_a_release;
   logic    stage_b_valid;
   lookup_t stage_b_lookup;
@@ -78,7 +92,7 @@ module filter_slice
 
   slice_pending_table table_unit (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .reserve_ok(reserve_ok),
     .lookup_valid(lookup_valid),
     .lookup(lookup),
@@ -88,6 +102,7 @@ module filter_slice
     .enter(enter),
     .stage_a_valid(stage_a_valid),
     .stage_a_set(stage_a_set),
+    .stage_a_tag(stage_a_tag),
     .stage_a_release(stage_a_release),
     .stage_b_valid(stage_b_valid),
     .stage_b_lookup(stage_b_lookup),
@@ -102,15 +117,10 @@ module filter_slice
   logic [1:0]  current_way;
   set_t        current_set;
   way_entry_t  current_entry;
-  logic        previous_write;
-  logic [2:0]  previous_core;
-  logic [1:0]  previous_way;
-  set_t        previous_set;
-  way_entry_t  previous_entry;
 
   slice_tag_array tags (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .read_valid(stage_a_valid),
     .read_set(stage_a_set),
@@ -122,12 +132,7 @@ module filter_slice
     .current_core(current_core),
     .current_way(current_way),
     .current_set(current_set),
-    .current_entry(current_entry),
-    .previous_write(previous_write),
-    .previous_core(previous_core),
-    .previous_way(previous_way),
-    .previous_set(previous_set),
-    .previous_entry(previous_entry)
+    .current_entry(current_entry)
   );
 
   // Stage B compare
@@ -135,19 +140,18 @@ module filter_slice
   state_t                way_state [CORES][4];
 
   slice_compare compare (
+    .clk(clk),
+    .next_tag(stage_a_tag),
+    .next_set(stage_a_set),
     .lookup_tag(stage_b_lookup.line[LINE_W-1:8]),
     .lookup_set(stage_b_lookup.line[7:2]),
     .read_data(read_data),
+    .sweeping(sweeping),
     .current_write(current_write),
     .current_core(current_core),
     .current_way(current_way),
     .current_set(current_set),
     .current_entry(current_entry),
-    .previous_write(previous_write),
-    .previous_core(previous_core),
-    .previous_way(previous_way),
-    .previous_set(previous_set),
-    .previous_entry(previous_entry),
     .way_hit(way_hit),
     .way_state(way_state)
   );
@@ -158,7 +162,7 @@ module filter_slice
 
   slice_result_assembly assembly (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .lookup_done(stage_b_valid & !stage_b_release),
     .lookup(stage_b_lookup),
     .way_hit(way_hit),
@@ -175,7 +179,8 @@ module filter_slice
     .DEPTH(RESULT_DEPTH)
   ) results (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
+    .port_rst_n(port_reset_n),
     .push(result_valid),
     .push_result(result),
     .rs_valid(rs_valid),
@@ -188,24 +193,34 @@ module filter_slice
 
   // Result reservations
   // Entry checks the registered count, which leaves out this cycle's pop, so rs_ready never reaches the
-  // replay and entry logic. Stage A's release is the latest term, so it selects between two sums.
+  // replay and entry logic. Stage A's release and the pop are the latest terms, so they select among
+  // sums made without them.
   logic [RESERVE_W-1:0] reserved;
-  logic [RESERVE_W-1:0] reserved_without_a;
+  logic [RESERVE_W-1:0] reserved_early;
+  logic [RESERVE_W-1:0] reserved_next;
 
   assign reserve_ok = reserved < RESERVE_W'(RESULT_DEPTH);
-  assign reserved_without_a = reserved + RESERVE_W'(enter) - RESERVE_W'(stage_b_release) - RESERVE_W'(pop);
+  assign reserved_early = reserved + RESERVE_W'(enter) - RESERVE_W'(stage_b_release);
+
+  always_comb begin
+    case ({stage_a_release, pop})
+      2'b00: reserved_next = reserved_early;
+      2'b11: reserved_next = reserved_early - RESERVE_W'(2);
+      default: reserved_next = reserved_early - RESERVE_W'(1);
+    endcase
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       reserved <= '0;
     end else begin
-      reserved <= stage_a_release ? reserved_without_a - 1'b1 : reserved_without_a;
+      reserved <= reserved_next;
     end
   end
 
   // Credit return
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_reset_n) begin
       credit_valid <= 1'b0;
     end else begin
       credit_valid <= credit_return;

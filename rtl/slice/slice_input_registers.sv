@@ -9,6 +9,7 @@ module slice_input_registers
 (
   input  logic    clk,
   input  logic    rst_n,
+  input  logic    port_rst_n,
   input  logic    sweep_done,
 
   input  logic    lk_valid,
@@ -94,10 +95,16 @@ module slice_input_registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 2'b00;
+    end else begin
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       lk_ready <= 1'b0;
       up_ready <= 1'b0;
     end else begin
-      skid_valid <= skid_valid_next;
       lk_ready <= sweep_done & !skid_valid_next[1] & !(skid_valid_next[0] & lk_ready);
       up_ready <= sweep_done;
     end

@@ -21,6 +21,7 @@ module slice_pending_table
   output logic    enter,
   output logic    stage_a_valid,
   output set_t    stage_a_set,
+  output tag_t    stage_a_tag,
   output logic    stage_a_release,
   output logic    stage_b_valid,
   output lookup_t stage_b_lookup,
@@ -39,15 +40,19 @@ module slice_pending_table
     SLOT_WAIT
   } slot_status_t;
 
-  // Line bits 1:0 select the slice, so they are equal for every line held here.
-  function automatic logic same_line(input line_t first, input line_t second);
-    return first[LINE_W-1:2] == second[LINE_W-1:2];
+  // Line bits 1:0 select the slice, so they are equal for every line held here. The table stores only
+  // the bits above them and a replay takes bits 1:0 from the last new lookup.
+  typedef logic [LINE_W-1:2] stored_line_t;
+
+  function automatic logic same_line(input stored_line_t first, input stored_line_t second);
+    return first == second;
   endfunction
 
   // Core slots
   slot_status_t     slot_status [SLOTS];
   logic [SLOTS-1:0] slot_woken;
-  line_t            slot_line [SLOTS];
+  stored_line_t     slot_line [SLOTS];
+  logic [1:0]       line_slice;
   logic [SLOTS-1:0] slot_unique;
   logic [7:0]       slot_id [SLOTS];
   // The way of an EVICT entry is stored with it, although nothing in the slice reads it yet.
@@ -57,7 +62,7 @@ module slice_pending_table
 
   // Stage registers
   lookup_t                stage_a_lookup;
-  line_t                  stage_a_compare_line;
+  stored_line_t           stage_a_compare_line;
   lookup_t                stage_a_lookup_next;
   logic                   stage_a_replay;
   logic                   stage_a_head;
@@ -85,17 +90,25 @@ module slice_pending_table
   logic [SLOTS-1:0] entry_hit;
   logic [SLOTS-1:0] waiter_hit;
 
+  // An entry that matches the lookup matches the update exactly when the update matches the lookup, so
+  // the stage A decision uses that one compare in place of the table's update matches, which come late.
+  logic             update_same_line;
+  logic [SLOTS-1:0] retire_kind;
+
+  assign update_same_line = same_line(update.line[LINE_W-1:2], stage_a_compare_line);
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       lookup_match[slot] = same_line(slot_line[slot], stage_a_compare_line);
-      update_match[slot] = same_line(slot_line[slot], update.line);
+      update_match[slot] = same_line(slot_line[slot], update.line[LINE_W-1:2]);
 
-      retire[slot] = update_match[slot] && int'(update.core) == slot / PENDING_PER_CORE
-                     && ((update_fill && slot_status[slot] == SLOT_FILL)
-                         || (update_evict_done && slot_status[slot] == SLOT_EVICT));
+      retire_kind[slot] = int'(update.core) == slot / PENDING_PER_CORE
+                          && ((update_fill && slot_status[slot] == SLOT_FILL)
+                              || (update_evict_done && slot_status[slot] == SLOT_EVICT));
+      retire[slot] = update_match[slot] & retire_kind[slot];
       wake[slot] = update_wakes & update_match[slot] & slot_status[slot] == SLOT_WAIT;
 
-      entry_hit[slot] = lookup_match[slot] & !retire[slot]
+      entry_hit[slot] = lookup_match[slot] & !(update_same_line & retire_kind[slot])
                         & (slot_status[slot] == SLOT_FILL || slot_status[slot] == SLOT_EVICT);
       waiter_hit[slot] = lookup_match[slot] & stage_a_older[slot] & slot_status[slot] == SLOT_WAIT;
     end
@@ -114,7 +127,8 @@ module slice_pending_table
   logic    head_hit;
 
   assign head_older = stage_a_older[HEAD] & !(stage_a_replay & head_arrived);
-  assign head_hit = queue_occupied & head_older & same_line(head_lookup.line, stage_a_compare_line);
+  assign head_hit = queue_occupied & head_older
+                    & same_line(head_lookup.line[LINE_W-1:2], stage_a_compare_line);
 
   // Slot allocation
   // A dirty EVICT takes the highest free slot of its core and a new lookup the lowest, so that both can
@@ -171,7 +185,7 @@ module slice_pending_table
   assign stage_a_has_slot = |stage_a_slot;
   assign stage_a_new_core = stage_a_valid & !stage_a_system & !stage_a_replay;
 
-  assign entry_present = |entry_hit | (update_creates & same_line(update.line, stage_a_compare_line));
+  assign entry_present = |entry_hit | (update_creates & update_same_line);
   assign older_waiting = |waiter_hit | head_hit;
   assign order_wait = stage_a_system & !stage_a_replay & (queue_occupied | (stage_b_wait & stage_b_system));
 
@@ -182,7 +196,8 @@ module slice_pending_table
 
   // Stage B decision
   assign stage_b_system = stage_b_lookup.source[3];
-  assign stage_b_wait = stage_b_valid & update_creates & same_line(update.line, stage_b_lookup.line)
+  assign stage_b_wait = stage_b_valid & update_creates
+                        & same_line(update.line[LINE_W-1:2], stage_b_lookup.line[LINE_W-1:2])
                         & (stage_b_system | |stage_b_slot);
   assign stage_b_release = stage_b_wait;
   assign credit_return = stage_b_valid & stage_b_system & !stage_b_wait;
@@ -227,7 +242,7 @@ module slice_pending_table
     replay_lookup = head_lookup & {LK_W{oldest[HEAD]}};
     for (int slot = 0; slot < SLOTS; slot++) begin
       lookup_t slot_lookup;
-      slot_lookup.line = slot_line[slot];
+      slot_lookup.line = {slot_line[slot], line_slice};
       slot_lookup.op = slot_unique[slot] ? LK_READ_UNIQUE : LK_READ;
       slot_lookup.id = slot_id[slot];
       slot_lookup.source = 4'(slot / PENDING_PER_CORE);
@@ -241,6 +256,7 @@ module slice_pending_table
 
   // Stage A register
   assign stage_a_set = stage_a_lookup.line[7:2];
+  assign stage_a_tag = stage_a_lookup.line[LINE_W-1:8];
   assign stage_a_lookup_next = enter_replay ? replay_lookup : lookup;
 
   always_ff @(posedge clk) begin
@@ -255,11 +271,18 @@ module slice_pending_table
   // and its other readers would double the load.
   always_ff @(posedge clk) begin
     stage_a_lookup <= stage_a_lookup_next;
-    stage_a_compare_line <= stage_a_lookup_next.line;
+    stage_a_compare_line <= stage_a_lookup_next.line[LINE_W-1:2];
     stage_a_replay <= enter_replay;
     stage_a_head <= enter_replay & oldest[HEAD];
     stage_a_replay_slot <= enter_replay ? oldest[SLOTS-1:0] : '0;
     stage_a_older <= enter_replay ? selected_older : '1;
+  end
+
+  // Slice bits of the line for replays, from any new lookup
+  always_ff @(posedge clk) begin
+    if (stage_a_valid && !stage_a_replay) begin
+      line_slice <= stage_a_lookup.line[1:0];
+    end
   end
 
   // Stage B register
@@ -311,11 +334,11 @@ module slice_pending_table
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (stage_a_new_core && allocate_slot[slot]) begin
-        slot_line[slot] <= stage_a_lookup.line;
+        slot_line[slot] <= stage_a_lookup.line[LINE_W-1:2];
         slot_unique[slot] <= stage_a_lookup.op == LK_READ_UNIQUE;
         slot_id[slot] <= stage_a_lookup.id;
       end else if (update_creates && evict_slot[slot]) begin
-        slot_line[slot] <= update.line;
+        slot_line[slot] <= update.line[LINE_W-1:2];
         slot_way[slot] <= update.way;
       end
     end
@@ -337,6 +360,7 @@ module slice_pending_table
     .head_leaves(stage_b_valid & stage_b_head & !stage_b_wait),
     .wake_valid(update_wakes),
     .wake_line(update.line),
+    .line_slice(line_slice),
     .occupied(queue_occupied),
     .head_eligible(head_eligible),
     .head_arrived(head_arrived),

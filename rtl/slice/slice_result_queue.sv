@@ -11,6 +11,7 @@ module slice_result_queue
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,
 
   input  logic          push,
   input  slice_result_t push_result,
@@ -23,12 +24,13 @@ module slice_result_queue
 
   localparam int STORE = DEPTH - 1;
   localparam int INDEX_W = $clog2(STORE);
-  localparam int COUNT_W = $clog2(STORE + 1);
 
   slice_result_t      store [STORE];
   logic [INDEX_W-1:0] read_index;
   logic [INDEX_W-1:0] write_index;
-  logic [COUNT_W-1:0] count;
+  logic [STORE-1:0]   filled;
+  logic [STORE-1:0]   filled_loaded;
+  logic [STORE-1:0]   filled_held;
   logic               store_empty;
   logic               port_load;
   logic               store_read;
@@ -36,9 +38,15 @@ module slice_result_queue
 
   assign pop = rs_valid & rs_ready;
   assign port_load = !rs_valid | rs_ready;
-  assign store_empty = count == '0;
+  assign store_empty = !filled[0];
   assign store_read = port_load & !store_empty;
   assign store_write = push & !(port_load & store_empty);
+
+  // Store occupancy as a thermometer code (filled[i] when more than i entries are held), with and without
+  // a load of the port register. rs_ready then only selects between the two, where a binary count put it
+  // in front of an adder.
+  assign filled_loaded = (store_empty || push) ? filled : filled >> 1;
+  assign filled_held = push ? {filled[STORE-2:0], 1'b1} : filled;
 
   function automatic logic [INDEX_W-1:0] next_index(input logic [INDEX_W-1:0] index);
     return index == INDEX_W'(STORE - 1) ? '0 : index + 1'b1;
@@ -55,7 +63,7 @@ module slice_result_queue
     if (!rst_n) begin
       read_index <= '0;
       write_index <= '0;
-      count <= '0;
+      filled <= '0;
     end else begin
       if (store_read) begin
         read_index <= next_index(read_index);
@@ -63,13 +71,13 @@ module slice_result_queue
       if (store_write) begin
         write_index <= next_index(write_index);
       end
-      count <= count + COUNT_W'(store_write) - COUNT_W'(store_read);
+      filled <= port_load ? filled_loaded : filled_held;
     end
   end
 
   // Port register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       rs_valid <= 1'b0;
     end else if (port_load) begin
       rs_valid <= !store_empty | push;

@@ -24,6 +24,7 @@ module slice_system_queue
 
   input  logic                         wake_valid,
   input  line_t                        wake_line,
+  input  logic [1:0]                   line_slice,
 
   output logic                         occupied,
   output logic                         head_eligible,
@@ -40,20 +41,29 @@ module slice_system_queue
   logic               head_in_flight;
   logic               head_arrival;
 
-  line_t                   slot_line [SYSTEM_SLOTS];
+  // Line bits 1:0 are the slice's own, so only the bits above them are stored.
+  logic [LINE_W-1:2]       slot_line [SYSTEM_SLOTS];
   logic [SYSTEM_SLOTS-1:0] slot_invalidate;
   logic [7:0]              slot_tag [SYSTEM_SLOTS];
 
-  logic [INDEX_W-1:0] tail;
-  logic [INDEX_W-1:0] second_tail;
-  logic [COUNT_W-1:0] count_without_a;
-  logic [COUNT_W-1:0] count_next;
-  logic               second_tail_free;
-  logic               head_line_match;
+  logic [INDEX_W-1:0]      tail;
+  logic [SYSTEM_SLOTS-1:0] at_tail;
+  logic [SYSTEM_SLOTS-1:0] after_tail;
+  logic [SYSTEM_SLOTS-1:0] write_from_b;
+  logic [SYSTEM_SLOTS-1:0] write_from_a;
+  logic [COUNT_W-1:0]      count_without_a;
+  logic [COUNT_W-1:0]      count_next;
+  logic                    head_line_match;
 
   // Slot positions
   assign tail = head + INDEX_W'(count);
-  assign second_tail = tail + INDEX_W'(append_from_b);
+
+  always_comb begin
+    for (int slot = 0; slot < SYSTEM_SLOTS; slot++) begin
+      at_tail[slot] = tail == INDEX_W'(slot);
+      after_tail[slot] = tail + 1'b1 == INDEX_W'(slot);
+    end
+  end
 
   // Occupancy
   // Stage A's append is the latest signal here, so it selects between two sums.
@@ -63,7 +73,7 @@ module slice_system_queue
   assign occupied = count != '0;
 
   // Head
-  assign head_lookup.line = slot_line[head];
+  assign head_lookup.line = {slot_line[head], line_slice};
   assign head_lookup.op = slot_invalidate[head] ? LK_SNOOP_INVALIDATE : LK_SNOOP_SHARED;
   assign head_lookup.id = slot_tag[head];
   assign head_lookup.source = SOURCE_SYSTEM;
@@ -71,23 +81,35 @@ module slice_system_queue
   assign head_eligible = occupied & head_woken & !head_in_flight & !head_arrived;
   assign head_arrival = (!occupied & (append_from_b | append_from_a))
                         | (head_leaves & (count > COUNT_W'(1) | append_from_a));
-  assign head_line_match = slot_line[head][LINE_W-1:2] == wake_line[LINE_W-1:2];
+  assign head_line_match = slot_line[head] == wake_line[LINE_W-1:2];
 
   // Slot contents
   // Stage A's snoop is written into the free slot behind the tail whether or not it waits, because its wait
-  // decision comes too late for the write enables. The slot counts only once the append is made.
-  assign second_tail_free = count_without_a < COUNT_W'(SYSTEM_SLOTS);
+  // decision comes too late for the write enables. The slot counts only once the append is made. Stage B's
+  // wait decision is also late, so it only picks between the two positions, which come from registers.
+  // The slot behind the tail is free unless the queue is full and its head stays.
+  always_comb begin
+    for (int slot = 0; slot < SYSTEM_SLOTS; slot++) begin
+      write_from_b[slot] = append_from_b & at_tail[slot];
+      if (append_from_b) begin
+        write_from_a[slot] = offer_from_a & after_tail[slot] & count < COUNT_W'(SYSTEM_SLOTS - 1);
+      end else begin
+        write_from_a[slot] = offer_from_a & at_tail[slot] & (count < COUNT_W'(SYSTEM_SLOTS) | head_leaves);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (append_from_b) begin
-      slot_line[tail] <= append_from_b_lookup.line;
-      slot_invalidate[tail] <= append_from_b_lookup.op == LK_SNOOP_INVALIDATE;
-      slot_tag[tail] <= append_from_b_lookup.id;
-    end
-    if (offer_from_a && second_tail_free) begin
-      slot_line[second_tail] <= append_from_a_lookup.line;
-      slot_invalidate[second_tail] <= append_from_a_lookup.op == LK_SNOOP_INVALIDATE;
-      slot_tag[second_tail] <= append_from_a_lookup.id;
+    for (int slot = 0; slot < SYSTEM_SLOTS; slot++) begin
+      if (write_from_b[slot]) begin
+        slot_line[slot] <= append_from_b_lookup.line[LINE_W-1:2];
+        slot_invalidate[slot] <= append_from_b_lookup.op == LK_SNOOP_INVALIDATE;
+        slot_tag[slot] <= append_from_b_lookup.id;
+      end else if (write_from_a[slot]) begin
+        slot_line[slot] <= append_from_a_lookup.line[LINE_W-1:2];
+        slot_invalidate[slot] <= append_from_a_lookup.op == LK_SNOOP_INVALIDATE;
+        slot_tag[slot] <= append_from_a_lookup.id;
+      end
     end
   end
 

@@ -23,12 +23,7 @@ module slice_tag_array
   output logic [2:0]        current_core,
   output logic [1:0]        current_way,
   output set_t              current_set,
-  output way_entry_t        current_entry,
-  output logic              previous_write,
-  output logic [2:0]        previous_core,
-  output logic [1:0]        previous_way,
-  output set_t              previous_set,
-  output way_entry_t        previous_entry
+  output way_entry_t        current_entry
 );
 
   set_t        sweep_set;
@@ -74,22 +69,6 @@ module slice_tag_array
       write_enable[macro] = sweeping
                             || (current_write && int'(current_core) == macro / 2 && int'(current_way[1]) == macro % 2);
     end
-  end
-
-  // Last write, for the merge in stage B
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      previous_write <= 1'b0;
-    end else begin
-      previous_write <= current_write & !sweeping;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    previous_core <= current_core;
-    previous_way <= current_way;
-    previous_set <= current_set;
-    previous_entry <= current_entry;
   end
 
   // Macros
