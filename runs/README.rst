@@ -85,6 +85,28 @@ that of a trial global route. Utilization counts cells, taps and macros over the
      - n/a
      - 61.1%
      - `slice placement <slice_placement.rst>`_
+   * - slice-p7
+     - slice
+     - a7365e9 (draft)
+     - placement
+     - +29.8
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 52.5% of 126.9 x 118.8 um
+     - `slice outline <slice_outline.rst>`_
+   * - slice-p8
+     - slice
+     - a7365e9
+     - placement
+     - +51.3
+     - 0
+     - -7.7
+     - 0
+     - n/a
+     - 53.1% of 125.712 x 118.8 um
+     - `slice outline <slice_outline.rst>`_
    * - top-p1
      - top
      - b6ddd84
