@@ -1,0 +1,129 @@
+# Tool bindings of the checks beside sign-off. eqcheck proves equivalence against a reference from
+# gatesyn, and poppy runs the four-state reset and scan shift simulations.
+
+ifeq ($(SLICE_ORFS),)
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+
+SIMULATOR ?= poppy
+VERIFY_BUILD = $(PROJECT_ROOT)/build/verify
+VERIFY_LOGS = $(VERIFY_BUILD)/logs
+VERIFY_TIMEOUT_S ?= 600
+EQUIV_BUDGET_S ?= 300
+
+.PHONY: slice-equiv top-equiv xcheck xcheck-slice-rtl xcheck-slice-netlist xcheck-slice-placed \
+	xcheck-top-rtl xcheck-top-netlist slice-scan-shift
+
+# Kit views: the SS Liberty that synthesis maps to, and the cell models of the PDK, which come for
+# RVT only. The LVT and SLVT models are run-time copies with the cell names changed and the shared
+# primitives left out.
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+VERIFY_LIBERTY = $(foreach vt,LVT RVT SLVT, \
+	$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+	$(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
+KIT_MODELS_RVT = $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+KIT_MODELS_OTHER = $(foreach vt,L SL,$(patsubst %.v,$(VERIFY_BUILD)/kit/%_$(vt).v,$(notdir $(KIT_MODELS_RVT))))
+KIT_MODELS = $(KIT_MODELS_RVT) $(KIT_MODELS_OTHER)
+CLOCK_GATE_MODEL = $(filter %_SEQ_RVT_TT_220101.v,$(KIT_MODELS_RVT))
+MACRO_MODEL = $(PROJECT_ROOT)/rtl/lib/fakeregfile_64x64.sv
+
+$(VERIFY_BUILD)/kit/%_L.v: $(ASAP7_DIR)/verilog/stdcell/%.v
+	mkdir -p $(dir $@)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(VERIFY_BUILD)/kit/%_SL.v: $(ASAP7_DIR)/verilog/stdcell/%.v
+	mkdir -p $(dir $@)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# Top level, as top.mk names it
+TOP_RTL ?= $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
+TOP_NETLIST ?= $(PROJECT_ROOT)/build/flow_top/synth/snoop_filter.v
+TOP_EQUIV_SOURCES = $(PROJECT_ROOT)/rtl/sf_pkg.sv $(wildcard $(PROJECT_ROOT)/rtl/lib/sf_*.sv) $(TOP_RTL) \
+	$(PROJECT_ROOT)/rtl/slice/filter_slice.sv
+
+# Placed slice netlist. The flow leaves only a database after placement, so the netlist is written
+# from it; this never starts the placement itself.
+SLICE_PLACED_DB = $(SLICE_RESULTS)/3_place.odb
+SLICE_PLACED_NETLIST = $(VERIFY_BUILD)/slice/placed.v
+
+$(SLICE_PLACED_NETLIST): $(SLICE_PLACED_DB) $(PROJECT_ROOT)/tools/write_placed_netlist.tcl
+	mkdir -p $(dir $@)
+	PLACED_DB=$< PLACED_NETLIST=$@ $(LAYOUT) -exit -no_init -threads $(NUM_CORES) \
+	  $(PROJECT_ROOT)/tools/write_placed_netlist.tcl > $(dir $@)placed_netlist.log 2>&1 \
+	  || (tail -20 $(dir $@)placed_netlist.log; rm -f $@; false)
+
+# Equivalence
+SLICE_EQUIV_NETLIST ?= $(SLICE_PLACED_NETLIST)
+TOP_EQUIV_NETLIST ?= $(TOP_NETLIST)
+
+# The placed slice has its chains stitched, so scan_out is taken off both sides.
+slice-equiv: $(SLICE_EQUIV_NETLIST)
+	EQUIV_LIBERTY="$(VERIFY_LIBERTY)" EQUIV_CLOCKS="clk" EQUIV_CONSTANTS="scan_en=0 test_mode=0" \
+	  EQUIV_REMOVED_PORTS="scan_out" EQUIV_WALL_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(NUM_CORES) \
+	  $(PROJECT_ROOT)/tools/equiv.sh filter_slice $(SLICE_EQUIV_NETLIST) $(VERIFY_BUILD)/slice_equiv \
+	  $(SLICE_SOURCES)
+
+# The synthesized top has no chains of its own yet, so scan_out stays compared, which also checks
+# the wiring of the slices' chains to the pins.
+top-equiv: $(TOP_EQUIV_NETLIST)
+	EQUIV_LIBERTY="$(VERIFY_LIBERTY)" EQUIV_CLOCKS="clk fabric_clk" EQUIV_CONSTANTS="scan_en=0 test_mode=0" \
+	  EQUIV_BLACKBOXES="filter_slice" EQUIV_WALL_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(NUM_CORES) \
+	  $(PROJECT_ROOT)/tools/equiv.sh snoop_filter $(TOP_EQUIV_NETLIST) $(VERIFY_BUILD)/top_equiv \
+	  $(TOP_EQUIV_SOURCES)
+
+# Simulation: name, bench top, files, plusargs. A run passes only with exit 0 and its PASS line.
+# Each run takes a few seconds on one thread, which keeps make -j within the thread budget.
+SIMULATION_THREADS ?= 1
+
+define simulate
+	mkdir -p $(VERIFY_LOGS)
+	timeout $(VERIFY_TIMEOUT_S) $(SIMULATOR) sim --timescale 1ns/1ps -nospecify --threads $(SIMULATION_THREADS) \
+	  --top $(2) $(3) $(4) > $(VERIFY_LOGS)/$(1).log 2>&1 \
+	  || { grep -v '^ *Time:' $(VERIFY_LOGS)/$(1).log | sort | uniq -c | sort -rn | head -20; \
+	       echo "$(1): failed, see $(VERIFY_LOGS)/$(1).log"; false; }
+	grep -E '^[A-Z ]+ PASS' $(VERIFY_LOGS)/$(1).log \
+	  || { tail -20 $(VERIFY_LOGS)/$(1).log; echo "$(1): no PASS line"; false; }
+endef
+
+# Four-state reset check
+XCHECK_SLICE_NETLIST ?= $(SLICE_NETLIST)
+XCHECK_SLICE_PLACED_NETLIST ?= $(SLICE_PLACED_NETLIST)
+XCHECK_TOP_NETLIST ?= $(TOP_NETLIST)
+SLICE_XCHECK = $(PROJECT_ROOT)/tests/xcheck/slice_xcheck.sv
+TOP_XCHECK = $(PROJECT_ROOT)/tests/xcheck/top_xcheck.sv
+
+xcheck: xcheck-slice-rtl xcheck-slice-netlist xcheck-slice-placed xcheck-top-rtl xcheck-top-netlist
+
+xcheck-slice-rtl:
+	$(call simulate,xcheck_slice_rtl,slice_xcheck,$(SLICE_SOURCES) $(MACRO_MODEL) $(CLOCK_GATE_MODEL) \
+	  $(SLICE_XCHECK))
+
+xcheck-slice-netlist: $(XCHECK_SLICE_NETLIST) $(KIT_MODELS_OTHER)
+	$(call simulate,xcheck_slice_netlist,slice_xcheck,$(PROJECT_ROOT)/rtl/sf_pkg.sv $(MACRO_MODEL) \
+	  $(KIT_MODELS) $(XCHECK_SLICE_NETLIST) $(SLICE_XCHECK))
+
+# After stitching, scan_out is the last flop of its chain, so this is where it can first be unknown.
+xcheck-slice-placed: $(XCHECK_SLICE_PLACED_NETLIST) $(KIT_MODELS_OTHER)
+	$(call simulate,xcheck_slice_placed,slice_xcheck,$(PROJECT_ROOT)/rtl/sf_pkg.sv $(MACRO_MODEL) \
+	  $(KIT_MODELS) $(XCHECK_SLICE_PLACED_NETLIST) $(SLICE_XCHECK))
+
+xcheck-top-rtl:
+	$(call simulate,xcheck_top_rtl,top_xcheck,$(PROJECT_ROOT)/rtl/sf_pkg.sv $(MACRO_MODEL) \
+	  $(wildcard $(PROJECT_ROOT)/rtl/lib/sf_*.sv) $(SLICE_RTL) $(TOP_RTL) $(CLOCK_GATE_MODEL) $(TOP_XCHECK))
+
+# The RTL run is optimistic where a case or an if meets an unknown select; the netlist run is not.
+xcheck-top-netlist: $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_NETLIST) $(KIT_MODELS_OTHER)
+	$(call simulate,xcheck_top_netlist,top_xcheck,$(PROJECT_ROOT)/rtl/sf_pkg.sv $(MACRO_MODEL) \
+	  $(KIT_MODELS) $(XCHECK_SLICE_NETLIST) $(XCHECK_TOP_NETLIST) $(TOP_XCHECK))
+
+# Scan shift through every chain of the placed slice
+SLICE_SCAN_NETLIST ?= $(SLICE_PLACED_NETLIST)
+
+slice-scan-shift: $(SLICE_SCAN_NETLIST) $(KIT_MODELS_OTHER)
+	$(call simulate,slice_scan_shift,slice_scan_shift,$(PROJECT_ROOT)/rtl/sf_pkg.sv $(MACRO_MODEL) \
+	  $(KIT_MODELS) $(SLICE_SCAN_NETLIST) $(PROJECT_ROOT)/tests/scan/slice_scan_shift.sv, \
+	  +scan_flops=$$(grep -cE '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' $(SLICE_SCAN_NETLIST)))
