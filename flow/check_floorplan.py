@@ -450,7 +450,8 @@ class Checker:
             return False
 
         def next_link(net, depth=0):
-            """The next scan input, slice scan pin or scan output port that a net reaches through buffers."""
+            """The next scan input, slice scan pin or scan output port that a net reaches through buffers
+            and the scan-enable gate."""
             found = []
             for owner, pin in loads.get(net, []):
                 master = components[owner]["master"]
@@ -459,6 +460,10 @@ class Checker:
                 elif master == "filter_slice" and pin.startswith("scan_in"):
                     found.append(("slice", owner, pin))
                 elif BUFFER_CELLS.match(master) and depth < MAX_BUFFER_DEPTH and "Y" in instance_nets[owner]:
+                    found.extend(next_link(instance_nets[owner]["Y"], depth + 1))
+                elif (master.startswith("AND2") and pin == "A" and "Y" in instance_nets[owner]
+                      and upstream(instance_nets[owner].get("B"), "scan_en")):
+                    # the gate that holds a scan output low outside shift
                     found.extend(next_link(instance_nets[owner]["Y"], depth + 1))
             for port, port_net in pin_nets.items():
                 if port_net == net and port.startswith("scan_out"):

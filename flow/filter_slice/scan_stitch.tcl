@@ -44,7 +44,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # Last QN to the scan output, through a buffer in place of the tie cell that held it low
+  # Last QN to the scan output, through an AND gate with scan_en in place of the tie cell that held it low
   set port [$block findBTerm "scan_out\[$chain\]"]
   set port_net [$port getNet]
   set driver ""
@@ -57,28 +57,35 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     utl::error FLW 930 "nothing drives scan_out\[$chain\]"
   }
   set driver_master [[$driver getMaster] getName]
-  if {[string match TIE* $driver_master]} {
-    odb::dbInst_destroy $driver
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
-    [$buffer findITerm Y] connect $port_net
-    set pin_box [[lindex [$port getBPins] 0] getBBox]
-    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * [$block getDbUnitsPerMicron]}]
-    $buffer setPlacementStatus PLACED
-  } elseif {[string match BUF* $driver_master]} {
-    set buffer $driver
-    set tie_net [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    if {[llength [$tie_net getITerms]] == 1} {
-      set tie [[lindex [$tie_net getITerms] 0] getInst]
-      if {![string match TIE* [[$tie getMaster] getName]]} {
-        utl::error FLW 932 "scan_out\[$chain\] is buffered from [$tie getName], not a tie cell"
+  # The gate holds the scan output low outside shift, so that it never shows an unreset flop
+  if {[string match BUF* $driver_master]} {
+    set tie_net [[$driver findITerm A] getNet]
+    set tie [lindex [$tie_net getITerms] 0]
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie $iterm
       }
-      odb::dbInst_destroy $tie
+    }
+    if {![string match TIE* [[[$tie getInst] getMaster] getName]]} {
+      utl::error FLW 932 "scan_out\[$chain\] is buffered from [[$tie getInst] getName], not a tie cell"
+    }
+    lassign [$driver getLocation] x y
+    odb::dbInst_destroy $driver
+    if {[llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy [$tie getInst]
       odb::dbNet_destroy $tie_net
     }
+  } elseif {[string match TIE* $driver_master]} {
+    lassign [$driver getLocation] x y
+    odb::dbInst_destroy $driver
   } else {
     utl::error FLW 931 "scan_out\[$chain\] is driven by $driver_master, not a tie cell"
   }
-  [$buffer findITerm A] connect $previous
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+  [$gate findITerm Y] connect $port_net
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   puts "scan chain $chain: [llength $order] flops"
 }

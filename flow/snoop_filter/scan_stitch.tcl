@@ -68,7 +68,7 @@ proc port_net {name} {
   return $net
 }
 
-# Last flop to the scan output, through a buffer in place of the tie cell that held it low
+# Last flop to the scan output, through an AND gate with scan_en in place of the tie cell that held it low
 proc drive_scan_out {chain net} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -84,29 +84,36 @@ proc drive_scan_out {chain net} {
     utl::error FLW 973 "nothing drives scan_out\[$chain\]"
   }
   set driver_master [[$driver getMaster] getName]
-  if {[string match TIE* $driver_master]} {
+  # The gate holds the scan output low outside shift, so that it never shows an unreset flop
+  if {[string match BUF* $driver_master]} {
+    set tie_net [[$driver findITerm A] getNet]
+    set tie [lindex [$tie_net getITerms] 0]
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie $iterm
+      }
+    }
+    if {![string match TIE* [[[$tie getInst] getMaster] getName]]} {
+      utl::error FLW 974 "scan_out\[$chain\] is buffered from [[$tie getInst] getName], not a tie cell"
+    }
     lassign [$driver getLocation] x y
     odb::dbInst_destroy $driver
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
-    [$buffer findITerm Y] connect $port_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  } elseif {[string match BUF* $driver_master]} {
-    set buffer $driver
-    set tie_net [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] disconnect
     if {[llength [$tie_net getITerms]] == 1} {
-      set tie [[lindex [$tie_net getITerms] 0] getInst]
-      if {![string match TIE* [[$tie getMaster] getName]]} {
-        utl::error FLW 974 "scan_out\[$chain\] is buffered from [$tie getName], not a tie cell"
-      }
-      odb::dbInst_destroy $tie
+      odb::dbInst_destroy [$tie getInst]
       odb::dbNet_destroy $tie_net
     }
+  } elseif {[string match TIE* $driver_master]} {
+    lassign [$driver getLocation] x y
+    odb::dbInst_destroy $driver
   } else {
     utl::error FLW 975 "scan_out\[$chain\] is driven by $driver_master, not a tie cell"
   }
-  [$buffer findITerm A] connect $net
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+  [$gate findITerm Y] connect $port_net
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
 
 foreach {clock chains} [list clk $::env(TOP_CORE_SCAN_CHAINS) fabric_clk $::env(TOP_FABRIC_SCAN_CHAINS)] {
