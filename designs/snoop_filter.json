@@ -18,7 +18,8 @@
   "rtl/slice/filter_slice.sv",
   "rtl/top/sf_core_port.sv",
   "rtl/top/sf_core_registers.sv",
-  "rtl/top/sf_lookup_queue.sv",
+  "rtl/top/sf_fifo.sv",
+  "rtl/top/sf_lookup_buffer.sv",
   "rtl/top/sf_register_block.sv",
   "rtl/top/sf_request_crossbar.sv",
   "rtl/top/sf_result_dispatch.sv",

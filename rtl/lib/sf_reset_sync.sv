@@ -9,12 +9,21 @@ module sf_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic bypass;
 
   always_ff @(posedge clk) begin
     first_stage <= async_rst_n;
     second_stage <= first_stage & async_rst_n;
   end
 
-  assign sync_rst_n = test_mode ? async_rst_n : second_stage;
+  // The bypass is a kit cell of its own, so that synthesis can't merge it into the output gate. Its output is
+  // then constant with test_mode at 0, and the case analysis of the functional mode cuts the pin's arc.
+  AND2x2_ASAP7_75t_R bypass_gate (
+    .A(test_mode),
+    .B(async_rst_n),
+    .Y(bypass)
+  );
+
+  assign sync_rst_n = bypass | (~test_mode & second_stage);
 
 endmodule

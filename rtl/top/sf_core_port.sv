@@ -1,12 +1,16 @@
-// Core port: takes one core's requests, checks credits and order, and offers them to the crossbar.
-// Lookups wait in an 8-entry queue and updates in an update register, so SNOOP_ACKs and FILLs are never
-// held behind lookups that wait for a credit, and both are bypassed when empty. A core has at most one
-// request per slice between the crossbar and the slice, and no lookup goes ahead of an older update for
-// its slice. The port also holds the core's snoop output register.
+// Core port: takes one core's requests, keeps its credits and order, and sends them to the slices'
+// crossbars from two registers, one for lookups and one for updates, which drive the long wires with
+// nothing between. A request is sent only against a pending-entry credit where it needs one and a credit
+// for the crossbar's buffer, so a sent request always lands. Lookups that can't go wait in an 8-entry queue,
+// so updates, which never wait behind them, can pass; a request goes straight from the pins to its send
+// register when nothing is queued. The port also holds the core's snoop output.
 module sf_core_port
   import sf_pkg::*;
 #(
-  parameter logic [2:0] CORE = 3'd0
+  parameter logic [2:0] CORE = 3'd0,
+  parameter int LOOKUP_BUFFER = 1,
+  parameter int UPDATE_BUFFER = 1,
+  parameter int SNOOP_BUFFER = 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -16,27 +20,29 @@ module sf_core_port
   output logic                  req_ready,
   input  logic [REQ_W-1:0]      req_data,
 
-  output logic [SLICES-1:0]     lookup_request,
-  output lookup_t               lookup_data,
-  input  logic [SLICES-1:0]     lookup_grant,
-  output logic [SLICES-1:0]     update_request,
-  output update_t               update_data,
-  input  logic [SLICES-1:0]     update_grant,
-  input  logic [SLICES-1:0]     slice_accepted,
+  output logic [SLICES-1:0]     lookup_send,
+  output lookup_t               lookup_send_data,
+  input  logic [SLICES-1:0]     lookup_returned,
+  output logic [SLICES-1:0]     update_send,
+  output update_t               update_send_data,
+  input  logic [SLICES-1:0]     update_returned,
 
   output logic                  credit_wait,
   output logic                  bad_op,
 
-  input  logic [SLICES-1:0]     snoop_request,
+  input  logic [SLICES-1:0]     snoop_send,
   input  snoop_t [SLICES-1:0]   snoop_data,
-  output logic [SLICES-1:0]     snoop_grant,
+  output logic [SLICES-1:0]     snoop_returned,
   output logic                  snp_valid,
   input  logic                  snp_ready,
   output logic [SNP_W-1:0]      snp_data
 );
 
+  localparam int QUEUE_DEPTH = 8;
   localparam int CREDIT_W = $clog2(PENDING_PER_CORE + 1);
-  localparam int QUEUED_W = LINE_W + 4;
+  localparam int LOOKUP_SPACE_W = $clog2(LOOKUP_BUFFER + 1);
+  localparam int UPDATE_SPACE_W = $clog2(UPDATE_BUFFER + 1);
+  localparam int QUEUE_POINTER_W = $clog2(QUEUE_DEPTH);
 
   typedef struct packed {
     line_t line;
@@ -44,261 +50,275 @@ module sf_core_port
     logic [2:0] id;
   } queued_lookup_t;
 
-  // Request register and skid. The skid takes the request pins whenever it is empty, and req_ready is a
-  // register output.
-  logic port_valid;
-  logic [REQ_W-1:0] port_data;
+  // Skid. It takes the pins whenever it is empty and holds a request that found no place, and req_ready is
+  // a register output.
   logic skid_valid;
   logic [REQ_W-1:0] skid_data;
-  logic request_accepted;
-  logic port_leaves;
-  logic port_free;
+  logic incoming_valid;
+  logic [REQ_W-1:0] incoming;
+  logic incoming_placed;
   logic skid_valid_next;
 
-  assign request_accepted = req_valid && req_ready;
-  assign port_free = !port_valid || port_leaves;
-  assign skid_valid_next = port_free ? 1'b0 : (skid_valid || request_accepted);
+  assign incoming_valid = skid_valid || (req_valid && req_ready);
+  assign incoming = skid_valid ? skid_data : req_data;
+  assign skid_valid_next = incoming_valid && !incoming_placed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
       skid_valid <= 1'b0;
       req_ready <= 1'b0;
     end else begin
-      if (port_free) begin
-        port_valid <= skid_valid || request_accepted;
-      end
       skid_valid <= skid_valid_next;
       req_ready <= core_ready && !skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_free && skid_valid) begin
-      port_data <= skid_data;
-    end else if (port_free) begin
-      port_data <= req_data;
-    end
     if (!skid_valid) begin
       skid_data <= req_data;
     end
   end
 
   // Op decode
-  req_op_t port_op;
-  line_t port_line;
-  logic port_is_lookup;
-  logic port_is_update;
-  queued_lookup_t port_lookup;
-  update_t port_update;
+  req_op_t incoming_op;
+  line_t incoming_line;
+  logic [1:0] incoming_slice;
+  logic incoming_lookup;
+  logic incoming_update;
+  logic incoming_bad;
+  logic takes_credit;
+  logic gives_credit;
+  queued_lookup_t arriving_lookup;
+  state_t arriving_state;
+  up_op_t arriving_op;
 
-  assign port_op = req_op_t'(port_data[REQ_OP_LSB +: 3]);
-  assign port_line = port_data[REQ_LINE_LSB +: LINE_W];
-  assign port_is_lookup = port_op inside {REQ_READ, REQ_READ_UNIQUE};
-  assign port_is_update = port_op inside {REQ_FILL, REQ_EVICT, REQ_EVICT_DONE, REQ_SNOOP_ACK};
-  assign bad_op = port_valid && !port_is_lookup && !port_is_update;
+  assign incoming_op = req_op_t'(incoming[REQ_OP_LSB +: 3]);
+  assign incoming_line = incoming[REQ_LINE_LSB +: LINE_W];
+  assign incoming_slice = incoming_line[1:0];
+  assign incoming_lookup = incoming_op inside {REQ_READ, REQ_READ_UNIQUE};
+  assign incoming_update = incoming_op inside {REQ_FILL, REQ_EVICT, REQ_EVICT_DONE, REQ_SNOOP_ACK};
+  assign incoming_bad = !incoming_lookup && !incoming_update;
+  assign takes_credit = incoming_op == REQ_EVICT && incoming[REQ_DIRTY_BIT];
+  assign gives_credit = incoming_op inside {REQ_FILL, REQ_EVICT_DONE};
 
-  assign port_lookup.line = port_line;
-  assign port_lookup.unique_read = port_op == REQ_READ_UNIQUE;
-  assign port_lookup.id = port_data[REQ_ID_LSB +: 3];
+  assign arriving_lookup.line = incoming_line;
+  assign arriving_lookup.unique_read = incoming_op == REQ_READ_UNIQUE;
+  assign arriving_lookup.id = incoming[REQ_ID_LSB +: 3];
 
-  assign port_update.line = port_line;
-  assign port_update.dirty = port_op == REQ_EVICT && port_data[REQ_DIRTY_BIT];
-  assign port_update.state = port_op inside {REQ_FILL, REQ_SNOOP_ACK} ? state_t'(port_data[REQ_STATE_LSB +: 2]) : STATE_I;
-  assign port_update.way = port_data[REQ_WAY_LSB +: 2];
-  assign port_update.core = CORE;
+  assign arriving_state = incoming_op inside {REQ_FILL, REQ_SNOOP_ACK}
+                          ? state_t'(incoming[REQ_STATE_LSB +: 2])
+                          : STATE_I;
 
   always_comb begin
-    case (port_op)
-      REQ_FILL: port_update.op = UP_FILL;
-      REQ_EVICT: port_update.op = UP_EVICT;
-      REQ_EVICT_DONE: port_update.op = UP_EVICT_DONE;
-      default: port_update.op = UP_SNOOP_ACK;
+    case (incoming_op)
+      REQ_FILL: arriving_op = UP_FILL;
+      REQ_EVICT: arriving_op = UP_EVICT;
+      REQ_EVICT_DONE: arriving_op = UP_EVICT_DONE;
+      default: arriving_op = UP_SNOOP_ACK;
     endcase
   end
 
-  // Grants come back registered, which keeps the round trip to the arbiters out of one period. In the
-  // cycle after a grant the port offers the request behind the granted one, and the granted one leaves.
-  logic [SLICES-1:0] lookup_granted;
-  logic [SLICES-1:0] update_granted;
-  logic lookup_resolved;
-  logic update_resolved;
-
-  assign lookup_resolved = |lookup_granted;
-  assign update_resolved = |update_granted;
-
-  // Per-slice state
-  logic [SLICES-1:0] in_flight;
-  logic [SLICES-1:0] busy;
-  logic [CREDIT_W-1:0] credits [SLICES];
-  logic [SLICES-1:0] credit_available;
-
-  assign busy = in_flight | lookup_granted | update_granted;
+  // Credits per slice: pending entries, and free places in the crossbar's buffers. The counts take in the
+  // sends of the last cycle one cycle late, so the pins' path to the send registers sees only flags made
+  // from registers.
+  logic [CREDIT_W-1:0] pending_credits [SLICES];
+  logic [LOOKUP_SPACE_W-1:0] lookup_space [SLICES];
+  logic [UPDATE_SPACE_W-1:0] update_space [SLICES];
+  logic [SLICES-1:0] took_credit;
+  logic [SLICES-1:0] gave_credit;
+  logic [CREDIT_W-1:0] pending_now [SLICES];
+  logic [LOOKUP_SPACE_W-1:0] lookup_space_now [SLICES];
+  logic [UPDATE_SPACE_W-1:0] update_space_now [SLICES];
+  logic [SLICES-1:0] lookup_credit_ok;
+  logic [SLICES-1:0] lookup_space_ok;
+  logic [SLICES-1:0] update_space_ok;
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      credit_available[slice] = credits[slice] != '0;
+      logic [CREDIT_W:0] pending_sum;
+      pending_sum = {1'b0, pending_credits[slice]} + (CREDIT_W + 1)'(gave_credit[slice])
+                    - (CREDIT_W + 1)'(lookup_send[slice]) - (CREDIT_W + 1)'(took_credit[slice]);
+      if (pending_sum > (CREDIT_W + 1)'(PENDING_PER_CORE)) begin
+        pending_now[slice] = CREDIT_W'(PENDING_PER_CORE);
+      end else begin
+        pending_now[slice] = pending_sum[CREDIT_W-1:0];
+      end
+      lookup_space_now[slice] = lookup_space[slice] - LOOKUP_SPACE_W'(lookup_send[slice])
+                                + LOOKUP_SPACE_W'(lookup_returned[slice]);
+      update_space_now[slice] = update_space[slice] - UPDATE_SPACE_W'(update_send[slice])
+                                + UPDATE_SPACE_W'(update_returned[slice]);
+      lookup_credit_ok[slice] = pending_now[slice] != '0;
+      lookup_space_ok[slice] = lookup_space_now[slice] != '0;
+      update_space_ok[slice] = update_space_now[slice] != '0;
     end
   end
 
-  // Update register, loaded from the port register whenever its own update has been granted
-  update_t update_register;
-  logic update_valid;
-  logic update_pending;
-  logic update_load;
-
-  assign update_pending = update_valid && !update_resolved;
-  assign update_load = !update_pending && port_valid && port_is_update;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      update_valid <= 1'b0;
-    end else if (!update_pending) begin
-      update_valid <= update_load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (update_load) begin
-      update_register <= port_update;
-    end
-  end
-
-  // Lookup queue. A port lookup is pushed even in the cycle it is offered, so the queue head is always the
-  // lookup whose grant is awaited.
-  queued_lookup_t queue_head;
-  queued_lookup_t queue_second;
-  logic [QUEUED_W-1:0] queue_head_bits;
-  logic [QUEUED_W-1:0] queue_second_bits;
-  logic queue_push;
-  logic queue_pop;
-  logic queue_head_valid;
-  logic queue_second_valid;
+  // Lookup queue, with a wrap bit on each pointer in place of a count
+  queued_lookup_t queue [QUEUE_DEPTH];
+  logic [QUEUE_POINTER_W:0] queue_read;
+  logic [QUEUE_POINTER_W:0] queue_write;
+  logic queue_empty;
   logic queue_full;
+  logic queue_push;
+  queued_lookup_t queue_head;
+  logic [1:0] head_slice;
+  logic head_dispatch;
 
-  assign queue_push = port_valid && port_is_lookup && !queue_full;
-  assign queue_pop = lookup_resolved;
+  assign queue_empty = queue_read == queue_write;
+  assign queue_full = queue_read == {!queue_write[QUEUE_POINTER_W], queue_write[QUEUE_POINTER_W-1:0]};
+  assign queue_head = queue[queue_read[QUEUE_POINTER_W-1:0]];
+  assign head_slice = queue_head.line[1:0];
+  assign head_dispatch = !queue_empty && lookup_space_ok[head_slice] && lookup_credit_ok[head_slice];
 
-  sf_lookup_queue #(
-    .DEPTH(8),
-    .WIDTH(QUEUED_W)
-  ) lookup_queue (
-    .clk(clk),
-    .rst_n(rst_n),
-    .push(queue_push),
-    .push_data(port_lookup),
-    .pop(queue_pop),
-    .head(queue_head_bits),
-    .head_valid(queue_head_valid),
-    .second(queue_second_bits),
-    .second_valid(queue_second_valid),
-    .full(queue_full)
-  );
-
-  assign queue_head = queued_lookup_t'(queue_head_bits);
-  assign queue_second = queued_lookup_t'(queue_second_bits);
-
-  // Lookup candidate: the queue head, the entry behind it while the head is granted, or the port register
-  // where the queue has nothing older
-  queued_lookup_t candidate;
-  logic candidate_valid;
-  logic [1:0] candidate_slice;
-  logic candidate_offered;
-  logic port_lookup_valid;
-
-  assign port_lookup_valid = port_valid && port_is_lookup;
+  // Update: sent when its buffer has room and, for a dirty EVICT, a pending credit is left beside the one
+  // that the queue head may take in the same cycle. Otherwise it stays in the skid, and no later request
+  // can pass it.
+  logic [SLICES-1:0] dirty_ok;
+  logic update_dispatch;
 
   always_comb begin
-    if (queue_head_valid && !lookup_resolved) begin
-      candidate = queue_head;
-      candidate_valid = 1'b1;
-    end else if (queue_head_valid && queue_second_valid) begin
-      candidate = queue_second;
-      candidate_valid = 1'b1;
-    end else begin
-      candidate = port_lookup;
-      candidate_valid = port_lookup_valid;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      dirty_ok[slice] = pending_now[slice] > CREDIT_W'(1)
+                        || (pending_now[slice] != '0 && (queue_empty || head_slice != 2'(slice)));
     end
   end
 
-  // A lookup never goes ahead of an update for its slice that waits in the update register
-  assign candidate_slice = candidate.line[1:0];
-  assign candidate_offered = candidate_valid
-                             && credit_available[candidate_slice]
-                             && !busy[candidate_slice]
-                             && !(update_pending && update_register.line[1:0] == candidate_slice);
+  assign update_dispatch = incoming_valid && incoming_update && update_space_ok[incoming_slice]
+                           && (!takes_credit || dirty_ok[incoming_slice]);
 
-  always_comb begin
-    lookup_request = '0;
-    lookup_request[candidate_slice] = candidate_offered;
-  end
+  // Lookup: the queue head, or the arriving lookup straight from the pins when nothing is queued
+  logic bypass;
 
-  assign lookup_data.line = candidate.line;
-  assign lookup_data.op = candidate.unique_read ? LK_READ_UNIQUE : LK_READ;
-  assign lookup_data.id = {5'd0, candidate.id};
-  assign lookup_data.source = {1'b0, CORE};
+  assign bypass = queue_empty && incoming_valid && incoming_lookup
+                  && lookup_space_ok[incoming_slice] && lookup_credit_ok[incoming_slice];
+  assign queue_push = incoming_valid && incoming_lookup && !bypass && !queue_full;
+  assign incoming_placed = incoming_bad || update_dispatch || bypass || queue_push;
 
-  // Update candidate: the waiting update, else the one in the port register. An older lookup for the same
-  // slice goes first, to keep one request per slice in flight.
-  update_t update_candidate;
-  logic update_candidate_valid;
-  logic [1:0] update_slice;
-  logic update_offered;
-
-  assign update_candidate = update_pending ? update_register : port_update;
-  assign update_candidate_valid = update_pending || (port_valid && port_is_update);
-  assign update_slice = update_candidate.line[1:0];
-  assign update_offered = update_candidate_valid
-                          && !busy[update_slice]
-                          && (!update_candidate.dirty || credit_available[update_slice])
-                          && !(candidate_offered && candidate_slice == update_slice);
-
-  always_comb begin
-    update_request = '0;
-    update_request[update_slice] = update_offered;
-  end
-
-  assign update_data = update_candidate;
-
-  // Port register leaves
-  assign port_leaves = bad_op || queue_push || update_load;
-
-  // A core within its credits never waits for one
-  assign credit_wait = (candidate_valid && !credit_available[candidate_slice])
-                       || (update_candidate_valid && update_candidate.dirty && !credit_available[update_slice]);
-
-  // Grants, credits and in-flight requests
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_granted <= '0;
-      update_granted <= '0;
-      in_flight <= '0;
+      queue_read <= '0;
+      queue_write <= '0;
+    end else begin
+      if (head_dispatch) begin
+        queue_read <= queue_read + 1'b1;
+      end
+      if (queue_push) begin
+        queue_write <= queue_write + 1'b1;
+      end
+    end
+  end
+
+  // The free slot at the write pointer takes whatever arrives, so the pins reach only the pointer and not
+  // the slot's enable. A lookup that goes straight to the send register leaves the pointer where it was.
+  always_ff @(posedge clk) begin
+    if (!queue_full) begin
+      queue[queue_write[QUEUE_POINTER_W-1:0]] <= arriving_lookup;
+    end
+  end
+
+  // Send registers
+  line_t send_line;
+  logic send_unique;
+  logic [2:0] send_id;
+  line_t send_update_line;
+  logic send_dirty;
+  state_t send_state;
+  logic [1:0] send_way;
+  up_op_t send_op;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_send <= '0;
+      update_send <= '0;
+      took_credit <= '0;
+      gave_credit <= '0;
+    end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        credits[slice] <= CREDIT_W'(PENDING_PER_CORE);
+        lookup_send[slice] <= (head_dispatch && head_slice == 2'(slice))
+                              || (bypass && incoming_slice == 2'(slice));
+        update_send[slice] <= update_dispatch && incoming_slice == 2'(slice);
+        took_credit[slice] <= update_dispatch && takes_credit && incoming_slice == 2'(slice);
+        gave_credit[slice] <= update_dispatch && gives_credit && incoming_slice == 2'(slice);
+      end
+    end
+  end
+
+  // The data registers load in every cycle, since a send lasts one cycle and only the send bits say
+  // whether there is one. This keeps the dispatch decisions off their enables.
+  always_ff @(posedge clk) begin
+    if (queue_empty) begin
+      send_line <= arriving_lookup.line;
+      send_unique <= arriving_lookup.unique_read;
+      send_id <= arriving_lookup.id;
+    end else begin
+      send_line <= queue_head.line;
+      send_unique <= queue_head.unique_read;
+      send_id <= queue_head.id;
+    end
+    send_update_line <= incoming_line;
+    send_dirty <= takes_credit;
+    send_state <= arriving_state;
+    send_way <= incoming[REQ_WAY_LSB +: 2];
+    send_op <= arriving_op;
+  end
+
+  assign lookup_send_data.line = send_line;
+  assign lookup_send_data.op = send_unique ? LK_READ_UNIQUE : LK_READ;
+  assign lookup_send_data.id = {5'd0, send_id};
+  assign lookup_send_data.source = {1'b0, CORE};
+
+  assign update_send_data.line = send_update_line;
+  assign update_send_data.dirty = send_dirty;
+  assign update_send_data.state = send_state;
+  assign update_send_data.way = send_way;
+  assign update_send_data.op = send_op;
+  assign update_send_data.core = CORE;
+
+  // Credit counts. Pending credits saturate at their start value, to guard against an update of a lookup
+  // lost in a core reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        pending_credits[slice] <= CREDIT_W'(PENDING_PER_CORE);
+        lookup_space[slice] <= LOOKUP_SPACE_W'(LOOKUP_BUFFER);
+        update_space[slice] <= UPDATE_SPACE_W'(UPDATE_BUFFER);
       end
     end else begin
-      lookup_granted <= lookup_grant;
-      update_granted <= update_grant;
-      in_flight <= busy & ~slice_accepted;
       for (int slice = 0; slice < SLICES; slice++) begin
-        if (lookup_granted[slice] || (update_granted[slice] && update_register.dirty)) begin
-          credits[slice] <= credits[slice] - 1'b1;
-        end else if (update_granted[slice]
-                     && update_register.op inside {UP_FILL, UP_EVICT_DONE}
-                     && credits[slice] != CREDIT_W'(PENDING_PER_CORE)) begin
-          credits[slice] <= credits[slice] + 1'b1;
-        end
+        pending_credits[slice] <= pending_now[slice];
+        lookup_space[slice] <= lookup_space_now[slice];
+        update_space[slice] <= update_space_now[slice];
       end
+    end
+  end
+
+  // Errors. A core within its credits never waits for one.
+  logic lookup_waiting;
+  logic [1:0] waiting_slice;
+
+  assign lookup_waiting = !queue_empty || (incoming_valid && incoming_lookup);
+  assign waiting_slice = queue_empty ? incoming_slice : head_slice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_wait <= 1'b0;
+      bad_op <= 1'b0;
+    end else begin
+      credit_wait <= (lookup_waiting && !lookup_credit_ok[waiting_slice])
+                     || (incoming_valid && takes_credit && !dirty_ok[incoming_slice]);
+      bad_op <= incoming_valid && incoming_bad;
     end
   end
 
   // Snoop output
-  sf_snoop_output snoop_output (
+  sf_snoop_output #(
+    .BUFFER(SNOOP_BUFFER)
+  ) snoop_output (
     .clk(clk),
     .rst_n(rst_n),
-    .snoop_request(snoop_request),
+    .snoop_send(snoop_send),
     .snoop_data(snoop_data),
-    .snoop_grant(snoop_grant),
+    .snoop_returned(snoop_returned),
     .snp_valid(snp_valid),
     .snp_ready(snp_ready),
     .snp_data(snp_data)

@@ -1,11 +1,14 @@
 // Result dispatch of one slice: turns each slice result into its result-port lane and the filtered
 // snoops. A core is snooped when it is not the requester and its state is not I, and either the lookup
 // invalidates or the state is not S. With the filter disabled every core but the requester is snooped and
-// the lane and snoops are marked broadcast. The lane goes to the result register and the snoops to a
-// two-entry snoop buffer, and the slice result is taken when both have room.
+// the lane and snoops are marked broadcast. Lanes go to the result register and its skid, and snoops to a
+// two-entry queue whose head register drives the wires to the core ports, with a send bit per core that is
+// set only against a credit for that core's buffer. rs_ready is a register, set while both have room.
 module sf_result_dispatch
   import sf_pkg::*;
-(
+#(
+  parameter int SNOOP_BUFFER = 1
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  filter_enable,
@@ -18,10 +21,12 @@ module sf_result_dispatch
   input  logic                  result_ready,
   output lane_t                 result_data,
 
-  output logic [CORES-1:0]      snoop_request,
+  output logic [CORES-1:0]      snoop_send,
   output snoop_t [CORES-1:0]    snoop_data,
-  input  logic [CORES-1:0]      snoop_grant
+  input  logic [CORES-1:0]      snoop_returned
 );
+
+  localparam int CREDIT_W = $clog2(SNOOP_BUFFER + 1);
 
   typedef struct packed {
     line_t line;
@@ -35,8 +40,10 @@ module sf_result_dispatch
   lane_t incoming_lane;
   snoop_entry_t incoming_snoops;
   logic incoming_accepted;
-  logic incoming_has_snoops;
   logic incoming_invalidates;
+  logic incoming_snoops_written;
+
+  assign incoming_accepted = rs_valid && rs_ready;
 
   assign incoming_lane.reserved = 1'b0;
   assign incoming_lane.broadcast = !filter_enable;
@@ -67,15 +74,18 @@ module sf_result_dispatch
     end
   end
 
-  assign incoming_has_snoops = incoming_snoops.targets != '0;
+  assign incoming_snoops_written = incoming_accepted && incoming_snoops.targets != '0;
 
-  // Result register and skid. The skid takes the incoming lane whenever it is empty, so result_ready only
-  // steers the result register.
+  // Result register and skid. rs_ready is set only while they hold at most one lane between them, so the
+  // skid is always empty when a lane arrives.
   lane_t lane_skid;
   logic lane_skid_valid;
   logic result_free;
+  logic [1:0] lanes_next;
 
   assign result_free = !result_valid || result_ready;
+  assign lanes_next = 2'(result_valid) + 2'(lane_skid_valid) + 2'(incoming_accepted)
+                      - 2'(result_valid && result_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,76 +112,86 @@ module sf_result_dispatch
     end
   end
 
-  // Snoop buffer of two entries, the head in entry 0. Grants come back registered, so in the cycle after a
-  // grant the granted targets are masked off, and a head left with none hands the requests to the entry
-  // behind it. This keeps the snoop arbiters out of the buffer's own control.
-  snoop_entry_t entries [2];
-  logic [1:0] entry_valid;
-  logic [CORES-1:0] granted;
-  logic [CORES-1:0] targets_left;
-  logic head_done;
-  logic shift;
-  snoop_entry_t current;
-  logic current_valid;
-  logic incoming_snoops_written;
+  // Snoop queue of two entries. The head leaves when its last targets are sent, and the next head's send
+  // bits are set on the same edge, for each target that has a credit.
+  snoop_entry_t head;
+  snoop_entry_t second;
+  logic head_valid;
+  logic second_valid;
+  logic [CORES-1:0] head_send;
+  logic [CORES-1:0] head_left;
+  logic head_moves;
+  snoop_entry_t head_next;
+  logic head_valid_next;
+  logic second_valid_next;
+  logic [CORES-1:0] credit_ok;
+  logic [CREDIT_W-1:0] credits [CORES];
 
-  assign targets_left = entries[0].targets & ~granted;
-  assign head_done = entry_valid[0] && targets_left == '0;
-  assign shift = head_done || !entry_valid[0];
-  assign incoming_snoops_written = incoming_accepted && incoming_has_snoops;
+  assign head_left = head.targets & ~head_send;
+  assign head_moves = !head_valid || head_left == '0;
 
   always_comb begin
-    if (head_done) begin
-      current = entries[1];
-      current_valid = entry_valid[1];
+    if (!head_moves) begin
+      head_next = head;
+      head_next.targets = head_left;
+      head_valid_next = 1'b1;
+      second_valid_next = second_valid || incoming_snoops_written;
+    end else if (second_valid) begin
+      head_next = second;
+      head_valid_next = 1'b1;
+      second_valid_next = incoming_snoops_written;
     end else begin
-      current = entries[0];
-      current.targets = targets_left;
-      current_valid = entry_valid[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-      granted <= '0;
-    end else begin
-      granted <= snoop_grant;
-      if (shift) begin
-        entry_valid[0] <= entry_valid[1] || incoming_snoops_written;
-        entry_valid[1] <= entry_valid[1] && incoming_snoops_written;
-      end else if (incoming_snoops_written) begin
-        entry_valid[1] <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (shift && entry_valid[1]) begin
-      entries[0] <= entries[1];
-    end else if (shift) begin
-      entries[0] <= incoming_snoops;
-    end else begin
-      entries[0].targets <= targets_left;
-    end
-    if ((shift && entry_valid[1]) || !entry_valid[1]) begin
-      entries[1] <= incoming_snoops;
+      head_next = incoming_snoops;
+      head_valid_next = incoming_snoops_written;
+      second_valid_next = 1'b0;
     end
   end
 
   always_comb begin
     for (int core = 0; core < CORES; core++) begin
-      snoop_request[core] = current_valid && current.targets[core];
-      snoop_data[core].line = current.line;
-      snoop_data[core].state = current.cores[core].state;
-      snoop_data[core].way = current.cores[core].way;
-      snoop_data[core].broadcast = current.broadcast;
-      snoop_data[core].invalidate = current.invalidate;
+      credit_ok[core] = credits[core] != '0 || snoop_returned[core];
     end
   end
 
-  // Slice result taken when the lane and its snoops both have room
-  assign rs_ready = !lane_skid_valid && entry_valid != 2'b11;
-  assign incoming_accepted = rs_valid && rs_ready;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      second_valid <= 1'b0;
+      head_send <= '0;
+      rs_ready <= 1'b0;
+      for (int core = 0; core < CORES; core++) begin
+        credits[core] <= CREDIT_W'(SNOOP_BUFFER);
+      end
+    end else begin
+      head_valid <= head_valid_next;
+      second_valid <= second_valid_next;
+      head_send <= head_next.targets & credit_ok & {CORES{head_valid_next}};
+      rs_ready <= lanes_next < 2'd2 && !(head_valid_next && second_valid_next);
+      for (int core = 0; core < CORES; core++) begin
+        credits[core] <= credits[core]
+                         - CREDIT_W'(head_valid_next && head_next.targets[core] && credit_ok[core])
+                         + CREDIT_W'(snoop_returned[core]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head <= head_next;
+    if (incoming_snoops_written && (!head_moves || second_valid)) begin
+      second <= incoming_snoops;
+    end
+  end
+
+  always_comb begin
+    for (int core = 0; core < CORES; core++) begin
+      snoop_data[core].line = head.line;
+      snoop_data[core].state = head.cores[core].state;
+      snoop_data[core].way = head.cores[core].way;
+      snoop_data[core].broadcast = head.broadcast;
+      snoop_data[core].invalidate = head.invalidate;
+    end
+  end
+
+  assign snoop_send = head_send;
 
 endmodule

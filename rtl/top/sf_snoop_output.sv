@@ -1,39 +1,54 @@
-// Snoop output register of one core, fed round-robin by the four slices
+// Snoop output of one core. The four result dispatches send snoops here from their registers against
+// credits for a small buffer per slice, and the output register takes them round-robin, each slice's
+// buffer head first or, when the buffer is empty, the snoop that arrives in that cycle.
 module sf_snoop_output
   import sf_pkg::*;
-(
+#(
+  parameter int BUFFER = 1
+) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic [SLICES-1:0]     snoop_request,
+  input  logic [SLICES-1:0]     snoop_send,
   input  snoop_t [SLICES-1:0]   snoop_data,
-  output logic [SLICES-1:0]     snoop_grant,
+  output logic [SLICES-1:0]     snoop_returned,
   output logic                  snp_valid,
   input  logic                  snp_ready,
   output logic [SNP_W-1:0]      snp_data
 );
 
-  // Credits count the free places in the output register and its skid, so the arbitration needs nothing
-  // from the core's side but snp_ready, which returns a credit in the cycle a snoop leaves.
-  snoop_t skid_data;
-  logic skid_valid;
-  logic [1:0] credits;
-  logic [SLICES-1:0] arbiter_grant;
-  snoop_t granted_data;
-  logic granted;
   logic output_free;
-  logic drained;
+  logic [SLICES-1:0] candidate;
+  snoop_t [SLICES-1:0] candidate_data;
+  logic [SLICES-1:0] grant;
+  logic [SLICES-1:0] taken;
+  snoop_t selected;
 
-  assign snoop_grant = arbiter_grant & {SLICES{credits != 2'd0}};
-  assign granted = |snoop_grant;
   assign output_free = !snp_valid || snp_ready;
-  assign drained = snp_valid && snp_ready;
+  assign taken = grant & {SLICES{output_free}};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits <= 2'd2;
-    end else begin
-      credits <= credits - 2'(granted) + 2'(drained);
-    end
+  for (genvar slice = 0; slice < SLICES; slice++) begin : slices
+    logic empty;
+    logic [SNP_W-1:0] head;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    sf_fifo #(
+      .DEPTH(BUFFER),
+      .WIDTH(SNP_W)
+    ) buffer (
+      .clk(clk),
+      .rst_n(rst_n),
+      .push(snoop_send[slice] && !(empty && taken[slice])),
+      .push_data(snoop_data[slice]),
+      .pop(taken[slice] && !empty),
+      .head(head),
+      .empty(empty),
+      .full(),
+      .count()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    assign candidate[slice] = !empty || snoop_send[slice];
+    assign candidate_data[slice] = empty ? snoop_data[slice] : snoop_t'(head);
   end
 
   sf_round_robin #(
@@ -41,43 +56,36 @@ module sf_snoop_output
   ) arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(snoop_request),
-    .advance(credits != 2'd0),
-    .grant(arbiter_grant)
+    .request(candidate),
+    .advance(output_free),
+    .grant(grant)
   );
 
   always_comb begin
-    granted_data = '0;
+    selected = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (arbiter_grant[slice]) begin
-        granted_data = granted_data | snoop_data[slice];
+      if (grant[slice]) begin
+        selected = selected | candidate_data[slice];
       end
     end
   end
 
-  // Output register and skid
+  // Output register, and a credit back to the dispatch for every snoop taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snp_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      snoop_returned <= '0;
     end else begin
       if (output_free) begin
-        snp_valid <= skid_valid || granted;
-        skid_valid <= 1'b0;
-      end else if (granted) begin
-        skid_valid <= 1'b1;
+        snp_valid <= |candidate;
       end
+      snoop_returned <= taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_free && skid_valid) begin
-      snp_data <= skid_data;
-    end else if (output_free && granted) begin
-      snp_data <= granted_data;
-    end
-    if (!skid_valid) begin
-      skid_data <= granted_data;
+    if (output_free && |candidate) begin
+      snp_data <= selected;
     end
   end
 

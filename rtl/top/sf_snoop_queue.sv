@@ -1,10 +1,13 @@
 // System snoop queue: 128 entries in two 64x64 macros, kept in order. Words are written from the port
-// register and read ahead into a three-entry output queue, whose head is offered to its slice while that
-// slice has a system credit. A word is read one edge after it was written at the earliest, because the
-// macro gives X for a word read on the edge that writes it.
+// register and read ahead into a three-entry output queue. Its head goes to the send register, which drives
+// the wires to the crossbars, when its slice has a system credit and room in its crossbar buffer. A word is
+// read one edge after it was written at the earliest, because the macro gives X for a word read on the
+// edge that writes it.
 module sf_snoop_queue
   import sf_pkg::*;
-(
+#(
+  parameter int BUFFER = 2
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -14,9 +17,9 @@ module sf_snoop_queue
   output logic                  sys_snp_ready,
   input  logic [SYS_W-1:0]      sys_snp_data,
 
-  output logic [SLICES-1:0]     lookup_request,
-  output lookup_t               lookup_data,
-  input  logic [SLICES-1:0]     lookup_grant,
+  output logic [SLICES-1:0]     lookup_send,
+  output lookup_t               lookup_send_data,
+  input  logic [SLICES-1:0]     lookup_returned,
   input  logic [SLICES-1:0]     credit_valid
 );
 
@@ -25,6 +28,7 @@ module sf_snoop_queue
   localparam int ENTRY_W = LINE_W + 9;
   localparam int AHEAD = 3;
   localparam int CREDIT_W = $clog2(SYSTEM_CREDITS + 1);
+  localparam int BUFFER_W = $clog2(BUFFER + 1);
 
   typedef struct packed {
     line_t line;
@@ -118,10 +122,8 @@ module sf_snoop_queue
   logic [1:0] offer_slice;
   logic pop;
   logic [1:0] fill_index;
-  logic [SLICES-1:0] lookup_granted;
 
   assign read_entry = entry_t'(read_word[read_bank][ENTRY_W-1:0]);
-  assign pop = |lookup_granted;
   assign fill_index = ahead_count - 2'(pop);
 
   always_ff @(posedge clk) begin
@@ -142,67 +144,56 @@ module sf_snoop_queue
     end
   end
 
-  // Credits, one per system slot of each slice. A grant is registered before it takes its credit, so a
-  // slice granted in the last cycle needs a second credit for the next offer.
+  // Credits per slice: system slots, and free places in the crossbar's buffer. A credit that returns in
+  // this cycle can be spent at once.
   logic [CREDIT_W-1:0] credits [SLICES];
-  logic [SLICES-1:0] credit_available;
+  logic [BUFFER_W-1:0] buffer_space [SLICES];
+  logic [SLICES-1:0] credit_ok;
+  logic [SLICES-1:0] buffer_ok;
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (lookup_granted[slice]) begin
-        credit_available[slice] = credits[slice] > CREDIT_W'(1);
-      end else begin
-        credit_available[slice] = credits[slice] != '0;
-      end
+      credit_ok[slice] = credits[slice] != '0 || credit_valid[slice];
+      buffer_ok[slice] = buffer_space[slice] != '0 || lookup_returned[slice];
     end
   end
 
+  // Send register. The head goes when its slice has both credits, and the one behind it is offered in the
+  // next cycle.
+  assign offer = ahead[0];
+  assign offer_valid = ahead_count != '0;
+  assign offer_slice = offer.line[1:0];
+  assign pop = offer_valid && credit_ok[offer_slice] && buffer_ok[offer_slice];
+
+  entry_t send_entry;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lookup_send <= '0;
       for (int slice = 0; slice < SLICES; slice++) begin
         credits[slice] <= CREDIT_W'(SYSTEM_CREDITS);
+        buffer_space[slice] <= BUFFER_W'(BUFFER);
       end
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        if (lookup_granted[slice] && !credit_valid[slice]) begin
-          credits[slice] <= credits[slice] - 1'b1;
-        end else if (credit_valid[slice] && !lookup_granted[slice]) begin
-          credits[slice] <= credits[slice] + 1'b1;
-        end
+        logic sent;
+        sent = pop && offer_slice == 2'(slice);
+        lookup_send[slice] <= sent;
+        credits[slice] <= credits[slice] - CREDIT_W'(sent) + CREDIT_W'(credit_valid[slice]);
+        buffer_space[slice] <= buffer_space[slice] - BUFFER_W'(sent) + BUFFER_W'(lookup_returned[slice]);
       end
     end
   end
 
-  // Offer. The grant comes back registered, and while the head is known to be granted the entry behind it
-  // is offered, so the queue can send one snoop in every cycle.
-  always_comb begin
-    if (pop) begin
-      offer = ahead[1];
-      offer_valid = ahead_count > 2'd1;
-    end else begin
-      offer = ahead[0];
-      offer_valid = ahead_count != '0;
-    end
-  end
-
-  assign offer_slice = offer.line[1:0];
-
-  always_comb begin
-    lookup_request = '0;
-    lookup_request[offer_slice] = offer_valid && credit_available[offer_slice];
-  end
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_granted <= '0;
-    end else begin
-      lookup_granted <= lookup_grant;
+    if (pop) begin
+      send_entry <= offer;
     end
   end
 
-  assign lookup_data.line = offer.line;
-  assign lookup_data.op = offer.invalidate ? LK_SNOOP_INVALIDATE : LK_SNOOP_SHARED;
-  assign lookup_data.id = offer.tag;
-  assign lookup_data.source = SOURCE_SYSTEM;
+  assign lookup_send_data.line = send_entry.line;
+  assign lookup_send_data.op = send_entry.invalidate ? LK_SNOOP_INVALIDATE : LK_SNOOP_SHARED;
+  assign lookup_send_data.id = send_entry.tag;
+  assign lookup_send_data.source = SOURCE_SYSTEM;
 
 endmodule

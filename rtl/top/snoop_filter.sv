@@ -1,8 +1,10 @@
-// Danburite-SF top level: eight core ports, the request crossbar, four slices, result dispatch, the
-// system snoop queue and the AHB-Lite register block. A core request passes the port register and the
-// crossbar register, spends five cycles in its slice, and leaves through the dispatch register and the
-// core's snoop output register, nine cycles in all. Both clock domains reset synchronously from their own
-// synchronizers, and every crossing resets when either domain does.
+// Danburite-SF top level: eight core ports, a request crossbar beside each slice, four slices, result
+// dispatch, the system snoop queue and the AHB-Lite register block. A core request goes from the pins into
+// its port's send register, through the crossbar register, five cycles through its slice, and out through
+// the dispatch register and the core's snoop output register, nine cycles in all. Every signal that runs
+// between the north, south and east strips leaves a register and is flow-controlled by credits, so no
+// handshake makes a round trip across the die in one cycle. Both clock domains reset synchronously from
+// their own synchronizers, and every crossing resets when either domain does.
 module snoop_filter
   import sf_pkg::*;
 (
@@ -95,6 +97,12 @@ module snoop_filter
   output logic                  ahb_hresp,
   output logic [31:0]           ahb_hrdata
 );
+
+  // Buffer depths at the far ends of the long wires, in requests per source
+  localparam int LOOKUP_BUFFER = 1;
+  localparam int UPDATE_BUFFER = 1;
+  localparam int SYSTEM_BUFFER = 2;
+  localparam int SNOOP_BUFFER = 1;
 
   // Resets, each also synchronized into the other domain
   logic core_rst_n;
@@ -248,7 +256,7 @@ module snoop_filter
     .sync_out(filter_enable)
   );
 
-  // Core ports
+  // Core port pins
   logic [CORES-1:0] core_req_valid;
   logic [CORES-1:0] core_req_ready;
   logic [CORES-1:0][REQ_W-1:0] core_req_data;
@@ -312,32 +320,37 @@ module snoop_filter
   assign core_snp_ready[7] = core7_snp_ready;
   assign core7_snp_data = core_snp_data[7];
 
-  logic [CORES-1:0][SLICES-1:0] core_lookup_request;
-  lookup_t [CORES-1:0] core_lookup_data;
-  logic [CORES-1:0][SLICES-1:0] core_lookup_grant;
-  logic [CORES-1:0][SLICES-1:0] core_update_request;
-  update_t [CORES-1:0] core_update_data;
-  logic [CORES-1:0][SLICES-1:0] core_update_grant;
-  logic [CORES-1:0][SLICES-1:0] core_accepted;
+  // Requests to the crossbars, snoops from the dispatches
+  logic [CORES-1:0][SLICES-1:0] lookup_send;
+  lookup_t [CORES-1:0] lookup_send_data;
+  logic [SLICES-1:0][CORES-1:0] lookup_returned;
+  logic [CORES-1:0][SLICES-1:0] update_send;
+  update_t [CORES-1:0] update_send_data;
+  logic [SLICES-1:0][CORES-1:0] update_returned;
   logic [CORES-1:0] credit_wait;
   logic [CORES-1:0] bad_op;
-  logic [SLICES-1:0][CORES-1:0] snoop_request;
+  logic [SLICES-1:0][CORES-1:0] snoop_send;
   snoop_t [SLICES-1:0][CORES-1:0] snoop_data;
-  logic [SLICES-1:0][CORES-1:0] snoop_grant;
+  logic [CORES-1:0][SLICES-1:0] snoop_returned;
 
   for (genvar core = 0; core < CORES; core++) begin : cores
-    logic [SLICES-1:0] port_snoop_request;
+    logic [SLICES-1:0] port_lookup_returned;
+    logic [SLICES-1:0] port_update_returned;
+    logic [SLICES-1:0] port_snoop_send;
     snoop_t [SLICES-1:0] port_snoop_data;
-    logic [SLICES-1:0] port_snoop_grant;
 
-    for (genvar slice = 0; slice < SLICES; slice++) begin : slice_snoops
-      assign port_snoop_request[slice] = snoop_request[slice][core];
+    for (genvar slice = 0; slice < SLICES; slice++) begin : slice_wires
+      assign port_lookup_returned[slice] = lookup_returned[slice][core];
+      assign port_update_returned[slice] = update_returned[slice][core];
+      assign port_snoop_send[slice] = snoop_send[slice][core];
       assign port_snoop_data[slice] = snoop_data[slice][core];
-      assign snoop_grant[slice][core] = port_snoop_grant[slice];
     end
 
     sf_core_port #(
-      .CORE(3'(core))
+      .CORE(3'(core)),
+      .LOOKUP_BUFFER(LOOKUP_BUFFER),
+      .UPDATE_BUFFER(UPDATE_BUFFER),
+      .SNOOP_BUFFER(SNOOP_BUFFER)
     ) port (
       .clk(clk),
       .rst_n(core_rst_n),
@@ -345,18 +358,17 @@ module snoop_filter
       .req_valid(core_req_valid[core]),
       .req_ready(core_req_ready[core]),
       .req_data(core_req_data[core]),
-      .lookup_request(core_lookup_request[core]),
-      .lookup_data(core_lookup_data[core]),
-      .lookup_grant(core_lookup_grant[core]),
-      .update_request(core_update_request[core]),
-      .update_data(core_update_data[core]),
-      .update_grant(core_update_grant[core]),
-      .slice_accepted(core_accepted[core]),
+      .lookup_send(lookup_send[core]),
+      .lookup_send_data(lookup_send_data[core]),
+      .lookup_returned(port_lookup_returned),
+      .update_send(update_send[core]),
+      .update_send_data(update_send_data[core]),
+      .update_returned(port_update_returned),
       .credit_wait(credit_wait[core]),
       .bad_op(bad_op[core]),
-      .snoop_request(port_snoop_request),
+      .snoop_send(port_snoop_send),
       .snoop_data(port_snoop_data),
-      .snoop_grant(port_snoop_grant),
+      .snoop_returned(snoop_returned[core]),
       .snp_valid(core_snp_valid[core]),
       .snp_ready(core_snp_ready[core]),
       .snp_data(core_snp_data[core])
@@ -364,11 +376,13 @@ module snoop_filter
   end
 
   // System snoop queue
-  logic [SLICES-1:0] system_lookup_request;
-  lookup_t system_lookup_data;
-  logic [SLICES-1:0] system_lookup_grant;
+  logic [SLICES-1:0] system_send;
+  lookup_t system_send_data;
+  logic [SLICES-1:0] system_returned;
 
-  sf_snoop_queue snoop_queue (
+  sf_snoop_queue #(
+    .BUFFER(SYSTEM_BUFFER)
+  ) snoop_queue (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -376,46 +390,59 @@ module snoop_filter
     .sys_snp_valid(sys_snp_valid),
     .sys_snp_ready(sys_snp_ready),
     .sys_snp_data(sys_snp_data),
-    .lookup_request(system_lookup_request),
-    .lookup_data(system_lookup_data),
-    .lookup_grant(system_lookup_grant),
+    .lookup_send(system_send),
+    .lookup_send_data(system_send_data),
+    .lookup_returned(system_returned),
     .credit_valid(credit_valid)
   );
 
-  // Request crossbar
+  // Request crossbar of each slice, and its result dispatch
   logic [SLICES-1:0] lookup_accepted;
   logic [SLICES-1:0] update_accepted;
 
-  sf_request_crossbar crossbar (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .core_lookup_request(core_lookup_request),
-    .core_lookup_data(core_lookup_data),
-    .core_lookup_grant(core_lookup_grant),
-    .system_lookup_request(system_lookup_request),
-    .system_lookup_data(system_lookup_data),
-    .system_lookup_grant(system_lookup_grant),
-    .core_update_request(core_update_request),
-    .core_update_data(core_update_data),
-    .core_update_grant(core_update_grant),
-    .core_accepted(core_accepted),
-    .lk_valid(lk_valid),
-    .lk_ready(lk_ready),
-    .lk_data(lk_data),
-    .up_valid(up_valid),
-    .up_ready(up_ready),
-    .up_data(up_data),
-    .lookup_accepted(lookup_accepted),
-    .update_accepted(update_accepted)
-  );
-
-  // Result dispatch
-  for (genvar slice = 0; slice < SLICES; slice++) begin : dispatches
+  for (genvar slice = 0; slice < SLICES; slice++) begin : slices
+    logic [CORES-1:0] slice_lookup_send;
+    logic [CORES-1:0] slice_update_send;
+    logic [CORES-1:0] slice_snoop_returned;
     lane_t lane;
+
+    for (genvar core = 0; core < CORES; core++) begin : core_wires
+      assign slice_lookup_send[core] = lookup_send[core][slice];
+      assign slice_update_send[core] = update_send[core][slice];
+      assign slice_snoop_returned[core] = snoop_returned[core][slice];
+    end
+
+    sf_request_crossbar #(
+      .LOOKUP_BUFFER(LOOKUP_BUFFER),
+      .UPDATE_BUFFER(UPDATE_BUFFER),
+      .SYSTEM_BUFFER(SYSTEM_BUFFER)
+    ) crossbar (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .lookup_send(slice_lookup_send),
+      .lookup_send_data(lookup_send_data),
+      .lookup_returned(lookup_returned[slice]),
+      .system_send(system_send[slice]),
+      .system_send_data(system_send_data),
+      .system_returned(system_returned[slice]),
+      .update_send(slice_update_send),
+      .update_send_data(update_send_data),
+      .update_returned(update_returned[slice]),
+      .lk_valid(lk_valid[slice]),
+      .lk_ready(lk_ready[slice]),
+      .lk_data(lk_data[slice]),
+      .up_valid(up_valid[slice]),
+      .up_ready(up_ready[slice]),
+      .up_data(up_data[slice]),
+      .lookup_accepted(lookup_accepted[slice]),
+      .update_accepted(update_accepted[slice])
+    );
 
     assign result_data[slice*LANE_W +: LANE_W] = lane;
 
-    sf_result_dispatch dispatch (
+    sf_result_dispatch #(
+      .SNOOP_BUFFER(SNOOP_BUFFER)
+    ) dispatch (
       .clk(clk),
       .rst_n(core_rst_n),
       .filter_enable(filter_enable),
@@ -425,9 +452,9 @@ module snoop_filter
       .result_valid(result_valid[slice]),
       .result_ready(result_ready[slice]),
       .result_data(lane),
-      .snoop_request(snoop_request[slice]),
+      .snoop_send(snoop_send[slice]),
       .snoop_data(snoop_data[slice]),
-      .snoop_grant(snoop_grant[slice])
+      .snoop_returned(slice_snoop_returned)
     );
   end
 
