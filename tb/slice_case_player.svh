@@ -1,6 +1,6 @@
 // Cycle-timed stimulus and expected results written by the reference model
 
-  localparam int CASE_DEPTH = 4096;
+  localparam int CASE_DEPTH = 16384;
   localparam int CASE_END = 0;
   localparam int CASE_LOOKUP = 1;
   localparam int CASE_UPDATE = 2;
@@ -8,7 +8,7 @@
   localparam int CASE_RESET = 4;
 
   logic [127:0] case_stimulus [CASE_DEPTH];
-  logic [127:0] case_expected [CASE_DEPTH];
+  logic [159:0] case_expected [CASE_DEPTH];
   bit case_mode;
   bit case_active;
   bit case_ended;
@@ -19,6 +19,10 @@
   lookup_t case_lookups [$];
   update_t case_updates [$];
   bit case_result_ready;
+
+  // Result order that every timing of the reference model agrees on
+  bit case_seen [CASE_DEPTH];
+  int case_frontier;
 
   function automatic void player_setup();
     string stimulus_file;
@@ -31,17 +35,20 @@
     case_origin = NEVER;
     case_end_cycle = NEVER;
     case_result_ready = 1'b1;
+    case_frontier = 0;
     case (test_name)
       "ordering", "pending", "system_queue", "backpressure", "reset": case_mode = 1'b1;
       "workload", "random": case_mode = 1'b0;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    orphans_allowed = case_mode;
     if (!case_mode) begin
       return;
     end
     for (int index = 0; index < CASE_DEPTH; index++) begin
       case_stimulus[index] = '0;
       case_expected[index] = '0;
+      case_seen[index] = 1'b0;
     end
     stimulus_file = {"tests/cases/slice/", test_name, "_stimulus.hex"};
     expected_file = {"tests/cases/slice/", test_name, "_expected.hex"};
@@ -61,10 +68,32 @@
       if (case_expected[index][127:124] == 4'd1 && int'(case_expected[index][123:120]) == phase) begin
         expectation.result = slice_result_t'(case_expected[index][RS_W-1:0]);
         expectation.exact = case_expected[index][112];
+        expectation.index = index;
+        expectation.prefix = int'(case_expected[index][111:98]);
+        expectation.after = int'(case_expected[index][97:84]);
+        expectation.shown = int'(case_expected[index][143:128]) - 1;
         key = key_of(expectation.result.source, expectation.result.id);
         expected_by_key[key].push_back(expectation);
         expectations_left++;
       end
+    end
+  endfunction
+
+  // A result follows the one that the model puts last before it in every timing, and every result that
+  // the model puts before it, up to its prefix, in every timing
+  function automatic void check_case_order(expectation_t expectation);
+    if (expectation.after != 0 && !case_seen[expectation.after - 1]) begin
+      fail($sformatf("source %0d id %0d line %h came before the result it must follow (record %0d)",
+                     expectation.result.source, expectation.result.id, expectation.result.line,
+                     expectation.after - 1));
+    end
+    if (case_frontier < expectation.prefix) begin
+      fail($sformatf("source %0d id %0d line %h came while record %0d, which the model puts before it, is missing",
+                     expectation.result.source, expectation.result.id, expectation.result.line, case_frontier));
+    end
+    case_seen[expectation.index] = 1'b1;
+    while (case_frontier < CASE_DEPTH && case_seen[case_frontier]) begin
+      case_frontier++;
     end
   endfunction
 
@@ -131,6 +160,7 @@
       if (traffic_enabled) begin
         expected_by_key.delete();
         case_mode = 1'b0;
+        orphans_allowed = 1'b0;
         traffic_start();
       end else begin
         finished = 1'b1;

@@ -9,7 +9,7 @@ module slice_tb;
   localparam int READY_AFTER_RESET_MAX = 72;
   localparam int PIPELINE_LATENCY = 5;
   localparam int HISTORY_DEPTH = 64;
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int WATCHDOG_CYCLES = 60000;
 
   // Clock and ports
   real period_ns;
@@ -101,6 +101,9 @@ module slice_tb;
   } entry_t;
 
   entry_t entries_seen [$];
+
+  // The reference model's cases also send updates that retire nothing, as the specification defines them
+  bit orphans_allowed;
 
   // Credits and result port
   longint credit_cycles [$];
@@ -291,13 +294,22 @@ module slice_tb;
           found = 1'b1;
         end
       end
-      if (!found) begin
+      if (!found && !orphans_allowed) begin
         fail($sformatf("update op %0d core %0d line %h finds no open entry to retire", update.op, update.core,
                        update.line));
       end
     end
-    while (entries_seen.size() > 0 && entries_seen[0].retired != NEVER && entries_seen[0].retired + 4096 < cycle) begin
-      void'(entries_seen.pop_front());
+    prune_entries();
+  endfunction
+
+  // An entry that retired before the oldest lookup in flight was accepted can block no compare
+  function automatic void prune_entries();
+    longint oldest;
+    oldest = flight_order.size() > 0 ? flight[flight_order[0]].accepted : cycle;
+    for (int index = entries_seen.size() - 1; index >= 0; index--) begin
+      if (entries_seen[index].retired != NEVER && entries_seen[index].retired + 2 < oldest) begin
+        entries_seen.delete(index);
+      end
     end
   endfunction
 
@@ -347,6 +359,10 @@ module slice_tb;
   typedef struct {
     slice_result_t result;
     bit exact;
+    int index;
+    int after;
+    int prefix;
+    int shown;
   } expectation_t;
 
   expectation_t expected_by_key [int][$];
@@ -488,6 +504,11 @@ module slice_tb;
         fail($sformatf("source %0d id %0d: result after %0d cycles, reference model gives %0d", result.source,
                        result.id, cycle - record.accepted, PIPELINE_LATENCY));
       end
+      if (expectation.shown >= 0 && cycle - case_origin != longint'(expectation.shown)) begin
+        fail($sformatf("source %0d id %0d line %h: result in case cycle %0d, reference model gives %0d",
+                       result.source, result.id, result.line, cycle - case_origin, expectation.shown));
+      end
+      check_case_order(expectation);
     end else if (case_mode) begin
       fail($sformatf("source %0d id %0d: result that the reference model does not give", result.source, result.id));
     end

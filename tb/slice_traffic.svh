@@ -214,6 +214,13 @@
     entry.update.line = line;
     entry.update.dirty = dirty;
     entry.update.state = state_t'(state);
+
+    // Fields that the op does not use carry noise, which the slice must ignore
+    if (op == UP_EVICT) begin
+      entry.update.state = state_t'(random_below(4));
+    end else begin
+      entry.update.dirty = 1'(random_below(2));
+    end
     entry.update.way = 2'(way);
     entry.update.op = op;
     entry.update.core = 3'(core);
@@ -392,8 +399,8 @@
         if (!update_offered && evict_done_queue[core][index].evict_accepted
             && evict_done_queue[core][index].due <= cycle) begin
           up_data.line = evict_done_queue[core][index].line;
-          up_data.dirty = 1'b0;
-          up_data.state = STATE_I;
+          up_data.dirty = 1'(random_below(2));
+          up_data.state = state_t'(random_below(4));
           up_data.way = evict_done_queue[core][index].way;
           up_data.op = UP_EVICT_DONE;
           up_data.core = 3'(core);

@@ -3,8 +3,10 @@
 A lookup accepted at the lk_ pins in cycle M is in the input register in M+1, in stage A in M+2, compares in
 stage B in M+3 and reaches rs_ in M+5 when nothing holds it. An update accepted in cycle N sits in the update
 register in N+1 and changes the table at the end of N+1. Where the specification leaves the timing to the
-design (how soon a woken slot is replayed, the result-queue depth, the depth of the input stage), Timing
-selects one choice, and the case generator keeps only outcomes that every choice gives.
+design (how soon a woken slot or a new system head is replayed, the result-queue depth, the depth of the
+input stage), Timing selects one choice, and the case generator keeps only outcomes that every choice gives.
+A system head whose replay is in flight keeps its slot, and counts as an older waiting slot and as an
+occupied queue, up to the end of the cycle in which the replay passes stage B.
 """
 
 from dataclasses import dataclass, field
@@ -21,6 +23,7 @@ class Timing:
     wake_delay: int = 1
     queue_depth: int = 8
     input_depth: int = 2
+    arrival_delay: int = 1
 
 
 @dataclass
@@ -71,6 +74,7 @@ class SliceModel:
         self.head_woken = False
         self.head_eligible = 0
         self.head_in_flight = False
+        self.head_leaving = None
         self.input_fifo = []
         self.stage_a = None
         self.stage_b = None
@@ -81,6 +85,7 @@ class SliceModel:
         self.credits = []
         self.in_flight = {}
         self.system_outstanding = 0
+        self.orphans = []
 
     # Table as stage A sees it: the update register's retirement counts as done and its new entry as present
     def entry_on_line(self, line):
@@ -106,10 +111,11 @@ class SliceModel:
         for position, flight in enumerate(self.system_queue):
             if flight is own or flight.lookup.line != line:
                 continue
-            if position == 0 and self.head_in_flight:
-                continue
             if (self.head_age if position == 0 else flight.age) < age:
                 return True
+        if self.head_leaving is not None and self.head_leaving[0] is not own:
+            leaving, leaving_age = self.head_leaving
+            return leaving.lookup.line == line and leaving_age < age
         return False
 
     def wait_core(self, flight, woken, cycle):
@@ -121,10 +127,10 @@ class SliceModel:
         slot.eligible = cycle + 1 + self.timing.wake_delay
         slot.in_flight = False
 
-    def make_head_wait(self, woken, cycle):
+    def make_head_wait(self, woken, cycle, arrival=False):
         self.head_in_flight = False
         self.head_woken = woken
-        self.head_eligible = cycle + 1 + self.timing.wake_delay
+        self.head_eligible = cycle + 1 + self.timing.wake_delay + (self.timing.arrival_delay if arrival else 0)
 
     # Stage A
     def stage_a_step(self, cycle, system_sent_back):
@@ -141,15 +147,20 @@ class SliceModel:
                 if self.system_queue or system_sent_back:
                     self.system_queue.append(flight)
                     return None
+                if self.head_leaving is not None:
+                    self.system_queue.append(flight)
+                    self.head_age = cycle
+                    self.make_head_wait(True, cycle, arrival=True)
+                    return None
                 if self.entry_on_line(lookup.line):
                     self.system_queue.append(flight)
                     self.head_age = cycle
-                    self.make_head_wait(False, cycle)
+                    self.make_head_wait(False, cycle, arrival=True)
                     return None
                 if self.older_waiter_on_line(lookup.line, flight.age, flight):
                     self.system_queue.append(flight)
                     self.head_age = cycle
-                    self.make_head_wait(True, cycle)
+                    self.make_head_wait(True, cycle, arrival=True)
                     return None
                 return flight
             if self.entry_on_line(lookup.line):
@@ -191,7 +202,7 @@ class SliceModel:
                 if not flight.replay:
                     self.system_queue.insert(0, flight)
                     self.head_age = cycle
-                self.make_head_wait(False, cycle)
+                self.make_head_wait(False, cycle, arrival=not flight.replay)
                 return None, True
             self.wait_core(flight, False, cycle)
             return None, False
@@ -199,10 +210,10 @@ class SliceModel:
         if lookup.source == SOURCE_SYSTEM:
             self.credits.append(cycle + 1)
             if flight.replay:
-                self.system_queue.pop(0)
+                self.head_leaving = (self.system_queue.pop(0), self.head_age)
                 if self.system_queue:
                     self.head_age = cycle
-                    self.make_head_wait(True, cycle)
+                    self.make_head_wait(True, cycle, arrival=True)
                 else:
                     self.head_in_flight = False
         return (flight, result, cycle), False
@@ -221,7 +232,8 @@ class SliceModel:
                     retired = True
                     break
             if not retired:
-                raise ContractError(f"update op {update.op} of core {update.core} in cycle {cycle - 1} retires no entry")
+                # Outside the contracts, but specified: a FILL still writes its tag word, an EVICT_DONE does nothing
+                self.orphans.append((cycle - 1, update))
         if update.op == UP_EVICT and update.dirty == 1:
             free = [index for index, slot in enumerate(self.slots[update.core]) if slot is None]
             if not free:
@@ -284,6 +296,7 @@ class SliceModel:
                 del self.in_flight[outcome.result.key]
 
         # Pipeline
+        self.head_leaving = None
         written = None
         if self.stage_c is not None:
             flight, result, compared = self.stage_c
