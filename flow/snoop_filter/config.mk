@@ -30,16 +30,27 @@ export GDS_ALLOW_EMPTY = fake.*
 # Cells kept out of repair, as in the slice
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Floorplan: a fixed outline of 285.12 x 278.64 um
+# Floorplan: a fixed outline of 291.168 x 307.26 um
 #
-# North to south: a 15.12 um strip for core ports 0 to 3, slices 0 and 1, a 10.8 um channel, slices 2 and
-# 3, and a 15.12 um strip for core ports 4 to 7. West to east: a 10.8 um margin, slices 0 and 2, a 10.8 um
-# channel, slices 1 and 3, and a 43.2 um strip for the snoop queue, dispatch and registers.
-export DIE_AREA = 0 0 285.12 278.64
-export CORE_AREA = 1.08 1.08 284.04 277.56
-export TOP_WEST_MARGIN = 10.8
+# West to east: the core's 1.08 um edge and the 1.08 um halo, slices 0 and 2 (125.712 um), a 10.8 um
+# channel, slices 1 and 3, and the east strip, 291.168 um in all. The east strip is the halo, a 10.8 um
+# band of queue logic beside the snoop queue RAMs, their halo, the 8.36 um RAMs, 4.32 um for the port
+# wires past them and the core's edge. That is 26.72 um, or 26.784 um on the site grid.
+#
+# North to south: a 29.43 um strip, slices 0 and 1 (118.8 um), the channel, slices 2 and 3, and a
+# 29.43 um strip, 307.26 um in all. Fences are filled to TOP_FENCE_DENSITY. A core port with its snoop
+# output takes about 440 um2 of cells over 60.4 um of width, or 54 rows (14.58 um), and a crossbar about
+# 570 um2 over 97.2 um, or 44 rows (11.88 um). With the core's edge, three free rows and the slices' halo
+# that makes 29.43 um. At a density of 0.6 the strip closes at 24.84 um, but a trial global route then
+# overflows all along the strips, where the snoops and results run from the east strip.
+export DIE_AREA = 0 0 291.168 307.26
+export CORE_AREA = 1.08 1.08 290.088 306.18
+export TOP_WEST_MARGIN = 2.16
 export TOP_CHANNEL = 10.8
-export TOP_STRIP = 15.12
+export TOP_STRIP = 29.43
+export TOP_FENCE_DENSITY = 0.5
+export TOP_CROSSBAR_WIDTH = 97.2
+export TOP_FENCE_GAP = 5.4
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08

@@ -13,7 +13,7 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_liberty $build/slice/filter_slice_slow.lib
-read_db $build/results/asap7/snoop_filter/base/3_place.odb
+read_db $build/results/asap7/snoop_filter/base/3_6_place_repaired.odb
 read_sdc $root/constraints/snoop_filter/func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
@@ -28,6 +28,33 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
 report_checks -path_delay max -group_path_count 400 -format end > $reports/setup_ends.txt
 report_checks -path_delay min -group_path_count 10 > $reports/hold_paths.txt
 check_setup -verbose > $reports/check_setup.txt
+
+# Failing endpoints by unit
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end \
+  > $reports/setup_failing.txt
+set units [dict create]
+set file [open $reports/setup_failing.txt]
+while {[gets $file line] >= 0} {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> endpoint]} continue
+  set endpoint [string map {\\ ""} $endpoint]
+  switch -regexp -matchvar match -- $endpoint {
+    {^slices\[\d\]\.(crossbar|dispatch)\.} {set unit "[lindex $match 1]"}
+    {^cores\[\d\]\.port\.snoop_output\.} {set unit "snoop output"}
+    {^cores\[\d\]\.port\.} {set unit "core port"}
+    {^(snoop_queue|register_block|core_registers)\.} {set unit [lindex $match 1]}
+    {^slice_\d/} {set unit "slice pins"}
+    {^[^./]+$} {set unit "output ports"}
+    default {set unit other}
+  }
+  dict incr units $unit
+}
+close $file
+set file [open $reports/setup_failing_units.txt w]
+dict for {unit count} $units {
+  puts $file [format "%-16s %5d" $unit $count]
+}
+puts $file [format "%-16s %5d" all [tcl::mathop::+ 0 {*}[dict values $units]]]
+close $file
 
 # Size
 report_design_area > $reports/area.txt
