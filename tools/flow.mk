@@ -8,6 +8,17 @@ PICTURE ?= openroad
 export QT_QPA_PLATFORM = offscreen
 NUM_CORES ?= 4
 
+# Content stamps. A stamp holds one hash of its inputs' names and contents and is rewritten only when
+# that hash changes, so the stages that depend on it run again after a real change of an input and never
+# after a mere touch. FORCE takes the hash on every run, and make then judges the stamp by its date.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@cd $(PROJECT_ROOT) && sha256sum $(patsubst $(PROJECT_ROOT)/%,%,$(sort $(filter-out FORCE,$^))) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+FORCE:
+
 # Slice
 SLICE_BUILD = $(PROJECT_ROOT)/build/flow_slice
 SLICE_CONFIG = $(PROJECT_ROOT)/flow/filter_slice/config.mk
@@ -17,13 +28,32 @@ SLICE_NETLIST = $(SLICE_BUILD)/synth/filter_slice.v
 SLICE_RTL ?= $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv)
 SLICE_SOURCES = $(PROJECT_ROOT)/rtl/sf_pkg.sv $(wildcard $(PROJECT_ROOT)/rtl/lib/sf_*.sv) $(SLICE_RTL)
 SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/filter_slice/base
+# Every input of the layout stamp is named to the flow's own make as old (-o), so that a mere touch of a
+# script or view reruns no stage.
 SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_BUILD) \
 	OPENROAD_EXE=$(LAYOUT) SYNTH_NETLIST_FILES=$(SLICE_NETLIST) NUM_CORES=$(NUM_CORES) \
-	-o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+	-o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(SLICE_LAYOUT_INPUTS))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-placed-def slice-picture slice-placed-timing slice-early
+.PHONY: slice-synth slice-floorplan slice-place slice-placed-def slice-picture slice-placed-timing slice-early \
+	slice-cts slice-grt slice-route slice-final slice-gds slice-routed-def slice-check-routed slice-routed-timing \
+	slice-views slice-clean-floorplan slice-clean-cts slice-clean-route slice-clean-final
 
-$(SLICE_NETLIST): $(SLICE_SOURCES) $(SLICE_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+# Stamps of the slice: synthesis, and every layout stage. The scripts that only read a finished stage
+# are left out of the layout stamp.
+SLICE_SYNTH_STAMP = $(SLICE_BUILD)/stamps/synthesis.sha256
+SLICE_LAYOUT_STAMP = $(SLICE_BUILD)/stamps/layout.sha256
+SLICE_READERS = picture.tcl placed_timing.tcl write_placed_def.tcl write_routed_def.tcl routed_timing.tcl
+SLICE_LAYOUT_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(SLICE_NETLIST) \
+	$(filter-out $(addprefix $(PROJECT_ROOT)/flow/filter_slice/,$(SLICE_READERS)), \
+	  $(wildcard $(PROJECT_ROOT)/flow/filter_slice/*.tcl $(PROJECT_ROOT)/flow/filter_slice/*.sdc))
+
+$(SLICE_SYNTH_STAMP): $(SLICE_SOURCES) $(SLICE_SDC) $(PROJECT_ROOT)/tools/synth.tcl FORCE
+	$(content_stamp)
+
+$(SLICE_LAYOUT_STAMP): $(SLICE_LAYOUT_INPUTS) FORCE
+	$(content_stamp)
+
+$(SLICE_NETLIST): $(SLICE_SYNTH_STAMP)
 	mkdir -p $(dir $@)
 	$(SYNTHESIS) $(PROJECT_ROOT)/tools/synth.tcl filter_slice $(SLICE_SDC) $@ $(SLICE_SOURCES) \
 	  > $(SLICE_BUILD)/synth/filter_slice.log 2>&1 || (tail -30 $(SLICE_BUILD)/synth/filter_slice.log; false)
@@ -31,8 +61,8 @@ $(SLICE_NETLIST): $(SLICE_SOURCES) $(SLICE_SDC) $(PROJECT_ROOT)/tools/synth.tcl
 slice-synth: $(SLICE_NETLIST)
 
 # The stock synthesis step is skipped: its inputs are put in place and named as made (-o), so every
-# later stage is cleared when the netlist changes.
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_LAYOUT_SDC) $(SLICE_SDC)
+# later stage is cleared when the layout stamp changes.
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_LAYOUT_STAMP)
 	rm -rf $(SLICE_RESULTS)
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $@
@@ -58,3 +88,74 @@ slice-placed-timing:
 
 slice-early:
 	cd $(PROJECT_ROOT) && signoff run build/flow_slice/filter_slice.toml --early build/flow_slice/placed.def
+
+# Clock tree to GDS. Each stage starts from the database of the one before and leaves its own. The
+# flow's make does not see a change of a hook script: clear from the stage that changed first.
+slice-cts:
+	$(SLICE_ORFS) cts
+
+slice-grt:
+	$(SLICE_ORFS) grt
+
+slice-route:
+	$(SLICE_ORFS) route
+
+slice-final:
+	$(SLICE_ORFS) finish
+
+slice-gds:
+	$(SLICE_ORFS) gds
+
+slice-clean-floorplan:
+	$(SLICE_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
+
+slice-clean-cts:
+	$(SLICE_ORFS) clean_cts clean_route clean_finish
+
+slice-clean-route:
+	$(SLICE_ORFS) clean_route clean_finish
+
+slice-clean-final:
+	$(SLICE_ORFS) clean_finish
+
+# Routed slice as DEF for sign-off and the views, with the M6 bands kept as obstructions. It is written
+# from the final database, before any extraction.
+SLICE_ROUTED_DEF = $(SLICE_BUILD)/routed.def
+
+slice-routed-def:
+	SLICE_FINAL_DB=$(SLICE_RESULTS)/6_final.odb SLICE_ROUTED_DEF=$(SLICE_ROUTED_DEF) \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/filter_slice/write_routed_def.tcl \
+	  > $(SLICE_BUILD)/reports/routed_def.log 2>&1 || (tail -20 $(SLICE_BUILD)/reports/routed_def.log; false)
+
+# Floorplan and scan targets again on the routed slice, with its M6 wires held out of the bands
+slice-check-routed:
+	python3 $(PROJECT_ROOT)/flow/check_floorplan.py --level filter_slice --config $(SLICE_CONFIG) \
+	  --def $(SLICE_ROUTED_DEF)
+
+# Each mode and corner in a session of its own
+slice-routed-timing:
+	for mode in func shift; do for corner in slow fast; do \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner SLICE_FINAL_DB=$(SLICE_RESULTS)/6_final.odb \
+	    SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	    $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/filter_slice/routed_timing.tcl \
+	    > $(SLICE_BUILD)/reports/routed_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+
+# Hand-off views of the routed slice: the abstract, and one timing view per corner, each corner in a
+# session of its own, from the functional constraints without their driving cells
+SLICE_HANDOFF = $(SLICE_BUILD)/views
+SLICE_HANDOFF_SDC = $(SLICE_HANDOFF)/filter_slice_views.sdc
+SLICE_VIEW_SCRIPTS = $(PROJECT_ROOT)/flow/snoop_filter
+
+slice-views:
+	mkdir -p $(SLICE_HANDOFF)
+	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_HANDOFF_SDC)
+	SLICE_SOURCE_DEF=$(SLICE_ROUTED_DEF) SLICE_LEF=$(SLICE_HANDOFF)/filter_slice.lef \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(SLICE_VIEW_SCRIPTS)/slice_abstract.tcl \
+	  > $(SLICE_HANDOFF)/abstract.log 2>&1 || (tail -20 $(SLICE_HANDOFF)/abstract.log; false)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner SLICE_SOURCE_DEF=$(SLICE_ROUTED_DEF) SLICE_VIEW_SDC=$(SLICE_HANDOFF_SDC) \
+	    SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef SLICE_LIB=$(SLICE_HANDOFF)/filter_slice_$$corner.lib \
+	    $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(SLICE_VIEW_SCRIPTS)/slice_timing_view.tcl \
+	    > $(SLICE_HANDOFF)/view_$$corner.log 2>&1 || { tail -20 $(SLICE_HANDOFF)/view_$$corner.log; exit 1; }; \
+	done

@@ -25,14 +25,38 @@ SLICE_LIB_SLOW = $(SLICE_VIEWS)/filter_slice_slow.lib
 SLICE_LIB_FAST = $(SLICE_VIEWS)/filter_slice_fast.lib
 SLICE_VIEW_SDC = $(SLICE_VIEWS)/filter_slice_views.sdc
 
+# As for the slice, every input of the layout stamp is named to the flow's own make as old (-o).
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
 	OPENROAD_EXE=$(LAYOUT) SYNTH_NETLIST_FILES=$(TOP_NETLIST) NUM_CORES=$(NUM_CORES) \
-	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(TOP_LAYOUT_INPUTS))
 
-.PHONY: top-synth top-slice-views top-floorplan top-place top-placed-def top-picture top-placed-timing \
-	top-check-floorplan slice-check-floorplan top-clean-layout
+.PHONY: top-synth top-slice-views top-floorplan top-place top-place-repair top-placed-def top-picture \
+	top-placed-timing top-check-floorplan slice-check-floorplan top-clean-layout
 
-$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+# Stamps of the top: synthesis, the flow's layout stages, and the repair after placement. The layout
+# stamp takes every script that the flow's settings name, the constraints, the netlist and the slice's
+# views. The scripts that only read a finished stage, or make the slice's views, are left out.
+TOP_SYNTH_STAMP = $(TOP_BUILD)/stamps/synthesis.sha256
+TOP_LAYOUT_STAMP = $(TOP_BUILD)/stamps/layout.sha256
+TOP_REPAIR_STAMP = $(TOP_BUILD)/stamps/repair.sha256
+TOP_OUTSIDE_LAYOUT = picture.tcl placed_timing.tcl write_placed_def.tcl slice_abstract.tcl \
+	slice_timing_view.tcl place_repair.tcl
+TOP_LAYOUT_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+	$(PROJECT_ROOT)/flow/filter_slice/scan_swap.tcl \
+	$(filter-out $(addprefix $(TOP_FLOW_DIR)/,$(TOP_OUTSIDE_LAYOUT)),$(wildcard $(TOP_FLOW_DIR)/*.tcl))
+TOP_PLACED = $(TOP_RESULTS)/3_place.odb
+TOP_REPAIRED = $(TOP_RESULTS)/3_6_place_repaired.odb
+
+$(TOP_SYNTH_STAMP): $(TOP_SOURCES) $(TOP_SDC) $(PROJECT_ROOT)/tools/synth.tcl FORCE
+	$(content_stamp)
+
+$(TOP_LAYOUT_STAMP): $(TOP_LAYOUT_INPUTS) FORCE
+	$(content_stamp)
+
+$(TOP_REPAIR_STAMP): $(TOP_FLOW_DIR)/place_repair.tcl FORCE
+	$(content_stamp)
+
+$(TOP_NETLIST): $(TOP_SYNTH_STAMP)
 	mkdir -p $(dir $@)
 	$(SYNTHESIS) $(PROJECT_ROOT)/tools/synth.tcl snoop_filter $(TOP_SDC) $@ $(TOP_SOURCES) \
 	  > $(TOP_BUILD)/synth/snoop_filter.log 2>&1 || (tail -30 $(TOP_BUILD)/synth/snoop_filter.log; false)
@@ -61,24 +85,37 @@ $(SLICE_VIEWS)/filter_slice_%.lib: $(SLICE_DEF) $(SLICE_VIEW_SDC) $(TOP_FLOW_DIR
 
 top-slice-views: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 
-# The stock synthesis step is skipped, as for the slice.
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+# The stock synthesis step is skipped, as for the slice. A new layout stamp clears every stage.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_LAYOUT_STAMP)
 	rm -rf $(TOP_RESULTS)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $@
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
-top-floorplan: $(TOP_RESULTS)/1_2_yosys.v top-slice-views
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_ORFS) floorplan
 
-top-place: $(TOP_RESULTS)/1_2_yosys.v top-slice-views
+# The flow's own make decides what to run, and the database keeps its date when nothing ran.
+$(TOP_PLACED): $(TOP_RESULTS)/1_2_yosys.v FORCE
 	$(TOP_ORFS) place
 
-# The flow's make does not see a change of the layout scripts: clear the stages before a new run.
+top-place: $(TOP_PLACED)
+
+# Timing repair after placement, a stage of the project's own with its own database
+$(TOP_REPAIRED): $(TOP_PLACED) $(TOP_REPAIR_STAMP)
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repaired \
+	  > $(TOP_BUILD)/place_repair.log 2>&1 || (tail -20 $(TOP_BUILD)/place_repair.log; false)
+	test -f $@
+
+top-place-repair: $(TOP_REPAIRED)
+
+# Clears every layout stage by hand, which a changed input already does through the stamps
 top-clean-layout:
 	$(TOP_ORFS) clean_floorplan clean_place
+	rm -f $(TOP_REPAIRED) $(TOP_LAYOUT_STAMP) $(TOP_REPAIR_STAMP)
 
-# These read what top-place left, and never start it themselves.
+# These read what top-place-repair left, and never start it themselves.
 top-placed-def:
 	$(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(TOP_FLOW_DIR)/write_placed_def.tcl
 
