@@ -129,3 +129,47 @@ that of a trial global route. Utilization counts cells, taps and macros over the
      - n/a
      - 75.1% with slices
      - `top placement <top_placement.rst>`_
+   * - top-p5
+     - top
+     - draft
+     - placement + repair
+     - -1,124.2
+     - -186,263
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top fences <top_fences.rst>`_
+   * - top-p8
+     - top
+     - draft
+     - placement + repair
+     - +30.8
+     - 0
+     - n/a
+     - 14.5% of the die over 100%
+     - n/a
+     - 79.8%
+     - `top fences <top_fences.rst>`_
+   * - top-p9
+     - top
+     - draft
+     - placement + repair
+     - -95.3
+     - -1,106
+     - n/a
+     - 10.3%
+     - n/a
+     - 77%
+     - `top fences <top_fences.rst>`_
+   * - top-p10
+     - top
+     - see top_fences
+     - placement + repair
+     - +26.3
+     - 0
+     - +7.5
+     - 10.5%, peak 161%
+     - n/a
+     - 77.5% of 291.168 x 307.26 um
+     - `top fences <top_fences.rst>`_
