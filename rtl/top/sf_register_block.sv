@@ -55,16 +55,18 @@ module sf_register_block
   logic filter_active;
   logic acknowledge_seen;
 
+  // The two status bits are levels, not a handshake, so a fabric reset alone leaves their synchronizers
+  // running and STATUS is right from the first transfer after it.
   sf_sync core_ready_synchronizer (
     .clk(clk),
-    .rst_n(crossing_rst_n),
+    .rst_n(core_reset_n),
     .async_in(core_ready_async),
     .sync_out(core_ready_sync)
   );
 
   sf_sync filter_active_synchronizer (
     .clk(clk),
-    .rst_n(crossing_rst_n),
+    .rst_n(core_reset_n),
     .async_in(filter_active_async),
     .sync_out(filter_active)
   );
@@ -126,32 +128,60 @@ module sf_register_block
     endcase
   end
 
+  // The synchronized reset is still low at the first two edges after fabric_rst_n rises, so an address
+  // phase is taken in reset too. A fabric-domain transfer is then served as usual. A core-domain one ends
+  // with ERROR, because the crossing is still in reset, and error_taken carries its second cycle. It is
+  // made from the inputs alone, not from phase, so that phase has a known value after two edges of reset
+  // even from an unknown start. The master keeps HTRANS at IDLE while fabric_rst_n is low, so nothing else
+  // is taken.
+  phase_t reset_phase;
+  logic error_taken;
+
+  always_ff @(posedge clk) begin
+    error_taken <= !rst_n && address_phase && core_word;
+  end
+
+  always_comb begin
+    if (error_taken) begin
+      reset_phase = PHASE_ERROR_SECOND;
+    end else if (!address_phase) begin
+      reset_phase = PHASE_IDLE;
+    end else if (core_word) begin
+      reset_phase = PHASE_ERROR_FIRST;
+    end else begin
+      reset_phase = PHASE_LOCAL;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= PHASE_IDLE;
+      phase <= reset_phase;
     end else begin
       phase <= next_phase;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      data_word <= '0;
-      data_write <= 1'b0;
-      data_known <= 1'b0;
-    end else if (ahb_hreadyout && address_phase) begin
+    if (ahb_hreadyout && address_phase) begin
       data_word <= ahb_address_word[3:0];
       data_write <= ahb_hwrite;
       data_known <= local_word;
+    end else if (!rst_n) begin
+      data_word <= '0;
+      data_write <= 1'b0;
+      data_known <= 1'b0;
     end
   end
 
-  // Control register, also cleared by a core-domain reset
+  // Control register, also cleared by a core-domain reset. A write taken at the first edge after the
+  // fabric reset lands while the synchronized reset is still low, so it wins over that reset.
   always_ff @(posedge clk) begin
-    if (!rst_n || !core_reset_n) begin
+    if (!core_reset_n) begin
       filter_enable <= 1'b0;
     end else if (phase == PHASE_LOCAL && data_write && data_known && data_word == WORD_CONTROL) begin
       filter_enable <= ahb_hwdata[0];
+    end else if (!rst_n) begin
+      filter_enable <= 1'b0;
     end
   end
 

@@ -22,6 +22,7 @@ module sf_request_crossbar
   input  logic                  system_send,
   input  lookup_t               system_send_data,
   output logic                  system_returned,
+  input  logic                  system_backlog,
   input  logic [CORES-1:0]      update_send,
   input  update_t [CORES-1:0]   update_send_data,
   output logic [CORES-1:0]      update_returned,
@@ -162,8 +163,19 @@ module sf_request_crossbar
   assign lookup_candidate[CORES] = !system_empty || system_send;
   assign lookup_candidate_data[CORES] = system_empty ? system_send_data : buffered_system;
 
-  // Lookup arbiter and register
+  // Lookup arbiter and register. While the snoop queue holds a backlog for this slice, a system snoop
+  // wins over the cores, so that no slice's ring fills and holds up the system port for the others. After
+  // CORES such wins in a row the round-robin choice is taken once, so the cores still get one cycle in
+  // nine.
+  localparam int STREAK_W = $clog2(CORES + 1);
+
   lookup_t lookup_selected;
+  logic [SOURCES-1:0] fair_grant;
+  logic system_first;
+  logic [STREAK_W-1:0] system_streak;
+
+  assign system_first = system_backlog && lookup_candidate[CORES] && system_streak != STREAK_W'(CORES);
+  assign lookup_grant = system_first ? {1'b1, {CORES{1'b0}}} : fair_grant;
 
   sf_round_robin #(
     .WIDTH(SOURCES)
@@ -171,9 +183,19 @@ module sf_request_crossbar
     .clk(clk),
     .rst_n(rst_n),
     .request(lookup_candidate),
-    .advance(lookup_load),
-    .grant(lookup_grant)
+    .advance(lookup_load && !system_first),
+    .grant(fair_grant)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      system_streak <= '0;
+    end else if (lookup_load && system_first) begin
+      system_streak <= system_streak + 1'b1;
+    end else if (lookup_load) begin
+      system_streak <= '0;
+    end
+  end
 
   always_comb begin
     lookup_selected = '0;

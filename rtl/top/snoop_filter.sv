@@ -101,7 +101,7 @@ module snoop_filter
   // Buffer depths at the far ends of the long wires, in requests per source
   localparam int LOOKUP_BUFFER = 1;
   localparam int UPDATE_BUFFER = 1;
-  localparam int SYSTEM_BUFFER = 2;
+  localparam int SYSTEM_BUFFER = 3;
   localparam int SNOOP_BUFFER = 1;
 
   // Resets, each also synchronized into the other domain
@@ -377,8 +377,9 @@ module snoop_filter
 
   // System snoop queue
   logic [SLICES-1:0] system_send;
-  lookup_t system_send_data;
+  lookup_t [1:0] system_send_data;
   logic [SLICES-1:0] system_returned;
+  logic [SLICES-1:0] system_backlog;
 
   sf_snoop_queue #(
     .BUFFER(SYSTEM_BUFFER)
@@ -393,6 +394,7 @@ module snoop_filter
     .lookup_send(system_send),
     .lookup_send_data(system_send_data),
     .lookup_returned(system_returned),
+    .backlog(system_backlog),
     .credit_valid(credit_valid)
   );
 
@@ -423,8 +425,9 @@ module snoop_filter
       .lookup_send_data(lookup_send_data),
       .lookup_returned(lookup_returned[slice]),
       .system_send(system_send[slice]),
-      .system_send_data(system_send_data),
+      .system_send_data(system_send_data[slice / 2]),
       .system_returned(system_returned[slice]),
+      .system_backlog(system_backlog[slice]),
       .update_send(slice_update_send),
       .update_send_data(update_send_data),
       .update_returned(update_returned[slice]),
