@@ -372,7 +372,11 @@ set centre [pin_middle [top_pins {^ahb_}] y]
 set height [fence_height [dict get $cell_area registers] $east_width $density $row_height]
 dict set boxes registers [list $east_x0 [expr {$centre - $height / 2.0}] $core_right [expr {$centre + $height / 2.0}]]
 
-dict set boxes snoop_queue [list $east_x0 $ram_bottom [expr {$ram_x - $halo}] $ram_top]
+# The queue's logic sits beside its RAMs, and grows above and below them when it needs more rows
+set queue_width [expr {$ram_x - $halo - $east_x0}]
+set height [expr {max($ram_top - $ram_bottom, [fence_height [dict get $cell_area snoop_queue] $queue_width $density $row_height])}]
+set centre [expr {($ram_top + $ram_bottom) / 2.0}]
+dict set boxes snoop_queue [list $east_x0 [expr {$centre - $height / 2.0}] [expr {$ram_x - $halo}] [expr {$centre + $height / 2.0}]]
 
 # Fences. Boxes snap outward to the sites and rows. One that holds less than its cells over the density,
 # or overlaps another, fails here rather than in the placer.
