@@ -2,19 +2,29 @@
 Design review
 =============
 
-This table keeps every fault that the two reviews of the Danburite-SF plan
-found before design work, with the failing case, its severity, the fix that
-the plan and specification now carry, and the test or run that covers it. R1
-to R13 come from the first review and S1 to S6 from the second.
+This table keeps every fault found in the Danburite-SF plan, with the failing
+case, its severity, the fix and its state, and the tests or runs that cover
+it. R1 to R13 come from the first review of the plan and S1 to S6 from the
+second, both made before design work. P1 to P9 are faults that the project's
+own runs, benches and models found since. A test named in the last column is
+one that exists and drives the case. A figure names the run or commit that
+made it.
+
+Test names are those of *Danburite-SF snoop filter* (section Verification):
+slice:workload, ordering, pending, system_queue, backpressure, reset and
+random with seeds 1 and 2, top:workload, filter, credits, ack_flood,
+core_reset, fabric_reset, registers and random with seed 1, and the Murphi
+models model:messages and model:pipeline with the switches of *Protocol
+models*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 33 8 32 22
 
    * - id
      - failing case
      - severity
-     - fix
+     - fix and state
      - covered by
    * - R1
      - System snoop S1 on line X waits at the head of the system queue, and S2
@@ -22,96 +32,109 @@ to R13 come from the first review and S1 to S6 from the second.
        leaves, but S2 would only be woken by a retirement on Y, so it never
        replays and the snoop queue stops for every slice.
      - serious
-     - Every retirement wakes each waiting slot on its line, and the system
-       head is replayed when it becomes head or is woken.
-     - slice:system_queue, model:pipeline
+     - Fixed. Every FILL and EVICT_DONE wakes each waiting slot on its line,
+       and a head that follows one that left is woken at once.
+     - slice:pending (a waiting head with snoops on other lines behind it),
+       slice:system_queue, model:pipeline (every waiter has a wake-up
+       coming)
    * - R2
      - Core 2's READ of X is in stage A while core 1's FILL of X, in the
        update register, retires the FILL entry that the READ matches. The
        wake only reaches slots that are already waiting, so the READ waits
        for ever and its credit is lost.
      - serious
-     - Stage A matches the table and the update register together, and an
-       entry that the update retires counts as gone.
-     - slice:pending, slice:ordering, model:pipeline
+     - Fixed. Stage A matches the table and the update register together,
+       and an entry that the update retires counts as gone.
+     - slice:ordering (R2 case), slice:pending, model:pipeline
    * - R3
      - A clean EVICT of X by core 3 is accepted in cycle N while a
        SNOOP_INVALIDATE of X is in stage A. The lookup was ordered first, so
        its compare in N+1 still hit core 3, against the next-cycle rule.
      - serious
-     - Updates are ordered before every lookup compared in N+1 or later.
-       Stage B matches the line against the update register, where a dirty
-       EVICT sends the lookup to wait, and merges the two latest updates.
-     - slice:ordering, slice:random, model:pipeline
+     - Fixed. Updates are ordered before every lookup compared in N+1 or
+       later. Stage B matches the line against the update register, where a
+       dirty EVICT sends the lookup to wait, and merges the two latest
+       updates.
+     - slice:ordering (R3 case, clean and dirty, offsets -3 to +3),
+       slice:random seeds 1 and 2, model:pipeline (next-cycle rule and
+       unknown macro bits)
    * - R4
      - With 4 entries per core, core 0 has four READs open in slice 0 and one
        victim is dirty in the same set, so its EVICT needs a fifth entry.
        Either the FILL never comes or the EVICT waits for a credit with the
        FILL behind it, and no entry ever retires.
      - serious
-     - Contract: a core counts a miss as two entries until it has sent its
-       victim's EVICT or knows the victim is clean.
-     - top:credits, model:messages
+     - Fixed by contract. A core counts a miss as two entries until it has
+       sent its victim's EVICT or knows the victim is clean. The core port
+       sends a dirty EVICT only with a credit left beside the one its queued
+       lookup may need.
+     - top:credits (the miss counted as two, CREDIT_WAIT). Neither model
+       holds credits per core.
    * - R5
      - With the late change as first written, core 1 evicts dirty X, reads it
        again and fills way 1 in EM before its EVICT_DONE. Core 2's READ_UNIQUE
        of X reports core 1 in state 11 with the old way, and core 1 keeps X
        in EM while core 2 is granted it unique.
      - serious
-     - State 11 is reported only where that core's tag compare misses, so a
-       live hit wins, and a core's own lookups still wait on its own EVICT
-       entry.
-     - slice:ordering and slice:random on the ECO design (planned with the
-       ECO)
+     - Rule fixed in the specification. State 11 is reported only where that
+       core's tag compare misses, so a live hit wins, and a core's own
+       lookups still wait on its own EVICT entry. Not built, since the late
+       change comes after closure.
+     - None yet. Slice and top runs on the ECO design are planned with the
+       ECO.
    * - R6
      - Credits that the slice returned took 5 to 8 cycles to reach the top,
        so a core that kept the contract still waited and set the sticky
        error, and 4 system credits let only about 0.67 system snoops per
        cycle into a slice.
      - minor
-     - Core credits are counted at the core port, taken and returned as the
-       top forwards requests, with in-order forwarding per core and slice.
+     - Fixed. Core credits are counted at the core port, taken and returned
+       as the port sends requests, with in-order sending per core and slice.
        Each slice has 8 system credits and 8 system slots.
-     - top:credits, top:workload, slice:system_queue
+     - top:credits, top:workload, slice:system_queue (credit count),
+       model:pipeline (credits conserved)
    * - R7
      - ``result_ready`` is held low and the result queue fills, then an
        EVICT_DONE wakes 11 waiting lookups whose replays meet the full queue,
        and a result is lost with its snoops. Counting the waiters in
        ``lk_ready`` instead blocks a core's FILL behind its own READ.
      - serious
-     - A lookup or replay reserves a result-queue entry as it enters stage A
-       and returns it if it goes to wait. Waiters hold no entry, and
+     - Fixed. A lookup or replay reserves a result-queue entry as it enters
+       stage A and returns it if it goes to wait. Waiters hold no entry, and
        ``lk_ready`` counts only the pipeline.
-     - slice:backpressure, model:pipeline
+     - slice:backpressure, top:ack_flood, model:pipeline (reservations never
+       exceed the queue)
    * - R8
      - ``rst_n`` pulses alone in mid-traffic. The sweep clears every copy
        while core 2 still holds X in EM, so core 5's READ_UNIQUE of X snoops
        nobody and two cores hold X writable.
      - serious
-     - A core-domain reset alone discards the transactions in flight, as a
-       stated contract, and starts broadcast mode until software sets
+     - Fixed. A core-domain reset alone discards the transactions in flight,
+       as a stated contract, and starts broadcast mode until software sets
        FILTER_ENABLE after invalidating the caches.
-     - top:core_reset
+     - top:core_reset, slice:reset
    * - R9
      - ``rst_n`` is low while the fabric runs. An AHB read of a core-domain
        counter holds HREADYOUT low through reset and sweep, and a handshake
        whose halves reset apart repeats the last write or ends the next read
        with stale data.
      - serious
-     - Each reset is synchronized into the other domain, both halves of every
-       crossing reset together, and core-domain registers answer ERROR during
-       the core reset and sweep.
-     - top:core_reset, top:fabric_reset, top:registers, signoff clock-domain
-       crossing check
+     - Fixed. Each reset is synchronized into the other domain, both halves
+       of every crossing reset together, and core-domain registers answer
+       ERROR during the core reset and sweep.
+     - top:core_reset, top:fabric_reset (a reset in the middle of a
+       write-one-to-clear crossing), top:registers. The sign-off
+       clock-domain crossing check has not been run.
    * - R10
      - The top's 4 registers, a 6- or 7-cycle slice and 3 registers for
        distance make 13 or 14 cycles from core request to snoop, over the
        bound of 12.
      - serious
-     - The top has no registers for distance, since a 500 um hop on M7 with
-       repeaters fits one cycle at SS. The slice may use up to 7 cycles.
-     - top:workload, slice:workload, signoff timing, both corners, and the
-       flat timing script
+     - Fixed. The top has no registers for distance, and the slice keeps 5
+       cycles, which gives 9. See P1 for what this cost at placement.
+     - top:workload and top:filter (9 cycles, commit d200b31),
+       slice:workload (5 cycles, commit a8bcca6), run top-p10 at placement.
+       Routed timing of the top has not been run.
    * - R11
      - Sign-off adds ``macro_mw`` to the macro's Liberty power, which is
        about 3 mW for each clock that runs every cycle. With free-running
@@ -119,63 +142,76 @@ to R13 come from the first review and S1 to S6 from the second.
        and a wide M6 reservation band leaves a strap gap whose M5 drop alone
        exceeds the slice's 1%.
      - serious
-     - The macro clocks are gated by the read and by each macro's write
-       enable, M6 is reserved in bands of at most 8 um spread evenly, and the
-       plan derives the analysed macro power, never below 3 mW.
-     - signoff IR drop, slice and top, with slice:workload and top:workload
-       activity, and the floorplan check
+     - Built. The macro clocks are gated by the read and by each macro's
+       write enable, M6 is reserved in five bands of 7.92 um with straps on
+       both sides, and the plan derives the analysed macro power, never below
+       3 mW.
+     - The floorplan check (band width, supply pins on M6). The IR analysis
+       of either level has not been run, and the power figures are
+       estimates on the typical-only macro model.
    * - R12
      - The plan wrote the period as 0.8889 ns, and an SDC at 888.9 ps is
        easier than both 1.125 GHz and the specification's 0.8888 ns.
      - minor
-     - The SDC period is 888.8 ps.
-     - signoff timing, both corners
+     - Fixed. The SDC period is 888.8 ps at both levels.
+     - Every placement run (slice-p8, top-p10) times at 888.8 ps. Sign-off
+       timing has not been run.
    * - R13
      - The north strip, two slices, a channel and the south strip need
        15 + 118 + 12 + 118 + 15 = 278 um before margins, against a die of
        about 275 um.
      - minor
-     - The die is about 285 x 280 um.
-     - floorplan check
+     - Fixed. The die is derived from the placed parts and is now
+       291.168 x 307.26 um with 29.43 um strips and 10.8 um channels.
+     - The floorplan check, which holds the channel widths of the placed
+       top
    * - S1
      - Stage B sends a system snoop to wait on a dirty EVICT of its line, but
        it had returned its credit in stage A, and the system snoop behind it,
        in stage A in that cycle, saw an empty queue and went ahead. The order
        broke, and a ninth snoop could arrive with all eight slots taken.
      - serious
-     - A credit returns only when a system snoop passes stage B, without
-       waiting or on the replay that releases its slot. A replayed head keeps
-       its slot until then. A snoop in stage A behind one that stage B sends
-       to wait waits behind it, and a new snoop joins the queue whenever the
-       queue holds anything, including a head in flight.
-     - slice:system_queue, model:pipeline
+     - Fixed. A credit returns only when a system snoop passes stage B. A
+       replayed head keeps its slot until then. A snoop in stage A behind one
+       that stage B sends to wait waits behind it, and a new snoop joins the
+       queue whenever the queue holds anything, including a head in flight.
+     - slice:system_queue (the case with the head at every slot, alone and
+       with a snoop behind it), model:pipeline with
+       ``FIX_CREDIT_AFTER_COMPARE`` off giving the counterexample
    * - S2
      - Core 3 holds its snoop channel until its SNOOP_ACK is accepted, but the
        in-order core port keeps that SNOOP_ACK behind core 3's READ. The READ
-       cannot be forwarded while the slice's result queue is full, and the
-       queue drains only when core 3 takes its snoop.
+       cannot be sent while the slice's result queue is full, and the queue
+       drains only when core 3 takes its snoop.
      - serious
-     - Each core port has an 8-entry lookup queue beside a separate update
-       path. Updates may pass queued lookups and lookups never pass earlier
-       updates. Cores may stall snoops only until their own SNOOP_ACKs are
-       accepted.
-     - top:ack_flood, model:messages
+     - Fixed. Each core port has an 8-entry lookup queue beside a separate
+       update path, and each crossbar keeps a core's lookups and updates in
+       separate buffers. Updates never wait behind lookups, and lookups never
+       pass older updates of their core. Cores may stall snoops only until
+       their own SNOOP_ACKs are accepted.
+     - top:ack_flood, model:messages (updates pass queued lookups in the
+       request channel)
    * - S3
      - Core 1 evicts dirty X, and before its EVICT reaches the slice, core 2's
        READ_UNIQUE of X is compared and snoops core 1. Core 1 no longer has X
        in its cache and answers as a miss, so core 2 reads stale data before
        the write-back lands.
      - serious
-     - Contract: until its write-back completes, a core answers snoops to an
-       evicted dirty line from its write-back buffer and supplies the data.
-       No logic changes.
-     - model:messages. No bench run, since the behaviour is the core's.
+     - Handled by contract, no logic. Until its write-back completes, a core
+       answers snoops to the evicted line from its write-back buffer. The
+       model showed this is not enough. Once the buffer has given its data to
+       an invalidating snoop, it answers later snoops without data and its
+       write-back must not reach memory. The contract now says both.
+     - model:messages, and its counterexamples with
+       ``WRITE_BACK_ANSWERS_SNOOPS`` off and with
+       ``WRITE_BACK_YIELDS_TO_INVALIDATE`` off. No bench run, since the
+       behaviour is the core's, and the two traces are not yet top tests.
    * - S4
      - After a core-domain reset alone, FILTER_ENABLE in the fabric domain is
        still 1, so the core domain takes it back through the crossing after
        the sweep and filters with empty copies while cores still hold lines.
      - serious
-     - The core reset, synchronized into the fabric domain, clears
+     - Fixed. The core reset, synchronized into the fabric domain, clears
        FILTER_ENABLE and holds it clear, so broadcast mode lasts until
        software sets it again.
      - top:core_reset, top:registers
@@ -185,25 +221,125 @@ to R13 come from the first review and S1 to S6 from the second.
        entry, so core 1 waits again. With round-robin replay this can repeat
        without end.
      - serious
-     - Woken slots are replayed oldest first through an age matrix, and a new
-       lookup whose line matches an older waiting slot waits behind it with
-       its woken bit set.
-     - slice:pending, model:pipeline
+     - Fixed. Woken slots and the system head are replayed oldest first
+       through an age matrix, and a new lookup whose line matches an older
+       waiting slot waits behind it with its woken bit set. This leaves the
+       weakness of P4.
+     - slice:pending (age-ordered rounds and the model's pattern),
+       model:pipeline with ``FIX_REPLAY_BY_AGE`` off giving the
+       counterexample
    * - S6
      - If placed timing added a register between the macro read and the
        compare, an update accepted three cycles before the compare would
        write on the read edge and leave X that no merge replaces, and a dirty
        EVICT accepted two cycles before would be matched by neither stage.
      - minor
-     - Nothing is built, because no register is added and the slice keeps 5
-       cycles. The specification states the rule that each added register
-       needs one more merged update and one more line match.
-     - slice:workload (result latency 5), signoff timing, both corners
+     - Not built, because no register is added and the slice keeps 5 cycles.
+       The specification states the rule that each added register needs one
+       more merged update and one more line match.
+     - slice:workload (result latency 5, commit a8bcca6), run slice-p8
+       (stage B +135 ps at placement)
+   * - P1
+     - The top's crossbar timing across the die. In run top-p3 each slice's
+       arbiter gathered requests from both core strips, about 250 um apart,
+       with logic on both sides of the long wire. The worst path, from core
+       5's lookup queue to slice 0's lookup register, arrived at 2,433 ps,
+       and WNS was -1,601 ps at SS.
+     - serious
+     - Fixed at placement. Every strip-crossing signal leaves a register and
+       runs against credits for a buffer at its far end, and the arbiters sit
+       with the crossbar registers (commit a39f98b, -850 ps on the old slice
+       views). Unit fences, a repeater-only channel and a repair stage
+       followed (commit 81803ba).
+     - Run top-p10, +26.3 ps at placement with ideal clocks. The top's trial
+       global route is 10.5% over capacity, and the clock tree, routing and
+       FF timing have not been run.
+   * - P2
+     - The single in-order snoop queue limited throughput. In top:workload
+       (commit daeb5ea) the head waited for crossbar space in 1,065 of
+       2,000 cycles while no slice held ``lk_ready`` low, and the filter took
+       3,741 lookups per 1,000 cycles against 3,960.
+     - serious
+     - Fixed with seed 1. One 32-entry ring per slice in the two macros,
+       read-ahead, a send register per strip, and priority for a ring with 24
+       or more snoops (commit d200b31).
+     - top:workload, 3,967 with seed 1 (commit d200b31). Seeds 1 to 6 give
+       3,923 to 3,978, so the goal is not met with every seed.
+   * - P3
+     - An AHB transfer begun in the first fabric cycle after ``fabric_rst_n``
+       rises was lost, because the register block was still held by its
+       synchronized reset (top:fabric_reset failed at commit daeb5ea).
+     - serious
+     - Fixed. The register block takes an address phase while its
+       synchronized reset is asserted. Fabric-domain registers are served
+       from the first edge, and core-domain registers answer ERROR at the
+       first two (commit d200b31).
+     - top:fabric_reset (an ID read at the first edge). No run drives a
+       core-domain register at the first two edges, and the bench's AHB
+       monitor would count the defined ERROR there as a failure.
+   * - P4
+     - A lookup that waits behind an older waiter with no entry on the line
+       (an older woken slot, or the system head while its replay is in
+       flight) is replayed every other cycle until that waiter passes, and
+       new lookups enter the slice at most every other cycle meanwhile.
+     - minor
+     - Open. Bounded, and a loss of throughput only. The proposed fix, copying
+       the older waiter's woken bit and waking the waiters on a head's line
+       as it passes stage B, is not built.
+     - slice:pending (lookups behind an older woken waiter, result cycles
+       checked). model:pipeline reached the state only with cover statements
+       that are not kept. Its cost is not measured on its own.
+   * - P5
+     - The slice placed at 61.1% in 110.16 x 118.8 um (run slice-p6) against
+       the specification's 53%. A trial outline of 126.9 um reached 53% and
+       missed setup by 44.8 ps in the stage A line match, the stage B
+       compare and the system queue's slot write.
+     - serious
+     - Fixed. Per-strip compare copies, one stage A line compare against the
+       update, registered slot positions in the system queue, a thermometer
+       count in the result queue and a registered ``rst_n`` (commit
+       a7365e9), with a 125.712 x 118.8 um outline.
+     - Run slice-p8, 53.1% and +51.3 ps at placement, and the floorplan
+       check. All slice runs pass on the changed RTL.
+   * - P6
+     - The last flop of a scan chain is whichever one placement puts last,
+       often one that reset does not clear, so the four-state reset check saw
+       ``scan_out`` unknown after reset.
+     - minor
+     - Fixed. Each scan output is driven through an AND gate with
+       ``scan_en`` and is 0 outside shift (commit 7452926).
+     - The four-state reset check and the scan shift bench on the placed
+       slice. The floorplan check follows each chain through the gate, and a
+       DEF with the gate's ``scan_en`` pin cut fails it.
+   * - P7
+     - A system snoop takes no entry, so a core's lookup of the same line
+       compared just after it can be granted before the system snoop has
+       completed (found with model:messages).
+     - serious
+     - Handled by contract. The coherence controller orders a system snoop
+       against a core lookup compared after it on the same line.
+     - Contract only. model:messages leaves this order to the controller and
+       does not check what the external agent holds.
+   * - P8
+     - Counting system snoops queued behind the head as older waiters lets a
+       woken core lookup behind such a snoop be replayed every cycle and,
+       being older than the head, win every replay, so the head never runs.
+     - serious
+     - Fixed in the RTL. Only the system head counts as an older waiter. The
+       pipeline model still counts every system entry on a new lookup's
+       line, so the RTL's rule is not model-checked.
+     - slice:system_queue (a core READ behind a waiting head on its line,
+       new snoops while the head is in flight) and slice:pending. The rule is
+       not model-checked.
+   * - P9
+     - The top synthesizes to 41,440 cells (commit d200b31) against the
+       plan's 14,000 and the sign-off bound of 42,000, 1.5 times the top's
+       28,000.
+     - minor
+     - Open. Within the bound by 1.3%, with no room for more logic at the
+       top without an equal saving.
+     - Synthesis at commit d200b31
 
-None of the runs in the last column has been run at the time of writing. The
-ECO runs for R5 are planned with the late change. While the specification was
-written, one more case was found by reasoning and is not yet reviewed. A woken
-core lookup that waits behind a system snoop which is not yet head could win
-every replay, being older than the head, so that the head never runs. The
-specification leaves such snoops out of the older-slot match, and
-model:pipeline is to check that reading.
+The restructured top (credits and buffers at the crossbars, one ring per slice
+and the two-entry dispatch) changes the architecture and has not yet had a
+review by reviewers outside the work.

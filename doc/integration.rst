@@ -3,17 +3,22 @@ Integration notes
 =================
 
 Danburite-SF is delivered to the chip as one hard block, ``snoop_filter``,
-about 285 x 280 um in ASAP7. It contains four placed copies of the hardened
+291.168 x 307.26 um in ASAP7. It contains four placed copies of the hardened
 slice ``filter_slice`` and the two macros of the system snoop queue, so the
 chip sees one layout, one abstract and one timing model. The slice views are
 delivered too, for flat timing across both levels.
+
+At commit d200b31 the top has been placed but not routed, and no sign-off
+run of either level is recorded, so the views below describe what will be
+delivered. *Danburite-SF snoop filter* (section Targets) gives the figures
+measured so far.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels from the routed databases
-and writes them under ``build/handoff/``, one folder per level.
+The views of both levels are written from the routed databases, one folder
+per level. The make target that builds them is not in the repository yet.
 
 ====================  =========================================================
 view                  content
@@ -59,17 +64,22 @@ The two clocks have no phase relation, and every crossing inside the block is
 synchronized. Each reset may be applied alone. A core-domain reset alone
 discards the filter's transactions in flight and leaves it in broadcast mode
 until software sets CONTROL.FILTER_ENABLE, and a fabric-domain reset alone
-also returns it to broadcast mode. *Danburite-SF interface* (section Resets)
-gives the details and the bounds on ready after reset.
+also returns it to broadcast mode. The core and system ports are ready 70
+``clk`` cycles after ``rst_n`` is first sampled high, within a bound of 64 to
+80. The AHB-Lite master must keep HTRANS IDLE while ``fabric_rst_n`` is low,
+and may start a transfer at the first edge after it rises. A core-domain
+register accessed at the first two edges then answers ERROR. *Danburite-SF
+interface* (section Resets) gives the exact edges.
 
 
 Ports and budgets
 =================
 
 Core ports 0 to 3 are on the north edge and 4 to 7 on the south edge, so the
-block should sit between the two rows of cores. The system snoop port, the
-result port, the AHB-Lite port, the clocks, resets and scan pins are on the
-east edge, toward the coherence controller.
+block should sit between the two rows of cores. Each core's pins sit over its
+own quarter of the strip. The system snoop port, the result port, the
+AHB-Lite port, the clocks, resets and scan pins are on the east edge, toward
+the coherence controller.
 
 ================================  =================================
 ports                             external delay allowed (``func``)
@@ -83,6 +93,13 @@ The block meets its side of these budgets, and the chip's paths to and from
 the pins must fit in the rest of the period. Every port, field and encoding is
 in *Danburite-SF interface*.
 
+Without contention a core request gives its filtered snoops 9 cycles after it
+is accepted and its result lane after 8. The sustained workload of the top
+bench gives 3,967 lookups per 1,000 cycles with seed 1 (3,923 to 3,978 over
+seeds 1 to 6), against 3,960 for 4.5 G lookups/s. The lanes and the snoops of
+one result travel separately, so the coherence controller must match them by
+slice and order, not by cycle.
+
 
 Scan and modes
 ==============
@@ -94,9 +111,9 @@ chain. In ``shift`` mode both clocks run at 10 ns and ``scan_en`` and
 ``test_mode`` are held at 1. ``test_mode`` makes each reset synchronizer pass
 the pin reset through, and ``scan_en`` forces every clock gate on and holds
 the macros' read and write enables low, so scan never disturbs the tag
-memories. The macros themselves are not tested by scan, and the block has no
-memory self-test. The chain lengths are reported in the run records once the
-chains are stitched.
+memories. Every scan output is 0 while ``scan_en`` is 0. The macros themselves
+are not tested by scan, and the block has no memory self-test. The chain
+lengths will be given in the run records of the routed block.
 
 
 Contracts
@@ -108,16 +125,23 @@ the contracts of *Danburite-SF interface* (section Contracts). In short:
 * Cores accept snoops without waiting for their own requests, and may stall
   them only until their own SNOOP_ACKs are accepted.
 * The coherence controller completes fills and write-backs without waiting
-  for the filter.
-* A core has at most one lookup outstanding per line and per request id, and
-  at most ``PENDING_PER_CORE`` entries per slice, counting a miss as two until
-  its victim's EVICT is sent or the victim is known clean.
+  for the filter, writes snoop data to memory as it arrives and grants fills
+  from memory.
+* The coherence controller orders a system snoop against a core lookup of the
+  same line that is compared just after it.
+* A core has at most one lookup outstanding per line and per request id, does
+  not evict a line while it has a lookup outstanding on it, and keeps at most
+  ``PENDING_PER_CORE`` entries per slice, counting a miss as two until its
+  victim's EVICT is sent or the victim is known clean.
 * Every READ or READ_UNIQUE is followed by a FILL, and every dirty EVICT by an
-  EVICT_DONE.
+  EVICT_DONE. A snoop that finds the line in I gets no SNOOP_ACK.
 * A core answers snoops to an evicted dirty line from its write-back buffer
-  until the write-back completes.
+  until the write-back completes. Once the buffer has given its data to an
+  invalidating snoop, it answers without data and its write-back does not
+  reach memory.
 * After a core-domain reset alone, software invalidates the caches before it
   enables the filter again.
+
 
 Power
 =====
@@ -132,18 +156,20 @@ measured from its M9 pins, split into 1% in the slices and 2% at the top. The
 chip's own drop to the pins is outside this budget. Sign-off analyses each
 memory macro at no less than 3 mW, and a slice's sixteen macros at about 100
 to 107 mW under the sustained workload. These power figures are estimates
-(see *Danburite-SF snoop filter*, section Power grid and IR drop). The block's
-total power comes from the sign-off power run on the top's workload.
+(see *Danburite-SF snoop filter*, section Power grid and IR drop), and no IR
+analysis has been run. The block's total power will come from the sign-off
+power run on the top's workload.
 
 
-What is estimated
-=================
+What is estimated or open
+=========================
 
 * Macro timing, power and area come from a typical-only Liberty and an
   abstract LEF, so the stage B margin, the macro power and the IR figures are
   estimates, and the memory layout is not part of the GDS.
-* The slice port budgets are provisional until the top's first placement.
-* The cell counts (24,000 per slice, 14,000 to 18,000 at the top) are
-  estimates until the first synthesis.
-* At the time of writing no level has been built or signed off. The README
-  and the run records give the measured figures as they are made.
+* The slice port budgets (560 ps kept by the top, 303.8 ps by the slice) are
+  derived from wire estimates and have not yet been checked by flat timing.
+* The top has been placed (run top-p10) but not routed. Its trial global
+  route is 10.5% over capacity.
+* The top synthesizes to 41,440 cells, close to its sign-off bound of 42,000.
+* *Danburite-SF snoop filter* (section Open items) lists the rest.

@@ -9,8 +9,8 @@ port and takes one result per lookup on the four lanes of the result port.
 Software reaches the registers over AHB-Lite. Inside, the top talks to the
 four copies of ``filter_slice`` over the slice ports, which are listed here
 too because the slice has a bench of its own. All field layouts come from the
-package ``sf_pkg``. How the filter works is explained in *Danburite-SF snoop
-filter*.
+package ``sf_pkg``. How the filter works, and the cycle rules of the slice's
+pending table, are given in *Danburite-SF snoop filter*.
 
 
 Ports
@@ -64,6 +64,7 @@ south edge. Result lane s belongs to slice s and uses ``result_valid[s]``,
 ``result_ready[s]`` and ``result_data[48*s +: 48]``. Scan chain
 ``scan_in[4*s+c]`` to ``scan_out[4*s+c]`` is chain c of slice s, chains 16 to
 18 are the top's core-domain chains and chain 19 is its fabric-domain chain.
+Every ``scan_out`` bit is 0 while ``scan_en`` is 0.
 
 Slice ports
 -----------
@@ -71,8 +72,7 @@ Slice ports
 The slice has one clock, and its ``rst_n`` is synchronous, driven by the
 top's core-domain reset synchronizer. All slice pins are on one edge, the
 north edge as drawn (the top mirrors slices 2 and 3 so that their pins face
-south). Every input goes into a flop and every output comes from a flop, with
-at most a buffer between.
+south).
 
 =================  ====  =====  ============================================
 port               dir   width  content
@@ -82,7 +82,7 @@ port               dir   width  content
 ``scan_en``        in    1
 ``test_mode``      in    1
 ``scan_in``        in    4      chains 0 to 3
-``scan_out``       out   4      chains 0 to 3
+``scan_out``       out   4      chains 0 to 3, 0 while ``scan_en`` is 0
 ``lk_valid``       in    1
 ``lk_ready``       out   1
 ``lk_data``        in    52     ``lookup_t``
@@ -95,8 +95,14 @@ port               dir   width  content
 ``credit_valid``   out   1      one system-snoop credit returned this cycle
 =================  ====  =====  ============================================
 
-Handshakes
-----------
+Every slice output comes from a flop, and ``lk_valid``, ``lk_data``,
+``up_valid`` and ``up_data`` go straight into flops. ``rs_ready`` passes one
+mux level, which selects the next value of the ``rs_`` register, and
+``rst_n`` also gates the reset of the port flops.
+
+
+Handshakes and flow control
+===========================
 
 Every channel with ``_valid`` and ``_ready`` moves one item at a rising clock
 edge at which both are 1. The sender keeps valid high and the data unchanged
@@ -104,13 +110,46 @@ from the cycle in which it raises valid until the transfer. The receiver may
 raise or lower ready in any cycle, and the sender must not wait for ready
 before it raises valid. The four result lanes are independent channels.
 ``credit_valid`` has no handshake and returns one credit in each cycle in
-which it is 1. The slice returns exactly one credit for each system snoop, in
-the cycle after the snoop passes stage B without going back to wait.
+which it is 1.
 
 No port accepts a transfer while the logic behind it is in reset. Outside
-reset, ``up_ready`` is always 1, so a slice never stalls an update.
-``lk_ready`` is low only while the input register is held, which happens when
-stage A takes a replay or no result-queue entry can be reserved.
+reset, each ready behaves as follows.
+
+=======================  ==================================================
+ready                    when it is 1
+=======================  ==================================================
+``coreN_req_ready``      A register. It is 0 from the cycle after a
+                         request finds no place in the core port until the
+                         cycle after that request is placed. An update
+                         finds no place while its slice has no free place in
+                         the crossbar's update buffer, a dirty EVICT also
+                         while no spare pending credit is left, and a lookup
+                         while the port's 8-entry lookup queue is full.
+                         Lookups that wait for a credit or a buffer place
+                         join the queue without holding the port.
+``sys_snp_ready``        A register. It is 1 in cycle t+1 exactly when the
+                         core domain is ready and, in cycle t, every
+                         slice's ring in the snoop queue held at most 29
+                         stored snoops (of 32), whatever the slice of the
+                         snoops that arrive.
+``coreN_snp_ready``,     Set by the core and the coherence controller,
+``result_ready``         within the contracts below.
+``lk_ready``             A register. It is 1 in cycle t+1 exactly when, at
+                         the end of cycle t, fewer than two accepted lookups
+                         are still waiting to enter stage A, counting the
+                         lookup of cycle t as accepted whenever ``lk_ready``
+                         was 1 in t, whether or not one was offered. A
+                         replay and a lookup that can reserve no result-queue
+                         entry both keep the input stage waiting.
+``up_ready``             Always 1, so a slice never stalls an update.
+``rs_ready`` (top)       A register in the dispatch, 1 when, after this
+                         cycle, the lane register and its skid hold at most
+                         one lane and the snoop queue at most one result.
+=======================  ==================================================
+
+The slice returns exactly one credit for each system snoop, with
+``credit_valid`` in the cycle after the snoop passes stage B without going
+back to wait, and at most one credit per cycle.
 
 
 Encodings
@@ -264,9 +303,8 @@ Results and snoops
 ==================
 
 Outside reset, each accepted lookup gives exactly one result on its slice's
-lane. In filter
-mode (CONTROL.FILTER_ENABLE is 1 as the core domain holds it) the lookup sends
-a snoop to each core k other than the requester for which
+lane. In filter mode (CONTROL.FILTER_ENABLE is 1 as the core domain holds it)
+the lookup sends a snoop to each core k other than the requester for which
 
 * the state of core k is not I, and
 * the op invalidates (READ_UNIQUE, SNOOP_INVALIDATE) or the state of core k is
@@ -276,18 +314,38 @@ A system snoop has no requester, so every core can be snooped. In broadcast
 mode every core other than the requester is snooped, and the lane and every
 snoop carry broadcast = 1. The way and state fields still carry the compare
 result, which may then be incomplete. A lookup is dispatched in the mode that
-the core domain holds in the cycle when its result enters the dispatch
-register.
+the core domain holds in the cycle in which the top takes its result from the
+slice.
 
 Without contention, a lookup accepted at a slice's ``lk_`` pins in cycle M
 gives ``rs_valid`` in cycle M+5, against the specification's 7. A core request
-accepted at the core port in cycle T gives its snoops at the core ports in
-cycle T+9, against the specification's 12.
+accepted at the core port in cycle T gives its lane in cycle T+8 and its
+snoops at the core ports in cycle T+9, against the specification's 12. A
+system snoop accepted at ``sys_snp`` in cycle T gives its lane in T+12 by
+the count of registers on its path. The specification does not bound it, and
+no bench measures it.
 
-The slice leaves a result on ``rs_`` until it is accepted. The top pops a
-result from its slice only when the lane and all of its snoops have been
-accepted, so a core that holds ``coreN_snp_ready`` low or a lane held by
-``result_ready`` stalls that slice's further results.
+The top takes a result from its slice while the slice's dispatch holds at
+most one lane and the snoops of at most one result (see ``rs_ready`` in
+`Handshakes and flow control`_). The lane and the snoops then travel
+separately. The order that is kept and the order that is free are these.
+
+* The lanes of one slice appear in the order of that slice's results.
+* The snoops from one slice to one core appear in the order of that slice's
+  results. All snoops of one result leave the dispatch before any snoop of
+  the slice's next result.
+* The order between a lane and any snoop is free, the lane's own snoops
+  included. A lane usually appears one cycle before its snoops. With
+  ``result_ready`` held low the snoops go on, and with a core's
+  ``coreN_snp_ready`` held low the lanes go on.
+* The drift is bounded on one side. While the lane of a result k waits, the
+  slice's next result can be taken, but no later one, so no snoop of result
+  k+2 or later reaches a core before lane k is accepted. On the other side,
+  lanes of results without snoops pass freely, and a testbench must match
+  snoops to their results by slice and order, not by cycle.
+* Each core's snoop output takes the four slices in round-robin order, so a
+  slice with a snoop waiting is served within four transfers. The order
+  between snoops from different slices is free.
 
 
 Ordering
@@ -301,20 +359,22 @@ compare. A lookup compared in cycle C sees every update accepted at the slice's
 ``up_`` pins in a cycle up to C-1, and none accepted in C or later. A lookup
 accepted at the ``lk_`` pins in cycle M and not sent to wait is compared in
 M+3, so it sees every update accepted in a cycle N <= M+2. If such a lookup is
-held in the input register for h cycles, it is compared in M+3+h.
+held in the input stage for h cycles, it is compared in M+3+h.
 
 For checking, a result that appears at ``rs_`` first in cycle R, for a lookup
 accepted in M, reflects the copies as they stood after all updates accepted
 up to C-1, for one C with M+3 <= C <= R-2. All eight cores' fields come from
 the same C. When R = M+5, C is M+3. A lookup's last compare never falls while
-another FILL or EVICT entry is open on its line.
+another FILL or EVICT entry is open on its line. The cycle at which a waiting
+lookup is replayed follows the rules of *Danburite-SF snoop filter* (section
+Woken bits and replay), which the slice bench checks exactly.
 
 Where requests meet on one line or resource
 -------------------------------------------
 
-The outcomes below follow from the rule above and the pending table. Where
-the order is free, the outcome may be either one, and a bench must accept
-both.
+The outcomes below follow from the rule above, the pending table and the top.
+Where the order is free, the outcome may be either one, and a testbench must
+accept both.
 
 .. list-table::
    :header-rows: 1
@@ -332,13 +392,13 @@ both.
    * - A lookup finds a FILL or EVICT entry on its line
      - It waits and is compared only after the FILL or EVICT_DONE that
        retires the entry, so its result shows that FILL, or I in the evicted
-       way.
+       way. A core's lookup waits on its own EVICT entry too.
    * - A FILL retires an entry while another lookup matches it
      - The lookup is never lost. If the FILL was accepted at ``up_`` in the
        cycle before the lookup's stage A (N = M+1), the entry counts as gone
-       and the lookup proceeds and sees the FILL. If it was accepted in
-       N = M+2 or later, the lookup waits, the retirement wakes it, and its
-       replay sees the FILL.
+       and the lookup proceeds and sees the FILL, unless an older waiter on
+       the line makes it wait. If it was accepted in N = M+2 or later, the
+       lookup waits, the retirement wakes it, and its replay sees the FILL.
    * - Two cores' lookups to one line
      - Their order at a slice is the arbiter's and is free. The first to
        reach stage A proceeds, and a READ or READ_UNIQUE takes a FILL entry.
@@ -347,9 +407,12 @@ both.
        same way.
    * - A woken lookup and a new lookup to one line
      - The new lookup waits behind the older waiting slot, and the older one
-       is replayed first. Replays go oldest first, by the cycle in which a
-       lookup first entered stage A, and for the system head by the cycle in
-       which it became head.
+       is replayed first. Replays go oldest first.
+   * - A system snoop and a core lookup to one line
+     - A core lookup waits behind the system head of its line, but not
+       behind system snoops queued behind the head. A system snoop takes no
+       entry, so a core lookup compared after it does not wait for it. The
+       coherence controller orders the two (contract 3).
    * - SNOOP_ACK against a pending lookup
      - A SNOOP_ACK retires no entry and wakes no lookup. A waiting lookup sees
        it at its later compare. A lookup in flight sees it by the next-cycle
@@ -358,35 +421,39 @@ both.
    * - Updates of different cores to one line
      - Each writes only its own core's copy, and their order is free.
    * - A core's update and a later lookup of the same core
-     - The lookup never passes the update at the top, so it sees it.
+     - The lookup never passes the update, at the core port or in the
+       crossbar, so it sees it.
    * - A core's lookup and a later update of the same core
-     - The update may pass the lookup at the top while the lookup is queued.
-       The slice orders them by the next-cycle rule as they arrive.
+     - The update may pass the lookup while the lookup is queued at the core
+       port or held in the crossbar. The slice orders them by the next-cycle
+       rule as they arrive, so the lookup may see the later update.
+   * - A core's requests to one slice
+     - Its lookups reach the slice in the order sent, and so do its updates.
+   * - A core's lookups to different slices
+     - They leave the core port in the order sent, and their results come in
+       any order.
    * - System snoops
-     - The results of system snoops on one slice's lane appear in the order
-       in which the snoops were accepted at ``sys_snp``, and so do their
+     - The results of system snoops to one slice appear on its lane in the
+       order in which the snoops were accepted at ``sys_snp``, and so do their
        snoops to any one core. Between slices, and between system snoops and
        core lookups on one lane, the order is free.
-   * - Several slices' snoops to one core
-     - Each core's snoop output takes the four slices in round-robin order,
-       so every slice with a snoop waiting is served within four transfers.
-       Snoops from one slice arrive in that slice's result order, and the
-       order between slices is free.
-   * - A lane and the snoops of the same result
-     - Their order is free. The slice's next result follows only after all of
-       them are accepted.
+   * - A lane and the snoops of the same or another result
+     - Free, within the bounds of `Results and snoops`_.
    * - Many woken lookups while ``rs_ready`` is low
      - A replay enters stage A only with a result-queue entry, so no result
-       is lost. Updates are still accepted, and ``lk_ready`` falls once the
-       input register is held.
-   * - A core's lookups to different slices
-     - Their order is free. Lookups of one core to one slice are forwarded in
-       order.
-   * - An update that finds no entry to retire
-     - A FILL still writes its tag word and an EVICT_DONE does nothing. With
-       the contracts kept this does not happen.
-   * - AHB accesses during a core-domain reset
-     - See `AHB behaviour`_.
+       is lost. Updates are still accepted, and ``lk_ready`` falls once two
+       accepted lookups wait.
+   * - A lookup behind an older waiter that has no entry on the line
+     - It is replayed every other cycle until the older waiter passes, and
+       new lookups enter the slice at most every other cycle meanwhile. Its
+       result follows the next-cycle rule at its last compare.
+   * - A FILL or EVICT_DONE that finds no entry of its own core on the line
+     - It retires nothing, and never another core's entry. A FILL still
+       writes its tag word, and either update wakes the waiters on its line,
+       which replay and wait again if their entry is still there. With the
+       contracts kept this does not happen.
+   * - AHB accesses around a reset
+     - See `Resets`_ and `AHB behaviour`_.
 
 
 Contracts
@@ -399,32 +466,45 @@ these rules.
    A core may hold ``coreN_snp_ready`` low only while one of its own
    SNOOP_ACKs has not yet been accepted at ``coreN_req``.
 2. The coherence controller completes fills and write-backs without waiting
-   for this block.
-3. One core has at most one lookup outstanding per line, from its READ or
-   READ_UNIQUE until its FILL of that line.
-4. Every READ or READ_UNIQUE is later followed by that core's FILL of the
+   for this block. It writes snoop data to memory as the data arrives, and
+   grants fills from memory.
+3. A system snoop takes no entry, so a core lookup of the same line compared
+   after it does not wait for it, and its result may be out before the
+   system snoop has completed. The coherence controller orders the two on the
+   line.
+4. One core has at most one lookup outstanding per line, from its READ or
+   READ_UNIQUE until its FILL of that line, and it does not evict a line
+   while it has a lookup outstanding on it.
+5. Every READ or READ_UNIQUE is later followed by that core's FILL of the
    line, and every dirty EVICT by its EVICT_DONE.
-5. A core keeps at most ``PENDING_PER_CORE`` entries outstanding per slice,
+6. A core keeps at most ``PENDING_PER_CORE`` entries outstanding per slice,
    counting each READ or READ_UNIQUE until its FILL and each dirty EVICT until
    its EVICT_DONE. It counts a miss as two entries until it has sent its
    victim's EVICT or knows that the victim is clean. ID[7:0] gives
    ``PENDING_PER_CORE``.
-6. A core has at most one READ or READ_UNIQUE outstanding per request id, so
+7. A core has at most one READ or READ_UNIQUE outstanding per request id, so
    at most eight, and reuses an id only after the FILL of the lookup that last
    used it.
-7. Until its write-back completes, a core answers a snoop to a dirty line that
-   it has evicted from its write-back buffer and supplies the data.
-8. A core sends its updates in the order in which its cache changes, with the
+8. Until its write-back completes, a core answers a snoop to a dirty line that
+   it has evicted from its write-back buffer and supplies the data. Once the
+   buffer has given its data to an invalidating snoop, the line is owned
+   elsewhere. The buffer then answers later snoops without data, and its
+   write-back must not reach memory. The core still sends EVICT_DONE when
+   the write-back completes.
+9. A core sends its updates in the order in which its cache changes, with the
    way that the cache uses. A FILL grants S or EM, and a SNOOP_ACK reports I,
-   S or EM.
-9. A core accepts a snoop to a line that it no longer holds, or holds in a
-   lower state than the snoop shows, and answers from its current state.
-10. A reset of the core domain alone loses every transaction in flight (see
+   S or EM. A snoop that finds the line in I, or that leaves its state as it
+   was, gets no SNOOP_ACK.
+10. A core accepts a snoop to a line that it no longer holds, or holds in a
+    lower state than the snoop shows, and answers from its current state.
+11. A reset of the core domain alone loses every transaction in flight (see
     `Resets`_). The cores then send no FILL or EVICT_DONE for a request sent
     before the reset, and software invalidates the caches before it sets
     FILTER_ENABLE again.
+12. The AHB-Lite master keeps ``ahb_htrans`` IDLE while ``fabric_rst_n`` is
+    low.
 
-A core that keeps rule 5 never waits for a credit at the top. If a request
+A core that keeps rule 6 never waits for a credit at the top. If a request
 that is next in line for its slice finds no credit, it waits and sets the
 core's CREDIT_WAIT bit.
 
@@ -433,17 +513,19 @@ Resets
 ======
 
 Both resets are asynchronous and active low at the pins, and each clock must
-run while its reset is low. Registers reset synchronously behind a reset
-synchronizer, so the outputs reach their reset values within four cycles of
-the pin falling. Transfers in those cycles are lost with everything else.
+run while its reset is low. Registers reset synchronously behind a two-flop
+reset synchronizer, so the outputs of a domain reach their reset values at the
+second rising edge of its clock after its reset pin falls. Transfers in those
+cycles are lost with everything else.
 
 =======================  ==================================================
 reset                    effect
 =======================  ==================================================
 ``rst_n`` alone          Every transaction in flight at the top and in the
-                         slices is discarded. The snoop queue, lookup
-                         queues, credits (back to ``PENDING_PER_CORE`` and
-                         8), ERROR and the counters are cleared. The slices
+                         slices is discarded. The snoop rings, lookup
+                         queues, buffers, credits (back to
+                         ``PENDING_PER_CORE``, the buffer sizes and 8),
+                         ERROR and the counters are cleared. The slices
                          sweep I into every copy. CONTROL.FILTER_ENABLE is
                          cleared through the crossing and held clear while
                          the core domain is in reset, so the filter restarts
@@ -457,19 +539,42 @@ reset                    effect
 both                     Everything is reset.
 =======================  ==================================================
 
+Core domain
+-----------
+
 While ``rst_n`` is low and during the sweep after it, every core-domain
-``_ready`` and ``_valid`` output is 0 and STATUS.CORE_READY reads 0. The sweep
-takes 64 cycles. ``coreN_req_ready``, ``sys_snp_ready`` and, in the slice,
-``lk_ready`` and ``up_ready`` rise at most 80 cycles after ``rst_n`` rises,
-and a transfer in the first cycle of ready is accepted normally. The slice's
-``rst_n`` behaves the same way, with its ready outputs at most 72 cycles after
-it rises.
+``_ready`` and ``_valid`` output is 0 and STATUS.CORE_READY reads 0. Let C1 be
+the first rising edge of ``clk`` at which the reset synchronizer samples
+``rst_n`` high. It is the first edge after the pin rises, or the next one when
+the pin changes within the flop's setup and hold window. ``coreN_req_ready``
+and ``sys_snp_ready`` are 1 from the 70th edge on, counting C1 as the first,
+so the first transfer can be accepted at the 71st. The specification's bound,
+which the top bench checks, is 64 to 80 cycles after ``rst_n`` rises. A
+transfer in the first cycle of ready is accepted normally.
 
-The top's credit counters saturate at their starting value, to guard
-against an update of a transaction that was lost in a core reset.
+The slice's ``rst_n`` is synchronous. ``lk_ready`` and ``up_ready`` are 1
+together from the 66th rising edge on, counting as the first the edge at which
+``rst_n`` is first sampled high. The bound that the slice bench checks is 64
+to 72 cycles.
 
-During ``fabric_rst_n``, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY. A
-transfer started in the first cycle after the reset ends is served normally.
+Fabric domain
+-------------
+
+Let E1 be the first rising edge of ``fabric_clk`` at which the reset
+synchronizer samples ``fabric_rst_n`` high. It is the first edge after the pin
+rises, or the next one when the pin changes within the flop's setup and hold
+window. E2 and E3 are the two edges after it.
+
+* While ``fabric_rst_n`` is low the master keeps HTRANS IDLE (contract 12).
+  From the second edge after the pin falls until E1, ``ahb_hreadyout`` is 1
+  and ``ahb_hresp`` is OKAY.
+* ID, CONTROL, STATUS and unmapped offsets serve every transfer whose address
+  phase is sampled at E1 or later with zero wait states. A CONTROL write
+  sampled at E1 takes effect, unless the core domain is in reset.
+* Core-domain registers (ERROR, LOOKUPS, UPDATES) answer a transfer sampled
+  at E1 or E2 with the two-cycle ERROR response, and a write then has no
+  effect. From E3 on they are served normally (see `AHB behaviour`_).
+
 
 Broadcast mode
 ==============
@@ -489,8 +594,8 @@ The registers are 32 bits wide, on ``fabric_clk``, at ``ahb_haddr[11:0]``.
 ==========  ============  ======  ======  ==================================
 offset      name          access  domain  reset value
 ==========  ============  ======  ======  ==================================
-0x000       ID            RO      fabric  0x0001_8404 with
-                                          ``PENDING_PER_CORE`` = 4
+0x000       ID            RO      fabric  0x0001_8405 with
+                                          ``PENDING_PER_CORE`` = 5
 0x004       CONTROL       RW      fabric  0x0000_0000
 0x008       STATUS        RO      fabric  0x0000_0000, then CORE_READY
                                           rises after the sweep
@@ -541,13 +646,14 @@ Only word accesses are defined. Other sizes act as word accesses, and
 * Core-domain registers (ERROR, LOOKUPS, UPDATES) go through a handshake
   crossing, and ``ahb_hreadyout`` is low for at most 8 fabric cycles before
   the OKAY.
-* While the core domain is in reset or sweeping, a core-domain register
-  answers at once with the two-cycle ERROR response (``ahb_hreadyout`` 0 with
-  ``ahb_hresp`` 1, then both 1), and a write has no effect.
-  ``ahb_hreadyout`` is never held low for it.
+* While STATUS.CORE_READY reads 0 (the core domain in reset or sweeping), a
+  core-domain register answers at once with the two-cycle ERROR response
+  (``ahb_hreadyout`` 0 with ``ahb_hresp`` 1, then both 1), and a write has no
+  effect. ``ahb_hreadyout`` is never held low for it.
 * An access that is inside the crossing when the core domain enters reset ends
   within the same 8 fabric cycles, with OKAY if the core half had answered
   and with ERROR otherwise.
 * The fabric-domain registers answer normally during a core-domain reset. A
   write of 1 to CONTROL.FILTER_ENABLE then has no effect, because the bit is
   held clear.
+* After a fabric reset, the first edges follow `Fabric domain`_.

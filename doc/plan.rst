@@ -16,11 +16,12 @@ Power in Chip Multiprocessors* (slides "Snoop for Core 0 DL1 Miss" and
 The filter is built in ASAP7 for 1.125 GHz at the SS corner (0.63 V, 100 C).
 It has two levels. The slice, ``filter_slice``, is hardened once and placed
 four times, and each copy holds a quarter of the sets. The top,
-``snoop_filter``, holds the eight core ports, the crossbar to and from the
-slices, the system snoop queue, the result port and the AHB-Lite registers.
-Every port, field and register is listed in *Danburite-SF interface*. This
-document explains the design behind them, its floorplan and clocking, and how
-it is verified.
+``snoop_filter``, holds the eight core ports, a request crossbar beside each
+slice, the system snoop queue, the result dispatch and the AHB-Lite
+registers. Every port, field, register and port-level ordering rule is given
+in *Danburite-SF interface*. This document explains the design behind them,
+states the cycle rules of the slice, and gives the floorplan, clocking, sizes
+and verification as built.
 
 
 Addresses and storage
@@ -40,7 +41,10 @@ tag                PA[43:14]     30
 =================  ============  =====
 
 A victim lies in the same set as the miss that evicts it, and so in the same
-slice. We rely on this for the pending-entry count below.
+slice. We rely on this for the pending-entry count below. Every line that a
+slice sees has the same two slice bits, so the slice's pending table and
+system queue store only line bits 37:2 and take bits 1:0 from the last new
+lookup when they replay a waiter.
 
 A slice holds 64 sets of all eight cores, which is 64 x 8 x 4 = 2,048 ways of
 32 bits. They are kept in sixteen ``fakeregfile_64x64`` macros (1R1W, 64 words
@@ -59,7 +63,8 @@ design has 66 macros.
 The project writes its own model of the macro. When a read and a write of one
 word happen at the same clock edge, the model returns the unwritten bits
 correctly and X in the written bits. The pipeline never uses those bits,
-because stage B replaces them with the update (see `Ordering`_).
+because stage B replaces them with the update (see `Ordering`_), and the snoop
+queue never reads a word on the edge that writes it.
 
 
 Operations
@@ -96,14 +101,15 @@ line that a core drops stays in the copy until the EVICT or SNOOP_ACK arrives.
 Extra snoops are the price of this, and cores must accept a snoop to a line
 that they no longer hold in the state shown.
 
-A lookup returns, for every core, a hit bit, the way and the state. The
-requester's own copy is reported like any other. The top then sends a filtered
-snoop to each core other than the requester whose state is not I, when the
-operation invalidates (READ_UNIQUE, SNOOP_INVALIDATE) or the state is not S.
-For example, a READ that finds core 2 in S sends no snoop, because both may
-share the line. The same READ finding core 2 in EM snoops core 2, which must
-downgrade. A READ_UNIQUE snoops every other core whose state is not I. The
-rule already covers state 11, which is never S.
+A lookup returns, for every core, the way and the state of its lowest hitting
+way, or I and way 0 when no way hits. The requester's own copy is reported
+like any other. The top then sends a filtered snoop to each core other than
+the requester whose state is not I, when the operation invalidates
+(READ_UNIQUE, SNOOP_INVALIDATE) or the state is not S. For example, a READ
+that finds core 2 in S sends no snoop, because both may share the line. The
+same READ finding core 2 in EM snoops core 2, which must downgrade. A
+READ_UNIQUE snoops every other core whose state is not I. The rule already
+covers state 11, which is never S.
 
 
 Pending table and ordering
@@ -112,19 +118,33 @@ Pending table and ordering
 Entries
 -------
 
-Each slice has a pending table with ``PENDING_PER_CORE`` slots for each core
-and ``SYSTEM_SLOTS`` = 8 slots for system snoops. ``PENDING_PER_CORE`` is 4 in
-the package. The specification allows 2 to 6, and the value is set after the
-first synthesis to bring the slice nearest 24,000 cells. The ID register
-reports it.
+Each slice has a pending table with ``PENDING_PER_CORE`` = 5 slots for each
+core and ``SYSTEM_SLOTS`` = 8 slots for system snoops. The specification
+allows 2 to 6 slots per core, to be set after the first synthesis so that the
+slice comes nearest 24,000 cells. The first synthesis (commit 80dd07d) gave
+11,839, 14,924, 18,675, 23,173 and 27,076 cells for 2 to 6 slots, so we chose
+5. The ID register reports it.
 
 A core slot is free, holds an entry, or holds a waiting lookup. A READ or
 READ_UNIQUE that leaves stage A without waiting turns its slot into a FILL
-entry for its line, and that core's FILL of the line retires it. A dirty EVICT
-takes a free slot of its core as an EVICT entry, and the core's EVICT_DONE of
-the line retires it. Clean EVICTs, FILLs and SNOOP_ACKs take no slot. A core's
-lookup that has to wait waits in the slot that it will later use for its FILL
-entry, so waiting needs no extra storage.
+entry for its line. A dirty EVICT takes a free slot of its core as an EVICT
+entry. Clean EVICTs and SNOOP_ACKs take no slot. A core's lookup that has to
+wait waits in the slot that it will later use for its FILL entry, so waiting
+needs no extra storage. When a dirty EVICT in the update register and a new
+lookup of the same core both need a slot in one cycle, the EVICT takes the
+highest free slot of the core and the lookup the lowest.
+
+A FILL retires the FILL entry of its own core on its line, and an EVICT_DONE
+the EVICT entry of its own core on its line. An update that finds no such
+entry retires nothing, and it never retires another core's entry. A FILL
+still writes its tag word, and either update still wakes the waiters on its
+line (see `Woken bits and replay`_). With the contracts kept this does not
+happen.
+
+A core lookup that finds no free slot of its own core can only arrive when a
+core has broken the credit contract and the top's credits have been
+bypassed. It cannot wait, so it goes on without an entry. The top's credits
+prevent this in normal operation.
 
 Ordering
 --------
@@ -132,11 +152,10 @@ Ordering
 Each slice orders everything against the tag compare in stage B. An update
 accepted at the ``up_`` pins in cycle N is ordered before every lookup whose
 compare is in cycle N+1 or later, and after every lookup compared in cycle N
-or earlier. A lookup accepted at the ``lk_`` pins in cycle M and not sent to
-wait is compared in M+3, so it sees every update accepted in a cycle
-N <= M+2 and none accepted later. A lookup that is held in the input register
-or replayed is compared later and sees correspondingly more. This is the
-next-cycle rule of the specification.
+or earlier. A lookup accepted at the ``lk_`` pins in cycle M and not held or
+sent to wait is compared in M+3, so it sees every update accepted in a cycle
+N <= M+2 and none accepted later. This is the next-cycle rule of the
+specification.
 
 For example, with a lookup accepted in cycle 10 and compared in cycle 13, a
 FILL accepted in cycle 12 is seen, and a SNOOP_ACK accepted in cycle 13 is
@@ -155,9 +174,8 @@ C-1                     The update is in the update register during C.
                         the lookup to wait. Stage A did not see it.
 C-2                     The update wrote its macro on the edge that captured
                         the read, so the written bits are X. Stage B merges
-                        its tag word from the previous-update register.
-                        Stage A, in cycle C-1, matched it in the update
-                        register.
+                        its tag word, using a match made in stage A while the
+                        update was in the update register.
 C-3 or earlier          The macro data and the table already hold it.
 ======================  ===================================================
 
@@ -166,18 +184,31 @@ register at once. An entry that the update register retires counts as gone,
 and an entry that it creates counts as present. A lookup therefore never
 waits on an entry that retires in the same cycle, and never misses a dirty
 EVICT that is about to land. Keeping the line match against the update within
-one cycle is the known timing risk of this rule.
+one cycle is the known timing risk of this rule. Stage A compares the
+update's line with the lookup's once, instead of once per slot, to keep it
+short.
 
 Waits
 -----
 
 A lookup goes to wait in stage A when its line matches a FILL or EVICT entry
-of any core. It waits with its woken bit clear. Otherwise it also goes to wait
-when its line matches an older waiting slot, and then it waits with its woken
-bit set, so that it is replayed after that slot. Only core slots and the
-system head count as older waiting slots. A system snoop that has not yet
-reached the head of its queue takes no part in this match, since it has no
-age until it becomes head.
+of any core, its own included. It then waits with its woken bit clear.
+Otherwise it also goes to wait when its line matches an older waiting slot,
+and then it waits with its woken bit set, so that it is replayed after that
+slot has moved on.
+
+Only two kinds of waiter count as older waiting slots:
+
+* a core slot in the wait state, and
+* the system head, while the system queue is occupied, including the cycles
+  in which the head's replay is in flight.
+
+A new lookup treats every such waiter on its line as older. A replay treats as
+older only those that the age matrix holds as older than itself. System
+snoops queued behind the head never count. They cannot be replayed, so a
+lookup that waited for them would be replayed and sent back every other cycle
+until the queue moved, and being older than the head it could keep the head
+itself from being replayed.
 
 A lookup goes to wait in stage B when a dirty EVICT of its line is in the
 update register. The EVICT entry appears at the end of that cycle, and the
@@ -190,83 +221,138 @@ gives its result-queue reservation back.
 Woken bits and replay
 ---------------------
 
-Every retirement sets the woken bit of each waiting slot on the same line. A
-retirement takes effect at the end of cycle N+1 for an update accepted in N.
-A lookup in stage A during N+1 already counts that entry as gone, and a lookup
-that went to wait on it in an earlier cycle is in its slot by then, so no
-waiter can miss its wake.
+Every FILL and every EVICT_DONE sets the woken bit of each waiting slot on its
+line, and wakes the system head if it is on that line, whether or not the
+update retires an entry. A waiter that is woken without its entry having
+gone is replayed and simply waits again.
 
-Each cycle, the slice picks the oldest slot among the woken core slots and the
-system head, when the head is eligible, and replays it into stage A. Age is
-the cycle in which the lookup first entered stage A, and for the system head
-it is the cycle in which it became head. The pick uses an age matrix over all
-slots. A replay wins stage A over the lookup in the input register, one replay
-per cycle, and like a new lookup it enters only when it can reserve a
-result-queue entry. Its woken bit is cleared as it enters. It then checks the
-table again. It may proceed, or go back to wait with its woken bit clear or
-set as above.
+Each cycle the slice picks the oldest eligible waiter, among the woken core
+slots and the system head, and replays it into stage A. A core slot's age is
+the cycle in which its lookup first entered stage A. The system head's age is
+the cycle in which it became head. The pick uses an age matrix over all core
+slots and the head. A replay wins stage A over the input stage, one replay per
+cycle, and like a new lookup it enters only when it can reserve a
+result-queue entry. Its woken bit is cleared as it is picked. It then checks
+the table again, and either proceeds or goes back to wait with its woken bit
+clear or set as above.
+
+The slice bench checks the following cycle rules exactly.
+
+1. An update accepted at ``up_`` in cycle N retires its entry at the end of
+   N+1. A waiter that it wakes enters stage A in N+3 at the earliest, and
+   exactly in N+3 when it is then the oldest eligible waiter and a
+   result-queue entry can be reserved.
+2. A lookup that goes to wait in stage A in cycle T with its woken bit set
+   enters stage A again in T+2 at the earliest.
+3. A system snoop that becomes head in cycle T enters stage A in T+3 at the
+   earliest, and its age is T. It becomes head by going to wait in stage A or
+   B while the queue is empty, or by being next in the queue when the head's
+   replay passes stage B in T.
+4. An in-flight head keeps its slot. Until the end of the cycle in which its
+   replay passes stage B, the head counts as occupying the queue and as an
+   older waiting slot on its line. A core lookup on that line that reaches
+   stage A in that time therefore waits with its woken bit set. A new system
+   snoop in stage A in the cycle in which the head passes stage B joins the
+   queue, and becomes head if the queue is then empty.
+5. A core lookup that first enters stage A in cycle T and a system snoop that
+   becomes head in cycle T have the same age. The core lookup counts as the
+   older of the two.
 
 Age order stops a lookup from starving. Suppose core 1's READ of X waits on
 core 4's FILL entry. Core 4's FILL retires the entry and wakes core 1's slot.
-Core 6's READ of X then reaches stage A before the replay. It matches no entry,
-but it does match core 1's older waiting slot, so it waits with its woken bit
-set. Core 1 is replayed first and takes its FILL entry, and core 6's replay
-then waits on that entry.
+Core 6's READ of X then reaches stage A before the replay. It finds no
+entry, but it does find core 1's older waiting slot, so core 6 waits with its
+woken bit set. Core 1 is replayed first and takes its FILL entry, and
+core 6's replay then waits on that entry.
+
+Repeated replay behind an older waiter
+--------------------------------------
+
+Age order has a cost. A lookup that waits behind an older waiter which has no
+entry on the line (an older woken slot that has not yet been replayed, or the
+system head while its replay is in flight) is woken at once. It is replayed
+two cycles later, finds the older waiter still there and goes back to wait
+with its woken bit set again. It repeats this every other cycle until the
+older waiter passes stage B or takes an entry, which then sends the younger
+one to wait with its woken bit clear. The repetition is bounded, because the
+older waiter moves on within a few cycles or becomes an entry that the
+contracts make retire.
+
+Each of these replays wins stage A over the input stage, so new lookups enter
+the slice in at most every other cycle while it lasts. Updates are never held.
+This is a loss of throughput and not a deadlock. The model of the slice
+pipeline reached the state with cover statements that are not part of
+``make model`` (*Protocol models*, section Findings), and the slice bench
+exercises it in slice:pending, where a lookup waits behind an older woken
+waiter. The proposed fix, that a lookup copies the woken bit of the older
+waiter and that a head passing stage B wakes the waiters on its line, is not
+built (see `Open items`_).
 
 System snoops
 -------------
 
 The eight system slots form a queue, and system snoops leave each slice in the
-order in which they arrived. The rules are these.
+order in which they arrived at it. The rules are these.
 
 * A new system snoop in stage A joins the tail of the queue whenever the queue
   holds anything, including a head whose replay is in flight.
 * With the queue empty, a system snoop is checked like any other lookup. If it
   waits, in stage A or B, it becomes the head.
 * A system snoop that is in stage A in the cycle in which stage B sends the
-  one in front of it to wait also goes to wait, behind it.
-* The head is eligible for replay when it becomes head and whenever it is
-  woken. It keeps its slot until a replay passes stage B. If stage B sends it
-  back to wait, it stays head.
+  system snoop in front of it to wait also goes to wait, behind it.
+* The head keeps its slot until a replay passes stage B. If stage A or B
+  sends the replay back to wait, it stays head.
+
+A new head is woken at once when it follows a head that left, and when it
+went to wait in stage A behind an older waiter only. A head that went to wait
+on an entry, or that stage B sent to wait on a dirty EVICT, waits for that
+entry to retire.
 
 The top holds ``SYSTEM_CREDITS`` = 8 credits per slice. It takes one when it
-forwards a system snoop to the slice, and the slice returns one with
+sends a system snoop toward the slice, and the slice returns one with
 ``credit_valid`` in the cycle after a system snoop passes stage B, either
 without waiting or on a replay that releases its slot. A system snoop thus
-holds its credit from forwarding until it passes stage B, and every snoop
-that goes to wait finds a free slot. The return loop is about six cycles, so
-eight credits carry one system snoop per cycle into each slice.
+holds its credit from the top until it passes stage B, every snoop that goes
+to wait finds a free slot, and the slice returns at most one credit per cycle.
+The top may spend a credit in the cycle in which ``credit_valid`` returns it.
 
 Core credits
 ------------
 
-The top counts credits for each pair of core and slice, starting at
-``PENDING_PER_CORE``. A READ, READ_UNIQUE or dirty EVICT takes one when the top
-forwards it. The FILL or EVICT_DONE that retires its entry gives it back when
-the top forwards that update. The top forwards each core's lookups to a slice
-in order, and a lookup never passes an update of the same core that arrived
-before it, while updates may pass queued lookups. The credit comes back when
-the retiring update is forwarded, and since ``up_ready`` is high outside reset,
-a lookup that uses it is accepted by the slice in a cycle M no earlier than
-the cycle N in which the update is accepted. The slot is free at the end of
-N+1 and the lookup reaches stage A in M+2, so its slot is always free.
+Each core port counts credits for each slice, starting at
+``PENDING_PER_CORE``. A READ, READ_UNIQUE or dirty EVICT takes one when the
+port sends it, and the FILL or EVICT_DONE that retires its entry gives one
+back when the port sends that update. The counts saturate at their starting
+value, to guard against an update of a lookup that a core reset discarded.
+
+A credit that comes back with an update is safe to use at once. The crossbar
+holds every lookup of a core behind the older updates of the same core to the
+same slice (see `Request crossbar`_), and ``up_ready`` is high outside reset,
+so a lookup that uses the credit is accepted by the slice in a cycle M no
+earlier than the cycle N in which the retiring update is accepted. The slot
+is free at the end of N+1 and the lookup reaches stage A in M+2 or later.
 
 A core must keep at most ``PENDING_PER_CORE`` entries outstanding per slice.
 It counts a miss as two entries until it has sent its victim's EVICT or knows
-that the victim is clean, because the victim lies in the same slice. A core
-that keeps this rule never waits for a credit, so a wait for a credit sets
-the core's sticky CREDIT_WAIT bit.
+that the victim is clean, because the victim lies in the same slice. A dirty
+EVICT is sent only while a credit is left beside the one that the lookup at
+the head of the port's queue may need for the same slice. A core that keeps
+the rule never waits for a credit, so a wait for a credit sets the core's
+sticky CREDIT_WAIT bit.
 
 Result-queue reservation
 ------------------------
 
-Each slice has a result queue whose head drives the ``rs_`` port. Every lookup
-in stages A to C holds a reservation, so no stage ever stalls. A lookup or a
-replay reserves an entry when it enters stage A, and gives it back if it goes
-to wait. Waiting lookups hold no entry. ``lk_ready`` therefore depends only on
-the pipeline, and a core's FILL is never blocked behind its own waiting READ.
-The queue needs at least four entries for one lookup per cycle to flow with
-``rs_ready`` held high (stages A, B, C and the head).
+Each slice has a result queue of five entries, the ``rs_`` port register and
+a store of four behind it. Every lookup in stages A to C holds a reservation,
+so no stage ever stalls. A lookup or a replay reserves an entry when it
+enters stage A, and gives it back if it goes to wait. It enters only when
+stages A to C and the queue hold fewer than five lookups, counted at the
+start of the cycle, so an entry freed by a pop is used from the next cycle.
+Five entries keep one lookup entering per cycle while the result port takes
+one per cycle. Waiting lookups hold no entry. ``lk_ready`` therefore depends
+only on the pipeline, and a core's FILL is never blocked behind its own
+waiting READ.
 
 
 Slice pipeline
@@ -275,10 +361,11 @@ Slice pipeline
 ===========  ==================================================================
 stage        work
 ===========  ==================================================================
-input        lookup and update skid registers at the pins (cycle M+1 for a
-             lookup accepted in M)
+input        pin registers for the lookup and update ports, and a two-entry
+             skid queue for lookups (cycle M+1 for a lookup accepted in M)
 A            table and update-register match, slot allocation or wait, age
-             pick, result-queue reservation, read address to the 16 macros
+             pick, result-queue reservation, read address to the 16 macros,
+             compare of the update register's tag for stage B's merge
 B            macro read data, merge of the two latest updates, line match
              against the update register, 32 tag compares
 C            per-core hit, way and state, result assembly, result-queue write
@@ -294,9 +381,23 @@ with one write enable and a way select (the upper or lower half of the write
 mask) for each macro. ``up_ready`` is high except during reset and the sweep,
 so updates never stall.
 
-After reset the slice sweeps I into all 64 sets of all 16 macros, one set per
-cycle, which takes 64 cycles. ``lk_ready`` and ``up_ready`` stay low until the
-sweep ends.
+The input stage captures both ports straight from the pins in every cycle.
+A lookup that stage A does not take moves into a two-entry skid queue, and
+stage A takes the oldest waiting lookup first. ``lk_ready`` is a register that
+keeps the skid queue from overflowing, and *Danburite-SF interface* (section
+Handshakes and flow control) gives its exact rule.
+
+The lookup tag starts the longest path in the slice, so each of the two logic
+strips gets its own stage B copy of it and of the stage A match against the
+update register. The result queue keeps its occupancy as a thermometer code,
+so ``rs_ready`` only selects between two ready-made values.
+
+``rst_n`` enters one flop inside the slice, and every reset in the slice fans
+out from it. The port registers also reset from the pin itself, so the ready
+outputs drop at the first edge of a reset. After reset the slice sweeps I into
+all 64 sets of all 16 macros, one set per cycle. ``lk_ready`` and
+``up_ready`` rise together 66 cycles after ``rst_n`` rises (one for the reset
+flop, 64 for the sweep and one for the ready register).
 
 Each macro's read clock is gated by the read of that cycle and its write clock
 by its own write enable, through the ``sf_clock_gate`` cell wrapper, because
@@ -307,38 +408,164 @@ drop`_).
 Top
 ===
 
-===========================  ==================================================
-unit                         work
-===========================  ==================================================
-core port (x8)               request register, op decode, credits, a lookup
-                             queue of 8 entries (one per request id) beside a
-                             separate update path, and the snoop output
-                             register with a 4:1 round-robin over the slices
-request crossbar             per slice, a lookup arbiter (8 cores and the
-                             snoop queue) and an update arbiter (8 cores),
-                             both round-robin, into the crossbar register
-result dispatch (x4)         splits each slice result into its result-port
-                             lane and its filtered snoops, and pops the slice
-                             when the lane and all its snoops are accepted
-snoop queue                  128 entries in two macros, forwarded in arrival
-                             order with 8 credits per slice
-register block               AHB-Lite slave on the fabric clock with ID,
-                             CONTROL, STATUS, ERROR and per-slice counters,
-                             and handshake crossings to the core clock
-===========================  ==================================================
+The top is built so that no handshake makes a round trip across the die in
+one cycle. Every signal that runs between the north, south and east strips
+leaves a register, and every such channel is flow-controlled by credits for a
+small buffer at its far end.
 
-The lookup queue lets a core's updates pass its lookups that are blocked,
-for example by a full result queue, so that a SNOOP_ACK always reaches its
-slice. When the queue is empty a lookup bypasses it and the latency does not
-change. An invalid request op is dropped and sets the core's sticky BAD_OP
-bit.
+=====================  ========================================================
+unit                   work
+=====================  ========================================================
+core port (x8)         skid register at the pins, op decode, pending and
+                       buffer credits, an 8-entry lookup queue, a lookup send
+                       register and an update send register, and the core's
+                       snoop output
+request crossbar (x4)  beside each slice's pins, a one-entry lookup buffer and
+                       a one-entry update buffer for each core, a system buffer
+                       of 3, the lookup and update arbiters and the slice's
+                       ``lk_`` and ``up_`` registers
+result dispatch (x4)   the slice's result lane and its filtered snoops, with a
+                       registered ``rs_ready``
+snoop queue            128 entries in two macros as one 32-entry ring per
+                       slice, read-ahead queues and a send register per strip
+register block         AHB-Lite slave on the fabric clock with ID, CONTROL and
+                       STATUS, and handshake crossings to the core-domain
+                       registers (ERROR and the per-slice counters)
+=====================  ========================================================
 
-A core's request passes the port register, the crossbar register, the slice
-(5 cycles), the dispatch register and the snoop output register. That is four
-registers at the top and 9 cycles in all, against the specification's 12. The
-longest hop at the top, from a south core port to the crossbar register of a
-north slice, is about 500 um. It fits one cycle with repeaters on M7, so the
-top has no registers for distance.
+Core port
+---------
+
+A request at the pins goes through a one-entry skid. ``coreN_req_ready`` is a
+register that is high while the core domain is ready and the skid will be
+empty. An invalid op is dropped and sets the core's sticky BAD_OP bit.
+
+An update goes from the skid straight into the update send register when the
+crossbar's update buffer of its slice has a free place and, for a dirty
+EVICT, a pending credit is left (see `Core credits`_). Otherwise it stays in
+the skid, ``coreN_req_ready`` falls, and no later request passes it.
+
+A lookup goes straight into the lookup send register when the lookup queue is
+empty and its slice has a free place in the crossbar's lookup buffer and a
+pending credit. Otherwise it joins the lookup queue, whose head is sent when
+its slice has both. The queue holds 8 lookups, one per request id, so a core
+that keeps its contracts never fills it. Lookups leave the port in the order
+in which they arrived, whatever their slice. Updates never wait behind queued
+lookups, so a SNOOP_ACK always reaches its slice even while the core's lookups
+are held, for example by a full result queue.
+
+The two send registers drive the wires to the four crossbars with nothing
+between, one valid bit per slice. The credit counts take in the sends of the
+last cycle one cycle late, so the path from the pins to the send registers
+sees only flags made from registers.
+
+Request crossbar
+----------------
+
+Each slice has a crossbar placed against its lookup and update pins. Each
+core has a one-entry lookup buffer and a one-entry update buffer there, and
+the snoop queue a system buffer of 3. The sources send only against free
+places, and each buffer gives its credit back from a register when its entry
+leaves.
+
+A lookup records, as it arrives, how many updates of its core are ahead of it
+in the update buffer, and it is offered to the arbiter only when they have
+all moved into the ``up_`` register. An arriving lookup skips its empty buffer
+only when its core's update buffer is also empty. A lookup therefore never
+passes an older update of its core, while updates never wait for lookups.
+
+The lookup arbiter is round-robin over the eight cores and the system buffer.
+While the snoop queue's ring for this slice holds 24 or more snoops, the
+system buffer wins the ``lk_`` register whenever it has a snoop, for up to 8
+loads in a row. The round-robin choice is then taken once, which gives the
+cores at least one load in nine, and the count starts again. The update
+arbiter is round-robin over the eight cores. The winners load the ``lk_`` and
+``up_`` registers, which drive the slice's pins. An arriving request with an
+empty buffer goes straight to the arbiter.
+
+Snoop queue
+-----------
+
+The system snoop port has a port register in the east strip. Behind it, the
+128 entries are kept as one 32-entry ring per slice in the two macros, slices
+0 and 1 in one and slices 2 and 3 in the other, so that snoops to a busy slice
+never hold back those to the others. Order is kept within each slice, and
+system snoops to different slices may complete in any order.
+
+A word counts as stored on the edge that writes it, and is read one edge later
+at the earliest, so the queue never reads a word that the macro returns as X.
+Each macro reads one word per cycle, alternating between its two slices when
+both want one, into a three-entry read-ahead queue per slice. Each strip has
+one send register, which takes the head of one of its two slices per cycle,
+alternating between those that have a snoop, a system credit and a free place
+in the crossbar's system buffer.
+
+``sys_snp_ready`` is a register that falls when any ring holds 30 of its 32
+snoops, which keeps room for the snoop in the port register, the one being
+accepted and one more, whatever their slices (*Danburite-SF interface*,
+section Handshakes and flow control). The port therefore stops for all slices
+when any one ring is nearly full. A ring fills only when its slice stops
+taking system snoops, and the crossbar's priority for a ring with 24 or more
+snoops keeps that rare while the slice's lane drains.
+
+Result dispatch
+---------------
+
+Each slice's dispatch takes a result while its ``rs_ready`` register is
+high, which it is while the dispatch has room for one more lane and one more
+set of snoops (the exact rule is in *Danburite-SF interface*, section
+Handshakes and flow control). The lane goes to the ``result_`` register, or to the skid when the register is held by
+``result_ready``. A result with any snoop target goes into a two-entry snoop
+queue. Its head register drives the wires to the eight core ports with a send
+bit per core, set only against a credit for that core's one-entry buffer. The
+head leaves when all of its targets are sent, and the next head's send bits
+are set on the same edge.
+
+The lane and the snoops of a result leave the dispatch separately. Lanes leave
+in result order, and the snoops of one result are all sent before those of the
+next. The order between a lane and any snoop, its own included, is free. A
+result without snoops does not enter the snoop queue, so its lane may pass
+the snoops of an earlier result. *Danburite-SF interface* (section Results
+and snoops) gives the bounds that follow from the two-entry limits.
+
+The dispatch decides the mode when it takes the result. With the filter
+disabled every core but the requester is snooped, and the lane and snoops are
+marked broadcast.
+
+Snoop output
+------------
+
+Each core port has a one-entry buffer per slice for snoops. Its output
+register takes them round-robin over the four slices, each slice's buffer head
+first or, when the buffer is empty, the snoop that arrives in that cycle, and
+returns a credit to the dispatch for every snoop taken. A slice with a snoop
+waiting is served within four transfers.
+
+Latency and throughput
+----------------------
+
+A core request accepted at the pins in cycle T is in the lookup send register
+in T+1, in the crossbar's ``lk_`` register and accepted by the slice in T+2,
+at ``rs_valid`` in T+7, in the dispatch's result register and snoop head in
+T+8, and in the core's snoop output register in T+9. That is four registers at
+the top and 9 cycles in all, against the specification's 12, and the lane
+appears in T+8. The top bench measures 9 cycles (top:workload, commit
+d200b31). The top has no registers for distance. The slice may grow to 7
+cycles, which leaves 1 cycle at the top.
+
+A system snoop accepted in cycle T is in the port register in T+1, is read
+from its ring in T+2, enters the read-ahead queue in T+3, the send register in
+T+4 and the ``lk_`` register in T+5, so the slice accepts it in T+6 and its
+lane appears in T+12 without contention. The specification sets no bound for
+it, and no bench measures it.
+
+The top bench's sustained workload gives 3,967 lookups per 1,000 cycles with
+seed 1, and 3,923 to 3,978 over seeds 1 to 6 (commit d200b31), against the
+specification's 3,960 (4.5 G lookups/s). Before the rings replaced one
+in-order queue it gave 3,741 (commit daeb5ea), because the queue's head waited
+for crossbar space in 1,065 of 2,000 cycles while no slice held ``lk_ready``
+low. The bench's workload run uses the default seed, 1, and seeds 2 to 6 are
+not among the bench runs.
 
 
 Clocks, resets and modes
@@ -355,12 +582,13 @@ fabric       ``fabric_clk``    2000 ps, asynchronous to     50 / 8 ps
 
 The resets are ``rst_n`` for the core domain and ``fabric_rst_n`` for the
 fabric domain, both active low and asynchronous at the pins. Each one passes a
-reset synchronizer, and registers reset synchronously from its output,
-because the ASAP7 scan flops have no asynchronous reset. The slices take a
-synchronous ``rst_n`` from the top's core-domain synchronizer. Each reset is
-also synchronized into the other domain, and both halves of every crossing
-reset when either domain does, so that no handshake repeats or loses a
-transfer.
+two-flop reset synchronizer, and registers reset synchronously from its
+output, because the ASAP7 scan flops have no asynchronous reset. The
+synchronizer's test bypass is a kit AND cell of its own, so that the
+functional mode's case analysis cuts the path from the pin. The slices take
+the core-domain synchronizer's output as their ``rst_n``. Each reset is also
+synchronized into the other domain, and both halves of every crossing reset
+when either domain does, so that no handshake repeats or loses a transfer.
 
 Reset of one domain
 -------------------
@@ -369,11 +597,11 @@ A reset of the core domain alone discards every transaction in flight at the
 top and in the slices, and *Danburite-SF interface* states this as a
 contract. The slices sweep their copies to I. The cores keep their lines, so
 the copies are now incomplete, and the core reset, synchronized into the
-fabric domain, clears CONTROL.FILTER_ENABLE. The filter then runs in broadcast
-mode until software sets the bit again after the caches have been
-invalidated. While the core domain is in reset or sweeping, the AHB-Lite port
-answers ERROR for core-domain registers and never holds HREADYOUT low for
-them, and the core and system ports are not ready.
+fabric domain, clears CONTROL.FILTER_ENABLE and holds it clear. The filter
+then runs in broadcast mode until software sets the bit again after the
+caches have been invalidated. While the core domain is in reset or sweeping,
+the AHB-Lite port answers ERROR for core-domain registers and never holds
+HREADYOUT low for them, and the core and system ports are not ready.
 
 A reset of the fabric domain alone returns the fabric-domain registers (ID,
 CONTROL, STATUS) to their defaults and resets both halves of the register
@@ -381,15 +609,23 @@ crossings. CONTROL.FILTER_ENABLE is therefore 0 again, and the core domain
 takes the new value through the crossing and falls back to broadcast mode
 without losing any transaction. The core-domain registers keep their values.
 
+The register block's synchronized reset is still asserted at the first two
+edges after ``fabric_rst_n`` rises. It takes an address phase in those cycles
+anyway, because an AHB-Lite master may start a transfer in the first cycle
+after reset. A fabric-domain register is served as usual, and a CONTROL write
+then wins over the reset. A core-domain register answers ERROR, because its
+crossing is still in reset. The exact rule, with the edges named, is in
+*Danburite-SF interface* (section Resets).
+
 Broadcast mode
 --------------
 
 With FILTER_ENABLE clear, which is the reset default, every lookup snoops
 every core except the requester, whatever the copies say. Each snoop and
 result lane is marked with its broadcast bit, because the copies may be
-incomplete and the way and state that they give cannot be trusted. The slices work the same in both modes, and only the dispatch at
-the top differs. STATUS.FILTER_ACTIVE shows the value that the core domain
-uses.
+incomplete and the way and state that they give cannot be trusted. The slices
+work the same in both modes, and only the dispatch at the top differs.
+STATUS.FILTER_ACTIVE shows the value that the core domain uses.
 
 Modes
 -----
@@ -397,69 +633,112 @@ Modes
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
 with ``scan_en`` and ``test_mode`` held at 1. Scan is full. Flops are swapped
 to SDFH scan flops after the floorplan, and chains are stitched by location
-per clock domain, with a lockup latch wherever a chain would change clock.
-There are 20 chains. Each slice has four (``scan_in[4*s+c]`` for slice s,
-chain c), the top's core domain has three (16 to 18) and the fabric domain one
-(19). Clock gates, synchronizers, reset synchronizers and macros sit behind
-wrappers. The gates use ICGx1 with SE driven by ``scan_en``, the macro
-wrappers hold the read and write enables low while ``scan_en`` is 1, and
-``test_mode`` makes each reset synchronizer pass the pin reset straight
-through.
+after global placement. Each chain holds flops of one clock domain only, so
+no lockup latch is needed. There are 20 chains. Each slice has four
+(``scan_in[4*s+c]`` for slice s, chain c), the top's core domain has three (16
+to 18) and the fabric domain one (19). Each chain's last flop can be one that
+reset does not clear, so each scan output is driven through an AND gate with
+``scan_en`` and stays 0 outside shift (commit 7452926). Clock gates,
+synchronizers, reset synchronizers and macros sit behind wrappers. The gates
+use ICGx1 with SE driven by ``scan_en``, the macro wrappers hold the read and
+write enables low while ``scan_en`` is 1, and ``test_mode`` makes each reset
+synchronizer pass the pin reset straight through.
 
 
 Floorplan
 =========
 
-The top is a rectangle of about 285 x 280 um. The four slices form a 2 x 2
-array with slice 0 north-west, 1 north-east, 2 south-west and 3 south-east,
-separated by plain channels of at most 12 um that hold only the top's wires,
-repeaters and power grid. A 15 um strip along the north edge holds core ports
-0 to 3 and the crossbar of slices 0 and 1. A strip along the south edge holds
-core ports 4 to 7 and the crossbar of slices 2 and 3. A strip about 40 um wide
-along the east edge holds the snoop queue, the result dispatch, the result
-port and the register block, facing the coherence controller. Slices 0 and 1
-are placed R0 with their pins on their north edge, and slices 2 and 3 are
-mirrored (MX) with their pins on their south edge, so every slice faces its
-crossbar strip. The crossbar crosses the slices on M7 from north to south, and
-on the M6 tracks that each slice leaves free from east to west.
+Top
+---
 
-==============================  ====================================
-top dimension                   derivation
-==============================  ====================================
-height, about 280 um            15 + 118 + 12 + 118 + 15 = 278 um
-width, about 285 um             110 + 12 + 110 + 40 = 272 um, plus
-                                the west margin
-==============================  ====================================
+The top is 291.168 x 307.26 um. The four slices form a 2 x 2 array with slice
+0 north-west, 1 north-east, 2 south-west and 3 south-east. Slices 0 and 1 are
+placed R0 with their pins on their north edge, and slices 2 and 3 are mirrored
+(MX) with their pins on their south edge, so every slice faces its strip.
 
-A slice is about 110 x 118 um at 53% utilization. Its macros stand in four
-columns of four, pins facing a logic strip, from west to east as follows:
-column A (MY), the west strip for cores 0 to 3, column B (R0), the spine,
-column C (MY), the east strip for cores 4 to 7, and column D (R0). Four
-stacked macros take 112 of the 118 um. The spine runs north to south under the
-pins and holds the input registers, the pending table, the result assembly and
-the result queue. Each strip holds its cores' compare, merge and write logic
-next to their macros. Only the lookup tag and set, the update bus and 24 bits
-of hit, way and state per strip cross a macro column, about 135 wires in all.
+==============================  ============================================
+dimension                       derivation
+==============================  ============================================
+height, 307.26 um               north strip 29.43 + slice 118.8 + channel
+                                10.8 + slice 118.8 + south strip 29.43
+strip, 29.43 um                 core edge 1.08 + core-port band 14.58 (54
+                                rows) + three free rows 0.81 + crossbar
+                                band 11.88 (44 rows) + slice halo 1.08
+width, 291.168 um               core edge and halo 2.16 + slice 125.712 +
+                                channel 10.8 + slice 125.712 + east strip
+                                26.784
+east strip, 26.784 um           halo 1.08 + queue logic 10.8 + macro halo
+                                1.08 + macro 8.36 + port wires 4.32 + core
+                                edge 1.08 = 26.72 um, on the site grid
+==============================  ============================================
 
-A slice routes M1 to M6. It leaves a third of its M6 tracks (about 615 of the
-1,844 tracks over its 118 um height) free for the top, in bands of at most
-8 um spread evenly, for example five bands of 7.9 um at a pitch of 23.6 um.
-No gap between the slice's own M6 supply straps then exceeds about 10 um.
+Each strip holds two bands of fences. The core-port band lies against the die
+edge, with each core port and its snoop output in its own quarter of the
+strip under that core's pins (about 440 um2 of cells over 60.4 um). The
+crossbar band lies against the slice edge, with each crossbar (about 570 um2
+over 97.2 um) centred on its slice's lookup and update pins. The fences are
+filled to a density of 0.5. At 0.6 the strip closes at 24.84 um, but the
+trial global route of run top-p8 then left 14.5% of the die over capacity
+along the strips, against 10.5% at 29.43 um (run top-p10). The east strip holds the
+four dispatchers, the snoop queue beside its two stacked macros (pins facing
+west) and the register block, each in a fence.
+
+The channel between the slice columns has no rows, so it holds only the top's
+wires and grid. The channel between the slice rows keeps its rows in a fence
+that takes repeaters only, because a wire from strip to strip otherwise runs
+250 um over two slices with nowhere to put a repeater. Both channels are
+10.8 um, against the specification's 12 um.
+
+Units are found from their registers by name. A gate joins the unit that takes
+all of its outputs, and a gate left over whose inputs all come from one unit
+joins that unit. A repair stage after detailed placement runs design repair
+and two rounds of timing repair with legalization, and a cell that repair
+leaves outside its fence leaves its unit before each legalization (*Top fences
+and placement repair, runs top-p5 to top-p10*).
+
+The crossbar crosses the slices on M7 from north to south, and on the M6
+bands that each slice leaves free from east to west.
+
+Slice
+-----
+
+The slice is 125.712 x 118.8 um (core 123.552 x 116.64 um). Its macros stand
+in four columns of four, pins facing a logic strip, from west to east as
+follows: column A (MY), the west strip for cores 0 to 3, column B (R0), the
+spine, column C (MY), the east strip for cores 4 to 7, and column D (R0). Core
+k's ways 0 and 1 sit in column A or C and its ways 2 and 3 in column B or D,
+in row k mod 4 counted from the north edge, where the pins are.
+
+The strips are 10.8 um wide and hold the tag compares and the macro write
+logic, under a tenth of the cells. Each core's compare reads 128 bits from its
+two macros and sends 12 bits on, so it is fenced in the middle third of its
+macro row, in the strip between its two macros. The spine holds the rest,
+which is why the extra width of the outline went to it. Only the lookup tag
+and set, the update bus and the hit, way and state bits of each strip cross a
+macro column.
+
+A slice routes M1 to M6. It leaves a third of its M6 tracks free for the top,
+in five bands of 7.92 um, one in the middle of each 23.76 um of height. Straps
+hug both sides of every band and split the stretch between two bands, so no
+two neighbouring M6 straps of the slice are more than about 8.2 um apart.
+
 
 Clocking
 ========
 
 Each level builds its own clock tree. In the slice, ``clk`` enters on the pin
 edge at the spine and feeds the spine's registers, the strips and the 32
-macro clock gates, which sit beside their macros in the strips. The tree is
-balanced so that the port registers at the pin edge see the mean latency, and
-the slice's Liberty gives that insertion delay to the top. At the top,
-``clk`` enters on the east edge and feeds the east strip, the north and south
-strips and the four slice ``clk`` pins, and the top's tree balances its own
-registers against the slices' insertion delay. ``fabric_clk`` enters on the
-east edge and reaches only the register block and the fabric half of its
-crossings. The crossings are constrained with a bounded delay, not a false
-path, and every exception in the constraints carries its reason.
+macro clock gates, which sit beside their macros in the strips. The port
+budgets count from the tree's mean arrival at the port registers, and the
+slice's Liberty gives that insertion delay to the top. At the top, ``clk``
+enters on the east edge and feeds the east strip, the north and south strips
+and the four slice ``clk`` pins, and the top's tree balances its own registers
+against the slices' insertion delay. ``fabric_clk`` enters on the east edge
+and reaches only the register block and the fabric half of its crossings.
+Every path between the two clocks, and from either reset pin, is bounded to
+one core period (888.8 ps) for setup, and only its hold check is cut, since
+the clocks have no phase relation. Every exception in the constraints carries
+its reason.
 
 
 Power grid and IR drop
@@ -497,67 +776,71 @@ analysed total                         about 6.2 to 6.7 mW    3.0 mW
 =====================================  =====================  ============
 
 Sixteen macros then give about 100 to 107 mW per slice, against 147 mW with
-free-running macro clocks. These figures are estimates. They rest on the typical-only
-macro Liberty and on an assumed workload activity, and the sign-off IR run at
-each level measures the real drop. The two snoop-queue macros at the top are
-analysed at no less than 3 mW by the same setting.
+free-running macro clocks. These figures are estimates. They rest on the
+typical-only macro Liberty and on an assumed workload activity, and no IR
+analysis has been run yet. The two snoop-queue macros at the top are analysed
+at no less than 3 mW by the same setting.
 
 
 Sizes and margins
 =================
 
-Cells and area
---------------
+Cells
+-----
 
-=========================  ==================================================
-item                       derivation (estimate until the first synthesis)
-=========================  ==================================================
-cells                      24,000 per slice and 14,000 at the top, 110,000 in
-                           all with 66 macros. The top's lookup queues add
-                           about 8 x 8 x 42 = 2,700 flops, so the top is
-                           expected nearer 18,000.
-macro area                 16 x 8.36 x 28 = 3,745 um2 per slice
-slice outline              110 x 118 = 12,980 um2, and 53% of it is
-                           6,880 um2
-area left for cells        6,880 - 3,745 = 3,135 um2, or 0.13 um2 per cell
-                           for 24,000 cells. That is about one scan flop
-                           (SDFHx1, 0.36 um2) in five cells with 0.07 um2 for
-                           the rest.
-macro column height        4 x 28 = 112 um of 118 um
-slice width                4 x 8.36 = 33.4 um of macros, and about 76 um for
-                           two strips, the spine and the edges
-SLVT                       at most 28% of cells at each level
-=========================  ==================================================
+======================  ==========  ===================  ===================
+level                   plan        synthesized          source
+======================  ==========  ===================  ===================
+slice                   24,000      23,942               commit a7365e9, run
+                                                         slice-p8
+top, slices as black    14,000      41,440               commit d200b31
+boxes
+whole filter            110,000     137,208              4 x 23,942 + 41,440
+======================  ==========  ===================  ===================
 
-The slice outline is fixed at RTL freeze from the first full pass, at 53%
-utilization counting cells, taps and macros over the core area, and
-``PENDING_PER_CORE`` is set then. The real cell counts replace these
-estimates in the run records.
+The top grew as it was restructured: 25,442 cells at its first synthesis
+(commit 80dd07d, mostly the eight lookup queues), 38,493 once every
+strip-crossing signal left a register (commit a39f98b), and 41,440 with the
+snoop rings (commit d200b31). The sign-off bound is 1.5 times the 28,000
+cells that the top's sign-off limits give, or 42,000, so the top is within
+1.3% of it (see `Open items`_). The placed slice of run slice-p8 has 26,268
+cells and 3,114 taps.
+
+Slice outline
+-------------
+
+The specification fixes the slice at 53% utilization, counting cells, taps
+and macros over the core. The height is set by the macro columns. Four
+stacked 28 um macros with three 0.54 um gaps take 113.62 um, which with the
+row halo fits a core of 116.64 um (432 rows), so the die is 118.8 um high.
+The macros take 16 x 8.36 x 28 = 3,745 um2, and the placed cells and taps
+about 3,900 um2, so 53% needs about 14,430 um2 of core. A core 123.552 um wide
+(2,288 sites) gives 14,411 um2, and the die is 125.712 um wide. Run slice-p8
+placed the slice at 53.1% (*Slice outline for 53%, runs slice-p7 and
+slice-p8*). The first outline, 110.16 x 118.8 um, placed at 61.1% (run
+slice-p6).
 
 Channels and tracks
 -------------------
 
-The channels carry only the top's repeaters and power, because the
+The channels carry only the top's wires, repeaters and power, because the
 crossbar crosses the slices on M7 and on the reserved M6 bands. A repeated M7
-wire costs about 0.4 ps per um at SS (estimate from the kit's layer RC of
-12.5 ohm and 0.15 fF per um), so the 500 um hop takes about 200 ps and needs
-repeaters only in the channel and the strips. A 12 um channel is far more than
-these few hundred repeaters need, and the outline closes at 278 of 280 um.
+wire costs about 0.5 ps per um at SS (the kit's 12.5 ohm and 0.147 fF per um),
+so a hop of 250 um over two slices needs repeaters in the row channel.
 
 Each slice column is crossed by about 135 wires on M6, against about 1,230
 tracks that the slice keeps. The reserved third, about 615 tracks per slice
-height, carries the top's east-west wires (results, snoops and the snoop
-queue's lookups of the west slices).
+height, carries the top's east-west wires.
 
 Latency
 -------
 
 =================================  =========  ======  ==========================
-path                               plan       bound   registers
+path                               built      bound   registers
 =================================  =========  ======  ==========================
 slice ``lk_`` accept to            5          7       input, A, B, C, result
-``rs_valid``                                          queue head
-core request accept to filtered    9          12      port, crossbar, slice (5),
+``rs_valid``                                          port
+core request accept to filtered    9          12      send, crossbar, slice (5),
 snoop valid                                           dispatch, snoop output
 =================================  =========  ======  ==========================
 
@@ -584,50 +867,25 @@ register setup                                         25 ps
 total                                                  525 ps
 ====================================================  ========
 
-That leaves about 340 ps of margin. The macro figures come from the
-typical-only Liberty, so this is an estimate until the slice is timed at SS
-and FF after routing.
-
+Run slice-p8 placed the stage B path with +135 ps of slack at SS, with ideal
+clocks. Both figures rest on the typical-only macro Liberty and are estimates.
 
 Slice port budgets
-==================
+------------------
 
-The slice is timed alone against budgets at its ports, and the top is timed
-with the slice's Liberty. Every slice port is registered inside the slice,
-with at most a buffer between pin and flop. The budgets come from the top's
-paths as follows.
+Every slice port meets a register of the top's crossbar, dispatch or snoop
+queue, up to about 500 um away. With repeaters on M7 that hop costs some
+300 ps with clock to output and the 5% derate, and the top may need up to
+260 ps more for the logic in front of its register. The top therefore keeps
+560 ps at every slice port, and the slice has 888.8 - 25 - 560 = 303.8 ps
+(commit 4465488).
 
-1. Trace each slice port to its far end at the top. That end is a top register
-   or a top port, whose delay is the specification's budget (360 ps for the
-   core ports, 445 ps for the system and result ports).
-2. Add the top's clock-to-output or port delay, the logic at the top, and the
-   wire at about 0.4 ps per um over the placed distance.
-3. The sum is the slice's input delay, or the top's share of an output. What
-   is left of the 863.8 ps is the slice's share, and it must cover a buffer,
-   the flop's setup or clock-to-output, and the skew at the port registers.
-
-These numbers are provisional. They are estimates from the floorplan and are
-replaced by figures from the top's first placement.
-
-===========================  ===================================  ==========  ===========
-slice port                   far end at the top                   top share   slice share
-===========================  ===================================  ==========  ===========
-``lk_valid``, ``lk_data``,   crossbar register in the strip       250 ps      613 ps
-``up_valid``, ``up_data``    beside the slice pins                (input)
-``rs_ready``                 ``result_ready`` (445 ps) and the    680 ps      183 ps
-                             dispatch pop logic, up to 250 um     (input)
-``lk_ready``, ``up_ready``   lookup and update arbiters into the  450 ps      413 ps
-                             crossbar register                    (output)
-``rs_valid``, ``rs_data``    dispatch register in the east        400 ps      463 ps
-                             strip, up to 250 um                  (output)
-``credit_valid``             snoop-queue credit counter in the    400 ps      463 ps
-                             east strip                           (output)
-===========================  ===================================  ==========  ===========
-
-``rs_ready`` is the tightest, because it starts at a top input port. If the
-top's flat timing misses it, the dispatch gets a second entry so that
-``rs_ready`` comes from a register, which adds no latency without contention.
-Scan ports are timed only in ``shift`` at 10 ns.
+Every slice input goes into a flop and every output comes from a flop, with
+two exceptions. ``rs_ready`` selects the load of the ``rs_`` port register,
+through one mux level, because the register must reload in the cycle in
+which it is taken. ``rst_n`` also gates the reset of the port registers, so
+that they drop at the first edge of a reset. At the placement of run slice-p8
+the ``rs_ready`` path has +56.3 ps of slack.
 
 
 Verification
@@ -636,27 +894,35 @@ Verification
 Models
 ------
 
-The protocol is model-checked in Murphi before its RTL is written. ``make
-model`` runs the models outside CI.
+The ordering protocol was model-checked in Murphi before its RTL was written.
+``make model`` runs the models outside CI, and ``make model-flaws`` turns each
+fix or contract switch off and expects its counterexample. *Protocol models*
+gives the sizes, the checks, the traces and what each model leaves out.
 
-=================  ============================================================
-model              scope
-=================  ============================================================
-model:messages     two cores, one line, the system snoop source and the
-                   coherence controller, with the contracts of
-                   *Danburite-SF interface*. A message that a state does not expect is
-                   an error.
-model:pipeline     one slice, cycle by cycle: input register, stages A to C,
-                   the update and previous-update registers, the pending
-                   table with woken bits and ages, the system queue and
-                   credits, and the result-queue reservation, with only the
-                   stalls and bypasses stated here
-=================  ============================================================
+======================================================  ==========  ======  ==========================
+run                                                     states      time    result
+======================================================  ==========  ======  ==========================
+model:messages                                          3,150,116   104 s   pass
+model:pipeline                                          200,663     30 s    pass
+model:messages, ``WRITE_BACK_ANSWERS_SNOOPS`` off       10,340      < 1 s   counterexample, stale data
+model:messages, ``WRITE_BACK_YIELDS_TO_INVALIDATE``     748,965     15 s    counterexample, stale data
+off
+model:pipeline, ``FIX_CREDIT_AFTER_COMPARE`` off (S1)   14,640      1 s     counterexample, slots
+                                                                            overrun
+model:pipeline, ``FIX_REPLAY_BY_AGE`` off (S5)          207,591     15 s    counterexample, waiter
+                                                                            sent back too often
+======================================================  ==========  ======  ==========================
 
-Both check ownership (at most one core in EM), that a copy never shows less
-than its cache, order, and deadlock. A model that runs past five minutes is
-cut down, and this section then says what it leaves out. Each counterexample
-becomes a bench test. No model result is recorded here yet.
+The models found that the write-back buffer contract needed a second half,
+that the coherence controller must order a system snoop against a core lookup
+compared just after it on the same line, and the repeated replay described in
+`Repeated replay behind an older waiter`_. The contracts of *Danburite-SF
+interface* carry the decisions the models had to make.
+
+The pipeline model holds one slot per core (with two it did not finish in
+300 s), and it treats every system entry on a new lookup's line as an older
+waiter, where the RTL counts only the head. The RTL's narrower rule has not
+been model-checked (see `Open items`_).
 
 Reference model and benches
 ---------------------------
@@ -669,7 +935,10 @@ Where the order is free it accepts every allowed outcome.
 The slice bench (``slice_tb``) and the top bench (``top_tb``) are
 self-checking and written from the specification. Each run takes
 ``+test=NAME`` and, where given, ``+seed=N``. It ends with ``BENCH PASS`` or
-prints ``BENCH FAIL``, and every run has a watchdog.
+prints ``BENCH FAIL``, and every run has a watchdog. The slice's directed
+cases are generated with, for each result, the cycle in which it must appear
+and the result it must follow, so the replay rules above are checked to the
+cycle.
 
 =========================  ======================================================
 run                        what it drives and checks
@@ -681,16 +950,21 @@ slice:workload             one lookup and one update every cycle, lines spread
                            ``FIGURE result_latency_cycles``.
 slice:ordering             lookups and updates to one line with offsets from
                            -3 to +3 cycles, every update type, the merge of the
-                           two latest updates and the stage B line match
+                           two latest updates, every macro word read on and
+                           after its write edge, and the stage B line match
 slice:pending              FILL and EVICT entries, waits in A and B, woken bits,
                            retirement in the cycle of a match, age-ordered
-                           replay, full core slots
+                           replay, every core's table full, waiters that arrived
+                           out of core order, lookups behind older woken
+                           waiters, updates that find no entry of their own core
 slice:system_queue         system snoops in order, waits in A and B, the snoop
-                           behind one sent to wait, head replay, credit count
+                           behind one sent to wait (S1) with the head at every
+                           slot, head replay, the in-flight head, credit count
 slice:backpressure         ``rs_ready`` held low with waiting lookups woken,
                            reservation and ``lk_ready``
-slice:reset                reset in mid-traffic, the sweep, and an access in
-                           the first cycle after ready
+slice:reset                reset in mid-traffic with every slot and the system
+                           queue in use, the sweep, ready within 64 to 72 cycles,
+                           and a lookup and an update in the first cycle of ready
 slice:random               constrained random traffic, ``+seed=1`` and
                            ``+seed=2``
 top:workload               all cores and the system port every cycle. Prints
@@ -699,7 +973,7 @@ top:workload               all cores and the system port every cycle. Prints
                            activity for power.
 top:filter                 the snoop rule for every op and state, the requester
                            excluded, lanes and snoops from several slices to one
-                           core
+                           core, broadcast mode
 top:credits                core credits, the miss counted as two, CREDIT_WAIT,
                            system credits
 top:ack_flood              cores that stall snoops until their SNOOP_ACKs are
@@ -708,15 +982,26 @@ top:ack_flood              cores that stall snoops until their SNOOP_ACKs are
 top:core_reset             core reset alone in mid-traffic, broadcast mode,
                            FILTER_ENABLE cleared, AHB during the reset, first
                            access after it
-top:fabric_reset           fabric reset alone in mid-traffic and AHB access in
-                           the first cycle after it
+top:fabric_reset           fabric reset alone in mid-traffic, in the middle of a
+                           register crossing, and an AHB access in the first
+                           cycle after it
 top:registers              the register map, RW1C, ERROR responses, counters
 top:random                 constrained random traffic, ``+seed=1``
 =========================  ======================================================
 
 The latency figures count from the cycle of the accepting handshake to the
 first cycle of the output's valid, so that this pipeline gives 5 in the slice
-and 9 at the top.
+and 9 at the top. All eight slice runs pass on the RTL of commit a30430c, and
+all eight top runs on the RTL of commit d200b31. Mutation testing of the slice
+bench kills 28 of 30 mutants over all modules and 19 of 20 in the control
+logic (29 of 30 and 18 of 20 with another draw), commit a30430c. The
+survivors are argued to be equivalent or unobservable.
+
+Two more benches run on netlists. The four-state reset check holds every input
+but the clocks and resets known and fails when any valid, ready, credit, AHB
+response or scan output is unknown after reset. The scan bench shifts a
+pattern through all four chains of the placed slice and expects it back,
+inverted where a chain has an odd number of flops (commit 00095b7).
 
 Sign-off
 --------
@@ -729,40 +1014,40 @@ parasitics, port budgets and skew at port registers, electrical limits,
 placement, routing, the power grid and IR drop, DRC and LVS. CI runs
 ``signoff run --only lock,design,bench``, the flow through global placement
 with equivalence checking of its netlist against the RTL, and
-``signoff run --early`` on every level. ``make signoff`` rebuilds every level from a clean checkout and runs
-the full check. Short project scripts cover what the command does not: a scan
-shift simulation through every chain, a four-state simulation in which no
-control output is unknown after reset, flat timing across both levels with
-extracted parasitics, the SLVT share, and the floorplan check that holds the
-placed design to utilization, keep-outs, pin sides, macro orientation,
-chains and routing layers.
-
+``signoff run --early`` on every level. ``make signoff`` rebuilds every level
+from a clean checkout and runs the full check. Short project scripts cover
+what the command does not: the scan shift simulation, the four-state reset
+check, flat timing across both levels with extracted parasitics, the SLVT
+share, and the floorplan check that holds the placed design to utilization,
+keep-outs, pin sides, macro orientation, chains and routing layers.
 
 Targets
 -------
 
-No figure has been measured yet. Each target is checked by the run named
-beside it.
+The table gives each target with the best figure measured so far and the run
+that made it. No sign-off run of either level is recorded at commit d200b31.
 
-===================================  =======================  =================================
-target                               limit                    checked by
-===================================  =======================  =================================
-setup and hold with OCV              SS and FF, every mode    signoff timing, both corners,
-                                                              each level, and flat timing
-port budgets at the top              360, 445 and 900 ps      signoff timing
-slice lookups and updates            at least 990 per 1,000   slice:workload
-                                     cycles each
-lookups into the whole filter        at least 3,960 per       top:workload
-                                     1,000 cycles
-slice input to result port           at most 7 cycles         slice:workload and every slice
-                                                              run that prints the figure
-core request to filtered snoop       at most 12 cycles        top:workload
-next-cycle rule                      N+1 visibility           slice:ordering, model:pipeline
-static IR drop                       1% slice, 2% top         signoff IR drop
-SLVT share                           at most 28% per level    project script
-slice utilization                    53%                      floorplan check
-channels between slices              at most 12 um            floorplan check
-===================================  =======================  =================================
+===================================  =====================  ===========================================
+target                               limit                  measured
+===================================  =====================  ===========================================
+setup at SS, slice                   0 ps slack             +51.3 ps at placement, ideal clocks
+                                                            (slice-p8)
+setup at SS, top                     0 ps slack             +26.3 ps at placement, ideal clocks, on the
+                                                            placed slice's views (top-p10)
+slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, commit
+                                     1,000 cycles each      a8bcca6)
+lookups into the whole filter        at least 3,960 per     3,967 with seed 1, 3,923 to 3,978 over
+                                     1,000 cycles           seeds 1 to 6 (top:workload, commit d200b31)
+slice input to result port           at most 7 cycles       5 (slice:workload, commit a8bcca6)
+core request to filtered snoop       at most 12 cycles      9 (top:workload, commit d200b31)
+next-cycle rule                      N+1 visibility         holds in slice:ordering and every slice run,
+                                                            and in model:pipeline
+slice utilization                    53%                    53.1% at placement (slice-p8)
+channels between slices              at most 12 um          10.8 um (top-p10)
+SLVT share                           at most 28% per level  5.9% in the slice at placement (slice-p8)
+static IR drop                       1% slice, 2% top       not run
+hold, SS and FF, routed timing       every mode             not run for the top
+===================================  =====================  ===========================================
 
 
 Added read registers
@@ -785,22 +1070,52 @@ Late change
 After closure an ECO on the slice master changes one ordering rule. A lookup
 from any source other than the evicting core no longer waits on an EVICT
 entry. If that core's tag compare misses, the lookup reports it as a hit with
-state 11 and the way from the entry. A live hit in the same core wins, and a
-core's own lookups still wait on its own EVICT entry. The top already snoops
-state 11, and the port widths do not change. The ECO keeps the outline, pins
-and macro placement and the latency bounds, and adds or removes fewer than 2%
-of the slice's instances.
+state 11 and the way from the entry (the table already stores it). A live hit
+in the same core wins, and a core's own lookups still wait on its own EVICT
+entry. The top already snoops state 11, and the port widths do not change. The
+ECO keeps the outline, pins and macro placement and the latency bounds, and
+adds or removes fewer than 2% of the slice's instances.
 
 
-Open questions
-==============
+Open items
+==========
 
-* The match against an older waiting slot leaves out system snoops that are
-  not yet head. If they counted, with their age taken from arrival, a woken
-  core lookup behind such a snoop would be replayed every cycle and, being
-  older than the head, always win the replay, so the head would never run.
-  model:pipeline should check this reading.
-* The result-queue depth is given here only as a minimum of four entries.
-* The slice port budgets above are provisional.
-* All power, IR and stage B figures rest on the typical-only macro model and
-  on estimates. None has been measured.
+These are places where the design as built misses a figure of the
+specification, departs from a rule, or has a known weakness.
+
+* Throughput. The top workload meets the 3,960 lookups per 1,000 cycles with
+  seed 1 (3,967), but not with every seed. The lowest of seeds 1 to 6 is
+  3,923. Seeds 2 to 6 are not among the bench runs.
+* Cell count. The top synthesizes to 41,440 cells against the plan's 14,000,
+  within 1.3% of the sign-off bound of 42,000. The whole filter is 137,208
+  synthesized cells against the specification's estimate of about 110,000.
+  Any further logic at the top needs an equal saving.
+* Top routing. Run top-p10 meets setup at placement with ideal clocks, but
+  its trial global route leaves 10.5% of the die over capacity, along the
+  strips where snoops and results run to and from the east strip. The top's
+  clock tree, routing, hold and FF timing have not been run.
+* Counterexample tests. The specification asks that each counterexample of
+  the models becomes a test. S1 and S5 are slice cases. The two write-back
+  traces (*Protocol models*, section Counterexamples) are not in the top
+  bench, because the behaviour is the core's. Only the filter's side of the
+  first trace, a snoop to a core whose copy shows EM, is an ordinary case of
+  top:filter.
+* Repeated replay behind an older waiter is not fixed (see `Repeated replay
+  behind an older waiter`_). Its throughput cost is not measured on its own.
+* Older-waiter rule. The pipeline model counts every system entry on a new
+  lookup's line as older, and the RTL only the head. The RTL's rule has not
+  been model-checked.
+* System port. ``sys_snp_ready`` falls when any ring is nearly full, so a
+  slice that stops taking system snoops stops the system port for all slices.
+* The AHB rule after a fabric reset answers ERROR to a core-domain register
+  sampled at the first two edges, although the core domain kept running. No
+  bench run drives that case. top:fabric_reset reads ID at the first edge,
+  and the top bench's AHB monitor expects OKAY from a core-domain register
+  whenever the core domain is up, so it would report the defined ERROR as a
+  failure.
+* The restructured top (credits and buffers at the crossbars, one ring per
+  slice, the two-entry dispatch) changes the architecture, and it has not yet
+  had an outside review like the plan's two.
+* The late change (R5) is not built, and its runs are planned with the ECO.
+* The power, IR and stage B figures rest on the typical-only macro model and
+  are estimates.
