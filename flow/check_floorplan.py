@@ -16,6 +16,9 @@ SLICE_UTILIZATION_PCT = 53.0
 SLICE_UTILIZATION_BAND_PCT = 2.0
 MAX_CHANNEL_UM = 12.0
 MAX_BAND_UM = 8.0
+# M6 wire width and the M6 pad of VIA56 (half sizes), from the platform's technology LEF
+M6_WIDTH_UM = 0.032
+M6_VIA_PAD_UM = (0.023, 0.016)
 # Chains of each slice, passed through the top as scan_in[4 * slice + chain]
 SLICE_CHAINS = 4
 # Repeaters between a scan port and the chain it feeds, across the die
@@ -99,6 +102,31 @@ def section(text, name):
     return [statement.strip() for statement in match.group(1).split(";") if statement.strip()]
 
 
+def m6_shapes(routing, scale):
+    """Boxes in um of a net's M6 wires, M6 patches and M5-M6 via pads."""
+    boxes = []
+    half = M6_WIDTH_UM / 2
+    for piece in re.split(r"\b(?:ROUTED|NEW)\s+", routing)[1:]:
+        layer = piece.split()[0]
+        x = y = None
+        points = []
+        for px, py, rect, word in re.findall(
+                r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+-?\d+)?\s*\)|RECT\s*\(([-\d\s]+)\)|(\w+)", piece):
+            if px:
+                x = x if px == "*" else int(px) / scale
+                y = y if py == "*" else int(py) / scale
+                points.append((x, y))
+            elif rect and layer == "M6" and x is not None:
+                dx0, dy0, dx1, dy1 = (int(value) / scale for value in rect.split())
+                boxes.append((x + dx0, y + dy0, x + dx1, y + dy1))
+            elif word == "VIA56" and x is not None:
+                boxes.append((x - M6_VIA_PAD_UM[0], y - M6_VIA_PAD_UM[1], x + M6_VIA_PAD_UM[0], y + M6_VIA_PAD_UM[1]))
+        if layer == "M6":
+            for (xa, ya), (xb, yb) in zip(points, points[1:]):
+                boxes.append((min(xa, xb) - half, min(ya, yb) - half, max(xa, xb) + half, max(ya, yb) + half))
+    return boxes
+
+
 def read_def(path):
     text = read_text(path, "placed DEF")
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -108,7 +136,7 @@ def read_def(path):
         raise CheckError(f"{path} has no UNITS, DIEAREA or DESIGN line")
     scale = float(units.group(1))
     layout = {"design": design.group(1), "die": [int(value) / scale for value in die.groups()],
-              "components": {}, "pins": {}, "nets": {}, "blockages": [], "wire_layers": set()}
+              "components": {}, "pins": {}, "nets": {}, "blockages": [], "wire_layers": set(), "m6_shapes": []}
 
     for statement in section(text, "COMPONENTS"):
         match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
@@ -161,6 +189,7 @@ def read_def(path):
         layout["nets"][match.group(1)] = terminals
         if routing >= 0:
             layout["wire_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", body[routing:]))
+            layout["m6_shapes"].extend((match.group(1), box) for box in m6_shapes(body[routing:], scale))
 
     blockages = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END BLOCKAGES", text, re.S | re.M)
     if blockages:
@@ -411,6 +440,14 @@ class Checker:
                 problems.append(f"an M6 band is {wide[0]['box'][3] - wide[0]['box'][1]:.2f} um tall")
             if supply != {"M6"}:
                 problems.append(f"supply pins on {', '.join(sorted(supply)) or 'nothing'}, not M6")
+            intruders = [(net, shape) for net, shape in self.layout["m6_shapes"]
+                         if any(shape[1] < band["box"][3] and shape[3] > band["box"][1]
+                                and shape[0] < band["box"][2] and shape[2] > band["box"][0] for band in bands)]
+            if intruders:
+                net, shape = intruders[0]
+                problems.append(f"{len(intruders)} M6 signal shapes in the bands, first of {net} at "
+                                f"({shape[0]:.3f}, {shape[1]:.3f})")
+            detail += f", {len(self.layout['m6_shapes'])} M6 signal shapes, none in a band" if not intruders else ""
             detail += (f", {len(bands)} M6 bands kept for the top ({100 * reserved / die_height:.0f}% of the height),"
                        f" supply pins on {', '.join(sorted(supply))}")
         self.report(not problems, "routing layers", detail + (f" ({problems[0]})" if problems else ""))

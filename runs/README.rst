@@ -3,7 +3,9 @@ Runs
 
 One row for each layout run that decided something. Slack is at SS with 5% OCV and 25 ps setup
 uncertainty, from the flow's own timer at the stage reached (ideal clocks before the tree). Overflow is
-that of a trial global route. Utilization counts cells, taps and macros over the core.
+that of a trial global route. Utilization counts cells, taps and macros over the core. From the clock
+tree on, the overflow is that of the flow's global route, hold is the worse corner (FF in every such
+run), and a sign-off row gives the sign-off command's own figures for the run it judged.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +109,72 @@ that of a trial global route. Utilization counts cells, taps and macros over the
      - n/a
      - 53.1% of 125.712 x 118.8 um
      - `slice outline <slice_outline.rst>`_
+   * - slice-r1
+     - slice
+     - after a39f98b
+     - global route
+     - +15.1
+     - 0
+     - +10.0
+     - 3
+     - n/a
+     - 53% (after the tree)
+     - `slice clock tree and routing <slice_route.rst>`_
+   * - slice-r2
+     - slice
+     - after a39f98b
+     - GDS
+     - +35.3
+     - 0
+     - +9.5
+     - 1
+     - 0
+     - 53.8%
+     - `slice clock tree and routing <slice_route.rst>`_
+   * - slice-s1
+     - slice
+     - after a39f98b
+     - sign-off of slice-r2
+     - +38.6
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 53.8%
+     - `slice sign-off <slice_signoff.rst>`_
+   * - slice-r3
+     - slice
+     - after a39f98b
+     - GDS
+     - +22.2
+     - 0
+     - +11.4
+     - 1
+     - 0
+     - 53.7%
+     - `slice clock tree and routing <slice_route.rst>`_
+   * - slice-s2
+     - slice
+     - after a39f98b
+     - sign-off of slice-r3, three groups
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53.7%
+     - `slice sign-off <slice_signoff.rst>`_
+   * - slice-s3
+     - slice
+     - after 45c16bb
+     - sign-off of slice-r3
+     - +29.6
+     - 0
+     - +10.4
+     - n/a
+     - 0
+     - 53.7%
+     - `slice sign-off <slice_signoff.rst>`_
    * - top-p1
      - top
      - b6ddd84

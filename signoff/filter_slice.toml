@@ -4,7 +4,8 @@ design = "designs/filter_slice.json"
 
 [files]
 synth = "build/flow_slice/synth/filter_slice.v"
-def = "build/flow_slice/placed.def"
+def = "build/flow_slice/routed.def"
+gds = "build/flow_slice/results/asap7/filter_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +26,12 @@ input_ns = [0.0, 0.56]
 output_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Inputs that the slice never reads
+[[allow]]
+what = "unread_input"
+names = ["test_mode", "up_data[10]", "up_data[11]"]
+reason = "the slice has no reset synchronizer, so test_mode only reaches it for a uniform port list, and up_data[11:10] are the line's slice bits, which are the same for every update that reaches this slice"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

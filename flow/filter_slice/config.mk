@@ -59,5 +59,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 
-# Clock tree and later stages
+# Layer RC
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/layer_rc.tcl
+
+# Clock tree
+#
+# The tree is built with the tag RAM clock pins off their gates, and timing is repaired only after the
+# constraints are read again, so that the port budgets count from the built tree. The flow clears
+# SDC_FILE before then, so the hook finds it as SLICE_FLOW_SDC.
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/ram_clocks_off.tcl
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_FLOW_SDC = $(SLICE_FLOW_DIR)/flow.sdc
+
+# Timing repair, at both corners in every stage
 export HOLD_SLACK_MARGIN = 10
+
+# Routing, M2 to M6 with the M6 bands of pdn.tcl closed
+export DETAILED_ROUTE_END_ITERATION = 30

@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The top crosses the slice east to west on M6, so a third of the M6 tracks stays free in bands of at
 # most 8 um, one in the middle of each equal slice of the die's height (five of 7.92 um on a 118.8 um
 # die). Straps hug both sides of every band and split the stretch between two bands, so that no two
-# neighbouring M6 straps are more than about 8.2 um apart.
+# neighbouring M6 straps are more than about 8.7 um apart.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -21,7 +21,9 @@ set band_height [expr {$band_period / 3.0}]
 set strap_width 0.288
 set strap_spacing 0.096
 set strap_pair [expr {2 * $strap_width + $strap_spacing}]
-set clearance 0.1
+# The grid moves a strap pair up to 0.144 um down from its offset, and a strap that then touches a band
+# is dropped without an error. With 0.1 um the ground strap above every band was lost.
+set clearance 0.3
 
 set bands {}
 set straps {}
@@ -40,7 +42,9 @@ for {set band 0} {$band < $band_count} {incr band} {
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Each tag RAM draws about 6 mW through the M5 straps that cross its M4 rails. Straps of 0.12 um every
+# 5.4 um dropped 2.4% there, against the slice's 1%. These take a fifth of M5.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 2.7 -offset 0.3
 foreach y [lsort -real $straps] {
   add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing -pitch $die_height \
     -offset [expr {$y - $core_bottom}] -number_of_straps 1

@@ -82,10 +82,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     utl::error FLW 931 "scan_out\[$chain\] is driven by $driver_master, not a tie cell"
   }
   set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
-  [$gate findITerm Y] connect $port_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+
+  # Port buffer, as on every other output. The ports were buffered before the chains existed.
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts "scan chain $chain: [llength $order] flops"
 }

@@ -1,0 +1,16 @@
+name,figure,value
+filter_slice,bench_lookups_per_kcycle,1000
+filter_slice,bench_result_latency_cycles,5
+filter_slice,bench_updates_per_kcycle,1000
+filter_slice,cell_area_um2,3910.9
+filter_slice,core_area_um2,14411.1
+filter_slice,die_area_um2,14934.6
+filter_slice,excepted_endpoints,0
+filter_slice,exceptions,4
+filter_slice,hold_slack_ns,0.01045
+filter_slice,period_ns,0.8888
+filter_slice,power_mw,114.689
+filter_slice,setup_slack_ns,0.029563
+filter_slice,synth_cells,23926
+filter_slice,timed_endpoints,19588
+filter_slice,wire_length_um,214074
