@@ -1,0 +1,78 @@
+# Danburite-SF
+
+SHELL := /bin/bash
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF ?= signoff
+JOBS ?= 4
+
+.PHONY: help model function function-slice function-top early early-slice early-top \
+	ci ci-function ci-layout ci-summary signoff
+
+help:
+	@echo "make ci         the checks that run on every landing"
+	@echo "make model      the Murphi models (outside CI)"
+	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+
+# Protocol models
+model:
+	$(MAKE) -C model
+
+# Bench, mutants and the lock, per level
+function: function-slice function-top
+
+function-slice:
+	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/filter_slice.function
+
+function-top:
+	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/snoop_filter.function
+
+# Constraints and taps before routing
+early: early-slice early-top
+
+early-slice:
+	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --early build/flow_slice/placed.def
+
+early-top:
+	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --early build/flow_top/synth/snoop_filter.v
+
+# Every level from a clean checkout to GDS, then sign-off and the project's own checks
+SLICE_TO_GDS = slice-place slice-cts slice-grt slice-route slice-final slice-routed-def slice-check-routed \
+	slice-views
+signoff:
+	$(MAKE) $(SLICE_TO_GDS)
+	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --out build/signoff/filter_slice
+	$(MAKE) slice-equiv slice-scan-shift xcheck
+	$(MAKE) top-place top-place-repair top-check-floorplan
+	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --out build/signoff/snoop_filter
+
+# Every landing: the function checks of both levels beside the slice's layout to placement
+CI_STATUS = build/ci
+ci:
+	rm -rf $(CI_STATUS)
+	mkdir -p $(CI_STATUS)
+	$(MAKE) -j 3 --output-sync=target -k ci-function-slice ci-function-top ci-layout || true
+	$(MAKE) ci-summary
+
+ci-function-slice:
+	$(MAKE) function-slice && touch $(CI_STATUS)/function-slice.pass || touch $(CI_STATUS)/function-slice.fail
+
+ci-function-top:
+	$(MAKE) function-top && touch $(CI_STATUS)/function-top.pass || touch $(CI_STATUS)/function-top.fail
+
+CI_LAYOUT_STEPS = slice-place slice-placed-def slice-check-floorplan slice-equiv slice-scan-shift \
+	early-slice top-synth top-slice-views early-top xcheck
+CI_STEPS = function-slice function-top $(CI_LAYOUT_STEPS)
+
+ci-layout:
+	for step in $(CI_LAYOUT_STEPS); do \
+	  if $(MAKE) $$step; then touch $(CI_STATUS)/$$step.pass; else touch $(CI_STATUS)/$$step.fail; fi; \
+	done
+
+ci-summary:
+	@passed=$$(ls $(CI_STATUS)/*.pass 2>/dev/null | wc -l); failed=$$(ls $(CI_STATUS)/*.fail 2>/dev/null | wc -l); \
+	for file in $(CI_STATUS)/*.fail; do [ -e "$$file" ] && echo "failed: $$(basename $$file .fail)"; done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ "$$failed" -eq 0 ] && [ "$$passed" -eq $(words $(CI_STEPS)) ]
+
+include tools/top.mk
+include tools/verify.mk
