@@ -1,0 +1,29 @@
+Cell counts at first synthesis
+==============================
+
+The specification leaves the pending slots per core between 2 and 6, to be set after the first
+synthesis so that the slice lands nearest its estimate of 24,000 cells. The slice was synthesized at
+SS with the RVT and LVT libraries for each setting (commit 80dd07d, slice as first written, counts
+including the 16 RAMs and 32 clock gates):
+
+================= ======== ========= =================================
+PENDING_PER_CORE  cells    registers with register names kept
+================= ======== ========= =================================
+2                 11,839   2,324     n/a
+3                 14,924   2,948     n/a
+4                 18,675   3,600     19,348
+5                 23,173   4,316     24,310
+6                 27,076   5,096     28,981
+================= ======== ========= =================================
+
+Five slots give 23,173 cells, 827 under the estimate, against 2,923 over it for six, so
+PENDING_PER_CORE is 5. The same RTL gave 23,984 cells in the layout flow's own synthesis (run
+slice-p6), and the slice as it signed off gives 23,926 (run slice-s3).
+
+The top was first synthesized with the slice as a black box at 25,442 cells (7,044 registers), against
+the specification's estimate of 14,000. The eight per-core lookup queues, which let updates pass queued
+lookups, took about 8,700 of them. Later changes grew it: 31,195 in the first layout run (top-p1), 38,493
+once every strip-crossing signal left a register (commit a39f98b), and 41,440 with one snoop ring per
+slice (commit d200b31). The sign-off bound is 1.5 times the locked planned size of 28,000, or 42,000,
+so the top lies 1.3% under it. Note that the locked planned sizes (48,000 for the slice, 28,000 for the
+top) are twice the specification's estimates.
