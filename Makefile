@@ -60,12 +60,12 @@ ci-function-top:
 	$(MAKE) function-top && touch $(CI_STATUS)/function-top.pass || touch $(CI_STATUS)/function-top.fail
 
 CI_LAYOUT_STEPS = slice-place slice-placed-def slice-check-floorplan slice-equiv slice-scan-shift \
-	early-slice top-synth top-slice-views early-top xcheck
+	early-slice top-synth early-top xcheck
 CI_STEPS = function-slice function-top $(CI_LAYOUT_STEPS)
 
 ci-layout:
 	for step in $(CI_LAYOUT_STEPS); do \
-	  if $(MAKE) $$step; then touch $(CI_STATUS)/$$step.pass; else touch $(CI_STATUS)/$$step.fail; fi; \
+	  if $(MAKE) -j1 $$step; then touch $(CI_STATUS)/$$step.pass; else touch $(CI_STATUS)/$$step.fail; fi; \
 	done
 
 ci-summary:

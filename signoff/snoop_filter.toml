@@ -4,7 +4,8 @@ design = "designs/snoop_filter.json"
 
 [files]
 synth = "build/flow_top/synth/snoop_filter.v"
-def = "build/flow_top/placed.def"
+def = "build/flow_top/routed.def"
+gds = "build/flow_top/results/asap7/snoop_filter/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,11 +19,22 @@ sdc = ["constraints/snoop_filter/shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/lib/fakeregfile_64x64.sv"]
 
-# The slice's views come from its own flow
+# The routed slice's hand-off views, its GDS and its own sign-off run
 [[macro]]
 name = "filter_slice"
-lef = "build/flow_top/slice/filter_slice.lef"
-lib = { slow = "build/flow_top/slice/filter_slice_slow.lib", fast = "build/flow_top/slice/filter_slice_fast.lib" }
+lef = "build/flow_slice/views/filter_slice.lef"
+lib = { slow = "build/flow_slice/views/filter_slice_slow.lib", fast = "build/flow_slice/views/filter_slice_fast.lib" }
+gds = "build/flow_slice/results/asap7/filter_slice/base/6_final.gds"
+report = "build/signoff/filter_slice.full2/report.json"
+
+# Drivers and loads of every port, and the budget of the scan ports and of every port in shift mode.
+# The specification's budgets of the functional ports come first, from the locked limits.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
