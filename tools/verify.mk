@@ -113,7 +113,8 @@ xcheck-slice-placed: $(XCHECK_SLICE_PLACED_NETLIST) $(KIT_MODELS_OTHER)
 
 xcheck-top-rtl:
 	$(call simulate,xcheck_top_rtl,top_xcheck,$(PROJECT_ROOT)/rtl/sf_pkg.sv $(MACRO_MODEL) \
-	  $(wildcard $(PROJECT_ROOT)/rtl/lib/sf_*.sv) $(SLICE_RTL) $(TOP_RTL) $(CLOCK_GATE_MODEL) $(TOP_XCHECK))
+	  $(wildcard $(PROJECT_ROOT)/rtl/lib/sf_*.sv) $(SLICE_RTL) $(TOP_RTL) $(CLOCK_GATE_MODEL) \
+	  $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(TOP_XCHECK))
 
 # The RTL run is optimistic where a case or an if meets an unknown select; the netlist run is not.
 xcheck-top-netlist: $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_NETLIST) $(KIT_MODELS_OTHER)
