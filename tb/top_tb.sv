@@ -247,6 +247,19 @@ module top_tb;
   int window_system_stalled = 0;
   bit counting_lanes = 1'b0;
 
+  // System priority on one lane
+  localparam int PRIORITY_SLACK = 16;
+  int priority_lane = -1;
+  int system_run = 0;
+  int system_run_waited = 0;
+  longint system_run_start = 0;
+  int longest_system_run = 0;
+  int priority_system_lanes = 0;
+  int priority_core_lanes = 0;
+  int system_accepted_count [SLICES];
+  longint system_ready_high_cycle = 0;
+  int system_ready_low_cycles = 0;
+
   // Directed-case collection
   logic [LANE_W-1:0] step_lanes [SLICES][$];
   logic [SNP_W-1:0] step_snoops [CORES][$];
@@ -301,6 +314,9 @@ module top_tb;
   int snoop_ready_percent = 100;
   bit snoop_stall_on_acks = 1'b0;
   bit result_hold = 1'b0;
+  bit [SLICES-1:0] lane_hold = '0;
+  bit hold_acks [CORES];
+  int focus_slice = 0;
   line_t pool [$];
 
   // Handshake state
@@ -367,6 +383,7 @@ module top_tb;
       lookups_seen[index] = 0;
       updates_seen[index] = 0;
       lane_stalled[index] = 1'b0;
+      system_accepted_count[index] = 0;
       step_lanes[index].delete();
       system_order[index].delete();
     end
@@ -444,6 +461,7 @@ module top_tb;
     lookup_own_floor[index] = 0;
     open_lookups++;
     system_order[slice_of(request[46:9])].push_back(request[8:1]);
+    system_accepted_count[slice_of(request[46:9])]++;
   endfunction
 
   // Result lane accepted
@@ -484,6 +502,7 @@ module top_tb;
     lookup_open[index] = 1'b0;
     open_lookups--;
     lookups_seen[slice_index]++;
+    priority_watch(slice_index, source);
 
     if (slice_of(line) != slice_index) begin
       fail($sformatf("line %h came out of lane %0d", line, slice_index));
@@ -564,6 +583,50 @@ module top_tb;
       end
       fill_wait[line][source] = 1'b1;
       core_result(source, int'(lane.id[2:0]), lane.op == LK_READ_UNIQUE || other_holder == 1'b0);
+    end
+  endfunction
+
+  // A run of system results on the watched lane, counted while a core lookup to that slice has been open long
+  // enough to be at the slice's arbiter. No waits happen in the cases that use it, so the lane shows the
+  // arbiter's order.
+  function automatic longint oldest_core_lookup(int slice_index);
+    longint oldest;
+    oldest = -1;
+    for (int index = 0; index < CORES * 256; index++) begin
+      if (lookup_open[index] && slice_of(lookup_line[index]) == slice_index &&
+          (oldest < 0 || lookup_cycle[index] < oldest)) begin
+        oldest = lookup_cycle[index];
+      end
+    end
+    return oldest;
+  endfunction
+
+  function automatic void priority_watch(int slice_index, int source);
+    longint oldest;
+    if (slice_index != priority_lane) begin
+      return;
+    end
+    if (source != 8) begin
+      priority_core_lanes++;
+      if (system_run_waited > CORES) begin
+        fail($sformatf("lane %0d: %0d system results in a row from cycle %0d while a core lookup waited",
+                       slice_index, system_run_waited, system_run_start));
+      end
+      system_run = 0;
+      system_run_waited = 0;
+      return;
+    end
+    priority_system_lanes++;
+    if (system_run == 0) begin
+      system_run_start = cycle;
+    end
+    system_run++;
+    oldest = oldest_core_lookup(slice_index);
+    if (oldest >= 0 && oldest <= system_run_start - PRIORITY_SLACK) begin
+      system_run_waited = system_run;
+      if (system_run > longest_system_run) begin
+        longest_system_run = system_run;
+      end
     end
   endfunction
 
@@ -706,6 +769,11 @@ module top_tb;
       line = {8'(core + 1), 22'(count / 256), 8'(count % 256)};
       return line;
     end
+    if (traffic_kind == 2) begin
+      count = line_counter[core];
+      line_counter[core]++;
+      return {8'(core + 1), 22'(count / 64), 6'(count % 64), 2'(focus_slice)};
+    end
     return pool[random_below(pool.size())];
   endfunction
 
@@ -836,6 +904,8 @@ module top_tb;
         end
       end
       line_lock[line] = 1'b1;
+    end else if (traffic_kind == 2) begin
+      line = {8'hE0, 22'(random_word()), 6'(random_word()), 2'(focus_slice)};
     end else begin
       line = pool[random_below(pool.size())];
     end
@@ -897,6 +967,12 @@ module top_tb;
     // Known values on control outputs
     if ($isunknown(req_ready) || $isunknown(sys_ready) || $isunknown(result_valid) || $isunknown(snp_valid)) begin
       fail("unknown value on a ready or valid output");
+    end
+
+    if (sys_ready) begin
+      system_ready_high_cycle = cycle;
+    end else begin
+      system_ready_low_cycles++;
     end
 
     // Handshakes
@@ -997,7 +1073,7 @@ module top_tb;
         offer_valid[core] = 1'b0;
       end else if (!offer_valid[core]) begin
         found = 1'b0;
-        if (ack_queue[core].size() > 0) begin
+        if (ack_queue[core].size() > 0 && !hold_acks[core]) begin
           next_request = ack_queue[core].pop_front();
           found = 1'b1;
         end else if (script_queue[core].size() > 0) begin
@@ -1054,7 +1130,7 @@ module top_tb;
 
     // Output readiness
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
-      result_ready[slice_index] <= !result_hold && chance(result_ready_percent);
+      result_ready[slice_index] <= !result_hold && !lane_hold[slice_index] && chance(result_ready_percent);
     end
     for (int core = 0; core < CORES; core++) begin
       ack_waiting = snoop_stall_on_acks && (ack_queue[core].size() > 0 || (offer_valid[core] && offer_is_ack[core]));
@@ -1182,6 +1258,7 @@ module top_tb;
   logic [31:0] ahb_data_log [$];
   logic ahb_last_error;
   logic ahb_hwrite_data_phase = 1'b0;
+  logic [32:0] ahb_responses [$];
 
   function automatic bit core_register(logic [11:0] address);
     return address >= REG_ERROR && address < 12'h030;
@@ -1246,6 +1323,46 @@ module top_tb;
     end
   endtask
 
+  // Back-to-back transfers from now on, each address phase put on the bus as soon as the one before it is
+  // taken, so the first is sampled at the next edge
+  task automatic ahb_burst(int count, bit write [4], logic [11:0] address [4], logic [31:0] value [4]);
+    int accepted;
+    int completed;
+    accepted = ahb_accepted;
+    completed = ahb_completed;
+    ahb_responses.delete();
+    for (int index = 0; index < count; index++) begin
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = write[index];
+      ahb_haddr = address[index];
+      ahb_hsize = 3'd2;
+      ahb_wait_accepted(accepted + index);
+      ahb_settle();
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = value[index];
+    end
+    while (ahb_completed != completed + count) begin
+      ahb_wait_completed(ahb_completed);
+    end
+    if (ahb_responses.size() != count) begin
+      fail($sformatf("AHB burst of %0d gave %0d responses", count, ahb_responses.size()));
+    end
+  endtask
+
+  function automatic void expect_response(int position, bit error, bit check_data, logic [31:0] data,
+                                           string name);
+    if (position >= ahb_responses.size()) begin
+      return;
+    end
+    if (ahb_responses[position][32] != error) begin
+      fail($sformatf("%s answered %s", name, ahb_responses[position][32] ? "ERROR" : "OKAY"));
+    end else if (!error && check_data && ahb_responses[position][31:0] !== data) begin
+      fail($sformatf("%s read %h, expected %h", name, ahb_responses[position][31:0], data));
+    end
+  endfunction
+
   task automatic ahb_read(logic [11:0] address, output logic [31:0] data, output logic error);
     ahb_access(1'b0, address, 32'd0);
     data = ahb_read_data;
@@ -1298,9 +1415,13 @@ module top_tb;
 
   // AHB protocol monitor, every fabric cycle
   int fabric_reset_cycles = 0;
+  int fabric_edges_high = 0;
 
+  // fabric_edges_high is 0 at E1, the first edge that samples fabric_rst_n high, 1 at E2 and so on. The
+  // bench moves the pin only near the middle of a fabric cycle, so E1 is never in doubt.
   always @(posedge fabric_clk) begin
     fabric_reset_cycles <= fabric_rst_n ? 0 : fabric_reset_cycles + 1;
+    fabric_edges_high <= fabric_rst_n ? fabric_edges_high + 1 : 0;
   end
 
   always @(posedge fabric_clk) begin
@@ -1322,6 +1443,7 @@ module top_tb;
         ahb_phase_data <= 1'b0;
         ahb_last_error <= 1'b1;
         ahb_last_data <= ahb_hrdata;
+        ahb_responses.push_back({1'b1, ahb_hrdata});
         ahb_completed <= ahb_completed + 1;
       end else if (ahb_phase_data) begin
         if (!ahb_hreadyout && ahb_hresp) begin
@@ -1343,6 +1465,7 @@ module top_tb;
           ahb_last_error <= 1'b0;
           ahb_last_data <= ahb_hrdata;
           ahb_data_log.push_back(ahb_hrdata);
+          ahb_responses.push_back({1'b0, ahb_hrdata});
           ahb_completed <= ahb_completed + 1;
         end else begin
           if (ahb_phase_fabric) begin
@@ -1367,8 +1490,8 @@ module top_tb;
         ahb_phase_waits <= 0;
         ahb_phase_core <= core_register(ahb_haddr);
         ahb_phase_fabric <= !core_register(ahb_haddr);
-        ahb_phase_must_error <= core_register(ahb_haddr) && core_down_definite;
-        ahb_phase_must_okay <= !core_register(ahb_haddr) || core_up_definite;
+        ahb_phase_must_error <= core_register(ahb_haddr) && (core_down_definite || fabric_edges_high < 2);
+        ahb_phase_must_okay <= !core_register(ahb_haddr) || (core_up_definite && fabric_edges_high >= 2);
         ahb_hwrite_data_phase <= ahb_hwrite;
       end
     end
@@ -1544,6 +1667,19 @@ module top_tb;
     logic [63:0] payload;
     int steps;
 
+    // Replay order on every slice first, because the cases start from empty copies in broadcast mode
+    set_filter(1'b1);
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      replay_order_case(slice_index);
+    end
+    set_filter(1'b0);
+    for (int index = 0; index < SLICES; index++) begin
+      step_lanes[index].delete();
+    end
+    for (int core = 0; core < CORES; core++) begin
+      step_snoops[core].delete();
+    end
+
     for (int index = 0; index < CASE_DEPTH; index++) begin
       cases[index] = '1;
     end
@@ -1632,6 +1768,291 @@ module top_tb;
     way_reserved[core][int'(line[7:0])][way] = 1'b1;
     core_line_busy[{3'(core), line}] = 1'b1;
     send_request(core, make_request(unique_request ? REQ_READ_UNIQUE : REQ_READ, line, 3'(ident), STATE_I, 1'b0));
+  endtask
+
+  // System priority: every core and the system port load one slice, so its snoop ring fills. The ring
+  // then wins most of the slice's lookups, and the cores still get one in every nine.
+  task automatic system_priority_case(int slice_index);
+    int total;
+    plain_outputs();
+    auto_ack = 1'b1;
+    auto_fill = 1'b1;
+    traffic_kind = 2;
+    focus_slice = slice_index;
+    lookup_percent = 100;
+    unique_percent = 0;
+    evict_percent = 0;
+    invalidate_percent = 0;
+    dirty_percent = 0;
+    fill_delay_max = 0;
+    start_traffic();
+    wait_cycles(300);
+    priority_lane = slice_index;
+    priority_system_lanes = 0;
+    priority_core_lanes = 0;
+    longest_system_run = 0;
+    system_run = 0;
+    system_run_waited = 0;
+    system_ready_low_cycles = 0;
+    wait_cycles(1500);
+    stop_traffic();
+    drain();
+    priority_lane = -1;
+    total = priority_system_lanes + priority_core_lanes;
+    $display("system_priority: lane %0d took %0d system and %0d core results, longest system run %0d",
+             slice_index, priority_system_lanes, priority_core_lanes, longest_system_run);
+    $display("system_priority: sys_snp_ready low in %0d cycles", system_ready_low_cycles);
+    if (priority_system_lanes * 100 < total * 75) begin
+      fail($sformatf("a full snoop ring got only %0d of %0d lookups on slice %0d", priority_system_lanes, total,
+                     slice_index));
+    end
+    if (priority_core_lanes * 10 < total) begin
+      fail($sformatf("cores got only %0d of %0d lookups on slice %0d behind a full ring", priority_core_lanes, total,
+                     slice_index));
+    end
+    if (longest_system_run < CORES) begin
+      fail($sformatf("the longest system run behind waiting cores was %0d", longest_system_run));
+    end
+    if (system_ready_low_cycles == 0) begin
+      fail("sys_snp_ready never fell with a ring kept full");
+    end
+  endtask
+
+  // A held slice takes at least a full ring, four results in its result queue and two in the dispatch. The
+  // upper bound only catches an overflow early, since lost or reordered results fail anyway.
+  localparam int SNOOP_RING = 32;
+
+  // Snoop rings: a held lane fills its own slice's ring only. Snoops for another slice keep flowing until
+  // that ring is full, and then sys_snp_ready stays low.
+  task automatic snoop_ring_case();
+    line_t line;
+    int held_before;
+    int held_count;
+    int tag;
+    plain_outputs();
+    held_before = system_accepted_count[0];
+    lane_hold[0] = 1'b1;
+    tag = 0;
+    for (int index = 0; index < 72; index++) begin
+      line = {8'hE4, 22'(index + 1), 6'(index), 2'd0};
+      system_script.push_back(make_system(1'(index % 3 == 0), 8'(tag), line));
+      tag++;
+      if (index % 6 == 5 && index < 30) begin
+        system_script.push_back(make_system(1'b0, 8'(tag), {8'hE5, 22'(index), 6'(index), 2'd1}));
+        tag++;
+      end
+    end
+    wait_cycles(400);
+    held_count = system_accepted_count[0] - held_before;
+    $display("credits: %0d system snoops taken for a held slice, sys_snp_ready last high at cycle %0d of %0d",
+             held_count, system_ready_high_cycle, cycle);
+    for (int index = 0; index < tag; index++) begin
+      if (lookup_open[8 * 256 + index] && slice_of(lookup_line[8 * 256 + index]) == 1) begin
+        fail($sformatf("system snoop %0d for slice 1 was held up by slice 0", index));
+      end
+    end
+    if (held_count < SNOOP_RING + 6) begin
+      fail($sformatf("only %0d system snoops were taken for a held slice", held_count));
+    end
+    if (held_count > SNOOP_RING + SYSTEM_CREDITS + 16) begin
+      fail($sformatf("%0d system snoops were taken for a held slice", held_count));
+    end
+    if (system_script.size() == 0 || cycle - system_ready_high_cycle < 200) begin
+      fail("sys_snp_ready did not stay low with a full ring");
+    end
+    lane_hold[0] = 1'b0;
+    drain();
+  endtask
+
+  // Design review S2: core 3 stalls its snoops until its SNOOP_ACK is taken, and sends a READ ahead of that
+  // ACK while the READ's slice can't take it because its results wait for core 3's snoops. The ACK must
+  // pass the READ. With hold_lane the lane is held too, so the block outlasts the ACK and the slice's
+  // update count shows that the ACK got through.
+  task automatic ack_behind_lookup_case(bit hold_lane);
+    line_t held [6];
+    line_t blocked;
+    longint acks_before;
+    int waited;
+    plain_outputs();
+    auto_ack = 1'b1;
+    auto_fill = 1'b1;
+    fill_delay_max = 0;
+    for (int index = 0; index < 6; index++) begin
+      held[index] = {8'hA3, 22'(index + 1), 6'(index + (hold_lane ? 16 : 8)), 2'd2};
+      script_lookup(3, index % 4, held[index], 0, 1'b1);
+      if (index % 4 == 3) begin
+        drain();
+      end
+    end
+    drain();
+
+    // Snoops for core 3 first, then snoops that find nobody
+    snoop_stall_on_acks = 1'b1;
+    hold_acks[3] = 1'b1;
+    lane_hold[2] = hold_lane;
+    for (int index = 0; index < 6; index++) begin
+      system_script.push_back(make_system(1'b1, 8'(200 + index), held[index]));
+    end
+    for (int index = 0; index < 16; index++) begin
+      system_script.push_back(make_system(1'b0, 8'(210 + index), {8'hE6, 22'(index + (hold_lane ? 32 : 0)),
+                                                                    6'(index), 2'd2}));
+    end
+    wait_cycles(80);
+    if (ack_queue[3].size() != 1 || !snp_valid[3] || snp_ready[3]) begin
+      fail($sformatf("core 3 is not stalling a snoop behind its own SNOOP_ACK (%0d acks owed)", ack_queue[3].size()));
+    end
+
+    // Two READs are taken at the port but can't reach slice 2. The second waits in the port's own queue.
+    for (int index = 0; index < 2; index++) begin
+      blocked = {8'hA3, 22'd40, 6'((hold_lane ? 34 : 30) + index), 2'd2};
+      script_lookup(3, 5 + index, blocked, 1, 1'b0);
+    end
+    wait_cycles(20);
+    if (!lookup_open[3 * 256 + 5] || !lookup_open[3 * 256 + 6]) begin
+      fail("a READ behind stalled snoops was not held at its slice");
+    end
+
+    // Now the ACK
+    acks_before = total_acks;
+    hold_acks[3] = 1'b0;
+    waited = 0;
+    while (total_acks == acks_before) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 40) begin
+        fail("a SNOOP_ACK behind a held READ was not taken");
+        report_open();
+        finish_run();
+      end
+    end
+    if (hold_lane) begin
+      wait_cycles(20);
+      if (!lookup_open[3 * 256 + 5] || !lookup_open[3 * 256 + 6]) begin
+        fail("a READ behind a held lane got its result");
+      end
+      expect_register(REG_UPDATES + 12'd8, 32'(updates_seen[2]), "UPDATES[2] with the READ held");
+      lane_hold[2] = 1'b0;
+    end
+    drain();
+    snoop_stall_on_acks = 1'b0;
+  endtask
+
+  // Fabric reset alone, released near the middle of a fabric cycle. It returns before E1.
+  task automatic fabric_reset_pulse();
+    @(posedge fabric_clk);
+    #(0.7);
+    fabric_rst_n = 1'b0;
+    repeat (6) @(posedge fabric_clk);
+    #(0.9);
+    fabric_rst_n = 1'b1;
+    #(0.3);
+  endtask
+
+  // Transfers at E1, E2 and E3 after a fabric reset. Fabric-domain registers serve from E1 and a CONTROL
+  // write there takes effect. Core-domain registers answer ERROR at E1 and E2, with no effect, and serve
+  // from E3.
+  task automatic fabric_reset_edges();
+    bit writes [4];
+    logic [11:0] addresses [4];
+    logic [31:0] values [4];
+    send_request(5, make_request(REQ_NONE, {8'hC5, 30'd9}, 3'd0, STATE_I, 1'b0));
+    error_expected[13] = 1'b1;
+    drain();
+    check_error_register();
+
+    // CONTROL write at E1, ERROR clear at E2, counter read after the error
+    broadcast_expected = 2;
+    fabric_reset_pulse();
+    writes = '{1'b1, 1'b1, 1'b0, 1'b0};
+    addresses = '{REG_CONTROL, REG_ERROR, REG_UPDATES + 12'd4, REG_ID};
+    values = '{32'd1, 32'h0000_FFFF, 32'd0, 32'd0};
+    ahb_burst(3, writes, addresses, values);
+    expect_response(0, 1'b0, 1'b0, 32'd0, "CONTROL write at E1");
+    expect_response(1, 1'b1, 1'b0, 32'd0, "ERROR write at E2");
+    expect_response(2, 1'b0, 1'b1, 32'(updates_seen[1]), "UPDATES[1] read after the error");
+    expect_register(REG_CONTROL, 32'd1, "CONTROL written at E1");
+    wait_filter_active(1'b1);
+    broadcast_expected = 0;
+    check_error_register();
+
+    // ERROR clear at E1, ERROR read at E3
+    broadcast_expected = 2;
+    fabric_reset_pulse();
+    writes = '{1'b1, 1'b0, 1'b0, 1'b0};
+    addresses = '{REG_ERROR, REG_ERROR, REG_ID, REG_ID};
+    values = '{32'h0000_FFFF, 32'd0, 32'd0, 32'd0};
+    ahb_burst(2, writes, addresses, values);
+    expect_response(0, 1'b1, 1'b0, 32'd0, "ERROR write at E1");
+    expect_response(1, 1'b0, 1'b1, {16'd0, error_expected}, "ERROR read at E3");
+
+    // Nothing at E1, LOOKUPS read at E2, ID read after the error
+    fabric_reset_pulse();
+    @(posedge fabric_clk);
+    ahb_settle();
+    writes = '{1'b0, 1'b0, 1'b0, 1'b0};
+    addresses = '{REG_LOOKUPS, REG_ID, REG_ID, REG_ID};
+    ahb_burst(2, writes, addresses, values);
+    expect_response(0, 1'b1, 1'b0, 32'd0, "LOOKUPS read at E2");
+    expect_response(1, 1'b0, 1'b1, ID_VALUE, "ID read after the error");
+    expect_register(REG_CONTROL, 32'd0, "CONTROL after the fabric reset");
+    wait_filter_active(1'b0);
+    broadcast_expected = 1;
+    write_register(REG_ERROR, 32'h0000_2000, "ERROR");
+    error_expected[13] = 1'b0;
+    check_error_register();
+    check_counters();
+  endtask
+
+  // Replay order: seven cores wait on one line behind core 0's FILL entry, arriving in an order that is not
+  // their slot order, and core 3 waits in its fourth slot. Each FILL wakes them all, and the oldest must take
+  // the line next, so the results come out in arrival order.
+  task automatic replay_order_case(int slice_index);
+    int arrival_order [7] = '{1, 7, 3, 5, 2, 6, 4};
+    line_t line;
+    int position;
+    lane_t lane;
+    auto_ack = 1'b1;
+    auto_fill = 1'b1;
+    fill_delay_max = 0;
+    plain_outputs();
+    line = {8'h9A, 22'(slice_index + 1), 6'd12, 2'(slice_index)};
+    hold_fills[0] = 1'b1;
+    hold_fills[3] = 1'b1;
+    script_lookup(0, 0, line, 0, 1'b0);
+    for (int ident = 1; ident < 4; ident++) begin
+      script_lookup(3, ident, {8'h9B, 22'(slice_index + 1), 6'(ident + 12), 2'(slice_index)}, 0, 1'b0);
+    end
+    wait_cycles(20);
+    for (int index = 0; index < SLICES; index++) begin
+      step_lanes[index].delete();
+    end
+    foreach (arrival_order[index]) begin
+      script_lookup(arrival_order[index], 0, line, 1 + (arrival_order[index] % 3), 1'b0);
+      wait_cycles(4);
+    end
+    wait_cycles(20);
+    if (step_lanes[slice_index].size() != 0) begin
+      fail($sformatf("slice %0d: a lookup did not wait on core 0's FILL entry", slice_index));
+    end
+    hold_fills[3] = 1'b0;
+    wait_cycles(20);
+    hold_fills[0] = 1'b0;
+    drain();
+    position = 0;
+    foreach (step_lanes[slice_index][index]) begin
+      lane = lane_t'(step_lanes[slice_index][index]);
+      if (lane.source == 4'd0 || lane.source == 4'd3 && lane.id != 8'd0 || position >= 7) begin
+        continue;
+      end
+      if (int'(lane.source) != arrival_order[position]) begin
+        fail($sformatf("slice %0d: replay %0d went to core %0d, expected core %0d", slice_index, position,
+                       lane.source, arrival_order[position]));
+      end
+      position++;
+    end
+    if (position != 7) begin
+      fail($sformatf("slice %0d: %0d of 7 waiting lookups were replayed", slice_index, position));
+    end
   endtask
 
   task automatic run_credits();
@@ -1764,6 +2185,18 @@ module top_tb;
     drain();
     check_error_register();
     check_counters();
+
+    // System snoop rings
+    snoop_ring_case();
+    check_error_register();
+    check_counters();
+  endtask
+
+  task automatic run_system_priority();
+    set_filter(1'b1);
+    system_priority_case(1);
+    check_error_register();
+    check_counters();
   endtask
 
   task automatic run_ack_flood();
@@ -1825,6 +2258,11 @@ module top_tb;
       system_script.push_back(make_system(1'b0, 8'(index + 64), lines[index]));
     end
     drain();
+    check_counters();
+    check_error_register();
+
+    ack_behind_lookup_case(1'b0);
+    ack_behind_lookup_case(1'b1);
     check_counters();
     check_error_register();
   endtask
@@ -1979,6 +2417,8 @@ module top_tb;
     drain();
     check_counters();
     check_error_register();
+
+    fabric_reset_edges();
   endtask
 
   task automatic run_registers();
@@ -2154,6 +2594,7 @@ module top_tb;
     for (int core = 0; core < CORES; core++) begin
       core_traffic[core] = 1'b0;
       hold_fills[core] = 1'b0;
+      hold_acks[core] = 1'b0;
       line_counter[core] = core;
     end
     reset_both();
@@ -2166,6 +2607,7 @@ module top_tb;
       "fabric_reset": run_fabric_reset();
       "registers": run_registers();
       "random": run_random();
+      "system_priority": run_system_priority();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
