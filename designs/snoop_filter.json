@@ -73,7 +73,8 @@
    "+test=core_reset",
    "+test=fabric_reset",
    "+test=registers",
-   "+test=random +seed=1"
+   "+test=random +seed=1",
+   "+test=system_priority"
   ],
   "timescale": "1ns/1ps"
  },

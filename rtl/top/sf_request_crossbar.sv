@@ -170,19 +170,27 @@ module sf_request_crossbar
   localparam int STREAK_W = $clog2(CORES + 1);
 
   lookup_t lookup_selected;
+  logic [SOURCES-1:0] fair_request;
   logic [SOURCES-1:0] fair_grant;
   logic system_first;
+  logic streak_done;
   logic [STREAK_W-1:0] system_streak;
 
-  assign system_first = system_backlog && lookup_candidate[CORES] && system_streak != STREAK_W'(CORES);
+  assign streak_done = system_streak == STREAK_W'(CORES);
+  assign system_first = system_backlog && lookup_candidate[CORES] && !streak_done;
   assign lookup_grant = system_first ? {1'b1, {CORES{1'b0}}} : fair_grant;
+
+  // The turn after a streak must go to a core when one waits, or the system would win it too
+  assign fair_request = (streak_done && |lookup_candidate[CORES-1:0]) ?
+                        {1'b0, lookup_candidate[CORES-1:0]} :
+                        lookup_candidate;
 
   sf_round_robin #(
     .WIDTH(SOURCES)
   ) lookup_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(lookup_candidate),
+    .request(fair_request),
     .advance(lookup_load && !system_first),
     .grant(fair_grant)
   );
