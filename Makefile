@@ -21,10 +21,10 @@ model:
 function: function-slice function-top
 
 function-slice:
-	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/filter_slice.function
+	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/filter_slice.function
 
 function-top:
-	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/snoop_filter.function
+	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/snoop_filter.function
 
 # Constraints and taps before routing
 early: early-slice early-top

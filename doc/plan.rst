@@ -820,6 +820,14 @@ placed the slice at 53.1% (*Slice outline for 53%, runs slice-p7 and
 slice-p8*). The first outline, 110.16 x 118.8 um, placed at 61.1% (run
 slice-p6).
 
+The first full pass took the slice through the clock tree, hold repair and
+routing in this outline (run slice-r3, signed off as slice-s3). The tree and
+repair added about 570 cells, and the routed slice holds 26,835 cells and
+taps with macros at 53.7% of the core, which is the figure the sign-off
+command reports. We keep 125.712 x 118.8 um, 0.7 points above the
+specification's figure. A core 1.3% larger (14,610 um2) would give 53.0% at
+that count, and was not tried. The outline is fixed from the RTL freeze on.
+
 Channels and tracks
 -------------------
 
