@@ -72,6 +72,29 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
-# Clock tree and later stages
+# Clock tree
+#
+# The tree is built from the repaired placement with the snoop queue RAM clock pins off their gates. The
+# slices' clock pins sit on the tree at the insertion delay that their timing views give. Timing is
+# repaired only after the constraints are read again, so that the port budgets count from the built
+# tree. The flow clears SDC_FILE before then, so the hook finds it as TOP_FLOW_SDC.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/ram_clocks_off.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FLOW_SDC = $(TOP_ROOT)/constraints/snoop_filter/func.sdc
+
+# Timing repair, at both corners in every stage
 export HOLD_SLACK_MARGIN = 10
+
+# Routing, M2 to M7, with the layer capacities of route_layers.tcl
+#
+# The flow's repair after global routing is left out. With routed parasitics it took the wires that
+# detour round the slices for long wires and inserted 32,485 buffers, which the strips could not hold.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# Final report and GDS, with the routed slice's own GDS merged in
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+export ADDITIONAL_GDS = $(TOP_ROOT)/build/flow_slice/results/asap7/filter_slice/base/6_final.gds

@@ -7,11 +7,10 @@
 #   south strip: crossbars of slices 2 and 3 below their pins, core ports 4-7 along the edge
 #
 # Every slice has its pins on its north edge as drawn, so the southern pair is mirrored to face the
-# south strip. The channel between the slice columns loses its rows, so it holds only the top's wires and
-# grid. The channel between the slice rows keeps its rows for the repeaters of the wires that cross from
-# strip to strip, which would otherwise run 250 um over two slices unbuffered, and a fence of its own
-# keeps logic out of it. Placement blockages there either let logic in (soft ones) or fail the placement
-# check over the taps (hard ones).
+# south strip. Both channels between the slices keep their rows for the repeaters of the wires that
+# cross from strip to strip, which would otherwise run 250 um over two slices unbuffered, or round them
+# through the east strip. A fence of their own keeps logic out of them. Placement blockages there either
+# let logic in (soft ones) or fail the placement check over the taps (hard ones).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -96,44 +95,19 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   puts "snoop queue RAM [$inst getName]: x $ram_x, y $y"
 }
 
-# Channel between the slice columns: no rows
-proc cut_rows_in {x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set cut_x0 [expr {round($x0 * $dbu)}]
-  set cut_y0 [expr {round($y0 * $dbu)}]
-  set cut_x1 [expr {round($x1 * $dbu)}]
-  set cut_y1 [expr {round($y1 * $dbu)}]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1 || [$box yMax] <= $cut_y0 || [$box yMin] >= $cut_y1} continue
-    set name [$row getName]
-    set site [$row getSite]
-    set orientation [$row getOrient]
-    set spacing [$row getSpacing]
-    set row_x0 [$box xMin]
-    set row_x1 [$box xMax]
-    set row_y [$box yMin]
-    odb::dbRow_destroy $row
-    if {$row_x0 < $cut_x0} {
-      odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orientation HORIZONTAL \
-        [expr {($cut_x0 - $row_x0) / $spacing}] $spacing
-    }
-    if {$row_x1 > $cut_x1} {
-      odb::dbRow_create $block ${name}_east $site $cut_x1 $row_y $orientation HORIZONTAL \
-        [expr {($row_x1 - $cut_x1) / $spacing}] $spacing
-    }
-  }
-}
 set array_east [expr {$column_x(1) + $slice_width}]
-cut_rows_in [expr {$column_x(0) + $slice_width}] $row_y(south) $column_x(1) [expr {$row_y(north) + $slice_height}]
 
-# Channel between the slice rows: repeaters only. The fence starts with no cells. The repair after
-# placement adds the buffers and inverters that it puts there, and the legalizer keeps everything else out.
+# Channels between the slices: repeaters only. The fence starts with no cells. The repair after placement
+# adds the buffers and inverters that it puts there, and the legalizer keeps everything else out. The
+# channel between the rows comes first, and the column channel follows in two boxes, north and south of it.
 set region [odb::dbRegion_create $block channel]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($column_x(0) * $dbu)}] [expr {round(($row_y(south) + $slice_height) * $dbu)}] \
   [expr {round($array_east * $dbu)}] [expr {round($row_y(north) * $dbu)}]
+foreach row {south north} {
+  odb::dbBox_create $region [expr {round(($column_x(0) + $slice_width) * $dbu)}] [expr {round($row_y($row) * $dbu)}] \
+    [expr {round($column_x(1) * $dbu)}] [expr {round(($row_y($row) + $slice_height) * $dbu)}]
+}
 odb::dbGroup_create $region channel
 
 # Units of the top

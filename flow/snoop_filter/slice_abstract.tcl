@@ -22,8 +22,10 @@ set width [$die dx]
 set height [$die dy]
 set name [$block getName]
 
-# Clearance kept open around each signal pin, so the top reaches it from outside the outline only
-set pin_clearance [expr {round(0.048 * $dbu)}]
+# Clearance kept open around each signal pin, so the top reaches it from outside the outline only. The
+# router takes an obstruction as wide metal, and M5 wants 0.072 um from wide metal, so a clearance of one
+# pitch (0.048 um) left every pin of the slice without an access point.
+set pin_clearance [expr {round(0.08 * $dbu)}]
 set blocked_layers {M1 M2 M3 M4 M5 M6}
 
 proc microns {value} {

@@ -6,7 +6,7 @@
 
 set corner $::env(VIEW_CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 
 foreach vt {RVT LVT SLVT} {
   foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${process}_nldm_*.lib*] {
