@@ -14,15 +14,17 @@ TOP_SOURCES = $(PROJECT_ROOT)/rtl/sf_pkg.sv $(wildcard $(PROJECT_ROOT)/rtl/lib/s
 	$(PROJECT_ROOT)/rtl/slice/filter_slice.sv
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/snoop_filter/base
 
-# Slice views. Until the slice is routed they come from its placed DEF; set SLICE_SOURCE_DEF to the
-# routed DEF and SLICE_SPEF to its extracted parasitics for the routed views.
+# Slice views, from the routed slice and its extracted parasitics. For a top that starts before the slice
+# is routed, set SLICE_SOURCE_DEF to the placed DEF and leave SLICE_SPEF empty.
 SLICE_VIEWS = $(TOP_BUILD)/slice
-SLICE_SOURCE_DEF ?= $(SLICE_BUILD)/placed.def
-SLICE_SPEF ?=
+SLICE_SOURCE_DEF ?= $(SLICE_BUILD)/routed.def
+SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
 SLICE_DEF = $(SLICE_VIEWS)/filter_slice.def
 SLICE_LEF = $(SLICE_VIEWS)/filter_slice.lef
 SLICE_LIB_SLOW = $(SLICE_VIEWS)/filter_slice_slow.lib
 SLICE_LIB_FAST = $(SLICE_VIEWS)/filter_slice_fast.lib
+# The typical view serves sign-off only, so it stays out of the layout stamp.
+SLICE_LIB_TYPICAL = $(SLICE_VIEWS)/filter_slice_typical.lib
 SLICE_VIEW_SDC = $(SLICE_VIEWS)/filter_slice_views.sdc
 
 # As for the slice, every input of the layout stamp is named to the flow's own make as old (-o).
@@ -31,7 +33,8 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOM
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(TOP_LAYOUT_INPUTS))
 
 .PHONY: top-synth top-slice-views top-floorplan top-place top-place-repair top-placed-def top-picture \
-	top-placed-timing top-check-floorplan slice-check-floorplan top-clean-layout
+	top-placed-timing top-check-floorplan slice-check-floorplan top-clean-layout top-cts top-grt top-route \
+	top-final top-gds top-routed-def top-clean-cts top-clean-route top-clean-final
 
 # Stamps of the top: synthesis, the flow's layout stages, and the repair after placement. The layout
 # stamp takes every script that the flow's settings name, the constraints, the netlist and the slice's
@@ -40,7 +43,10 @@ TOP_SYNTH_STAMP = $(TOP_BUILD)/stamps/synthesis.sha256
 TOP_LAYOUT_STAMP = $(TOP_BUILD)/stamps/layout.sha256
 TOP_REPAIR_STAMP = $(TOP_BUILD)/stamps/repair.sha256
 TOP_OUTSIDE_LAYOUT = picture.tcl placed_timing.tcl write_placed_def.tcl slice_abstract.tcl \
-	slice_timing_view.tcl place_repair.tcl
+	slice_timing_view.tcl place_repair.tcl fence_units.tcl write_routed_def.tcl $(TOP_LATER_HOOKS)
+# Hooks of the clock tree and later stages. As for the slice, the flow's make does not see a change of
+# these, so clear from the stage that changed first.
+TOP_LATER_HOOKS = clock_tree.tcl ram_clocks_off.tcl post_cts.tcl route_layers.tcl route_repair.tcl
 TOP_LAYOUT_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
 	$(PROJECT_ROOT)/flow/filter_slice/scan_swap.tcl \
 	$(filter-out $(addprefix $(TOP_FLOW_DIR)/,$(TOP_OUTSIDE_LAYOUT)),$(wildcard $(TOP_FLOW_DIR)/*.tcl))
@@ -53,7 +59,7 @@ $(TOP_SYNTH_STAMP): $(TOP_SOURCES) $(TOP_SDC) $(PROJECT_ROOT)/tools/synth.tcl FO
 $(TOP_LAYOUT_STAMP): $(TOP_LAYOUT_INPUTS) FORCE
 	$(content_stamp)
 
-$(TOP_REPAIR_STAMP): $(TOP_FLOW_DIR)/place_repair.tcl FORCE
+$(TOP_REPAIR_STAMP): $(TOP_FLOW_DIR)/place_repair.tcl $(TOP_FLOW_DIR)/fence_units.tcl FORCE
 	$(content_stamp)
 
 $(TOP_NETLIST): $(TOP_SYNTH_STAMP)
@@ -83,7 +89,7 @@ $(SLICE_VIEWS)/filter_slice_%.lib: $(SLICE_DEF) $(SLICE_VIEW_SDC) $(TOP_FLOW_DIR
 	  SLICE_LIB=$@ $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(TOP_FLOW_DIR)/slice_timing_view.tcl \
 	  > $(SLICE_VIEWS)/view_$*.log 2>&1 || (tail -20 $(SLICE_VIEWS)/view_$*.log; false)
 
-top-slice-views: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+top-slice-views: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_LIB_TYPICAL)
 
 # The stock synthesis step is skipped, as for the slice. A new layout stamp clears every stage.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_LAYOUT_STAMP)
@@ -110,9 +116,46 @@ $(TOP_REPAIRED): $(TOP_PLACED) $(TOP_REPAIR_STAMP)
 
 top-place-repair: $(TOP_REPAIRED)
 
+# Clock tree to GDS. The tree starts from the repaired placement, which the flow's own step would not
+# read, and every later stage from the database of the one before. These never start placement.
+top-cts:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts \
+	  > $(TOP_BUILD)/clock_tree.log 2>&1 || (tail -20 $(TOP_BUILD)/clock_tree.log; false)
+	test -f $(TOP_RESULTS)/4_1_cts.odb
+	$(TOP_ORFS) cts
+
+top-grt:
+	$(TOP_ORFS) grt
+
+top-route:
+	$(TOP_ORFS) route
+
+top-final:
+	$(TOP_ORFS) finish
+
+top-gds:
+	$(TOP_ORFS) gds
+
+top-clean-cts:
+	$(TOP_ORFS) clean_cts clean_route clean_finish
+
+top-clean-route:
+	$(TOP_ORFS) clean_route clean_finish
+
+top-clean-final:
+	$(TOP_ORFS) clean_finish
+
+# Routed top as DEF for sign-off, written from the final database
+TOP_ROUTED_DEF = $(TOP_BUILD)/routed.def
+
+top-routed-def:
+	TOP_FINAL_DB=$(TOP_RESULTS)/6_final.odb TOP_ROUTED_DEF=$(TOP_ROUTED_DEF) \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(TOP_FLOW_DIR)/write_routed_def.tcl \
+	  > $(TOP_BUILD)/reports/routed_def.log 2>&1 || (tail -20 $(TOP_BUILD)/reports/routed_def.log; false)
+
 # Clears every layout stage by hand, which a changed input already does through the stamps
 top-clean-layout:
-	$(TOP_ORFS) clean_floorplan clean_place
+	$(TOP_ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish
 	rm -f $(TOP_REPAIRED) $(TOP_LAYOUT_STAMP) $(TOP_REPAIR_STAMP)
 
 # These read what top-place-repair left, and never start it themselves.
