@@ -241,3 +241,135 @@ run), and a sign-off row gives the sign-off command's own figures for the run it
      - n/a
      - 77.5% of 291.168 x 307.26 um
      - `top fences <top_fences.rst>`_
+   * - top-p11
+     - top
+     - after 56cb2d0
+     - placement + repair, routed slice views
+     - +27.6
+     - 0
+     - +10.6
+     - 10.4%, peak 130%
+     - n/a
+     - 78%
+     - `top clock tree and routing <top_route.rst>`_
+   * - top-c1
+     - top
+     - after 56cb2d0
+     - clock tree on top-p11
+     - -128.2
+     - -4,343
+     - +1.4
+     - n/a (pin access failed)
+     - n/a
+     - 78%
+     - `top clock tree and routing <top_route.rst>`_
+   * - top-p12
+     - top
+     - after 56cb2d0
+     - placement + repair
+     - +37.0
+     - 0
+     - +7.6
+     - 10.5%, peak 143%
+     - n/a
+     - 78%, 68,719 um2
+     - `top clock tree and routing <top_route.rst>`_
+   * - top-r1
+     - top
+     - after 56cb2d0
+     - clock tree; global route failed
+     - -67.3 (tree)
+     - -615 (tree)
+     - +1.6 (tree)
+     - failed
+     - n/a
+     - 78%, 68,990 um2
+     - `top clock tree and routing <top_route.rst>`_
+   * - top-r2
+     - top
+     - after 56cb2d0
+     - global route
+     - -266.4
+     - -82,560
+     - -24.4
+     - 31 tracks
+     - n/a
+     - 78%
+     - `top clock tree and routing <top_route.rst>`_
+   * - top-r3
+     - top
+     - after 56cb2d0
+     - global route, stopped
+     - -954
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top clock tree and routing <top_route.rst>`_
+   * - top-r4
+     - top
+     - after 56cb2d0
+     - global route
+     - -185.1
+     - -75,796
+     - -2.1
+     - 25 tracks
+     - n/a
+     - 78%, 69,039 um2 of 291.168 x 307.26 um
+     - `top clock tree and routing <top_route.rst>`_
+   * - top-p13
+     - top
+     - after 56cb2d0
+     - placement + repair, rows in the column channel
+     - +37.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top clock tree and routing <top_route.rst>`_
+   * - top-r5
+     - top
+     - after 56cb2d0
+     - global route
+     - -151.1
+     - -15,104
+     - -26.4
+     - 1,333 tracks
+     - n/a
+     - n/a
+     - `top clock tree and routing <top_route.rst>`_
+   * - top-p14
+     - top
+     - after 56cb2d0
+     - placement + repair to 100 ps of margin
+     - +41.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top clock tree and routing <top_route.rst>`_
+   * - top-r6
+     - top
+     - after 56cb2d0
+     - GDS
+     - -42.2
+     - -230
+     - +4.8
+     - 15 tracks
+     - 0 (router)
+     - 78%, 69,130 um2 of 291.168 x 307.26 um
+     - `top clock tree and routing <top_route.rst>`_
+   * - top-s1
+     - top
+     - after 56cb2d0
+     - sign-off of top-r6, partial
+     - -64.1
+     - -400.3
+     - +5.7
+     - n/a
+     - not reported
+     - 78%
+     - `top sign-off <top_signoff.rst>`_

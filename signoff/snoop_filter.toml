@@ -19,11 +19,12 @@ sdc = ["constraints/snoop_filter/shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/lib/fakeregfile_64x64.sv"]
 
-# The routed slice's hand-off views, its GDS and its own sign-off run
+# The routed slice's views as the top's flow read them, with a typical view for sign-off alone, its GDS
+# and its own sign-off run
 [[macro]]
 name = "filter_slice"
-lef = "build/flow_slice/views/filter_slice.lef"
-lib = { slow = "build/flow_slice/views/filter_slice_slow.lib", fast = "build/flow_slice/views/filter_slice_fast.lib" }
+lef = "build/flow_top/slice/filter_slice.lef"
+lib = { slow = "build/flow_top/slice/filter_slice_slow.lib", typical = "build/flow_top/slice/filter_slice_typical.lib", fast = "build/flow_top/slice/filter_slice_fast.lib" }
 gds = "build/flow_slice/results/asap7/filter_slice/base/6_final.gds"
 report = "build/signoff/filter_slice.full2/report.json"
 

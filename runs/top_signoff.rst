@@ -1,0 +1,72 @@
+Top sign-off, run top-s1
+========================
+
+Run top-s1 is the sign-off command on the routed top of run top-r6 (``signoff run
+signoff/snoop_filter.toml -j 4``, output in ``build/signoff/snoop_filter.full``). The configuration
+now reads the routed DEF and the merged GDS of the top, and the slice's views as the top's flow read
+them, with the GDS and the passing run (slice-s3) of the routed slice. The sign-off command wants a
+typical view of every macro, which the slice lacked, so ``slice_timing_view.tcl`` now also writes one
+at TT, for sign-off alone.
+
+Two earlier starts were stopped in their first minutes: the first on the missing typical view, the
+second because ``signoff/pending`` still held rows written before the top was routed, under which
+nothing failed any more.
+
+Results
+-------
+
+The run was still going when this record was written (drc, power, ir, clocks, gatesim, coverage,
+mutants, levels and the rest had not reported). These checks had finished:
+
+=============  ========  =====================================================================
+check          verdict   figure
+=============  ========  =====================================================================
+lock           PASS      2 of 2
+design         PASS      14 of 14
+size           PASS      2 of 2 (cells inside the slices not counted)
+placement      PASS      4 of 4
+grid           PASS      7 of 7
+macros         PASS      11 of 11
+antenna        N/A       the kit has no antenna rules
+equiv          PASS      6 of 6, with scan_en and test_mode at 0
+rtl            PASS      6 of 6
+bench          PASS      12 of 12
+lvs            PASS      7 of 7 (metal and vias traced to the cells' pins, slice not entered)
+routing        PASS      6 of 6
+parasitics     PASS      3 of 3
+corners        PASS      11 of 11
+slack          FAIL      35 of 36: setup at SS in func, -64.1 ps on 24 of 25,246 endpoints
+electrical     FAIL      5 of 13: slew on 12,646 pins, one capacitance, four scan_out ports
+structure      FAIL      5 of 6: 63 unread inputs without an [[allow]] entry
+crossings      FAIL      1 of 2: 285 crossings without a [[crossing]] entry
+=============  ========  =====================================================================
+
+Hold met at every corner. The functional mode's worst hold slack was +5.7 ps at FF and +17.3 ps at
+TT, and its worst setup slack +564 ps at FF and +446 ps at TT.
+
+Misses
+------
+
+The ``structure`` check finds 63 inputs that the top never reads (``ahb_haddr[0]``, ``ahb_haddr[1]``,
+``ahb_hsize[0]`` to ``[2]`` and 58 more) with no ``[[allow]]`` entry and reason. The ``crossings``
+check finds 285 crossings without a ``[[crossing]]`` entry: the synchronizers between ``clk`` and
+``fabric_clk``, both reset synchronizers, and the slices' scan outputs. Both are missing entries of
+the sign-off settings rather than faults found in the layout, and the command printed drafts of the
+entries. They stand in ``signoff/pending``.
+
+Setup at SS misses by 64.1 ps on 24 endpoints, -400.3 ps in all. The worst path runs from the
+``core2_req_data[2]`` port to ``cores[2].port.update_send[1]``, a core input captured on the early
+clock of the 500 ps tree. The flow's own figure after extraction was -42.2 ps on a different path.
+
+The ``scan_en`` net drives 12,360 pins straight from its port, with no buffer tree, so the SE pins of
+the scan flops see up to 288 ns of slew at SS in both modes. The flow holds ``scan_en`` at 0 by case
+analysis and never repaired the net. Besides that, one gate (``_42212_``) drives 381.8 fF against a
+limit of 368.6 fF at FF in shift mode, and the ports ``scan_out[16]`` to ``scan_out[19]`` have no
+buffer. All four misses stand in ``signoff/pending``.
+
+Not checked
+-----------
+
+The checks that had not reported when this record was written are not judged here, and the run's
+verdict line was not read. The slice is timed by its Liberty views, not flat, so paths inside the
+slices are not part of these figures, and flat timing across both levels was not run.
