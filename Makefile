@@ -42,7 +42,8 @@ signoff:
 	$(MAKE) $(SLICE_TO_GDS)
 	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --out build/signoff/filter_slice
 	$(MAKE) slice-equiv slice-scan-shift xcheck
-	$(MAKE) top-place top-place-repair top-check-floorplan
+	$(MAKE) top-slice-views top-place top-place-repair top-check-floorplan
+	$(MAKE) top-cts top-grt top-route top-final top-routed-def
 	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --out build/signoff/snoop_filter
 
 # Every landing: the function checks of both levels beside the slice's layout to placement

@@ -15,8 +15,9 @@ nothing failed any more.
 Results
 -------
 
-The run was still going when this record was written (drc, power, ir, clocks, gatesim, coverage,
-mutants, levels and the rest had not reported). These checks had finished:
+The run was still going when this record was written, and it was stopped before drc, power, ir,
+clocks, gatesim, coverage, mutants, levels and the rest had reported, so it has no verdict line. These
+checks had finished:
 
 =============  ========  =====================================================================
 check          verdict   figure

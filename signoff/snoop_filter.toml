@@ -26,7 +26,7 @@ name = "filter_slice"
 lef = "build/flow_top/slice/filter_slice.lef"
 lib = { slow = "build/flow_top/slice/filter_slice_slow.lib", typical = "build/flow_top/slice/filter_slice_typical.lib", fast = "build/flow_top/slice/filter_slice_fast.lib" }
 gds = "build/flow_slice/results/asap7/filter_slice/base/6_final.gds"
-report = "build/signoff/filter_slice.full2/report.json"
+report = "build/signoff/filter_slice/report.json"
 
 # Drivers and loads of every port, and the budget of the scan ports and of every port in shift mode.
 # The specification's budgets of the functional ports come first, from the locked limits.
