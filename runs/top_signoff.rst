@@ -71,3 +71,15 @@ Not checked
 The checks that had not reported when this record was written are not judged here, and the run's
 verdict line was not read. The slice is timed by its Liberty views, not flat, so paths inside the
 slices are not part of these figures, and flat timing across both levels was not run.
+
+Allow and crossing entries (top-sc1)
+------------------------------------
+
+The configuration then gained ``[[allow]]`` entries for the 63 unread inputs (the low address bits,
+size and sequential bit of AHB-Lite word transfers, the write-data bits above bit 15, and the reserved
+bits of the request and system snoop formats) and ``[[crossing]]`` entries for the register
+handshake's synchronizers, its held request and read data as qualified crossings, the two reset pins,
+and the slices' scan outputs. ``signoff run signoff/snoop_filter.toml -j 2 --only structure,crossings
+--out build/signoff/top_sc`` on the same routed top passed both, apart from the two pending rows that
+no longer had anything under them, which were removed. The scan outputs are listed as "other" and so
+are taken on their reason, not verified.
