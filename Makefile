@@ -4,6 +4,8 @@ SHELL := /bin/bash
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF ?= signoff
 JOBS ?= 4
+# The top's mutants are the longest step of CI, so they get the cores that the slice's flow leaves
+TOP_FUNCTION_JOBS ?= 6
 
 .PHONY: help model function function-slice function-top early early-slice early-top \
 	ci ci-function ci-layout ci-summary signoff
@@ -24,7 +26,7 @@ function-slice:
 	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/filter_slice.function
 
 function-top:
-	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/snoop_filter.function
+	$(SIGNOFF) run signoff/snoop_filter.toml -j $(TOP_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/snoop_filter.function
 
 # Constraints and taps before routing
 early: early-slice early-top
