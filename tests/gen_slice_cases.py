@@ -386,7 +386,7 @@ def full_table(driver, lines, core):
     """One core runs its table full again and again: stage B waits in every slot, an EVICT entry in every slot
     with its own lookup and other sources waiting on it, and other cores waiting on each of its FILL entries."""
     ids = Identities(driver)
-    helper = (core + 3) % CORES
+    partner = (core + 3) % CORES
     other = (core + 5) % CORES
     count = PENDING_PER_CORE
 
@@ -394,14 +394,14 @@ def full_table(driver, lines, core):
     held = [lines.take(index) for index in range(count)]
     cycle = driver.cycle + 1
     for index, line in enumerate(held):
-        driver.lookup(cycle + index, helper, ids.take(helper), LK_READ_UNIQUE, line, fill=(index % 4, STATE_EM))
+        driver.lookup(cycle + index, partner, ids.take(partner), LK_READ_UNIQUE, line, fill=(index % 4, STATE_EM))
     driver.settle()
     cycle = driver.cycle + 1
     for index, line in enumerate(held):
         driver.lookup(cycle + 4 * index, core, ids.take(core), LK_READ, line, fill=((index + 1) % 4, STATE_S))
-        driver.update(cycle + 4 * index + 2, helper, UP_EVICT, line, index % 4, STATE_I, 1)
+        driver.update(cycle + 4 * index + 2, partner, UP_EVICT, line, index % 4, STATE_I, 1)
     for index, line in enumerate(reversed(held)):
-        driver.update(cycle + 4 * count + 20 + index, helper, UP_EVICT_DONE, line, (count - 1 - index) % 4)
+        driver.update(cycle + 4 * count + 20 + index, partner, UP_EVICT_DONE, line, (count - 1 - index) % 4)
     driver.settle()
 
     # An EVICT entry in the one free slot of a full table, in turn in each slot
@@ -421,7 +421,7 @@ def full_table(driver, lines, core):
         cycle = driver.cycle + 1
         driver.fill(cycle, core, first, turn % 4, STATE_S)
         driver.update(cycle + 2, core, UP_EVICT, dirty, 3, STATE_I, 1)
-        driver.lookup(cycle + 3, helper, ids.take(helper), LK_READ, dirty, fill=(turn % 4, STATE_S))
+        driver.lookup(cycle + 3, partner, ids.take(partner), LK_READ, dirty, fill=(turn % 4, STATE_S))
         driver.system(cycle + 4, turn, dirty, invalidate=turn % 2 == 1)
         driver.fill(cycle + 5, core, second, (turn + 1) % 4, STATE_S)
         driver.lookup(cycle + 7, core, ids.take(core), LK_READ_UNIQUE, dirty, fill=(2, STATE_EM))
