@@ -162,7 +162,7 @@ models*.
        about 275 um.
      - minor
      - Fixed. The die is derived from the placed parts and is now
-       291.168 x 307.26 um with 29.43 um strips and 10.8 um channels.
+       294.624 x 307.26 um with 29.43 um strips and 10.8 um channels.
      - The floorplan check, which holds the channel widths of the placed
        top
    * - S1

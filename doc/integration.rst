@@ -3,7 +3,7 @@ Integration notes
 =================
 
 Danburite-SF is delivered to the chip as one hard block, ``snoop_filter``,
-291.168 x 307.26 um in ASAP7. It contains four placed copies of the hardened
+294.624 x 307.26 um in ASAP7. It contains four placed copies of the hardened
 slice ``filter_slice`` and the two macros of the system snoop queue, so the
 chip sees one layout, one abstract and one timing model. The slice views are
 delivered too, for flat timing across both levels.

@@ -640,7 +640,9 @@ to 18) and the fabric domain one (19). Each chain's last flop can be one that
 reset does not clear, so each scan output is driven through an AND gate with
 ``scan_en`` and stays 0 outside shift (commit 7452926). Clock gates,
 synchronizers, reset synchronizers and macros sit behind wrappers. The gates
-use ICGx1 with SE driven by ``scan_en``, the macro wrappers hold the read and
+use ICGx1 with SE driven by ``scan_en``, except those of the macros' clocks,
+which layout makes ICGx5 in SLVT, since an ICGx1 driving a macro's 25 fF clock
+pin breaks the clock slew limit at SS. The macro wrappers hold the read and
 write enables low while ``scan_en`` is 1, and ``test_mode`` makes each reset
 synchronizer pass the pin reset straight through.
 
@@ -651,7 +653,7 @@ Floorplan
 Top
 ---
 
-The top is 291.168 x 307.26 um. The four slices form a 2 x 2 array with slice
+The top is 294.624 x 307.26 um. The four slices form a 2 x 2 array with slice
 0 north-west, 1 north-east, 2 south-west and 3 south-east. Slices 0 and 1 are
 placed R0 with their pins on their north edge, and slices 2 and 3 are mirrored
 (MX) with their pins on their south edge, so every slice faces its strip.
@@ -664,8 +666,8 @@ height, 307.26 um               north strip 29.43 + slice 118.8 + channel
 strip, 29.43 um                 core edge 1.08 + core-port band 14.58 (54
                                 rows) + three free rows 0.81 + crossbar
                                 band 11.88 (44 rows) + slice halo 1.08
-width, 291.168 um               core edge and halo 2.16 + slice 125.712 +
-                                channel 10.8 + slice 125.712 + east strip
+width, 294.624 um               core edge and halo 2.16 + slice 127.44 +
+                                channel 10.8 + slice 127.44 + east strip
                                 26.784
 east strip, 26.784 um           halo 1.08 + queue logic 10.8 + macro halo
                                 1.08 + macro 8.36 + port wires 4.32 + core
@@ -683,11 +685,12 @@ along the strips, against 10.5% at 29.43 um (run top-p10). The east strip holds 
 four dispatchers, the snoop queue beside its two stacked macros (pins facing
 west) and the register block, each in a fence.
 
-The channel between the slice columns has no rows, so it holds only the top's
-wires and grid. The channel between the slice rows keeps its rows in a fence
-that takes repeaters only, because a wire from strip to strip otherwise runs
-250 um over two slices with nowhere to put a repeater. Both channels are
-10.8 um, against the specification's 12 um.
+Both channels between the slices keep their rows, inside one fence that takes
+repeaters only. A wire from strip to strip otherwise runs 250 um over two
+slices with nowhere to put a repeater, and with rows only in the channel
+between the slice rows, placement repair built such chains round the east
+strip (*Top clock tree and routing, runs top-p11 to top-r6*). Both channels
+are 10.8 um, against the specification's 12 um.
 
 Units are found from their registers by name. A gate joins the unit that takes
 all of its outputs, and a gate left over whose inputs all come from one unit
@@ -702,7 +705,7 @@ bands that each slice leaves free from east to west.
 Slice
 -----
 
-The slice is 125.712 x 118.8 um (core 123.552 x 116.64 um). Its macros stand
+The slice is 127.44 x 118.8 um (core 125.28 x 116.64 um). Its macros stand
 in four columns of four, pins facing a logic strip, from west to east as
 follows: column A (MY), the west strip for cores 0 to 3, column B (R0), the
 spine, column C (MY), the east strip for cores 4 to 7, and column D (R0). Core
@@ -821,12 +824,15 @@ slice-p8*). The first outline, 110.16 x 118.8 um, placed at 61.1% (run
 slice-p6).
 
 The first full pass took the slice through the clock tree, hold repair and
-routing in this outline (run slice-r3, signed off as slice-s3). The tree and
-repair added about 570 cells, and the routed slice holds 26,835 cells and
-taps with macros at 53.7% of the core, which is the figure the sign-off
-command reports. We keep 125.712 x 118.8 um, 0.7 points above the
-specification's figure. A core 1.3% larger (14,610 um2) would give 53.0% at
-that count, and was not tried. The outline is fixed from the RTL freeze on.
+routing in that outline (run slice-r3, signed off as slice-s3). The tree and
+repair added about 570 cells, and the routed slice held 7,743 um2 of cells,
+taps and macros, 53.7% of the core. At that figure 53% needs 14,610 um2 of
+core. The height stays at 116.64 um, so the core becomes 125.28 um wide (2,320
+sites, 14,613 um2) and the die 127.44 x 118.8 um. The routed slice of run
+slice-r4 in this outline holds 7,739 um2, or 53.0%. We read the
+specification's 53% as a figure given to the whole percent, so the routed
+slice must lie from 52.5% to under 53.5%. The outline is fixed from the RTL
+freeze on, and the top's die grows by 3.456 um in width to 294.624 um.
 
 Channels and tracks
 -------------------

@@ -30,15 +30,15 @@ export GDS_ALLOW_EMPTY = fake.*
 # Cells kept out of repair. DFFHQx4 has no scan twin, and the platform's list is replaced on purpose.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Floorplan: an outline of 125.712 x 118.8 um
+# Floorplan: an outline of 127.44 x 118.8 um
 #
 # The four RAM columns set the height. A column is four 28 um RAMs with three 0.54 um gaps, 113.62 um,
 # which with the row halo and the 1.08 um margins fits a core of 116.64 um (432 rows). Utilization counts
-# cells, taps and RAMs over the core. The RAMs take 16 x 8.36 x 28 = 3,745 um2, and the placed cells and
-# taps about 3,900 um2, so 53% needs about 14,430 um2 of core. The width goes to the spine, which holds
-# most of the logic. A core of 123.552 um (2,288 sites) gives 53.1% on the placed slice.
-export DIE_AREA = 0 0 125.712 118.8
-export CORE_AREA = 1.08 1.08 124.632 117.72
+# cells, taps and RAMs over the core. The routed slice of the first full pass held 7,743 um2 of them, so
+# 53% needs 14,610 um2 of core. The width goes to the spine, which holds most of the logic. A core of
+# 125.28 um (2,320 sites) gives 14,613 um2.
+export DIE_AREA = 0 0 127.44 118.8
+export CORE_AREA = 1.08 1.08 126.36 117.72
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
