@@ -25,7 +25,7 @@ SLICE_CHAINS = 4
 MAX_BUFFER_DEPTH = 64
 
 # Cells that may stand in a channel between slices
-CHANNEL_CELLS = re.compile(r"^(BUF|INV|HB|TAPCELL|FILLER|DECAP)")
+CHANNEL_CELLS = re.compile(r"^(BUF|INV|CKINV|HB|TAPCELL|FILLER|DECAP)")
 BUFFER_CELLS = re.compile(r"^(BUF|INV|HB)")
 SCAN_FLOP = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|ASYNC|SDFL)")
@@ -303,6 +303,10 @@ class Checker:
         core = re.match(r"^core(\d)_", name)
         if core:
             return "north" if int(core.group(1)) < 4 else "south"
+        # Chains 0 to 15 belong to the slices, four each, and sit on the slice's own edge
+        scan = re.match(r"^scan_(in|out)\[(\d+)\]$", name)
+        if scan and int(scan.group(2)) < 16:
+            return "north" if int(scan.group(2)) < 8 else "south"
         return "east"
 
     def check_pins(self):

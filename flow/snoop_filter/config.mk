@@ -14,7 +14,8 @@ export NUM_CORES ?= 4
 # Netlist and constraints
 export VERILOG_FILES = $(TOP_ROOT)/rtl/sf_pkg.sv $(wildcard $(TOP_ROOT)/rtl/lib/sf_*.sv) $(wildcard $(TOP_ROOT)/rtl/top/*.sv)
 export SYNTH_NETLIST_FILES ?= $(TOP_ROOT)/build/flow_top/synth/snoop_filter.v
-export SDC_FILE = $(TOP_ROOT)/constraints/snoop_filter/func.sdc
+export SDC_FILE = $(TOP_FLOW_DIR)/flow.sdc
+export TOP_CONSTRAINTS = $(TOP_ROOT)/constraints/snoop_filter
 
 # Corners. The slice's timing views are written one corner at a time from its own database.
 export CORNER = WC
@@ -30,10 +31,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Cells kept out of repair, as in the slice
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Floorplan: a fixed outline of 291.168 x 307.26 um
+# Floorplan: a fixed outline of 294.624 x 307.26 um
 #
-# West to east: the core's 1.08 um edge and the 1.08 um halo, slices 0 and 2 (125.712 um), a 10.8 um
-# channel, slices 1 and 3, and the east strip, 291.168 um in all. The east strip is the halo, a 10.8 um
+# West to east: the core's 1.08 um edge and the 1.08 um halo, slices 0 and 2 (127.44 um), a 10.8 um
+# channel, slices 1 and 3, and the east strip, 294.624 um in all. The east strip is the halo, a 10.8 um
 # band of queue logic beside the snoop queue RAMs, their halo, the 8.36 um RAMs, 4.32 um for the port
 # wires past them and the core's edge. That is 26.72 um, or 26.784 um on the site grid.
 #
@@ -43,8 +44,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # 570 um2 over 97.2 um, or 44 rows (11.88 um). With the core's edge, three free rows and the slices' halo
 # that makes 29.43 um. At a density of 0.6 the strip closes at 24.84 um, but a trial global route then
 # overflows all along the strips, where the snoops and results run from the east strip.
-export DIE_AREA = 0 0 291.168 307.26
-export CORE_AREA = 1.08 1.08 290.088 306.18
+export DIE_AREA = 0 0 294.624 307.26
+export CORE_AREA = 1.08 1.08 293.544 306.18
 export TOP_WEST_MARGIN = 2.16
 export TOP_CHANNEL = 10.8
 export TOP_STRIP = 29.43
@@ -78,10 +79,14 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 # slices' clock pins sit on the tree at the insertion delay that their timing views give. Timing is
 # repaired only after the constraints are read again, so that the port budgets count from the built
 # tree. The flow clears SDC_FILE before then, so the hook finds it as TOP_FLOW_SDC.
+# The builder spends skew on data paths unless a limit bounds it. Unbounded, it spread the registers
+# from 577 to 652 ps at SS and the snoop queue RAMs to 717 ps (run top-r9), against sign-off's 5% of the
+# period around the mean at port registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/ram_clocks_off.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_FLOW_SDC = $(TOP_ROOT)/constraints/snoop_filter/func.sdc
+export TOP_FLOW_SDC = $(TOP_FLOW_DIR)/flow.sdc
 
 # Timing repair, at both corners in every stage
 export HOLD_SLACK_MARGIN = 10

@@ -57,7 +57,7 @@ proc join_fences {} {
     set box [$inst getBBox]
     set x [$box xCenter]
     set y [$box yCenter]
-    set repeater [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    set repeater [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
     foreach {group fence} $fences {
       lassign $fence x0 y0 x1 y1
       if {[$group getName] eq "channel" && !$repeater} continue
@@ -118,7 +118,7 @@ proc repeaters_to_channel {} {
   }
   set moved 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
     set bbox [$inst getBBox]
     set x [$bbox xCenter]
     set y [$bbox yCenter]

@@ -69,6 +69,41 @@ for {set core_index 0} {$core_index < 8} {incr core_index} {
   lappend placed {*}$pins
 }
 
+# Each slice's scan pins sit on its own edge over the slice's scan pins, so that its chains reach it
+# without crossing the die. From the east edge, a scan input's wire to slice 0 took 270 ps at SS.
+set occupied {}
+for {set core_index 0} {$core_index < 8} {incr core_index} {
+  set edge [expr {$core_index < 4 ? "north" : "south"}]
+  set bits [llength [concat [bus core${core_index}_req_data] [bus core${core_index}_snp_data]]]
+  set centre [expr {$strip_west + ($core_index % 4 + 0.5) * $quarter}]
+  set half [expr {($bits + 3) * 0.192 / 2.0}]
+  lappend occupied $edge [expr {$centre - $half}] [expr {$centre + $half}]
+}
+proc master_pin_x {master name} {
+  set box [lindex [[$master findMTerm $name] getMPins] 0]
+  set box [lindex [$box getGeometry] 0]
+  expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+for {set slice 0} {$slice < 4} {incr slice} {
+  set edge [expr {$slice < 2 ? "north" : "south"}]
+  set slice_x [expr {$::env(TOP_WEST_MARGIN) + ($slice % 2) * ($slice_width + $::env(TOP_CHANNEL))}]
+  set pins {}
+  foreach kind {scan_in scan_out} {
+    for {set chain 0} {$chain < 4} {incr chain} {
+      lappend pins "$kind\[[expr {4 * $slice + $chain}]\]"
+    }
+  }
+  set centre [expr {$slice_x + ([master_pin_x $slice_master {scan_in[0]}] + \
+    [master_pin_x $slice_master {scan_out[3]}]) / 2.0}]
+  lassign [place_group $pins $edge $centre 0.192] first last
+  foreach {other low high} $occupied {
+    if {$other eq $edge && $first < $high + 0.192 && $last > $low - 0.192} {
+      utl::error FLW 963 "slice $slice's scan pins overlap a core port's pins on the $edge edge"
+    }
+  }
+  lappend placed {*}$pins
+}
+
 # East edge, six M4 tracks apart, from north to south. The centres are fractions of the die height.
 set east_groups [list \
   0.895 [lane 0] \
@@ -78,7 +113,7 @@ set east_groups [list \
   0.625 {fabric_clk fabric_rst_n} \
   0.555 [concat sys_snp_valid [bus sys_snp_data] sys_snp_ready] \
   0.500 {clk rst_n} \
-  0.425 [concat scan_en test_mode [bus scan_in] [bus scan_out]] \
+  0.425 [concat scan_en test_mode [lrange [bus scan_in] 16 end] [lrange [bus scan_out] 16 end]] \
   0.175 [lane 2] \
   0.105 [lane 3]]
 set height [expr {$die_top - $die_bottom}]

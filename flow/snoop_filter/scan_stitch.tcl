@@ -68,7 +68,8 @@ proc port_net {name} {
   return $net
 }
 
-# Last flop to the scan output, through an AND gate with scan_en in place of the tie cell that held it low
+# Last flop to the scan output, through an AND gate with scan_en in place of the tie cell that held it
+# low, and a port buffer
 proc drive_scan_out {chain net} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -109,11 +110,19 @@ proc drive_scan_out {chain net} {
     utl::error FLW 975 "scan_out\[$chain\] is driven by $driver_master, not a tie cell"
   }
   set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
-  [$gate findITerm Y] connect $port_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+
+  # Port buffer, as on every other output, since the ports were buffered before the chains existed
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 foreach {clock chains} [list clk $::env(TOP_CORE_SCAN_CHAINS) fabric_clk $::env(TOP_FABRIC_SCAN_CHAINS)] {
