@@ -7,6 +7,7 @@ TOP_BUILD = $(PROJECT_ROOT)/build/flow_top
 TOP_FLOW_DIR = $(PROJECT_ROOT)/flow/snoop_filter
 TOP_CONFIG = $(TOP_FLOW_DIR)/config.mk
 TOP_SDC = $(PROJECT_ROOT)/constraints/snoop_filter/func.sdc
+TOP_LAYOUT_SDC = $(TOP_FLOW_DIR)/flow.sdc
 TOP_NETLIST = $(TOP_BUILD)/synth/snoop_filter.v
 TOP_RTL ?= $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
 # The slice's own file only declares the black box's ports; its body is not read.
@@ -34,7 +35,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOM
 
 .PHONY: top-synth top-slice-views top-floorplan top-place top-place-repair top-placed-def top-picture \
 	top-placed-timing top-check-floorplan slice-check-floorplan top-clean-layout top-cts top-grt top-route \
-	top-final top-gds top-routed-def top-clean-cts top-clean-route top-clean-final
+	top-route-eco top-final top-gds top-routed-def top-clean-cts top-clean-route top-clean-final
 
 # Stamps of the top: synthesis, the flow's layout stages, and the repair after placement. The layout
 # stamp takes every script that the flow's settings name, the constraints, the netlist and the slice's
@@ -46,10 +47,10 @@ TOP_OUTSIDE_LAYOUT = picture.tcl placed_timing.tcl write_placed_def.tcl slice_ab
 	slice_timing_view.tcl place_repair.tcl fence_units.tcl write_routed_def.tcl $(TOP_LATER_HOOKS)
 # Hooks of the clock tree and later stages. As for the slice, the flow's make does not see a change of
 # these, so clear from the stage that changed first.
-TOP_LATER_HOOKS = clock_tree.tcl ram_clocks_off.tcl post_cts.tcl route_layers.tcl route_repair.tcl
+TOP_LATER_HOOKS = clock_tree.tcl ram_clocks_off.tcl post_cts.tcl route_layers.tcl route_repair.tcl route_eco.tcl
 TOP_LAYOUT_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
 	$(PROJECT_ROOT)/flow/filter_slice/scan_swap.tcl \
-	$(filter-out $(addprefix $(TOP_FLOW_DIR)/,$(TOP_OUTSIDE_LAYOUT)),$(wildcard $(TOP_FLOW_DIR)/*.tcl))
+	$(filter-out $(addprefix $(TOP_FLOW_DIR)/,$(TOP_OUTSIDE_LAYOUT)),$(wildcard $(TOP_FLOW_DIR)/*.tcl $(TOP_FLOW_DIR)/*.sdc))
 TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 TOP_REPAIRED = $(TOP_RESULTS)/3_6_place_repaired.odb
 
@@ -96,7 +97,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_LAYOUT_STAMP)
 	rm -rf $(TOP_RESULTS)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $@
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_LAYOUT_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_ORFS) floorplan
@@ -129,6 +130,16 @@ top-grt:
 
 top-route:
 	$(TOP_ORFS) route
+
+# Sizing and hold repair on the routed top, a stage of the project's own. It reads the router's own
+# database (5_3_fillcell.odb), so it starts from the same place when run again, and its database takes
+# the place of 5_route.odb, which the flow's final stage reads.
+top-route-eco:
+	rm -f $(TOP_RESULTS)/5_4_route_eco.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+	  > $(TOP_BUILD)/route_eco.log 2>&1 || (tail -20 $(TOP_BUILD)/route_eco.log; false)
+	test -f $(TOP_RESULTS)/5_4_route_eco.odb
+	cp $(TOP_RESULTS)/5_4_route_eco.odb $(TOP_RESULTS)/5_route.odb
 
 top-final:
 	$(TOP_ORFS) finish

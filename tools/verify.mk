@@ -12,7 +12,7 @@ VERIFY_TIMEOUT_S ?= 600
 EQUIV_BUDGET_S ?= 300
 
 .PHONY: slice-equiv top-equiv xcheck xcheck-slice-rtl xcheck-slice-netlist xcheck-slice-placed \
-	xcheck-top-rtl xcheck-top-netlist slice-scan-shift
+	xcheck-top-rtl xcheck-top-netlist slice-scan-shift top-scan-shift
 
 # Kit views: the SS Liberty that synthesis maps to, and the cell models of the PDK, which come for
 # RVT only. The LVT and SLVT models are run-time copies with the cell names changed and the shared
@@ -128,3 +128,34 @@ slice-scan-shift: $(SLICE_SCAN_NETLIST) $(KIT_MODELS_OTHER)
 	$(call simulate,slice_scan_shift,slice_scan_shift,$(PROJECT_ROOT)/rtl/sf_pkg.sv $(MACRO_MODEL) \
 	  $(KIT_MODELS) $(SLICE_SCAN_NETLIST) $(PROJECT_ROOT)/tests/scan/slice_scan_shift.sv, \
 	  +scan_flops=$$(grep -cE '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' $(SLICE_SCAN_NETLIST)))
+
+# Scan shift through every chain of the placed top, with the slice netlist in each of its four places.
+# TOP_SCAN_SLICE_NETLIST may name the routed slice instead (6_final.v of the slice flow), which is the
+# one the top's abstract was made from.
+TOP_REPAIRED_SOURCE ?= $(PROJECT_ROOT)/build/flow_top/results/asap7/snoop_filter/base/3_6_place_repaired.odb
+TOP_REPAIRED_COPY = $(VERIFY_BUILD)/top/3_6_place_repaired.odb
+TOP_PLACED_NETLIST = $(VERIFY_BUILD)/top/placed.v
+TOP_SCAN_NETLIST ?= $(TOP_PLACED_NETLIST)
+TOP_SCAN_SLICE_NETLIST ?= $(SLICE_PLACED_NETLIST)
+SCAN_FLOP_CELLS = '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ '
+UNSCANNED_CELLS = '^ *(ASYNC_DFF|DFF|SDFL|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ '
+
+# The repaired database is copied, and the copy changes only when the flow's database does. No rule
+# names the flow's file, so this never starts the placement, and fails while the file is missing.
+$(TOP_REPAIRED_COPY): FORCE
+	@test -f $(TOP_REPAIRED_SOURCE) \
+	  || { echo "$(TOP_REPAIRED_SOURCE) is missing: run the top's placement and repair first"; false; }
+	@mkdir -p $(dir $@)
+	@if ! cmp -s $(TOP_REPAIRED_SOURCE) $@; then cp $(TOP_REPAIRED_SOURCE) $@; echo "$(notdir $@): copied"; fi
+
+$(TOP_PLACED_NETLIST): $(TOP_REPAIRED_COPY) $(PROJECT_ROOT)/tools/write_placed_netlist.tcl
+	PLACED_DB=$< PLACED_NETLIST=$@ $(LAYOUT) -exit -no_init -threads $(NUM_CORES) \
+	  $(PROJECT_ROOT)/tools/write_placed_netlist.tcl > $(dir $@)placed_netlist.log 2>&1 \
+	  || (tail -20 $(dir $@)placed_netlist.log; rm -f $@; false)
+
+top-scan-shift: $(TOP_SCAN_NETLIST) $(TOP_SCAN_SLICE_NETLIST) $(KIT_MODELS_OTHER)
+	$(call simulate,top_scan_shift,top_scan_shift,$(PROJECT_ROOT)/rtl/sf_pkg.sv $(MACRO_MODEL) \
+	  $(KIT_MODELS) $(TOP_SCAN_SLICE_NETLIST) $(TOP_SCAN_NETLIST) $(PROJECT_ROOT)/tests/scan/top_scan_shift.sv, \
+	  +top_scan_flops=$$(grep -cE $(SCAN_FLOP_CELLS) $(TOP_SCAN_NETLIST)) \
+	  +slice_scan_flops=$$(grep -cE $(SCAN_FLOP_CELLS) $(TOP_SCAN_SLICE_NETLIST)) \
+	  +unscanned_flops=$$(cat $(TOP_SCAN_NETLIST) $(TOP_SCAN_SLICE_NETLIST) | grep -cE $(UNSCANNED_CELLS)))
