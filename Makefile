@@ -45,8 +45,9 @@ signoff:
 	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --out build/signoff/filter_slice
 	$(MAKE) slice-equiv slice-scan-shift xcheck
 	$(MAKE) top-slice-views top-place top-place-repair top-check-floorplan
-	$(MAKE) top-cts top-grt top-route top-final top-routed-def
+	$(MAKE) top-cts top-grt top-route top-route-eco top-final top-routed-def top-scan-shift
 	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --out build/signoff/snoop_filter
+	$(MAKE) check-targets
 
 # Every landing: the function checks of both levels beside the slice's layout to placement
 CI_STATUS = build/ci
@@ -79,3 +80,4 @@ ci-summary:
 
 include tools/top.mk
 include tools/verify.mk
+include flow/targets.mk
