@@ -175,6 +175,28 @@ run), and a sign-off row gives the sign-off command's own figures for the run it
      - 0
      - 53.7%
      - `slice sign-off <slice_signoff.rst>`_
+   * - slice-r4
+     - slice
+     - 735a108
+     - GDS, outline 127.44 x 118.8 um
+     - +14.0
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - 53.0%
+     - `slice outline <slice_outline.rst>`_
+   * - slice-s4
+     - slice
+     - 735a108
+     - sign-off of slice-r4, SIGNOFF PASS
+     - +19.6
+     - 0
+     - +8.4
+     - n/a
+     - 0
+     - 52.96%
+     - `slice outline <slice_outline.rst>`_
    * - top-p1
      - top
      - b6ddd84
