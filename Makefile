@@ -48,6 +48,7 @@ signoff:
 	$(MAKE) top-cts top-grt top-route top-route-eco top-final top-routed-def top-scan-shift
 	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --out build/signoff/snoop_filter
 	$(MAKE) check-targets
+	$(MAKE) -j 4 flat-timing clock-report
 
 # Every landing: the function checks of both levels beside the slice's layout to placement
 CI_STATUS = build/ci
@@ -81,3 +82,4 @@ ci-summary:
 include tools/top.mk
 include tools/verify.mk
 include flow/targets.mk
+include flow/flat/flat.mk
