@@ -44,7 +44,8 @@ TOP_SYNTH_STAMP = $(TOP_BUILD)/stamps/synthesis.sha256
 TOP_LAYOUT_STAMP = $(TOP_BUILD)/stamps/layout.sha256
 TOP_REPAIR_STAMP = $(TOP_BUILD)/stamps/repair.sha256
 TOP_OUTSIDE_LAYOUT = picture.tcl placed_timing.tcl write_placed_def.tcl slice_abstract.tcl \
-	slice_timing_view.tcl place_repair.tcl fence_units.tcl write_routed_def.tcl $(TOP_LATER_HOOKS)
+	slice_timing_view.tcl place_repair.tcl fence_units.tcl write_routed_def.tcl top_abstract.tcl top_timing_view.tcl \
+	$(TOP_LATER_HOOKS)
 # Hooks of the clock tree and later stages. As for the slice, the flow's make does not see a change of
 # these, so clear from the stage that changed first.
 TOP_LATER_HOOKS = clock_tree.tcl ram_clocks_off.tcl post_cts.tcl route_layers.tcl route_repair.tcl route_eco.tcl
