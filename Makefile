@@ -47,7 +47,7 @@ signoff:
 	$(MAKE) top-slice-views top-place top-place-repair top-check-floorplan
 	$(MAKE) top-cts top-grt top-route top-route-eco top-final top-routed-def top-scan-shift
 	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --out build/signoff/snoop_filter
-	$(MAKE) check-targets
+	$(MAKE) check-targets handoff
 	$(MAKE) -j 4 flat-timing clock-report
 
 # Every landing: the function checks of both levels beside the slice's layout to placement
@@ -81,5 +81,6 @@ ci-summary:
 
 include tools/top.mk
 include tools/verify.mk
+include tools/handoff.mk
 include flow/targets.mk
 include flow/flat/flat.mk

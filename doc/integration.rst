@@ -17,31 +17,66 @@ measured so far.
 Hand-off views
 ==============
 
-The views of both levels are written from the routed databases, one folder
-per level. The make target that builds them is not in the repository yet.
+``make handoff`` writes the views of both levels from their final databases,
+the slice's into ``build/handoff/filter_slice/`` and the top's into
+``build/handoff/snoop_filter/``. ``make slice-handoff`` and ``make
+top-handoff`` write one level each. Every file is named after its level, for
+example ``snoop_filter_fast.lib``.
 
-====================  =========================================================
-view                  content
-====================  =========================================================
-GDS                   the merged layout, with the slices and standard cells.
-                      The kit gives the ``fakeregfile_64x64`` macro as an
-                      abstract only, so its cells are empty in the GDS and
-                      the chip team must merge the memory layout.
-LEF                   abstract with pins, obstructions up to M7 and the M9
-                      supply pins
-Liberty               one timing model per corner, SS (0.63 V, 100 C) and FF
-                      (0.77 V, 0 C), written from the routed block with
-                      extracted parasitics
-netlist               the final Verilog netlist, with the slices as modules
-                      of their own
-SPEF                  parasitics per corner, for the top and for the slice
-SDC                   one per mode, ``func`` and ``shift``, as used for
-                      sign-off
-====================  =========================================================
+=======  =================================  ==================================================
+view     files                              content
+=======  =================================  ==================================================
+GDS      ``<level>.gds``                    The merged layout from the level's final stage.
+                                            The top's holds the slice's own layout and the
+                                            standard cells. The kit gives the
+                                            ``fakeregfile_64x64`` macro as an abstract only,
+                                            so its cells are empty and the chip team must
+                                            merge the memory layout.
+LEF      ``<level>.lef``                    An abstract with the outline, the signal pins and
+                                            the supply pins. The slice's blocks M1 to M6 but
+                                            leaves the reserved M6 bands open for the top's
+                                            crossbar, and its supply pins are on M6. The top's
+                                            blocks every metal layer except at its pins, and
+                                            its ``VDD`` and ``VSS`` pins are on M9.
+Liberty  ``<level>_slow.lib``,              One timing model per corner, SS (0.63 V, 100 C),
+         ``<level>_typical.lib``,           TT (0.7 V, 25 C) and FF (0.77 V, 0 C), written
+         ``<level>_fast.lib``               from the routed layout with its extracted
+                                            parasitics and the propagated clock. The top's
+                                            model times the four slices with the slice's
+                                            model of the same corner.
+netlist  ``<level>.v``                      The final Verilog netlist, without tap, filler
+                                            and decap cells. The top's instantiates
+                                            ``filter_slice``, which the slice's netlist
+                                            defines.
+SPEF     ``<level>.spef``                   The parasitics extracted from the final database.
+                                            The kit has one set of extraction rules, so one
+                                            file serves every corner.
+SDC      ``<level>_func.sdc``,              The constraints of each mode as sign-off reads
+         ``<level>_shift.sdc``              them. They source the sign-off command's SDC
+                                            helper, which places the port delays at the mean
+                                            arrival of the clock tree.
+=======  =================================  ==================================================
 
-The late change is delivered as a second set from the ECO database, with the
-same pins and outline. Nothing in these views is committed to the
-repository.
+Each timing model is written in a session of its own, because with several
+corners loaded the fast model took the slow clock-to-output. The models are
+written from the functional constraints without their ``set_driving_cell``
+lines, which would otherwise add the driver's delay to every arc. The writer
+leaves out path exceptions given with ``-to`` or ``-through``, such as the
+bounds on the clock crossings, so a model can be tighter than sign-off there.
+
+The top's LEF also blocks M8 and M9, because the top's own straps run on M8
+and are not pins. The chip's grid must meet the M9 pins where they are.
+
+``MANIFEST.txt`` in each folder names the final database with its SHA-256 and
+the commit, and lists every view with its size, its SHA-256 and the files that
+it was written or copied from. The target stops when an input is missing or
+older than its level's final database. It also stops when the copy of the
+slice that the top was laid out against differs from the routed slice that is
+delivered, so the two folders always describe one design.
+
+The late change will be delivered as a second set from the ECO database, with
+the same pins and outline. ``make handoff`` writes only the frozen design's
+set so far. Nothing in these views is committed to the repository.
 
 
 Clocks and resets
