@@ -1,7 +1,7 @@
 # Tool bindings of the layout flow. Synthesis runs gatesyn, and every layout step runs ORFS on laypnr.
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 SYNTHESIS ?= gatesyn
 LAYOUT ?= /usr/local/bin/laypnr
 PICTURE ?= openroad
