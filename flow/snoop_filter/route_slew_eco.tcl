@@ -1,12 +1,12 @@
 # Slew repair on the routed top
 #
-# After the route ECO, about 60 pins in the strips still broke the slew limit at SS (run top-r12). Most
+# After the route ECO of run top-r12, about 60 pins in the strips still broke the slew limit at SS. Most
 # sit at the end of two-pin wires of about 100 um on the crowded lower layers, driven by BUFx3 to BUFx5
 # that placement sized for estimated wires. The route ECO's own design repair buffered 2,117 wires at
 # once and could not route them, so this stage changes only those nets. Their drivers become BUFx12f,
 # and a pin that still breaks the limit gets a BUFx12f of its own half way along its wire.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_route_eco.odb 5_route.sdc
+load_design 5_5_route_margin_eco.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] fence_units.tcl]
@@ -28,7 +28,7 @@ proc slew_violators {} {
 
 proc route_changes {} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_slew_eco.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_route_slew_eco_drc.rpt \
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_6_route_slew_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
 
@@ -84,4 +84,4 @@ check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-write_db $::env(RESULTS_DIR)/5_5_route_slew_eco.odb
+write_db $::env(RESULTS_DIR)/5_6_route_slew_eco.odb
