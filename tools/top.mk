@@ -35,7 +35,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOM
 
 .PHONY: top-synth top-slice-views top-floorplan top-place top-place-repair top-placed-def top-picture \
 	top-placed-timing top-check-floorplan slice-check-floorplan top-clean-layout top-cts top-grt top-route \
-	top-route-eco top-route-slew-eco top-final top-gds top-routed-def top-clean-cts top-clean-route top-clean-final
+	top-route-eco top-route-slew-eco top-route-margin-eco top-final top-gds top-routed-def top-clean-cts top-clean-route top-clean-final
 
 # Stamps of the top: synthesis, the flow's layout stages, and the repair after placement. The layout
 # stamp takes every script that the flow's settings name, the constraints, the netlist and the slice's
@@ -48,7 +48,7 @@ TOP_OUTSIDE_LAYOUT = picture.tcl placed_timing.tcl write_placed_def.tcl slice_ab
 	$(TOP_LATER_HOOKS)
 # Hooks of the clock tree and later stages. As for the slice, the flow's make does not see a change of
 # these, so clear from the stage that changed first.
-TOP_LATER_HOOKS = clock_tree.tcl ram_clocks_off.tcl post_cts.tcl route_layers.tcl route_repair.tcl route_eco.tcl route_slew_eco.tcl
+TOP_LATER_HOOKS = clock_tree.tcl ram_clocks_off.tcl post_cts.tcl route_layers.tcl route_repair.tcl route_eco.tcl route_slew_eco.tcl route_margin_eco.tcl
 TOP_LAYOUT_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
 	$(PROJECT_ROOT)/flow/filter_slice/scan_swap.tcl \
 	$(filter-out $(addprefix $(TOP_FLOW_DIR)/,$(TOP_OUTSIDE_LAYOUT)),$(wildcard $(TOP_FLOW_DIR)/*.tcl $(TOP_FLOW_DIR)/*.sdc))
@@ -142,14 +142,23 @@ top-route-eco:
 	test -f $(TOP_RESULTS)/5_4_route_eco.odb
 	cp $(TOP_RESULTS)/5_4_route_eco.odb $(TOP_RESULTS)/5_route.odb
 
-# Slew repair on the route ECO's database, a stage of its own; its database then takes the place of
+# Slew repair on the margin stage's database, a stage of its own; its database then takes the place of
 # 5_route.odb
 top-route-slew-eco:
-	rm -f $(TOP_RESULTS)/5_5_route_slew_eco.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/route_slew_eco.tcl RUN_LOG_NAME_STEM=5_5_route_slew_eco \
+	rm -f $(TOP_RESULTS)/5_6_route_slew_eco.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/route_slew_eco.tcl RUN_LOG_NAME_STEM=5_6_route_slew_eco \
 	  > $(TOP_BUILD)/route_slew_eco.log 2>&1 || (tail -20 $(TOP_BUILD)/route_slew_eco.log; false)
-	test -f $(TOP_RESULTS)/5_5_route_slew_eco.odb
-	cp $(TOP_RESULTS)/5_5_route_slew_eco.odb $(TOP_RESULTS)/5_route.odb
+	test -f $(TOP_RESULTS)/5_6_route_slew_eco.odb
+	cp $(TOP_RESULTS)/5_6_route_slew_eco.odb $(TOP_RESULTS)/5_route.odb
+
+# Setup margin on the route ECO's database, a stage of its own; its database then takes the place of
+# 5_route.odb
+top-route-margin-eco:
+	rm -f $(TOP_RESULTS)/5_5_route_margin_eco.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/route_margin_eco.tcl RUN_LOG_NAME_STEM=5_5_route_margin_eco \
+	  > $(TOP_BUILD)/route_margin_eco.log 2>&1 || (tail -20 $(TOP_BUILD)/route_margin_eco.log; false)
+	test -f $(TOP_RESULTS)/5_5_route_margin_eco.odb
+	cp $(TOP_RESULTS)/5_5_route_margin_eco.odb $(TOP_RESULTS)/5_route.odb
 
 top-final:
 	$(TOP_ORFS) finish
