@@ -8,10 +8,10 @@ slice ``filter_slice`` and the two macros of the system snoop queue, so the
 chip sees one layout, one abstract and one timing model. The slice views are
 delivered too, for flat timing across both levels.
 
-At commit d200b31 the top has been placed but not routed, and no sign-off
-run of either level is recorded, so the views below describe what will be
-delivered. *Danburite-SF snoop filter* (section Targets) gives the figures
-measured so far.
+The views below come from the routed slice of run slice-r4, which signs off
+(run slice-s4), and the routed top of run top-r14, which meets timing in its
+sign-off (run top-s3) but misses its static IR drop limit. *Danburite-SF snoop
+filter* (section Targets) and the README give the figures measured so far.
 
 
 Hand-off views
@@ -202,9 +202,10 @@ What is estimated or open
 * Macro timing, power and area come from a typical-only Liberty and an
   abstract LEF, so the stage B margin, the macro power and the IR figures are
   estimates, and the memory layout is not part of the GDS.
-* The slice port budgets (560 ps kept by the top, 303.8 ps by the slice) are
-  derived from wire estimates and have not yet been checked by flat timing.
-* The top has been placed (run top-p10) but not routed. Its trial global
-  route is 10.5% over capacity.
+* Flat timing of both levels (run flat-2) meets setup, and misses hold by
+  5.6 ps at FF on input ports of the top, whose budgets it counts from the
+  mean arrival over both levels' registers.
+* The top's static IR drop is 12.5% on VDD and 9.8% on VSS (run top-s3),
+  against its 2%.
 * The top synthesizes to 41,440 cells, close to its sign-off bound of 42,000.
 * *Danburite-SF snoop filter* (section Open items) lists the rest.
