@@ -395,3 +395,80 @@ run), and a sign-off row gives the sign-off command's own figures for the run it
      - not reported
      - 78%
      - `top sign-off <top_signoff.rst>`_
+   * - top-r7
+     - top
+     - before d9949b3
+     - global route, old slice
+     - -202.6
+     - n/a
+     - +9.8
+     - n/a
+     - n/a
+     - 78%, 291.168 x 307.26 um
+     - `top timing closure <top_closure.rst>`_
+   * - top-r8
+     - top
+     - before d9949b3
+     - clock tree
+     - -12.3
+     - n/a
+     - -85.8
+     - n/a
+     - n/a
+     - 78.1% of 294.624 x 307.26 um
+     - `top timing closure <top_closure.rst>`_
+   * - top-r12
+     - top
+     - d9949b3
+     - GDS, route ECO
+     - +1.2
+     - 0
+     - +10.1
+     - 90 edges
+     - 0 (router)
+     - n/a
+     - `top timing closure <top_closure.rst>`_
+   * - top-r13
+     - top
+     - 65036ac
+     - GDS, slew stage
+     - +0.5
+     - 0
+     - +10.1
+     - n/a
+     - 0 (router)
+     - n/a
+     - `top timing closure <top_closure.rst>`_
+   * - top-s2
+     - top
+     - 65036ac
+     - sign-off of top-r13, stopped after ir
+     - -9.3
+     - -9.3
+     - -3.0
+     - n/a
+     - not reported
+     - n/a
+     - `top timing closure <top_closure.rst>`_
+   * - top-r14
+     - top
+     - 1004898
+     - GDS, margin and slew stages
+     - +13.4
+     - 0
+     - +10.1
+     - n/a
+     - 0 (router)
+     - n/a
+     - `top timing closure <top_closure.rst>`_
+   * - top-s3
+     - top
+     - 1004898
+     - sign-off of top-r14
+     - +13.0
+     - 0
+     - +2.1
+     - n/a
+     - not reported
+     - n/a
+     - `top timing closure <top_closure.rst>`_

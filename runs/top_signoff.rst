@@ -83,3 +83,43 @@ and the slices' scan outputs. ``signoff run signoff/snoop_filter.toml -j 2 --onl
 --out build/signoff/top_sc`` on the same routed top passed both, apart from the two pending rows that
 no longer had anything under them, which were removed. The scan outputs are listed as "other" and so
 are taken on their reason, not verified.
+
+Whole sign-off of top-r14 (top-s3)
+----------------------------------
+
+Run top-s3 is ``signoff run signoff/snoop_filter.toml -j 4 --record --out build/signoff/snoop_filter``
+on the routed top of run top-r14 (commit 1004898), with the slice views of run slice-r4 and the
+passing slice run slice-s4. It started before ``signoff/pending`` dropped the rows of top-s1 that nothing
+failed under any more, so those four rows show as fails of their own (``pending/setup/func/SS``,
+``pending/slew/*``, ``pending/capacitance/shift/FF``, ``pending/port_buffers``); the checks under them
+found nothing.
+
+=============  ========  =====================================================================
+check          verdict   figure
+=============  ========  =====================================================================
+slack          FAIL      the stale row only; setup +13.0 ps at SS, hold +2.1 ps at FF, both modes
+electrical     FAIL      the three stale rows only; no pin over a slew, capacitance or fanout limit
+ir             FAIL      drop 12.51% on VDD (87.6 mV at snoop queue RAM banks[0]), 9.80% on VSS
+                         (68.6 mV at slice_3), against 2%
+constrained    FAIL      scan_out[0] to scan_out[15] unconstrained in func and shift
+clocks         PASS      16 of 16
+routing        PASS      6 of 6
+gatesim        PASS      18 of 18
+lvs, equiv     PASS      7 of 7, 6 of 6
+power          PASS      4 of 4
+bench          PASS      13 of 13
+coverage       PASS      3 of 3
+=============  ========  =====================================================================
+
+The slice's timing views are written with ``scan_en`` at 0, so they carry no arc to the slice's
+``scan_out`` pins, and the top's ports behind them have no path in either mode. The views need
+``scan_en`` left free. The IR drop is in ``signoff/pending`` with its figure.
+
+Not checked
+-----------
+
+When this record was written, 88 minutes into the run, drc (186 windows) and mutants were still
+running, and levels, goals and record had not reported. The run was stopped with the session, so it
+has no verdict line and wrote no row to ``runs/signoff.csv``; lock, placement, design, size,
+structure, grid, crossings, macros, rtl, parasitics, corners, exceptions and sdc passed besides the
+checks in the table.

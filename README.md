@@ -8,7 +8,7 @@ is hardened once and placed four times, and the top `snoop_filter`, which holds 
 the crossbar, a 128-entry system snoop queue in two more macros, the result port and an AHB-Lite
 register port.
 
-![Top level after placement: four slices, core-port strips north and south, east strip](doc/layout.png)
+![The routed top of run top-r14: four slices, core-port strips north and south, east strip](doc/top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst)
@@ -16,41 +16,56 @@ and the hand-off notes are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The slice is signed off: the sign-off command gave SIGNOFF PASS on the routed slice (run slice-s3,
-layout of commit 56cb2d0). The top is routed with a GDS (run top-r6) but does not sign off: its first
-sign-off run (top-s1) failed setup at SS by 64.1 ps, found `scan_en` with no buffer tree and four
-scan outputs without a port buffer, and was stopped before the rest of its checks reported. Its
-structure and crossing checks pass since the configuration lists the unread inputs and crossings. **The design as a whole is not signed off.** Every
-known miss stands in [signoff/pending](signoff/pending). The RTL is frozen from commit 446afce, and the
-late change has not been started.
+The slice is signed off: the sign-off command gave SIGNOFF PASS on the routed slice in its 53%
+outline (run slice-s4, layout of commit 735a108). The top is routed with a GDS from committed scripts
+(run top-r14, commit 1004898; its record names one placement setting that was later removed) and meets setup and hold at SS, TT and FF in both modes in its whole
+sign-off run (top-s3), which was stopped with drc and mutants still running. It **does not sign
+off**: its static IR drop is 12.5% on VDD and 9.8% on VSS against its 2%, and
+the 16 scan outputs that come from the slices are unconstrained endpoints. **The
+design as a whole is not signed off.** Every known miss stands in [signoff/pending](signoff/pending).
+The RTL is frozen from commit 446afce, and the late change has not been started.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS and FF with 5% OCV, per level | 888.8 ps, setup and hold met | slice: setup +29.6 ps (SS), hold +10.4 ps (FF) | slice-s3, 56cb2d0 |
-| | | top: setup -64.1 ps at SS on 24 endpoints, hold +5.7 ps (FF) | top-s1, 4cceadc |
-| flat timing across both levels | met at SS and FF, extracted | not run | |
-| port budgets | 360 ps core, 445 ps system and result, 900 ps AHB-Lite | held by the sdc check; the worst top miss is a core input | top-s1, 4cceadc |
-| SLVT share | at most 28% of cells | slice 5.9%, top 10.8% (both at placement) | slice-p8, a7365e9; top-p11, 4c60f27 |
-| slice utilization | 53% | 53.7% routed in 125.712 x 118.8 um (53.1% placed) | slice-s3, 56cb2d0 |
-| channels between slices | at most 12 um | 10.8 um | top-r6, 30dc1ab |
-| static IR drop | 3% per rail, 1% slice and 2% top | slice 0.55%; top not reported | slice-s3, 56cb2d0 |
+| core clock, SS and FF with 5% OCV, per level | 888.8 ps, setup and hold met | slice: setup +19.6 ps (SS), hold +8.4 ps (FF) | slice-s4, 735a108 |
+| | | top: setup +13.0 ps (SS), hold +2.1 ps (FF), shift mode met | top-s3, 1004898 |
+| flat timing across both levels | met at SS and FF, extracted | setup met (+13.0 ps at SS); hold misses by 5.6 ps at FF on 54 endpoints and by 1.2 ps at SS on one, the worst from input ports, whose budgets count from a flat mean arrival 7.6 ps earlier than the top's own; paths across and inside the slices +7.3 and +11.5 ps at FF | flat-2, 1004898 |
+| port budgets | 360 ps core, 445 ps system and result, 900 ps AHB-Lite | held by the sdc check of both levels | slice-s4; top-s3 |
+| SLVT share | at most 28% of cells | slice 1.0%, top 16.0% (final netlists) | targets-2, 1004898 |
+| slice utilization | 53% | 52.96% routed in 127.44 x 118.8 um | slice-s4, 735a108 |
+| channels between slices | at most 12 um | 10.8 um | targets-2, 1004898 |
+| static IR drop | 3% per rail, 1% slice and 2% top | slice 0.56% (VDD); top 12.5% (VDD) and 9.8% (VSS) | slice-s4; top-s3 |
 | slice input to result port | at most 7 cycles | 5 cycles | slice bench, workload |
 | core request to filtered snoop | at most 12 cycles | 9 cycles | top bench, workload |
 | next-cycle rule | an update accepted in N is seen by every snoop compared in N+1 | holds (assertion and directed cases) | slice bench, ordering |
 | slice throughput | one lookup and one update per cycle | 1,000 and 1,000 per kcycle | slice bench, workload |
 | total throughput | 4.5 G lookups/s (3,960 per kcycle) | 3,967 per kcycle (3,923 to 3,978 over seeds 1 to 6) | top bench, workload, 446afce |
-| size | about 24,000 cells per slice, 14,000 at the top | slice 23,926 synthesized, 26,835 routed; top 41,440 synthesized | slice-s3; d200b31 |
+| size | about 24,000 cells per slice, 14,000 at the top | slice 23,926 synthesized, 26,900 routed; top 41,440 synthesized | slice-s4; d200b31 |
+
+The own checks beside the sign-off command are `make top-scan-shift` (20 chains, 29,450 flops, placed
+top), `make flat-timing clock-report` (OpenSTA, both netlists with each slice's SPEF by path),
+`make check-targets` (SLVT share, utilization, channels, IR split) and the four-state reset runs in CI.
+A CI trial of commit 1004898 in a clean clone with an empty environment passed all 11 steps in 14 min
+55 s.
 
 What is open:
 
-- Top timing: 64.1 ps of setup at SS on core inputs, whose repeater chains still detour through the
-  east strip, and a tree whose length costs about 100 ps between launch and capture.
-- A buffer tree for the top's `scan_en` and port buffers on its own scan outputs; then a whole
-  sign-off run of the top, with its IR drop and power.
-- Flat timing across both levels.
+- The top's static IR drop, 12.5% on VDD and 9.8% on VSS, worst at the snoop queue macros and the
+  slices' own nodes, against 2% at the top. The cause was not traced past those nodes, and the top's
+  grid, which is laid at the floorplan, was not changed in this pass.
+- The top's `scan_out[0]` to `scan_out[15]` are unconstrained endpoints in both modes, because the
+  slice's timing views are written with `scan_en` held at 0 and carry no arc to its scan outputs. The
+  views need `scan_en` left free, and the top its sign-off again. The chains themselves pass the
+  scan shift simulation.
+- Flat timing: hold misses by 5.6 ps at FF on 54 endpoints (the ten worst from `sys_snp_data` and
+  `result_ready`) and by 1.2 ps at SS on one. The flat mean clock arrival, over both levels'
+  registers, is 7.6 ps earlier at FF than the top's own (293.5 against 301.2 ps), and the input
+  budgets count from it. Register paths across and inside the slices meet hold.
 - Throughput on seeds other than the workload's own: three of six seeds fall short of 3,960.
 - The top is three times its size estimate, mostly in the per-core lookup queues and the buffers that
   let every strip-crossing signal leave a register; it lies 1.3% under the sign-off size bound.
+- Detailed routing of the top takes 43 minutes and the route ECO 27, most of it in the crowded east
+  end of crossbar 0's fence.
 - The late change, as an ECO on the slice.
 
 ## Using the repository
@@ -75,8 +90,13 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make model` | both Murphi models, about two minutes |
-| `make slice-place slice-cts slice-grt slice-route slice-final slice-routed-def slice-views` | the slice from RTL to GDS and its hand-off views |
-| `make -f tools/top.mk top-place top-place-repair` | the top through placement and repair; tools/README.rst lists its later stages |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks below and the hand-off views (about four hours on eight cores, from the run times of this pass) |
+| `make slice-place slice-cts slice-grt slice-route slice-final slice-routed-def` | the slice from RTL to GDS |
+| `make top-slice-views top-place top-place-repair top-cts top-grt top-route top-route-eco top-route-margin-eco top-route-slew-eco top-final top-routed-def` | the top from RTL to GDS; tools/README.rst lists every stage |
+| `make top-scan-shift` | a scan shift through all 20 chains of the placed top, slices included |
+| `make -j 4 flat-timing clock-report` | flat timing of both levels in both modes at SS and FF, and clock arrival at each level's registers, from the sign-off outputs |
+| `make check-targets` | SLVT share, slice utilization, channel widths and the IR split, from the sign-off outputs |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 
 Build outputs go to `build/`, which is never committed. Run records and the table of runs are in
 [runs/](runs/README.rst).
