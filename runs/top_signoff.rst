@@ -118,8 +118,8 @@ The slice's timing views are written with ``scan_en`` at 0, so they carry no arc
 Not checked
 -----------
 
-When this record was written, 88 minutes into the run, drc (186 windows) and mutants were still
-running, and levels, goals and record had not reported. The run was stopped with the session, so it
-has no verdict line and wrote no row to ``runs/signoff.csv``; lock, placement, design, size,
+The run was stopped 93 minutes in, with 69 of drc's 186 windows done and mutants still running, so
+that the session could land. Levels, goals and record had not reported. It has no verdict line and
+wrote no row to ``runs/signoff.csv``; lock, placement, design, size,
 structure, grid, crossings, macros, rtl, parasitics, corners, exceptions and sdc passed besides the
 checks in the table.
