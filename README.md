@@ -18,11 +18,11 @@ and the hand-off notes are [doc/integration.rst](doc/integration.rst).
 
 The slice is signed off: the sign-off command gave SIGNOFF PASS on the routed slice in its 53%
 outline (run slice-s4, layout of commit 735a108). The top is routed with a GDS from committed scripts
-(run top-r14, commit 1004898; its record names one placement setting that was later removed) and meets setup and hold at SS, TT and FF in both modes in its whole
-sign-off run (top-s3), which was stopped 93 minutes in with drc and mutants still running. It **does not sign
-off**: its static IR drop is 12.5% on VDD and 9.8% on VSS against its 2%, and
-the 16 scan outputs that come from the slices are unconstrained endpoints. **The
-design as a whole is not signed off.** Every known miss stands in [signoff/pending](signoff/pending).
+(run top-r14, commit 1004898; its record names one placement setting that was later removed) and
+meets setup and hold at SS, TT and FF in both modes in its whole sign-off run (top-s3), which was
+stopped 93 minutes in with drc and mutants still running. It **does not sign off**: its static IR
+drop is 12.5% on VDD and 9.8% on VSS against its 2%, and the 16 scan outputs that come from the
+slices are unconstrained endpoints. **The design as a whole is not signed off.** Every known miss stands in [signoff/pending](signoff/pending).
 The RTL is frozen from commit 446afce, and the late change has not been started.
 
 | target | specification | measured | run, commit |
@@ -64,8 +64,10 @@ What is open:
 - Throughput on seeds other than the workload's own: three of six seeds fall short of 3,960.
 - The top is three times its size estimate, mostly in the per-core lookup queues and the buffers that
   let every strip-crossing signal leave a register; it lies 1.3% under the sign-off size bound.
-- Detailed routing of the top takes 43 minutes and the route ECO 27, most of it in the crowded east
-  end of crossbar 0's fence.
+- The top's drc and mutants checks, and its sign-off record, have not reported: run top-s3 was
+  stopped with 69 of 186 drc windows done.
+- Detailed routing of the top takes 43 minutes and the route ECO 27. Its last violations lay in the
+  crowded east end of crossbar 0's fence.
 - The late change, as an ECO on the slice.
 
 ## Using the repository
