@@ -113,7 +113,12 @@ coverage       PASS      3 of 3
 
 The slice's timing views are written with ``scan_en`` at 0, so they carry no arc to the slice's
 ``scan_out`` pins, and the top's ports behind them have no path in either mode. The views need
-``scan_en`` left free. The IR drop is in ``signoff/pending`` with its figure.
+``scan_en`` left free. The IR drop is in ``signoff/pending`` with its figure. In the VDD grid of run
+top-s2 (the same grid), the largest currents, about 20 mA a segment, run on the slices' M6 supply pins
+at the middle of slices 1 and 3 (x = 204 um) and on M8 beside slices 0 and 2 (x = 61 to 63 um), where
+the analysis draws each slice's power, and the worst voltages are the macros' own nodes (87.6 mV at
+the snoop queue RAM, 58 mV at the slices, against 18 mV at the worst standard cell). Wider or more M6
+and M7 metal where the top meets each slice's pins is the first thing to try; it was not tried.
 
 Not checked
 -----------
