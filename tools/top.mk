@@ -28,10 +28,15 @@ SLICE_LIB_FAST = $(SLICE_VIEWS)/filter_slice_fast.lib
 SLICE_LIB_TYPICAL = $(SLICE_VIEWS)/filter_slice_typical.lib
 SLICE_VIEW_SDC = $(SLICE_VIEWS)/filter_slice_views.sdc
 
+# The tree builder's own skew bound (-max_skew) is an option of laypnr alone, so it is set here. Left
+# free, the builder spent skew on data paths and spread the top's registers from 577 to 652 ps at SS
+# (run top-r9), against sign-off's 5% of the period around the mean at port registers.
+TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+
 # As for the slice, every input of the layout stamp is named to the flow's own make as old (-o).
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
 	OPENROAD_EXE=$(LAYOUT) SYNTH_NETLIST_FILES=$(TOP_NETLIST) NUM_CORES=$(NUM_CORES) \
-	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(TOP_LAYOUT_INPUTS))
+	CTS_ARGS="$(TOP_CTS_ARGS)" -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(TOP_LAYOUT_INPUTS))
 
 .PHONY: top-synth top-slice-views top-floorplan top-place top-place-repair top-placed-def top-picture \
 	top-placed-timing top-check-floorplan slice-check-floorplan top-clean-layout top-cts top-grt top-route \
@@ -48,7 +53,7 @@ TOP_OUTSIDE_LAYOUT = picture.tcl placed_timing.tcl write_placed_def.tcl slice_ab
 	$(TOP_LATER_HOOKS)
 # Hooks of the clock tree and later stages. As for the slice, the flow's make does not see a change of
 # these, so clear from the stage that changed first.
-TOP_LATER_HOOKS = clock_tree.tcl ram_clocks_off.tcl post_cts.tcl route_layers.tcl route_repair.tcl route_eco.tcl route_slew_eco.tcl route_margin_eco.tcl
+TOP_LATER_HOOKS = clock_tree.tcl ram_clocks_off.tcl post_cts.tcl route_layers.tcl route_repair.tcl
 TOP_LAYOUT_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(TOP_NETLIST) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
 	$(PROJECT_ROOT)/flow/filter_slice/scan_swap.tcl \
 	$(filter-out $(addprefix $(TOP_FLOW_DIR)/,$(TOP_OUTSIDE_LAYOUT)),$(wildcard $(TOP_FLOW_DIR)/*.tcl $(TOP_FLOW_DIR)/*.sdc))
@@ -137,7 +142,7 @@ top-route:
 # the place of 5_route.odb, which the flow's final stage reads.
 top-route-eco:
 	rm -f $(TOP_RESULTS)/5_4_route_eco.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/tools/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
 	  > $(TOP_BUILD)/route_eco.log 2>&1 || (tail -20 $(TOP_BUILD)/route_eco.log; false)
 	test -f $(TOP_RESULTS)/5_4_route_eco.odb
 	cp $(TOP_RESULTS)/5_4_route_eco.odb $(TOP_RESULTS)/5_route.odb
@@ -146,7 +151,7 @@ top-route-eco:
 # 5_route.odb
 top-route-slew-eco:
 	rm -f $(TOP_RESULTS)/5_6_route_slew_eco.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/route_slew_eco.tcl RUN_LOG_NAME_STEM=5_6_route_slew_eco \
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/tools/route_slew_eco.tcl RUN_LOG_NAME_STEM=5_6_route_slew_eco \
 	  > $(TOP_BUILD)/route_slew_eco.log 2>&1 || (tail -20 $(TOP_BUILD)/route_slew_eco.log; false)
 	test -f $(TOP_RESULTS)/5_6_route_slew_eco.odb
 	cp $(TOP_RESULTS)/5_6_route_slew_eco.odb $(TOP_RESULTS)/5_route.odb
@@ -155,7 +160,7 @@ top-route-slew-eco:
 # 5_route.odb
 top-route-margin-eco:
 	rm -f $(TOP_RESULTS)/5_5_route_margin_eco.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/route_margin_eco.tcl RUN_LOG_NAME_STEM=5_5_route_margin_eco \
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/tools/route_margin_eco.tcl RUN_LOG_NAME_STEM=5_5_route_margin_eco \
 	  > $(TOP_BUILD)/route_margin_eco.log 2>&1 || (tail -20 $(TOP_BUILD)/route_margin_eco.log; false)
 	test -f $(TOP_RESULTS)/5_5_route_margin_eco.odb
 	cp $(TOP_RESULTS)/5_5_route_margin_eco.odb $(TOP_RESULTS)/5_route.odb
