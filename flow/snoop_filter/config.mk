@@ -79,10 +79,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 # slices' clock pins sit on the tree at the insertion delay that their timing views give. Timing is
 # repaired only after the constraints are read again, so that the port budgets count from the built
 # tree. The flow clears SDC_FILE before then, so the hook finds it as TOP_FLOW_SDC.
-# The builder spends skew on data paths unless a limit bounds it. Unbounded, it spread the registers
-# from 577 to 652 ps at SS and the snoop queue RAMs to 717 ps (run top-r9), against sign-off's 5% of the
-# period around the mean at port registers.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+# The tree's skew bound is an option of the layout tool alone and is set with its bindings in tools/.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/ram_clocks_off.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
