@@ -142,14 +142,15 @@ slice-routed-timing:
 	done; done
 
 # Hand-off views of the routed slice: the abstract, and one timing view per corner, each corner in a
-# session of its own, from the functional constraints without their driving cells
+# session of its own, from the functional constraints without their driving cells and without the case
+# analysis of scan_en and test_mode
 SLICE_HANDOFF = $(SLICE_BUILD)/views
 SLICE_HANDOFF_SDC = $(SLICE_HANDOFF)/filter_slice_views.sdc
 SLICE_VIEW_SCRIPTS = $(PROJECT_ROOT)/flow/snoop_filter
 
 slice-views:
 	mkdir -p $(SLICE_HANDOFF)
-	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_HANDOFF_SDC)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(SLICE_SDC) > $(SLICE_HANDOFF_SDC)
 	SLICE_SOURCE_DEF=$(SLICE_ROUTED_DEF) SLICE_LEF=$(SLICE_HANDOFF)/filter_slice.lef \
 	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(SLICE_VIEW_SCRIPTS)/slice_abstract.tcl \
 	  > $(SLICE_HANDOFF)/abstract.log 2>&1 || (tail -20 $(SLICE_HANDOFF)/abstract.log; false)

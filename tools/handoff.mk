@@ -85,7 +85,7 @@ $(HANDOFF_SLICE)/filter_slice_%.sdc: $(PROJECT_ROOT)/constraints/filter_slice/%.
 
 $(HANDOFF_SLICE_VIEW_SDC): $(SLICE_SDC)
 	mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
 
 $(HANDOFF_SLICE)/filter_slice.lef: $(HANDOFF_SLICE_DEF) $(HANDOFF_SLICE_DB) $(TOP_FLOW_DIR)/slice_abstract.tcl
 	$(call not_older,$(HANDOFF_SLICE_DB),$<)
@@ -161,7 +161,7 @@ $(HANDOFF_TOP)/snoop_filter_%.sdc: $(PROJECT_ROOT)/constraints/snoop_filter/%.sd
 
 $(HANDOFF_TOP_VIEW_SDC): $(TOP_SDC)
 	mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
 
 $(HANDOFF_TOP)/snoop_filter.lef: $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_DB) $(HANDOFF_SLICE)/filter_slice.lef \
 	  $(TOP_FLOW_DIR)/top_abstract.tcl

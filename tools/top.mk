@@ -76,10 +76,12 @@ $(TOP_NETLIST): $(TOP_SYNTH_STAMP)
 
 top-synth: $(TOP_NETLIST)
 
-# Slice abstract and one timing view per corner, each corner in a session of its own
+# Slice abstract and one timing view per corner, each corner in a session of its own. The views' constraints
+# drop the driving cells, which would add the port driver's delay to every arc, and the case analysis of
+# scan_en and test_mode, so that a view carries the arcs of both modes, the paths to scan_out among them.
 $(SLICE_VIEW_SDC): $(SLICE_SDC)
 	mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
 
 # A copy, so that a new run of the slice flow can't change the source halfway
 $(SLICE_DEF): $(SLICE_SOURCE_DEF)
