@@ -13,3 +13,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # here. The functional path through the synchronizer keeps its bound.
 set_false_path -from [get_ports {rst_n fabric_rst_n}] \
   -through [get_pins -of_objects [get_cells *bypass_gate] -filter "direction == output"]
+
+# Flat timing counts the port budgets from the mean clock arrival over the registers of both levels,
+# which lies 7.6 ps before the top's own at FF (run flat-2). The input ports' hold paths, which the top's
+# sign-off passed by 2.1 ps, then missed by up to 5.6 ps. The layout holds them 10 ps beyond the budget.
+set_input_delay {*}$outside -min -10 \
+  [get_ports {core*_req_valid core*_req_data[*] core*_snp_ready sys_snp_valid sys_snp_data[*] result_ready[*]}]
+set_input_delay {*}$outside -min -10 $core_scan_in

@@ -2,7 +2,9 @@
 #
 # Run once per corner, each in a session of its own: with both corners loaded, the fast view would take
 # the slow clock-to-output and hide hold misses at the top. The constraints come without their
-# set_driving_cell lines, which would otherwise add the port driver's delay to every arc.
+# set_driving_cell lines, which would otherwise add the port driver's delay to every arc, and without
+# the case analysis of scan_en and test_mode, so that the view also carries the arcs to scan_out that
+# the top's shift mode times.
 
 set corner $::env(VIEW_CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
