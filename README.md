@@ -10,9 +10,9 @@ register port.
 
 ![The routed top of run top-r14: four slices, core-port strips north and south, east strip](doc/top_routed.png)
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst)
-and the hand-off notes are [doc/integration.rst](doc/integration.rst).
+The specification is [Danburite-SF snoop filter](doc/plan.rst), the ports and registers are in
+[Danburite-SF interface](doc/interface.rst), the review table is [Design review](doc/design_review.rst)
+and the hand-off notes are [Integration notes](doc/integration.rst).
 
 ## Status
 
