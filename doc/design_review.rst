@@ -13,9 +13,9 @@ made it.
 Test names are those of *Danburite-SF snoop filter* (section Verification):
 slice:workload, ordering, pending, system_queue, backpressure, reset and
 random with seeds 1 and 2, top:workload, filter, credits, ack_flood,
-core_reset, fabric_reset, registers and random with seed 1, and the Murphi
-models model:messages and model:pipeline with the switches of *Protocol
-models*.
+core_reset, fabric_reset, registers, random with seed 1 and system_priority,
+and the Murphi models model:messages and model:pipeline with the switches of
+*Protocol models*.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ models*.
        ERROR during the core reset and sweep.
      - top:core_reset, top:fabric_reset (a reset in the middle of a
        write-one-to-clear crossing), top:registers. The sign-off
-       clock-domain crossing check has not been run.
+       crossing check passes on the routed top (runs top-sc1 and top-s3).
    * - R10
      - The top's 4 registers, a 6- or 7-cycle slice and 3 registers for
        distance make 13 or 14 cycles from core request to snoop, over the
@@ -132,9 +132,10 @@ models*.
      - serious
      - Fixed. The top has no registers for distance, and the slice keeps 5
        cycles, which gives 9. See P1 for what this cost at placement.
-     - top:workload and top:filter (9 cycles, commit d200b31),
-       slice:workload (5 cycles, commit a8bcca6), run top-p10 at placement.
-       Routed timing of the top has not been run.
+     - top:workload (9 cycles, top bench, workload, seeds 1 to 6, commit
+       9d51eb7), top:filter, slice:workload (5 cycles, commit a8bcca6). The
+       routed top of run top-r14 meets setup at SS (+13.0 ps) and hold at FF
+       (+2.1 ps) in its sign-off (run top-s3).
    * - R11
      - Sign-off adds ``macro_mw`` to the macro's Liberty power, which is
        about 3 mW for each clock that runs every cycle. With free-running
@@ -146,16 +147,19 @@ models*.
        write enable, M6 is reserved in five bands of 7.92 um with straps on
        both sides, and the plan derives the analysed macro power, never below
        3 mW.
-     - The floorplan check (band width, supply pins on M6). The IR analysis
-       of either level has not been run, and the power figures are
-       estimates on the typical-only macro model.
+     - The floorplan check (band width, supply pins on M6), and the slice's
+       sign-off (run slice-s4) with a drop of 0.56%. The top's drop was
+       12.5% on VDD and 9.8% on VSS (run top-s3) against its 2%. A new top
+       grid has been committed, and the top is being laid out and signed off
+       again, so the top's drop is open. The power figures are estimates on
+       the typical-only macro model.
    * - R12
      - The plan wrote the period as 0.8889 ns, and an SDC at 888.9 ps is
        easier than both 1.125 GHz and the specification's 0.8888 ns.
      - minor
      - Fixed. The SDC period is 888.8 ps at both levels.
-     - Every placement run (slice-p8, top-p10) times at 888.8 ps. Sign-off
-       timing has not been run.
+     - Every placement run (slice-p8, top-p10) and the sign-off runs
+       slice-s4 and top-s3 time at 888.8 ps.
    * - R13
      - The north strip, two slices, a channel and the south strip need
        15 + 118 + 12 + 118 + 15 = 278 um before margins, against a die of
@@ -251,9 +255,10 @@ models*.
        with the crossbar registers (commit a39f98b, -850 ps on the old slice
        views). Unit fences, a repeater-only channel and a repair stage
        followed (commit 81803ba).
-     - Run top-p10, +26.3 ps at placement with ideal clocks. The top's trial
-       global route is 10.5% over capacity, and the clock tree, routing and
-       FF timing have not been run.
+     - Run top-p10, +26.3 ps at placement with ideal clocks. The routed top
+       of run top-r14 meets setup at SS (+13.0 ps) and hold at FF (+2.1 ps)
+       in its sign-off (run top-s3), and flat timing of both levels (run
+       flat-2) meets setup.
    * - P2
      - The single in-order snoop queue limited throughput. In top:workload
        (commit daeb5ea) the head waited for crossbar space in 1,065 of
@@ -263,8 +268,9 @@ models*.
      - Fixed with seed 1. One 32-entry ring per slice in the two macros,
        read-ahead, a send register per strip, and priority for a ring with 24
        or more snoops (commit d200b31).
-     - top:workload, 3,967 with seed 1 (commit d200b31). Seeds 1 to 6 give
-       3,923 to 3,978, so the goal is not met with every seed.
+     - top:workload, 3,967 with seed 1 and 3,923 to 3,978 over seeds 1 to 6
+       (top bench, workload, seeds 1 to 6, commit 9d51eb7). Seeds 2, 4, 5
+       and 6 fall short of 3,960, so the goal is not met with every seed.
    * - P3
      - An AHB transfer begun in the first fabric cycle after ``fabric_rst_n``
        rises was lost, because the register block was still held by its
@@ -274,9 +280,9 @@ models*.
        synchronized reset is asserted. Fabric-domain registers are served
        from the first edge, and core-domain registers answer ERROR at the
        first two (commit d200b31).
-     - top:fabric_reset (an ID read at the first edge). No run drives a
-       core-domain register at the first two edges, and the bench's AHB
-       monitor would count the defined ERROR there as a failure.
+     - top:fabric_reset, which accesses fabric-domain registers from the
+       first edge and expects ERROR from core-domain registers at the first
+       two (passes at commit 9d51eb7).
    * - P4
      - A lookup that waits behind an older waiter with no entry on the line
        (an older woken slot, or the system head while its replay is in
@@ -332,14 +338,15 @@ models*.
        new snoops while the head is in flight) and slice:pending. The rule is
        not model-checked.
    * - P9
-     - The top synthesizes to 41,440 cells (commit d200b31) against the
+     - The top synthesized to 41,440 cells (commit d200b31) against the
        plan's 14,000 and the sign-off bound of 42,000, 1.5 times the top's
        28,000.
      - minor
      - Open. Within the bound by 1.3%, with no room for more logic at the
        top without an equal saving.
-     - Synthesis at commit d200b31
+     - Synthesis at commit d200b31. The count has not been taken again on
+       the frozen RTL of commit 446afce.
 
 The restructured top (credits and buffers at the crossbars, one ring per slice
-and the two-entry dispatch) changes the architecture and has not yet had a
-review by reviewers outside the work.
+and the two-entry dispatch) changes the architecture. It has not had a review
+like the plan's two.

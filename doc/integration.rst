@@ -53,7 +53,7 @@ SPEF     ``<level>.spef``                   The parasitics extracted from the fi
                                             file serves every corner.
 SDC      ``<level>_func.sdc``,              The constraints of each mode as sign-off reads
          ``<level>_shift.sdc``              them. They source the sign-off command's SDC
-                                            helper, which places the port delays at the mean
+                                            procedures, which place the port delays at the mean
                                             arrival of the clock tree.
 =======  =================================  ==================================================
 
@@ -130,8 +130,10 @@ in *Danburite-SF interface*.
 
 Without contention a core request gives its filtered snoops 9 cycles after it
 is accepted and its result lane after 8. The sustained workload of the top
-bench gives 3,967 lookups per 1,000 cycles with seed 1 (3,923 to 3,978 over
-seeds 1 to 6), against 3,960 for 4.5 G lookups/s. The lanes and the snoops of
+bench gives 3,967 lookups per 1,000 cycles with seed 1 and 3,923 to 3,978 over
+seeds 1 to 6, against 3,960 for 4.5 G lookups/s, so four of the six seeds fall
+short. The 9 cycles and the lookup rates were measured on the frozen RTL (top
+bench, workload, seeds 1 to 6, commit 9d51eb7). The lanes and the snoops of
 one result travel separately, so the coherence controller must match them by
 slice and order, not by cycle.
 
@@ -147,8 +149,9 @@ chain. In ``shift`` mode both clocks run at 10 ns and ``scan_en`` and
 the pin reset through, and ``scan_en`` forces every clock gate on and holds
 the macros' read and write enables low, so scan never disturbs the tag
 memories. Every scan output is 0 while ``scan_en`` is 0. The macros themselves
-are not tested by scan, and the block has no memory self-test. The chain
-lengths will be given in the run records of the routed block.
+are not tested by scan, and the block has no memory self-test. Each slice
+chain holds 1,069 flops in the routed slice (run slice-r4). The lengths of
+the top's own chains, 16 to 19, are not yet in a run record.
 
 
 Contracts
@@ -189,11 +192,14 @@ The slices' grids reach M6 and are fed from the top's M7 straps.
 The specification allows a static drop of 3% per rail inside the block,
 measured from its M9 pins, split into 1% in the slices and 2% at the top. The
 chip's own drop to the pins is outside this budget. Sign-off analyses each
-memory macro at no less than 3 mW, and a slice's sixteen macros at about 100
-to 107 mW under the sustained workload. These power figures are estimates
-(see *Danburite-SF snoop filter*, section Power grid and IR drop), and no IR
-analysis has been run. The block's total power will come from the sign-off
-power run on the top's workload.
+memory macro at no less than 3 mW. In the slice's sign-off (run slice-s4) the
+macros drew 6.10 to 6.39 mW each under the sustained workload, and the slice's
+drop was 0.56%. The top's drop was 12.5% on VDD and 9.8% on VSS in run top-s3,
+against its 2%. The top's grid has been changed since, and the top is being
+laid out and signed off again, so its drop is open. The macro power and the
+drops rest on a typical-only macro model and are estimates (see
+*Danburite-SF snoop filter*, section Power grid and IR drop). The block's
+total power is not yet in a run record.
 
 
 What is estimated or open
@@ -205,7 +211,10 @@ What is estimated or open
 * Flat timing of both levels (run flat-2) meets setup, and misses hold by
   5.6 ps at FF on input ports of the top, whose budgets it counts from the
   mean arrival over both levels' registers.
-* The top's static IR drop is 12.5% on VDD and 9.8% on VSS (run top-s3),
-  against its 2%.
-* The top synthesizes to 41,440 cells, close to its sign-off bound of 42,000.
+* The top's static IR drop was 12.5% on VDD and 9.8% on VSS (run top-s3),
+  against its 2%. A new grid has been committed, and the top is being laid
+  out and signed off again.
+* The top synthesized to 41,440 cells at commit d200b31, close to its
+  sign-off bound of 42,000. The count has not been taken again on the frozen
+  RTL.
 * *Danburite-SF snoop filter* (section Open items) lists the rest.

@@ -549,9 +549,9 @@ in T+1, in the crossbar's ``lk_`` register and accepted by the slice in T+2,
 at ``rs_valid`` in T+7, in the dispatch's result register and snoop head in
 T+8, and in the core's snoop output register in T+9. That is four registers at
 the top and 9 cycles in all, against the specification's 12, and the lane
-appears in T+8. The top bench measures 9 cycles (top:workload, commit
-d200b31). The top has no registers for distance. The slice may grow to 7
-cycles, which leaves 1 cycle at the top.
+appears in T+8. The top bench measures 9 cycles with every seed (top bench,
+workload, seeds 1 to 6, commit 9d51eb7). The top has no registers for
+distance. The slice may grow to 7 cycles, which leaves 1 cycle at the top.
 
 A system snoop accepted in cycle T is in the port register in T+1, is read
 from its ring in T+2, enters the read-ahead queue in T+3, the send register in
@@ -559,13 +559,26 @@ T+4 and the ``lk_`` register in T+5, so the slice accepts it in T+6 and its
 lane appears in T+12 without contention. The specification sets no bound for
 it, and no bench measures it.
 
-The top bench's sustained workload gives 3,967 lookups per 1,000 cycles with
-seed 1, and 3,923 to 3,978 over seeds 1 to 6 (commit d200b31), against the
-specification's 3,960 (4.5 G lookups/s). Before the rings replaced one
-in-order queue it gave 3,741 (commit daeb5ea), because the queue's head waited
-for crossbar space in 1,065 of 2,000 cycles while no slice held ``lk_ready``
-low. The bench's workload run uses the default seed, 1, and seeds 2 to 6 are
-not among the bench runs.
+The specification asks for 4.5 G lookups/s, or 3,960 lookups per 1,000
+cycles. The top bench's sustained workload was run with seeds 1 to 6 at commit
+9d51eb7, whose RTL is the frozen RTL of commit 446afce, and four of the six
+seeds fall short:
+
+====  ========================
+seed  lookups per 1,000 cycles
+====  ========================
+1     3,967
+2     3,956
+3     3,978
+4     3,956
+5     3,945
+6     3,923
+====  ========================
+
+Before the rings replaced one in-order queue the workload gave 3,741 (commit
+daeb5ea), because the queue's head waited for crossbar space in 1,065 of
+2,000 cycles while no slice held ``lk_ready`` low. The bench's workload run
+uses the default seed, 1, and seeds 2 to 6 are not among the bench runs.
 
 
 Clocks, resets and modes
@@ -779,10 +792,16 @@ analysed total                         about 6.2 to 6.7 mW    3.0 mW
 =====================================  =====================  ============
 
 Sixteen macros then give about 100 to 107 mW per slice, against 147 mW with
-free-running macro clocks. These figures are estimates. They rest on the
-typical-only macro Liberty and on an assumed workload activity, and no IR
-analysis has been run yet. The two snoop-queue macros at the top are analysed
+free-running macro clocks. The two snoop-queue macros at the top are analysed
 at no less than 3 mW by the same setting.
+
+The slice's sign-off (run slice-s4) analysed each macro at 6.10 to 6.39 mW
+under the workload (read by run targets-2), and its drop was 0.56%, within the
+slice's 1%. The top's drop was 12.5% on VDD and 9.8% on VSS in run top-s3,
+against the top's 2%. A new top grid has been committed since (commit
+9d51eb7), and the top is being laid out and signed off again on it, so the
+top's drop is open. All of these figures rest on the typical-only macro
+Liberty and are estimates.
 
 
 Sizes and margins
@@ -794,20 +813,27 @@ Cells
 ======================  ==========  ===================  ===================
 level                   plan        synthesized          source
 ======================  ==========  ===================  ===================
-slice                   24,000      23,942               commit a7365e9, run
-                                                         slice-p8
-top, slices as black    14,000      41,440               commit d200b31
-boxes
-whole filter            110,000     137,208              4 x 23,942 + 41,440
+slice                   24,000      23,926               run slice-s4
+top, slices as black    14,000      41,440               commit d200b31, not
+boxes                                                    counted again on the
+                                                         frozen RTL
+whole filter            110,000     137,144              4 x 23,926 + 41,440
 ======================  ==========  ===================  ===================
 
 The top grew as it was restructured: 25,442 cells at its first synthesis
 (commit 80dd07d, mostly the eight lookup queues), 38,493 once every
 strip-crossing signal left a register (commit a39f98b), and 41,440 with the
-snoop rings (commit d200b31). The sign-off bound is 1.5 times the 28,000
-cells that the top's sign-off limits give, or 42,000, so the top is within
-1.3% of it (see `Open items`_). The placed slice of run slice-p8 has 26,268
-cells and 3,114 taps.
+snoop rings (commit d200b31). The crossbar change of commit 446afce, which
+froze the RTL, came later, and no recorded run has counted the top's cells
+since. The sign-off bound is 1.5 times the 28,000 cells that the top's
+sign-off limits give, or 42,000, so the top is within 1.3% of it (see `Open
+items`_).
+
+The slice's count is that of its sign-off (run slice-s4), whose netlist is the
+one that slice-s3 judged. Earlier counts are history: 23,942 from the same
+slice RTL with the scripts of commit a7365e9 (run slice-p8), and the counts of
+the first synthesis in *Cell counts at first synthesis*. The routed slice of
+run slice-s4 has 26,900 placed cells.
 
 Slice outline
 -------------
@@ -997,19 +1023,43 @@ top:core_reset             core reset alone in mid-traffic, broadcast mode,
                            FILTER_ENABLE cleared, AHB during the reset, first
                            access after it
 top:fabric_reset           fabric reset alone in mid-traffic, in the middle of a
-                           register crossing, and an AHB access in the first
-                           cycle after it
+                           register crossing, and AHB accesses at the first
+                           three edges after it, with ERROR from core-domain
+                           registers at the first two
 top:registers              the register map, RW1C, ERROR responses, counters
 top:random                 constrained random traffic, ``+seed=1``
+top:system_priority        every core looks up on slice 1 while its snoop ring is
+                           kept full. The system must take at least three
+                           quarters of the slice's results and the cores at
+                           least a tenth, a run of system results must reach 8
+                           and never pass 8 while a core lookup waits, and
+                           ``sys_snp_ready`` must fall
 =========================  ======================================================
 
 The latency figures count from the cycle of the accepting handshake to the
 first cycle of the output's valid, so that this pipeline gives 5 in the slice
-and 9 at the top. All eight slice runs pass on the RTL of commit a30430c, and
-all eight top runs on the RTL of commit d200b31. Mutation testing of the slice
-bench kills 28 of 30 mutants over all modules and 19 of 20 in the control
-logic (29 of 30 and 18 of 20 with another draw), commit a30430c. The
-survivors are argued to be equivalent or unobservable.
+and 9 at the top. All eight slice runs pass on the RTL of commit a30430c. All
+nine top runs pass at commit 9d51eb7, whose RTL is the frozen RTL of commit
+446afce, in the sign-off command's design and bench checks.
+
+Mutation testing of the slice bench kills 28 of 30 mutants over all modules
+and 19 of 20 in the control logic in the slice's sign-off (run slice-s4), as
+it did at commit a30430c (29 of 30 and 18 of 20 with another draw there). The
+three survivors of slice-s4 have not been examined, so none of them is known
+to be equivalent. The bench should be extended to kill them.
+
+=======  ==================================================================
+draw     survivor (run slice-s4)
+=======  ==================================================================
+all      ``system_queue.after_tail[1]`` stuck at 1 where stage A writes a
+         system snoop into a slot
+all      the clock inverted at the clock pin of tag macro 12's write clock
+         gate
+control  ``system_queue.write_from_b[2]`` stuck at 0
+=======  ==================================================================
+
+The top bench's mutants have no recorded result, because run top-s3 was
+stopped while they were still running.
 
 Two more benches run on netlists. The four-state reset check holds every input
 but the clocks and resets known and fails when any valid, ready, credit, AHB
@@ -1039,8 +1089,9 @@ Targets
 -------
 
 The table gives each target with the figure of the latest run that measured
-it. The slice signs off (run slice-s4); the top meets timing in its sign-off
-(run top-s3) and misses its IR drop limit.
+it. The slice signs off (run slice-s4). The top meets timing in its sign-off
+(run top-s3) and misses its IR drop limit, which stays open while the top is
+laid out and signed off again on a new grid (see `Open items`_).
 
 ===================================  =====================  ===========================================
 target                               limit                  measured
@@ -1055,9 +1106,11 @@ flat timing, both levels             0 ps slack             setup +13.0 ps at SS
 slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, commit
                                      1,000 cycles each      a8bcca6)
 lookups into the whole filter        at least 3,960 per     3,967 with seed 1, 3,923 to 3,978 over
-                                     1,000 cycles           seeds 1 to 6 (top:workload, commit d200b31)
+                                     1,000 cycles           seeds 1 to 6 (top bench, workload, seeds 1
+                                                            to 6, commit 9d51eb7)
 slice input to result port           at most 7 cycles       5 (slice:workload, commit a8bcca6)
-core request to filtered snoop       at most 12 cycles      9 (top:workload, commit d200b31)
+core request to filtered snoop       at most 12 cycles      9 (top bench, workload, seeds 1 to 6,
+                                                            commit 9d51eb7)
 next-cycle rule                      N+1 visibility         holds in slice:ordering and every slice run,
                                                             and in model:pipeline
 slice utilization                    53%                    52.96% routed (slice-s4)
@@ -1102,16 +1155,24 @@ These are places where the design as built misses a figure of the
 specification, departs from a rule, or has a known weakness.
 
 * Throughput. The top workload meets the 3,960 lookups per 1,000 cycles with
-  seed 1 (3,967), but not with every seed. The lowest of seeds 1 to 6 is
-  3,923. Seeds 2 to 6 are not among the bench runs.
-* Cell count. The top synthesizes to 41,440 cells against the plan's 14,000,
-  within 1.3% of the sign-off bound of 42,000. The whole filter is 137,208
+  seed 1 (3,967), but seeds 2, 4, 5 and 6 fall short, the lowest at 3,923
+  (see `Latency and throughput`_). Seeds 2 to 6 are not among the bench runs.
+* Cell count. The top synthesized to 41,440 cells at commit d200b31 against
+  the plan's 14,000, within 1.3% of the sign-off bound of 42,000, and has not
+  been counted again on the frozen RTL. The whole filter is 137,144
   synthesized cells against the specification's estimate of about 110,000.
   Any further logic at the top needs an equal saving.
-* Top routing. Run top-p10 meets setup at placement with ideal clocks, but
-  its trial global route leaves 10.5% of the die over capacity, along the
-  strips where snoops and results run to and from the east strip. The top's
-  clock tree, routing, hold and FF timing have not been run.
+* Top sign-off. The top is routed (run top-r14) and meets setup and hold at
+  SS and FF in its sign-off (run top-s3), but it does not sign off. Its
+  static drop misses the top's 2% (see `Targets`_), and the top is being laid
+  out and signed off again on the grid of commit 9d51eb7, so the drop is
+  open. Run top-s3 also found ``scan_out[0]`` to ``scan_out[15]``
+  unconstrained, because the slice's timing views held ``scan_en`` at 0. The
+  views keep it free since commit 5cb6f1e, and the top has not been signed
+  off again. Run top-s3 was stopped before drc, mutants, levels, goals and
+  record had reported.
+* Flat timing of both levels (run flat-2) misses hold on paths from the
+  top's input ports (see `Targets`_).
 * Counterexample tests. The specification asks that each counterexample of
   the models becomes a test. S1 and S5 are slice cases. The two write-back
   traces (*Protocol models*, section Counterexamples) are not in the top
@@ -1126,14 +1187,12 @@ specification, departs from a rule, or has a known weakness.
 * System port. ``sys_snp_ready`` falls when any ring is nearly full, so a
   slice that stops taking system snoops stops the system port for all slices.
 * The AHB rule after a fabric reset answers ERROR to a core-domain register
-  sampled at the first two edges, although the core domain kept running. No
-  bench run drives that case. top:fabric_reset reads ID at the first edge,
-  and the top bench's AHB monitor expects OKAY from a core-domain register
-  whenever the core domain is up, so it would report the defined ERROR as a
-  failure.
+  sampled at the first two edges, although the core domain kept running.
+  top:fabric_reset drives and checks that case, so this is a weakness of the
+  rule and not an untested path.
 * The restructured top (credits and buffers at the crossbars, one ring per
-  slice, the two-entry dispatch) changes the architecture, and it has not yet
-  had an outside review like the plan's two.
+  slice, the two-entry dispatch) changes the architecture, and it has not had
+  a review like the plan's two.
 * The late change (R5) is not built, and its runs are planned with the ECO.
 * The power, IR and stage B figures rest on the typical-only macro model and
   are estimates.

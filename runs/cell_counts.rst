@@ -17,13 +17,18 @@ PENDING_PER_CORE  cells    registers with register names kept
 ================= ======== ========= =================================
 
 Five slots give 23,173 cells, 827 under the estimate, against 2,923 over it for six, so
-PENDING_PER_CORE is 5. The same RTL gave 23,984 cells in the layout flow's own synthesis (run
-slice-p6), and the slice as it signed off gives 23,926 (run slice-s3).
+PENDING_PER_CORE is 5.
+
+The current count of the slice is 23,926 synthesized cells, from its sign-off (run slice-s4, whose
+netlist is the one that run slice-s3 judged). The counts before it are history: the table above, 23,984
+for the table's RTL with five slots in the layout flow's own synthesis (run slice-p6), and 23,942 with
+the scripts of commit a7365e9 (run slice-p8).
 
 The top was first synthesized with the slice as a black box at 25,442 cells (7,044 registers), against
 the specification's estimate of 14,000. The eight per-core lookup queues, which let updates pass queued
 lookups, took about 8,700 of them. Later changes grew it: 31,195 in the first layout run (top-p1), 38,493
 once every strip-crossing signal left a register (commit a39f98b), and 41,440 with one snoop ring per
-slice (commit d200b31). The sign-off bound is 1.5 times the locked planned size of 28,000, or 42,000,
-so the top lies 1.3% under it. Note that the locked planned sizes (48,000 for the slice, 28,000 for the
-top) are twice the specification's estimates.
+slice (commit d200b31). The top has not been counted again on the frozen RTL of commit 446afce, which
+changed the crossbar's arbitration. The sign-off bound is 1.5 times the locked planned size of 28,000,
+or 42,000, so the top lies 1.3% under it. Note that the locked planned sizes (48,000 for the slice,
+28,000 for the top) are twice the specification's estimates.
