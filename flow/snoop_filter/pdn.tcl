@@ -26,6 +26,7 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 
 set m7_width 0.544
 set m7_pitch 3.6
+set m7_array_pitch 5.4
 set band {-1.2 VSS -0.4 VDD 0.4 VSS 1.2 VDD}
 # Clear of the band's outer straps by 0.3 um
 set band_clearance [expr {1.2 + $m7_width + 0.3}]
@@ -124,9 +125,18 @@ foreach middle $middles {
   }
 }
 
-# M7 straps elsewhere, VDD and VSS in turn
+# M7 straps elsewhere, VDD and VSS in turn. Over the slice array they keep 5.4 um: each strap brings a
+# via stack down to the rails, and with 3.6 um the router left 200 shorts on M2 and M4 in the crossbar
+# fences of both strips (run top-r15). The east strip, whose clock root buffer dropped 14 mV on VSS with
+# 5.4 um, takes 3.6 um.
+set array_east $core_left
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "filter_slice"} {
+    set array_east [expr {max($array_east, [[$inst getBBox] xMax] / double($dbu))}]
+  }
+}
 set index 0
-for {set x [expr {$core_left + 2.7}]} {$x < $core_right - 1.0} {set x [expr {$x + $m7_pitch}]} {
+for {set x [expr {$core_left + 2.7}]} {$x < $core_right - 1.0} {set x [expr {$x + ($x < $array_east ? $m7_array_pitch : $m7_pitch)}]} {
   set net [expr {$index % 2 ? "VSS" : "VDD"}]
   incr index
   set near 0
