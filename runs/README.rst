@@ -7,6 +7,10 @@ that of a trial global route. Utilization counts cells, taps and macros over the
 tree on, the overflow is that of the flow's global route, hold is the worse corner (FF in every such
 run), and a sign-off row gives the sign-off command's own figures for the run it judged.
 
+``signoff.csv`` holds the main figures of each level's last recorded sign-off run. The sign-off command
+writes it when run with ``--record``, and its record check holds every later run to it within 2%. The
+slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
+
 .. list-table::
    :header-rows: 1
 
@@ -89,7 +93,7 @@ run), and a sign-off row gives the sign-off command's own figures for the run it
      - `slice placement <slice_placement.rst>`_
    * - slice-p7
      - slice
-     - a7365e9 (draft)
+     - a7365e9 with uncommitted changes
      - placement
      - +29.8
      - 0
@@ -221,7 +225,7 @@ run), and a sign-off row gives the sign-off command's own figures for the run it
      - `top placement <top_placement.rst>`_
    * - top-p5
      - top
-     - draft
+     - uncommitted scripts, before 45c16bb
      - placement + repair
      - -1,124.2
      - -186,263
@@ -232,7 +236,7 @@ run), and a sign-off row gives the sign-off command's own figures for the run it
      - `top fences <top_fences.rst>`_
    * - top-p8
      - top
-     - draft
+     - uncommitted scripts, before 45c16bb
      - placement + repair
      - +30.8
      - 0
@@ -243,7 +247,7 @@ run), and a sign-off row gives the sign-off command's own figures for the run it
      - `top fences <top_fences.rst>`_
    * - top-p9
      - top
-     - draft
+     - uncommitted scripts, before 45c16bb
      - placement + repair
      - -95.3
      - -1,106
@@ -254,7 +258,7 @@ run), and a sign-off row gives the sign-off command's own figures for the run it
      - `top fences <top_fences.rst>`_
    * - top-p10
      - top
-     - see top_fences
+     - 45c16bb, whose scripts its record describes
      - placement + repair
      - +26.3
      - 0

@@ -39,8 +39,8 @@ top-r10   a buffer every 60 um on the trunk                      365 to 668 ps, 
 top-r11   tree buffers over the slices moved into the channels   unchanged: none lay over a slice
 ========  =====================================================  =====================================
 
-All three were taken back. The tree builder spends skew on data paths unless ``-max_skew`` bounds
-it, and unbounded it had spread the top's registers from 577 to 652 ps at SS. Run top-r12 bounds it
+All three were taken back. The tree builder spends skew on data paths unless its own skew bound (set
+with the tool bindings in ``tools/``) limits it, and unbounded it had spread the top's registers from 577 to 652 ps at SS. Run top-r12 bounds it
 at 40 ps (``CTS_ARGS``):
 
 ==============================  ============  ============
