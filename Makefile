@@ -44,7 +44,7 @@ signoff:
 	$(MAKE) $(SLICE_TO_GDS)
 	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --out build/signoff/filter_slice
 	$(MAKE) slice-equiv slice-scan-shift xcheck
-	$(MAKE) top-slice-views top-place top-place-repair top-check-floorplan
+	$(MAKE) top-slice-views top-place top-place-repair top-placed-def top-check-floorplan
 	$(MAKE) top-cts top-grt top-route top-route-eco top-route-margin-eco top-route-slew-eco top-final top-routed-def top-scan-shift
 	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --out build/signoff/snoop_filter
 	$(MAKE) check-targets handoff
