@@ -50,10 +50,10 @@ TOP_EQUIV_SOURCES = $(PROJECT_ROOT)/rtl/sf_pkg.sv $(wildcard $(PROJECT_ROOT)/rtl
 SLICE_PLACED_DB = $(SLICE_RESULTS)/3_place.odb
 SLICE_PLACED_NETLIST = $(VERIFY_BUILD)/slice/placed.v
 
-$(SLICE_PLACED_NETLIST): $(SLICE_PLACED_DB) $(PROJECT_ROOT)/tools/write_placed_netlist.tcl
+$(SLICE_PLACED_NETLIST): $(SLICE_PLACED_DB) $(PROJECT_ROOT)/flow/write_placed_netlist.tcl
 	mkdir -p $(dir $@)
 	PLACED_DB=$< PLACED_NETLIST=$@ $(LAYOUT) -exit -no_init -threads $(NUM_CORES) \
-	  $(PROJECT_ROOT)/tools/write_placed_netlist.tcl > $(dir $@)placed_netlist.log 2>&1 \
+	  $(PROJECT_ROOT)/flow/write_placed_netlist.tcl > $(dir $@)placed_netlist.log 2>&1 \
 	  || (tail -20 $(dir $@)placed_netlist.log; rm -f $@; false)
 
 # Equivalence
@@ -148,9 +148,9 @@ $(TOP_REPAIRED_COPY): FORCE
 	@mkdir -p $(dir $@)
 	@if ! cmp -s $(TOP_REPAIRED_SOURCE) $@; then cp $(TOP_REPAIRED_SOURCE) $@; echo "$(notdir $@): copied"; fi
 
-$(TOP_PLACED_NETLIST): $(TOP_REPAIRED_COPY) $(PROJECT_ROOT)/tools/write_placed_netlist.tcl
+$(TOP_PLACED_NETLIST): $(TOP_REPAIRED_COPY) $(PROJECT_ROOT)/flow/write_placed_netlist.tcl
 	PLACED_DB=$< PLACED_NETLIST=$@ $(LAYOUT) -exit -no_init -threads $(NUM_CORES) \
-	  $(PROJECT_ROOT)/tools/write_placed_netlist.tcl > $(dir $@)placed_netlist.log 2>&1 \
+	  $(PROJECT_ROOT)/flow/write_placed_netlist.tcl > $(dir $@)placed_netlist.log 2>&1 \
 	  || (tail -20 $(dir $@)placed_netlist.log; rm -f $@; false)
 
 top-scan-shift: $(TOP_SCAN_NETLIST) $(TOP_SCAN_SLICE_NETLIST) $(KIT_MODELS_OTHER)
