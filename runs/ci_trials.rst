@@ -1,0 +1,24 @@
+CI trials
+=========
+
+A CI trial runs ``.ci/run`` in a fresh clone of a commit, with an empty ``HOME`` and only ``PATH`` in
+the environment, as CI does on a clean checkout. The script installs its packages, checks that the
+sign-off command, Verilator and OpenROAD are there, and calls ``make ci``.
+
+==========  ========  ===============  ===========================================================
+commit      steps     time             notes
+==========  ========  ===============  ===========================================================
+1004898     11 of 11  14 min 55 s      first trial after the top's route stages landed
+eb29ad6     11 of 11  15 min 28 s      after the placed-netlist script moved to ``flow/``; the
+                                       top's bench, coverage and mutants passed in its partial
+                                       sign-off run (mutants 922 s)
+==========  ========  ===============  ===========================================================
+
+The 1004898 trial's log was not kept. From the eb29ad6 trial::
+
+    PASS  design       14 of 14 items passed, 13 s
+    PASS  bench        13 of 13 items passed, 292 s
+    PASS  coverage     3 of 3 items passed, 334 s
+    PASS  mutants      2 of 2 items passed, 922 s
+    11 passed, 0 failed
+    real	15m28.410s
