@@ -60,14 +60,28 @@ puts "slew ECO: [llength $violators] pins over the slew limit after resizing"
 global_route -start_incremental
 set inserted 0
 foreach pin $violators {
-  set load [get_pins $pin]
-  set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
   if {$driver eq ""} continue
+
+  # A driver's own pin over the limit gets one buffer for all of its loads, the others one for themselves
+  if {[get_full_name $driver] eq [get_full_name [get_pins $pin]]} {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+  } else {
+    set loads [get_pins $pin]
+  }
+  if {[llength $loads] == 0} continue
   set from [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation]
-  set to [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation]
-  set x [expr {([lindex $from 0] + [lindex $to 0]) / 2.0 / $dbu}]
-  set y [expr {([lindex $from 1] + [lindex $to 1]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $load -location [list $x $y] \
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set to [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation]
+    set x [expr {$x + [lindex $to 0]}]
+    set y [expr {$y + [lindex $to 1]}]
+  }
+  set x [expr {([lindex $from 0] + $x / [llength $loads]) / 2.0 / $dbu}]
+  set y [expr {([lindex $from 1] + $y / [llength $loads]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
     -buffer_name slew_eco -net_name slew_eco
   incr inserted
 }
