@@ -476,3 +476,36 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - not reported
      - n/a
      - `top timing closure <top_closure.rst>`_
+   * - grid-1
+     - top
+     - 9d51eb7, 3849239
+     - drop analysis of grids on top-r14
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - worst node 10.7 to 11.1 mV (1.54 to 1.59%)
+     - `top supply grid <top_grid.rst>`_
+   * - top-r15
+     - top
+     - 9d51eb7
+     - detailed route, stopped
+     - -0.2 (tree)
+     - n/a
+     - +10.1 (tree)
+     - 103 edges
+     - 133 (router, pass 28)
+     - n/a
+     - `top timing closure <top_closure.rst>`_
+   * - top-r16
+     - top
+     - 3849239, dbfd6e5
+     - GDS, all route stages
+     - +20.6
+     - 0
+     - +5.5
+     - 12 edges
+     - 0 (router)
+     - n/a
+     - `top timing closure <top_closure.rst>`_

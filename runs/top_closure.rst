@@ -115,8 +115,46 @@ slew stage: drivers / buffers   52 / 22         51 / 14
 ==============================  ==============  ==============
 
 The IR drop is far beyond what a repair of the routed top can mend, since the grid is laid at the
-floorplan. The average drop is 2.2 mV and the worst standard cell 2.6%. The macros' own nodes carry
-the worst figures. It stands in ``signoff/pending``, and the grid was not changed in this pass.
+floorplan. In run top-s3 the average drop was 2.2 mV and the worst standard cell 2.6%, and the macros'
+own nodes carried the worst figures. Run grid-1 (*Top supply grid*) traced it and rebuilt the grid,
+and runs top-r15 and top-r16 laid the top out again on it.
+
+The top on the new grid (top-r15, top-r16)
+------------------------------------------
+
+Run top-r15 (commit 9d51eb7) laid the top out from its floorplan on the grid of run grid-1, with M7
+straps every 3.6 um, the slice views that keep ``scan_en`` free (commit 5cb6f1e) and 10 ps of extra
+hold on the input ports in the layout's constraints (commit 7152407). Global routing left 103 gcell
+edges over capacity, against 90 for top-r14, and detailed routing still had 133 shorts and spacing
+faults after 28 of its 30 passes, on M2, M4 and M6 at x = 100 to 120 um in both strips, the east
+ends of the crossbar fences. Each M7 strap brings a via stack down to the rails there, and 3.6 um
+between straps had added half as many again. The run was stopped in detailed routing. Its floorplan
+check had read the placed DEF of top-r14, because the sequence in ``make signoff`` never wrote a new
+one (mended in commit 6a58bd8).
+
+Run top-r16 (commit 3849239, with the slew stage of commit dbfd6e5) keeps the straps every 5.4 um
+over the slice array and 3.6 um only in the east strip, whose clock root buffer needs them. Run
+grid-1's analysis gave this grid 10.7 mV on VDD and 11.1 mV on VSS (1.59%), the slices' nodes being the
+worst, and at most 9.2 mV at a standard cell.
+
+==============================  ==============  ==============
+figure (flow's own)             top-r15         top-r16
+==============================  ==============  ==============
+gcell edges over capacity       103             12
+detailed routing                133 left        0, 15 minutes
+setup after the tree (ps)       -0.2            -6.2
+hold after the tree (ps)        +10.1           +4.0
+route ECO, setup / hold (ps)    not run         -8.9 / +10.1
+margin stage, setup / hold      not run         +10.6 / +10.0
+slew stage: drivers / buffers   not run         19 / 13
+at the end, setup / hold (ps)   not run         +20.6 / +5.5
+==============================  ==============  ==============
+
+The slew stage first stopped on a flip-flop whose own QN pin broke the slew limit, since it asked for
+a buffer in front of that pin as if it were a load. It now gives such a driver one buffer for all of
+its loads (commit dbfd6e5), and the stage was run again from the margin stage's database. One pin
+stayed over the slew limit at the end. The top's scan shift simulation passed on the placed top
+(29,450 flops on 20 chains).
 
 Not done
 --------
