@@ -45,7 +45,7 @@ signoff:
 	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --out build/signoff/filter_slice
 	$(MAKE) slice-equiv slice-scan-shift xcheck
 	$(MAKE) top-slice-views top-place top-place-repair top-placed-def top-check-floorplan
-	$(MAKE) top-cts top-grt top-route top-route-eco top-route-margin-eco top-route-slew-eco top-final top-routed-def top-scan-shift
+	$(MAKE) top-cts top-grt top-route top-route-eco top-route-margin-eco top-route-slew-eco top-final top-routed-def top-unique-vias top-scan-shift
 	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --out build/signoff/snoop_filter
 	$(MAKE) check-targets handoff
 	$(MAKE) -j 4 flat-timing clock-report

@@ -75,11 +75,6 @@ modes = ["func"]
 from = ["rst_n", "fabric_rst_n"]
 reason = "each reset pin enters a reset synchronizer in its own domain and one in the other domain"
 
-[[crossing]]
-scheme = "other"
-from = ["slice_*.scan_out"]
-reason = "the slices' scan outputs pass straight to the top's scan outputs; outside shift each is held at 0 inside its slice by an AND with scan_en, and in shift they carry scan data, timed in the shift mode"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
