@@ -40,7 +40,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOM
 
 .PHONY: top-synth top-slice-views top-floorplan top-place top-place-repair top-placed-def top-picture \
 	top-placed-timing top-check-floorplan slice-check-floorplan top-clean-layout top-cts top-grt top-route \
-	top-route-eco top-route-slew-eco top-route-margin-eco top-final top-gds top-routed-def top-clean-cts top-clean-route top-clean-final
+	top-route-eco top-route-slew-eco top-route-margin-eco top-final top-gds top-routed-def top-unique-vias top-clean-cts top-clean-route top-clean-final
 
 # Stamps of the top: synthesis, the flow's layout stages, and the repair after placement. The layout
 # stamp takes every script that the flow's settings name, the constraints, the netlist and the slice's
@@ -189,6 +189,12 @@ top-routed-def:
 	TOP_FINAL_DB=$(TOP_RESULTS)/6_final.odb TOP_ROUTED_DEF=$(TOP_ROUTED_DEF) \
 	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(TOP_FLOW_DIR)/write_routed_def.tcl \
 	  > $(TOP_BUILD)/reports/routed_def.log 2>&1 || (tail -20 $(TOP_BUILD)/reports/routed_def.log; false)
+
+# The top's own vias get a prefix in the final DEF and the routed DEF, so that none shares a name with
+# a slice via of other metal, and the GDS is streamed again from the renamed DEF
+top-unique-vias:
+	python3 $(TOP_FLOW_DIR)/unique_vias.py $(TOP_RESULTS)/6_final.def $(TOP_ROUTED_DEF)
+	$(TOP_ORFS) gds
 
 # Clears every layout stage by hand, which a changed input already does through the stamps
 top-clean-layout:
