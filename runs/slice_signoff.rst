@@ -87,6 +87,7 @@ slacks and the macro power (3 mW of ``macro_mw`` per RAM plus the Liberty's own)
 DRC deck ran on 36 of the die's 156 windows and left 29,873 markers in 9 rules that stock blocks also
 break. The kit has no antenna rules and no LVS deck, so LVS traced metal to cell pins only. Equivalence
 and the RTL check hold ``scan_en`` and ``test_mode`` at 0 and leave the ``scan_out`` ports out. The
-mutants group passed but names three survivors in the system queue and the clock gate wrapper, which
-the bench should be extended to kill. Flat timing with the top was not run. The scan shift and the
+mutants group passed but names three survivors in the system queue and the clock gate wrapper. They
+were looked at later: none can reach an output, so no test kills them (see *Danburite-SF snoop
+filter*, section Verification). Flat timing with the top was not run here (see run flat-2). The scan shift and the
 four-state reset simulation passed on the routed netlist (see the route record).
