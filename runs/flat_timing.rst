@@ -1,5 +1,39 @@
-Flat timing and clock arrival, run flat-2
-=========================================
+Flat timing and clock arrival, runs flat-3 and flat-2
+=====================================================
+
+Run flat-3
+----------
+
+Run flat-3 timed the top of run top-r16 with its four slices flat, in OpenSTA, from the outputs of
+sign-off runs slice-s4 and top-s5 (``make -j 3 flat-timing clock-report`` on commit 594f732, 46
+minutes with three sessions side by side, beside the sign-off run). Every mode and corner meets setup
+and hold::
+
+    mode  corner check       worst  total neg.   ends     across    inside slice own  in       verdict
+    func  SS     setup       26.18        0.00      0      34.80     26.18     19.56  slice_0  PASS
+    func  SS     hold        16.88        0.00      0      61.74     29.68     27.35  slice_0  PASS
+    func  FF     setup      201.36        0.00      0     201.36    421.63    148.90  slice_0  PASS
+    func  FF     hold         7.65        0.00      0      15.90     11.50      8.35  slice_0  PASS
+    shift SS     setup     8534.67        0.00      0    9146.00   9137.38   9130.76  slice_0  PASS
+    shift SS     hold        17.54        0.00      0      61.74     29.68     27.35  slice_0  PASS
+    shift FF     setup     8850.78        0.00      0    9312.59   9534.67   9260.10  slice_0  PASS
+    shift FF     hold         7.65        0.00      0      15.88     11.50      8.35  slice_0  PASS
+    FLAT TIMING PASS
+
+The input ports' hold paths, which missed by up to 5.6 ps at FF in run flat-2, now pass: the layout
+held them 10 ps beyond their budget (commit 7152407). The flat mean clock arrival still lies before the
+top's own, by 12.3 ps at FF (355.1 against 367.5 ps) and 26.0 ps at SS (603.0 against 629.1 ps).
+
+The slices' registers now arrive unevenly. At SS slices 0 and 1 sit at 614 and 616 ps, slices 2 and 3
+at 566 and 542 ps, and the top's own at 629 ps, with 32.7 ps of skew among the top's registers. The
+top's tree balances its own registers and each slice's clock pin by the insertion delay of its view,
+and the south slices' registers came out 50 to 75 ps before the north slices' and 63 to 87 ps
+before the top's mean. Paths across the slice boundary still meet hold
+by 15.9 ps at FF, and that spread was not traced further.
+
+Run flat-2
+----------
+
 
 Run flat-2 timed the top of run top-r14 with its four slices flat, in OpenSTA (``make -j 4 flat-timing
 clock-report``, 20 minutes with four sessions side by side). It read the final netlists and the SPEF
@@ -7,8 +41,8 @@ files of sign-off runs slice-s4 and top-s3, each slice instance's SPEF by path, 
 FF libraries, and the top's ``func`` and ``shift`` constraints. Run flat-1 was the development run on
 slice-s3 and top-s1; its figures are not kept.
 
-Setup and hold
---------------
+Setup and hold of flat-2
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -31,8 +65,8 @@ earlier at FF than over the top's own (293.5 against 301.2 ps), which is what th
 from. The paths that cross a slice boundary (+7.3 ps) and those inside a slice (+11.5 ps) meet hold at
 FF. The miss is listed in the README; no repair was made for it.
 
-Clock arrival
--------------
+Clock arrival in flat-2
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Arrival of ``clk`` midway between early and late, in ps::
 
