@@ -7,7 +7,7 @@ JOBS ?= 4
 # The top's mutants are the longest step of CI, so they get the cores that the slice's flow leaves
 TOP_FUNCTION_JOBS ?= 6
 
-.PHONY: help model function function-slice function-top early early-slice early-top \
+.PHONY: help model drc-nested-macros function function-slice function-top early early-slice early-top \
 	ci ci-function ci-layout ci-summary signoff
 
 help:
@@ -47,7 +47,7 @@ signoff:
 	$(MAKE) top-slice-views top-place top-place-repair top-placed-def top-check-floorplan
 	$(MAKE) top-cts top-grt top-route top-route-eco top-route-margin-eco top-route-slew-eco top-final top-routed-def top-unique-vias top-scan-shift
 	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --out build/signoff/snoop_filter
-	$(MAKE) check-targets handoff
+	$(MAKE) drc-nested-macros check-targets handoff
 	$(MAKE) -j 4 flat-timing clock-report
 
 # Every landing: the function checks of both levels beside the slice's layout to placement
@@ -84,3 +84,10 @@ include tools/verify.mk
 include tools/handoff.mk
 include flow/targets.mk
 include flow/flat/flat.mk
+
+# The top's drc markers of M4.W.3 against the M4 pins of the RAMs inside the slices, which the top's
+# sign-off does not mask (see signoff/pending)
+drc-nested-macros:
+	python3 flow/drc_nested_macros.py --violations build/signoff/snoop_filter/drc/violations.txt --rule M4.W.3 \
+	  --top-def build/flow_top/routed.def --slice-def build/flow_slice/routed.def \
+	  --slice-lef build/flow_top/slice/filter_slice.lef --ram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
