@@ -509,3 +509,47 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - 0 (router)
      - n/a
      - `top timing closure <top_closure.rst>`_
+   * - top-s4
+     - top
+     - dbfd6e5
+     - sign-off of top-r16, stopped after lvs and crossings failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reported
+     - n/a
+     - `top sign-off <top_signoff.rst>`_
+   * - top-s5
+     - top
+     - 594f732
+     - sign-off of top-r16, GDS with own via names
+     - +16.5
+     - 0
+     - +7.6
+     - n/a
+     - 1305 markers of M4.W.3, all on RAM pins inside the slices
+     - n/a
+     - `top sign-off <top_signoff.rst>`_
+   * - flat-3
+     - both
+     - 594f732
+     - flat timing of top-s5 and slice-s4
+     - +26.2
+     - 0
+     - +7.65
+     - n/a
+     - n/a
+     - n/a
+     - `flat timing <flat_timing.rst>`_
+   * - targets-3
+     - both
+     - 594f732
+     - targets beside sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 of 15 items failed
+     - `targets <targets.rst>`_

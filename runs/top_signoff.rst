@@ -128,3 +128,52 @@ that the session could land. Levels, goals and record had not reported. It has n
 wrote no row to ``runs/signoff.csv``; lock, placement, design, size,
 structure, grid, crossings, macros, rtl, parasitics, corners, exceptions and sdc passed besides the
 checks in the table.
+
+Top sign-off on the new grid, runs top-s4 and top-s5
+====================================================
+
+Run top-s4 was the sign-off command on the routed top of run top-r16 (``signoff run
+signoff/snoop_filter.toml -j 10 --record``). It was stopped 13 minutes in, once two checks had
+failed. The ``lvs`` check found that the slice in the top's GDS was not drawn as in its own GDS: the
+new grid's M4-M5 vias at the snoop queue RAMs had come out with the name of a slice via of other M5
+metal (``VIA45_1_3_58_58``), and the GDS stream merged the two into one cell. The ``crossings`` check
+found that the ``[[crossing]]`` entry for the slices' scan outputs matched nothing, since the new views
+time those outputs. Commit d1b11a3 gives the top's vias names of their own (``unique_vias.py``, stage
+``top-unique-vias``) and drops the entry. The GDS was streamed again from the renamed DEF, and a
+comparison of the slice cell in it with the slice's own GDS found no differing subcell.
+
+Run top-s5 is the whole sign-off command on that GDS, at commit 594f732 (75 minutes with ``-j 10``,
+beside flat timing). It wrote the top's figures into ``runs/signoff.csv``. Its last line::
+
+    SIGNOFF FAIL snoop_filter (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but drc passed, among them slack (setup +16.5 ps at SS, hold +7.6 ps at FF, both modes),
+electrical, constrained (``scan_out`` now timed in both modes), ir (1.53% on VDD and 1.58% on VSS,
+worst at the slices' own nodes, 10.7 and 11.1 mV), lvs, equiv, bench, coverage, mutants, gatesim,
+crossings, levels and goals (3,967 lookups per kcycle, 9 cycles)::
+
+    FAIL  drc          3 of 4 items passed, 4455 s
+            fail rule/M4.W.3: 1305 of 'M4 vertical width may not be an even integer multiple of its
+            minimum width' at (265.87, 166.37) in snoop_filter, (266.09, 166.37) in snoop_filter, ...
+            note: the deck ran on 186 of the die's 930 windows; --seed draws others
+            note: 321311 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Each of the 1305 markers is the M4 pad (0.216 x 0.096 um) of a via that joins the slice's M5 straps to
+an M4 supply rail of one of its tag RAMs. The RAMs have no layout, so the rails exist only as LEF pins
+and the pads stand alone in the GDS. The top's drc masks markers on the pins of the top's own RAMs,
+but not on the pins of RAMs inside a hardened slice, whereas the slice's own sign-off masks them there
+(slice-s4, drc PASS). ``flow/drc_nested_macros.py`` places every marker on an M4 pin of the 16 RAMs
+in each of the 4 slices::
+
+    PASS  all 1305 M4.W.3 markers lie on M4 pins of the 16 RAMs in each of 4 slices
+
+and fails on any marker off those pins (run on M4.S.5's markers, and on the list with one made-up
+marker added). The miss stands in ``signoff/pending`` as a row whose reason starts with ``tool:``.
+No sign-off run has yet read the pending list with that row, so the top has no SIGNOFF OPEN line.
+
+Not checked
+-----------
+
+The drc deck ran on 186 of the die's 930 windows, drawn by the command's default seed. The power and
+drop figures rest on the typical-only RAM model. The top's own RAMs are black boxes taken as their
+LEF pins. A flat sign-off run was not made: flat timing is in run flat-3.
