@@ -12,6 +12,8 @@ commit      steps     time             notes
 eb29ad6     11 of 11  15 min 28 s      after the placed-netlist script moved to ``flow/``; the
                                        top's bench, coverage and mutants passed in its partial
                                        sign-off run (mutants 922 s)
+a9e029e     11 of 11  20 min 7 s       with the top's records of top-s5; run beside a whole
+                                       sign-off of the top on ten cores, which slowed it
 ==========  ========  ===============  ===========================================================
 
 The 1004898 trial's log was not kept. From the eb29ad6 trial::

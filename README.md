@@ -52,7 +52,8 @@ The own checks beside the sign-off command are `make top-scan-shift` (20 chains,
 top of run top-r16), `make drc-nested-macros` (the top's M4.W.3 markers against the RAM pins inside the
 slices), `make flat-timing clock-report` (OpenSTA, both netlists with each slice's SPEF by
 path), `make check-targets` (SLVT share, utilization, channels, IR split) and the four-state reset
-runs in CI. CI trials are recorded in [runs/ci_trials.rst](runs/ci_trials.rst).
+runs in CI. CI trials are recorded in [runs/ci_trials.rst](runs/ci_trials.rst); the last, of commit
+a9e029e, passed all 11 steps.
 
 ![The routed top of run top-r16: four slices, core-port strips north and south, east strip. Drawn by
 `make top-picture` with PICTURE_STAGE=routed and scaled to 960 pixels](doc/top_routed.png)
