@@ -134,8 +134,8 @@ and the Murphi models model:messages and model:pipeline with the switches of
        cycles, which gives 9. See P1 for what this cost at placement.
      - top:workload (9 cycles, top bench, workload, seeds 1 to 6, commit
        9d51eb7), top:filter, slice:workload (5 cycles, commit a8bcca6). The
-       routed top of run top-r14 meets setup at SS (+13.0 ps) and hold at FF
-       (+2.1 ps) in its sign-off (run top-s3).
+       routed top of run top-r16 meets setup at SS (+16.5 ps) and hold at FF
+       (+7.6 ps) in its sign-off (run top-s5).
    * - R11
      - Sign-off adds ``macro_mw`` to the macro's Liberty power, which is
        about 3 mW for each clock that runs every cycle. With free-running
@@ -149,9 +149,8 @@ and the Murphi models model:messages and model:pipeline with the switches of
        3 mW.
      - The floorplan check (band width, supply pins on M6), and the slice's
        sign-off (run slice-s4) with a drop of 0.56%. The top's drop was
-       12.5% on VDD and 9.8% on VSS (run top-s3) against its 2%. A new top
-       grid has been committed, and the top is being laid out and signed off
-       again, so the top's drop is open. The power figures are estimates on
+       12.5% on VDD and 9.8% on VSS (run top-s3) against its 2%, and 1.53%
+       and 1.58% on the new grid (run top-s5). The power figures are estimates on
        the typical-only macro model.
    * - R12
      - The plan wrote the period as 0.8889 ns, and an SDC at 888.9 ps is
@@ -256,9 +255,9 @@ and the Murphi models model:messages and model:pipeline with the switches of
        views). Unit fences, a repeater-only channel and a repair stage
        followed (commit 81803ba).
      - Run top-p10, +26.3 ps at placement with ideal clocks. The routed top
-       of run top-r14 meets setup at SS (+13.0 ps) and hold at FF (+2.1 ps)
-       in its sign-off (run top-s3), and flat timing of both levels (run
-       flat-2) meets setup.
+       of run top-r16 meets setup at SS (+16.5 ps) and hold at FF (+7.6 ps)
+       in its sign-off (run top-s5), and flat timing of both levels (run
+       flat-3) meets setup and hold.
    * - P2
      - The single in-order snoop queue limited throughput. In top:workload
        (commit daeb5ea) the head waited for crossbar space in 1,065 of

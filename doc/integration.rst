@@ -9,8 +9,8 @@ chip sees one layout, one abstract and one timing model. The slice views are
 delivered too, for flat timing across both levels.
 
 The views below come from the routed slice of run slice-r4, which signs off
-(run slice-s4), and the routed top of run top-r14, which meets timing in its
-sign-off (run top-s3) but misses its static IR drop limit. *Danburite-SF snoop
+(run slice-s4), and the routed top of run top-r16, whose sign-off (run
+top-s5) passes every check but one drc rule on the RAM pins inside the slices. *Danburite-SF snoop
 filter* (section Targets) and the README give the figures measured so far.
 
 
@@ -194,9 +194,8 @@ measured from its M9 pins, split into 1% in the slices and 2% at the top. The
 chip's own drop to the pins is outside this budget. Sign-off analyses each
 memory macro at no less than 3 mW. In the slice's sign-off (run slice-s4) the
 macros drew 6.10 to 6.39 mW each under the sustained workload, and the slice's
-drop was 0.56%. The top's drop was 12.5% on VDD and 9.8% on VSS in run top-s3,
-against its 2%. The top's grid has been changed since, and the top is being
-laid out and signed off again, so its drop is open. The macro power and the
+drop was 0.56%. The top's drop is 1.53% on VDD and 1.58% on VSS (run top-s5), against its
+2%, worst at the slices' own nodes. The macro power and the
 drops rest on a typical-only macro model and are estimates (see
 *Danburite-SF snoop filter*, section Power grid and IR drop). The block's
 total power is not yet in a run record.
@@ -208,12 +207,11 @@ What is estimated or open
 * Macro timing, power and area come from a typical-only Liberty and an
   abstract LEF, so the stage B margin, the macro power and the IR figures are
   estimates, and the memory layout is not part of the GDS.
-* Flat timing of both levels (run flat-2) meets setup, and misses hold by
-  5.6 ps at FF on input ports of the top, whose budgets it counts from the
-  mean arrival over both levels' registers.
-* The top's static IR drop was 12.5% on VDD and 9.8% on VSS (run top-s3),
-  against its 2%. A new grid has been committed, and the top is being laid
-  out and signed off again.
+* Flat timing of both levels (run flat-3) meets setup and hold in both
+  modes at SS and FF.
+* The top's sign-off (run top-s5) fails one drc rule, M4.W.3, whose markers
+  all lie on the supply pins of the RAMs inside the slices (see the pending
+  list). The top is therefore not signed off.
 * The top synthesized to 41,440 cells at commit d200b31, close to its
   sign-off bound of 42,000. The count has not been taken again on the frozen
   RTL.

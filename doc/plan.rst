@@ -798,10 +798,12 @@ at no less than 3 mW by the same setting.
 The slice's sign-off (run slice-s4) analysed each macro at 6.10 to 6.39 mW
 under the workload (read by run targets-2), and its drop was 0.56%, within the
 slice's 1%. The top's drop was 12.5% on VDD and 9.8% on VSS in run top-s3,
-against the top's 2%. A new top grid has been committed since (commit
-9d51eb7), and the top is being laid out and signed off again on it, so the
-top's drop is open. All of these figures rest on the typical-only macro
-Liberty and are estimates.
+against the top's 2%, because the analysis draws each macro's current at the
+middle of its thin supply pins. On the grid that now runs straps of both nets
+over those middles (*Top supply grid*, run grid-1) it is 1.53% on VDD and
+1.58% on VSS (run top-s5), worst at the slices' own nodes, and 2.09% and
+2.13% with the slice's own drop. All of these figures rest on the
+typical-only macro Liberty and are estimates.
 
 
 Sizes and margins
@@ -1109,20 +1111,19 @@ Targets
 -------
 
 The table gives each target with the figure of the latest run that measured
-it. The slice signs off (run slice-s4). The top meets timing in its sign-off
-(run top-s3) and misses its IR drop limit, which stays open while the top is
-laid out and signed off again on a new grid (see `Open items`_).
+it. The slice signs off (run slice-s4). The top's sign-off (run top-s5)
+passes every check but one drc rule, whose markers all lie on the pins of the
+RAMs inside the slices (see `Open items`_).
 
 ===================================  =====================  ===========================================
 target                               limit                  measured
 ===================================  =====================  ===========================================
 setup at SS, slice                   0 ps slack             +19.6 ps (slice-s4)
 hold at FF, slice                    0 ps slack             +8.4 ps (slice-s4)
-setup at SS, top                     0 ps slack             +13.0 ps (top-s3)
-hold at FF, top                      0 ps slack             +2.1 ps (top-s3)
-flat timing, both levels             0 ps slack             setup +13.0 ps at SS, hold -5.6 ps at FF on
-                                                            54 endpoints, the worst from input ports
-                                                            (flat-2)
+setup at SS, top                     0 ps slack             +16.5 ps (top-s5)
+hold at FF, top                      0 ps slack             +7.6 ps (top-s5)
+flat timing, both levels             0 ps slack             setup +26.2 ps at SS, hold +7.65 ps at FF
+                                                            (flat-3)
 slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, commit
                                      1,000 cycles each      a8bcca6)
 lookups into the whole filter        at least 3,960 per     3,967 with seed 1, 3,923 to 3,978 over
@@ -1134,10 +1135,10 @@ core request to filtered snoop       at most 12 cycles      9 (top bench, worklo
 next-cycle rule                      N+1 visibility         holds in slice:ordering and every slice run,
                                                             and in model:pipeline
 slice utilization                    53%                    52.96% routed (slice-s4)
-channels between slices              at most 12 um          10.8 um (top-r14)
-SLVT share                           at most 28% per level  slice 1.0%, top 16.0% of cells (targets-2)
-static IR drop                       1% slice, 2% top       slice 0.56% (slice-s4), top 12.5% on VDD and
-                                                            9.8% on VSS (top-s3)
+channels between slices              at most 12 um          10.8 um (targets-3)
+SLVT share                           at most 28% per level  slice 1.0%, top 14.9% of cells (targets-3)
+static IR drop                       1% slice, 2% top       slice 0.56% (slice-s4), top 1.53% on VDD and
+                                                            1.58% on VSS (top-s5)
 ===================================  =====================  ===========================================
 
 
@@ -1182,17 +1183,16 @@ specification, departs from a rule, or has a known weakness.
   been counted again on the frozen RTL. The whole filter is 137,144
   synthesized cells against the specification's estimate of about 110,000.
   Any further logic at the top needs an equal saving.
-* Top sign-off. The top is routed (run top-r14) and meets setup and hold at
-  SS and FF in its sign-off (run top-s3), but it does not sign off. Its
-  static drop misses the top's 2% (see `Targets`_), and the top is being laid
-  out and signed off again on the grid of commit 9d51eb7, so the drop is
-  open. Run top-s3 also found ``scan_out[0]`` to ``scan_out[15]``
-  unconstrained, because the slice's timing views held ``scan_en`` at 0. The
-  views keep it free since commit 5cb6f1e, and the top has not been signed
-  off again. Run top-s3 was stopped before drc, mutants, levels, goals and
-  record had reported.
-* Flat timing of both levels (run flat-2) misses hold on paths from the
-  top's input ports (see `Targets`_).
+* Top sign-off. The top is routed again on the new grid (run top-r16), and
+  its sign-off (run top-s5) passes every check but drc's rule M4.W.3. Its
+  1,305 markers all lie on the M4 supply pins of the tag RAMs inside the
+  slices, which have no layout. The slice's own sign-off masks those pins and
+  the top's does not, so the miss stands in the pending list as a limit of
+  the sign-off command, with ``make drc-nested-macros`` as the project's own
+  check in its place.
+* Clock arrival. The south slices' registers receive the clock 50 to 75 ps
+  before the north slices' (run flat-3). Hold is met everywhere, and the
+  cause in the top's tree was not traced.
 * Counterexample tests. The specification asks that each counterexample of
   the models becomes a test. S1 and S5 are slice cases. The two write-back
   traces (*Protocol models*, section Counterexamples) are not in the top
