@@ -153,7 +153,8 @@ top-route-eco:
 # 5_route.odb
 top-route-slew-eco:
 	rm -f $(TOP_RESULTS)/5_6_route_slew_eco.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/tools/route_slew_eco.tcl RUN_LOG_NAME_STEM=5_6_route_slew_eco \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/route_slew_eco.tcl RUN_LOG_NAME_STEM=5_6_route_slew_eco \
+	  EXTRACT_FOR_TIMING_TCL=$(PROJECT_ROOT)/tools/extract_for_timing.tcl \
 	  > $(TOP_BUILD)/route_slew_eco.log 2>&1 || (tail -20 $(TOP_BUILD)/route_slew_eco.log; false)
 	test -f $(TOP_RESULTS)/5_6_route_slew_eco.odb
 	cp $(TOP_RESULTS)/5_6_route_slew_eco.odb $(TOP_RESULTS)/5_route.odb
