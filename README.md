@@ -46,7 +46,8 @@ a whole**. The RTL is frozen from commit
 | size | about 24,000 cells per slice, 14,000 at the top | slice 23,926 synthesized, 26,900 routed; top 41,440 synthesized | slice-s4; d200b31 |
 
 Commit 9d51eb7 and its successors hold the RTL of 446afce; the layout scripts have not changed since
-594f732, and later commits touch records and documents only.
+594f732 but for the slew stage's script, which moved to `flow/` in commit f774426 and gave
+top-r16's figures again there; later commits touch records and documents only.
 
 The own checks beside the sign-off command are `make top-scan-shift` (20 chains, 29,450 flops, placed
 top of run top-r16), `make drc-nested-macros` (the top's M4.W.3 markers against the RAM pins inside the
@@ -74,8 +75,6 @@ What is open:
 - The top's supply grid was designed to the drop analysis, which draws each macro's current at the
   middle of its supply pins. The slices' own nodes set the top's worst drop (1.58%), and a grid for a
   real current map of the slice was not studied.
-- The slew stage's script (`route_slew_eco.tcl`) is a layout script with a single tool-specific
-  extraction command, and still lives in `tools/`.
 - The late change, as an ECO on the slice.
 
 ## Using the repository
