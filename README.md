@@ -47,7 +47,7 @@ a whole**. The RTL is frozen from commit
 
 Commit 9d51eb7 and its successors hold the RTL of 446afce; the layout scripts have not changed since
 594f732 but for the slew stage's script, which moved to `flow/` in commit f774426 and gave
-top-r16's figures again there; later commits touch records and documents only.
+top-r16's figures again there; later commits add the own drc check and touch records and documents.
 
 The own checks beside the sign-off command are `make top-scan-shift` (20 chains, 29,450 flops, placed
 top of run top-r16), `make drc-nested-macros` (the top's M4.W.3 markers against the RAM pins inside the
