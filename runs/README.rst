@@ -553,3 +553,14 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - n/a
      - 0 of 15 items failed
      - `targets <targets.rst>`_
+   * - top-s6
+     - top
+     - a9e029e
+     - sign-off of top-r16 with the pending row of M4.W.3
+     - +16.5
+     - 0
+     - +7.6
+     - n/a
+     - same 1305 markers, on the pending list: SIGNOFF OPEN
+     - n/a
+     - `top sign-off <top_signoff.rst>`_

@@ -169,7 +169,13 @@ in each of the 4 slices::
 
 and fails on any marker off those pins (run on M4.S.5's markers, and on the list with one made-up
 marker added). The miss stands in ``signoff/pending`` as a row whose reason starts with ``tool:``.
-No sign-off run has yet read the pending list with that row, so the top has no SIGNOFF OPEN line.
+
+Run top-s6 is the whole sign-off command again on the same layout, at commit a9e029e with that pending
+row (72 minutes with ``-j 10``, beside a CI trial; output in ``build/signoff/snoop_filter_s6``). It
+found the same 1,305 markers on the same 186 windows, and its figures equal top-s5's::
+
+    OPEN  drc          3 of 4 items passed, 4330 s
+    SIGNOFF OPEN snoop_filter (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
 
 Not checked
 -----------

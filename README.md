@@ -22,9 +22,9 @@ other check passed, setup, hold, the drop, LVS, equivalence, the benches and mut
 failing drc rule (M4.W.3, 1,305 markers) lies wholly on the M4 supply pins of the tag RAMs inside the
 slices, which the slice's own sign-off masks as black-box pins and the top's does not. It stands in the
 pending list under a reason that starts with `tool:`, and the project's own check
-`make drc-nested-macros` stands in for it: it places every marker on those pins. No sign-off run has
-read the pending list with that row yet, so **the top is not signed off, and neither is the design as
-a whole**. The RTL is frozen from commit
+`make drc-nested-macros` stands in for it: it places every marker on those pins. Run top-s6, the whole
+command again with that row, ended SIGNOFF OPEN (all that failed is on the pending list). Only SIGNOFF
+PASS counts, so **the top is not signed off, and neither is the design as a whole**. The RTL is frozen from commit
 446afce, and the late change has not been started. Every known miss stands in
 [signoff/pending](signoff/pending).
 
@@ -64,7 +64,7 @@ a9e029e, passed all 11 steps.
 What is open:
 
 - The top's drc rule M4.W.3 (see above), a limit of the sign-off command on black boxes inside a
-  hardened block. A whole run that reads the pending row, which would end SIGNOFF OPEN, was not made.
+  hardened block; run top-s6 is SIGNOFF OPEN on it alone.
 - The south slices' registers receive the clock 50 to 75 ps before the north slices' (run flat-3).
   Every path still meets hold, and the cause in the top's tree was not traced.
 - Throughput on seeds other than the workload's own: four of six seeds fall short of 3,960 lookups
