@@ -38,3 +38,9 @@ min = 990
 [[goal]]
 figure = "bench_max_result_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: 127.44 x 118.8 um, for 53% utilization at the first full pass's cells
+[[goal]]
+figure = "die_area_um2"
+min = 15139.5
+max = 15140.5
