@@ -37,17 +37,37 @@ early-slice:
 early-top:
 	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --early build/flow_top/synth/snoop_filter.v
 
-# Every level from a clean checkout to GDS, then sign-off and the project's own checks
+# Every level from a clean checkout to GDS, then sign-off and the project's own checks. The top's layout
+# needs only the slice's routed database and parasitics, so it runs beside the slice's sign-off. Every
+# step runs even when an earlier one fails, and the run fails at the end if any did.
 SLICE_TO_GDS = slice-place slice-cts slice-grt slice-route slice-final slice-routed-def slice-check-routed \
 	slice-views
+TOP_TO_GDS = top-slice-views top-place top-place-repair top-placed-def top-check-floorplan top-cts top-grt \
+	top-route top-route-eco top-route-margin-eco top-route-slew-eco top-final top-routed-def top-unique-vias
+TOP_SIGNOFF_JOBS ?= 10
+
+.PHONY: signoff-slice signoff-top-layout signoff-top signoff-own-checks
 signoff:
 	$(MAKE) $(SLICE_TO_GDS)
+	status=0; \
+	$(MAKE) -k -j 2 signoff-slice signoff-top-layout || status=1; \
+	$(MAKE) -k signoff-top || status=1; \
+	$(MAKE) -k signoff-own-checks || status=1; \
+	exit $$status
+
+signoff-slice:
 	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --out build/signoff/filter_slice
-	$(MAKE) slice-equiv slice-scan-shift xcheck
-	$(MAKE) top-slice-views top-place top-place-repair top-placed-def top-check-floorplan
-	$(MAKE) top-cts top-grt top-route top-route-eco top-route-margin-eco top-route-slew-eco top-final top-routed-def top-unique-vias top-scan-shift
-	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --out build/signoff/snoop_filter
-	$(MAKE) drc-nested-macros check-targets handoff
+	$(MAKE) slice-equiv slice-scan-shift
+
+signoff-top-layout:
+	$(MAKE) $(TOP_TO_GDS)
+	$(MAKE) top-scan-shift
+
+signoff-top:
+	$(SIGNOFF) run signoff/snoop_filter.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/snoop_filter
+
+signoff-own-checks:
+	$(MAKE) xcheck drc-nested-macros check-targets handoff
 	$(MAKE) -j 4 flat-timing clock-report
 
 # Every landing: the function checks of both levels beside the slice's layout to placement
