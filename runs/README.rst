@@ -564,3 +564,25 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - same 1305 markers, on the pending list: SIGNOFF OPEN
      - n/a
      - `top sign-off <top_signoff.rst>`_
+   * - pads-1
+     - slice
+     - 4959e6f
+     - GDS, trial of 72 nm pads on the RAM rails (taken out in e628e1b)
+     - +22.5
+     - 0
+     - +10.7
+     - n/a
+     - 0; deck M4.W.3 on the slice GDS 0, against 3,552 on slice-r4's
+     - 52.9%
+     - `slice grid pads <slice_grid_pads.rst>`_
+   * - pads-s1
+     - slice
+     - 4959e6f
+     - sign-off of pads-1, drc, lvs, grid, power, ir, routing and antenna only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged, 29,722 stock markers
+     - n/a
+     - `slice grid pads <slice_grid_pads.rst>`_

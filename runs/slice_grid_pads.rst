@@ -1,0 +1,132 @@
+Slice grid pads on the RAM rails, runs pads-1 and pads-s1
+=========================================================
+
+The top's sign-off fails drc rule M4.W.3 on 1,305 markers (run top-s5), every one on the M4 pad of a
+via that joins the slice's M5 straps to an M4 supply rail of a tag RAM. The RAM rails are 96 nm tall,
+and the grid draws each pad as tall as the rail. The RAMs have no layout, so in the merged GDS the pads
+stand alone, and 96 nm is four times the 24 nm minimum width. We tried to draw these pads at a legal
+height while keeping every cut. That cannot be done, and the trial below shows what a legal pad costs.
+
+Rules
+-----
+
+The *ASAP7 PDK Design Rule Manual* gives the rules in sections 3.14 (M4-M5 Design Rules) and 3.15
+(V4-V5 Design Rules). The height of an M4 shape must be an odd multiple of 24 nm (M4.W.3 and M4.W.4),
+with its horizontal edges on the 24 nm grid (M4.AUX.1). A V4 cut is exactly 24 nm along M5 (V4.W.1) and
+exactly as wide as the M5 it lands on (V4.M5.AUX.2), two cuts stand at least 33 nm apart (V4.S.1 to
+V4.S.3), and M4 encloses a cut by 11 nm on two opposite sides (V4.M4.EN.1).
+
+Inside a 96 nm rail whose edges lie on the 24 nm grid, the legal pad heights are therefore 24 and
+72 nm. The grid's usual via on a rail has two rows of 216 x 24 nm cuts on a 0.216 um strap. Two rows
+need 24 + 33 + 24 = 81 nm of M4, and the next legal height, 120 nm, is taller than the rail. A legal
+pad on the rail holds one row of cuts, so every two-row via must lose a cut.
+
+Two shapes pass the flow's KLayout deck and still break the manual: two narrower cuts side by side in
+one 72 nm pad (V4.M5.AUX.2, which the deck codes loosely) and an 82 nm pad that holds both rows
+(M4.W.4 and M4.AUX.1, which the deck leaves out or checks only with its grid section switched on). Both
+were rejected. On a test layout the deck gave these markers:
+
+====================================================  =====================
+pad on a 0.216 um M5 strap                            deck markers
+====================================================  =====================
+216 x 96 nm, two rows of cuts (the grid's own)        M4.W.3 (2 edges)
+216 x 72 nm, one cut                                  none
+216 x 72 nm, two rows 24 nm apart                     V4.S.1-2-3
+216 x 72 nm, two cuts of 91 nm side by side           none
+238 x 82 nm, two rows 34 nm apart                     none
+====================================================  =====================
+
+Trial (pads-1)
+--------------
+
+Commit 4959e6f adds a step after the grid is built (``ram_rail_vias.tcl``, the flow's ``POST_PDN_TCL``).
+It finds every M4-M5 via on a RAM supply rail whose pad is as tall as the rail and replaces it with a
+via of the same columns in a single row of cuts, in a 72 nm pad flush with the rail's lower edge. Run
+pads-1 took the slice from floorplan to GDS with it, from the synthesized netlist of run slice-s4
+(``make slice-place slice-cts slice-grt slice-route slice-final slice-routed-def``, four threads, about
+four minutes). The grid step reported::
+
+    RAM rail vias: 1776 of 96 nm replaced on 592 rails, V4 cuts 3696 before and 1992 after
+
+The vias on the 592 rails of the 16 RAMs are of three kinds. 1,704 have two rows of 216 x 24 nm cuts
+and keep one cut each. 72, where a strap crosses a rail's end, have three 24 x 24 nm cuts in a row and
+keep all three. 72 single-cut vias have 24 nm pads and stay as they are. The router finished with no
+violation.
+
+The diagnostic ran the M4, M5 and V4 sections of the flow's asap7 KLayout deck on each slice GDS alone,
+flat and with four threads (about two minutes each). The deck as shipped runs hierarchically and then
+reports a marker once for each via cell, which gave 4 M4.W.3 markers on the slice-s4 GDS. A script
+counted the V4 cuts and M4 pads that touch the RAM rails, with the rails taken from the RAMs' LEF and
+their places in the routed DEF.
+
+=================================  ==============================  ==============================
+figure                             slice-s4 GDS                    pads-1 GDS
+=================================  ==============================  ==============================
+V4 cuts on the RAM rails           3,696 (3,408 of 216 x 24 nm,    1,992 (1,704 of 216 x 24 nm,
+                                   288 of 24 x 24 nm)              288 of 24 x 24 nm)
+M4 pads on the rails               1,704 of 216 x 96, 72 of        1,704 of 216 x 72, 72 of
+                                   200 x 96, 72 of 46 x 24 nm      200 x 72, 72 of 46 x 24 nm
+M4.W.3 markers, whole slice        3,552, all on the rails         0
+other markers within 40 nm of a    288 of V4.M5.AUX.2 (the         288 of V4.M5.AUX.2
+rail                               24 x 24 nm cuts), 2 of M5.S.5
+markers away from the rails        49, 29, 2,988 and 622           61, 43, 2,978 and 536
+(M4.S.3, M4.S.4, M4.S.5, M5.S.5)
+=================================  ==============================  ==============================
+
+The markers away from the rails lie on the router's own wires and change with each route. All of these
+rules are among those that the slice's sign-off counts as broken by stock blocks too.
+
+Sign-off of the trial (pads-s1)
+-------------------------------
+
+Run pads-s1 is ``signoff run signoff/filter_slice.toml -j 4 --only drc,lvs,grid,power,ir,routing,antenna
+--out build/signoff/slice_pad`` on the GDS and routed DEF of pads-1 (30 minutes). Every check that ran
+passed::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  grid         7 of 7 items passed, 93 s
+    PASS  lvs          7 of 7 items passed, 254 s
+    PASS  routing      6 of 6 items passed, 802 s
+    PASS  power        3 of 3 items passed, 1084 s
+    PASS  ir           2 of 2 items passed, 1392 s
+    PASS  drc          3 of 3 items passed, 1720 s
+            note: the deck ran on 36 of the die's 156 windows; --seed draws others
+            note: 29722 markers lie in 10 rules that stock blocks break too, and are not judged
+    SIGNOFF PARTIAL filter_slice (not signed off): 6 passed; not applicable: antenna; not run: ...
+
+=================================  ==============================  ==============================
+figure                             slice-s4                        pads-s1
+=================================  ==============================  ==============================
+static drop, VDD                   0.556%, 3.89 mV at              0.575%, 4.02 mV, same place
+                                   tags.g_macro[14]
+static drop, VSS                   0.552%, 3.87 mV at              0.574%, 4.02 mV, same place
+                                   tags.g_macro[6]
+power, workload                    114.6 mW                        114.7 mW
+drc markers judged / stock         0 / 29,735 in 10 rules          0 / 29,722 in 10 rules
+router violations                  0                               0
+setup / hold, flow's final report  +14.0 / +7.7 ps                 +22.5 / +10.7 ps
+=================================  ==============================  ==============================
+
+The drop rose by 0.13 mV on VDD and 0.15 mV on VSS with 1,704 fewer cuts, within the slice's 1%. The
+sign-off's drc takes the RAMs as their LEF pins and masks markers on them, so it passed on slice-s4's
+pads as well, and only the diagnostic above shows the change on the rails. The timing figures are the
+flow's own, since the sign-off's timing checks were not run.
+
+Outcome
+-------
+
+The trial is not kept: every two-row via on a rail loses one of its cuts, and no legal pad inside the
+rail can hold both. Commit e628e1b takes the step out again, so the slice's scripts are those of run
+slice-s4. The top's M4.W.3 markers stay on the pending list as before.
+
+A legal way to keep the count of cuts is more M5 over the RAMs, a second strap pair between the core
+grid's straps with a one-cut via on each rail. It takes M5 tracks over the RAMs, where the slice's own
+wires run, and was not tried.
+
+Not checked
+-----------
+
+The top's GDS was not merged again with the trial's slice, and the top's drc was not run on it, so the
+top's M4.W.3 count with these pads is not known from a run. The trial's timing and the other checks of
+the slice's sign-off were not run. The diagnostic ran only the deck's M4, M5 and V4 sections, on the
+whole slice, and the sign-off's drc ran the whole deck on 36 of the 156 windows.
