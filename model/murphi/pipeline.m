@@ -523,14 +523,14 @@ begin
           endif;
         endfor;
       endfor;
+      -- Only the system head counts, in flight or not. The snoops queued behind it can't be replayed, so
+      -- a lookup that waited for them would spin and could keep the head itself from its replay.
       if !old_a.replay then
-        for i : QueueIndex do
-          if i < queue_count then
-            if queue[i].line = old_a.line then
-              older := true;
-            endif;
+        if queue_count > 0 then
+          if queue[0].line = old_a.line then
+            older := true;
           endif;
-        endfor;
+        endif;
       elsif !old_a.system & queue_count > 0 then
         if queue[0].line = old_a.line & head_age < slots[old_a.core][old_a.slot].age then
           older := true;
