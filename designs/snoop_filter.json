@@ -74,7 +74,8 @@
    "+test=fabric_reset",
    "+test=registers",
    "+test=random +seed=1",
-   "+test=system_priority"
+   "+test=system_priority",
+   "+test=snoop_rate"
   ],
   "timescale": "1ns/1ps"
  },

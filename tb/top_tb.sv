@@ -317,6 +317,7 @@ module top_tb;
   bit [SLICES-1:0] lane_hold = '0;
   bit hold_acks [CORES];
   int focus_slice = 0;
+  bit system_all_slices = 1'b0;
   line_t pool [$];
 
   // Handshake state
@@ -906,6 +907,9 @@ module top_tb;
       line_lock[line] = 1'b1;
     end else if (traffic_kind == 2) begin
       line = {8'hE0, 22'(random_word()), 6'(random_word()), 2'(focus_slice)};
+      if (system_all_slices) begin
+        line[1:0] = 2'(random_word());
+      end
     end else begin
       line = pool[random_below(pool.size())];
     end
@@ -2199,6 +2203,143 @@ module top_tb;
     check_counters();
   endtask
 
+  // System snoop rate beside one busy core. Core 0 sends READs to slice 1 as fast as its credits allow,
+  // while the system port offers a snoop in every cycle, to lines that no core holds.
+  localparam int RATE_WINDOW = 2000;
+
+  function automatic int system_total();
+    int total;
+    total = 0;
+    foreach (system_accepted_count[slice_index]) begin
+      total += system_accepted_count[slice_index];
+    end
+    return total;
+  endfunction
+
+  task automatic snoop_rate_window(string name, bit core_busy, bit all_slices, output int rate, output int ready_low);
+    int accepted_before;
+    plain_outputs();
+    traffic_kind = 2;
+    focus_slice = 1;
+    lookup_percent = 100;
+    unique_percent = 0;
+    evict_percent = 0;
+    invalidate_percent = 0;
+    dirty_percent = 0;
+    fill_delay_max = 0;
+    system_all_slices = all_slices;
+    core_traffic[0] = core_busy;
+    system_traffic = 1'b1;
+    wait_cycles(300);
+
+    accepted_before = system_total();
+    window_lanes_by_source[0] = 0;
+    system_ready_low_cycles = 0;
+    counting_lanes = 1'b1;
+    wait_cycles(RATE_WINDOW);
+    counting_lanes = 1'b0;
+    rate = (system_total() - accepted_before) * 1000 / RATE_WINDOW;
+    ready_low = system_ready_low_cycles;
+    $display("snoop_rate: %s: %0d system snoops and %0d core 0 results per 1,000 cycles, sys_snp_ready low in %0d of %0d cycles",
+             name, rate, window_lanes_by_source[0] * 1000 / RATE_WINDOW, system_ready_low_cycles, RATE_WINDOW);
+
+    stop_traffic();
+    drain();
+    system_all_slices = 1'b0;
+  endtask
+
+  // A system snoop that waits on one of core 0's entries holds every later snoop of its slice behind it, and
+  // once that slice's ring is full the port stops for all slices until the entry retires. The entry is a
+  // FILL entry or, with write_back, the EVICT entry of a write-back whose EVICT_DONE is held back.
+  task automatic held_entry_window(bit write_back, output int rate, output int ready_low);
+    line_t line;
+    int accepted_before;
+    string name;
+    plain_outputs();
+    traffic_kind = 2;
+    focus_slice = 1;
+    invalidate_percent = 0;
+    fill_delay_max = 0;
+    if (write_back) begin
+      name = "core 0 EVICT_DONE held";
+      line = {8'hC8, 22'd1, 6'd6, 2'd2};
+      script_lookup(0, 1, line, 0, 1'b1);
+      drain();
+      hold_fills[0] = 1'b1;
+      cache[0][int'(line[7:0])][0].valid = 1'b0;
+      later_queue[0].push_back(make_request(REQ_EVICT_DONE, line, 3'd0, STATE_I, 1'b0));
+      later_time[0].push_back(cycle);
+      send_request(0, make_request(REQ_EVICT, line, 3'd0, STATE_I, 1'b1));
+    end else begin
+      name = "core 0 FILL held";
+      line = {8'hC7, 22'd1, 6'd5, 2'd2};
+      hold_fills[0] = 1'b1;
+      script_lookup(0, 0, line, 0, 1'b0);
+    end
+    wait_cycles(20);
+
+    system_script.push_back(make_system(1'b0, 8'd255, line));
+    system_all_slices = 1'b1;
+    system_traffic = 1'b1;
+    accepted_before = system_total();
+    system_ready_low_cycles = 0;
+    wait_cycles(RATE_WINDOW / 2);
+    rate = (system_total() - accepted_before) * 1000 / (RATE_WINDOW / 2);
+    ready_low = system_ready_low_cycles;
+    $display("snoop_rate: %s, a snoop waiting on it in slice 2, snoops to every slice: %0d system snoops per 1,000 cycles, sys_snp_ready low in %0d of %0d cycles",
+             name, rate, ready_low, RATE_WINDOW / 2);
+
+    system_traffic = 1'b0;
+    hold_fills[0] = 1'b0;
+    drain();
+    system_all_slices = 1'b0;
+  endtask
+
+  // Against a busy slice the crossbar gives the system 8 loads in 9 once the ring holds 24 snoops, so the
+  // port keeps 888 per 1,000 cycles. The floor leaves a few loads for the edges of the window.
+  localparam int BUSY_SLICE_FLOOR = 880;
+  localparam int FREE_PORT_FLOOR = 990;
+
+  task automatic run_snoop_rate();
+    int alone;
+    int spread;
+    int same_slice;
+    int alone_low;
+    int spread_low;
+    int same_slice_low;
+    int fill_held;
+    int fill_held_low;
+    int write_back_held;
+    int write_back_held_low;
+    set_filter(1'b1);
+    snoop_rate_window("no core traffic, snoops to slice 1", 1'b0, 1'b0, alone, alone_low);
+    snoop_rate_window("core 0 busy on slice 1, snoops to every slice", 1'b1, 1'b1, spread, spread_low);
+    snoop_rate_window("core 0 busy on slice 1, snoops to slice 1", 1'b1, 1'b0, same_slice, same_slice_low);
+    held_entry_window(1'b0, fill_held, fill_held_low);
+    held_entry_window(1'b1, write_back_held, write_back_held_low);
+    $display("FIGURE system_snoops_per_kcycle_alone %0d", alone);
+    $display("FIGURE system_snoops_per_kcycle_busy_core_every_slice %0d", spread);
+    $display("FIGURE system_snoops_per_kcycle_busy_core_same_slice %0d", same_slice);
+    $display("FIGURE system_snoops_per_kcycle_fill_held %0d", fill_held);
+    $display("FIGURE system_snoops_per_kcycle_write_back_held %0d", write_back_held);
+    if (alone < FREE_PORT_FLOOR || alone_low != 0) begin
+      fail($sformatf("%0d system snoops per 1,000 cycles to an idle slice, ready low in %0d cycles", alone,
+                     alone_low));
+    end
+    if (spread < FREE_PORT_FLOOR || spread_low != 0) begin
+      fail($sformatf("%0d system snoops per 1,000 cycles over all slices beside one busy core, ready low in %0d cycles",
+                     spread, spread_low));
+    end
+    if (same_slice < BUSY_SLICE_FLOOR) begin
+      fail($sformatf("%0d system snoops per 1,000 cycles to the slice of one busy core", same_slice));
+    end
+    if (same_slice_low == 0) begin
+      fail("sys_snp_ready never fell with every snoop for one busy slice");
+    end
+    check_counters();
+    check_error_register();
+  endtask
+
   task automatic run_ack_flood();
     line_t lines [32];
     line_t blocked;
@@ -2608,6 +2749,7 @@ module top_tb;
       "registers": run_registers();
       "random": run_random();
       "system_priority": run_system_priority();
+      "snoop_rate": run_snoop_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
