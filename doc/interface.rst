@@ -151,6 +151,64 @@ The slice returns exactly one credit for each system snoop, with
 ``credit_valid`` in the cycle after the snoop passes stage B without going
 back to wait, and at most one credit per cycle.
 
+System port rate
+----------------
+
+``sys_snp_ready`` looks at all four rings at once, because the slice of an
+arriving snoop is known too late. A slice that takes system snoops more
+slowly than they arrive for it therefore stops the port for every slice once
+its ring holds 30 snoops. From then on the port accepts, on average, r / f
+snoops per cycle (never more than one), where r is the rate at which that
+slice takes system snoops and f is the share of the offered snoops that go to
+it. Snoops for the other slices wait at the port meanwhile, although their
+rings have room.
+
+A busy core costs the port little. While a ring holds 24 or more snoops, the
+crossbar gives the system at least 8 of every 9 lookups that its slice takes,
+so a slice whose results leave at once takes at least 8 system snoops in
+every 9 cycles while its ring stays that full, whatever the cores send. The
+port slows further only when a slice's results cannot leave
+(its lane held, see `Held result lanes`_, or its snoops held by a core within
+contract 1), or when a system snoop waits on a FILL or EVICT entry. System
+snoops keep their order in each slice, so every later snoop for that slice
+waits behind the waiting one. The slice takes no more once its 8 system
+credits are held, its ring fills, and the port stops until the entry retires.
+
+The top bench's run snoop_rate measures this with one busy core. Core 0 sends
+READs to slice 1 as fast as its credits allow, and the system port offers a
+snoop in every cycle, to lines that no core holds. Each row counts the system
+snoops accepted over 2,000 cycles, or over 1,000 in the last two rows, in which
+one system snoop waits on an entry of core 0 whose FILL or EVICT_DONE the core
+holds back for the whole window.
+
+====================================  ==============  ==============  =================
+case                                  system snoops   core 0 results  ``sys_snp_ready``
+                                      per 1,000       per 1,000       low
+                                      cycles          cycles
+====================================  ==============  ==============  =================
+no core traffic, all snoops to        1,000           0               0 of 2,000 cycles
+slice 1
+core 0 busy on slice 1, snoops        1,000           240             0 of 2,000 cycles
+spread over all slices
+core 0 busy on slice 1, all snoops    888             111             222 of 2,000 cycles
+to slice 1
+core 0's FILL held, snoops spread     166             none sent       833 of 1,000 cycles
+over all slices
+core 0's EVICT_DONE held, snoops      165             none sent       834 of 1,000 cycles
+spread over all slices
+====================================  ==============  ==============  =================
+
+The figures come from the top bench, run snoop_rate at commit eeeeedb.
+The run fails when either of the first two rows gives fewer than 990 snoops
+per 1,000 cycles or lowers ``sys_snp_ready`` at all, when the third gives
+fewer than 880 or never lowers it, and when any result or snoop is wrong.
+The last two rows are measured and not bounded, because they depend on how
+long the core holds the entry. In both, the port stopped about 165 snoops
+after the waiting one, when ring 2 was full, and stayed low until the entry
+retired. With snoops spread evenly, any FILL or write-back that keeps a
+system snoop waiting for more than about 170 cycles therefore stops the
+system port for every slice.
+
 
 Encodings
 =========
@@ -347,6 +405,53 @@ separately. The order that is kept and the order that is free are these.
   slice with a snoop waiting is served within four transfers. The order
   between snoops from different slices is free.
 
+Held result lanes
+-----------------
+
+The coherence controller may hold ``result_ready[s]`` low for any number of
+cycles. The filter loses no result, keeps the order of lane s, and goes on
+with lane s's results once ``result_ready[s]`` rises. In return the
+controller must raise it without waiting on another port of the filter
+(contract 13). For example, a controller that takes lane 0 only after its
+next system snoop has been accepted deadlocks as soon as ring 0 is full.
+
+While lane s is held, the work behind it backs up in this order, from a
+filter with nothing in flight:
+
+====================  ========================================================
+place                 what it takes before the place behind it fills
+====================  ========================================================
+dispatch of slice s   the held lane and one more in its skid. The snoops of
+                      both results still go to the cores.
+slice s               5 results, in the ``rs_`` register and the queue behind
+                      it. Stage A then takes no lookup, two accepted lookups
+                      wait in the input stage, and ``lk_ready`` falls.
+crossbar of slice s   the ``lk_`` register, one lookup of each core and 3
+                      system snoops
+core ports            every lookup for slice s, and every later lookup of the
+                      same core for any slice, in the port's 8-entry lookup
+                      queue. ``coreN_req_ready`` stays high for a core that
+                      keeps contract 7.
+snoop queue           system snoops for slice s, in its ring and the 3 places
+                      read ahead. Once the ring holds 30, ``sys_snp_ready``
+                      falls and the port stops for every slice (see `System
+                      port rate`_).
+====================  ========================================================
+
+Updates never wait for a held lane. Every core port keeps accepting FILL,
+EVICT, EVICT_DONE and SNOOP_ACK, and every slice keeps taking them, so the
+pending entries of all slices still retire and no core's credits are lost.
+The other lanes keep moving, except for the lookups held at a core port
+behind one for slice s.
+
+These are the bounds that a testbench can check. From a filter with nothing
+in flight, after ``result_ready[s]`` falls and stays low, at most two more
+results of slice s are taken from the slice, the filter accepts at least 38
+and at most 56 system snoops for slice s, it keeps accepting system snoops
+for the other slices until ring s holds 30, and ``sys_snp_ready`` then stays
+low until lane s moves. The top bench's run credits holds lane 0 and counts
+48 system snoops for slice 0 (top bench, credits, commit eeeeedb).
+
 
 Ordering
 ========
@@ -447,6 +552,16 @@ accept both.
      - It is replayed every other cycle until the older waiter passes, and
        new lookups enter the slice at most every other cycle meanwhile. Its
        result follows the next-cycle rule at its last compare.
+   * - A write-back cancelled by an invalidating snoop (contract 8)
+     - The filter cannot tell it from any other write-back. The dirty EVICT's
+       entry stays open until that core's EVICT_DONE is accepted at the
+       slice, and until then every lookup of the line in that slice waits,
+       the evicting core's own lookups included, and the entry holds one of
+       the core's pending credits for the slice. A waiting system snoop holds
+       up every later system snoop of the slice (see `System port rate`_).
+       The EVICT_DONE writes no tag. It retires the entry and wakes the
+       waiters, whose results show the evicting core in I in that way.
+       Without the EVICT_DONE the waiters never get a result.
    * - A FILL or EVICT_DONE that finds no entry of its own core on the line
      - It retires nothing, and never another core's entry. A FILL still
        writes its tag word, and either update wakes the waiters on its line,
@@ -489,8 +604,10 @@ these rules.
    it has evicted from its write-back buffer and supplies the data. Once the
    buffer has given its data to an invalidating snoop, the line is owned
    elsewhere. The buffer then answers later snoops without data, and its
-   write-back must not reach memory. The core still sends EVICT_DONE when
-   the write-back completes.
+   write-back must not reach memory. The core still sends EVICT_DONE, once
+   the coherence controller has dropped or completed the write-back, and it
+   does not wait for any of its own lookups before it does so, because its
+   lookups of that line wait on the EVICT entry.
 9. A core sends its updates in the order in which its cache changes, with the
    way that the cache uses. A FILL grants S or EM, and a SNOOP_ACK reports I,
    S or EM. A snoop that finds the line in I, or that leaves its state as it
@@ -503,6 +620,11 @@ these rules.
     FILTER_ENABLE again.
 12. The AHB-Lite master keeps ``ahb_htrans`` IDLE while ``fabric_rst_n`` is
     low.
+13. The coherence controller raises each ``result_ready[s]`` without waiting
+    for ``sys_snp_ready`` or for another lane. It may wait for the answers to
+    the snoops of the held result and of the next one, which the filter sends
+    while the lane is held. How long it holds the lane low is then free (see
+    `Held result lanes`_).
 
 A core that keeps rule 6 never waits for a credit at the top. If a request
 that is next in line for its slice finds no credit, it waits and sets the
