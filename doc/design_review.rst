@@ -6,15 +6,16 @@ This table keeps every fault found in the Danburite-SF plan, with the failing
 case, its severity, the fix and its state, and the tests or runs that cover
 it. R1 to R13 come from the first review of the plan and S1 to S6 from the
 second, both made before design work. P1 to P9 are faults that the project's
-own runs, benches and models found since. A test named in the last column is
-one that exists and drives the case. A figure names the run or commit that
-made it.
+own runs, benches and models found since. R14 to R17 and the smaller points
+M1 to M5 come from a later review of the design as built, and have a table
+of their own at the end. A test named in the last column is one that exists
+and drives the case. A figure names the run or commit that made it.
 
 Test names are those of *Danburite-SF snoop filter* (section Verification):
 slice:workload, ordering, pending, system_queue, backpressure, reset and
 random with seeds 1 and 2, top:workload, filter, credits, ack_flood,
-core_reset, fabric_reset, registers, random with seed 1 and system_priority,
-and the Murphi models model:messages and model:pipeline with the switches of
+core_reset, fabric_reset, registers, random with seed 1, system_priority and
+snoop_rate, and the Murphi models model:messages and model:pipeline with the switches of
 *Protocol models*.
 
 .. list-table::
@@ -331,11 +332,12 @@ and the Murphi models model:messages and model:pipeline with the switches of
        being older than the head, win every replay, so the head never runs.
      - serious
      - Fixed in the RTL. Only the system head counts as an older waiter. The
-       pipeline model still counts every system entry on a new lookup's
-       line, so the RTL's rule is not model-checked.
+       pipeline model counts the same since commit 13e4665.
      - slice:system_queue (a core READ behind a waiting head on its line,
-       new snoops while the head is in flight) and slice:pending. The rule is
-       not model-checked.
+       new snoops while the head is in flight), slice:pending, and
+       model:pipeline (pass, 197,011 states, commit 13e4665). The model holds
+       one slot per core and 2 system slots, and a copy with 3 system slots,
+       run once, passed too.
    * - P9
      - The top synthesized to 41,440 cells (commit d200b31) against the
        plan's 14,000 and the sign-off bound of 42,000, 1.5 times the top's
@@ -347,5 +349,135 @@ and the Murphi models model:messages and model:pipeline with the switches of
        the frozen RTL of commit 446afce.
 
 The restructured top (credits and buffers at the crossbars, one ring per slice
-and the two-entry dispatch) changes the architecture. It has not had a review
-like the plan's two.
+and the two-entry dispatch) changes the architecture. The review of the design
+as built read it through the specification, the interface and this table,
+with only parts of the RTL.
+
+
+Review of the design as built
+=============================
+
+This review read the requirements, the specification, the interface and the
+table above as they stood after the first full pass, with parts of the
+pending table, reset synchronizer and register block RTL. It looked for faults
+in the restructured top and in the late change. R14 and R15 concern the late
+change, whose ECO on the slice is still to come, and R16 and R17 the resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix and state
+     - covered by
+   * - R14
+     - Late change. Core 1's dirty EVICT of X is accepted in cycle C-1 while
+       core 2's READ_UNIQUE of X is in stage A, which finds no entry yet. In
+       C stage B merges I into core 1's way and the compare misses, and with
+       the late change the lookup no longer waits, so core 1 is reported in I
+       and core 2 reads stale memory. The other way round, an EVICT_DONE
+       accepted in C-1 still looks like an open entry to stage A, so core 1
+       is reported in state 11, against the next-cycle rule.
+     - serious
+     - To be built with the ECO on the slice. The evicting flag and way are
+       carried from stage A and corrected in stage B by its line match
+       against the update register. Another core's dirty EVICT sets them,
+       with that update's way, and that core's EVICT_DONE clears them. Not
+       built.
+     - None yet. The ECO's tests do not exist yet and are still to be named.
+   * - R15
+     - Late change. Core 1 evicts dirty X and reads it again, so its READ
+       waits on its own EVICT entry for a whole write-back. Core 2's READ of
+       X then finds an older waiter, waits with its woken bit set and is
+       replayed every other cycle. A second such source fills stage A in
+       every cycle, ``lk_ready`` falls, and the system port stops for every
+       slice.
+     - serious
+     - To be built with the ECO on the slice. A slot that waits on its own
+       core's EVICT entry does not count as an older waiter for lookups of
+       other sources. Not built.
+     - None yet. The ECO's tests do not exist yet and are still to be named.
+   * - R16
+     - ``rst_n`` is low for less than a fabric period, between two fabric
+       edges. The core domain resets and sweeps, but the fabric domain's
+       synchronizer never sees the reset, so FILTER_ENABLE stays 1 and
+       filtering resumes with empty copies while core 2 still holds X in EM.
+     - serious
+     - Being fixed. The interface states a minimum low time for both reset
+       pins (three fabric periods), and after a core reset the core domain
+       stays in broadcast mode until it has seen FILTER_ENABLE at 0.
+     - Reset tests that come with the fix: a core reset shorter than a
+       fabric period, top bench, run to be named. A short ``fabric_rst_n``
+       pulse, top bench, run to be named.
+   * - R17
+     - ``rst_n`` falls just after clock edge 0. The synchronized reset is low
+       from edge 1, but the ready registers fall only at edge 2, so a
+       SNOOP_ACK offered at edge 2 is accepted while the logic behind the
+       port is in reset, and is lost.
+     - moderate
+     - Being fixed. Every ready output is low while the synchronized reset of
+       its logic is asserted, gated by it, at the top's ports and at the
+       slice's.
+     - Reset tests that come with the fix: a transfer offered on the first
+       edge of the synchronized reset at each kind of port, top bench, run
+       to be named, and slice bench, run to be named.
+   * - M1
+     - No contract bounded ``result_ready``. A controller that holds a lane
+       low until the system port takes its next snoop deadlocks once that
+       slice's ring is full, and nothing said what backs up meanwhile.
+     - minor
+     - Fixed in the interface. Section Held result lanes (under Results and
+       snoops) gives what backs up and what still moves, with bounds that a
+       testbench can check, and contract 13 keeps the controller from
+       waiting on the system port or another lane before it takes a lane.
+     - top:credits (lane 0 held, 48 system snoops for slice 0 taken against
+       38 to 56, those for slice 1 not held up, ``sys_snp_ready`` low from
+       then on, commit eeeeedb), top:ack_flood (lanes held while SNOOP_ACKs
+       must pass), slice:backpressure. The bound of two results taken past a
+       held lane is not checked on its own.
+   * - M2
+     - A write-back cancelled by an invalidating snoop must still send
+       EVICT_DONE, and the interface did not say when, or what the filter
+       does until then.
+     - minor
+     - Fixed in the interface. Contract 8 has the core send EVICT_DONE once
+       the controller has dropped or completed the write-back, without
+       waiting for its own lookups. A row of the table of requests that meet
+       on one line says that the EVICT entry, its waiters and the core's
+       credit stay until then.
+     - top:snoop_rate holds core 0's EVICT_DONE for 1,000 cycles with a
+       system snoop waiting on the entry (commit eeeeedb), and the top
+       bench fails any result that shows a core's copy past its open EVICT
+       entry. model:messages with
+       ``WRITE_BACK_YIELDS_TO_INVALIDATE``. The snoop that cancels the
+       write-back is the core's behaviour, and no top test drives it.
+   * - M3
+     - The rate of the system port beside a busy core was not measured,
+       while ``sys_snp_ready`` falls for every slice when any one ring is
+       nearly full.
+     - minor
+     - Measured, and the effect is stated in the interface (section System
+       port rate). A core busy on one slice costs the port nothing with the
+       snoops spread, and 11% with every snoop on its slice. A system snoop
+       that waits on a FILL or EVICT entry stops the port for every slice
+       about 165 snoops later, until the entry retires. This stays as a
+       weakness, and the design is not changed.
+     - top:snoop_rate, 1,000, 1,000, 888, 166 and 165 system snoops per
+       1,000 cycles (commit eeeeedb), and top:system_priority
+   * - M4
+     - The routed slice (52.96%, run slice-s4) leaves about 500 cells of room
+       for the late change.
+     - minor
+     - Open, for the ECO. It must add or remove fewer than 2% of the slice's
+       instances, fewer than about 540 of the 26,900 routed cells. Below
+       53.5% the core of 14,613 um2 has about 79 um2 left, some 530 cells of
+       the slice's average size.
+     - None yet. The ECO's own sign-off will count it.
+   * - M5
+     - The interface rows that make a lookup wait on any EVICT entry change
+       with the late change.
+     - minor
+     - Open, for the ECO, whose interface change rewrites them.
+     - None yet.
