@@ -467,8 +467,9 @@ change, whose ECO on the slice is still to come, and R16 and R17 the resets.
      - top:snoop_rate, 1,000, 1,000, 888, 166 and 165 system snoops per
        1,000 cycles (commit eeeeedb), and top:system_priority. The run
        failed, as it must, on copies of the RTL whose port stops at 3 stored
-       snoops (788 on the busy slice) or at 1 (500 in every row), and on one
-       whose port never stops, which loses results. The copies are not kept.
+       snoops (788 on the busy slice) or at 1 (about 500 in the first three
+       rows), and on one whose port never stops, which loses results. The
+       copies are not kept.
        Its check that ``sys_snp_ready`` falls in the third row was not seen
        to fail on its own, because a port that never stops overruns the ring
        and the scoreboard fails first.
