@@ -95,7 +95,8 @@ $(SLICE_LEF): $(SLICE_DEF) $(TOP_FLOW_DIR)/slice_abstract.tcl
 
 $(SLICE_VIEWS)/filter_slice_%.lib: $(SLICE_DEF) $(SLICE_VIEW_SDC) $(TOP_FLOW_DIR)/slice_timing_view.tcl
 	VIEW_CORNER=$* SLICE_SOURCE_DEF=$(SLICE_DEF) SLICE_VIEW_SDC=$(SLICE_VIEW_SDC) SLICE_SPEF=$(SLICE_SPEF) \
-	  SLICE_LIB=$@ $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(TOP_FLOW_DIR)/slice_timing_view.tcl \
+	  SLICE_LIB=$@ SLICE_INSERTION=$(SLICE_VIEWS)/filter_slice_$*.insertion \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(TOP_FLOW_DIR)/slice_timing_view.tcl \
 	  > $(SLICE_VIEWS)/view_$*.log 2>&1 || (tail -20 $(SLICE_VIEWS)/view_$*.log; false)
 
 top-slice-views: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_LIB_TYPICAL)
