@@ -81,6 +81,8 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 # tree. The flow clears SDC_FILE before then, so the hook finds it as TOP_FLOW_SDC.
 # The tree's skew bound is an option of the layout tool alone and is set with its bindings in tools/.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/ram_clocks_off.tcl
+export TOP_SLICE_INSERTION_SLOW = $(SLICE_VIEW_DIR)/filter_slice_slow.insertion
+export TOP_SLICE_INSERTION_FAST = $(SLICE_VIEW_DIR)/filter_slice_fast.insertion
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC = $(TOP_FLOW_DIR)/flow.sdc

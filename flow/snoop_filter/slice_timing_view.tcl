@@ -37,3 +37,27 @@ if {[info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""} {
 set name [[ord::get_db_block] getName]
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(SLICE_LIB)
 puts "timing view of $name at the $corner corner written to $::env(SLICE_LIB)"
+
+# Mean clock arrival at the flops, for the top's tree
+#
+# The view's clock tree paths end at the earliest and the latest sink, and the latest is a RAM clock pin
+# behind its gate, so neither gives the arrival at the flops that the top must balance against.
+if {[info exists ::env(SLICE_INSERTION)] && $::env(SLICE_INSERTION) ne ""} {
+  set early 0.0
+  set late 0.0
+  set flops 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeregfile_64x64"} continue
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    incr flops
+  }
+  if {$flops == 0} {
+    utl::error FLW 945 "$name has no flops on its clock"
+  }
+  set file [open $::env(SLICE_INSERTION) w]
+  puts $file [format "early %.2f late %.2f flops %d" [expr {$early / $flops}] [expr {$late / $flops}] $flops]
+  close $file
+  puts [format "mean clock arrival at the %d flops of %s: %.2f ps early, %.2f ps late" $flops $name \
+    [expr {$early / $flops}] [expr {$late / $flops}]]
+}
