@@ -564,3 +564,36 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - same 1305 markers, on the pending list: SIGNOFF OPEN
      - n/a
      - `top sign-off <top_signoff.rst>`_
+   * - top-c2
+     - top
+     - a0323f0
+     - tree stage of top-r16 again
+     - -6.2
+     - -11.5
+     - +4.0
+     - n/a
+     - n/a
+     - 78%
+     - `top clock tree balance <top_clock_tree.rst>`_
+   * - top-c3
+     - top
+     - trial on a0323f0, channel fence lifted
+     - tree stage
+     - +2.5
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 78%
+     - `top clock tree balance <top_clock_tree.rst>`_
+   * - top-c4
+     - top
+     - dac0621
+     - tree stage
+     - +0.0
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 78%
+     - `top clock tree balance <top_clock_tree.rst>`_
