@@ -589,11 +589,11 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
    * - top-c4
      - top
      - dac0621
-     - tree stage
-     - +0.0
-     - 0
-     - +10.0
-     - n/a
-     - n/a
+     - detailed route, no route ECO stages
+     - -5.6 (global route)
+     - -5.6
+     - -0.1 (global route)
+     - 7 edges
+     - 0 (router)
      - 78%
      - `top clock tree balance <top_clock_tree.rst>`_

@@ -4,8 +4,9 @@ Top clock tree balance, runs top-c2 to top-c4
 The top's tree drives its own 12,271 flops and the ``clk`` pins of the four slices, and each slice has
 its own tree from that pin to its 4,276 flops. In run flat-3 the flops of the south slices (2 and 3)
 got the clock 50 to 75 ps before those of the north slices. These runs traced the cause and built the
-top's clock tree stage again from the repaired placement of run top-r16, copied into a build of its own.
-Arrivals are midway between the early and the late one, rising edge, in ps.
+top's clock tree stage again from the repaired placement of run top-r16, copied into a build of its own,
+and took the fixed tree on through routing. Arrivals are midway between the early and the late one,
+rising edge, in ps.
 
 Cause
 -----
@@ -24,10 +25,10 @@ slice_2  388.0     565.6        177.6       218.8     319.4        100.6
 slice_3  363.8     541.5        177.7       205.1     305.9        100.8
 =======  ========  ===========  ==========  ========  ===========  ==========
 
-Every copy takes the same time from pin to flops within 4 ps, so the whole spread lies at the pins. All four copies
-use one timing view, and the mirrored slices' pins (y = 29.53 um) mirror the north ones (y = 277.73 um)
-about the ``clk`` port (y = 153.76 um), so neither the view nor the side of the pin parts north from
-south.
+Every copy takes the same time from pin to flops within 4 ps, so the whole spread lies at the pins. All
+four copies use one timing view, and the mirrored slices' pins (y = 29.53 um) mirror the north ones
+(y = 277.73 um) about the ``clk`` port (y = 153.76 um), so neither the view nor the side of the pin parts
+north from south.
 
 The top's tree does. Run top-c2 repeated the tree stage of top-r16 and came out the same to the
 picosecond. The tree's first branch belongs where the channels cross, but the channels are a fence that
@@ -105,13 +106,32 @@ at SS and 7.3 ps at FF, and the top's own flops span 525.9 to 546.4 ps (SS) and 
 The top's north and south flops now part by 0.2 ps at SS and 7.1 ps at FF. For the tree of top-r16 the
 same estimate came within 9 ps of flat-3 for every slice.
 
-A global route of top-c4's database in a separate session of the timer, with the flow's layer settings,
-gives a rougher estimate. It moves the north half later: the hop from ``clkbuf_2_1_0_clk`` to
-``clkbuf_3_1_0_clk`` along the column channel takes 92 ps against 60 ps on placement estimates. The
-south slices' pins then come 17 to 22 ps (SS) and 14 to 27 ps (FF) before the north ones', against 25
-to 60 ps and 49 to 74 ps for the tree of top-r16 in the same session. The same session put the slices of
-top-r16 12 to 44 ps further before the top's flops than flat-3 did, so we do not read its offsets against
-the top as a forecast.
+Run top-c4 then went on through the flow's global and detailed route (no violation left, 25 minutes on
+four threads). On the flow's own extraction of the routed database, before the route ECO stages, and
+beside the same reading of top-r16's routed database:
+
+=============  ===============  ===============
+group          top-r16 routed   top-c4 routed
+=============  ===============  ===============
+SS top flops   619.5            534.4
+SS slice_0     590.0 (-29.5)    542.1 (+7.8)
+SS slice_1     593.9 (-25.6)    537.1 (+2.8)
+SS slice_2     555.9 (-63.6)    522.5 (-11.9)
+SS slice_3     531.6 (-87.9)    519.2 (-15.1)
+FF top flops   359.1            303.8
+FF slice_0     361.8 (+2.8)     307.0 (+3.2)
+FF slice_1     367.6 (+8.5)     307.4 (+3.6)
+FF slice_2     313.7 (-45.3)    299.6 (-4.2)
+FF slice_3     300.0 (-59.1)    293.0 (-10.8)
+=============  ===============  ===============
+
+Routing made the north half of the new tree later: the hop from ``clkbuf_2_1_0_clk`` to
+``clkbuf_3_1_0_clk`` up the column channel, 60 ps on placement estimates, took 92 ps in a trial global
+route. The south slices' pins now come 15 to 23 ps (SS) and 7 to 15 ps (FF) before the north ones'
+(top-r16: 34 to 62 ps and 48 to 68 ps), and the five group means lie within 22.9 ps (SS) and 14.4 ps (FF),
+against 87.9 and 67.6 ps. The top's own north and south flops, which top-r16 held together at SS, now
+part by 21.8 ps at SS (546.0 against 524.2 ps) and 7.1 ps at FF, and the top's flops span 43.6 ps at SS
+(511.2 to 554.8 ps) against 29.7 ps in top-r16. At FF they span 30.4 ps against 50.8 ps.
 
 Timing at the tree stage
 ------------------------
@@ -133,6 +153,11 @@ The repair works to a setup margin of 0 ps, so the last 2.5 ps of top-c3 were no
 Placement was legal at the end of the stage. The channels hold the seven tree buffers among their
 repeaters and no other logic.
 
+At the flow's global route, after its own repair, top-c4 read -5.6 ps of setup (total -5.6 ps) and
+-0.1 ps of hold with 1,206 hold buffers, and 7 gcell edges over the adjusted capacity, each with free
+tracks. Top-r16 had read -81.2 ps (total -10,508 ps) and -3.9 ps with 770 hold buffers there, and the
+route ECO stages took it to +20.6 ps. They were not run on top-c4.
+
 Slice timing views
 ------------------
 
@@ -147,12 +172,14 @@ from the same routed slice, the three views came out byte for byte equal to thos
 Not run and open
 ----------------
 
-- Routing, the route ECO stages, sign-off and flat timing were not run on the new tree. The figures
-  above are placement estimates and one trial global route. The integrator's rebuild and
+- The route ECO stages, the final stage, sign-off and flat timing were not run on the new tree. The
+  routed figures above are the flow's own extraction, not sign-off's. The integrator's rebuild and
   ``make clock-report`` will give the real ones.
-- The trial global route forecasts that the south slices stay up to 27 ps ahead of the north ones,
-  because the north trunk runs longer when routed. That is within 40 ps, but it is not mended: the
-  stage that adds the slice buffers sees only placement estimates.
+- Routed, the south slices stay 15 to 23 ps (SS) ahead of the north ones, and the top's own north flops
+  come 21.8 ps after its south ones, because the north trunk runs slower when routed. That is within
+  40 ps, but it is not mended: the tree stage sees only placement estimates. The top's own flops now
+  span 43.6 ps at SS, 13.9 ps more than in top-r16, which the sign-off's window for port registers
+  (5% of the period, 44.4 ps, around the mean) will have to show.
 - The view step measures the slices' flops with a sharp edge at the pin. At the 26 to 38 ps of slew
   that the slice pins now see, the flat timing of flat-3 took 6 to 13 ps longer from pin to flops,
   partly also because sign-off's extraction differs from the flow's. The slices may therefore end a
