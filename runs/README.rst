@@ -586,3 +586,36 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - 0 judged, 29,722 stock markers
      - n/a
      - `slice grid pads <slice_grid_pads.rst>`_
+   * - top-c2
+     - top
+     - a0323f0
+     - tree stage of top-r16 again
+     - -6.2
+     - -11.5
+     - +4.0
+     - n/a
+     - n/a
+     - 78%
+     - `top clock tree balance <top_clock_tree.rst>`_
+   * - top-c3
+     - top
+     - trial on a0323f0, channel fence lifted
+     - tree stage
+     - +2.5
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 78%
+     - `top clock tree balance <top_clock_tree.rst>`_
+   * - top-c4
+     - top
+     - dac0621
+     - detailed route, no route ECO stages
+     - -5.6 (global route)
+     - -5.6
+     - -0.1 (global route)
+     - 7 edges
+     - 0 (router)
+     - 78%
+     - `top clock tree balance <top_clock_tree.rst>`_
