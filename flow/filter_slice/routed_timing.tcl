@@ -9,6 +9,10 @@ file mkdir $reports
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${process}_nldm_*.lib*] {
+    # The kit also ships a later SIMPLE RVT FF library, which the flow and sign-off don't read
+    if {[string match *_250407.lib* $lib]} {
+      continue
+    }
     read_liberty $lib
   }
 }

@@ -12,6 +12,10 @@ set process [dict get {slow SS typical TT fast FF} $corner]
 
 foreach vt {RVT LVT SLVT} {
   foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${process}_nldm_*.lib*] {
+    # The kit also ships a later SIMPLE RVT FF library, which the flow and sign-off don't read
+    if {[string match *_250407.lib* $lib]} {
+      continue
+    }
     read_liberty $lib
   }
 }
