@@ -245,7 +245,15 @@ module top_tb;
   int window_stalled_offers = 0;
   int window_system_idle = 0;
   int window_system_stalled = 0;
+  int window_stalled_by_core [CORES];
+  int window_stalled_by_slice [SLICES];
+  int window_system_stalled_by_slice [SLICES];
+  int window_lane_gaps [SLICES];
   bit counting_lanes = 1'b0;
+
+  // Per core and slice, the ids of accepted lookups, checked against the lanes where no lookup can wait
+  bit order_checks = 1'b0;
+  logic [2:0] order_ids [CORES][SLICES][$];
 
   // System priority on one lane
   localparam int PRIORITY_SLACK = 16;
@@ -364,6 +372,7 @@ module top_tb;
       end
       for (int index = 0; index < SLICES; index++) begin
         entries[core][index] = 0;
+        order_ids[core][index].delete();
         snoop_expected[core][index].delete();
         snoop_expected_cycle[core][index].delete();
         snoop_observed[core][index].delete();
@@ -421,6 +430,9 @@ module top_tb;
       lookup_cycle[index] = cycle;
       lookup_own_floor[index] = history.values.size() - 1;
       open_lookups++;
+      if (order_checks) begin
+        order_ids[core][slice_of(line)].push_back(request[43:41]);
+      end
       if (latency_armed) begin
         latency_armed = 1'b0;
         latency_running = 1'b1;
@@ -506,6 +518,13 @@ module top_tb;
 
     if (slice_of(line) != slice_index) begin
       fail($sformatf("line %h came out of lane %0d", line, slice_index));
+    end
+    if (order_checks && source < 8 && order_ids[source][slice_index].size() > 0) begin
+      if (order_ids[source][slice_index][0] != lane.id[2:0]) begin
+        fail($sformatf("lane %0d: core %0d id %0d came before id %0d, which the core sent first", slice_index,
+                       source, lane.id[2:0], order_ids[source][slice_index][0]));
+      end
+      void'(order_ids[source][slice_index].pop_front());
     end
     if (lane.op != lookup_op[index]) begin
       fail($sformatf("lane %0d source %0d: op %0d, expected %0d", slice_index, source, lane.op, lookup_op[index]));
@@ -777,6 +796,14 @@ module top_tb;
     return pool[random_below(pool.size())];
   endfunction
 
+  // The line that next_line gave is tried again next time. Without this, a core short of ids would skip
+  // lines, its sets would fill unevenly, and evictions would start long before its cache is full.
+  function automatic void keep_line(int core);
+    if (traffic_kind == 0 || traffic_kind == 2) begin
+      line_counter[core]--;
+    end
+  endfunction
+
   // A core chooses its next request when it has nothing else to send
   function automatic bit core_generate(int core, output logic [REQ_W-1:0] request);
     line_t line;
@@ -840,9 +867,14 @@ module top_tb;
       if (victim < 0) begin
         return 1'b0;
       end
+      keep_line(core);
       return core_evict(core, set, victim, request);
     end
-    if (ident < 0 || entries[core][slice_index] >= PENDING_PER_CORE) begin
+    if (ident < 0) begin
+      keep_line(core);
+      return 1'b0;
+    end
+    if (entries[core][slice_index] >= PENDING_PER_CORE) begin
       return 1'b0;
     end
     way_reserved[core][set][free_way] = 1'b1;
@@ -975,6 +1007,10 @@ module top_tb;
       system_ready_low_cycles++;
     end
 
+    if (counting_lanes) begin
+      count_offers();
+    end
+
     // Handshakes
     for (int core = 0; core < CORES; core++) begin
       if (req_valid[core] && req_ready[core]) begin
@@ -1033,6 +1069,40 @@ module top_tb;
     end
   endfunction
 
+  // Measured window: offers as the pins show them, and lane cycles without a result although the lane was
+  // ready, each of which is a lookup that the slice did not get
+  function automatic void count_offers();
+    for (int core = 0; core < CORES; core++) begin
+      if (!req_valid[core]) begin
+        window_idle_offers++;
+      end else if (!req_ready[core]) begin
+        window_stalled_offers++;
+        window_stalled_by_core[core]++;
+        window_stalled_by_slice[slice_of(req_data[core][40:3])]++;
+      end
+    end
+    if (!sys_valid) begin
+      window_system_idle++;
+    end else if (!sys_ready) begin
+      window_system_stalled++;
+      window_system_stalled_by_slice[slice_of(sys_data[46:9])]++;
+    end
+    for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+      if (!result_valid[slice_index] && result_ready[slice_index]) begin
+        window_lane_gaps[slice_index]++;
+      end
+    end
+  endfunction
+
+  function automatic string decimal_list(int values[]);
+    string text;
+    text = "";
+    foreach (values[index]) begin
+      text = {text, $sformatf(" %0d", values[index])};
+    end
+    return text;
+  endfunction
+
   function automatic void check_ages();
     for (int index = 0; index < 4096; index++) begin
       if (lookup_open[index] && cycle - lookup_cycle[index] > LOOKUP_AGE_LIMIT) begin
@@ -1062,13 +1132,6 @@ module top_tb;
 
     // Core requests
     for (int core = 0; core < CORES; core++) begin
-      if (counting_lanes) begin
-        if (!offer_valid[core]) begin
-          window_idle_offers++;
-        end else if (!req_ready[core]) begin
-          window_stalled_offers++;
-        end
-      end
       if (!rst_n) begin
         offer_valid[core] = 1'b0;
       end else if (!offer_valid[core]) begin
@@ -1103,13 +1166,6 @@ module top_tb;
     end
 
     // System snoops
-    if (counting_lanes) begin
-      if (!system_offer_valid) begin
-        window_system_idle++;
-      end else if (!sys_ready) begin
-        window_system_stalled++;
-      end
-    end
     if (!rst_n) begin
       system_offer_valid = 1'b0;
     end else if (!system_offer_valid) begin
@@ -1617,8 +1673,15 @@ module top_tb;
     end
     foreach (window_lanes_by_slice[slice_index]) begin
       window_lanes_by_slice[slice_index] = 0;
+      window_stalled_by_slice[slice_index] = 0;
+      window_system_stalled_by_slice[slice_index] = 0;
+      window_lane_gaps[slice_index] = 0;
+    end
+    foreach (window_stalled_by_core[core]) begin
+      window_stalled_by_core[core] = 0;
     end
     plain_outputs();
+    order_checks = 1'b1;
 
     // Contention-free latency, every requester to every slice
     for (int requester = 0; requester < CORES; requester++) begin
@@ -1638,6 +1701,7 @@ module top_tb;
     start_traffic();
     wait_cycles(300);
     window = 2000;
+    void'($value$plusargs("window=%d", window));
     lanes_in_window = 0;
     counting_lanes = 1'b1;
     wait_cycles(window);
@@ -1649,8 +1713,13 @@ module top_tb;
     $display("workload: results by source %p, by slice %p", window_lanes_by_source, window_lanes_by_slice);
     $display("workload: core cycles with no request offered %0d, offered but not accepted %0d, of %0d",
              window_idle_offers, window_stalled_offers, CORES * window);
+    $display("workload: offered but not accepted by core%s, by slice of the request%s",
+             decimal_list(window_stalled_by_core), decimal_list(window_stalled_by_slice));
     $display("workload: system port cycles with no snoop offered %0d, offered but not accepted %0d, of %0d",
              window_system_idle, window_system_stalled, window);
+    $display("workload: system snoops offered but not accepted by slice%s",
+             decimal_list(window_system_stalled_by_slice));
+    $display("workload: lane cycles ready but without a result by slice%s", decimal_list(window_lane_gaps));
     $display("FIGURE total_lookups_per_kcycle %0d", lanes_in_window * 1000 / window);
     $display("FIGURE snoop_latency_cycles %0d", latency_worst);
   endtask
