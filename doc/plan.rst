@@ -560,20 +560,49 @@ lane appears in T+12 without contention. The specification sets no bound for
 it, and no bench measures it.
 
 The specification asks for 4.5 G lookups/s, or 3,960 lookups per 1,000
-cycles. The top bench's sustained workload was run with seeds 1 to 6 at commit
-9d51eb7, whose RTL is the frozen RTL of commit 446afce, and four of the six
-seeds fall short:
+cycles. The top bench's workload counts the lanes over a window of 2,000
+cycles that starts 300 cycles into the sustained load. The table gives seeds
+1 to 6 on the frozen RTL of commit 446afce, with the bench of commit 9d51eb7
+and with the bench of commit d48a7f0, each run as
+``bench +test=workload +seed=N`` from the bench that the sign-off command
+builds (``+window=N`` sets another window).
 
-====  ========================
-seed  lookups per 1,000 cycles
-====  ========================
-1     3,967
-2     3,956
-3     3,978
-4     3,956
-5     3,945
-6     3,923
-====  ========================
+====  ================  ================
+seed  bench of 9d51eb7  bench of d48a7f0
+====  ================  ================
+1     3,967             3,985
+2     3,956             3,995
+3     3,978             3,983
+4     3,956             3,973
+5     3,945             3,993
+6     3,923             3,995
+====  ================  ================
+
+The window can't be made much longer. The workload's cores start with empty
+caches, and every lookup brings in a new line. After about 2,500 cycles of
+sustained load the caches are full, and each new line then costs a READ, a
+FILL and an EVICT on the core's request port, which carries one request per
+cycle. The eight cores then offer about 2 lookups per cycle, and the workload
+measures their ports instead of the filter. Over a window of 20,000 cycles
+seed 1 gives 2,962 with the old bench and 3,028 with the new one, and every
+lane is idle in about a quarter of the cycles. The window must end before the
+caches fill.
+
+The old bench ended its window after that point for some seeds. Its cores
+took a new line number whenever they had nothing else to send, and dropped
+it when they had no free request id, so their cache sets filled unevenly and
+the first evictions came 1,300 to 1,800 cycles into the load. The lanes then
+stood idle mostly in the window's last few hundred cycles. The bench now
+tries the same line again, and the sets fill evenly. The workload also prints,
+per core and per slice, the requests offered but not accepted and the lane
+cycles without a result although the lane was ready.
+
+What is left is mostly the core port's in-order lookup queue. A lookup to a
+slice whose crossbar buffer is full holds back the same core's lookups to
+idle slices, and up to 50 lane cycles in 2,000 go unused on one slice (seed
+4). A trial queue that sent its oldest lookup whose slice could take it gave
+3,993 to 4,000 with every seed, but it could deadlock, and it is not in the
+design (see `Open items`_).
 
 Before the rings replaced one in-order queue the workload gave 3,741 (commit
 daeb5ea), because the queue's head waited for crossbar space in 1,065 of
@@ -1009,10 +1038,12 @@ slice:reset                reset in mid-traffic with every slot and the system
                            and a lookup and an update in the first cycle of ready
 slice:random               constrained random traffic, ``+seed=1`` and
                            ``+seed=2``
-top:workload               all cores and the system port every cycle. Prints
+top:workload               all cores and the system port every cycle, and each
+                           core's lookups to one slice in the order sent. Prints
                            ``FIGURE total_lookups_per_kcycle`` and
-                           ``FIGURE snoop_latency_cycles``, and gives the
-                           activity for power.
+                           ``FIGURE snoop_latency_cycles``, the offers not
+                           accepted and the idle lane cycles per core and
+                           slice, and gives the activity for power.
 top:filter                 the snoop rule for every op and state, the requester
                            excluded, lanes and snoops from several slices to one
                            core, broadcast mode
@@ -1126,9 +1157,9 @@ flat timing, both levels             0 ps slack             setup +26.2 ps at SS
                                                             (flat-3)
 slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, commit
                                      1,000 cycles each      a8bcca6)
-lookups into the whole filter        at least 3,960 per     3,967 with seed 1, 3,923 to 3,978 over
+lookups into the whole filter        at least 3,960 per     3,985 with seed 1, 3,973 to 3,995 over
                                      1,000 cycles           seeds 1 to 6 (top bench, workload, seeds 1
-                                                            to 6, commit 9d51eb7)
+                                                            to 6, commit d48a7f0)
 slice input to result port           at most 7 cycles       5 (slice:workload, commit a8bcca6)
 core request to filtered snoop       at most 12 cycles      9 (top bench, workload, seeds 1 to 6,
                                                             commit 9d51eb7)
@@ -1175,9 +1206,22 @@ Open items
 These are places where the design as built misses a figure of the
 specification, departs from a rule, or has a known weakness.
 
-* Throughput. The top workload meets the 3,960 lookups per 1,000 cycles with
-  seed 1 (3,967), but seeds 2, 4, 5 and 6 fall short, the lowest at 3,923
-  (see `Latency and throughput`_). Seeds 2 to 6 are not among the bench runs.
+* Throughput. Every seed from 1 to 6 meets the 3,960 lookups per 1,000
+  cycles, the lowest at 3,973, but by a small margin, and seeds 2 to 6 are not
+  among the bench runs (see `Latency and throughput`_). The core port's
+  in-order queue costs up to 20 of them. A trial queue that let any
+  lookup leave whose slice could take it kept its ring of slots, and a lookup
+  that left ahead of an older one left a free slot that was reused only once
+  the older one had gone. The ring could then fill with three lookups in it,
+  the next lookup held the port's skid, the core's SNOOP_ACK behind it could
+  not enter, and with the core holding its snoop channel the slices stopped
+  (the random and core-reset runs hung, the deadlock of review finding S2). A
+  second trial let only the second of two queued lookups pass the head, which
+  leaves no free slot, but it gained nothing (3,963 to 3,996). A queue that
+  removes the loss needs its slots allocated wherever one is free, with their
+  age kept apart, so that a core within its contracts never fills it. The
+  first trial already added about 200 cells to each core port, and the top
+  would have to be laid out and signed off again.
 * Cell count. The top synthesized to 41,440 cells at commit d200b31 against
   the plan's 14,000, within 1.3% of the sign-off bound of 42,000, and has not
   been counted again on the frozen RTL. The whole filter is 137,144

@@ -42,7 +42,7 @@ PASS counts, so **the top is not signed off, and neither is the design as a whol
 | core request to filtered snoop | at most 12 cycles | 9 cycles | top bench, workload, seeds 1 to 6, 9d51eb7 |
 | next-cycle rule | an update accepted in N is seen by every snoop compared in N+1 | holds (assertion and directed cases) | slice bench, ordering |
 | slice throughput | one lookup and one update per cycle | 1,000 and 1,000 per kcycle | slice bench, workload, a8bcca6 |
-| total throughput | 4.5 G lookups/s (3,960 per kcycle) | 3,967 per kcycle with seed 1; 3,923 to 3,978 over seeds 1 to 6, four of them short | top bench, workload, 9d51eb7 |
+| total throughput | 4.5 G lookups/s (3,960 per kcycle) | 3,985 per kcycle with seed 1; 3,973 to 3,995 over seeds 1 to 6 | top bench, workload, d48a7f0 |
 | size | about 24,000 cells per slice, 14,000 at the top | slice 23,926 synthesized, 26,900 routed; top 41,440 synthesized | slice-s4; d200b31 |
 
 Commit 9d51eb7 and its successors hold the RTL of 446afce; the layout scripts have not changed since
@@ -67,8 +67,10 @@ What is open:
   hardened block; run top-s6 is SIGNOFF OPEN on it alone.
 - The south slices' registers receive the clock 50 to 75 ps before the north slices' (run flat-3).
   Every path still meets hold, and the cause in the top's tree was not traced.
-- Throughput on seeds other than the workload's own: four of six seeds fall short of 3,960 lookups
-  per kcycle (3,923 to 3,956).
+- Throughput: every seed from 1 to 6 meets 3,960 lookups per kcycle, but with little margin, and
+  the core port's in-order lookup queue still costs up to 20 of them. A queue that lets a lookup
+  pass one to a busy slice needs slots allocated wherever one is free, and a new layout (see the
+  plan's open items).
 - The top is three times its size estimate, mostly in the per-core lookup queues and the buffers that
   let every strip-crossing signal leave a register; it lies 1.3% under the sign-off size bound. Its
   cells were last counted at commit d200b31, before the RTL froze.
