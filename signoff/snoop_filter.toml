@@ -56,8 +56,8 @@ reason = "reserved bits of the request and system snoop formats, which the inter
 # Clock-domain crossings between clk and fabric_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_ready", "core_registers.acknowledge_toggle", "filter_enable_sync.sync_out", "register_block.filter_enable", "register_block.request_toggle"]
-reason = "single-bit status, the filter-enable bit and the two toggles of the register handshake, each into a two-flop synchronizer"
+from = ["core_ready", "core_registers.acknowledge_toggle", "filter_enable", "register_block.filter_enable", "register_block.request_toggle"]
+reason = "single-bit status, the filter-enable bit, the mode that the core domain holds and the two toggles of the register handshake, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -1456,7 +1456,7 @@ module top_tb;
             fail("ERROR response without its first cycle");
           end
           if (ahb_phase_must_error) begin
-            fail("core-domain register answered OKAY during core reset or sweep");
+            fail("OKAY from a register in reset or behind the core domain in reset or sweep");
           end
           if (!ahb_hwrite_data_phase && $isunknown(ahb_hrdata)) begin
             fail("unknown read data");
@@ -1489,9 +1489,9 @@ module top_tb;
         ahb_phase_data <= 1'b1;
         ahb_phase_waits <= 0;
         ahb_phase_core <= core_register(ahb_haddr);
-        ahb_phase_fabric <= !core_register(ahb_haddr);
-        ahb_phase_must_error <= core_register(ahb_haddr) && (core_down_definite || fabric_edges_high < 2);
-        ahb_phase_must_okay <= !core_register(ahb_haddr) || (core_up_definite && fabric_edges_high >= 2);
+        ahb_phase_fabric <= !core_register(ahb_haddr) && fabric_edges_high >= 2;
+        ahb_phase_must_error <= fabric_edges_high < 2 || (core_register(ahb_haddr) && core_down_definite);
+        ahb_phase_must_okay <= fabric_edges_high >= 2 && (!core_register(ahb_haddr) || core_up_definite);
         ahb_hwrite_data_phase <= ahb_hwrite;
       end
     end
@@ -1948,9 +1948,8 @@ module top_tb;
     #(0.3);
   endtask
 
-  // Transfers at E1, E2 and E3 after a fabric reset. Fabric-domain registers serve from E1 and a CONTROL
-  // write there takes effect. Core-domain registers answer ERROR at E1 and E2, with no effect, and serve
-  // from E3.
+  // Transfers at E1, E2 and E3 after a fabric reset. The register block is still in reset at E1 and E2, so
+  // every register answers ERROR there with no effect, and all of them serve from E3.
   task automatic fabric_reset_edges();
     bit writes [4];
     logic [11:0] addresses [4];
@@ -1960,23 +1959,21 @@ module top_tb;
     drain();
     check_error_register();
 
-    // CONTROL write at E1, ERROR clear at E2, counter read after the error
+    // CONTROL write at E1, ID read at E3 after the error
     broadcast_expected = 2;
     fabric_reset_pulse();
-    writes = '{1'b1, 1'b1, 1'b0, 1'b0};
-    addresses = '{REG_CONTROL, REG_ERROR, REG_UPDATES + 12'd4, REG_ID};
-    values = '{32'd1, 32'h0000_FFFF, 32'd0, 32'd0};
-    ahb_burst(3, writes, addresses, values);
-    expect_response(0, 1'b0, 1'b0, 32'd0, "CONTROL write at E1");
-    expect_response(1, 1'b1, 1'b0, 32'd0, "ERROR write at E2");
-    expect_response(2, 1'b0, 1'b1, 32'(updates_seen[1]), "UPDATES[1] read after the error");
-    expect_register(REG_CONTROL, 32'd1, "CONTROL written at E1");
-    wait_filter_active(1'b1);
-    broadcast_expected = 0;
+    writes = '{1'b1, 1'b0, 1'b0, 1'b0};
+    addresses = '{REG_CONTROL, REG_ID, REG_ID, REG_ID};
+    values = '{32'd1, 32'd0, 32'd0, 32'd0};
+    ahb_burst(2, writes, addresses, values);
+    expect_response(0, 1'b1, 1'b0, 32'd0, "CONTROL write at E1");
+    expect_response(1, 1'b0, 1'b1, ID_VALUE, "ID read at E3");
+    expect_register(REG_CONTROL, 32'd0, "CONTROL after a write at E1");
+    wait_filter_active(1'b0);
+    broadcast_expected = 1;
     check_error_register();
 
     // ERROR clear at E1, ERROR read at E3
-    broadcast_expected = 2;
     fabric_reset_pulse();
     writes = '{1'b1, 1'b0, 1'b0, 1'b0};
     addresses = '{REG_ERROR, REG_ERROR, REG_ID, REG_ID};
@@ -1985,18 +1982,20 @@ module top_tb;
     expect_response(0, 1'b1, 1'b0, 32'd0, "ERROR write at E1");
     expect_response(1, 1'b0, 1'b1, {16'd0, error_expected}, "ERROR read at E3");
 
-    // Nothing at E1, LOOKUPS read at E2, ID read after the error
+    // Nothing at E1, CONTROL write at E2, the same write again after the error
     fabric_reset_pulse();
     @(posedge fabric_clk);
     ahb_settle();
-    writes = '{1'b0, 1'b0, 1'b0, 1'b0};
-    addresses = '{REG_LOOKUPS, REG_ID, REG_ID, REG_ID};
+    writes = '{1'b1, 1'b1, 1'b0, 1'b0};
+    addresses = '{REG_CONTROL, REG_CONTROL, REG_ID, REG_ID};
+    values = '{32'd1, 32'd1, 32'd0, 32'd0};
+    broadcast_expected = 2;
     ahb_burst(2, writes, addresses, values);
-    expect_response(0, 1'b1, 1'b0, 32'd0, "LOOKUPS read at E2");
-    expect_response(1, 1'b0, 1'b1, ID_VALUE, "ID read after the error");
-    expect_register(REG_CONTROL, 32'd0, "CONTROL after the fabric reset");
-    wait_filter_active(1'b0);
-    broadcast_expected = 1;
+    expect_response(0, 1'b1, 1'b0, 32'd0, "CONTROL write at E2");
+    expect_response(1, 1'b0, 1'b0, 32'd0, "CONTROL write after the error");
+    expect_register(REG_CONTROL, 32'd1, "CONTROL written after the error");
+    wait_filter_active(1'b1);
+    broadcast_expected = 0;
     write_register(REG_ERROR, 32'h0000_2000, "ERROR");
     error_expected[13] = 1'b0;
     check_error_register();
@@ -2391,12 +2390,13 @@ module top_tb;
     fabric_rst_n = 1'b1;
     #(0.3);
 
-    // An access in the first cycle after it, sampled at the first edge. ID reads non-zero, so a lost
-    // transfer cannot pass.
+    // An access in the first cycle after it is sampled at E1, while the register block is still in reset,
+    // and answers ERROR. The next one is served. ID reads non-zero, so a lost transfer cannot pass.
     ahb_access(1'b0, REG_ID, 32'd0, 3'd2, 1'b1);
-    if (ahb_error || ahb_read_data !== ID_VALUE) begin
-      fail($sformatf("ID read in the first cycle after fabric reset gave %h", ahb_read_data));
+    if (!ahb_error) begin
+      fail("ID read at E1 after fabric reset answered OKAY");
     end
+    expect_register(REG_ID, ID_VALUE, "ID after the error at E1");
     expect_register(REG_CONTROL, 32'd0, "CONTROL after fabric reset");
     check_error_register();
     wait_filter_active(1'b0);

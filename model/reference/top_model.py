@@ -81,7 +81,8 @@ class TopModel:
     """Ordered model: each call is one request that the top has accepted and the slice has completed."""
 
     def __init__(self):
-        self.filter_enable = 0
+        self.control = 0
+        self.broadcast_hold = False
         self.copies = {}
         self.fill_entries = {}
         self.evict_entries = set()
@@ -90,7 +91,9 @@ class TopModel:
         self.lookups = [0] * SLICES
         self.updates = [0] * SLICES
 
-    def core_reset(self):
+    def core_reset(self, seen_by_fabric=True):
+        """A pulse shorter than the minimum low time may pass between two fabric edges, and CONTROL then keeps its
+        value."""
         self.copies.clear()
         self.fill_entries.clear()
         self.evict_entries.clear()
@@ -98,7 +101,27 @@ class TopModel:
         self.lookups = [0] * SLICES
         self.updates = [0] * SLICES
         self.error = 0
-        self.filter_enable = 0
+        self.broadcast_hold = True
+        if seen_by_fabric:
+            self.control = 0
+        self.end_sweep()
+
+    def fabric_reset(self):
+        self.control = 0
+
+    def end_sweep(self):
+        # The core domain leaves broadcast mode only once it has seen CONTROL.FILTER_ENABLE at 0 after a reset.
+        if self.control == 0:
+            self.broadcast_hold = False
+
+    @property
+    def filter_enable(self):
+        """The mode that the core domain holds, as STATUS.FILTER_ACTIVE shows it."""
+        return 0 if self.broadcast_hold else self.control
+
+    def write_control(self, value):
+        self.control = value & 1
+        self.end_sweep()
 
     def copy_of(self, core, line):
         state, way = self.copies.get((core, line), (STATE_I, 0))
@@ -157,7 +180,7 @@ class TopModel:
         if offset == 0x000:
             return PENDING_PER_CORE | (SLICES << 8) | (CORES << 12) | (1 << 16)
         if offset == 0x004:
-            return self.filter_enable
+            return self.control
         if offset == 0x008:
             return 1 | (self.filter_enable << 1)
         if offset == 0x00C:

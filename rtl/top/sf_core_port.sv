@@ -50,8 +50,9 @@ module sf_core_port
     logic [2:0] id;
   } queued_lookup_t;
 
-  // Skid. It takes the pins whenever it is empty and holds a request that found no place, and req_ready is
-  // a register output.
+  // Skid. It takes the pins whenever it is empty and holds a request that found no place, and req_ready
+  // comes from a register.
+  logic ready_register;
   logic skid_valid;
   logic [REQ_W-1:0] skid_data;
   logic incoming_valid;
@@ -66,12 +67,16 @@ module sf_core_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
-      req_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
       skid_valid <= skid_valid_next;
-      req_ready <= core_ready && !skid_valid_next;
+      ready_register <= core_ready && !skid_valid_next;
     end
   end
+
+  // The ready register falls one edge after the synchronized reset, so the reset also gates it, and no
+  // request is taken on the edge that resets the port.
+  assign req_ready = ready_register && rst_n;
 
   always_ff @(posedge clk) begin
     if (!skid_valid) begin

@@ -128,28 +128,26 @@ module sf_register_block
     endcase
   end
 
-  // The synchronized reset is still low at the first two edges after fabric_rst_n rises, so an address
-  // phase is taken in reset too. A fabric-domain transfer is then served as usual. A core-domain one ends
-  // with ERROR, because the crossing is still in reset, and error_taken carries its second cycle. It is
-  // made from the inputs alone, not from phase, so that phase has a known value after two edges of reset
-  // even from an unknown start. The master keeps HTRANS at IDLE while fabric_rst_n is low, so nothing else
-  // is taken.
+  // The synchronized reset is still asserted at the first two edges after fabric_rst_n rises, where an
+  // AHB-Lite master may already start a transfer. HREADYOUT can't refuse an address phase, so every transfer
+  // sampled in reset is answered with ERROR and has no effect, and error_taken carries the second cycle of
+  // that response. It is made from the inputs alone, not from phase, so that phase has a known value after
+  // two edges of reset even from an unknown start. The master keeps HTRANS at IDLE while fabric_rst_n is
+  // low, so HREADYOUT stays high then.
   phase_t reset_phase;
   logic error_taken;
 
   always_ff @(posedge clk) begin
-    error_taken <= !rst_n && address_phase && core_word;
+    error_taken <= !rst_n && address_phase;
   end
 
   always_comb begin
     if (error_taken) begin
       reset_phase = PHASE_ERROR_SECOND;
-    end else if (!address_phase) begin
-      reset_phase = PHASE_IDLE;
-    end else if (core_word) begin
+    end else if (address_phase) begin
       reset_phase = PHASE_ERROR_FIRST;
     end else begin
-      reset_phase = PHASE_LOCAL;
+      reset_phase = PHASE_IDLE;
     end
   end
 
@@ -173,15 +171,12 @@ module sf_register_block
     end
   end
 
-  // Control register, also cleared by a core-domain reset. A write taken at the first edge after the
-  // fabric reset lands while the synchronized reset is still low, so it wins over that reset.
+  // Control register, also cleared by a core-domain reset
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!rst_n || !core_reset_n) begin
       filter_enable <= 1'b0;
     end else if (phase == PHASE_LOCAL && data_write && data_known && data_word == WORD_CONTROL) begin
       filter_enable <= ahb_hwdata[0];
-    end else if (!rst_n) begin
-      filter_enable <= 1'b0;
     end
   end
 

@@ -41,11 +41,14 @@ module sf_snoop_queue
   } entry_t;
 
   // Port register
+  logic port_ready;
   logic input_valid;
   entry_t input_entry;
   logic input_accepted;
   logic [1:0] input_slice;
 
+  // Gated by the reset like the core ports' ready, so that no snoop is taken on the edge that resets it
+  assign sys_snp_ready = port_ready && rst_n;
   assign input_accepted = sys_snp_valid && sys_snp_ready;
   assign input_slice = input_entry.line[1:0];
 
@@ -121,7 +124,7 @@ module sf_snoop_queue
       read_pending <= '0;
       bank_turn <= '0;
       backlog <= '0;
-      sys_snp_ready <= 1'b0;
+      port_ready <= 1'b0;
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
         if (input_valid && input_slice == 2'(slice)) begin
@@ -141,7 +144,7 @@ module sf_snoop_queue
           bank_turn[bank] <= 1'b0;
         end
       end
-      sys_snp_ready <= core_ready && &ring_room;
+      port_ready <= core_ready && &ring_room;
     end
   end
 

@@ -247,14 +247,36 @@ module snoop_filter
 
   // Filter enable from the control register
   logic filter_enable_fabric;
+  logic filter_enable_seen;
+  logic broadcast_hold;
   logic filter_enable;
 
   sf_sync filter_enable_sync (
     .clk(clk),
     .rst_n(core_crossing_rst_n),
     .async_in(filter_enable_fabric),
-    .sync_out(filter_enable)
+    .sync_out(filter_enable_seen)
   );
+
+  // After a core reset the filter stays in broadcast mode until the control bit has been seen at 0 with the
+  // sweep done. A reset pulse too short for the fabric domain to sample leaves the bit set, and the copies
+  // are empty while the cores still hold their lines. The mode is a register because it also crosses back
+  // to the fabric domain as STATUS.FILTER_ACTIVE.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      broadcast_hold <= 1'b1;
+    end else if (core_ready && !filter_enable_seen) begin
+      broadcast_hold <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_crossing_rst_n) begin
+      filter_enable <= 1'b0;
+    end else begin
+      filter_enable <= filter_enable_seen && !broadcast_hold;
+    end
+  end
 
   // Core port pins
   logic [CORES-1:0] core_req_valid;

@@ -32,7 +32,7 @@ class CaseWriter:
         self.record(KIND_DRAIN, 0, 0)
 
     def control(self, value):
-        self.model.filter_enable = value
+        self.model.write_control(value)
         self.record(KIND_CONTROL, 0, value)
 
     def fresh_line(self):
