@@ -74,7 +74,9 @@
    "+test=fabric_reset",
    "+test=registers",
    "+test=random +seed=1",
-   "+test=system_priority"
+   "+test=system_priority",
+   "+test=reset_edges",
+   "+test=short_resets"
   ],
   "timescale": "1ns/1ps"
  },

@@ -437,8 +437,21 @@
       reset_count_planned--;
       next_reset_cycle = reset_count_planned > 0 ? cycle + 500 + random_below(600) : NEVER;
       start_reset(1 + random_below(6));
+
+      // Offer a READ and a dirty EVICT on pool lines from the first edge that samples rst_n low to the end
+      // of the reset. Either one, if the slice kept it, would leave an entry that a later lookup waits on.
       lk_valid = 1'b1;
+      lk_data.source = 4'(random_below(CORES));
+      lk_data.id = 8'(random_below(8));
+      lk_data.op = LK_READ;
+      lk_data.line = pick_line();
       up_valid = 1'b1;
+      up_data.core = 3'(random_below(CORES));
+      up_data.op = UP_EVICT;
+      up_data.way = 2'(random_below(4));
+      up_data.state = STATE_I;
+      up_data.dirty = 1'b1;
+      up_data.line = pick_line();
       return;
     end
 

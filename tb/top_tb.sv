@@ -319,7 +319,10 @@ module top_tb;
   int focus_slice = 0;
   line_t pool [$];
 
-  // Handshake state
+  // Handshake state. A reset withdraws every offer unless the run keeps them to probe the ports.
+  bit keep_offers_in_reset = 1'b0;
+  longint request_taken_cycle [CORES];
+  longint system_taken_cycle = 0;
   bit offer_valid [CORES];
   bit offer_is_ack [CORES];
   bit system_offer_valid = 1'b0;
@@ -980,11 +983,13 @@ module top_tb;
       if (req_valid[core] && req_ready[core]) begin
         request_accepted(core, req_data[core]);
         offer_valid[core] = 1'b0;
+        request_taken_cycle[core] = cycle;
       end
     end
     if (sys_valid && sys_ready) begin
       system_accepted(sys_data);
       system_offer_valid = 1'b0;
+      system_taken_cycle = cycle;
     end
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
       if (lane_stalled[slice_index] && (!result_valid[slice_index] ||
@@ -1069,7 +1074,7 @@ module top_tb;
           window_stalled_offers++;
         end
       end
-      if (!rst_n) begin
+      if (!rst_n && !keep_offers_in_reset) begin
         offer_valid[core] = 1'b0;
       end else if (!offer_valid[core]) begin
         found = 1'b0;
@@ -1110,7 +1115,7 @@ module top_tb;
         window_system_stalled++;
       end
     end
-    if (!rst_n) begin
+    if (!rst_n && !keep_offers_in_reset) begin
       system_offer_valid = 1'b0;
     end else if (!system_offer_valid) begin
       found = 1'b0;
@@ -2421,6 +2426,198 @@ module top_tb;
     fabric_reset_edges();
   endtask
 
+  // Offers that are first seen at the edge after rst_n is sampled low, the first edge at which the core
+  // domain's synchronized reset is asserted. A READ and a SNOOP_ACK at two core ports, a system snoop and an
+  // AHB-Lite read of a core-domain register must not be taken there. The three port offers stay up through
+  // the reset and the sweep, and must be taken in the first cycle of ready with their usual outcome.
+  task automatic run_reset_edges();
+    line_t read_line;
+    line_t ack_line;
+    line_t snoop_line;
+    logic [31:0] data;
+    logic error;
+    set_filter(1'b1);
+    random_profile();
+    use_pool(48, 12);
+    start_traffic();
+    wait_cycles(400);
+    stop_traffic();
+    drain();
+
+    // rst_n falls well inside a cycle, so the synchronizer samples it at the next edge (A1) and the
+    // synchronized reset is asserted from there. The offers go up after A1 and are first seen at A2.
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    clear_core_state();
+    broadcast_expected = 1;
+    keep_offers_in_reset = 1'b1;
+
+    read_line = {8'hB4, 22'd5, 8'd41};
+    id_busy[1][2] = 1'b1;
+    id_line[1][2] = read_line;
+    id_way[1][2] = 2'd3;
+    id_unique[1][2] = 1'b0;
+    way_reserved[1][41][3] = 1'b1;
+    core_line_busy[{3'd1, read_line}] = 1'b1;
+    script_queue[1].push_back(make_request(REQ_READ, read_line, 3'd2, STATE_I, 1'b0));
+
+    // Core 2 keeps its lines through the reset, and answers a snoop after it with a SNOOP_ACK
+    ack_line = {8'hB4, 22'd6, 8'd42};
+    cache[2][42][1] = {1'b1, STATE_S, ack_line};
+    script_queue[2].push_back(make_request(REQ_SNOOP_ACK, ack_line, 3'd1, STATE_S, 1'b0));
+
+    snoop_line = {8'hB4, 22'd7, 8'd43};
+    system_script.push_back(make_system(1'b1, 8'd77, snoop_line));
+
+    fork
+      begin
+        @(posedge clk);
+        repeat (6) begin
+          @(posedge clk);
+          if (req_ready[1] !== 1'b0 || req_ready[2] !== 1'b0 || sys_ready !== 1'b0) begin
+            fail($sformatf("ready while the synchronized reset is asserted: cores %b system %b", req_ready,
+                           sys_ready));
+          end
+          if (req_valid[1] !== 1'b1 || req_valid[2] !== 1'b1 || sys_valid !== 1'b1) begin
+            fail("bench: an offer is not up in the core reset");
+          end
+        end
+      end
+      begin
+        @(posedge fabric_clk);
+        ahb_read(REG_LOOKUPS, data, error);
+        if (!error) begin
+          fail("LOOKUPS read as the core reset begins answered OKAY");
+        end
+      end
+    join
+    wait_cycles(24);
+    @(posedge clk);
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    wait_ready();
+    wait_cycles(2);
+    keep_offers_in_reset = 1'b0;
+    if (offer_valid[1] || offer_valid[2] || system_offer_valid) begin
+      fail("an offer held through the core reset was not taken");
+    end else if (request_taken_cycle[1] != sweep_done_cycle || request_taken_cycle[2] != sweep_done_cycle ||
+                 system_taken_cycle != sweep_done_cycle) begin
+      fail($sformatf("offers taken in cycles %0d, %0d and %0d, ready from cycle %0d", request_taken_cycle[1],
+                     request_taken_cycle[2], system_taken_cycle, sweep_done_cycle));
+    end
+    drain();
+
+    // The SNOOP_ACK reached the copy, and the counters show exactly the accesses after the reset
+    script_lookup(3, 0, ack_line, 2, 1'b0);
+    drain();
+    check_counters();
+    check_error_register();
+    set_filter(1'b1);
+    random_profile();
+    start_traffic();
+    wait_cycles(400);
+    stop_traffic();
+    drain();
+    check_counters();
+  endtask
+
+  // The last fabric_clk edge, for placing pulses between two of them
+  realtime fabric_edge_time = 0.0;
+
+  always @(posedge fabric_clk) begin
+    fabric_edge_time = $realtime;
+  end
+
+  // rst_n low across one core edge and between two fabric edges, so that the fabric domain never samples it
+  task automatic short_core_pulse();
+    do begin
+      @(posedge clk);
+    end while ($realtime - fabric_edge_time > 2.0 - 1.45 * period_ns);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    #(period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Reset pulses below the minimum low time, and what the interface specifies for them
+  task automatic run_short_resets();
+    set_filter(1'b1);
+    random_profile();
+    use_pool(48, 12);
+    start_traffic();
+    wait_cycles(500);
+
+    // A core reset that the fabric domain misses. CONTROL keeps its 1, and the core domain stays in
+    // broadcast mode until it has seen the bit at 0.
+    stop_traffic();
+    drain();
+    short_core_pulse();
+    clear_core_state();
+    broadcast_expected = 1;
+    wait_ready();
+    drain();
+    expect_register(REG_CONTROL, 32'd1, "CONTROL after a short core reset");
+    expect_register(REG_STATUS, 32'd1, "STATUS after a short core reset");
+    start_traffic();
+    wait_cycles(300);
+    write_register(REG_CONTROL, 32'd1, "CONTROL");
+    wait_cycles(300);
+    expect_register(REG_STATUS, 32'd1, "STATUS after writing 1 over 1");
+    stop_traffic();
+    drain();
+    set_filter(1'b0);
+    set_filter(1'b1);
+    start_traffic();
+    wait_cycles(300);
+    stop_traffic();
+    drain();
+    check_counters();
+
+    // A fabric reset that no fabric edge samples. The core half of the crossings resets, so lanes may show
+    // broadcast for a few cycles, and nothing else changes. The last register access was a read, so its
+    // repeat on the core side is not seen.
+    start_traffic();
+    broadcast_expected = 2;
+    @(posedge fabric_clk);
+    #(0.3);
+    fabric_rst_n = 1'b0;
+    #(1.4);
+    fabric_rst_n = 1'b1;
+    wait_cycles(40);
+    broadcast_expected = 0;
+    expect_register(REG_CONTROL, 32'd1, "CONTROL after a fabric pulse between edges");
+    expect_register(REG_STATUS, 32'd3, "STATUS after a fabric pulse between edges");
+    wait_cycles(200);
+    stop_traffic();
+    drain();
+    check_counters();
+    check_error_register();
+
+    // A fabric reset sampled by one edge only. It is a whole fabric reset, with ERROR at E1.
+    start_traffic();
+    broadcast_expected = 2;
+    @(posedge fabric_clk);
+    #(1.3);
+    fabric_rst_n = 1'b0;
+    #(1.6);
+    fabric_rst_n = 1'b1;
+    #(0.3);
+    ahb_access(1'b1, REG_CONTROL, 32'd1, 3'd2, 1'b1);
+    if (!ahb_error) begin
+      fail("CONTROL write at E1 after a one-edge fabric reset answered OKAY");
+    end
+    expect_register(REG_CONTROL, 32'd0, "CONTROL after a one-edge fabric reset");
+    wait_filter_active(1'b0);
+    wait_cycles(8);
+    broadcast_expected = 1;
+    wait_cycles(200);
+    stop_traffic();
+    drain();
+    check_counters();
+    check_error_register();
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic error;
@@ -2608,6 +2805,8 @@ module top_tb;
       "registers": run_registers();
       "random": run_random();
       "system_priority": run_system_priority();
+      "reset_edges": run_reset_edges();
+      "short_resets": run_short_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
