@@ -112,8 +112,10 @@ before it raises valid. The four result lanes are independent channels.
 ``credit_valid`` has no handshake and returns one credit in each cycle in
 which it is 1.
 
-No port accepts a transfer while the logic behind it is in reset. Outside
-reset, each ready behaves as follows.
+No port accepts a transfer while the logic behind it is in reset. Each ready
+output of the top is its register gated by the synchronized reset of the
+logic behind it, and `Resets`_ gives the edges. Outside reset, each ready
+behaves as follows.
 
 =======================  ==================================================
 ready                    when it is 1
@@ -513,10 +515,19 @@ Resets
 ======
 
 Both resets are asynchronous and active low at the pins, and each clock must
-run while its reset is low. Registers reset synchronously behind a two-flop
-reset synchronizer, so the outputs of a domain reach their reset values at the
-second rising edge of its clock after its reset pin falls. Transfers in those
-cycles are lost with everything else.
+run while its reset is low. Each pin must stay low for at least three
+``fabric_clk`` periods (6 ns), so that the synchronizers of both domains
+sample it. Registers reset synchronously behind a two-flop reset
+synchronizer. Let A1 be the first rising edge of a domain's clock at which its
+synchronizer samples the pin low. The synchronized reset is asserted from A1
+on, and the domain's registers take their reset values at the next edge, A2.
+
+The ready outputs of the top's core-domain ports are therefore 0 from A1
+until the sweep has ended. A transfer at A1 is taken before the logic behind
+the port is in reset, and is lost with everything else in flight. No
+transfer is taken at A2 or later while the reset lasts. The AHB-Lite port
+can't refuse an address phase, so it answers every transfer sampled while its
+own synchronized reset is asserted with ERROR (see `Fabric domain`_).
 
 =======================  ==================================================
 reset                    effect
@@ -528,8 +539,9 @@ reset                    effect
                          ERROR and the counters are cleared. The slices
                          sweep I into every copy. CONTROL.FILTER_ENABLE is
                          cleared through the crossing and held clear while
-                         the core domain is in reset, so the filter restarts
-                         in broadcast mode. The fabric domain keeps running.
+                         the core domain is in reset, and the core domain
+                         restarts in broadcast mode (see `Broadcast
+                         mode`_). The fabric domain keeps running.
 ``fabric_rst_n`` alone   ID, CONTROL and STATUS return to their defaults
                          and both halves of every register crossing reset.
                          CONTROL.FILTER_ENABLE becomes 0, and the core
@@ -542,20 +554,31 @@ both                     Everything is reset.
 Core domain
 -----------
 
-While ``rst_n`` is low and during the sweep after it, every core-domain
-``_ready`` and ``_valid`` output is 0 and STATUS.CORE_READY reads 0. Let C1 be
-the first rising edge of ``clk`` at which the reset synchronizer samples
-``rst_n`` high. It is the first edge after the pin rises, or the next one when
-the pin changes within the flop's setup and hold window. ``coreN_req_ready``
-and ``sys_snp_ready`` are 1 from the 70th edge on, counting C1 as the first,
-so the first transfer can be accepted at the 71st. The specification's bound,
-which the top bench checks, is 64 to 80 cycles after ``rst_n`` rises. A
-transfer in the first cycle of ready is accepted normally.
+``coreN_req_ready`` and ``sys_snp_ready`` are 0 from A1, and every
+core-domain ``_valid`` output is 0 from A2, until the sweep ends.
+STATUS.CORE_READY reads 0 meanwhile. For example, with ``rst_n`` falling
+between edges 0 and 1, a SNOOP_ACK offered at edge 1 is taken and lost with
+the reset, and one offered from edge 2 on waits until the ports are ready
+again.
 
-The slice's ``rst_n`` is synchronous. ``lk_ready`` and ``up_ready`` are 1
-together from the 66th rising edge on, counting as the first the edge at which
-``rst_n`` is first sampled high. The bound that the slice bench checks is 64
-to 72 cycles.
+Let C1 be the first rising edge of ``clk`` at which the reset synchronizer
+samples ``rst_n`` high. It is the first edge after the pin rises, or the next
+one when the pin changes within the flop's setup and hold window.
+``coreN_req_ready`` and ``sys_snp_ready`` are 1 from the 70th edge on,
+counting C1 as the first, so the first transfer can be accepted at the 71st.
+The specification's bound, which the top bench checks, is 64 to 80 cycles
+after ``rst_n`` rises. A transfer in the first cycle of ready is accepted
+normally.
+
+The slice takes ``rst_n`` as a synchronous reset, driven by the top's
+synchronized core reset, so a transfer at an edge at which ``rst_n`` is low
+has no effect. ``lk_ready`` and ``up_ready`` are 0 from the first such edge,
+because their flops reset from the pin, and the rest of the slice resets from
+its own reset register one edge later. At the top the crossbar resets from
+the same synchronized reset, so nothing that the slice drops this way was
+still owned by the top. ``lk_ready`` and ``up_ready`` are 1 together from the
+66th rising edge on, counting as the first the edge at which ``rst_n`` is
+first sampled high. The bound that the slice bench checks is 64 to 72 cycles.
 
 Fabric domain
 -------------
@@ -563,17 +586,45 @@ Fabric domain
 Let E1 be the first rising edge of ``fabric_clk`` at which the reset
 synchronizer samples ``fabric_rst_n`` high. It is the first edge after the pin
 rises, or the next one when the pin changes within the flop's setup and hold
-window. E2 and E3 are the two edges after it.
+window. E2 and E3 are the two edges after it. The register block is still in
+reset at E1 and E2.
 
 * While ``fabric_rst_n`` is low the master keeps HTRANS IDLE (contract 12).
   From the second edge after the pin falls until E1, ``ahb_hreadyout`` is 1
-  and ``ahb_hresp`` is OKAY.
-* ID, CONTROL, STATUS and unmapped offsets serve every transfer whose address
-  phase is sampled at E1 or later with zero wait states. A CONTROL write
-  sampled at E1 takes effect, unless the core domain is in reset.
-* Core-domain registers (ERROR, LOOKUPS, UPDATES) answer a transfer sampled
-  at E1 or E2 with the two-cycle ERROR response, and a write then has no
-  effect. From E3 on they are served normally (see `AHB behaviour`_).
+  and ``ahb_hresp`` is OKAY, as AHB-Lite asks of a slave in reset.
+* Every transfer whose address phase is sampled at E1 or E2 gets the
+  two-cycle ERROR response and has no effect, whatever its register. A
+  transfer sampled at E1 thus ends at E3, and the next address phase is
+  sampled at E3.
+* From E3 on every register is served normally (see `AHB behaviour`_).
+
+Pulses below the minimum
+------------------------
+
+A reset pulse shorter than three ``fabric_clk`` periods breaks the rule
+above, and the filter then behaves as follows. The top bench drives each of
+these cases (top:short_resets).
+
+* ``rst_n`` low across a ``clk`` edge but between two ``fabric_clk`` edges
+  resets the core domain as usual, and the fabric domain never sees it.
+  CONTROL.FILTER_ENABLE keeps its value. The core domain still restarts in
+  broadcast mode and stays there, with STATUS.FILTER_ACTIVE at 0, until
+  software writes the bit to 0 and then to 1.
+* ``fabric_rst_n`` low between two ``fabric_clk`` edges leaves the fabric
+  domain as it was. When a ``clk`` edge samples the pulse, the core half of
+  the register crossing and of the filter-enable synchronizer reset, so the
+  lookups that the top takes from the slices in the next 8 cycles may be
+  dispatched in broadcast mode. No transaction is lost, and the registers
+  keep their values but for the effect below.
+* ``fabric_rst_n`` low across exactly one ``fabric_clk`` edge is a whole
+  fabric reset, with E1 at the next edge.
+
+In the first two cases the two halves of the register crossing can leave
+step. An access to a core-domain register that is in flight during the pulse,
+or that starts within 8 ``fabric_clk`` cycles after it, may end with the
+data of the previous access, or with ERROR after up to 8 wait states. The
+core domain may also carry out the previous access a second time, and a
+repeated write to ERROR clears the bits it names again.
 
 
 Broadcast mode
@@ -582,8 +633,16 @@ Broadcast mode
 CONTROL.FILTER_ENABLE is 0 after either reset, so the filter starts in
 broadcast mode, in which every lookup snoops every other core (see `Results
 and snoops`_). Software sets the bit once the caches are known to be empty or
-have been invalidated. STATUS.FILTER_ACTIVE shows the value as the core
-domain holds it, a few cycles after the write.
+have been invalidated. STATUS.FILTER_ACTIVE shows the mode as the core domain
+holds it, a few cycles after the write.
+
+After a core reset the core domain stays in broadcast mode until it has seen
+FILTER_ENABLE at 0 through its synchronizer with the sweep done, whatever
+CONTROL reads. A reset of the minimum length clears the bit, so the core
+domain sees the 0 as its sweep ends and then follows CONTROL. If software
+sets the bit again before STATUS.CORE_READY reads 1, or the fabric domain
+missed a short pulse, STATUS.FILTER_ACTIVE stays 0 while CONTROL reads 1,
+and software writes 0 and then 1.
 
 
 Registers
@@ -616,10 +675,12 @@ ID.CORES                15:12    8
 ID.VERSION              31:16    0x0001
 CONTROL.FILTER_ENABLE   0        1 selects filter mode. Reset 0, cleared by a
                                  core-domain reset and held clear while it
-                                 lasts.
+                                 lasts. See `Broadcast mode`_ for the mode
+                                 after a core reset.
 STATUS.CORE_READY       0        the core domain is out of reset and its sweep
                                  is done
-STATUS.FILTER_ACTIVE    1        FILTER_ENABLE as the core domain holds it
+STATUS.FILTER_ACTIVE    1        the mode as the core domain holds it, 1 for
+                                 filter mode
 ERROR.CREDIT_WAIT       7:0      bit N: core N waited for a credit
 ERROR.BAD_OP            15:8     bit 8+N: core N sent op 0 or 7, and the
                                  request was dropped

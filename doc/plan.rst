@@ -616,6 +616,27 @@ caches have been invalidated. While the core domain is in reset or sweeping,
 the AHB-Lite port answers ERROR for core-domain registers and never holds
 HREADYOUT low for them, and the core and system ports are not ready.
 
+The core domain does not rely on the fabric domain having seen its reset. A
+pulse on ``rst_n`` that falls between two ``fabric_clk`` edges resets and
+sweeps the core domain while CONTROL keeps its 1, and filtering would then
+resume with empty copies. So a core reset sets a broadcast hold in the core
+domain, which clears only once the synchronized FILTER_ENABLE has been seen
+at 0 with the sweep done. The mode that the dispatch uses is a register,
+loaded from the synchronized bit and the hold, and it is also the value that
+crosses back as STATUS.FILTER_ACTIVE. The interface asks for a low time of at
+least three fabric periods on both reset pins, and gives what shorter pulses
+do.
+
+Every ready output at the top's ports is its register ANDed with the
+synchronized reset of the logic behind it. The ready registers themselves
+reset from that signal, so without the gate they would fall one edge after
+it, and a transfer offered at that edge (a SNOOP_ACK, say) would be taken
+into logic that is resetting. The gate adds one AND level between the ready
+register and the pin, and its other input is the reset synchronizer's output
+register, through the synchronizer's test bypass and the reset net. The slice keeps its own rule: its ready
+flops reset from the ``rst_n`` pin, so they are already 0 at every edge at
+which the rest of the slice, behind its reset register, is in reset.
+
 A reset of the fabric domain alone returns the fabric-domain registers (ID,
 CONTROL, STATUS) to their defaults and resets both halves of the register
 crossings. CONTROL.FILTER_ENABLE is therefore 0 again, and the core domain
@@ -623,11 +644,11 @@ takes the new value through the crossing and falls back to broadcast mode
 without losing any transaction. The core-domain registers keep their values.
 
 The register block's synchronized reset is still asserted at the first two
-edges after ``fabric_rst_n`` rises. It takes an address phase in those cycles
-anyway, because an AHB-Lite master may start a transfer in the first cycle
-after reset. A fabric-domain register is served as usual, and a CONTROL write
-then wins over the reset. A core-domain register answers ERROR, because its
-crossing is still in reset. The exact rule, with the edges named, is in
+edges after ``fabric_rst_n`` rises, and an AHB-Lite master may start a
+transfer in the first cycle after reset. HREADYOUT must stay high in reset
+and can't refuse an address phase, so every transfer sampled at those two
+edges gets the ERROR response and has no effect, and the block serves from
+the third edge on. The exact rule, with the edges named, is in
 *Danburite-SF interface* (section Resets).
 
 Broadcast mode
@@ -1026,8 +1047,19 @@ top:core_reset             core reset alone in mid-traffic, broadcast mode,
                            access after it
 top:fabric_reset           fabric reset alone in mid-traffic, in the middle of a
                            register crossing, and AHB accesses at the first
-                           three edges after it, with ERROR from core-domain
-                           registers at the first two
+                           three edges after it, with ERROR from every
+                           register at the first two
+top:reset_edges            a READ and a SNOOP_ACK at two core ports, a system
+                           snoop and an AHB read of a core-domain register,
+                           first offered at the edge after ``rst_n`` is
+                           sampled low. None is taken in reset, the three port
+                           offers are taken in the first cycle of ready, and
+                           their lanes and the SNOOP_ACK's copy are checked.
+top:short_resets           ``rst_n`` low for one core cycle between two fabric
+                           edges (CONTROL keeps 1, the core stays in broadcast
+                           mode until 0 and 1 are written), ``fabric_rst_n``
+                           low between two fabric edges in traffic, and across
+                           one fabric edge with ERROR at E1
 top:registers              the register map, RW1C, ERROR responses, counters
 top:random                 constrained random traffic, ``+seed=1``
 top:system_priority        every core looks up on slice 1 while its snoop ring is
@@ -1206,10 +1238,21 @@ specification, departs from a rule, or has a known weakness.
   been model-checked.
 * System port. ``sys_snp_ready`` falls when any ring is nearly full, so a
   slice that stops taking system snoops stops the system port for all slices.
-* The AHB rule after a fabric reset answers ERROR to a core-domain register
-  sampled at the first two edges, although the core domain kept running.
+* The AHB rule after a fabric reset answers ERROR to every register sampled
+  at the first two edges, although a master may start a transfer there.
   top:fabric_reset drives and checks that case, so this is a weakness of the
   rule and not an untested path.
+* Reset pulses below the minimum low time can put the two halves of the
+  register crossing out of step, and an AHB access to a core-domain register
+  near such a pulse may then end with stale data or be repeated in the core
+  domain (*Danburite-SF interface*, section Resets). top:short_resets keeps
+  its accesses clear of that window, so this is stated and not tested.
+* The slice's ``lk_ready`` and ``up_ready`` are still 1 in the cycle in which
+  ``rst_n`` first falls, so the slice takes a transfer at the edge that
+  samples it low and drops it. Gating them with the pin would need a path
+  from ``rst_n`` to ``lk_ready`` inside one cycle against the 560 ps that the
+  top keeps at both pins. At the top the crossbar resets at the same edge, so
+  nothing is lost.
 * The restructured top (credits and buffers at the crossbars, one ring per
   slice, the two-entry dispatch) changes the architecture, and it has not had
   a review like the plan's two.
