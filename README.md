@@ -25,7 +25,10 @@ pending list under a reason that starts with `tool:`, and the project's own chec
 `make drc-nested-macros` stands in for it: it places every marker on those pins. Run top-s6, the whole
 command again with that row, ended SIGNOFF OPEN (all that failed is on the pending list). Only SIGNOFF
 PASS counts, so **the top is not signed off, and neither is the design as a whole**. The RTL is frozen from commit
-446afce, and the late change has not been started. Every known miss stands in
+446afce, and the late change has not been started. Commit 2cbc65a then changed the top's reset and
+ready logic (ready outputs gated by their synchronized reset, and a broadcast hold after a core reset),
+so the top's layout and sign-off figures below come from the RTL before it, and the top must be laid
+out and signed off again. The slice's RTL did not change. Every known miss stands in
 [signoff/pending](signoff/pending).
 
 | target | specification | measured | run, commit |
