@@ -2434,8 +2434,6 @@ module top_tb;
     line_t read_line;
     line_t ack_line;
     line_t snoop_line;
-    logic [31:0] data;
-    logic error;
     set_filter(1'b1);
     random_profile();
     use_pool(48, 12);
@@ -2485,10 +2483,11 @@ module top_tb;
         end
       end
       begin
-        @(posedge fabric_clk);
-        ahb_read(REG_LOOKUPS, data, error);
-        if (!error) begin
-          fail("LOOKUPS read as the core reset begins answered OKAY");
+        // Sampled at the first fabric edge after the fall, at which the fabric domain's view of the core
+        // reset is asserted
+        ahb_access(1'b0, REG_LOOKUPS, 32'd0, 3'd2, 1'b1);
+        if (!ahb_error) begin
+          fail("LOOKUPS read at the first fabric edge of the core reset answered OKAY");
         end
       end
     join
