@@ -89,8 +89,9 @@ pin                       what the chip supplies                       shift mod
 ``fabric_clk``            AHB clock, 2000 ps (500 MHz), asynchronous   10 ns
                           to ``clk``
 ``rst_n``                 core-domain reset, active low, asynchronous  from pin
-                          assert, held for at least four ``clk``
-                          cycles with the clock running
+                          assert, held for at least three
+                          ``fabric_clk`` periods (6 ns) with the
+                          clock running
 ``fabric_rst_n``          fabric-domain reset, active low, as above    from pin
                           with ``fabric_clk``
 ========================  ===========================================  ==========
@@ -102,9 +103,12 @@ until software sets CONTROL.FILTER_ENABLE, and a fabric-domain reset alone
 also returns it to broadcast mode. The core and system ports are ready 70
 ``clk`` cycles after ``rst_n`` is first sampled high, within a bound of 64 to
 80. The AHB-Lite master must keep HTRANS IDLE while ``fabric_rst_n`` is low,
-and may start a transfer at the first edge after it rises. A core-domain
-register accessed at the first two edges then answers ERROR. *Danburite-SF
-interface* (section Resets) gives the exact edges.
+and may start a transfer at the first edge after it rises. Any register
+accessed at the first two edges then answers ERROR. A shorter reset pulse
+can leave the core domain in broadcast mode while CONTROL.FILTER_ENABLE
+still reads 1, and software then writes the bit to 0 and to 1.
+*Danburite-SF interface* (section Resets) gives the exact edges and what
+shorter pulses do.
 
 
 Ports and budgets
