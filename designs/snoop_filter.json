@@ -75,7 +75,9 @@
    "+test=registers",
    "+test=random +seed=1",
    "+test=system_priority",
-   "+test=snoop_rate"
+   "+test=snoop_rate",
+   "+test=reset_edges",
+   "+test=short_resets"
   ],
   "timescale": "1ns/1ps"
  },

@@ -328,7 +328,10 @@ module top_tb;
   bit system_all_slices = 1'b0;
   line_t pool [$];
 
-  // Handshake state
+  // Handshake state. A reset withdraws every offer unless the run keeps them to probe the ports.
+  bit keep_offers_in_reset = 1'b0;
+  longint request_taken_cycle [CORES];
+  longint system_taken_cycle = 0;
   bit offer_valid [CORES];
   bit offer_is_ack [CORES];
   bit system_offer_valid = 1'b0;
@@ -1020,11 +1023,13 @@ module top_tb;
       if (req_valid[core] && req_ready[core]) begin
         request_accepted(core, req_data[core]);
         offer_valid[core] = 1'b0;
+        request_taken_cycle[core] = cycle;
       end
     end
     if (sys_valid && sys_ready) begin
       system_accepted(sys_data);
       system_offer_valid = 1'b0;
+      system_taken_cycle = cycle;
     end
     for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
       if (lane_stalled[slice_index] && (!result_valid[slice_index] ||
@@ -1136,7 +1141,7 @@ module top_tb;
 
     // Core requests
     for (int core = 0; core < CORES; core++) begin
-      if (!rst_n) begin
+      if (!rst_n && !keep_offers_in_reset) begin
         offer_valid[core] = 1'b0;
       end else if (!offer_valid[core]) begin
         found = 1'b0;
@@ -1170,7 +1175,7 @@ module top_tb;
     end
 
     // System snoops
-    if (!rst_n) begin
+    if (!rst_n && !keep_offers_in_reset) begin
       system_offer_valid = 1'b0;
     end else if (!system_offer_valid) begin
       found = 1'b0;
@@ -1516,7 +1521,7 @@ module top_tb;
             fail("ERROR response without its first cycle");
           end
           if (ahb_phase_must_error) begin
-            fail("core-domain register answered OKAY during core reset or sweep");
+            fail("OKAY from a register in reset or behind the core domain in reset or sweep");
           end
           if (!ahb_hwrite_data_phase && $isunknown(ahb_hrdata)) begin
             fail("unknown read data");
@@ -1549,9 +1554,9 @@ module top_tb;
         ahb_phase_data <= 1'b1;
         ahb_phase_waits <= 0;
         ahb_phase_core <= core_register(ahb_haddr);
-        ahb_phase_fabric <= !core_register(ahb_haddr);
-        ahb_phase_must_error <= core_register(ahb_haddr) && (core_down_definite || fabric_edges_high < 2);
-        ahb_phase_must_okay <= !core_register(ahb_haddr) || (core_up_definite && fabric_edges_high >= 2);
+        ahb_phase_fabric <= !core_register(ahb_haddr) && fabric_edges_high >= 2;
+        ahb_phase_must_error <= fabric_edges_high < 2 || (core_register(ahb_haddr) && core_down_definite);
+        ahb_phase_must_okay <= fabric_edges_high >= 2 && (!core_register(ahb_haddr) || core_up_definite);
         ahb_hwrite_data_phase <= ahb_hwrite;
       end
     end
@@ -2021,9 +2026,8 @@ module top_tb;
     #(0.3);
   endtask
 
-  // Transfers at E1, E2 and E3 after a fabric reset. Fabric-domain registers serve from E1 and a CONTROL
-  // write there takes effect. Core-domain registers answer ERROR at E1 and E2, with no effect, and serve
-  // from E3.
+  // Transfers at E1, E2 and E3 after a fabric reset. The register block is still in reset at E1 and E2, so
+  // every register answers ERROR there with no effect, and all of them serve from E3.
   task automatic fabric_reset_edges();
     bit writes [4];
     logic [11:0] addresses [4];
@@ -2033,23 +2037,21 @@ module top_tb;
     drain();
     check_error_register();
 
-    // CONTROL write at E1, ERROR clear at E2, counter read after the error
+    // CONTROL write at E1, ID read at E3 after the error
     broadcast_expected = 2;
     fabric_reset_pulse();
-    writes = '{1'b1, 1'b1, 1'b0, 1'b0};
-    addresses = '{REG_CONTROL, REG_ERROR, REG_UPDATES + 12'd4, REG_ID};
-    values = '{32'd1, 32'h0000_FFFF, 32'd0, 32'd0};
-    ahb_burst(3, writes, addresses, values);
-    expect_response(0, 1'b0, 1'b0, 32'd0, "CONTROL write at E1");
-    expect_response(1, 1'b1, 1'b0, 32'd0, "ERROR write at E2");
-    expect_response(2, 1'b0, 1'b1, 32'(updates_seen[1]), "UPDATES[1] read after the error");
-    expect_register(REG_CONTROL, 32'd1, "CONTROL written at E1");
-    wait_filter_active(1'b1);
-    broadcast_expected = 0;
+    writes = '{1'b1, 1'b0, 1'b0, 1'b0};
+    addresses = '{REG_CONTROL, REG_ID, REG_ID, REG_ID};
+    values = '{32'd1, 32'd0, 32'd0, 32'd0};
+    ahb_burst(2, writes, addresses, values);
+    expect_response(0, 1'b1, 1'b0, 32'd0, "CONTROL write at E1");
+    expect_response(1, 1'b0, 1'b1, ID_VALUE, "ID read at E3");
+    expect_register(REG_CONTROL, 32'd0, "CONTROL after a write at E1");
+    wait_filter_active(1'b0);
+    broadcast_expected = 1;
     check_error_register();
 
     // ERROR clear at E1, ERROR read at E3
-    broadcast_expected = 2;
     fabric_reset_pulse();
     writes = '{1'b1, 1'b0, 1'b0, 1'b0};
     addresses = '{REG_ERROR, REG_ERROR, REG_ID, REG_ID};
@@ -2058,18 +2060,20 @@ module top_tb;
     expect_response(0, 1'b1, 1'b0, 32'd0, "ERROR write at E1");
     expect_response(1, 1'b0, 1'b1, {16'd0, error_expected}, "ERROR read at E3");
 
-    // Nothing at E1, LOOKUPS read at E2, ID read after the error
+    // Nothing at E1, CONTROL write at E2, the same write again after the error
     fabric_reset_pulse();
     @(posedge fabric_clk);
     ahb_settle();
-    writes = '{1'b0, 1'b0, 1'b0, 1'b0};
-    addresses = '{REG_LOOKUPS, REG_ID, REG_ID, REG_ID};
+    writes = '{1'b1, 1'b1, 1'b0, 1'b0};
+    addresses = '{REG_CONTROL, REG_CONTROL, REG_ID, REG_ID};
+    values = '{32'd1, 32'd1, 32'd0, 32'd0};
+    broadcast_expected = 2;
     ahb_burst(2, writes, addresses, values);
-    expect_response(0, 1'b1, 1'b0, 32'd0, "LOOKUPS read at E2");
-    expect_response(1, 1'b0, 1'b1, ID_VALUE, "ID read after the error");
-    expect_register(REG_CONTROL, 32'd0, "CONTROL after the fabric reset");
-    wait_filter_active(1'b0);
-    broadcast_expected = 1;
+    expect_response(0, 1'b1, 1'b0, 32'd0, "CONTROL write at E2");
+    expect_response(1, 1'b0, 1'b0, 32'd0, "CONTROL write after the error");
+    expect_register(REG_CONTROL, 32'd1, "CONTROL written after the error");
+    wait_filter_active(1'b1);
+    broadcast_expected = 0;
     write_register(REG_ERROR, 32'h0000_2000, "ERROR");
     error_expected[13] = 1'b0;
     check_error_register();
@@ -2601,12 +2605,13 @@ module top_tb;
     fabric_rst_n = 1'b1;
     #(0.3);
 
-    // An access in the first cycle after it, sampled at the first edge. ID reads non-zero, so a lost
-    // transfer cannot pass.
+    // An access in the first cycle after it is sampled at E1, while the register block is still in reset,
+    // and answers ERROR. The next one is served. ID reads non-zero, so a lost transfer cannot pass.
     ahb_access(1'b0, REG_ID, 32'd0, 3'd2, 1'b1);
-    if (ahb_error || ahb_read_data !== ID_VALUE) begin
-      fail($sformatf("ID read in the first cycle after fabric reset gave %h", ahb_read_data));
+    if (!ahb_error) begin
+      fail("ID read at E1 after fabric reset answered OKAY");
     end
+    expect_register(REG_ID, ID_VALUE, "ID after the error at E1");
     expect_register(REG_CONTROL, 32'd0, "CONTROL after fabric reset");
     check_error_register();
     wait_filter_active(1'b0);
@@ -2629,6 +2634,197 @@ module top_tb;
     check_error_register();
 
     fabric_reset_edges();
+  endtask
+
+  // Offers that are first seen at the edge after rst_n is sampled low, the first edge at which the core
+  // domain's synchronized reset is asserted. A READ and a SNOOP_ACK at two core ports, a system snoop and an
+  // AHB-Lite read of a core-domain register must not be taken there. The three port offers stay up through
+  // the reset and the sweep, and must be taken in the first cycle of ready with their usual outcome.
+  task automatic run_reset_edges();
+    line_t read_line;
+    line_t ack_line;
+    line_t snoop_line;
+    set_filter(1'b1);
+    random_profile();
+    use_pool(48, 12);
+    start_traffic();
+    wait_cycles(400);
+    stop_traffic();
+    drain();
+
+    // rst_n falls well inside a cycle, so the synchronizer samples it at the next edge (A1) and the
+    // synchronized reset is asserted from there. The offers go up after A1 and are first seen at A2.
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    clear_core_state();
+    broadcast_expected = 1;
+    keep_offers_in_reset = 1'b1;
+
+    read_line = {8'hB4, 22'd5, 8'd41};
+    id_busy[1][2] = 1'b1;
+    id_line[1][2] = read_line;
+    id_way[1][2] = 2'd3;
+    id_unique[1][2] = 1'b0;
+    way_reserved[1][41][3] = 1'b1;
+    core_line_busy[{3'd1, read_line}] = 1'b1;
+    script_queue[1].push_back(make_request(REQ_READ, read_line, 3'd2, STATE_I, 1'b0));
+
+    // Core 2 keeps its lines through the reset, and answers a snoop after it with a SNOOP_ACK
+    ack_line = {8'hB4, 22'd6, 8'd42};
+    cache[2][42][1] = {1'b1, STATE_S, ack_line};
+    script_queue[2].push_back(make_request(REQ_SNOOP_ACK, ack_line, 3'd1, STATE_S, 1'b0));
+
+    snoop_line = {8'hB4, 22'd7, 8'd43};
+    system_script.push_back(make_system(1'b1, 8'd77, snoop_line));
+
+    fork
+      begin
+        @(posedge clk);
+        repeat (6) begin
+          @(posedge clk);
+          if (req_ready[1] !== 1'b0 || req_ready[2] !== 1'b0 || sys_ready !== 1'b0) begin
+            fail($sformatf("ready while the synchronized reset is asserted: cores %b system %b", req_ready,
+                           sys_ready));
+          end
+          if (req_valid[1] !== 1'b1 || req_valid[2] !== 1'b1 || sys_valid !== 1'b1) begin
+            fail("bench: an offer is not up in the core reset");
+          end
+        end
+      end
+      begin
+        // Sampled at the first fabric edge after the fall, at which the fabric domain's view of the core
+        // reset is asserted
+        ahb_access(1'b0, REG_LOOKUPS, 32'd0, 3'd2, 1'b1);
+        if (!ahb_error) begin
+          fail("LOOKUPS read at the first fabric edge of the core reset answered OKAY");
+        end
+      end
+    join
+    wait_cycles(24);
+    @(posedge clk);
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    wait_ready();
+    wait_cycles(2);
+    keep_offers_in_reset = 1'b0;
+    if (offer_valid[1] || offer_valid[2] || system_offer_valid) begin
+      fail("an offer held through the core reset was not taken");
+    end else if (request_taken_cycle[1] != sweep_done_cycle || request_taken_cycle[2] != sweep_done_cycle ||
+                 system_taken_cycle != sweep_done_cycle) begin
+      fail($sformatf("offers taken in cycles %0d, %0d and %0d, ready from cycle %0d", request_taken_cycle[1],
+                     request_taken_cycle[2], system_taken_cycle, sweep_done_cycle));
+    end
+    drain();
+
+    // The SNOOP_ACK reached the copy, and the counters show exactly the accesses after the reset
+    script_lookup(3, 0, ack_line, 2, 1'b0);
+    drain();
+    check_counters();
+    check_error_register();
+    set_filter(1'b1);
+    random_profile();
+    start_traffic();
+    wait_cycles(400);
+    stop_traffic();
+    drain();
+    check_counters();
+  endtask
+
+  // The last fabric_clk edge, for placing pulses between two of them
+  realtime fabric_edge_time = 0.0;
+
+  always @(posedge fabric_clk) begin
+    fabric_edge_time = $realtime;
+  end
+
+  // rst_n low across one core edge and between two fabric edges, so that the fabric domain never samples it
+  task automatic short_core_pulse();
+    do begin
+      @(posedge clk);
+    end while ($realtime - fabric_edge_time > 2.0 - 1.45 * period_ns);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    #(period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Reset pulses below the minimum low time, and what the interface specifies for them
+  task automatic run_short_resets();
+    set_filter(1'b1);
+    random_profile();
+    use_pool(48, 12);
+    start_traffic();
+    wait_cycles(500);
+
+    // A core reset that the fabric domain misses. CONTROL keeps its 1, and the core domain stays in
+    // broadcast mode until it has seen the bit at 0.
+    stop_traffic();
+    drain();
+    short_core_pulse();
+    clear_core_state();
+    broadcast_expected = 1;
+    wait_ready();
+    drain();
+    expect_register(REG_CONTROL, 32'd1, "CONTROL after a short core reset");
+    expect_register(REG_STATUS, 32'd1, "STATUS after a short core reset");
+    start_traffic();
+    wait_cycles(300);
+    write_register(REG_CONTROL, 32'd1, "CONTROL");
+    wait_cycles(300);
+    expect_register(REG_STATUS, 32'd1, "STATUS after writing 1 over 1");
+    stop_traffic();
+    drain();
+    set_filter(1'b0);
+    set_filter(1'b1);
+    start_traffic();
+    wait_cycles(300);
+    stop_traffic();
+    drain();
+    check_counters();
+
+    // A fabric reset that no fabric edge samples. The core half of the crossings resets, so lanes may show
+    // broadcast for a few cycles, and nothing else changes. The last register access was a read, so its
+    // repeat on the core side is not seen.
+    start_traffic();
+    broadcast_expected = 2;
+    @(posedge fabric_clk);
+    #(0.3);
+    fabric_rst_n = 1'b0;
+    #(1.4);
+    fabric_rst_n = 1'b1;
+    wait_cycles(40);
+    broadcast_expected = 0;
+    expect_register(REG_CONTROL, 32'd1, "CONTROL after a fabric pulse between edges");
+    expect_register(REG_STATUS, 32'd3, "STATUS after a fabric pulse between edges");
+    wait_cycles(200);
+    stop_traffic();
+    drain();
+    check_counters();
+    check_error_register();
+
+    // A fabric reset sampled by one edge only. It is a whole fabric reset, with ERROR at E1.
+    start_traffic();
+    broadcast_expected = 2;
+    @(posedge fabric_clk);
+    #(1.3);
+    fabric_rst_n = 1'b0;
+    #(1.6);
+    fabric_rst_n = 1'b1;
+    #(0.3);
+    ahb_access(1'b1, REG_CONTROL, 32'd1, 3'd2, 1'b1);
+    if (!ahb_error) begin
+      fail("CONTROL write at E1 after a one-edge fabric reset answered OKAY");
+    end
+    expect_register(REG_CONTROL, 32'd0, "CONTROL after a one-edge fabric reset");
+    wait_filter_active(1'b0);
+    wait_cycles(8);
+    broadcast_expected = 1;
+    wait_cycles(200);
+    stop_traffic();
+    drain();
+    check_counters();
+    check_error_register();
   endtask
 
   task automatic run_registers();
@@ -2819,6 +3015,8 @@ module top_tb;
       "random": run_random();
       "system_priority": run_system_priority();
       "snoop_rate": run_snoop_rate();
+      "reset_edges": run_reset_edges();
+      "short_resets": run_short_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
