@@ -38,7 +38,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOM
 	OPENROAD_EXE=$(LAYOUT) SYNTH_NETLIST_FILES=$(TOP_NETLIST) NUM_CORES=$(NUM_CORES) \
 	CTS_ARGS="$(TOP_CTS_ARGS)" -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(TOP_LAYOUT_INPUTS))
 
-.PHONY: top-synth top-slice-views top-floorplan top-place top-place-repair top-placed-def top-picture \
+.PHONY: top-synth top-cell-units top-slice-views top-floorplan top-place top-place-repair top-placed-def top-picture \
 	top-placed-timing top-check-floorplan slice-check-floorplan top-clean-layout top-cts top-grt top-route \
 	top-route-eco top-route-slew-eco top-route-margin-eco top-final top-gds top-routed-def top-unique-vias top-clean-cts top-clean-route top-clean-final
 
@@ -221,3 +221,14 @@ top-check-floorplan:
 slice-check-floorplan:
 	python3 $(PROJECT_ROOT)/flow/check_floorplan.py --level filter_slice --config $(SLICE_CONFIG) \
 	  --def $(SLICE_BUILD)/placed.def
+
+# Cells of the top by unit on the current RTL, from a synthesis that keeps every module (top_units.tcl)
+TOP_UNITS_BUILD = $(PROJECT_ROOT)/build/cells/top
+
+top-cell-units:
+	mkdir -p $(TOP_UNITS_BUILD)
+	UNIT_THREADS=$(NUM_CORES) $(SYNTHESIS) $(PROJECT_ROOT)/tools/top_units.tcl $(TOP_SDC) $(TOP_UNITS_BUILD)/snoop_filter.v \
+	  $(TOP_SOURCES) > $(TOP_UNITS_BUILD)/synthesis.log 2>&1 || (tail -30 $(TOP_UNITS_BUILD)/synthesis.log; false)
+	set -o pipefail; { echo "commit $$(git -C $(PROJECT_ROOT) describe --always --dirty)"; \
+	  python3 $(PROJECT_ROOT)/flow/cell_units.py $(TOP_UNITS_BUILD)/snoop_filter.v \
+	    --results $(TOP_UNITS_BUILD)/snoop_filter.results.txt; } | tee $(TOP_UNITS_BUILD)/units.txt
