@@ -7,7 +7,7 @@ JOBS ?= 4
 # The top's mutants are the longest step of CI, so they get the cores that the slice's flow leaves
 TOP_FUNCTION_JOBS ?= 6
 
-.PHONY: help model drc-nested-macros function function-slice function-top early early-slice early-top \
+.PHONY: help model drc-nested-macros exception-endpoints function function-slice function-top early early-slice early-top \
 	ci ci-function ci-layout ci-summary signoff
 
 help:
@@ -91,3 +91,10 @@ drc-nested-macros:
 	python3 flow/drc_nested_macros.py --violations build/signoff/snoop_filter/drc/violations.txt --rule M4.W.3 \
 	  --top-def build/flow_top/routed.def --slice-def build/flow_slice/routed.def \
 	  --slice-lef build/flow_top/slice/filter_slice.lef --ram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+# The top's excepted endpoints by exception, each placed on a reset pin or a clock crossing, from the
+# sign-off report
+EXCEPTIONS_SIGNOFF ?= build/signoff/snoop_filter
+exception-endpoints:
+	python3 flow/exception_endpoints.py --report $(EXCEPTIONS_SIGNOFF)/report.json --design designs/snoop_filter.json \
+	  --audit func=$(EXCEPTIONS_SIGNOFF)/timing/func/SS/audit.tsv shift=$(EXCEPTIONS_SIGNOFF)/timing/shift/SS/audit.tsv
