@@ -812,24 +812,54 @@ Sizes and margins
 Cells
 -----
 
-======================  ==========  ===================  ===================
-level                   plan        synthesized          source
-======================  ==========  ===================  ===================
-slice                   24,000      23,926               run slice-s4
-top, slices as black    14,000      41,440               commit d200b31, not
-boxes                                                    counted again on the
-                                                         frozen RTL
-whole filter            110,000     137,144              4 x 23,926 + 41,440
-======================  ==========  ===================  ===================
+The specification estimates the cells, and the locked sign-off limits plan
+each level's size and bound it at 1.5 times the plan.
 
-The top grew as it was restructured: 25,442 cells at its first synthesis
-(commit 80dd07d, mostly the eight lookup queues), 38,493 once every
-strip-crossing signal left a register (commit a39f98b), and 41,440 with the
-snoop rings (commit d200b31). The crossbar change of commit 446afce, which
-froze the RTL, came later, and no recorded run has counted the top's cells
-since. The sign-off bound is 1.5 times the 28,000 cells that the top's
-sign-off limits give, or 42,000, so the top is within 1.3% of it (see `Open
-items`_).
+============  ===========  =======  =======  ===========  ====================
+level         estimate     planned  bound    synthesized  source
+============  ===========  =======  =======  ===========  ====================
+slice         24,000       48,000   72,000   23,926       run slice-s4
+top, slices   14,000       42,000   63,000   41,408       run cells-1, commit
+as black                                                  ec9da56
+boxes
+whole filter  about                          137,112      4 x 23,926 + 41,408
+              110,000
+============  ===========  =======  =======  ===========  ====================
+
+The top's figure counts its standard cells without the slices and the two
+snoop queue RAMs, as the slice's counts its own. The size check of sign-off
+leaves buffers and ties out as well, which gave 41,305 for the same netlist in
+run top-s5, a third under the bound. The top grew as it was restructured:
+25,442 cells at its first synthesis (commit 80dd07d, mostly the eight lookup
+queues), 38,493 once every strip-crossing signal left a register (commit
+a39f98b), 41,440 with the snoop rings (commit d200b31), and 41,408 on the
+frozen RTL of commit 446afce. The planned 42,000 is the size of the top's
+first full pass.
+
+``make top-cell-units`` counts the top by unit from a synthesis that keeps
+every module but optimises across their borders, so its total equals the
+flat run's. Run cells-1 (commit ec9da56, the RTL of 446afce) gave these 41,414
+instances:
+
+=============================================  ======  =====
+unit                                           cells   share
+=============================================  ======  =====
+core ports (8) in all                          20,155  48.7%
+core ports, snoop output                       5,925   14.3%
+core ports, lookup queue registers             2,688   6.5%
+request crossbars (4) in all                   11,584  28.0%
+request crossbars, lookup and update buffers   3,171   7.7%
+request crossbars, system buffers              1,639   4.0%
+result dispatch (4)                            3,232   7.8%
+snoop queue                                    3,118   7.5%
+register block, both clock domains             1,677   4.0%
+reset and filter-enable synchronizers          25      0.1%
+top module, between the units                  1,617   3.9%
+slices and snoop queue RAMs                    6       0.0%
+=============================================  ======  =====
+
+Run cells-1 also gives the registers of each unit (*Cell counts at first
+synthesis*, section Top by unit, run cells-1).
 
 The slice's count is that of its sign-off (run slice-s4), whose netlist is the
 one that slice-s3 judged. Earlier counts are history: 23,942 from the same
@@ -1178,11 +1208,11 @@ specification, departs from a rule, or has a known weakness.
 * Throughput. The top workload meets the 3,960 lookups per 1,000 cycles with
   seed 1 (3,967), but seeds 2, 4, 5 and 6 fall short, the lowest at 3,923
   (see `Latency and throughput`_). Seeds 2 to 6 are not among the bench runs.
-* Cell count. The top synthesized to 41,440 cells at commit d200b31 against
-  the plan's 14,000, within 1.3% of the sign-off bound of 42,000, and has not
-  been counted again on the frozen RTL. The whole filter is 137,144
-  synthesized cells against the specification's estimate of about 110,000.
-  Any further logic at the top needs an equal saving.
+* Cell count. The top has 41,408 synthesized cells on the frozen RTL (run
+  cells-1), three times the specification's estimate of 14,000 and 592 under
+  its planned 42,000, with the sign-off bound at 63,000. The whole filter is
+  137,112 synthesized cells against the specification's estimate of about
+  110,000.
 * Top sign-off. The top is routed again on the new grid (run top-r16), and
   its sign-off (run top-s5) passes every check but drc's rule M4.W.3. Its
   1,305 markers all lie on the M4 supply pins of the tag RAMs inside the

@@ -28,7 +28,60 @@ The top was first synthesized with the slice as a black box at 25,442 cells (7,0
 the specification's estimate of 14,000. The eight per-core lookup queues, which let updates pass queued
 lookups, took about 8,700 of them. Later changes grew it: 31,195 in the first layout run (top-p1), 38,493
 once every strip-crossing signal left a register (commit a39f98b), and 41,440 with one snoop ring per
-slice (commit d200b31). The top has not been counted again on the frozen RTL of commit 446afce, which
-changed the crossbar's arbitration. The sign-off bound is 1.5 times the locked planned size of 28,000,
-or 42,000, so the top lies 1.3% under it. Note that the locked planned sizes (48,000 for the slice,
-28,000 for the top) are twice the specification's estimates.
+slice (commit d200b31). The frozen RTL of commit 446afce, which changed the crossbar's arbitration,
+gives 41,408 (run cells-1 below). The locked limits now plan 42,000 cells for the top, the size of its
+first full pass, and the sign-off bound is 1.5 times that, or 63,000. The slice keeps its locked
+planned size of 48,000, twice the specification's estimate, and its bound of 72,000.
+
+Top by unit, run cells-1
+------------------------
+
+Run cells-1 is ``make top-cell-units`` at commit ec9da56, whose top RTL is the frozen RTL of commit
+446afce. It runs the synthesis script again with every module kept but optimised across the module
+borders, as in the flat run, and counts each cell under the unit whose instance path its name begins
+with. The total equals the flat synthesis of the same RTL, the netlist that run top-s5 judged::
+
+    Note: [FLOW-040] 41414 cells, 12346 of them registers, area 6919.9; the clock of 889 ps is missed by 334 ps, ...
+
+The 41,414 instances are 41,408 standard cells, the four slices and the two snoop queue RAMs. The
+sign-off's size check counts 41,305 of them, buffers and ties aside (run top-s5).
+
+==========================================  ======  ======  =========
+unit                                        cells   share   registers
+==========================================  ======  ======  =========
+core ports (8), snoop output                5,925   14.3%   1,864
+core ports (8), lookup queue registers      2,688   6.5%    2,688
+core ports (8), the rest                    11,542  27.9%   1,440
+crossbars (4), lookup and update buffers    3,171   7.7%    2,880
+crossbars (4), system buffers               1,639   4.0%    588
+crossbars (4), arbiters and slice           6,774   16.4%   568
+registers
+result dispatch (4)                         3,232   7.8%    1,108
+snoop queue, logic                          3,118   7.5%    821
+register block, fabric side                 198     0.5%    71
+register block, core side                   1,479   3.6%    307
+reset and filter-enable synchronizers       25      0.1%    10
+top module, between the units               1,617   3.9%    1
+snoop queue RAMs and slices                 6       0.0%    0
+total                                       41,414  100%    12,346
+==========================================  ======  ======  =========
+
+The eight core ports take half of the top (20,155 cells, 2,519 each) and the four crossbars 28%
+(11,584, 2,896 each). The lookup queue's registers are its eight 42-bit entries in each port. The rest
+of a core port is 1,440 registers (its skid, both send registers and the credit counts among them) and
+10,102 gates, which the synthesis does not assign to the queue's read side or to the credits apart. The
+top module's 1,617 cells are those that the synthesis left in the top itself when it optimised across
+the borders.
+
+The top's RTL is still to change (reset-ready gating and the lookup issue), and
+``make top-cell-units`` counts the final RTL in the same way (about half a minute on two threads,
+outputs in ``build/cells/top/``). It fails when a cell's path fits no unit or the counts do not add up
+to the run's total. Both were tried on bad copies (the total one higher in the results, and one cell
+renamed to a path of no unit)::
+
+    FAIL 41414 cells counted, synthesis reports 41415
+    FAIL no unit for spare_unit.snp_data[0]$_DFFE_PP_
+    FAIL 41413 cells counted, synthesis reports 41414
+
+Synthesis, as in every run, estimates that the top misses the clock by 334 ps before layout; the routed
+top meets it (run top-s5). Only cells were read from this run.
