@@ -677,8 +677,8 @@ dimension                       derivation
 height, 307.26 um               north strip 29.43 + slice 118.8 + channel
                                 10.8 + slice 118.8 + south strip 29.43
 strip, 29.43 um                 core edge 1.08 + core-port band 14.58 (54
-                                rows) + three free rows 0.81 + crossbar
-                                band 11.88 (44 rows) + slice halo 1.08
+                                rows) + nine free rows 2.43 + crossbar
+                                band 10.26 (38 rows) + slice halo 1.08
 width, 294.624 um               core edge and halo 2.16 + slice 127.44 +
                                 channel 10.8 + slice 127.44 + east strip
                                 26.784
@@ -689,10 +689,13 @@ east strip, 26.784 um           halo 1.08 + queue logic 10.8 + macro halo
 
 Each strip holds two bands of fences. The core-port band lies against the die
 edge, with each core port and its snoop output in its own quarter of the
-strip under that core's pins (about 440 um2 of cells over 60.4 um). The
-crossbar band lies against the slice edge, with each crossbar (about 570 um2
-over 97.2 um) centred on its slice's lookup and update pins. The fences are
-filled to a density of 0.5. At 0.6 the strip closes at 24.84 um, but the
+strip under that core's pins (about 440 um2 of cells over 61.3 um, in 53 or
+54 rows). The crossbar band lies against the slice edge, with each crossbar
+(about 600 um2 over 118.8 um, in 38 rows) centred on its slice's lookup and
+update pins. The fences are filled to a density of 0.5. The strip was sized
+when a crossbar fence was 97.2 um wide and 44 rows high, and it kept its
+height when the fences widened for the snoop rings, which leaves the nine
+free rows (run top-r16). At 0.6 the strip closes at 24.84 um, but the
 trial global route of run top-p8 then left 14.5% of the die over capacity
 along the strips, against 10.5% at 29.43 um (run top-p10). The east strip holds the
 four dispatchers, the snoop queue beside its two stacked macros (pins facing
@@ -735,8 +738,9 @@ macro column.
 
 A slice routes M1 to M6. It leaves a third of its M6 tracks free for the top,
 in five bands of 7.92 um, one in the middle of each 23.76 um of height. Straps
-hug both sides of every band and split the stretch between two bands, so no
-two neighbouring M6 straps of the slice are more than about 8.2 um apart.
+hug both sides of every band and split the stretch between two bands, so
+neighbouring M6 straps of the slice lie 8.8 um apart across a band and 6.9 um
+apart elsewhere (routed slice of run slice-s4).
 
 
 Clocking
@@ -761,9 +765,11 @@ Power grid and IR drop
 ======================
 
 The slice's grid runs from the M1 rails through M5 to M6 straps, where its
-supply pins are. The top's grid uses M7 to M9, with M8 and M9 carrying power
-only, and M7 straps land on the slices' M6 pins. The macros' supply pins are
-on M4 and are tied to the slice grid.
+supply pins are. The top's grid takes its M1 and M2 rails up to M7 by stacked
+vias and uses M7 to M9 above them, with M8 and M9 carrying power only. Its M7
+straps land on the slices' M6 pins, and M5 and M6 straps across each of the
+two snoop queue RAMs take that RAM's M4 rails up to M7. The tag RAMs' supply
+pins are on M4 and are tied to the slice grid.
 
 The specification allows a static drop of 3% per rail. It is split into 1% in
 the slice and 2% at the top, since the drops of the two levels add. Each
@@ -898,7 +904,9 @@ Channels and tracks
 The channels carry only the top's wires, repeaters and power, because the
 crossbar crosses the slices on M7 and on the reserved M6 bands. A repeated M7
 wire costs about 0.5 ps per um at SS (the kit's 12.5 ohm and 0.147 fF per um),
-so a hop of 250 um over two slices needs repeaters in the row channel.
+so a hop of 250 um over two slices needs repeaters on the way. Both channels
+keep rows for them, the column channel as well as the row channel, inside a
+fence that takes repeaters only (run top-r16).
 
 Each slice column is crossed by about 135 wires on M6, against about 1,230
 tracks that the slice keeps. The reserved third, about 615 tracks per slice
