@@ -11,7 +11,7 @@ VERIFY_LOGS = $(VERIFY_BUILD)/logs
 VERIFY_TIMEOUT_S ?= 600
 EQUIV_BUDGET_S ?= 300
 
-.PHONY: slice-equiv top-equiv xcheck xcheck-slice-rtl xcheck-slice-netlist xcheck-slice-placed \
+.PHONY: slice-equiv top-equiv mutant-proofs xcheck xcheck-slice-rtl xcheck-slice-netlist xcheck-slice-placed \
 	xcheck-top-rtl xcheck-top-netlist slice-scan-shift top-scan-shift
 
 # Kit views: the SS Liberty that synthesis maps to, and the cell models of the PDK, which come for
@@ -74,6 +74,19 @@ top-equiv: $(TOP_EQUIV_NETLIST)
 	  EQUIV_BLACKBOXES="filter_slice" EQUIV_WALL_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(NUM_CORES) \
 	  $(PROJECT_ROOT)/tools/equiv.sh snoop_filter $(TOP_EQUIV_NETLIST) $(VERIFY_BUILD)/top_equiv \
 	  $(TOP_EQUIV_SOURCES)
+
+# Mutants that no test can kill, each proved equal to the original RTL. A mutant's description in
+# tests/cases/mutants names the line, the change and the unit to prove; every listed proof runs, and any
+# that is not a proof fails the target.
+MUTANT_PROOFS ?= system_queue_after_tail_1 system_queue_write_from_b_2
+MUTANT_BUDGET_S ?= 900
+
+mutant-proofs:
+	status=0; for name in $(MUTANT_PROOFS); do \
+	  MUTANT_LIBERTY="$(VERIFY_LIBERTY)" MUTANT_WALL_S=$(MUTANT_BUDGET_S) MUTANT_THREADS=$(NUM_CORES) \
+	    $(PROJECT_ROOT)/tools/mutant_proof.sh $(PROJECT_ROOT)/tests/cases/mutants/$$name.mutant \
+	    $(VERIFY_BUILD)/mutants/$$name $(SLICE_SOURCES) || status=1; \
+	done; exit $$status
 
 # Simulation: name, bench top, files, plusargs. A run passes only with exit 0 and its PASS line.
 # Each run takes a few seconds on one thread, which keeps make -j within the thread budget.
