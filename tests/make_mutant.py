@@ -7,6 +7,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 KEYS = ("draw", "file", "line", "from", "to", "unit")
+OPTIONAL_KEYS = ("with",)
 
 
 def read_description(path):
@@ -15,7 +16,7 @@ def read_description(path):
         if not line.strip() or line.startswith("#"):
             continue
         key, separator, value = line.partition(":")
-        if not separator or key.strip() not in KEYS:
+        if not separator or key.strip() not in KEYS + OPTIONAL_KEYS:
             sys.exit(f"{path}:{number}: unread line: {line}")
         fields[key.strip()] = value.strip()
     missing = [key for key in KEYS if key not in fields]
@@ -46,6 +47,10 @@ def main():
     mutated.write_text("".join(lines))
     print(f"mutated {fields['file']}:{fields['line']} into {mutated}")
     print(f"unit {fields['unit']}")
+    for extra in fields.get("with", "").split():
+        if not (ROOT / extra).is_file():
+            sys.exit(f"{extra} is missing")
+        print(f"with {ROOT / extra}")
 
 
 if __name__ == "__main__":
