@@ -25,6 +25,9 @@ python3 "$project_root/tests/make_mutant.py" "$description" --out rtl > mutant.t
 cat mutant.txt
 unit=$(sed -n 's/^unit //p' mutant.txt)
 mutated=$(realpath rtl/*.sv)
+for extra in $(sed -n 's/^with //p' mutant.txt); do
+  sources+=("$extra")
+done
 mutant_sources=()
 for source in "${sources[@]}"; do
   if [ "$(basename "$source")" = "$(basename "$mutated")" ]; then
