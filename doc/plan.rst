@@ -727,8 +727,8 @@ dimension                       derivation
 height, 307.26 um               north strip 29.43 + slice 118.8 + channel
                                 10.8 + slice 118.8 + south strip 29.43
 strip, 29.43 um                 core edge 1.08 + core-port band 14.58 (54
-                                rows) + three free rows 0.81 + crossbar
-                                band 11.88 (44 rows) + slice halo 1.08
+                                rows) + nine free rows 2.43 + crossbar
+                                band 10.26 (38 rows) + slice halo 1.08
 width, 294.624 um               core edge and halo 2.16 + slice 127.44 +
                                 channel 10.8 + slice 127.44 + east strip
                                 26.784
@@ -739,10 +739,13 @@ east strip, 26.784 um           halo 1.08 + queue logic 10.8 + macro halo
 
 Each strip holds two bands of fences. The core-port band lies against the die
 edge, with each core port and its snoop output in its own quarter of the
-strip under that core's pins (about 440 um2 of cells over 60.4 um). The
-crossbar band lies against the slice edge, with each crossbar (about 570 um2
-over 97.2 um) centred on its slice's lookup and update pins. The fences are
-filled to a density of 0.5. At 0.6 the strip closes at 24.84 um, but the
+strip under that core's pins (about 440 um2 of cells over 61.3 um, in 53 or
+54 rows). The crossbar band lies against the slice edge, with each crossbar
+(about 600 um2 over 118.8 um, in 38 rows) centred on its slice's lookup and
+update pins. The fences are filled to a density of 0.5. The strip was sized
+when a crossbar fence was 97.2 um wide and 44 rows high, and it kept its
+height when the fences widened for the snoop rings, which leaves the nine
+free rows (run top-r16). At 0.6 the strip closes at 24.84 um, but the
 trial global route of run top-p8 then left 14.5% of the die over capacity
 along the strips, against 10.5% at 29.43 um (run top-p10). The east strip holds the
 four dispatchers, the snoop queue beside its two stacked macros (pins facing
@@ -785,8 +788,9 @@ macro column.
 
 A slice routes M1 to M6. It leaves a third of its M6 tracks free for the top,
 in five bands of 7.92 um, one in the middle of each 23.76 um of height. Straps
-hug both sides of every band and split the stretch between two bands, so no
-two neighbouring M6 straps of the slice are more than about 8.2 um apart.
+hug both sides of every band and split the stretch between two bands, so
+neighbouring M6 straps of the slice lie 8.8 um apart across a band and 6.9 um
+apart elsewhere (routed slice of run slice-s4).
 
 
 Clocking
@@ -811,9 +815,11 @@ Power grid and IR drop
 ======================
 
 The slice's grid runs from the M1 rails through M5 to M6 straps, where its
-supply pins are. The top's grid uses M7 to M9, with M8 and M9 carrying power
-only, and M7 straps land on the slices' M6 pins. The macros' supply pins are
-on M4 and are tied to the slice grid.
+supply pins are. The top's grid takes its M1 and M2 rails up to M7 by stacked
+vias and uses M7 to M9 above them, with M8 and M9 carrying power only. Its M7
+straps land on the slices' M6 pins, and M5 and M6 straps across each of the
+two snoop queue RAMs take that RAM's M4 rails up to M7. The tag RAMs' supply
+pins are on M4 and are tied to the slice grid.
 
 The specification allows a static drop of 3% per rail. It is split into 1% in
 the slice and 2% at the top, since the drops of the two levels add. Each
@@ -862,24 +868,54 @@ Sizes and margins
 Cells
 -----
 
-======================  ==========  ===================  ===================
-level                   plan        synthesized          source
-======================  ==========  ===================  ===================
-slice                   24,000      23,926               run slice-s4
-top, slices as black    14,000      41,440               commit d200b31, not
-boxes                                                    counted again on the
-                                                         frozen RTL
-whole filter            110,000     137,144              4 x 23,926 + 41,440
-======================  ==========  ===================  ===================
+The specification estimates the cells, and the locked sign-off limits plan
+each level's size and bound it at 1.5 times the plan.
 
-The top grew as it was restructured: 25,442 cells at its first synthesis
-(commit 80dd07d, mostly the eight lookup queues), 38,493 once every
-strip-crossing signal left a register (commit a39f98b), and 41,440 with the
-snoop rings (commit d200b31). The crossbar change of commit 446afce, which
-froze the RTL, came later, and no recorded run has counted the top's cells
-since. The sign-off bound is 1.5 times the 28,000 cells that the top's
-sign-off limits give, or 42,000, so the top is within 1.3% of it (see `Open
-items`_).
+============  ===========  =======  =======  ===========  ====================
+level         estimate     planned  bound    synthesized  source
+============  ===========  =======  =======  ===========  ====================
+slice         24,000       48,000   72,000   23,926       run slice-s4
+top, slices   14,000       42,000   63,000   41,408       run cells-1, commit
+as black                                                  ec9da56
+boxes
+whole filter  about                          137,112      4 x 23,926 + 41,408
+              110,000
+============  ===========  =======  =======  ===========  ====================
+
+The top's figure counts its standard cells without the slices and the two
+snoop queue RAMs, as the slice's counts its own. The size check of sign-off
+leaves buffers and ties out as well, which gave 41,305 for the same netlist in
+run top-s5, a third under the bound. The top grew as it was restructured:
+25,442 cells at its first synthesis (commit 80dd07d, mostly the eight lookup
+queues), 38,493 once every strip-crossing signal left a register (commit
+a39f98b), 41,440 with the snoop rings (commit d200b31), and 41,408 on the
+frozen RTL of commit 446afce. The planned 42,000 is the size of the top's
+first full pass.
+
+``make top-cell-units`` counts the top by unit from a synthesis that keeps
+every module but optimises across their borders, so its total equals the
+flat run's. Run cells-1 (commit ec9da56, the RTL of 446afce) gave these 41,414
+instances:
+
+=============================================  ======  =====
+unit                                           cells   share
+=============================================  ======  =====
+core ports (8) in all                          20,155  48.7%
+core ports, snoop output                       5,925   14.3%
+core ports, lookup queue registers             2,688   6.5%
+request crossbars (4) in all                   11,584  28.0%
+request crossbars, lookup and update buffers   3,171   7.7%
+request crossbars, system buffers              1,639   4.0%
+result dispatch (4)                            3,232   7.8%
+snoop queue                                    3,118   7.5%
+register block, both clock domains             1,677   4.0%
+reset and filter-enable synchronizers          25      0.1%
+top module, between the units                  1,617   3.9%
+slices and snoop queue RAMs                    6       0.0%
+=============================================  ======  =====
+
+Run cells-1 also gives the registers of each unit (*Cell counts at first
+synthesis*, section Top by unit, run cells-1).
 
 The slice's count is that of its sign-off (run slice-s4), whose netlist is the
 one that slice-s3 judged. Earlier counts are history: 23,942 from the same
@@ -918,7 +954,9 @@ Channels and tracks
 The channels carry only the top's wires, repeaters and power, because the
 crossbar crosses the slices on M7 and on the reserved M6 bands. A repeated M7
 wire costs about 0.5 ps per um at SS (the kit's 12.5 ohm and 0.147 fF per um),
-so a hop of 250 um over two slices needs repeaters in the row channel.
+so a hop of 250 um over two slices needs repeaters on the way. Both channels
+keep rows for them, the column channel as well as the row channel, inside a
+fence that takes repeaters only (run top-r16).
 
 Each slice column is crossed by about 135 wires on M6, against about 1,230
 tracks that the slice keeps. The reserved third, about 615 tracks per slice
@@ -1254,11 +1292,11 @@ specification, departs from a rule, or has a known weakness.
   age kept apart, so that a core within its contracts never fills it. The
   first trial already added about 200 cells to each core port, and the top
   would have to be laid out and signed off again.
-* Cell count. The top synthesized to 41,440 cells at commit d200b31 against
-  the plan's 14,000, within 1.3% of the sign-off bound of 42,000, and has not
-  been counted again on the frozen RTL. The whole filter is 137,144
-  synthesized cells against the specification's estimate of about 110,000.
-  Any further logic at the top needs an equal saving.
+* Cell count. The top has 41,408 synthesized cells on the frozen RTL (run
+  cells-1), three times the specification's estimate of 14,000 and 592 under
+  its planned 42,000, with the sign-off bound at 63,000. The whole filter is
+  137,112 synthesized cells against the specification's estimate of about
+  110,000.
 * Top sign-off. The top is routed again on the new grid (run top-r16), and
   its sign-off (run top-s5) passes every check but drc's rule M4.W.3. Its
   1,305 markers all lie on the M4 supply pins of the tag RAMs inside the
