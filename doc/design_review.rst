@@ -405,24 +405,38 @@ change, whose ECO on the slice is still to come, and R16 and R17 the resets.
        synchronizer never sees the reset, so FILTER_ENABLE stays 1 and
        filtering resumes with empty copies while core 2 still holds X in EM.
      - serious
-     - Being fixed. The interface states a minimum low time for both reset
-       pins (three fabric periods), and after a core reset the core domain
-       stays in broadcast mode until it has seen FILTER_ENABLE at 0.
-     - Reset tests that come with the fix: a core reset shorter than a
-       fabric period, top bench, run to be named. A short ``fabric_rst_n``
-       pulse, top bench, run to be named.
+     - Fixed at commit 2cbc65a. The interface states a minimum low time for
+       both reset pins (three fabric periods), and after a core reset the
+       core domain stays in broadcast mode until it has seen FILTER_ENABLE
+       at 0 with the sweep done.
+     - top:short_resets (``rst_n`` low for one core cycle between two fabric
+       edges, ``fabric_rst_n`` low between two fabric edges in traffic, and
+       across one fabric edge with a CONTROL write that must answer ERROR).
+       The run fails on the RTL before the fix.
    * - R17
      - ``rst_n`` falls just after clock edge 0. The synchronized reset is low
        from edge 1, but the ready registers fall only at edge 2, so a
        SNOOP_ACK offered at edge 2 is accepted while the logic behind the
        port is in reset, and is lost.
      - moderate
-     - Being fixed. Every ready output is low while the synchronized reset of
-       its logic is asserted, gated by it, at the top's ports and at the
-       slice's.
-     - Reset tests that come with the fix: a transfer offered on the first
-       edge of the synchronized reset at each kind of port, top bench, run
-       to be named, and slice bench, run to be named.
+     - Fixed at the top's ports at commit 2cbc65a: ``coreN_req_ready`` and
+       ``sys_snp_ready`` are their ready registers gated by the synchronized
+       core reset, and the register block answers ERROR to any transfer
+       sampled while its synchronized reset is asserted. Not built at the
+       slice's ports. There ``lk_ready`` and ``up_ready`` fall one edge after
+       the slice's ``rst_n`` is sampled low, and a transfer at that edge is
+       dropped. The crossbar and the lookup buffers that send it reset at
+       the same edge from the same register, so nothing that the top still
+       owns is lost, but the ready is not gated as the fix asks. Gating it
+       changes the frozen slice and is left open.
+     - top:reset_edges (a READ and a SNOOP_ACK at two core ports, a system
+       snoop and an AHB read of a core-domain register, each offered at the
+       first edge of the synchronized reset; the run fails on the RTL before
+       the fix). slice:reset offers a READ and a dirty EVICT from the first
+       edge that samples ``rst_n`` low. A kept READ would return a result
+       that the bench does not expect, and a kept EVICT would leave an entry
+       that holds later lookups of its line. No bad copy of the slice was
+       run against it.
    * - M1
      - No contract bounded ``result_ready``. A controller that holds a lane
        low until the system port takes its next snoop deadlocks once that
