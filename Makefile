@@ -39,7 +39,8 @@ early-top:
 
 # Every level from a clean checkout to GDS, then sign-off and the project's own checks. The top's layout
 # needs only the slice's routed database and parasitics, so it runs beside the slice's sign-off. Every
-# step runs even when an earlier one fails, and the run fails at the end if any did.
+# step runs even when an earlier one fails, and the run fails at the end if any did. The stage lists name
+# no prerequisites of each other, so each list runs one stage at a time.
 SLICE_TO_GDS = slice-place slice-cts slice-grt slice-route slice-final slice-routed-def slice-check-routed \
 	slice-views
 TOP_TO_GDS = top-slice-views top-place top-place-repair top-placed-def top-check-floorplan top-cts top-grt \
@@ -48,7 +49,7 @@ TOP_SIGNOFF_JOBS ?= 10
 
 .PHONY: signoff-slice signoff-top-layout signoff-top signoff-own-checks
 signoff:
-	$(MAKE) $(SLICE_TO_GDS)
+	$(MAKE) -j 1 $(SLICE_TO_GDS)
 	status=0; \
 	$(MAKE) -k -j 2 signoff-slice signoff-top-layout || status=1; \
 	$(MAKE) -k signoff-top || status=1; \
@@ -57,17 +58,17 @@ signoff:
 
 signoff-slice:
 	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --out build/signoff/filter_slice
-	$(MAKE) slice-equiv slice-scan-shift
+	$(MAKE) -j 1 slice-equiv slice-scan-shift
 
 signoff-top-layout:
-	$(MAKE) $(TOP_TO_GDS)
-	$(MAKE) top-scan-shift
+	$(MAKE) -j 1 $(TOP_TO_GDS)
+	$(MAKE) -j 1 top-scan-shift
 
 signoff-top:
 	$(SIGNOFF) run signoff/snoop_filter.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/snoop_filter
 
 signoff-own-checks:
-	$(MAKE) xcheck drc-nested-macros check-targets handoff
+	$(MAKE) -j 1 xcheck drc-nested-macros check-targets handoff
 	$(MAKE) -j 4 flat-timing clock-report
 
 # Every landing: the function checks of both levels beside the slice's layout to placement

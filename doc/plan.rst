@@ -1050,9 +1050,8 @@ compared just after it on the same line, and the repeated replay described in
 interface* carry the decisions the models had to make.
 
 The pipeline model holds one slot per core (with two it did not finish in
-300 s), and it treats every system entry on a new lookup's line as an older
-waiter, where the RTL counts only the head. The RTL's narrower rule has not
-been model-checked (see `Open items`_).
+300 s). A new lookup counts only the head of the system queue as an older
+waiter on its line, as the RTL does.
 
 Reference model and benches
 ---------------------------
@@ -1131,6 +1130,12 @@ top:short_resets           ``rst_n`` low for one core cycle between two fabric
                            one fabric edge with ERROR at E1
 top:registers              the register map, RW1C, ERROR responses, counters
 top:random                 constrained random traffic, ``+seed=1``
+top:snoop_rate             system snoops in every cycle beside core 0's READs
+                           to slice 1, with the snoops spread or all on slice
+                           1, and with one snoop waiting on a FILL or EVICT
+                           entry whose FILL or EVICT_DONE core 0 holds back.
+                           Checks the rates that *Danburite-SF interface*
+                           gives (section System port rate).
 top:system_priority        every core looks up on slice 1 while its snoop ring is
                            kept full. The system must take at least three
                            quarters of the slice's results and the cores at
