@@ -7,7 +7,7 @@ JOBS ?= 4
 # The top's mutants are the longest step of CI, so they get the cores that the slice's flow leaves
 TOP_FUNCTION_JOBS ?= 6
 
-.PHONY: help model drc-nested-macros exception-endpoints function function-slice function-top early early-slice early-top \
+.PHONY: help model model-flaws drc-nested-macros exception-endpoints function function-slice function-top early early-slice early-top \
 	ci ci-function ci-layout ci-summary signoff
 
 help:
@@ -18,6 +18,9 @@ help:
 # Protocol models
 model:
 	$(MAKE) -C model
+
+model-flaws:
+	$(MAKE) -C model model-flaws
 
 # Bench, mutants and the lock, per level
 function: function-slice function-top

@@ -1032,16 +1032,19 @@ gives the sizes, the checks, the traces and what each model leaves out.
 ======================================================  ==========  ======  ==========================
 run                                                     states      time    result
 ======================================================  ==========  ======  ==========================
-model:messages                                          3,150,116   104 s   pass
-model:pipeline                                          200,663     30 s    pass
+model:messages                                          3,150,116   100 s   pass
+model:pipeline                                          197,011     26 s    pass
 model:messages, ``WRITE_BACK_ANSWERS_SNOOPS`` off       10,340      < 1 s   counterexample, stale data
-model:messages, ``WRITE_BACK_YIELDS_TO_INVALIDATE``     748,965     15 s    counterexample, stale data
+model:messages, ``WRITE_BACK_YIELDS_TO_INVALIDATE``     748,965     17 s    counterexample, stale data
 off
 model:pipeline, ``FIX_CREDIT_AFTER_COMPARE`` off (S1)   14,640      1 s     counterexample, slots
                                                                             overrun
-model:pipeline, ``FIX_REPLAY_BY_AGE`` off (S5)          207,591     15 s    counterexample, waiter
+model:pipeline, ``FIX_REPLAY_BY_AGE`` off (S5)          207,591     13 s    counterexample, waiter
                                                                             sent back too often
 ======================================================  ==========  ======  ==========================
+
+The figures come from ``make model`` and ``make model-flaws`` at commit
+6d03985.
 
 The models found that the write-back buffer contract needed a second half,
 that the coherence controller must order a system snoop against a core lookup
