@@ -1323,11 +1323,12 @@ specification, departs from a rule, or has a known weakness.
   top:filter.
 * Repeated replay behind an older waiter is not fixed (see `Repeated replay
   behind an older waiter`_). Its throughput cost is not measured on its own.
-* Older-waiter rule. The pipeline model counts every system entry on a new
-  lookup's line as older, and the RTL only the head. The RTL's rule has not
-  been model-checked.
 * System port. ``sys_snp_ready`` falls when any ring is nearly full, so a
   slice that stops taking system snoops stops the system port for all slices.
+  A system snoop that waits on a FILL or EVICT entry holds its slice's later
+  snoops, and with the FILL or EVICT_DONE held back the port took 165 to 166
+  snoops per 1,000 cycles for all slices (top:snoop_rate, *Danburite-SF
+  interface*, section System port rate).
 * The AHB rule after a fabric reset answers ERROR to every register sampled
   at the first two edges, although a master may start a transfer there.
   top:fabric_reset drives and checks that case, so this is a weakness of the
