@@ -875,47 +875,53 @@ each level's size and bound it at 1.5 times the plan.
 level         estimate     planned  bound    synthesized  source
 ============  ===========  =======  =======  ===========  ====================
 slice         24,000       48,000   72,000   23,926       run slice-s4
-top, slices   14,000       42,000   63,000   41,408       run cells-1, commit
-as black                                                  ec9da56
+top, slices   14,000       42,000   63,000   41,401       run cells-2, commit
+as black                                                  6d03985
 boxes
-whole filter  about                          137,112      4 x 23,926 + 41,408
+whole filter  about                          137,105      4 x 23,926 + 41,401
               110,000
 ============  ===========  =======  =======  ===========  ====================
 
 The top's figure counts its standard cells without the slices and the two
 snoop queue RAMs, as the slice's counts its own. The size check of sign-off
-leaves buffers and ties out as well, which gave 41,305 for the same netlist in
-run top-s5, a third under the bound. The top grew as it was restructured:
-25,442 cells at its first synthesis (commit 80dd07d, mostly the eight lookup
-queues), 38,493 once every strip-crossing signal left a register (commit
-a39f98b), 41,440 with the snoop rings (commit d200b31), and 41,408 on the
-frozen RTL of commit 446afce. The planned 42,000 is the size of the top's
-first full pass.
+leaves buffers and ties out as well. It gave 41,305 for the netlist of the
+frozen RTL in run top-s5, a third under the bound, and has not counted the
+current one. The top grew as it was restructured: 25,442 cells at its first
+synthesis (commit 80dd07d, mostly the eight lookup queues), 38,493 once every
+strip-crossing signal left a register (commit a39f98b), 41,440 with the snoop
+rings (commit d200b31), and 41,408 on the frozen RTL of commit 446afce (run
+cells-1). The ready outputs gated by the synchronized reset and the broadcast
+hold of commit 2cbc65a bring it to 41,401 (run cells-2). The planned 42,000
+is the size of the top's first full pass.
 
 ``make top-cell-units`` counts the top by unit from a synthesis that keeps
 every module but optimises across their borders, so its total equals the
-flat run's. Run cells-1 (commit ec9da56, the RTL of 446afce) gave these 41,414
-instances:
+flat run's. Run cells-2 (commit 6d03985, the top RTL of 2cbc65a) gave these
+41,407 instances:
 
 =============================================  ======  =====
 unit                                           cells   share
 =============================================  ======  =====
-core ports (8) in all                          20,155  48.7%
-core ports, snoop output                       5,925   14.3%
+core ports (8) in all                          20,194  48.8%
+core ports, snoop output                       5,960   14.4%
 core ports, lookup queue registers             2,688   6.5%
-request crossbars (4) in all                   11,584  28.0%
-request crossbars, lookup and update buffers   3,171   7.7%
-request crossbars, system buffers              1,639   4.0%
-result dispatch (4)                            3,232   7.8%
-snoop queue                                    3,118   7.5%
-register block, both clock domains             1,677   4.0%
-reset and filter-enable synchronizers          25      0.1%
-top module, between the units                  1,617   3.9%
+request crossbars (4) in all                   11,561  27.9%
+request crossbars, lookup and update buffers   3,163   7.6%
+request crossbars, system buffers              1,611   3.9%
+result dispatch (4)                            3,226   7.8%
+snoop queue                                    3,112   7.5%
+register block, both clock domains             1,722   4.2%
+reset and filter-enable synchronizers          23      0.1%
+top module, between the units                  1,563   3.8%
 slices and snoop queue RAMs                    6       0.0%
 =============================================  ======  =====
 
-Run cells-1 also gives the registers of each unit (*Cell counts at first
-synthesis*, section Top by unit, run cells-1).
+*Cell counts at first synthesis* gives the registers of each unit and the
+figures of run cells-1 beside these (section Top by unit, run cells-2). The
+RTL of 2cbc65a adds two registers, an AND gate at each of the nine ready pins
+and a little logic in the register block. Units whose RTL did not change
+moved by a few tens of cells, because synthesis optimises across their
+borders.
 
 The slice's count is that of its sign-off (run slice-s4), whose netlist is the
 one that slice-s3 judged. Earlier counts are history: 23,942 from the same
@@ -1292,11 +1298,12 @@ specification, departs from a rule, or has a known weakness.
   age kept apart, so that a core within its contracts never fills it. The
   first trial already added about 200 cells to each core port, and the top
   would have to be laid out and signed off again.
-* Cell count. The top has 41,408 synthesized cells on the frozen RTL (run
-  cells-1), three times the specification's estimate of 14,000 and 592 under
-  its planned 42,000, with the sign-off bound at 63,000. The whole filter is
-  137,112 synthesized cells against the specification's estimate of about
-  110,000.
+* Cell count. The top has 41,401 synthesized cells on the current RTL, with
+  the reset-gated ready outputs and the broadcast hold (run cells-2), three
+  times the specification's estimate of 14,000 and 599 under its planned
+  42,000, with the sign-off bound at 63,000. The whole filter is 137,105
+  synthesized cells against the specification's estimate of about 110,000.
+  The top has not been laid out on this RTL.
 * Top sign-off. The top is routed again on the new grid (run top-r16), and
   its sign-off (run top-s5) passes every check but drc's rule M4.W.3. Its
   1,305 markers all lie on the M4 supply pins of the tag RAMs inside the
