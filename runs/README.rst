@@ -619,3 +619,25 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - 0 (router)
      - 78%
      - `top clock tree balance <top_clock_tree.rst>`_
+   * - mutants-1
+     - slice
+     - 6d03985
+     - proof of a mutant that the bench catches, which must fail: a difference found, target failed as it must (134 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `slice mutant proofs <slice_mutant_proofs.rst>`_
+   * - mutants-2
+     - slice
+     - 6d03985
+     - proofs of the two surviving mutants: both undecided in 900 s each, target failed (1,703 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `slice mutant proofs <slice_mutant_proofs.rst>`_
