@@ -1180,13 +1180,18 @@ control  ``system_queue.write_from_b[2]`` stuck at   the write it drops repeats 
                                                      same tail slot a cycle before
 =======  ==========================================  ==============================
 
-The first and third were proved on the pending table by a model checker (the
-first under the credit bound, the third also as a plain sequential
+The first and third were proved once on the pending table by a model checker
+(the first under the credit bound, the third also as a plain sequential
 equivalence from reset), and a deliberately wrong version of the first
 property failed. The second was compared against the real wrapper over a
 million random cycles, with about 31,000 reads on a write edge, without a
-mismatch. These proofs and the probe ran once outside the repository and are
-not kept.
+mismatch. These proofs and the probe ran outside the repository and are not
+kept. ``make mutant-proofs`` repeats the first and third as equivalence proofs
+of the pending table against its original RTL, and in run mutants-2 (commit
+6d03985) it decided neither within its 900 s per proof, so the target fails
+and neither survivor has a proof in the repository. Run mutants-1 shows the
+target failing, as it must, on a mutant that the bench catches (*Proofs of
+the slice's surviving mutants, runs mutants-1 and mutants-2*).
 
 The top bench's mutants passed in CI (commit eb29ad6, 922 s).
 
@@ -1304,6 +1309,12 @@ specification, departs from a rule, or has a known weakness.
   42,000, with the sign-off bound at 63,000. The whole filter is 137,105
   synthesized cells against the specification's estimate of about 110,000.
   The top has not been laid out on this RTL.
+* Surviving mutants. ``make mutant-proofs`` leaves both provable survivors
+  of slice-s4 undecided within 900 s each (run mutants-2). The equivalence
+  checker found no run in which the designs part, and no relation between
+  their registers, because each proof needs a fact about reachable states
+  (that a slot is free, or what stage B holds) that a pairing of registers
+  does not give. Both stay unproved, and the third survivor has no proof.
 * Top sign-off. The top is routed again on the new grid (run top-r16), and
   its sign-off (run top-s5) passes every check but drc's rule M4.W.3. Its
   1,305 markers all lie on the M4 supply pins of the tag RAMs inside the
