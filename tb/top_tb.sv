@@ -249,6 +249,9 @@ module top_tb;
   int window_stalled_by_slice [SLICES];
   int window_system_stalled_by_slice [SLICES];
   int window_lane_gaps [SLICES];
+  int window_accepted_by_op [8];
+  int window_stalled_by_op [8];
+  int window_system_accepted = 0;
   bit counting_lanes = 1'b0;
 
   // Per core and slice, the ids of accepted lookups, checked against the lanes where no lookup can wait
@@ -415,6 +418,9 @@ module top_tb;
     op = request[2:0];
     line = request[40:3];
     total_requests++;
+    if (counting_lanes) begin
+      window_accepted_by_op[op]++;
+    end
     if (op == REQ_SNOOP_ACK) begin
       total_acks++;
     end
@@ -478,6 +484,9 @@ module top_tb;
     open_lookups++;
     system_order[slice_of(request[46:9])].push_back(request[8:1]);
     system_accepted_count[slice_of(request[46:9])]++;
+    if (counting_lanes) begin
+      window_system_accepted++;
+    end
   endfunction
 
   // Result lane accepted
@@ -1088,6 +1097,7 @@ module top_tb;
         window_stalled_offers++;
         window_stalled_by_core[core]++;
         window_stalled_by_slice[slice_of(req_data[core][40:3])]++;
+        window_stalled_by_op[req_data[core][2:0]]++;
       end
     end
     if (!sys_valid) begin
@@ -1672,11 +1682,19 @@ module top_tb;
     end
   endtask
 
-  // Runs
-  task automatic run_workload();
-    int window;
-    set_filter(1'b1);
-    traffic_kind = 0;
+  // Sustained workload. The figure is the mean of several windows, each of which starts from empty caches
+  // after a core reset. Once a core's cache is full every new line costs a FILL and an EVICT, and the four
+  // update ports, not the lookup ports, then set the rate, so every window must end before any EVICT.
+  localparam int WORKLOAD_WINDOWS = 16;
+  localparam int WORKLOAD_WINDOW_CYCLES = 2000;
+  localparam int WORKLOAD_WARMUP_CYCLES = 300;
+
+  function automatic void clear_window_counts();
+    window_idle_offers = 0;
+    window_stalled_offers = 0;
+    window_system_idle = 0;
+    window_system_stalled = 0;
+    window_system_accepted = 0;
     foreach (window_lanes_by_source[source]) begin
       window_lanes_by_source[source] = 0;
     end
@@ -1689,10 +1707,77 @@ module top_tb;
     foreach (window_stalled_by_core[core]) begin
       window_stalled_by_core[core] = 0;
     end
+    foreach (window_accepted_by_op[op]) begin
+      window_accepted_by_op[op] = 0;
+      window_stalled_by_op[op] = 0;
+    end
+  endfunction
+
+  // Core reset alone with nothing in flight. The cores invalidate their caches, as they must after a core
+  // reset, and software enables the filter again.
+  task automatic cold_restart();
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    wait_cycles(1);
+    clear_core_state();
+    broadcast_expected = 1;
+    wait_cycles(12);
+    rst_n = 1'b1;
+    wait_ready();
+    set_filter(1'b1);
+  endtask
+
+  // Counts of one interval as rates per 1,000 cycles
+  function automatic string kind_rates(int lanes, int system, int ops [8], int cycles);
+    return {$sformatf("%0d lookups out, %0d system snoops, ", lanes * 1000 / cycles, system * 1000 / cycles),
+            $sformatf("%0d READ, %0d READ_UNIQUE, %0d FILL, %0d EVICT, %0d SNOOP_ACK", ops[REQ_READ] * 1000 / cycles,
+                      ops[REQ_READ_UNIQUE] * 1000 / cycles, ops[REQ_FILL] * 1000 / cycles,
+                      ops[REQ_EVICT] * 1000 / cycles, ops[REQ_SNOOP_ACK] * 1000 / cycles)};
+  endfunction
+
+  // One measured window. With +profile=N the rates are printed every N cycles.
+  task automatic measure_window(int window, int profile, output int lanes, output int evictions);
+    int step;
+    int lanes_before;
+    int system_before;
+    int ops_before [8];
+    int ops_step [8];
+    lanes_in_window = 0;
+    evictions = window_accepted_by_op[REQ_EVICT];
+    counting_lanes = 1'b1;
+    for (int elapsed = 0; elapsed < window; elapsed += step) begin
+      step = (profile > 0 && profile < window - elapsed) ? profile : window - elapsed;
+      lanes_before = lanes_in_window;
+      system_before = window_system_accepted;
+      ops_before = window_accepted_by_op;
+      wait_cycles(step);
+      if (profile > 0) begin
+        foreach (ops_step[op]) begin
+          ops_step[op] = window_accepted_by_op[op] - ops_before[op];
+        end
+        $display("workload: cycles %0d to %0d per 1,000 cycles: %s", elapsed, elapsed + step,
+                 kind_rates(lanes_in_window - lanes_before, window_system_accepted - system_before, ops_step, step));
+      end
+    end
+    counting_lanes = 1'b0;
+    lanes = lanes_in_window;
+    evictions = window_accepted_by_op[REQ_EVICT] - evictions;
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    int window;
+    int windows;
+    int profile;
+    int lanes;
+    int evictions;
+    longint lanes_total;
     plain_outputs();
     order_checks = 1'b1;
 
     // Contention-free latency, every requester to every slice
+    set_filter(1'b1);
+    traffic_kind = 0;
     for (int requester = 0; requester < CORES; requester++) begin
       for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
         measure_snoop_latency(requester, (requester + 1 + slice_index) % CORES,
@@ -1707,29 +1792,49 @@ module top_tb;
     dirty_percent = 0;
     invalidate_percent = 25;
     fill_delay_max = 0;
-    start_traffic();
-    wait_cycles(300);
-    window = 2000;
+    window = WORKLOAD_WINDOW_CYCLES;
+    windows = WORKLOAD_WINDOWS;
+    profile = 0;
     void'($value$plusargs("window=%d", window));
-    lanes_in_window = 0;
-    counting_lanes = 1'b1;
-    wait_cycles(window);
-    counting_lanes = 1'b0;
-    stop_traffic();
-    drain();
-    check_counters();
-    check_error_register();
-    $display("workload: results by source %p, by slice %p", window_lanes_by_source, window_lanes_by_slice);
+    void'($value$plusargs("windows=%d", windows));
+    void'($value$plusargs("profile=%d", profile));
+    clear_window_counts();
+    lanes_total = 0;
+    for (int sample = 0; sample < windows; sample++) begin
+      cold_restart();
+      start_traffic();
+      wait_cycles(WORKLOAD_WARMUP_CYCLES);
+      measure_window(window, profile, lanes, evictions);
+      stop_traffic();
+      drain();
+      check_counters();
+      check_error_register();
+      lanes_total += lanes;
+      $display("workload: window %0d of %0d, %0d lookups per 1,000 cycles, %0d EVICTs", sample + 1, windows,
+               lanes * 1000 / window, evictions);
+      if (evictions != 0) begin
+        fail($sformatf("window %0d: %0d EVICTs accepted, so a cache was full and the update ports set the rate",
+                       sample + 1, evictions));
+      end
+    end
+
+    // Where lanes were lost, over all windows
+    window = window * windows;
+    $display("workload: per 1,000 cycles, %s", kind_rates(int'(lanes_total), window_system_accepted,
+             window_accepted_by_op, window));
+    $display("workload: results by source%s, by slice%s", decimal_list(window_lanes_by_source),
+             decimal_list(window_lanes_by_slice));
     $display("workload: core cycles with no request offered %0d, offered but not accepted %0d, of %0d",
              window_idle_offers, window_stalled_offers, CORES * window);
-    $display("workload: offered but not accepted by core%s, by slice of the request%s",
-             decimal_list(window_stalled_by_core), decimal_list(window_stalled_by_slice));
+    $display("workload: offered but not accepted by core%s, by slice of the request%s, by op%s",
+             decimal_list(window_stalled_by_core), decimal_list(window_stalled_by_slice),
+             decimal_list(window_stalled_by_op));
     $display("workload: system port cycles with no snoop offered %0d, offered but not accepted %0d, of %0d",
              window_system_idle, window_system_stalled, window);
     $display("workload: system snoops offered but not accepted by slice%s",
              decimal_list(window_system_stalled_by_slice));
     $display("workload: lane cycles ready but without a result by slice%s", decimal_list(window_lane_gaps));
-    $display("FIGURE total_lookups_per_kcycle %0d", lanes_in_window * 1000 / window);
+    $display("FIGURE total_lookups_per_kcycle %0d", lanes_total * 1000 / window);
     $display("FIGURE snoop_latency_cycles %0d", latency_worst);
   endtask
 
