@@ -619,3 +619,36 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - 0 (router)
      - 78%
      - `top clock tree balance <top_clock_tree.rst>`_
+   * - thru-0
+     - top
+     - 6d03985
+     - top bench, workload, one window of 2,000 to 20,000 cycles, seeds 1 to 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,964 to 3,994 lookups per 1,000 cycles at 2,000 cycles, 3,024 to 3,027 at 20,000
+     - `top throughput window <top_throughput_window.rst>`_
+   * - thru-1
+     - top
+     - a33402f
+     - top bench, workload, mean of 16 windows of 2,000 cycles from empty caches, seeds 1 to 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,979 to 3,987 lookups per 1,000 cycles, every seed over 3,960
+     - `top throughput window <top_throughput_window.rst>`_
+   * - thru-2
+     - top
+     - copy of a33402f, each lane held in 1 cycle of 100
+     - design, bench and goals of the sign-off command
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - goal failed as it should, 3,947 against at least 3,960
+     - `top throughput window <top_throughput_window.rst>`_
