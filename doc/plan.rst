@@ -560,54 +560,77 @@ lane appears in T+12 without contention. The specification sets no bound for
 it, and no bench measures it.
 
 The specification asks for 4.5 G lookups/s, or 3,960 lookups per 1,000
-cycles. The top bench's workload counts the lanes over a window of 2,000
-cycles that starts 300 cycles into the sustained load. The table gives seeds
-1 to 6 on the frozen RTL of commit 446afce, with the bench of commit 9d51eb7
-and with the bench of commit d48a7f0, each run as
-``bench +test=workload +seed=N`` from the bench that the sign-off command
-builds (``+window=N`` sets another window).
+cycles. That is the capacity of the slices' lookup ports, one lookup per slice
+per cycle, and a workload measures it only while it offers more lookups than
+that. Each slice also takes one update per cycle, and that decides how long a
+workload can do so.
 
-====  ================  ================
-seed  bench of 9d51eb7  bench of d48a7f0
-====  ================  ================
-1     3,967             3,985
-2     3,956             3,995
-3     3,978             3,983
-4     3,956             3,973
-5     3,945             3,993
-6     3,923             3,995
-====  ================  ================
+While a core's cache has a free way, a new line costs a READ and a FILL, one
+lookup and one update. The eight cores can then offer up to 4 lookups per
+cycle and the system port one more. Once the cache is full, the line also
+costs the EVICT of its victim, so every core lookup needs two updates, and each
+SNOOP_ACK takes one more. The four update ports take 4,000 updates per 1,000
+cycles, so core lookups are held to (4,000 - SNOOP_ACKs) / 2 and all lookups to
+at most 3,000 per 1,000 cycles with the system port's 1,000. This follows from
+the specification's one update per slice per cycle, whatever the top does. In
+one window of 20,000 cycles (seed 1), cycles 10,000 to 20,000 gave 2,860
+lookups with 1,860 FILLs, 1,781 EVICTs and 295 SNOOP_ACKs per 1,000 cycles, so
+the update ports carried 3,936 and each core port only 724 requests (*Top
+throughput window*, run thru-1).
 
-The window can't be made much longer. The workload's cores start with empty
-caches, and every lookup brings in a new line. After about 2,500 cycles of
-sustained load the caches are full, and each new line then costs a READ, a
-FILL and an EVICT on the core's request port, which carries one request per
-cycle. The eight cores then offer about 2 lookups per cycle, and the workload
-measures their ports instead of the filter. Over a window of 20,000 cycles
-seed 1 gives 2,962 with the old bench and 3,028 with the new one, and every
-lane is idle in about a quarter of the cycles. The window must end before the
-caches fill.
+The workload therefore measures with empty caches. Its cores fill sequential
+lines, so every set fills at the same rate, and the first EVICT came 2,600 to
+2,700 cycles into the load in each of 40 windows that were run past it. A
+window of 2,000 cycles that starts 300 cycles into the load ends 300 cycles
+before that, and the run fails when a window sees any EVICT. The system snoops
+belong in the load, because they are lookups too, and without them the cores
+could offer at most exactly 4 per cycle. A single window varies by about 11
+lookups per 1,000 cycles (3,951 to 4,000 over 128 windows of seeds 1 to 8), so
+the run measures 16 windows and prints their mean. Before each window the core
+domain is reset alone, the cores invalidate their caches as they must after a
+core reset, and software enables the filter again.
 
-The old bench ended its window after that point for some seeds. Its cores
-took a new line number whenever they had nothing else to send, and dropped
-it when they had no free request id, so their cache sets filled unevenly and
-the first evictions came 1,300 to 1,800 cycles into the load. The lanes then
-stood idle mostly in the window's last few hundred cycles. The bench now
-tries the same line again, and the sets fill evenly. The workload also prints,
-per core and per slice, the requests offered but not accepted and the lane
-cycles without a result although the lane was ready.
+The table gives seeds 1 to 6, each as ``bench +test=workload +seed=N`` from
+the bench that the sign-off command builds, at commit a33402f (the frozen RTL
+of commit 446afce with the reset and ready logic of commit 2cbc65a).
+``+windows=N`` and ``+window=N`` set the number and length of the windows, and
+``+profile=N`` prints the requests by kind every N cycles. The bench's
+workload run uses the default seed, 1, and seeds 2 to 6 are not among the
+bench runs.
 
-What is left is mostly the core port's in-order lookup queue. A lookup to a
-slice whose crossbar buffer is full holds back the same core's lookups to
-idle slices, and up to 50 lane cycles in 2,000 go unused on one slice (seed
-4). A trial queue that sent its oldest lookup whose slice could take it gave
-3,993 to 4,000 with every seed, but it could deadlock, and it is not in the
-design (see `Open items`_).
+====  ==========================  ==================  ===================  ======
+seed  run                         windows             lookups per 1,000    lowest
+                                                      cycles, mean         window
+====  ==========================  ==================  ===================  ======
+1     ``+test=workload``          16 x 2,000 cycles   3,982                3,967
+2     ``+test=workload +seed=2``  16 x 2,000 cycles   3,987                3,966
+3     ``+test=workload +seed=3``  16 x 2,000 cycles   3,980                3,955
+4     ``+test=workload +seed=4``  16 x 2,000 cycles   3,985                3,963
+5     ``+test=workload +seed=5``  16 x 2,000 cycles   3,985                3,962
+6     ``+test=workload +seed=6``  16 x 2,000 cycles   3,979                3,951
+====  ==========================  ==================  ===================  ======
 
-Before the rings replaced one in-order queue the workload gave 3,741 (commit
-daeb5ea), because the queue's head waited for crossbar space in 1,065 of
-2,000 cycles while no slice held ``lk_ready`` low. The bench's workload run
-uses the default seed, 1, and seeds 2 to 6 are not among the bench runs.
+Every seed meets 3,960. The seeds agree within 8, as the spread of single
+windows predicts (11 / sqrt(16) = 2.8 for the mean of one seed). The lanes
+lost, 13 to 21 per 1,000 cycles, fall on all four slices. Every core port
+holds ``coreN_req_ready`` low against an offer in about 2% of the cycles, a
+READ or a FILL in nearly all of them, and ports 0 and 7 a little more often
+than the others. A probe outside the repository looked inside the top in runs
+of seeds 1 to 4. In 965 of the 973 cycles in which a slice took no lookup, a
+lookup for that slice waited in some core port's queue behind a head for
+another slice that could not leave. The loss is therefore the core port's
+in-order lookup queue. A trial queue that sent its oldest lookup whose slice
+could take it gave 3,993 to 4,000 with every seed, but it could deadlock, and
+it is not in the design (see `Open items`_).
+
+Earlier benches measured one window of 2,000 cycles after the latency
+measurement. The bench of commit 9d51eb7 gave 3,923 to 3,978 over seeds 1 to
+6, because its cores skipped a line whenever they had no free request id, so
+some cache sets filled early and evictions came inside the window. The bench
+of commit d48a7f0 gave 3,973 to 3,995, and the bench and RTL of commit 6d03985
+give 3,964 to 3,994. Before the rings replaced one in-order queue the workload
+gave 3,741 (commit daeb5ea), because the queue's head waited for crossbar
+space in 1,065 of 2,000 cycles while no slice held ``lk_ready`` low.
 
 
 Clocks, resets and modes
@@ -1097,12 +1120,15 @@ slice:reset                reset in mid-traffic with every slot and the system
                            and a lookup and an update in the first cycle of ready
 slice:random               constrained random traffic, ``+seed=1`` and
                            ``+seed=2``
-top:workload               all cores and the system port every cycle, and each
-                           core's lookups to one slice in the order sent. Prints
-                           ``FIGURE total_lookups_per_kcycle`` and
-                           ``FIGURE snoop_latency_cycles``, the offers not
-                           accepted and the idle lane cycles per core and
-                           slice, and gives the activity for power.
+top:workload               all cores and the system port every cycle, in 16
+                           windows that each start from empty caches, and each
+                           core's lookups to one slice in the order sent. Fails
+                           when a window sees an EVICT. Prints
+                           ``FIGURE total_lookups_per_kcycle`` (the mean of the
+                           windows) and ``FIGURE snoop_latency_cycles``, the
+                           requests by kind, the offers not accepted and the
+                           idle lane cycles per core and slice, and gives the
+                           activity for power.
 top:filter                 the snoop rule for every op and state, the requester
                            excluded, lanes and snoops from several slices to one
                            core, broadcast mode
@@ -1142,8 +1168,9 @@ top:system_priority        every core looks up on slice 1 while its snoop ring i
 The latency figures count from the cycle of the accepting handshake to the
 first cycle of the output's valid, so that this pipeline gives 5 in the slice
 and 9 at the top. All eight slice runs pass on the RTL of commit a30430c. All
-nine top runs pass at commit 9d51eb7, whose RTL is the frozen RTL of commit
-446afce, in the sign-off command's design and bench checks.
+twelve top runs pass at commit a33402f, whose RTL is the frozen RTL of commit
+446afce with the reset and ready logic of commit 2cbc65a, in the sign-off
+command's design and bench checks (run thru-1).
 
 Mutation testing of the slice bench kills 28 of 30 mutants over all modules
 and 19 of 20 in the control logic in the slice's sign-off (run slice-s4), as
@@ -1227,9 +1254,10 @@ flat timing, both levels             0 ps slack             setup +26.2 ps at SS
                                                             (flat-3)
 slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, commit
                                      1,000 cycles each      a8bcca6)
-lookups into the whole filter        at least 3,960 per     3,985 with seed 1, 3,973 to 3,995 over
-                                     1,000 cycles           seeds 1 to 6 (top bench, workload, seeds 1
-                                                            to 6, commit d48a7f0)
+lookups into the whole filter        at least 3,960 per     3,982 with seed 1, 3,979 to 3,987 over
+                                     1,000 cycles           seeds 1 to 6, each the mean of 16 windows
+                                                            from empty caches (top bench, workload,
+                                                            commit a33402f)
 slice input to result port           at most 7 cycles       5 (slice:workload, commit a8bcca6)
 core request to filtered snoop       at most 12 cycles      9 (top bench, workload, seeds 1 to 6,
                                                             commit 9d51eb7)
@@ -1276,22 +1304,34 @@ Open items
 These are places where the design as built misses a figure of the
 specification, departs from a rule, or has a known weakness.
 
-* Throughput. Every seed from 1 to 6 meets the 3,960 lookups per 1,000
-  cycles, the lowest at 3,973, but by a small margin, and seeds 2 to 6 are not
-  among the bench runs (see `Latency and throughput`_). The core port's
-  in-order queue costs up to 20 of them. A trial queue that let any
-  lookup leave whose slice could take it kept its ring of slots, and a lookup
-  that left ahead of an older one left a free slot that was reused only once
-  the older one had gone. The ring could then fill with three lookups in it,
-  the next lookup held the port's skid, the core's SNOOP_ACK behind it could
-  not enter, and with the core holding its snoop channel the slices stopped
-  (the random and core-reset runs hung, the deadlock of review finding S2). A
-  second trial let only the second of two queued lookups pass the head, which
-  leaves no free slot, but it gained nothing (3,963 to 3,996). A queue that
-  removes the loss needs its slots allocated wherever one is free, with their
-  age kept apart, so that a core within its contracts never fills it. The
-  first trial already added about 200 cells to each core port, and the top
+* Throughput. Every seed from 1 to 6 meets the 3,960 lookups per 1,000 cycles
+  as the mean of 16 windows from empty caches, the lowest at 3,979, and seeds
+  2 to 6 are not among the bench runs, which the sign-off command limits to
+  twelve (see `Latency and throughput`_). The seeds agree within 8, and single
+  windows of 2,000 cycles go down to 3,951. Four times as many windows would
+  halve the spread, but the run already takes about 44,600 cycles, and the
+  gate-level and mutant runs repeat it. With full caches the update ports hold
+  the filter to at most 3,000 lookups per 1,000 cycles, so the specification's
+  figure holds only while the cores' caches have free ways. The core port's
+  in-order queue costs 13 to 21 lookups per 1,000 cycles. A trial queue that
+  let any lookup leave whose slice could take it kept its ring of slots, and a
+  lookup that left ahead of an older one left a free slot that was reused only
+  once the older one had gone. The ring could then fill with three lookups in
+  it, the next lookup held the port's skid, the core's SNOOP_ACK behind it
+  could not enter, and with the core holding its snoop channel the slices
+  stopped (the random and core-reset runs hung, the deadlock of review finding
+  S2). A second trial let only the second of two queued lookups pass the head,
+  which leaves no free slot, but it gained nothing (3,963 to 3,996). A queue
+  that removes the loss needs its slots allocated wherever one is free, with
+  their age kept apart, so that a core within its contracts never fills it.
+  The first trial already added about 200 cells to each core port, and the top
   would have to be laid out and signed off again.
+* Workload activity. The top's power and drop (run top-s5) were analysed with
+  the activity of the earlier workload run, of which about half was the
+  latency measurement with the filter nearly idle. The run now spends about
+  five sixths of its cycles under load, so the next sign-off will analyse
+  more power, and its drop and power figures must be read again. Its
+  gate-level runs are about nine times longer and have not been timed.
 * Cell count. The top has 41,408 synthesized cells on the frozen RTL (run
   cells-1), three times the specification's estimate of 14,000 and 592 under
   its planned 42,000, with the sign-off bound at 63,000. The whole filter is

@@ -45,7 +45,7 @@ out and signed off again. The slice's RTL did not change. Every known miss stand
 | core request to filtered snoop | at most 12 cycles | 9 cycles | top bench, workload, seeds 1 to 6, 9d51eb7 |
 | next-cycle rule | an update accepted in N is seen by every snoop compared in N+1 | holds (assertion and directed cases) | slice bench, ordering |
 | slice throughput | one lookup and one update per cycle | 1,000 and 1,000 per kcycle | slice bench, workload, a8bcca6 |
-| total throughput | 4.5 G lookups/s (3,960 per kcycle) | 3,985 per kcycle with seed 1; 3,973 to 3,995 over seeds 1 to 6 | top bench, workload, d48a7f0 |
+| total throughput | 4.5 G lookups/s (3,960 per kcycle) | 3,982 per kcycle with seed 1; 3,979 to 3,987 over seeds 1 to 6, each the mean of 16 windows from empty caches | top bench, workload, a33402f |
 | size | about 24,000 cells per slice, 14,000 at the top | slice 23,926 synthesized, 26,900 routed; top 41,440 synthesized | slice-s4; d200b31 |
 
 Commit 9d51eb7 and its successors hold the RTL of 446afce; the layout scripts have not changed since
@@ -70,10 +70,14 @@ What is open:
   hardened block; run top-s6 is SIGNOFF OPEN on it alone.
 - The south slices' registers receive the clock 50 to 75 ps before the north slices' (run flat-3).
   Every path still meets hold, and the cause in the top's tree was not traced.
-- Throughput: every seed from 1 to 6 meets 3,960 lookups per kcycle, but with little margin, and
-  the core port's in-order lookup queue still costs up to 20 of them. A queue that lets a lookup
-  pass one to a busy slice needs slots allocated wherever one is free, and a new layout (see the
-  plan's open items).
+- Throughput: every seed from 1 to 6 meets 3,960 lookups per kcycle as the mean of 16 windows from
+  empty caches, by 19 to 27, and the seeds agree within 8. The core port's in-order lookup queue
+  costs 13 to 21 per kcycle. A queue that lets a lookup pass one to a busy slice needs slots
+  allocated wherever one is free, and a new layout. With full caches the slices' update ports hold
+  the filter to about 3,000 per kcycle, as the specification's one update per slice per cycle
+  implies (see the plan's open items).
+- The workload run is now nine times longer and mostly under load. The top's power and drop were
+  analysed with the lighter activity of the earlier run, and its gate-level runs were not timed.
 - The top is three times its size estimate, mostly in the per-core lookup queues and the buffers that
   let every strip-crossing signal leave a register; it lies 1.3% under the sign-off size bound. Its
   cells were last counted at commit d200b31, before the RTL froze.
