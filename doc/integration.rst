@@ -133,13 +133,16 @@ the pins must fit in the rest of the period. Every port, field and encoding is
 in *Danburite-SF interface*.
 
 Without contention a core request gives its filtered snoops 9 cycles after it
-is accepted and its result lane after 8. The sustained workload of the top
-bench gives 3,967 lookups per 1,000 cycles with seed 1 and 3,923 to 3,978 over
-seeds 1 to 6, against 3,960 for 4.5 G lookups/s, so four of the six seeds fall
-short. The 9 cycles and the lookup rates were measured on the frozen RTL (top
-bench, workload, seeds 1 to 6, commit 9d51eb7). The lanes and the snoops of
-one result travel separately, so the coherence controller must match them by
-slice and order, not by cycle.
+is accepted and its result lane after 8 (top bench, workload, seeds 1 to 6,
+commit 9d51eb7). The sustained workload of the top bench gives 3,982 lookups
+per 1,000 cycles with seed 1 and 3,979 to 3,987 over seeds 1 to 6, each the
+mean of 16 windows that start from empty caches, against 3,960 for 4.5 G
+lookups/s (commit a33402f). That rate holds while the cores' caches have free
+ways. Once they are full, every core lookup costs a FILL and an EVICT, and the
+slices' one update per cycle holds the filter to at most 3,000 lookups per
+1,000 cycles, of which the system port may take 1,000. The lanes and the
+snoops of one result travel separately, so the coherence controller must match
+them by slice and order, not by cycle.
 
 
 Scan and modes
