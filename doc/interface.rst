@@ -164,8 +164,10 @@ code   state     meaning
 00     I         not held
 01     S         shared, clean
 10     EM        exclusive or modified
-11     reserved  never produced before the late change, and
-                 treated as not S by the snoop rule
+11     EVICTING  the core has a dirty line of this address on its
+                 way to memory. Produced only by the ECO design
+                 (see `Late change`_), and treated as not S by the
+                 snoop rule
 =====  ========  ===============================================
 
 ====  ==============================  =========================  ==================
@@ -280,7 +282,9 @@ bits               field       meaning
 =================  ==========  ==============================================
 
 For every core k the state is the result of its tag compare, the requester's
-own copy included. A core whose compare misses reports state I and way 0. The
+own copy included. A core whose compare misses reports state I and way 0. In
+the ECO design such a core can instead report state 11 with the way of its
+EVICT entry (see `Late change`_). The
 hit mask is the set of cores whose state is not I. The lane carries no line
 address, so the coherence controller matches a lane to its request by source
 and id.
@@ -365,9 +369,10 @@ For checking, a result that appears at ``rs_`` first in cycle R, for a lookup
 accepted in M, reflects the copies as they stood after all updates accepted
 up to C-1, for one C with M+3 <= C <= R-2. All eight cores' fields come from
 the same C. When R = M+5, C is M+3. A lookup's last compare never falls while
-another FILL or EVICT entry is open on its line. The cycle at which a waiting
-lookup is replayed follows the rules of *Danburite-SF snoop filter* (section
-Woken bits and replay), which the slice bench checks exactly.
+another FILL or EVICT entry is open on its line (in the ECO design, only a FILL
+entry or the requester's own EVICT entry, see `Late change`_). The cycle at
+which a waiting lookup is replayed follows the rules of *Danburite-SF snoop
+filter* (section Woken bits and replay), which the slice bench checks exactly.
 
 Where requests meet on one line or resource
 -------------------------------------------
@@ -388,11 +393,14 @@ accept both.
        not. For example, a FILL in M+2 shows in the result, and a SNOOP_ACK in
        M+3 does not. A dirty EVICT in N <= M+2 sends the lookup to wait until
        its EVICT_DONE, and one in M+3 or later leaves the result as before
-       the EVICT.
+       the EVICT. The ECO design changes this for the dirty EVICT of another
+       core (see `Late change`_).
    * - A lookup finds a FILL or EVICT entry on its line
      - It waits and is compared only after the FILL or EVICT_DONE that
        retires the entry, so its result shows that FILL, or I in the evicted
-       way. A core's lookup waits on its own EVICT entry too.
+       way. A core's lookup waits on its own EVICT entry too. In the ECO
+       design a lookup does not wait on another core's EVICT entry (see
+       `Late change`_).
    * - A FILL retires an entry while another lookup matches it
      - The lookup is never lost. If the FILL was accepted at ``up_`` in the
        cycle before the lookup's stage A (N = M+1), the entry counts as gone
@@ -407,7 +415,9 @@ accept both.
        same way.
    * - A woken lookup and a new lookup to one line
      - The new lookup waits behind the older waiting slot, and the older one
-       is replayed first. Replays go oldest first.
+       is replayed first. Replays go oldest first. In the ECO design a slot
+       that sleeps on its own core's EVICT entry is not an older waiter (see
+       `Late change`_).
    * - A system snoop and a core lookup to one line
      - A core lookup waits behind the system head of its line, but not
        behind system snoops queued behind the head. A system snoop takes no
@@ -456,6 +466,59 @@ accept both.
      - See `Resets`_ and `AHB behaviour`_.
 
 
+Late change
+-----------
+
+The rules of this section hold for the ECO design only, the slice after the
+late change. The closed design keeps every rule above.
+
+A lookup does not wait on the EVICT entry of a core other than its requester.
+For such a core k whose compare misses, the result reports state 11 and the
+way of k's EVICT entry. A core whose compare hits reports its hit as before.
+The requester's own lookups still wait on its own EVICT entries, so its own
+field never shows 11. The snoop rule is unchanged, and state 11 is never S,
+so every lookup snoops a core that it reports as 11, and the snoop carries
+state 11 and that way to the core's port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case (ECO design)
+     - outcome
+   * - A lookup of core j or a system snoop, and a dirty EVICT of the line by
+       core k (k not j), accepted at ``up_`` in N, with the lookup accepted
+       at ``lk_`` in M and not held
+     - With N <= M+2 the lookup does not wait, and reports core k as 11 with
+       the EVICT's way, unless core k's compare hits. With N >= M+3 the
+       result is as before the EVICT. For example, an EVICT in M+2 gives 11,
+       and one in M+3 leaves core k as it was.
+   * - The EVICT_DONE of that entry, accepted in N
+     - With N <= M+2 the result shows core k as I, and with N >= M+3 as 11.
+   * - A lookup that waited, on a FILL entry or behind an older waiter
+     - Its result follows the same rule at its last compare.
+   * - A core's own lookup and its own EVICT entry on the line
+     - It waits until its EVICT_DONE, as in the closed design, and is then
+       compared. Every FILL or EVICT_DONE of another core on the line wakes
+       it meanwhile, and its replay goes back to wait.
+   * - A lookup and a waiting slot of another core that sleeps on that core's
+       own EVICT entry
+     - The slot is not an older waiter. The lookup goes on unless a FILL
+       entry or another waiter holds it, and it may take its FILL entry
+       before the sleeping slot.
+   * - Core k's compare hits and core k has an EVICT entry on the line
+     - The hit is reported (way and state from the compare), not 11. With
+       the contracts kept this does not happen.
+   * - A snoop with state 11 at core k's port
+     - Core k's write-back buffer answers it and supplies the data until the
+       core's EVICT_DONE, within contract 8. A snoop that arrives after the
+       write-back has completed is answered from the current state (contract
+       10).
+   * - A READ whose result shows a core in state 11
+     - That core counts as a holder, so the coherence controller grants S,
+       not E (contract 13).
+
+
 Contracts
 =========
 
@@ -490,7 +553,8 @@ these rules.
    buffer has given its data to an invalidating snoop, the line is owned
    elsewhere. The buffer then answers later snoops without data, and its
    write-back must not reach memory. The core still sends EVICT_DONE when
-   the write-back completes.
+   the write-back completes. In the ECO design these snoops also come with
+   state 11, until the core's EVICT_DONE is accepted (see `Late change`_).
 9. A core sends its updates in the order in which its cache changes, with the
    way that the cache uses. A FILL grants S or EM, and a SNOOP_ACK reports I,
    S or EM. A snoop that finds the line in I, or that leaves its state as it
@@ -503,6 +567,10 @@ these rules.
     FILTER_ENABLE again.
 12. The AHB-Lite master keeps ``ahb_htrans`` IDLE while ``fabric_rst_n`` is
     low.
+13. In the ECO design the coherence controller counts a core in state 11 as
+    a holder of the line, like any core that is not I. A READ that finds one
+    is granted S, because that core's write-back buffer still owns the line
+    and its write-back may reach memory after the reader's own writes.
 
 A core that keeps rule 6 never waits for a credit at the top. If a request
 that is next in line for its slice finds no credit, it waits and sets the

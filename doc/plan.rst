@@ -355,6 +355,127 @@ only on the pipeline, and a core's FILL is never blocked behind its own
 waiting READ.
 
 
+Late change
+-----------
+
+After closure the slice master changes one rule of its pending table, as an
+ECO. Everything in this section holds for the ECO design only. The closed
+design, which the frozen RTL builds and whose database the ECO starts from,
+keeps the rules above unchanged.
+
+In the ECO design a lookup no longer waits on the EVICT entry of a core other
+than its own requester. Its compare reports that core as a hit with state 11
+(EVICTING) and the way stored in the entry, and the top snoops it like any
+other core that is not I. The lookups that can report state 11 are READ and
+READ_UNIQUE for every core but the requester, and SNOOP_SHARED and
+SNOOP_INVALIDATE for all eight cores. Three rules stay as they were:
+
+* A live hit in the same core wins. When that core's tag compare hits, the
+  result carries the compare's way and state, and the EVICT entry is not
+  reported (R5).
+* A core's own READ or READ_UNIQUE still waits on its own EVICT entry, in
+  stage A, and in stage B on its own dirty EVICT in the update register.
+* FILL entries make every lookup wait, as before.
+
+For example, core 1 evicts a dirty X from way 2, and its EVICT is accepted in
+cycle 10. Core 4's READ of X is accepted in cycle 12 and compared in 15. It
+does not wait. Its result shows core 1 as 11 in way 2, it takes its FILL entry,
+and the top sends core 1 a snoop with state 11. Core 1's write-back buffer
+answers it and supplies the data, and the coherence controller grants core 4
+the line in S, because its hit mask shows core 1. Core 1's own READ of X, sent
+after the EVICT, waits until core 1's EVICT_DONE.
+
+Evicting flag and way
+^^^^^^^^^^^^^^^^^^^^^
+
+Stage A finds, for each core, whether that core has an EVICT entry on the
+lookup's line and in which way, on the table and the update register as for
+the wait decision: an EVICT_DONE in the update register counts its entry as
+gone, and a dirty EVICT there counts its entry as present with the update's
+way. Stage B carries this evicting flag and way for all eight cores and
+corrects them by its own line match against the update register (R14). A
+dirty EVICT of the line by another core sets that core's flag and takes the
+update's way, and an EVICT_DONE of the line by a core clears its flag. Stage C
+reports the lowest hitting way of a core when there is one, else state 11 and
+the flag's way when the flag is set, else I and way 0.
+
+The flag thus follows the next-cycle rule exactly. A lookup accepted at
+``lk_`` in cycle M and compared in M+3 reports core k as 11 exactly when core
+k's dirty EVICT was accepted in a cycle up to M+2 and its EVICT_DONE in M+3 or
+later, and core k's compare misses. The table gives the result for core k for
+an EVICT accepted in M+d, with core k holding the line before it.
+
+=======  ===============================================  =======================
+d        where the lookup finds the EVICT                 result for core k
+=======  ===============================================  =======================
+0 or     the table, at stage A                            11, way of the entry
+less
++1       the update register, at stage A                  11, way of the update
++2       the update register, at stage B, which sets the  11, way of the update
+         flag
++3       nowhere, the compare comes first                 the copy as before the
+                                                          EVICT
+=======  ===============================================  =======================
+
+For an EVICT_DONE accepted in M+d the result is I for d up to +1, where stage
+A counts the entry as gone, and I again for d = +2, where stage B clears the
+flag. For d = +3 and later it is 11. The rows +2 are the two cases of R14 and
+are the only ones that need stage B's correction.
+
+The same holds for a lookup that waited. Its result follows its last compare,
+and a replay is compared in the cycle after its stage A.
+
+A core's own lookups
+^^^^^^^^^^^^^^^^^^^^
+
+A core's READ of a line on which it has an EVICT entry waits with its woken
+bit clear, and its own EVICT_DONE wakes it. Until then every FILL and
+EVICT_DONE of another core on the line also wakes it, as every retirement
+does, and its replay goes back to wait. It is never compared while its own
+EVICT entry is open, so the requester's own field never shows state 11.
+The contracts keep a core from sending a dirty EVICT of a line while its own
+lookup of the line is in flight, but stage B still sends such a lookup to
+wait.
+
+Older waiters
+^^^^^^^^^^^^^
+
+A slot that waits on its own core's EVICT entry is not an older waiter for
+other sources (R15). Without this rule, a lookup of X from another core would
+find core 1's READ of X, which waits for core 1's write-back, as an older
+waiter, and would be replayed every other cycle until that write-back ended,
+while a second such source would hold stage A in every cycle.
+
+The slice counts a waiting core slot as an older waiter only while its woken
+bit is set, or is being set by the FILL or EVICT_DONE in the update register.
+A slot whose woken bit is clear waits either on a FILL entry, which the new
+lookup finds itself and waits on, or on its own core's EVICT entry. The
+narrower rule therefore sends the same lookups to wait as the closed design's
+rule, apart from those behind a slot that sleeps on its own EVICT entry. The
+system head counts as an older waiter as before, since it never waits on an
+EVICT entry in the ECO design.
+
+What the ECO adds
+^^^^^^^^^^^^^^^^^
+
+The EVICT entry keeps its way in the slot's request-id field, which a slot
+uses only while it holds a lookup, so the table gains no storage for it.
+
+===========================  ====  =======================================
+added register               bits  content
+===========================  ====  =======================================
+``stage_b_evicting``         8     evicting flag of each core, from stage A
+``stage_b_evict_way``        16    way of each core's EVICT entry
+``stage_c_evicting``         8     flag after stage B's correction
+``stage_c_evict_way``        16    way after stage B's correction
+===========================  ====  =======================================
+
+The snoop to a core with state 11 is answered by that core's write-back buffer
+(*Danburite-SF interface*, section Contracts). A snoop that reaches the core
+after its write-back has completed is answered from the core's current
+state, as contract 10 allows.
+
+
 Slice pipeline
 ==============
 
@@ -1156,19 +1277,6 @@ read and leaves X in the compare, and a dirty EVICT accepted in C-2 is seen by
 neither stage A nor stage B.
 
 
-Late change
-===========
-
-After closure an ECO on the slice master changes one ordering rule. A lookup
-from any source other than the evicting core no longer waits on an EVICT
-entry. If that core's tag compare misses, the lookup reports it as a hit with
-state 11 and the way from the entry (the table already stores it). A live hit
-in the same core wins, and a core's own lookups still wait on its own EVICT
-entry. The top already snoops state 11, and the port widths do not change. The
-ECO keeps the outline, pins and macro placement and the latency bounds, and
-adds or removes fewer than 2% of the slice's instances.
-
-
 Open items
 ==========
 
@@ -1213,6 +1321,8 @@ specification, departs from a rule, or has a known weakness.
 * The restructured top (credits and buffers at the crossbars, one ring per
   slice, the two-entry dispatch) changes the architecture, and it has not had
   a review like the plan's two.
-* The late change (R5) is not built, and its runs are planned with the ECO.
+* The late change is built as an RTL patch for the ECO design (see `Late
+  change`_). Its database ECO, sign-off configuration and layout figures are
+  not made yet.
 * The power, IR and stage B figures rest on the typical-only macro model and
   are estimates.
