@@ -7,7 +7,9 @@ THREADS := 4
 TIME_LIMIT := 300
 CFLAGS_MODEL := -std=c11 -O2 -mcx16
 
-MODELS := messages pipeline
+# The closed design's models, then those of the late change, made from the same files with LATE_CHANGE
+# set (and a second slot for core 0 in the pipeline)
+MODELS := messages pipeline messages_late pipeline_late
 
 .PHONY: model model-flaws clean
 .SECONDARY:
@@ -34,6 +36,15 @@ $(BUILD)/%.c: murphi/%.m
 	mkdir -p $(BUILD)
 	$(RUMUR) --quiet --threads $(THREADS) --output $@ $<
 
+$(BUILD)/%_late.m: murphi/%.m
+	mkdir -p $(BUILD)
+	sed -e "s/^  LATE_CHANGE : false;/  LATE_CHANGE : true;/" -e "s/^  FIRST_CORE_SLOTS : 1;/  FIRST_CORE_SLOTS : 2;/" $< > $@
+	grep -q "^  LATE_CHANGE : true;" $@ || { echo "$@: LATE_CHANGE not set"; rm -f $@; exit 1; }
+
+$(BUILD)/%_late.c: $(BUILD)/%_late.m
+	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
+	$(RUMUR) --quiet --threads $(THREADS) --output $@ $<
+
 $(BUILD)/%.verifier: $(BUILD)/%.c
 	$(CC) $(CFLAGS_MODEL) -o $@ $< -lpthread
 
@@ -44,9 +55,12 @@ FLAW_CASES := \
   messages,WRITE_BACK_ANSWERS_SNOOPS,valid_copies_hold_the_latest_data \
   messages,WRITE_BACK_YIELDS_TO_INVALIDATE,valid_copies_hold_the_latest_data \
   pipeline,FIX_CREDIT_AFTER_COMPARE,system_snoops_fit_their_slots \
-  pipeline,FIX_REPLAY_BY_AGE,sent_back_to_wait_too_often
+  pipeline,FIX_REPLAY_BY_AGE,sent_back_to_wait_too_often \
+  messages_late,EVICTING_COUNTS_AS_HOLDER,valid_copies_hold_the_latest_data \
+  pipeline_late,FIX_EVICTING_IN_STAGE_B,compare_gave_a_state_other_than \
+  pipeline_late,FIX_OWN_EVICT_NOT_OLDER,lookup_held_behind_a_waiter
 
-model-flaws:
+model-flaws: $(BUILD)/messages_late.m $(BUILD)/pipeline_late.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
 	@mkdir -p $(BUILD)
 	@fail=0; \
@@ -56,7 +70,8 @@ model-flaws:
 	  constant=$${rest%%,*}; \
 	  expected=$$(echo $${rest#*,} | tr _ ' '); \
 	  name=$$model-without-$$constant; \
-	  sed "s/^  $$constant : true;/  $$constant : false;/" murphi/$$model.m > $(BUILD)/$$name.m; \
+	  source=murphi/$$model.m; [ -e $$source ] || source=$(BUILD)/$$model.m; \
+	  sed "s/^  $$constant : true;/  $$constant : false;/" $$source > $(BUILD)/$$name.m; \
 	  if ! grep -q "^  $$constant : false;" $(BUILD)/$$name.m; then \
 	    echo "$$name: FAIL, constant $$constant not found"; fail=1; continue; \
 	  fi; \

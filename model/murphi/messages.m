@@ -9,6 +9,14 @@ const
   -- snoop has taken the line, and its write-back still reach memory.
   WRITE_BACK_YIELDS_TO_INVALIDATE : true;
 
+  -- Late change: a lookup from another source does not wait on a core's
+  -- EVICT entry, and reports that core as EVICTING (state 11).
+  LATE_CHANGE : false;
+
+  -- Set false to let the controller grant E to a READ that found only an
+  -- EVICTING core, whose write-back is still on its way.
+  EVICTING_COUNTS_AS_HOLDER : true;
+
   REQUEST_DEPTH : 3;
   SNOOP_DEPTH : 3;
   SYSTEM_SNOOPS : 2;
@@ -20,7 +28,7 @@ type
   Sequence : 0..3;
 
   CacheState : enum { CACHE_I, CACHE_S, CACHE_E, CACHE_M };
-  CopyState : enum { COPY_I, COPY_S, COPY_EM };
+  CopyState : enum { COPY_I, COPY_S, COPY_EM, COPY_EVICTING };
   LookupOp : enum { OP_READ, OP_READ_UNIQUE, OP_SNOOP_SHARED, OP_SNOOP_INVALIDATE };
   RequestOp : enum { REQ_READ, REQ_READ_UNIQUE, REQ_FILL, REQ_EVICT, REQ_EVICT_DONE, REQ_SNOOP_ACK };
 
@@ -177,9 +185,18 @@ begin
   endfor;
 end;
 
+-- The state that a compare reports for core c
+function reported(c : Core) : CopyState;
+begin
+  if LATE_CHANGE & copy[c] = COPY_I & evict_entry[c] then
+    return COPY_EVICTING;
+  endif;
+  return copy[c];
+end;
+
 function must_snoop(c : Core; op : LookupOp) : boolean;
 begin
-  return copy[c] != COPY_I & (op = OP_READ_UNIQUE | op = OP_SNOOP_INVALIDATE | copy[c] != COPY_S);
+  return reported(c) != COPY_I & (op = OP_READ_UNIQUE | op = OP_SNOOP_INVALIDATE | reported(c) != COPY_S);
 end;
 
 procedure deliver(c : Core; snoop : Snoop);
@@ -215,7 +232,7 @@ begin
   snoop.requester := requester;
   for c : Core do
     if c != requester then
-      if copy[c] != COPY_I then
+      if copy[c] != COPY_I | (reported(c) = COPY_EVICTING & EVICTING_COUNTS_AS_HOLDER) then
         core_transaction[requester].others_hold := true;
       endif;
       if must_snoop(c, op) then
@@ -260,9 +277,30 @@ begin
   return exists c : Core do fill_entry[c] | evict_entry[c] endexists;
 end;
 
+-- What holds a lookup of core c; with the late change only FILL entries and
+-- its own EVICT entry
+function blocked_for_core(c : Core) : boolean;
+begin
+  if LATE_CHANGE then
+    return evict_entry[c] | exists d : Core do fill_entry[d] endexists;
+  endif;
+  return line_blocked();
+end;
+
+function blocked_for_system() : boolean;
+begin
+  if LATE_CHANGE then
+    return exists d : Core do fill_entry[d] endexists;
+  endif;
+  return line_blocked();
+end;
+
+-- With the late change a core that waits on its own EVICT entry holds no
+-- other source (R15).
 function anyone_waiting() : boolean;
 begin
-  return system_queue_count > 0 | exists c : Core do core_waiting[c] endexists;
+  return system_queue_count > 0
+    | exists c : Core do core_waiting[c] & !(LATE_CHANGE & evict_entry[c]) endexists;
 end;
 
 -- Start state
@@ -481,7 +519,7 @@ ruleset invalidate : boolean do
       op := OP_SNOOP_SHARED;
     endif;
     system_outstanding := system_outstanding + 1;
-    if anyone_waiting() | line_blocked() then
+    if anyone_waiting() | blocked_for_system() then
       system_queue[system_queue_count].op := op;
       system_queue[system_queue_count].sequence := next_sequence;
       system_queue_count := system_queue_count + 1;
@@ -510,7 +548,7 @@ ruleset c : Core do
     if fill_entry[c] | core_waiting[c] then
       error "second lookup from one core on one line";
     endif;
-    if line_blocked() | anyone_waiting() then
+    if blocked_for_core(c) | anyone_waiting() then
       core_waiting[c] := true;
       core_waiting_op[c] := op;
     else
@@ -519,7 +557,7 @@ ruleset c : Core do
   end;
 
   rule "filter replays a core lookup"
-    core_waiting[c] & !line_blocked()
+    core_waiting[c] & !blocked_for_core(c)
   ==>
   begin
     core_waiting[c] := false;
@@ -578,7 +616,7 @@ ruleset c : Core do
 endruleset;
 
 rule "filter replays the system head"
-  system_queue_count > 0 & !line_blocked()
+  system_queue_count > 0 & !blocked_for_system()
 ==>
 begin
   compare_system(system_queue[0].op, system_queue[0].sequence);

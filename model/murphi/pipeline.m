@@ -6,6 +6,17 @@ const
   FIX_CREDIT_AFTER_COMPARE : true;
   FIX_REPLAY_BY_AGE : true;
 
+  -- Late change: a lookup from another source reports a core with an EVICT
+  -- entry on its line as EVICTING (state 11) instead of waiting. The late
+  -- model gives core 0 a second slot, so that its own lookup can wait on its
+  -- own EVICT entry.
+  LATE_CHANGE : false;
+  FIRST_CORE_SLOTS : 1;
+
+  -- Second-review fixes of the late change (R14, R15)
+  FIX_EVICTING_IN_STAGE_B : true;
+  FIX_OWN_EVICT_NOT_OLDER : true;
+
   CORES : 2;
   LINES : 2;
   PENDING_PER_CORE : 1;
@@ -17,17 +28,17 @@ const
 type
   Core : 0..CORES-1;
   Line : 0..LINES-1;
-  Slot : 0..PENDING_PER_CORE-1;
+  Slot : 0..FIRST_CORE_SLOTS-1;
   QueueIndex : 0..SYSTEM_SLOTS-1;
   QueueCount : 0..SYSTEM_SLOTS;
-  Age : 0..CORES*PENDING_PER_CORE;
+  Age : 0..CORES*FIRST_CORE_SLOTS;
   Offset : 0..SYSTEM_SLOTS+3;
   Credits : 0..SYSTEM_CREDITS;
   Waits : 0..MAX_WAITS;
   Source : 0..CORES;
   LookupKind : 0..CORES+1;
 
-  TagState : enum { TAG_I, TAG_EM };
+  TagState : enum { TAG_I, TAG_EM, TAG_EVICTING };
   SlotKind : enum { SLOT_FREE, SLOT_WAIT, SLOT_REPLAY, SLOT_FILL_COMPARE, SLOT_FILL, SLOT_EVICT };
   UpdateOp : enum { UP_FILL, UP_EVICT, UP_EVICT_DONE };
 
@@ -60,6 +71,7 @@ type
     slot : Slot;
     offset : Offset;
     waits : Waits;
+    evicting : array [Core] of boolean;
   end;
 
   CoreSlot : record
@@ -146,6 +158,32 @@ begin
   return hit(macro[c], line);
 end;
 
+-- The EVICT entry of core c on the line, after every update accepted so far
+function evict_reference(c : Core; line : Line) : boolean;
+begin
+  if update.valid & update.core = c & update.line = line then
+    if update.op = UP_EVICT & update.dirty then
+      return true;
+    elsif update.op = UP_EVICT_DONE then
+      return false;
+    endif;
+  endif;
+  return exists s : Slot do slots[c][s].kind = SLOT_EVICT & slots[c][s].line = line endexists;
+end;
+
+-- What a compare must give for core c: the copy, else EVICTING for an EVICT
+-- entry of a core other than the requester, else I
+function expected_state(c : Core; line : Line; requester : Source) : TagState;
+begin
+  if reference(c, line) != TAG_I then
+    return reference(c, line);
+  endif;
+  if c != requester & evict_reference(c, line) then
+    return TAG_EVICTING;
+  endif;
+  return TAG_I;
+end;
+
 function holds_any(c : Core) : boolean;
 begin
   return exists line : Line do reference(c, line) != TAG_I endexists;
@@ -162,6 +200,12 @@ begin
   return kind = SLOT_WAIT | kind = SLOT_REPLAY;
 end;
 
+-- Only core 0 has more than PENDING_PER_CORE slots.
+function usable(c : Core; s : Slot) : boolean;
+begin
+  return c = 0 | s < PENDING_PER_CORE;
+end;
+
 function retired_by_update(c : Core; s : Slot) : boolean;
 begin
   return update.valid & update.core = c
@@ -170,16 +214,68 @@ begin
     & update.line = slots[c][s].line;
 end;
 
+-- The requester of a lookup, CORES for a system snoop
+function requester_of(l : Lookup) : Source;
+begin
+  if l.system then
+    return CORES;
+  endif;
+  return l.core;
+end;
+
+-- With the late change only FILL entries and the requester's own EVICT
+-- entries make a lookup wait.
+function blocks(kind : SlotKind; owner : Core; requester : Source) : boolean;
+begin
+  if LATE_CHANGE & kind = SLOT_EVICT then
+    return owner = requester;
+  endif;
+  return is_entry(kind);
+end;
+
 -- In stage A an entry that the update register retires counts as gone, and
 -- one that it creates counts as present.
-function entry_present(line : Line) : boolean;
+function entry_present(line : Line; requester : Source) : boolean;
 begin
-  if update.valid & update.op = UP_EVICT & update.dirty & update.line = line then
+  if update.valid & update.op = UP_EVICT & update.dirty & update.line = line
+     & (!LATE_CHANGE | update.core = requester) then
     return true;
   endif;
   return exists c : Core do exists s : Slot do
-    is_entry(slots[c][s].kind) & slots[c][s].line = line & !retired_by_update(c, s)
+    blocks(slots[c][s].kind, c, requester) & slots[c][s].line = line & !retired_by_update(c, s)
   endexists endexists;
+end;
+
+-- Core c has an EVICT entry on the line, as stage A sees the table
+function evicting_at_a(c : Core; line : Line) : boolean;
+begin
+  if update.valid & update.op = UP_EVICT & update.dirty & update.line = line & update.core = c then
+    return true;
+  endif;
+  return exists s : Slot do
+    slots[c][s].kind = SLOT_EVICT & slots[c][s].line = line & !retired_by_update(c, s)
+  endexists;
+end;
+
+-- A waiting slot that is neither woken nor being woken, while its core has an
+-- EVICT entry on its line
+function sleeps_on_own_evict(c : Core; s : Slot) : boolean;
+begin
+  return slots[c][s].kind = SLOT_WAIT & !slots[c][s].woken
+    & !(update.valid & (update.op = UP_FILL | update.op = UP_EVICT_DONE) & update.line = slots[c][s].line)
+    & evicting_at_a(c, slots[c][s].line);
+end;
+
+-- With the late change a waiting slot is an older waiter only while it is
+-- woken or being woken. One that sleeps waits on a FILL entry, which the new
+-- lookup finds itself, or on its own core's EVICT entry, which must not hold
+-- other sources (R15).
+function counts_as_older(c : Core; s : Slot) : boolean;
+begin
+  if !LATE_CHANGE | !FIX_OWN_EVICT_NOT_OLDER | slots[c][s].kind = SLOT_REPLAY | slots[c][s].woken then
+    return true;
+  endif;
+  return update.valid & (update.op = UP_FILL | update.op = UP_EVICT_DONE) & update.line = slots[c][s].line;
 end;
 
 function lookup_outstanding(c : Core) : boolean;
@@ -192,13 +288,13 @@ begin
 end;
 
 -- Slots a new request of core c can count on, as the top keeps its credits
-function free_slots(c : Core) : -3..PENDING_PER_CORE;
+function free_slots(c : Core) : -3..FIRST_CORE_SLOTS;
 var
-  count : -3..PENDING_PER_CORE;
+  count : -3..FIRST_CORE_SLOTS;
 begin
   count := 0;
   for s : Slot do
-    if slots[c][s].kind = SLOT_FREE | retired_by_update(c, s) then
+    if usable(c, s) & (slots[c][s].kind = SLOT_FREE | retired_by_update(c, s)) then
       count := count + 1;
     endif;
   endfor;
@@ -472,6 +568,7 @@ var
   old_results : 0..RESULT_DEPTH;
   present : boolean;
   older : boolean;
+  older_awake : boolean;
   a_waits : boolean;
   b_waits : boolean;
   evict_takes : boolean;
@@ -503,21 +600,25 @@ begin
   -- Stage A match, on the table as registered
   present := false;
   older := false;
+  older_awake := false;
   if old_a.valid then
-    present := entry_present(old_a.line);
+    present := entry_present(old_a.line, requester_of(old_a));
     if FIX_REPLAY_BY_AGE & !(old_a.system & old_a.replay & !FIX_CREDIT_AFTER_COMPARE) then
       for c : Core do
         for s : Slot do
-          if is_waiting(slots[c][s].kind) & slots[c][s].line = old_a.line then
+          if is_waiting(slots[c][s].kind) & slots[c][s].line = old_a.line & counts_as_older(c, s) then
             if !old_a.replay then
               older := true;
+              older_awake := older_awake | !sleeps_on_own_evict(c, s);
             elsif old_a.system then
               if slots[c][s].age < head_age then
                 older := true;
+                older_awake := older_awake | !sleeps_on_own_evict(c, s);
               endif;
             elsif !(c = old_a.core & s = old_a.slot) then
               if slots[c][s].age < slots[old_a.core][old_a.slot].age then
                 older := true;
+                older_awake := older_awake | !sleeps_on_own_evict(c, s);
               endif;
             endif;
           endif;
@@ -528,15 +629,21 @@ begin
           if i < queue_count then
             if queue[i].line = old_a.line then
               older := true;
+              older_awake := true;
             endif;
           endif;
         endfor;
       elsif !old_a.system & queue_count > 0 then
         if queue[0].line = old_a.line & head_age < slots[old_a.core][old_a.slot].age then
           older := true;
+          older_awake := true;
         endif;
       endif;
     endif;
+  endif;
+
+  if LATE_CHANGE & older & !present & !older_awake then
+    error "lookup held behind a waiter that sleeps on its own EVICT entry";
   endif;
 
   -- Retirement wakes every slot that waits on the line
@@ -560,7 +667,8 @@ begin
   -- Stage B
   b_waits := false;
   if old_b.valid then
-    b_waits := old_update.valid & old_update.op = UP_EVICT & old_update.dirty & old_update.line = old_b.line;
+    b_waits := old_update.valid & old_update.op = UP_EVICT & old_update.dirty & old_update.line = old_b.line
+               & (!LATE_CHANGE | old_update.core = requester_of(old_b));
   endif;
   if b_waits then
     if old_b.system then
@@ -592,11 +700,27 @@ begin
       if writes_tag(old_update) & old_update.core = c then
         merged[c] := written(old_update);
       endif;
-      if hit(merged[c], old_b.line) != reference(c, old_b.line) then
+      if LATE_CHANGE then
+        -- Stage B corrects the flag from stage A by the update register
+        if FIX_EVICTING_IN_STAGE_B & old_update.valid & old_update.core = c & old_update.line = old_b.line then
+          if old_update.op = UP_EVICT & old_update.dirty then
+            old_b.evicting[c] := true;
+          elsif old_update.op = UP_EVICT_DONE then
+            old_b.evicting[c] := false;
+          endif;
+        endif;
+        if hit(merged[c], old_b.line) = TAG_I & old_b.evicting[c] then
+          merged[c].state := TAG_EVICTING;
+          merged[c].line := old_b.line;
+        endif;
+        if hit(merged[c], old_b.line) != expected_state(c, old_b.line, requester_of(old_b)) then
+          error "compare gave a state other than the copy and the EVICT entries give";
+        endif;
+      elsif hit(merged[c], old_b.line) != reference(c, old_b.line) then
         error "compare missed an update accepted in an earlier cycle";
       endif;
       for s : Slot do
-        if is_entry(old_slots[c][s].kind) & old_slots[c][s].line = old_b.line
+        if blocks(old_slots[c][s].kind, c, requester_of(old_b)) & old_slots[c][s].line = old_b.line
            & !(!old_b.system & c = old_b.core & s = old_b.slot) then
           error "lookup compared while its line has a pending entry";
         endif;
@@ -655,7 +779,7 @@ begin
       skipped := false;
       found := false;
       for s : Slot do
-        if !found & old_slots[old_a.core][s].kind = SLOT_FREE then
+        if !found & usable(old_a.core, s) & old_slots[old_a.core][s].kind = SLOT_FREE then
           if evict_takes & !skipped then
             skipped := true;
           else
@@ -677,7 +801,10 @@ begin
       if present | older then
         waiter.kind := SLOT_WAIT;
         waiter.woken := older & !present;
-        if present then
+        -- Every retirement on the line wakes a lookup that waits on its own
+        -- EVICT entry, and that wait ends with its own EVICT_DONE, so it is
+        -- not counted.
+        if present & !(LATE_CHANGE & evicting_at_a(old_a.core, old_a.line)) then
           count_wait(waiter.waits);
         endif;
         a_waits := true;
@@ -694,6 +821,11 @@ begin
   stage_b.valid := false;
   if old_a.valid & !a_waits then
     stage_b := old_a;
+    if LATE_CHANGE then
+      for c : Core do
+        stage_b.evicting[c] := evicting_at_a(c, old_a.line);
+      endfor;
+    endif;
     for c : Core do
       stage_b_read[c].unknown := writes_tag(old_update) & old_update.core = c;
       if !stage_b_read[c].unknown then
@@ -739,7 +871,7 @@ begin
   if old_update.valid & old_update.op = UP_EVICT & old_update.dirty then
     found := false;
     for s : Slot do
-      if !found & old_slots[old_update.core][s].kind = SLOT_FREE then
+      if !found & usable(old_update.core, s) & old_slots[old_update.core][s].kind = SLOT_FREE then
         found := true;
         slots[old_update.core][s].kind := SLOT_EVICT;
         slots[old_update.core][s].line := old_update.line;
