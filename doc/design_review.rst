@@ -5,7 +5,8 @@ Design review
 This table keeps every fault found in the Danburite-SF plan, with the failing
 case, its severity, the fix and its state, and the tests or runs that cover
 it. R1 to R13 come from the first review of the plan and S1 to S6 from the
-second, both made before design work. P1 to P9 are faults that the project's
+second, both made before design work. R14 and R15 come from a later review of
+the late change. P1 to P9 are faults that the project's
 own runs, benches and models found since. A test named in the last column is
 one that exists and drives the case. A figure names the run or commit that
 made it.
@@ -78,10 +79,11 @@ and the Murphi models model:messages and model:pipeline with the switches of
      - serious
      - Rule fixed in the specification. State 11 is reported only where that
        core's tag compare misses, so a live hit wins, and a core's own
-       lookups still wait on its own EVICT entry. Not built, since the late
-       change comes after closure.
-     - None yet. Slice and top runs on the ECO design are planned with the
-       ECO.
+       lookups still wait on its own EVICT entry. Built in the ECO design's
+       RTL patch only, since the late change comes after closure.
+     - slice:late_change on the ECO design (a live hit of the evicting core
+       in another way and in the entry's own way), which fails with the
+       priority reversed
    * - R6
      - Credits that the slice returned took 5 to 8 cycles to reach the top,
        so a core that kept the contract still waited and set the sticky
@@ -168,6 +170,34 @@ and the Murphi models model:messages and model:pipeline with the switches of
        294.624 x 307.26 um with 29.43 um strips and 10.8 um channels.
      - The floorplan check, which holds the channel widths of the placed
        top
+   * - R14
+     - Late change: core 1's dirty EVICT of X is accepted while core 2's
+       READ_UNIQUE of X is in stage A, which finds no entry. Stage B merges I
+       into core 1's way and the lookup no longer waits, so core 1 is
+       reported as I while its dirty data is on its way. An EVICT_DONE
+       accepted in that cycle is seen by stage A as an entry, and core 1 is
+       reported as 11 against the next-cycle rule.
+     - serious
+     - Fixed in the ECO design. Stage A carries an evicting flag and way per
+       core, and stage B corrects them by its line match against the update
+       register: another core's dirty EVICT sets them, that core's
+       EVICT_DONE clears them.
+     - slice:late_change on the ECO design (EVICT and EVICT_DONE at offsets
+       -3 to +3 against a core lookup and a system snoop, and against a
+       replay), model:pipeline_late and its ``FIX_EVICTING_IN_STAGE_B``
+       counterexample
+   * - R15
+     - Late change: core 1 evicts dirty X and reads it again, so its READ
+       waits on its own EVICT entry for a whole write-back. Core 2's READ of
+       X finds it as an older waiter and is replayed every other cycle, and a
+       second such source fills stage A in every cycle.
+     - serious
+     - Fixed in the ECO design. A waiting slot counts as an older waiter only
+       while it is woken or being woken, so one that sleeps on its own EVICT
+       entry holds no other source.
+     - slice:late_change on the ECO design (core 1 re-reads its evicted line
+       beside cores 2 and 3 and a system snoop), model:pipeline_late and its
+       ``FIX_OWN_EVICT_NOT_OLDER`` counterexample
    * - S1
      - Stage B sends a system snoop to wait on a dirty EVICT of its line, but
        it had returned its credit in stage A, and the system snoop behind it,

@@ -1074,7 +1074,25 @@ model:pipeline, ``FIX_CREDIT_AFTER_COMPARE`` off (S1)   14,640      1 s     coun
                                                                             overrun
 model:pipeline, ``FIX_REPLAY_BY_AGE`` off (S5)          207,591     15 s    counterexample, waiter
                                                                             sent back too often
+model:messages_late                                     3,086,332   163 s   pass
+model:pipeline_late                                     729,693     207 s   pass
+model:messages_late, ``EVICTING_COUNTS_AS_HOLDER``      986,763     21 s    counterexample, stale data
+off
+model:pipeline_late, ``FIX_EVICTING_IN_STAGE_B`` off    2,410       < 1 s   counterexample, wrong
+(R14)                                                                       state at the compare
+model:pipeline_late, ``FIX_OWN_EVICT_NOT_OLDER`` off    46,121      4 s     counterexample, lookup
+(R15)                                                                       held behind a sleeping
+                                                                            own-EVICT waiter
 ======================================================  ==========  ======  ==========================
+
+The late models are the same files with the late change switched on, and the
+pipeline's gives core 0 a second slot so that its own lookup can wait on its
+own EVICT entry. The closed design's models give the same states as before
+the switch was added. The late models were run on two threads (the closed
+design's figures above on four), under load, so their times are rough. The
+message model found that the coherence controller must count a core in state
+11 as a holder and grant S to a READ that finds one, which *Danburite-SF
+interface* states as a contract.
 
 The models found that the write-back buffer contract needed a second half,
 that the coherence controller must order a system snoop against a core lookup
@@ -1130,6 +1148,13 @@ slice:reset                reset in mid-traffic with every slot and the system
                            and a lookup and an update in the first cycle of ready
 slice:random               constrained random traffic, ``+seed=1`` and
                            ``+seed=2``
+slice:late_change          ECO design only: the EVICT and the EVICT_DONE at
+                           offsets -3 to +3 against a core lookup and a system
+                           snoop, a replay compared with another core's EVICT
+                           or EVICT_DONE in the update register, a core
+                           re-reading its evicted line beside other sources
+                           (R15), a core's own EVICT in its lookup's stage B,
+                           and a live hit beside an EVICT entry (R5)
 top:workload               all cores and the system port every cycle. Prints
                            ``FIGURE total_lookups_per_kcycle`` and
                            ``FIGURE snoop_latency_cycles``, and gives the

@@ -1,0 +1,59 @@
+Late change
+===========
+
+The late change of *Danburite-SF snoop filter* (section Late change) goes
+into the slice as an ECO on the signed-off database, while the frozen RTL
+and scripts stay as they are, so that ``make`` still rebuilds the closed
+design. This folder holds what the ECO design changes in the sources, as a
+patch against the frozen tree, and the make targets that apply it to a copy.
+
+=========================  ====================================================
+file                       content
+=========================  ====================================================
+``late_change.patch``      RTL, benches, generated cases, case generators and
+                           reference models of the ECO design, made with
+                           ``git diff --full-index`` against the frozen tree
+``eco.mk``                 the make targets below, included by the Makefile
+``filter_slice_eco.json``  the slice's design description for the ECO design,
+                           which adds the bench run ``+test=late_change``
+``filter_slice_eco.toml``  a draft of the ECO design's sign-off configuration,
+                           with the frozen limits, a ``[frozen]`` table and the
+                           2% goal on added and removed cells
+=========================  ====================================================
+
+``make eco-source`` copies ``rtl/``, ``tb/``, ``tests/``, ``model/`` and the
+files that the sign-off configurations name into ``build/eco/src``, makes the
+copy a repository of its own and applies the patch there with
+``git apply --3way``. Once the frozen RTL has moved on, the three-way merge
+finds the patch's original blobs in this repository's objects.
+``make eco-cases`` regenerates the ECO design's cases in the copy and fails
+if they differ from those in the patch. ``make eco-function`` runs the
+sign-off command's design, bench, coverage and mutant checks of the slice,
+and the design and bench checks of the top, on the copy, with their reports
+in ``build/signoff/slice_eco_fn`` and ``build/signoff/top_eco_fn``.
+
+The patch changes these sources:
+
+=====================================  ==============================================
+file                                   change
+=====================================  ==============================================
+``rtl/sf_pkg.sv``                      state 11 is named ``STATE_EVICTING``
+``rtl/slice/slice_pending_table.sv``   waits on FILL and own EVICT entries only,
+                                       evicting flag and way per core from stage A,
+                                       the stage B correction, the older-waiter rule
+                                       of R15, the way of an EVICT entry kept in the
+                                       slot's id field
+``rtl/slice/slice_result_assembly.sv`` state 11 and the entry's way for an evicting
+                                       core whose compare misses
+``rtl/slice/filter_slice.sv``          wiring of the evicting flags and ways
+``tb/slice_tb.sv``,                    the bench's own checker follows the ECO
+``tb/slice_case_player.svh``           design's rule, and the run late_change
+``tb/top_tb.sv``                       the top bench accepts state 11 for a core
+                                       with a dirty EVICT of the line
+``model/reference/*.py``               ``late_change`` switch of the slice and top
+                                       reference models
+``tests/gen_slice_cases.py``,          ``--late-change``, which the ECO design's
+``tests/cases/top/make_filter_cases``  cases are generated with, and the new cases
+``tests/cases/``                       every slice case and the top's filter case,
+                                       generated again
+=====================================  ==============================================

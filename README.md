@@ -25,8 +25,9 @@ pending list under a reason that starts with `tool:`, and the project's own chec
 `make drc-nested-macros` stands in for it: it places every marker on those pins. Run top-s6, the whole
 command again with that row, ended SIGNOFF OPEN (all that failed is on the pending list). Only SIGNOFF
 PASS counts, so **the top is not signed off, and neither is the design as a whole**. The RTL is frozen from commit
-446afce, and the late change has not been started. Every known miss stands in
-[signoff/pending](signoff/pending).
+446afce. The late change is specified and model-checked, and its RTL, bench and case changes stand as a
+patch in `eco/` for the ECO design, whose function checks run on a patched copy; its database ECO and
+sign-off are not made yet. Every known miss stands in [signoff/pending](signoff/pending).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -75,7 +76,8 @@ What is open:
 - The top's supply grid was designed to the drop analysis, which draws each macro's current at the
   middle of its supply pins. The slices' own nodes set the top's worst drop (1.58%), and a grid for a
   real current map of the slice was not studied.
-- The late change, as an ECO on the slice.
+- The late change's database ECO on the slice, and the ECO design's sign-off. The RTL patch and its
+  function checks are in `eco/` (see eco/README.rst).
 
 ## Using the repository
 
@@ -98,7 +100,9 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make model` | both Murphi models, about two minutes |
+| `make model` | the Murphi models of the closed design and of the late change, about ten minutes on two threads |
+| `make eco-source` | applies the late change's patch to a copy of the sources in `build/eco/src` |
+| `make eco-function` | the ECO design's slice checks (design, bench, coverage, mutants) and top checks (design, bench) on that copy |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks below and the hand-off views (about four hours on eight to ten cores, from the run times of runs slice-s4, top-r16 and top-s5) |
 | `make slice-place slice-cts slice-grt slice-route slice-final slice-routed-def` | the slice from RTL to GDS |
 | `make top-slice-views top-place top-place-repair top-placed-def top-check-floorplan top-cts top-grt top-route top-route-eco top-route-margin-eco top-route-slew-eco top-final top-routed-def top-unique-vias` | the top from RTL to GDS; tools/README.rst lists every stage |
