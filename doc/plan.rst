@@ -475,6 +475,36 @@ The snoop to a core with state 11 is answered by that core's write-back buffer
 after its write-back has completed is answered from the core's current
 state, as contract 10 allows.
 
+In the ECO design stage B never sends a system snoop to wait, so the system
+queue's append from stage B and the stage B term of the system order rule
+are constant. They are left in the RTL to keep the change small, and
+synthesis removes them.
+
+Checks of the ECO design
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO design's RTL, benches, cases and reference models are a patch on
+the frozen sources, and ``make eco-function`` applies it to a copy and runs
+the sign-off command's function checks there. The slice bench's own checker
+and the reference model's cases both follow the rules of this section, and
+the run slice:late_change drives the cases that they name.
+
+With the patch of commit 94eb33d all nine slice runs pass, coverage reaches
+98.2% of the lines and 98.6% of the branches, and the mutant draws catch 28
+of 30 and 19 of 20, as in the closed design (run eco-f4). The latency stays
+at 5 cycles and the workload at 1,000 lookups and 1,000 updates per 1,000
+cycles. All nine top runs pass with the frozen top configuration, with
+3,967 lookups per 1,000 cycles and 9 cycles from request to snoop, the
+closed design's figures (run eco-f2). The top's filter run sends state 11 to
+a core's port from a system snoop, a READ and a READ_UNIQUE, and fails on the
+frozen RTL. *Function checks of the ECO design* (runs eco-f1 to eco-f4)
+gives the survivors and the broken copies that each check was seen to fail
+on. No gate-level, equivalence, timing or layout check has run on the ECO
+design, since its database does not exist yet.
+
+The uncovered lines are the system queue's append from stage B, constant in
+the ECO design (see above).
+
 
 Slice pipeline
 ==============

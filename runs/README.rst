@@ -564,3 +564,25 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - same 1305 markers, on the pending list: SIGNOFF OPEN
      - n/a
      - `top sign-off <top_signoff.rst>`_
+   * - eco-f2
+     - top
+     - c8737be
+     - function checks of the ECO design on a patched copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_
+   * - eco-f4
+     - slice
+     - 94eb33d
+     - function checks of the ECO design on a patched copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_
