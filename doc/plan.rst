@@ -470,6 +470,17 @@ added register               bits  content
 ``stage_c_evict_way``        16    way after stage B's correction
 ===========================  ====  =======================================
 
+Synthesis of the patched RTL with the frozen synthesis script gives 24,247
+cells, 4,324 registers and 6,967.8 um2 of cell area, against 23,942 cells,
+4,276 registers and 6,965.4 um2 for the frozen RTL in the same run
+(*Cell counts at first synthesis*, section The ECO design). The 48 added
+registers are the four above, and no register is removed. The net growth of
+305 cells is an estimate of what the ECO adds, and the database ECO will
+count added and removed cells separately against the specification's 2%
+(537 of the routed slice's 26,900 instances). Synthesis's layout estimate
+meets the period with 1 ps to spare, against 2 ps for the frozen RTL, and its
+latest path is now the result port's ``rs_ready``.
+
 The snoop to a core with state 11 is answered by that core's write-back buffer
 (*Danburite-SF interface*, section Contracts). A snoop that reaches the core
 after its write-back has completed is answered from the core's current

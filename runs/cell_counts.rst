@@ -32,3 +32,23 @@ slice (commit d200b31). The top has not been counted again on the frozen RTL of 
 changed the crossbar's arbitration. The sign-off bound is 1.5 times the locked planned size of 28,000,
 or 42,000, so the top lies 1.3% under it. Note that the locked planned sizes (48,000 for the slice,
 28,000 for the top) are twice the specification's estimates.
+
+
+The ECO design
+--------------
+
+The late change's patch (commit 94eb33d) was synthesized with the slice's
+synthesis script and constraints, beside the frozen RTL of the same commit,
+on two cores:
+
+==========  ========  =========  ==========  ======================================
+RTL         cells     registers  area (um2)  layout estimate of synthesis
+==========  ========  =========  ==========  ======================================
+frozen      23,942    4,276      6,965.4     period met with 2 ps to spare
+ECO         24,247    4,324      6,967.8     period met with 1 ps to spare
+==========  ========  =========  ==========  ======================================
+
+The 48 added registers are the evicting flags and ways of stages B and C.
+The frozen count equals that of run slice-p8. The net growth of 305 cells is
+no count of the cells that a database ECO adds and removes, which sign-off
+judges against 2% of the routed slice.
