@@ -34,26 +34,26 @@ in ``build/signoff/slice_eco_fn`` and ``build/signoff/top_eco_fn``.
 
 The patch changes these sources:
 
-=====================================  ==============================================
-file                                   change
-=====================================  ==============================================
-``rtl/sf_pkg.sv``                      state 11 is named ``STATE_EVICTING``
-``rtl/slice/slice_pending_table.sv``   waits on FILL and own EVICT entries only,
-                                       evicting flag and way per core from stage A,
-                                       the stage B correction, the older-waiter rule
-                                       of R15, the way of an EVICT entry kept in the
-                                       slot's id field
-``rtl/slice/slice_result_assembly.sv`` state 11 and the entry's way for an evicting
-                                       core whose compare misses
-``rtl/slice/filter_slice.sv``          wiring of the evicting flags and ways
-``tb/slice_tb.sv``,                    the bench's own checker follows the ECO
-``tb/slice_case_player.svh``           design's rule, and the run late_change
-``tb/top_tb.sv``                       the top bench accepts state 11 for a core
-                                       with a dirty EVICT of the line
-``model/reference/*.py``               ``late_change`` switch of the slice and top
-                                       reference models
-``tests/gen_slice_cases.py``,          ``--late-change``, which the ECO design's
-``tests/cases/top/make_filter_cases``  cases are generated with, and the new cases
-``tests/cases/``                       every slice case and the top's filter case,
-                                       generated again
-=====================================  ==============================================
+========================================  ==============================================
+file                                      change
+========================================  ==============================================
+``rtl/sf_pkg.sv``                         state 11 is named ``STATE_EVICTING``
+``rtl/slice/slice_pending_table.sv``      waits on FILL and own EVICT entries only,
+                                          evicting flag and way per core from stage A,
+                                          the stage B correction, the older-waiter rule
+                                          of R15, the way of an EVICT entry kept in the
+                                          slot's id field
+``rtl/slice/slice_result_assembly.sv``    state 11 and the entry's way for an evicting
+                                          core whose compare misses
+``rtl/slice/filter_slice.sv``             wiring of the evicting flags and ways
+``tb/slice_tb.sv``,                       the bench's own checker follows the ECO
+``tb/slice_case_player.svh``              design's rule, and the run late_change
+``tb/top_tb.sv``                          the top bench accepts state 11 for a core
+                                          with a dirty EVICT of the line
+``model/reference/*.py``                  ``late_change`` switch of the slice and top
+                                          reference models
+``tests/gen_slice_cases.py``,             ``--late-change``, which the ECO design's
+``tests/cases/top/make_filter_cases``     cases are generated with, and the new cases
+``tests/cases/``                          every slice case and the top's filter case,
+                                          generated again
+========================================  ==============================================
