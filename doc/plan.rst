@@ -1119,7 +1119,7 @@ model:messages_late                                     3,086,332   163 s   pass
 model:pipeline_late                                     729,693     207 s   pass
 model:messages_late, ``EVICTING_COUNTS_AS_HOLDER``      986,763     21 s    counterexample, stale data
 off
-model:pipeline_late, ``FIX_EVICTING_IN_STAGE_B`` off    2,410       < 1 s   counterexample, wrong
+model:pipeline_late, ``FIX_EVICTING_IN_STAGE_B`` off    13,677      1 s     counterexample, wrong
 (R14)                                                                       state at the compare
 model:pipeline_late, ``FIX_OWN_EVICT_NOT_OLDER`` off    46,121      4 s     counterexample, lookup
 (R15)                                                                       held behind a sleeping
