@@ -1121,7 +1121,7 @@ model:messages_late, ``EVICTING_COUNTS_AS_HOLDER``      986,763     21 s    coun
 off
 model:pipeline_late, ``FIX_EVICTING_IN_STAGE_B`` off    13,677      1 s     counterexample, wrong
 (R14)                                                                       state at the compare
-model:pipeline_late, ``FIX_OWN_EVICT_NOT_OLDER`` off    46,121      4 s     counterexample, lookup
+model:pipeline_late, ``FIX_OWN_EVICT_NOT_OLDER`` off    46,121      3 s     counterexample, lookup
 (R15)                                                                       held behind a sleeping
                                                                             own-EVICT waiter
 ======================================================  ==========  ======  ==========================
