@@ -76,7 +76,11 @@ delivered, so the two folders always describe one design.
 
 The late change will be delivered as a second set from the ECO database, with
 the same pins and outline. ``make handoff`` writes only the frozen design's
-set so far. Nothing in these views is committed to the repository.
+set so far. The ECO design's RTL, bench and case changes stand as a patch on
+the frozen sources, which ``make eco-source`` applies to a copy in
+``build/eco/src``. Its result lanes and snoops can carry state 11, which the
+coherence controller must count as a holder (*Danburite-SF interface*,
+section Contracts). Nothing in these views is committed to the repository.
 
 
 Clocks and resets

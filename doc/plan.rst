@@ -53,7 +53,7 @@ M4). Core k uses macro 2k for ways 0 and 1 and macro 2k+1 for ways 2 and 3.
 Each word holds two ways of {state[1:0], tag[29:0]}, the even way in bits 31:0
 and the odd way in bits 63:32. The states are I (00), S (01) and EM (10). E and
 M are merged because a snoop must reach the core in either case. The code 11
-is reserved and is only produced by the late change described at the end.
+is reserved, and only the ECO design produces it (see `Late change`_).
 
 A lookup reads one word from every macro at the set address, which is 1,024
 bits and 32 tags. An update writes one way of one macro. The top keeps its
