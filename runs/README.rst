@@ -619,3 +619,25 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - 0 (router)
      - 78%
      - `top clock tree balance <top_clock_tree.rst>`_
+   * - eco-f2
+     - top
+     - c8737be
+     - function checks of the ECO design on a patched copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_
+   * - eco-f4
+     - slice
+     - 94eb33d
+     - function checks of the ECO design on a patched copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_

@@ -85,3 +85,22 @@ renamed to a path of no unit)::
 
 Synthesis, as in every run, estimates that the top misses the clock by 334 ps before layout; the routed
 top meets it (run top-s5). Only cells were read from this run.
+
+The ECO design
+--------------
+
+The late change's patch (commit 94eb33d) was synthesized with the slice's
+synthesis script and constraints, beside the frozen RTL of the same commit,
+on two cores:
+
+==========  ========  =========  ==========  ======================================
+RTL         cells     registers  area (um2)  layout estimate of synthesis
+==========  ========  =========  ==========  ======================================
+frozen      23,942    4,276      6,965.4     period met with 2 ps to spare
+ECO         24,247    4,324      6,967.8     period met with 1 ps to spare
+==========  ========  =========  ==========  ======================================
+
+The 48 added registers are the evicting flags and ways of stages B and C.
+The frozen count equals that of run slice-p8. The net growth of 305 cells is
+no count of the cells that a database ECO adds and removes, which sign-off
+judges against 2% of the routed slice.
