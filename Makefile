@@ -102,6 +102,7 @@ ci-summary:
 include tools/top.mk
 include tools/verify.mk
 include tools/handoff.mk
+include tools/eco.mk
 include flow/targets.mk
 include flow/flat/flat.mk
 

@@ -4,6 +4,9 @@ set mode $::env(TIMING_MODE)
 set process [dict get {slow SS fast FF} $corner]
 set root [file normalize [file dirname [info script]]/../..]
 set reports $root/build/flow_slice/reports/routed
+if {[info exists ::env(TIMING_REPORTS)]} {
+  set reports $::env(TIMING_REPORTS)
+}
 file mkdir $reports
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -1,0 +1,705 @@
+#!/usr/bin/env python3
+"""Logic patch for the slice ECO, from the start's netlist, the new netlist and the start database.
+
+Synthesis maps the whole slice again after any change of the RTL, so untouched logic comes back with
+other gates. Nets are therefore matched by function, not by structure: both netlists are simulated
+with the same values on every register, RAM and port, and a net of the new netlist whose values all
+equal those of a net that the start database still holds is taken from the database. A register, RAM
+input or output port whose values differ is a changed input, and its fan-in cone is copied from the
+new netlist down to the nets found so. Simulation can take two functions for equal, so the patched
+database is proved against the changed RTL before layout.
+"""
+
+import argparse
+import gzip
+import heapq
+import hashlib
+import re
+import sys
+from collections import ChainMap, defaultdict
+
+import numpy
+
+SEQUENTIAL = re.compile(r'^(DFF|SDF|ICG|DHL|DLL|ASYNC|fakeregfile)')
+FLOP = re.compile(r'^(DFF|SDF)')
+# Pins that the layout owns: clocks, scan and the RAM clocks. They are never part of a data cone.
+LAYOUT_PINS = {'CLK', 'SE', 'SI', 'rclk', 'wclk'}
+FAMILY = re.compile(r'^(.+?)x[0-9p]+[a-z]*_ASAP7_75t_[A-Z]+$')
+KIT_SUFFIX = re.compile(r'_ASAP7_75t_[A-Z]+$')
+REGISTER_SUFFIX = re.compile(r'\$_\w+$')
+
+# Values per net. Sparse and dense draws make wide equality compares true often enough to be seen.
+DENSITIES = (0.5, 0.5, 0.2, 0.05, 0.01, 0.003, 0.8, 0.95, 0.99)
+PATTERNS_PER_DENSITY = 1024
+PATTERNS = PATTERNS_PER_DENSITY * len(DENSITIES)
+ALL = (1 << PATTERNS) - 1
+# A value with fewer ones or zeros than this says too little to match a net by
+LEAST_EVIDENCE = 16
+
+
+def family(master):
+    match = FAMILY.match(master)
+    return match.group(1) if match else master
+
+
+def register_name(name):
+    return REGISTER_SUFFIX.sub('', name.replace('\\', ''))
+
+
+def read_lef_directions(paths):
+    directions = defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == 'MACRO':
+                    macro = words[1]
+                elif words[0] == 'PIN' and macro:
+                    pin = words[1]
+                elif words[0] == 'DIRECTION' and macro and pin:
+                    directions[macro][pin] = words[1]
+                elif words[0] == 'END' and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return directions
+
+
+def liberty_expression(text):
+    """A Liberty function as a Python expression over integers of PATTERNS bits."""
+    tokens = re.findall(r'[A-Za-z_][A-Za-z0-9_]*|[01]|[!()*&+|^\']', text)
+    output = []
+    previous = None
+    for token in tokens:
+        operand_start = token == '(' or token == '!' or re.match(r'[A-Za-z_01]', token)
+        if previous is not None and operand_start and (previous == ')' or previous == "'"
+                                                        or re.match(r'[A-Za-z_01]', previous)):
+            output.append('&')
+        if token in ('*', '&'):
+            output.append('&')
+        elif token in ('+', '|'):
+            output.append('|')
+        elif token == '^':
+            raise ValueError(f'exclusive or in "{text}"')
+        elif token == '!':
+            output.append('~')
+        elif token == "'":
+            raise ValueError(f'postfix negation in "{text}"')
+        elif token in '()':
+            output.append(token)
+        elif token == '0':
+            output.append('0')
+        elif token == '1':
+            output.append('ALL')
+        else:
+            output.append(f'v["{token}"]')
+        previous = token
+    return '(' + ''.join(output) + ') & ALL'
+
+
+def read_liberty_functions(paths):
+    """Output functions of every combinational cell, by cell name without its threshold."""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith('.gz') else open
+        cell = pin = None
+        with opener(path, 'rt') as liberty:
+            for line in liberty:
+                match = re.match(r'\s*cell\s*\(\s*"?([\w]+)"?\s*\)', line)
+                if match:
+                    cell = KIT_SUFFIX.sub('', match.group(1))
+                    continue
+                match = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    functions.setdefault(cell, {})[pin] = eval(
+                        'lambda v: ' + liberty_expression(match.group(1)), {'ALL': ALL})
+    return functions
+
+
+class Netlist:
+    """A flat gate-level netlist as synthesis writes it: one module, bit-blasted, no assigns."""
+
+    def __init__(self, path, directions):
+        self.instances = {}
+        self.inputs = set()
+        self.outputs = set()
+        with open(path) as source:
+            text = source.read()
+        text = re.sub(r'/\*.*?\*/', '', text, flags=re.S)
+        body = text[text.index(';', text.index('module')) + 1:text.rindex('endmodule')]
+        for statement in body.split(';'):
+            statement = statement.strip()
+            if not statement:
+                continue
+            words = statement.split(None, 1)
+            if words[0] in ('input', 'output', 'wire'):
+                self._declare(words[0], words[1])
+                continue
+            match = re.match(r'(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$', statement, re.S)
+            if not match:
+                raise SystemExit(f'{path}: can\'t read "{statement[:80]}"')
+            master, name, pins = match.groups()
+            name = name.lstrip('\\')
+            connections = {}
+            for pin, net in re.findall(r'\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)', pins):
+                net = net.strip()
+                if net.startswith('{'):
+                    # A concatenation names the highest bit first
+                    bits = [bit.strip().lstrip('\\') for bit in net[1:-1].split(',')]
+                    for index, bit in enumerate(reversed(bits)):
+                        connections[f'{pin}[{index}]'] = bit
+                else:
+                    connections[pin] = net.lstrip('\\')
+            if master not in directions:
+                raise SystemExit(f'{path}: no LEF for {master} ({name})')
+            self.instances[name] = (master, connections)
+
+        self.directions = directions
+        self.driver = {}
+        for port in self.inputs:
+            self.driver[port] = ('port', port, None)
+        for name, (master, connections) in self.instances.items():
+            for pin, net in connections.items():
+                if directions[master].get(pin) == 'OUTPUT':
+                    if net in self.driver:
+                        raise SystemExit(f'{path}: net {net} has two drivers')
+                    self.driver[net] = ('inst', name, pin)
+
+    def _declare(self, kind, text):
+        match = re.match(r'\[(\d+):(\d+)\]\s*(.*)', text.strip())
+        if match:
+            high, low, names = int(match.group(1)), int(match.group(2)), match.group(3)
+            bits = [f'{name.strip()}[{index}]' for name in names.split(',')
+                    for index in range(min(high, low), max(high, low) + 1)]
+        else:
+            bits = [name.strip().lstrip('\\') for name in text.split(',')]
+        if kind == 'input':
+            self.inputs.update(bits)
+        elif kind == 'output':
+            self.outputs.update(bits)
+
+    def is_sequential(self, name):
+        return bool(SEQUENTIAL.match(self.instances[name][0]))
+
+    def leaf_key(self, name, pin):
+        master = self.instances[name][0]
+        if FLOP.match(master):
+            return ('flop', register_name(name), pin)
+        if master.startswith('ICG'):
+            return ('gate_clock', name, pin)
+        return ('macro', name, pin)
+
+    def sinks(self):
+        """Every data input of a register, clock gate or RAM, and every output port."""
+        sinks = {}
+        for name, (master, connections) in self.instances.items():
+            if not self.is_sequential(name):
+                continue
+            for pin, net in connections.items():
+                if pin in LAYOUT_PINS or self.directions[master].get(pin) != 'INPUT':
+                    continue
+                sinks[self.leaf_key(name, pin)] = net
+        for port in self.outputs:
+            sinks[('port', port, None)] = port
+        return sinks
+
+    def source(self, net):
+        """The leaf or gate that drives a net; leaves have keys that both netlists share."""
+        driver = self.driver.get(net)
+        if driver is None:
+            raise SystemExit(f'net {net} has no driver')
+        kind, name, pin = driver
+        if kind == 'port':
+            return ('port', name, None)
+        if self.is_sequential(name):
+            return self.leaf_key(name, pin)
+        return ('gate', name, pin)
+
+    def fanout(self):
+        """Gates that read each net, and the sinks that it feeds."""
+        if not hasattr(self, '_fanout'):
+            self._fanout = defaultdict(list)
+            for name, (master, connections) in self.instances.items():
+                if self.is_sequential(name):
+                    continue
+                for pin, net in connections.items():
+                    if self.directions[master].get(pin) == 'INPUT':
+                        self._fanout[net].append(name)
+        return self._fanout
+
+    def evaluate(self, name, values, functions):
+        master, connections = self.instances[name]
+        cell = KIT_SUFFIX.sub('', master)
+        if cell not in functions:
+            raise SystemExit(f'no Liberty function for {master}')
+        arguments = {pin: values[net] for pin, net in connections.items()
+                     if self.directions[master].get(pin) == 'INPUT'}
+        return {net: functions[cell][pin](arguments) for pin, net in connections.items()
+                if self.directions[master].get(pin) == 'OUTPUT'}
+
+    def simulate(self, leaf_value, functions):
+        """Values of every net, gates evaluated in order from the leaves."""
+        values = {}
+        self.order = {}
+        for net in self.driver:
+            if net in values:
+                continue
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in values:
+                    stack.pop()
+                    continue
+                source = self.source(current)
+                if source[0] != 'gate':
+                    values[current] = leaf_value(source)
+                    stack.pop()
+                    continue
+                master, connections = self.instances[source[1]]
+                inputs = {pin: input_net for pin, input_net in connections.items()
+                          if self.directions[master].get(pin) == 'INPUT'}
+                waiting = [input_net for input_net in inputs.values() if input_net not in values]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                values.update(self.evaluate(source[1], values, functions))
+                self.order[source[1]] = len(self.order)
+                stack.pop()
+        return values
+
+    def propagate(self, values, net, value, functions):
+        """Values that change downstream when one net takes another value, without changing values."""
+        overlay = {net: value}
+        waiting = [(self.order[gate], gate) for gate in self.fanout()[net]]
+        heapq.heapify(waiting)
+        seen = set()
+        while waiting:
+            _, gate = heapq.heappop(waiting)
+            if gate in seen:
+                continue
+            seen.add(gate)
+            outputs = self.evaluate(gate, ChainMap(overlay, values), functions)
+            for output, output_value in outputs.items():
+                if output_value != values[output]:
+                    overlay[output] = output_value
+                    for reader in self.fanout()[output]:
+                        heapq.heappush(waiting, (self.order[reader], reader))
+        return overlay
+
+
+def leaf_values(seed):
+    """Random values of each leaf, the same for a leaf in either netlist."""
+    cache = {}
+
+    def value(source):
+        if source not in cache:
+            generator = numpy.random.default_rng(list(hashlib.sha256(f'{seed}:{source}'.encode()).digest()))
+            draws = generator.random(PATTERNS) < numpy.repeat(DENSITIES, PATTERNS_PER_DENSITY)
+            cache[source] = int.from_bytes(numpy.packbits(draws, bitorder='little').tobytes(), 'little')
+        return cache[source]
+    return value
+
+
+def words(value):
+    return numpy.frombuffer(value.to_bytes(PATTERNS // 8, 'little'), dtype=numpy.uint64)
+
+
+def read_database(path):
+    """Instance name and master of every instance of the start database, as the layout tool wrote them."""
+    instances = {}
+    with open(path) as listing:
+        for line in listing:
+            name, master = line.split()
+            instances[name.replace('\\', '')] = (name, master)
+    return instances
+
+
+def telling(value):
+    ones = bin(value).count('1')
+    return LEAST_EVIDENCE <= ones <= PATTERNS - LEAST_EVIDENCE
+
+
+def tcl_word(text):
+    return '{' + text + '}'
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--start', required=True, help='netlist that the start database was laid out from')
+    parser.add_argument('--new', required=True, help='netlist of the changed RTL, from the same synthesis')
+    parser.add_argument('--database', required=True, help='instances of the start database, name and master')
+    parser.add_argument('--lef', nargs='+', required=True)
+    parser.add_argument('--liberty', nargs='+', required=True)
+    parser.add_argument('--patch', required=True, help='Tcl data for the database edit')
+    parser.add_argument('--report', required=True)
+    parser.add_argument('--seed', default='1')
+    arguments = parser.parse_args()
+
+    directions = read_lef_directions(arguments.lef)
+    functions = read_liberty_functions(arguments.liberty)
+    start = Netlist(arguments.start, directions)
+    new = Netlist(arguments.new, directions)
+    database = read_database(arguments.database)
+
+    database_registers = {}
+    for name, (database_name_text, master) in database.items():
+        if master.startswith('SDF'):
+            if register_name(name) in database_registers:
+                raise SystemExit(f'register {register_name(name)} is found twice in the start database')
+            database_registers[register_name(name)] = database_name_text
+
+    start_others = sorted(name for name in start.instances
+                          if start.is_sequential(name) and not FLOP.match(start.instances[name][0]))
+    new_others = sorted(name for name in new.instances
+                        if new.is_sequential(name) and not FLOP.match(new.instances[name][0]))
+    if start_others != new_others:
+        raise SystemExit('the RAMs or clock gates differ between the netlists; this script changes only '
+                         'logic and registers')
+
+    start_registers = {register_name(name): name for name in start.instances
+                       if FLOP.match(start.instances[name][0])}
+    new_registers = {register_name(name): name for name in new.instances
+                     if FLOP.match(new.instances[name][0])}
+    added_registers = sorted(set(new_registers) - set(start_registers))
+    removed_registers = sorted(set(start_registers) - set(new_registers))
+
+    value = leaf_values(arguments.seed)
+    start_values = start.simulate(value, functions)
+    new_values = new.simulate(value, functions)
+
+    start_sinks = start.sinks()
+    new_sinks = new.sinks()
+    for key in new_sinks:
+        if key[0] == 'flop' and key[1] in start_registers and key not in start_sinks:
+            raise SystemExit(f'register {key[1]} has a new input pin {key[2]}')
+    common = [key for key in new_sinks if key in start_sinks]
+    changed = sorted(key for key in common if new_values[new_sinks[key]] != start_values[start_sinks[key]])
+
+    def in_database(name):
+        return name in database and family(database[name][1]) == family(start.instances[name][0])
+
+    def fan_in(netlist, nets):
+        found = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in found:
+                continue
+            found.add(net)
+            source = netlist.source(net)
+            if source[0] == 'gate':
+                master, connections = netlist.instances[source[1]]
+                stack.extend(input_net for pin, input_net in connections.items()
+                             if directions[master].get(pin) == 'INPUT')
+        return found
+
+    # Substitutions. For each net of the database in the fan-in of a changed input, nearest the leaves
+    # first, both values are tried on every pattern. Where one value at that net makes every input that it
+    # reaches right, the values that it must take are looked up among the new netlist's nets, and the net
+    # found, or its complement, takes its place. A changed enable or wait decision is then mended once
+    # where it is made, instead of in every register that it reaches.
+    values = dict(start_values)
+    new_functions = set(new_values.values())
+    readers = defaultdict(list)
+    for key in common:
+        readers[start_sinks[key]].append(key)
+    wrong = set(changed)
+    candidates = []
+    for net in fan_in(start, [start_sinks[key] for key in changed]):
+        source = start.source(net)
+        if source[0] == 'gate' and in_database(source[1]) and start_values[net] not in new_functions:
+            candidates.append((start.order[source[1]], net))
+    pool = sorted(fan_in(new, [new_sinks[key] for key in changed]))
+    pool_words = numpy.stack([words(new_values[net]) for net in pool]) if pool else None
+    substitutions = []
+    for _, net in sorted(candidates):
+        if not wrong:
+            break
+        if values[net] in new_functions:
+            continue
+        low = start.propagate(values, net, 0, functions)
+        high = start.propagate(values, net, ALL, functions)
+        affected = {key for overlay in (low, high) for changed_net in overlay
+                    for key in readers.get(changed_net, ())}
+        if not affected & wrong:
+            continue
+        # Inputs that this net can put right on every pattern; the others wait for another net
+        right_low = right_high = ALL
+        mended = set()
+        for key in affected:
+            expected = new_values[new_sinks[key]]
+            low_right = ALL ^ (ChainMap(low, values)[start_sinks[key]] ^ expected)
+            high_right = ALL ^ (ChainMap(high, values)[start_sinks[key]] ^ expected)
+            if low_right | high_right != ALL:
+                continue
+            right_low &= low_right
+            right_high &= high_right
+            mended.add(key)
+        if not mended & wrong:
+            continue
+        if right_low | right_high != ALL:
+            continue
+        care = right_low ^ right_high
+        required = right_high & (ALL ^ right_low)
+        if not telling(care):
+            continue
+        # The new value alone, or the old one joined with a new net by AND, OR or XOR
+        original = values[net]
+        forms = [(None, required, care),
+                 ('AND', required, care & original),
+                 ('OR', required, care & (ALL ^ original)),
+                 ('XOR', required ^ original, care)]
+        if required & care & (ALL ^ original):
+            forms[1] = None
+        if (ALL ^ required) & care & original:
+            forms[2] = None
+        found = None
+        if not required & care:
+            found = ('LOW', None, False)
+        elif required & care == care:
+            found = ('HIGH', None, False)
+        for form in forms if not found else []:
+            if form is None or not telling(form[2]):
+                continue
+            kind, wanted, mask = form
+            mismatch = numpy.bitwise_count((pool_words ^ words(wanted)) & words(mask)).sum(axis=1)
+            ones = numpy.flatnonzero(mismatch == 0)
+            zeros = numpy.flatnonzero(mismatch == bin(mask).count('1'))
+            if len(ones):
+                found = (kind, pool[int(ones[0])], False)
+            elif len(zeros):
+                found = (kind, pool[int(zeros[0])], True)
+            if found:
+                break
+        if not found:
+            continue
+        kind, target, inverted = found
+        if kind in ('LOW', 'HIGH'):
+            target_value = 0 if kind == 'LOW' else ALL
+        else:
+            target_value = new_values[target] ^ (ALL if inverted else 0)
+        if kind == 'AND':
+            target_value &= original
+        elif kind == 'OR':
+            target_value |= original
+        elif kind == 'XOR':
+            target_value ^= original
+        overlay = start.propagate(values, net, target_value, functions)
+        values.update(overlay)
+        wrong = {key for key in wrong if values[start_sinks[key]] != new_values[new_sinks[key]]}
+        substitutions.append((net, target, inverted, kind, original))
+
+    # Nets downstream of a substitution may not feed the new logic of a substitution, which would close
+    # a loop through the database's gates.
+    tainted = set()
+    stack = [net for net, *_ in substitutions]
+    while stack:
+        net = stack.pop()
+        if net in tainted:
+            continue
+        tainted.add(net)
+        for gate in start.fanout()[net]:
+            master, connections = start.instances[gate]
+            stack.extend(output for pin, output in connections.items()
+                         if directions[master].get(pin) == 'OUTPUT')
+
+    def functions_held(exclude):
+        held = {}
+        for net, net_value in values.items():
+            source = start.source(net)
+            if source[0] == 'gate':
+                if not in_database(source[1]) or not telling(net_value) or net in exclude:
+                    continue
+            elif source[0] == 'flop' and source[1] in removed_registers:
+                continue
+            held.setdefault(net_value, source)
+        return held
+
+    clean = functions_held(tainted)
+    everything = functions_held(set())
+
+    # New gates for every function that the database lacks, and an inverter where it holds the complement
+    gates = []
+    made = {}
+
+    def lookup(net, existing):
+        source = new.source(net)
+        if source[0] != 'gate':
+            return source
+        net_value = new_values[net]
+        if net_value in existing:
+            return existing[net_value]
+        return made[net_value]
+
+    def reference(net, existing):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            source = new.source(current)
+            if source[0] != 'gate' or new_values[current] in existing or new_values[current] in made:
+                stack.pop()
+                continue
+            complement = new_values[current] ^ ALL
+            if complement in existing and telling(complement):
+                name = f'eco_{len(gates)}'
+                gates.append((name, 'INVx1_ASAP7_75t_R', 'Y', [('A', existing[complement])]))
+                made[new_values[current]] = ('eco', name, 'Y')
+                stack.pop()
+                continue
+            master, connections = new.instances[source[1]]
+            inputs = [(pin, input_net) for pin, input_net in sorted(connections.items())
+                      if directions[master].get(pin) == 'INPUT']
+            waiting = [input_net for _, input_net in inputs
+                       if new.source(input_net)[0] == 'gate' and new_values[input_net] not in existing
+                       and new_values[input_net] not in made]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            name = f'eco_{len(gates)}'
+            gates.append((name, master, source[2],
+                          [(pin, lookup(input_net, existing)) for pin, input_net in inputs]))
+            made[new_values[current]] = ('eco', name, source[2])
+            stack.pop()
+        return lookup(net, existing)
+
+    def inverter(source):
+        name = f'eco_{len(gates)}'
+        gates.append((name, 'INVx1_ASAP7_75t_R', 'Y', [('A', source)]))
+        return ('eco', name, 'Y')
+
+    joins = {'AND': 'AND2x2_ASAP7_75t_R', 'OR': 'OR2x2_ASAP7_75t_R', 'XOR': 'XOR2xp5_ASAP7_75t_R'}
+    joins['XOR'] = 'XOR2x1_ASAP7_75t_R'
+    substituted = []
+    originals = {}
+    ties = {'LOW': ('TIELOx1_ASAP7_75t_R', 'L'), 'HIGH': ('TIEHIx1_ASAP7_75t_R', 'H')}
+    for net, target, inverted, kind, original in substitutions:
+        if kind in ties:
+            name = f'eco_{len(gates)}'
+            gates.append((name, ties[kind][0], ties[kind][1], []))
+            substituted.append((start.source(net), ('eco', name, ties[kind][1])))
+            continue
+        source = reference(target, clean)
+        if inverted:
+            source = inverter(source)
+        if kind:
+            driver = start.source(net)
+            originals[driver] = original
+            name = f'eco_{len(gates)}'
+            gates.append((name, joins[kind], 'Y', [('A', ('original',) + driver[1:]), ('B', source)]))
+            source = ('eco', name, 'Y')
+        substituted.append((start.source(net), source))
+    reconnections = [(key, reference(new_sinks[key], everything)) for key in sorted(wrong)]
+    added = []
+    for register in added_registers:
+        name = new_registers[register]
+        master, connections = new.instances[name]
+        pins = [(pin, reference(net, everything)) for pin, net in sorted(connections.items())
+                if pin not in LAYOUT_PINS and directions[master].get(pin) == 'INPUT']
+        added.append((name, master, new.source(connections['CLK']), pins))
+
+    # Self-check: the patched database, simulated, gives the new netlist's values at every input
+    gate_table = {name: (master, output, pins) for name, master, output, pins in gates}
+    patched = {}
+    start_nets = {source: net for net in start.driver for source in [start.source(net)]}
+
+    def value_of(source):
+        kind, name, pin = source
+        if kind == 'eco':
+            if name not in patched:
+                master, output, pins = gate_table[name]
+                arguments = {input_pin: value_of(input_source) for input_pin, input_source in pins}
+                patched[name] = functions[KIT_SUFFIX.sub('', master)][output](arguments)
+            return patched[name]
+        if kind == 'flop' and name in added_registers:
+            return value(source)
+        if kind == 'original':
+            return originals[('gate', name, pin)]
+        return values[start_nets[source]]
+
+    faults = []
+    for source, target in substituted:
+        if value_of(target) != values[start_nets[source]]:
+            faults.append(f'substitution at {source[1]}')
+    for key, source in reconnections:
+        if value_of(source) != new_values[new_sinks[key]]:
+            faults.append(f'reconnection of {key}')
+    for key in common:
+        if key not in wrong and values[start_sinks[key]] != new_values[new_sinks[key]]:
+            faults.append(f'input {key}')
+    for name, master, clock, pins in added:
+        connections = new.instances[name][1]
+        for pin, source in pins:
+            if value_of(source) != new_values[connections[pin]]:
+                faults.append(f'added register {name} pin {pin}')
+    if faults:
+        raise SystemExit('the patch does not give the new netlist\'s values: ' + ', '.join(faults[:10]))
+
+    def database_name(name):
+        if name not in database:
+            raise SystemExit(f'{name} is not in the start database')
+        return database[name][0]
+
+    def reference_text(source):
+        kind, name, pin = source
+        if kind == 'original':
+            return f'original {tcl_word(database_name(name))} {pin}'
+        if kind in ('flop', 'eco', 'port'):
+            return f'{kind} {tcl_word(name)} {{{pin or ""}}}'
+        return f'{kind} {tcl_word(database_name(name))} {pin}'
+
+    with open(arguments.patch, 'w') as patch:
+        patch.write('# Generated by flow/filter_slice_eco/cone_diff.py\n')
+        patch.write('set eco_gates {\n')
+        for name, master, output, pins in gates:
+            pin_text = ' '.join(f'{{{pin} {{{reference_text(source)}}}}}' for pin, source in pins)
+            patch.write(f'  {{{name} {master} {output} {{{pin_text}}}}}\n')
+        patch.write('}\nset eco_substitutions {\n')
+        for (kind, name, pin), target in substituted:
+            patch.write(f'  {{{tcl_word(database_name(name))} {pin} {{{reference_text(target)}}}}}\n')
+        patch.write('}\nset eco_reconnections {\n')
+        for (kind, name, pin), source in reconnections:
+            if kind == 'flop':
+                name = database_registers[name]
+            elif kind != 'port':
+                name = database_name(name)
+            patch.write(f'  {{{kind} {tcl_word(name)} {{{pin or ""}}} {{{reference_text(source)}}}}}\n')
+        patch.write('}\nset eco_added_registers {\n')
+        for name, master, clock, pins in added:
+            pin_text = ' '.join(f'{{{pin} {{{reference_text(source)}}}}}' for pin, source in pins)
+            patch.write(f'  {{{tcl_word(name)} {master} {{{reference_text(clock)}}} {{{pin_text}}}}}\n')
+        patch.write('}\nset eco_removed_registers {\n')
+        for register in removed_registers:
+            patch.write(f'  {tcl_word(database_registers[register])}\n')
+        patch.write('}\n')
+
+    with open(arguments.report, 'w') as report:
+        report.write(f'start netlist      {arguments.start}\n')
+        report.write(f'new netlist        {arguments.new}\n')
+        report.write(f'start instances    {len(start.instances)}\n')
+        report.write(f'new instances      {len(new.instances)}\n')
+        report.write(f'patterns           {PATTERNS}\n')
+        report.write(f'changed inputs     {len(changed)}\n')
+        report.write(f'substitutions      {len(substituted)}\n')
+        report.write(f'inputs rebuilt     {len(reconnections)}\n')
+        report.write(f'added registers    {len(added_registers)}\n')
+        report.write(f'removed registers  {len(removed_registers)}\n')
+        report.write(f'new gates          {len(gates)}\n\n')
+        for (kind, name, pin), target in substituted:
+            report.write(f'substituted  {name} {pin} <- {" ".join(str(part) for part in target)}\n')
+        for (kind, name, pin), source in reconnections:
+            report.write(f'changed  {kind} {name} {pin or ""} <- {" ".join(str(part) for part in source)}\n')
+        for register in added_registers:
+            report.write(f'added    {new_registers[register]}\n')
+        for register in removed_registers:
+            report.write(f'removed  {start_registers[register]}\n')
+    with open(arguments.report) as report:
+        print(report.read().split('\n\n')[0])
+
+
+if __name__ == '__main__':
+    sys.exit(main())
