@@ -1,0 +1,163 @@
+# Tool bindings of the slice ECO. Synthesis runs gatesyn with the slice's own script, and every layout
+# stage runs laypnr inside ORFS on a copy of the closed slice's routed database.
+
+ifeq ($(SLICE_ORFS),)
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+
+# Start: the closed slice's routed database and the netlist that it was laid out from
+SLICE_ECO_START ?= $(SLICE_RESULTS)/6_final.odb
+SLICE_ECO_START_NETLIST ?= $(SLICE_NETLIST)
+
+# Changed sources: a copy of rtl/, tb/, tests/ and model/ with every patch of eco/ applied in name order
+ECO_SOURCE ?= $(PROJECT_ROOT)/build/eco/src
+ECO_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
+ECO_SLICE_SOURCES = $(ECO_SOURCE)/rtl/sf_pkg.sv $(addprefix $(ECO_SOURCE)/rtl/lib/,$(notdir $(wildcard $(PROJECT_ROOT)/rtl/lib/sf_*.sv))) \
+	$(addprefix $(ECO_SOURCE)/rtl/slice/,$(notdir $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv)))
+
+SLICE_ECO_BUILD = $(PROJECT_ROOT)/build/flow_slice_eco
+SLICE_ECO_RESULTS = $(SLICE_ECO_BUILD)/results/asap7/filter_slice/base
+SLICE_ECO_REPORTS = $(SLICE_ECO_BUILD)/reports
+SLICE_ECO_NETLIST = $(SLICE_ECO_BUILD)/synth/filter_slice.v
+SLICE_ECO_DIR = $(PROJECT_ROOT)/flow/filter_slice_eco
+SLICE_ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_ECO_BUILD) \
+	OPENROAD_EXE=$(LAYOUT) SYNTH_NETLIST_FILES=$(SLICE_ECO_NETLIST) NUM_CORES=$(NUM_CORES) \
+	SLICE_ECO_START=$(SLICE_ECO_START) SLICE_ECO_REPORTS=$(SLICE_ECO_REPORTS) \
+	EXTRACT_FOR_TIMING_TCL=$(PROJECT_ROOT)/tools/extract_for_timing.tcl
+SLICE_ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+SLICE_ECO_ROUNDS ?= 3
+
+.PHONY: slice-eco slice-eco-source slice-eco-synth slice-eco-patch slice-eco-repair \
+	slice-eco-final slice-eco-routed-def slice-eco-count slice-eco-routed-timing slice-eco-views slice-eco-clean \
+	slice-eco-diff slice-eco-edit slice-eco-equiv
+
+# Each stage reads what the one before left, and never starts it
+slice-eco:
+	$(MAKE) slice-eco-synth
+	$(MAKE) slice-eco-diff
+	$(MAKE) slice-eco-edit
+	$(MAKE) slice-eco-equiv
+	$(MAKE) slice-eco-patch
+	$(MAKE) slice-eco-repair
+	$(MAKE) slice-eco-final
+	$(MAKE) slice-eco-routed-def
+	$(MAKE) slice-eco-count
+	$(MAKE) slice-eco-routed-timing
+	$(MAKE) slice-eco-views
+
+slice-eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(PROJECT_ROOT)/tests $(PROJECT_ROOT)/model $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+
+# The slice's own synthesis script and constraints, on the changed RTL
+slice-eco-synth: slice-eco-source
+	mkdir -p $(dir $(SLICE_ECO_NETLIST))
+	$(SYNTHESIS) $(PROJECT_ROOT)/tools/synth.tcl filter_slice $(SLICE_SDC) $(SLICE_ECO_NETLIST) $(ECO_SLICE_SOURCES) \
+	  > $(SLICE_ECO_BUILD)/synth/filter_slice.log 2>&1 || (tail -30 $(SLICE_ECO_BUILD)/synth/filter_slice.log; false)
+
+# Logic patch: the start's instances, the cones that changed, the edit alone and its proof against the
+# changed RTL, then the edit again with placement and routing on a copy of the start
+SLICE_ECO_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz)
+
+slice-eco-diff:
+	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO_REPORTS)
+	LIST_DB=$(SLICE_ECO_START) LIST_FILE=$(SLICE_ECO_REPORTS)/start_instances.txt \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(SLICE_ECO_DIR)/list_instances.tcl \
+	  > $(SLICE_ECO_REPORTS)/start_instances.log 2>&1 || (tail -20 $(SLICE_ECO_REPORTS)/start_instances.log; false)
+	python3 $(SLICE_ECO_DIR)/cone_diff.py --start $(SLICE_ECO_START_NETLIST) --new $(SLICE_ECO_NETLIST) \
+	  --database $(SLICE_ECO_REPORTS)/start_instances.txt --lef $(SLICE_ECO_LEFS) --liberty $(SLICE_ECO_LIBERTY) \
+	  --patch $(SLICE_ECO_BUILD)/patch.tcl --report $(SLICE_ECO_REPORTS)/cone_diff.txt
+	cp $(SLICE_ECO_START) $(SLICE_ECO_RESULTS)/5_eco_0_start.odb
+	cp $(dir $(SLICE_ECO_START))6_final.sdc $(SLICE_ECO_RESULTS)/5_route.sdc
+
+slice-eco-edit:
+	rm -f $(SLICE_ECO_RESULTS)/5_eco_1_edit.odb
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_ECO_DIR)/patch.tcl RUN_LOG_NAME_STEM=5_eco_1_edit \
+	  SLICE_ECO_PATCH=$(SLICE_ECO_BUILD)/patch.tcl SLICE_ECO_EDIT_ONLY=1 > $(SLICE_ECO_BUILD)/edit.log 2>&1 \
+	  || (tail -20 $(SLICE_ECO_BUILD)/edit.log; false)
+	test -f $(SLICE_ECO_RESULTS)/5_eco_1_edit.odb
+
+# The edited netlist against the changed RTL, with the scan outputs taken off as for the placed slice
+SLICE_ECO_EDIT_NETLIST = $(SLICE_ECO_BUILD)/verify/edit.v
+
+slice-eco-equiv:
+	mkdir -p $(dir $(SLICE_ECO_EDIT_NETLIST))
+	PLACED_DB=$(SLICE_ECO_RESULTS)/5_eco_1_edit.odb PLACED_NETLIST=$(SLICE_ECO_EDIT_NETLIST) \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/write_placed_netlist.tcl \
+	  > $(dir $(SLICE_ECO_EDIT_NETLIST))netlist.log 2>&1 || (tail -20 $(dir $(SLICE_ECO_EDIT_NETLIST))netlist.log; false)
+	EQUIV_LIBERTY="$(VERIFY_LIBERTY)" EQUIV_CLOCKS="clk" EQUIV_CONSTANTS="scan_en=0 test_mode=0" \
+	  EQUIV_REMOVED_PORTS="scan_out" EQUIV_WALL_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(NUM_CORES) \
+	  $(PROJECT_ROOT)/tools/equiv.sh filter_slice $(SLICE_ECO_EDIT_NETLIST) $(SLICE_ECO_BUILD)/verify/equiv \
+	  $(ECO_SLICE_SOURCES)
+
+slice-eco-patch:
+	rm -f $(SLICE_ECO_RESULTS)/5_eco_1_patch.odb
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_ECO_DIR)/patch.tcl RUN_LOG_NAME_STEM=5_eco_1_patch \
+	  SLICE_ECO_PATCH=$(SLICE_ECO_BUILD)/patch.tcl > $(SLICE_ECO_BUILD)/patch.log 2>&1 \
+	  || (tail -20 $(SLICE_ECO_BUILD)/patch.log; false)
+	test -f $(SLICE_ECO_RESULTS)/5_eco_1_patch.odb
+
+# Timing rounds on the same database; the last one's database is the route result
+slice-eco-repair:
+	rm -f $(SLICE_ECO_RESULTS)/5_eco_2_repaired.odb
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_ECO_DIR)/repair.tcl RUN_LOG_NAME_STEM=5_eco_2_repaired \
+	  SLICE_ECO_ROUNDS=$(SLICE_ECO_ROUNDS) > $(SLICE_ECO_BUILD)/repair.log 2>&1 \
+	  || (tail -20 $(SLICE_ECO_BUILD)/repair.log; false)
+	test -f $(SLICE_ECO_RESULTS)/5_eco_2_repaired.odb
+	cp $(SLICE_ECO_RESULTS)/5_eco_2_repaired.odb $(SLICE_ECO_RESULTS)/5_route.odb
+
+# Extraction, DEF and GDS as in the slice's final stage
+slice-eco-final:
+	$(SLICE_ECO_ORFS) do-finish
+	$(SLICE_ECO_ORFS) do-gds
+
+slice-eco-routed-def:
+	SLICE_FINAL_DB=$(SLICE_ECO_RESULTS)/6_final.odb SLICE_ROUTED_DEF=$(SLICE_ECO_BUILD)/routed.def \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/filter_slice/write_routed_def.tcl \
+	  > $(SLICE_ECO_REPORTS)/routed_def.log 2>&1 || (tail -20 $(SLICE_ECO_REPORTS)/routed_def.log; false)
+
+# Instances added and removed against the start database
+slice-eco-count:
+	LIST_DB=$(SLICE_ECO_RESULTS)/6_final.odb LIST_FILE=$(SLICE_ECO_REPORTS)/final_instances.txt \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(SLICE_ECO_DIR)/list_instances.tcl \
+	  > $(SLICE_ECO_REPORTS)/final_instances.log 2>&1 || (tail -20 $(SLICE_ECO_REPORTS)/final_instances.log; false)
+	python3 $(SLICE_ECO_DIR)/count_instances.py --start $(SLICE_ECO_REPORTS)/start_instances.txt \
+	  --final $(SLICE_ECO_REPORTS)/final_instances.txt --report $(SLICE_ECO_REPORTS)/instance_share.txt
+
+# Each mode and corner in a session of its own, with the slice's own timing script
+slice-eco-routed-timing:
+	mkdir -p $(SLICE_ECO_REPORTS)/routed
+	for mode in func shift; do for corner in slow fast; do \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner SLICE_FINAL_DB=$(SLICE_ECO_RESULTS)/6_final.odb \
+	    SLICE_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef TIMING_REPORTS=$(SLICE_ECO_REPORTS)/routed \
+	    $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/filter_slice/routed_timing.tcl \
+	    > $(SLICE_ECO_REPORTS)/routed_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	grep -H . $(SLICE_ECO_REPORTS)/routed/*.slack.txt
+
+# Views for the top: the abstract, and one timing view per corner, each corner in a session of its own
+SLICE_ECO_VIEWS = $(SLICE_ECO_BUILD)/views
+SLICE_ECO_VIEW_SDC = $(SLICE_ECO_VIEWS)/filter_slice_views.sdc
+
+slice-eco-views:
+	mkdir -p $(SLICE_ECO_VIEWS)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(SLICE_SDC) > $(SLICE_ECO_VIEW_SDC)
+	SLICE_SOURCE_DEF=$(SLICE_ECO_BUILD)/routed.def SLICE_LEF=$(SLICE_ECO_VIEWS)/filter_slice.lef \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(SLICE_VIEW_SCRIPTS)/slice_abstract.tcl \
+	  > $(SLICE_ECO_VIEWS)/abstract.log 2>&1 || (tail -20 $(SLICE_ECO_VIEWS)/abstract.log; false)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner SLICE_SOURCE_DEF=$(SLICE_ECO_BUILD)/routed.def SLICE_VIEW_SDC=$(SLICE_ECO_VIEW_SDC) \
+	    SLICE_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef SLICE_LIB=$(SLICE_ECO_VIEWS)/filter_slice_$$corner.lib \
+	    $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(SLICE_VIEW_SCRIPTS)/slice_timing_view.tcl \
+	    > $(SLICE_ECO_VIEWS)/view_$$corner.log 2>&1 || { tail -20 $(SLICE_ECO_VIEWS)/view_$$corner.log; exit 1; }; \
+	done
+
+slice-eco-clean:
+	rm -rf $(SLICE_ECO_BUILD)
