@@ -28,10 +28,14 @@ FAMILY = re.compile(r'^(.+?)x[0-9p]+[a-z]*_ASAP7_75t_[A-Z]+$')
 KIT_SUFFIX = re.compile(r'_ASAP7_75t_[A-Z]+$')
 REGISTER_SUFFIX = re.compile(r'\$_\w+$')
 
-# Values per net. Sparse and dense draws make wide equality compares true often enough to be seen.
+# Values per net. Sparse and dense draws make wide equality compares true often enough to be seen, and
+# in the word blocks every bus holds the same random word, shifted by a few bits that differ from bus to
+# bus and from pattern to pattern, so that two fields of one line meet as equal.
 DENSITIES = (0.5, 0.5, 0.2, 0.05, 0.01, 0.003, 0.8, 0.95, 0.99)
-PATTERNS_PER_DENSITY = 1024
-PATTERNS = PATTERNS_PER_DENSITY * len(DENSITIES)
+WORD_BLOCKS = 3
+WORD_SHIFTS = (0, 2, 8, 10, 32, 34, 40, 42)
+PATTERNS_PER_DENSITY = 4096
+PATTERNS = PATTERNS_PER_DENSITY * (len(DENSITIES) + WORD_BLOCKS)
 ALL = (1 << PATTERNS) - 1
 # A value with fewer ones or zeros than this says too little to match a net by
 LEAST_EVIDENCE = 16
@@ -191,11 +195,11 @@ class Netlist:
         if FLOP.match(master):
             return ('flop', register_name(name), pin)
         if master.startswith('ICG'):
-            return ('gate_clock', name, pin)
-        return ('macro', name, pin)
+            return ('gate_clock', name.replace('\\', ''), pin)
+        return ('macro', name.replace('\\', ''), pin)
 
-    def sinks(self):
-        """Every data input of a register, clock gate or RAM, and every output port."""
+    def sinks(self, layout_ports=()):
+        """Every data input of a register, clock gate or RAM, and every output port but the layout's."""
         sinks = {}
         for name, (master, connections) in self.instances.items():
             if not self.is_sequential(name):
@@ -205,7 +209,8 @@ class Netlist:
                     continue
                 sinks[self.leaf_key(name, pin)] = net
         for port in self.outputs:
-            sinks[('port', port, None)] = port
+            if port.split('[')[0] not in layout_ports:
+                sinks[('port', port, None)] = port
         return sinks
 
     def source(self, net):
@@ -295,12 +300,29 @@ class Netlist:
 def leaf_values(seed):
     """Random values of each leaf, the same for a leaf in either netlist."""
     cache = {}
+    word_patterns = PATTERNS_PER_DENSITY * WORD_BLOCKS
+    generator = numpy.random.default_rng(list(hashlib.sha256(f'{seed}:words'.encode()).digest()))
+    shared_words = generator.integers(0, 2, size=(word_patterns, 128), dtype=numpy.uint8)
+    shifts = {}
 
     def value(source):
         if source not in cache:
+            name = source[1] if source[0] in ('flop', 'port') else f'{source[1]}.{source[2]}'
             generator = numpy.random.default_rng(list(hashlib.sha256(f'{seed}:{source}'.encode()).digest()))
-            draws = generator.random(PATTERNS) < numpy.repeat(DENSITIES, PATTERNS_PER_DENSITY)
-            cache[source] = int.from_bytes(numpy.packbits(draws, bitorder='little').tobytes(), 'little')
+            draws = generator.random(PATTERNS_PER_DENSITY * len(DENSITIES)) \
+                < numpy.repeat(DENSITIES, PATTERNS_PER_DENSITY)
+            match = re.match(r'(.*)\[(\d+)\]$', name)
+            if match:
+                bus, index = match.group(1), int(match.group(2))
+                if bus not in shifts:
+                    bus_generator = numpy.random.default_rng(
+                        list(hashlib.sha256(f'{seed}:bus:{bus}'.encode()).digest()))
+                    shifts[bus] = bus_generator.choice(WORD_SHIFTS, size=word_patterns)
+                word_bits = shared_words[numpy.arange(word_patterns), (index + shifts[bus]) % 128]
+            else:
+                word_bits = generator.integers(0, 2, size=word_patterns, dtype=numpy.uint8)
+            bits = numpy.concatenate([draws.astype(numpy.uint8), word_bits])
+            cache[source] = int.from_bytes(numpy.packbits(bits, bitorder='little').tobytes(), 'little')
         return cache[source]
     return value
 
@@ -330,7 +352,7 @@ def tcl_word(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--start', required=True, help='netlist that the start database was laid out from')
+    parser.add_argument('--start', required=True, help='netlist of the start database')
     parser.add_argument('--new', required=True, help='netlist of the changed RTL, from the same synthesis')
     parser.add_argument('--database', required=True, help='instances of the start database, name and master')
     parser.add_argument('--lef', nargs='+', required=True)
@@ -338,6 +360,12 @@ def main():
     parser.add_argument('--patch', required=True, help='Tcl data for the database edit')
     parser.add_argument('--report', required=True)
     parser.add_argument('--seed', default='1')
+    parser.add_argument('--held-out', nargs='*', default=[],
+                        help='further held-out seeds, such as those whose patterns found a fault before')
+    parser.add_argument('--validate', nargs='*', default=[],
+                        help='fresh seeds on which the patched database is simulated; a fault ends with exit 3')
+    parser.add_argument('--layout-ports', nargs='*', default=['scan_out'],
+                        help='output ports that the layout drives, such as the scan chains\' ends')
     arguments = parser.parse_args()
 
     directions = read_lef_directions(arguments.lef)
@@ -368,20 +396,32 @@ def main():
     added_registers = sorted(set(new_registers) - set(start_registers))
     removed_registers = sorted(set(start_registers) - set(new_registers))
 
+    # Held-out sets of patterns check every choice made on the first set, which is searched
     value = leaf_values(arguments.seed)
     start_values = start.simulate(value, functions)
     new_values = new.simulate(value, functions)
+    held_sets = []
+    for seed in [arguments.seed + ':held-out'] + arguments.held_out:
+        held_value = leaf_values(seed)
+        held_sets.append((held_value, start.simulate(held_value, functions), new.simulate(held_value, functions)))
 
-    start_sinks = start.sinks()
-    new_sinks = new.sinks()
+    start_sinks = start.sinks(arguments.layout_ports)
+    new_sinks = new.sinks(arguments.layout_ports)
     for key in new_sinks:
         if key[0] == 'flop' and key[1] in start_registers and key not in start_sinks:
             raise SystemExit(f'register {key[1]} has a new input pin {key[2]}')
     common = [key for key in new_sinks if key in start_sinks]
-    changed = sorted(key for key in common if new_values[new_sinks[key]] != start_values[start_sinks[key]])
+    unmatched = [key for key in set(new_sinks) ^ set(start_sinks)
+                 if not (key[0] == 'flop' and key[1] in set(added_registers) | set(removed_registers))]
+    if unmatched:
+        raise SystemExit(f'inputs found in one netlist only: {sorted(unmatched)[:5]}')
+    changed = sorted(key for key in common if new_values[new_sinks[key]] != start_values[start_sinks[key]]
+                     or any(new_held[new_sinks[key]] != start_held[start_sinks[key]]
+                            for _, start_held, new_held in held_sets))
 
     def in_database(name):
-        return name in database and family(database[name][1]) == family(start.instances[name][0])
+        key = name.replace('\\', '')
+        return key in database and family(database[key][1]) == family(start.instances[name][0])
 
     def fan_in(netlist, nets):
         found = set()
@@ -404,6 +444,7 @@ def main():
     # found, or its complement, takes its place. A changed enable or wait decision is then mended once
     # where it is made, instead of in every register that it reaches.
     values = dict(start_values)
+    helds = [dict(start_held) for _, start_held, _ in held_sets]
     new_functions = set(new_values.values())
     readers = defaultdict(list)
     for key in common:
@@ -417,6 +458,7 @@ def main():
     pool = sorted(fan_in(new, [new_sinks[key] for key in changed]))
     pool_words = numpy.stack([words(new_values[net]) for net in pool]) if pool else None
     substitutions = []
+    held_originals = [{} for _ in held_sets]
     for _, net in sorted(candidates):
         if not wrong:
             break
@@ -479,20 +521,47 @@ def main():
         if not found:
             continue
         kind, target, inverted = found
-        if kind in ('LOW', 'HIGH'):
-            target_value = 0 if kind == 'LOW' else ALL
-        else:
-            target_value = new_values[target] ^ (ALL if inverted else 0)
-        if kind == 'AND':
-            target_value &= original
-        elif kind == 'OR':
-            target_value |= original
-        elif kind == 'XOR':
-            target_value ^= original
-        overlay = start.propagate(values, net, target_value, functions)
+
+        def substitute(current, sources, original_value):
+            if kind in ('LOW', 'HIGH'):
+                return 0 if kind == 'LOW' else ALL
+            result = sources[target] ^ (ALL if inverted else 0)
+            if kind == 'AND':
+                result &= original_value
+            elif kind == 'OR':
+                result |= original_value
+            elif kind == 'XOR':
+                result ^= original_value
+            return result
+
+        # The held-out patterns must agree: no input that was right turns wrong, and every input that
+        # this net mends is right there too
+        held_overlays = []
+        broken = False
+        for held, (_, _, new_held) in zip(helds, held_sets):
+            held_overlay = start.propagate(held, net, substitute(held, new_held, held[net]), functions)
+            held_affected = {key for changed_net in held_overlay for key in readers.get(changed_net, ())}
+            for key in held_affected | mended:
+                was_right = held[start_sinks[key]] == new_held[new_sinks[key]]
+                is_right = ChainMap(held_overlay, held)[start_sinks[key]] == new_held[new_sinks[key]]
+                if (was_right or key in mended) and not is_right:
+                    broken = True
+                    break
+            if broken:
+                break
+            held_overlays.append(held_overlay)
+        if broken:
+            continue
+        overlay = start.propagate(values, net, substitute(values, new_values, original), functions)
         values.update(overlay)
+        for held, originals, held_overlay in zip(helds, held_originals, held_overlays):
+            originals[net] = held[net]
+            held.update(held_overlay)
         wrong = {key for key in wrong if values[start_sinks[key]] != new_values[new_sinks[key]]}
         substitutions.append((net, target, inverted, kind, original))
+
+    for held, (_, _, new_held) in zip(helds, held_sets):
+        wrong |= {key for key in common if held[start_sinks[key]] != new_held[new_sinks[key]]}
 
     # Nets downstream of a substitution may not feed the new logic of a substitution, which would close
     # a loop through the database's gates.
@@ -509,7 +578,7 @@ def main():
                          if directions[master].get(pin) == 'OUTPUT')
 
     def functions_held(exclude):
-        held = {}
+        found = {}
         for net, net_value in values.items():
             source = start.source(net)
             if source[0] == 'gate':
@@ -517,8 +586,11 @@ def main():
                     continue
             elif source[0] == 'flop' and source[1] in removed_registers:
                 continue
-            held.setdefault(net_value, source)
-        return held
+            found.setdefault((net_value,) + tuple(held[net] for held in helds), source)
+        return found
+
+    def new_key(net):
+        return (new_values[net],) + tuple(new_held[net] for _, _, new_held in held_sets)
 
     clean = functions_held(tainted)
     everything = functions_held(set())
@@ -531,39 +603,38 @@ def main():
         source = new.source(net)
         if source[0] != 'gate':
             return source
-        net_value = new_values[net]
-        if net_value in existing:
-            return existing[net_value]
-        return made[net_value]
+        if new_key(net) in existing:
+            return existing[new_key(net)]
+        return made[new_key(net)]
 
     def reference(net, existing):
         stack = [net]
         while stack:
             current = stack[-1]
             source = new.source(current)
-            if source[0] != 'gate' or new_values[current] in existing or new_values[current] in made:
+            if source[0] != 'gate' or new_key(current) in existing or new_key(current) in made:
                 stack.pop()
                 continue
-            complement = new_values[current] ^ ALL
-            if complement in existing and telling(complement):
+            complement = tuple(part ^ ALL for part in new_key(current))
+            if complement in existing and telling(complement[0]):
                 name = f'eco_{len(gates)}'
                 gates.append((name, 'INVx1_ASAP7_75t_R', 'Y', [('A', existing[complement])]))
-                made[new_values[current]] = ('eco', name, 'Y')
+                made[new_key(current)] = ('eco', name, 'Y')
                 stack.pop()
                 continue
             master, connections = new.instances[source[1]]
             inputs = [(pin, input_net) for pin, input_net in sorted(connections.items())
                       if directions[master].get(pin) == 'INPUT']
             waiting = [input_net for _, input_net in inputs
-                       if new.source(input_net)[0] == 'gate' and new_values[input_net] not in existing
-                       and new_values[input_net] not in made]
+                       if new.source(input_net)[0] == 'gate' and new_key(input_net) not in existing
+                       and new_key(input_net) not in made]
             if waiting:
                 stack.extend(waiting)
                 continue
             name = f'eco_{len(gates)}'
             gates.append((name, master, source[2],
                           [(pin, lookup(input_net, existing)) for pin, input_net in inputs]))
-            made[new_values[current]] = ('eco', name, source[2])
+            made[new_key(current)] = ('eco', name, source[2])
             stack.pop()
         return lookup(net, existing)
 
@@ -575,7 +646,6 @@ def main():
     joins = {'AND': 'AND2x2_ASAP7_75t_R', 'OR': 'OR2x2_ASAP7_75t_R', 'XOR': 'XOR2xp5_ASAP7_75t_R'}
     joins['XOR'] = 'XOR2x1_ASAP7_75t_R'
     substituted = []
-    originals = {}
     ties = {'LOW': ('TIELOx1_ASAP7_75t_R', 'L'), 'HIGH': ('TIEHIx1_ASAP7_75t_R', 'H')}
     for net, target, inverted, kind, original in substitutions:
         if kind in ties:
@@ -588,7 +658,6 @@ def main():
             source = inverter(source)
         if kind:
             driver = start.source(net)
-            originals[driver] = original
             name = f'eco_{len(gates)}'
             gates.append((name, joins[kind], 'Y', [('A', ('original',) + driver[1:]), ('B', source)]))
             source = ('eco', name, 'Y')
@@ -602,47 +671,89 @@ def main():
                 if pin not in LAYOUT_PINS and directions[master].get(pin) == 'INPUT']
         added.append((name, master, new.source(connections['CLK']), pins))
 
-    # Self-check: the patched database, simulated, gives the new netlist's values at every input
+    # Self-check: the patched database, simulated with both sets of patterns, gives the new netlist's
+    # values at every input
     gate_table = {name: (master, output, pins) for name, master, output, pins in gates}
-    patched = {}
     start_nets = {source: net for net in start.driver for source in [start.source(net)]}
-
-    def value_of(source):
-        kind, name, pin = source
-        if kind == 'eco':
-            if name not in patched:
-                master, output, pins = gate_table[name]
-                arguments = {input_pin: value_of(input_source) for input_pin, input_source in pins}
-                patched[name] = functions[KIT_SUFFIX.sub('', master)][output](arguments)
-            return patched[name]
-        if kind == 'flop' and name in added_registers:
-            return value(source)
-        if kind == 'original':
-            return originals[('gate', name, pin)]
-        return values[start_nets[source]]
-
     faults = []
-    for source, target in substituted:
-        if value_of(target) != values[start_nets[source]]:
-            faults.append(f'substitution at {source[1]}')
-    for key, source in reconnections:
-        if value_of(source) != new_values[new_sinks[key]]:
-            faults.append(f'reconnection of {key}')
-    for key in common:
-        if key not in wrong and values[start_sinks[key]] != new_values[new_sinks[key]]:
-            faults.append(f'input {key}')
-    for name, master, clock, pins in added:
-        connections = new.instances[name][1]
-        for pin, source in pins:
-            if value_of(source) != new_values[connections[pin]]:
-                faults.append(f'added register {name} pin {pin}')
+    pattern_sets = [(value, values, new_values, {start.source(net): original for net, *_, original in substitutions})]
+    for (held_value, _, new_held), held, originals in zip(held_sets, helds, held_originals):
+        pattern_sets.append((held_value, held, new_held, {start.source(net): originals[net] for net, *_ in substitutions}))
+    for leaf, patched_values, expected, original_values in pattern_sets:
+        patched = {}
+
+        def value_of(source):
+            kind, name, pin = source
+            if kind == 'eco':
+                if name not in patched:
+                    master, output, pins = gate_table[name]
+                    arguments = {input_pin: value_of(input_source) for input_pin, input_source in pins}
+                    patched[name] = functions[KIT_SUFFIX.sub('', master)][output](arguments)
+                return patched[name]
+            if kind == 'flop' and name in added_registers:
+                return leaf(source)
+            if kind == 'original':
+                return original_values[('gate', name, pin)]
+            return patched_values[start_nets[source]]
+
+        for source, target in substituted:
+            if value_of(target) != patched_values[start_nets[source]]:
+                faults.append(f'substitution at {source[1]}')
+        for key, source in reconnections:
+            if value_of(source) != expected[new_sinks[key]]:
+                faults.append(f'reconnection of {key}')
+        for key in common:
+            if key not in wrong and patched_values[start_sinks[key]] != expected[new_sinks[key]]:
+                faults.append(f'input {key}')
+        for name, master, clock, pins in added:
+            connections = new.instances[name][1]
+            for pin, source in pins:
+                if value_of(source) != expected[connections[pin]]:
+                    faults.append(f'added register {name} pin {pin}')
     if faults:
         raise SystemExit('the patch does not give the new netlist\'s values: ' + ', '.join(faults[:10]))
 
+    # Validation on fresh patterns, which no choice has seen: the substitutions are made in order on the
+    # start's values, and every input is then compared with the new netlist's
+    validation = []
+    for seed in arguments.validate:
+        leaf = leaf_values(seed)
+        patched_values = start.simulate(leaf, functions)
+        expected = new.simulate(leaf, functions)
+        original_values = {}
+
+        def value_of(source, cache):
+            kind, name, pin = source
+            if kind == 'eco':
+                if name not in cache:
+                    master, output, pins = gate_table[name]
+                    arguments_ = {input_pin: value_of(input_source, cache) for input_pin, input_source in pins}
+                    cache[name] = functions[KIT_SUFFIX.sub('', master)][output](arguments_)
+                return cache[name]
+            if kind == 'flop' and name in added_registers:
+                return leaf(source)
+            if kind == 'original':
+                return original_values[('gate', name, pin)]
+            return patched_values[start_nets[source]]
+
+        cache = {}
+        for (net, *_), (source, target) in zip(substitutions, substituted):
+            original_values[source] = patched_values[net]
+            patched_values.update(start.propagate(patched_values, net, value_of(target, cache), functions))
+        cache = {}
+        failing = [key for key, source in reconnections if value_of(source, cache) != expected[new_sinks[key]]]
+        failing += [key for key in common
+                    if key not in wrong and patched_values[start_sinks[key]] != expected[new_sinks[key]]]
+        for name, master, clock, pins in added:
+            connections = new.instances[name][1]
+            failing += [(name, pin) for pin, source in pins if value_of(source, cache) != expected[connections[pin]]]
+        validation.append((seed, failing))
+
     def database_name(name):
-        if name not in database:
+        key = name.replace('\\', '')
+        if key not in database:
             raise SystemExit(f'{name} is not in the start database')
-        return database[name][0]
+        return database[key][0]
 
     def reference_text(source):
         kind, name, pin = source
@@ -697,8 +808,17 @@ def main():
             report.write(f'added    {new_registers[register]}\n')
         for register in removed_registers:
             report.write(f'removed  {start_registers[register]}\n')
+        for seed, failing in validation:
+            report.write(f'validation seed {seed}: {len(failing)} inputs differ\n')
+            for key in failing:
+                report.write(f'  differs  {key}\n')
     with open(arguments.report) as report:
         print(report.read().split('\n\n')[0])
+    for seed, failing in validation:
+        print(f'validation seed {seed}: {len(failing)} inputs differ {failing[:4]}')
+    if any(failing for _, failing in validation):
+        return 3
+    return 0
 
 
 if __name__ == '__main__':

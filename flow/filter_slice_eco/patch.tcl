@@ -7,6 +7,7 @@ source $::env(SLICE_ECO_PATCH)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $::env(SLICE_ECO_REPORTS)
+source [file join [file dirname [info script]] route_until_clean.tcl]
 
 remove_fillers
 global_route -start_incremental
@@ -277,6 +278,22 @@ while {[llength $swept_nets] > 0} {
   if {$driver ne ""} {
     set master [[$driver getMaster] getName]
     if {[regexp {^(SDF|ICG|fakeregfile|TAPCELL)} $master]} continue
+    # A full or half adder stays while its other output is read
+    set read 0
+    foreach iterm [$driver getITerms] {
+      set output [$iterm getNet]
+      if {[$iterm isOutputSignal] && $output ne "NULL" && $output ne $net} {
+        foreach other [$output getITerms] {
+          if {![$other isOutputSignal]} {
+            set read 1
+          }
+        }
+        if {[llength [$output getBTerms]] > 0} {
+          set read 1
+        }
+      }
+    }
+    if {$read} continue
     foreach iterm [$driver getITerms] {
       set input [$iterm getNet]
       if {$input ne "NULL" && ![$iterm isOutputSignal] && [$input getSigType] ni {POWER GROUND}} {
@@ -371,7 +388,7 @@ dict for {name flag} $touched {
 }
 puts "ECO patch: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion_patch.rpt
-detailed_route -output_drc $reports/patch_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+route_until_clean $reports/patch_route_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect

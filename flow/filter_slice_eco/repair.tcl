@@ -1,8 +1,9 @@
 # Timing rounds on the patched slice
 #
-# Each round repairs setup and hold on extracted wires, legalizes only the new and resized cells, and
-# routes their nets again. A round that leaves the worst slack lower than before is reported and kept,
-# because taking it back would need the whole database again; the next round starts from it.
+# Each round repairs setup and hold on extracted wires and routes the changed nets again. Every cell of
+# the closed slice is held as it is (dont_touch, and LOCKED while the new cells are legalized), so the
+# rounds size only the ECO's own cells and add buffers. A round that leaves the worst slack lower than
+# before is reported and kept, because taking it back would need the whole database again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_1_patch.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -15,11 +16,27 @@ set ::clock_tree_built 1
 read_sdc $::env(SLICE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+remove_fillers
+set new_cells [dict create]
+set listing [open $reports/eco_cells.txt]
+foreach line [split [string trim [read $listing]] \n] {
+  dict set new_cells [lindex $line 0] 1
+}
+close $listing
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend held_cells [$inst getName]
+  }
+}
+set_dont_touch [get_cells $held_cells]
+
 proc slack {} {
   list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
 
-remove_fillers
+source [file join [file dirname [info script]] route_until_clean.tcl]
+
 extract_for_timing
 lassign [slack] setup hold
 puts "ECO round 0: setup $setup, hold $hold"
@@ -41,15 +58,12 @@ for {set round 1} {$round <= $::env(SLICE_ECO_ROUNDS)} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
-  # Only new and resized cells may move
+  # Only the ECO's cells and this round's buffers may move
   set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
+  foreach name $held_cells {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
   detailed_placement
   foreach inst $held {
@@ -79,8 +93,7 @@ for {set round 1} {$round <= $::env(SLICE_ECO_ROUNDS)} {incr round} {
   }
   puts "ECO round $round: $changed cells new, resized or moved, [dict size $nets] nets routed again"
   global_route -end_incremental -congestion_report_file $reports/congestion_round_$round.rpt
-  detailed_route -output_drc $reports/repair_round_${round}_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  route_until_clean $reports/repair_round_${round}_drc.rpt
 
   extract_for_timing
   lassign [slack] setup hold

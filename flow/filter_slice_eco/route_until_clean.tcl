@@ -1,0 +1,48 @@
+# Detailed route of the touched nets, then again for the nets left with violations
+#
+# An incremental call routes around the wires that are there, and on the patched slice it stopped with
+# thousands of violations once its count no longer fell (run slice-eco-1). Each further call first
+# takes the wires off every net in the last report, global route included, so that those nets and their
+# neighbours are routed afresh. It stops when the route is clean or the count stops falling.
+proc violation_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+proc route_until_clean {report {calls 4}} {
+  set block [ord::get_db_block]
+  detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set violations [violation_count $report]
+  puts "ECO route, call 1: $violations violations"
+  for {set call 2} {$call <= $calls && $violations > 0} {incr call} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set nets [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      dict set nets $name 1
+    }
+
+    global_route -start_incremental
+    set cleared 0
+    foreach name [dict keys $nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+    set previous $violations
+    set violations [violation_count $report]
+    puts "ECO route, call $call: $cleared nets routed afresh, $violations violations"
+    if {$violations >= $previous} break
+  }
+  return $violations
+}
