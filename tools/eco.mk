@@ -5,15 +5,14 @@ ifeq ($(SLICE_ORFS),)
 include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 endif
 
-# Start: the closed slice's routed database and the netlist that it was laid out from
+# Start: the closed slice's routed database
 SLICE_ECO_START ?= $(SLICE_RESULTS)/6_final.odb
-SLICE_ECO_START_NETLIST ?= $(SLICE_NETLIST)
 
 # Changed sources: a copy of rtl/, tb/, tests/ and model/ with every patch of eco/ applied in name order
 ECO_SOURCE ?= $(PROJECT_ROOT)/build/eco/src
 ECO_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
-ECO_SLICE_SOURCES = $(ECO_SOURCE)/rtl/sf_pkg.sv $(addprefix $(ECO_SOURCE)/rtl/lib/,$(notdir $(wildcard $(PROJECT_ROOT)/rtl/lib/sf_*.sv))) \
-	$(addprefix $(ECO_SOURCE)/rtl/slice/,$(notdir $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv)))
+# The shell expands these, since the copy is made by the same make call that reads them
+ECO_SLICE_SOURCES = $(ECO_SOURCE)/rtl/sf_pkg.sv $(ECO_SOURCE)/rtl/lib/sf_*.sv $(ECO_SOURCE)/rtl/slice/*.sv
 
 SLICE_ECO_BUILD = $(PROJECT_ROOT)/build/flow_slice_eco
 SLICE_ECO_RESULTS = $(SLICE_ECO_BUILD)/results/asap7/filter_slice/base
@@ -29,6 +28,8 @@ SLICE_ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.le
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 SLICE_ECO_ROUNDS ?= 3
+# Rounds of the patch search: the fresh patterns of a round that find a fault are held out in the next
+SLICE_ECO_DIFF_ROUNDS ?= 5
 
 .PHONY: slice-eco slice-eco-source slice-eco-synth slice-eco-patch slice-eco-repair \
 	slice-eco-final slice-eco-routed-def slice-eco-count slice-eco-routed-timing slice-eco-views slice-eco-clean \
@@ -54,8 +55,11 @@ slice-eco-source:
 	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(PROJECT_ROOT)/tests $(PROJECT_ROOT)/model $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 
-# The slice's own synthesis script and constraints, on the changed RTL
-slice-eco-synth: slice-eco-source
+# The slice's own synthesis script and constraints, on the changed RTL. Where eco/ brings its own make
+# target for the copy (eco-source), that one makes it.
+ECO_SOURCE_TARGET ?= $(if $(wildcard $(PROJECT_ROOT)/eco/eco.mk),eco-source,slice-eco-source)
+
+slice-eco-synth: $(ECO_SOURCE_TARGET)
 	mkdir -p $(dir $(SLICE_ECO_NETLIST))
 	$(SYNTHESIS) $(PROJECT_ROOT)/tools/synth.tcl filter_slice $(SLICE_SDC) $(SLICE_ECO_NETLIST) $(ECO_SLICE_SOURCES) \
 	  > $(SLICE_ECO_BUILD)/synth/filter_slice.log 2>&1 || (tail -30 $(SLICE_ECO_BUILD)/synth/filter_slice.log; false)
@@ -67,13 +71,25 @@ SLICE_ECO_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p
 	asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz)
 
 slice-eco-diff:
-	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO_REPORTS)
+	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO_REPORTS) $(SLICE_ECO_BUILD)/verify
 	LIST_DB=$(SLICE_ECO_START) LIST_FILE=$(SLICE_ECO_REPORTS)/start_instances.txt \
 	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(SLICE_ECO_DIR)/list_instances.tcl \
 	  > $(SLICE_ECO_REPORTS)/start_instances.log 2>&1 || (tail -20 $(SLICE_ECO_REPORTS)/start_instances.log; false)
-	python3 $(SLICE_ECO_DIR)/cone_diff.py --start $(SLICE_ECO_START_NETLIST) --new $(SLICE_ECO_NETLIST) \
-	  --database $(SLICE_ECO_REPORTS)/start_instances.txt --lef $(SLICE_ECO_LEFS) --liberty $(SLICE_ECO_LIBERTY) \
-	  --patch $(SLICE_ECO_BUILD)/patch.tcl --report $(SLICE_ECO_REPORTS)/cone_diff.txt
+	PLACED_DB=$(SLICE_ECO_START) PLACED_NETLIST=$(SLICE_ECO_BUILD)/verify/start.v \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/write_placed_netlist.tcl \
+	  > $(SLICE_ECO_REPORTS)/start_netlist.log 2>&1 || (tail -20 $(SLICE_ECO_REPORTS)/start_netlist.log; false)
+	held_out=""; round=1; \
+	while true; do \
+	  fresh="$$((100 + 2 * round)) $$((101 + 2 * round))"; \
+	  python3 $(SLICE_ECO_DIR)/cone_diff.py --start $(SLICE_ECO_BUILD)/verify/start.v --new $(SLICE_ECO_NETLIST) \
+	    --database $(SLICE_ECO_REPORTS)/start_instances.txt --lef $(SLICE_ECO_LEFS) --liberty $(SLICE_ECO_LIBERTY) \
+	    --held-out $$held_out --validate $$fresh \
+	    --patch $(SLICE_ECO_BUILD)/patch.tcl --report $(SLICE_ECO_REPORTS)/cone_diff.txt; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$round -ge $(SLICE_ECO_DIFF_ROUNDS) ]; then exit 1; fi; \
+	  held_out="$$held_out $$fresh"; round=$$((round + 1)); \
+	done
 	cp $(SLICE_ECO_START) $(SLICE_ECO_RESULTS)/5_eco_0_start.odb
 	cp $(dir $(SLICE_ECO_START))6_final.sdc $(SLICE_ECO_RESULTS)/5_route.sdc
 
