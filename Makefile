@@ -105,7 +105,6 @@ include tools/handoff.mk
 include tools/eco.mk
 include flow/targets.mk
 include flow/flat/flat.mk
-include eco/eco.mk
 
 # The top's drc markers of M4.W.3 against the M4 pins of the RAMs inside the slices, which the top's
 # sign-off does not mask (see signoff/pending)

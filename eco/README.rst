@@ -4,33 +4,29 @@ Late change
 The late change of *Danburite-SF snoop filter* (section Late change) goes
 into the slice as an ECO on the signed-off database, while the frozen RTL
 and scripts stay as they are, so that ``make`` still rebuilds the closed
-design. This folder holds what the ECO design changes in the sources, as a
-patch against the frozen tree, and the make targets that apply it to a copy.
+design. This folder holds what the ECO design changes in the sources, as one
+patch against the frozen tree.
 
-=========================  ====================================================
-file                       content
-=========================  ====================================================
-``late_change.patch``      RTL, benches, generated cases, case generators and
-                           reference models of the ECO design, made with
-                           ``git diff --full-index`` against the frozen tree
-``eco.mk``                 the make targets below, included by the Makefile
-``filter_slice_eco.json``  the slice's design description for the ECO design,
-                           which adds the bench run ``+test=late_change``
-``filter_slice_eco.toml``  a draft of the ECO design's sign-off configuration,
-                           with the frozen limits, a ``[frozen]`` table and the
-                           2% goal on added and removed cells
-=========================  ====================================================
+The patch is made with ``git diff --full-index`` against the frozen tree, and
+covers the RTL, benches, generated cases, case generators and reference
+models of the ECO design. The make targets that use it, and the ECO's layout
+stages, are in ``tools/eco.mk``. The ECO design's description is
+``designs/filter_slice_eco.json``, which names the patched copy's RTL, bench
+and cases and adds the bench run ``+test=late_change``, and its sign-off
+configuration is ``signoff/filter_slice_eco.toml``, with the frozen limits, a
+``[frozen]`` table and the 2% goal on added and removed instances.
 
 ``make eco-source`` copies ``rtl/``, ``tb/``, ``tests/``, ``model/`` and the
 files that the sign-off configurations name into ``build/eco/src``, makes the
 copy a repository of its own and applies the patch there with
-``git apply --3way``. Once the frozen RTL has moved on, the three-way merge
-finds the patch's original blobs in this repository's objects.
+``git apply --3way``. Once the frozen sources have moved on, the three-way
+merge finds the patch's original blobs in this repository's objects.
 ``make eco-cases`` regenerates the ECO design's cases in the copy and fails
 if they differ from those in the patch. ``make eco-function`` runs the
-sign-off command's design, bench, coverage and mutant checks of the slice,
-and the design and bench checks of the top, on the copy, with their reports
-in ``build/signoff/slice_eco_fn`` and ``build/signoff/top_eco_fn``.
+sign-off command's design, bench, coverage and mutant checks of the slice
+from the project's root, and the design and bench checks of the top in the
+copy, with their reports in ``build/signoff/slice_eco_fn`` and
+``build/signoff/top_eco_fn``.
 
 The patch changes these sources:
 

@@ -1,12 +1,11 @@
-# filter_slice after the late change, a draft for the ECO's own sign-off
+# filter_slice with the late change, as an ECO on the closed slice's routed database
 include = "signoff/filter_slice.limits.toml"
 design = "designs/filter_slice_eco.json"
 
-# The ECO flow's outputs; none of them is built yet
 [files]
 synth = "build/flow_slice_eco/synth/filter_slice.v"
 def = "build/flow_slice_eco/routed.def"
-gds = "build/flow_slice_eco/6_final.gds"
+gds = "build/flow_slice_eco/results/asap7/filter_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,7 +19,7 @@ sdc = ["constraints/filter_slice/shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/lib/fakeregfile_64x64.sv"]
 
-# Port budgets, derived from the top in the plan
+# Port budgets, as for the closed slice
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.56]
@@ -38,22 +37,21 @@ reason = "the slice has no reset synchronizer, so test_mode only reaches it for 
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and the chains are stitched after global placement"
+reason = "flops are swapped to scan flops after the floorplan and the chains are stitched after global placement; the ECO puts each new register into the chain of the register beside it"
 
 [power]
 workload = "test=workload"
 macro_mw.fakeregfile_64x64 = 3.0
 
-# The ECO starts from the signed-off routed slice. Macro placement is kept by the ECO script, which never
-# moves a macro; the placement check would also count every removed cell, so it waits for the list of cells
-# that the ECO removes.
+# The closed slice as the ECO found it. Only new cells are placed, and no start cell moves.
 [frozen]
-start = "build/flow_slice/results/asap7/filter_slice/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the late change keeps the slice's outline, pins and macro placement, as the specification asks of its ECO"
+start = "build/flow_slice/routed.def"
+keep = ["outline", "pins", "pin_order", "placement"]
+except = ["FILLER_*"]
+reason = "the late change replaces the logic of the changed registers' inputs, so the gates that only fed the old logic are removed, and the fill around the new cells is placed again"
 
-# Fewer than 2% of the slice's 26,900 routed instances (run slice-s4) added or removed
+# Fewer than 2% of the slice's instances added or removed
 [[goal]]
-figure = "eco_changed_cells"
-value = "cells_added + cells_removed"
-max = 537
+figure = "eco_instance_share"
+value = "(cells_added + cells_removed) / placed_cells"
+max = 0.02
