@@ -8,9 +8,10 @@ endif
 # Start: the closed slice's routed database
 SLICE_ECO_START ?= $(SLICE_RESULTS)/6_final.odb
 
-# Changed sources: a copy of rtl/, tb/, tests/ and model/ with every patch of eco/ applied in name order
-ECO_SOURCE ?= $(PROJECT_ROOT)/build/eco/src
-ECO_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
+# Changed sources: a copy of the frozen sources with the late change's patch applied
+ECO_SOURCE = $(PROJECT_ROOT)/build/eco/src
+ECO_PATCH = $(PROJECT_ROOT)/eco/late_change.patch
+ECO_JOBS ?= 2
 # The shell expands these, since the copy is made by the same make call that reads them
 ECO_SLICE_SOURCES = $(ECO_SOURCE)/rtl/sf_pkg.sv $(ECO_SOURCE)/rtl/lib/sf_*.sv $(ECO_SOURCE)/rtl/slice/*.sv
 
@@ -31,7 +32,7 @@ SLICE_ECO_ROUNDS ?= 3
 # Rounds of the patch search: the fresh patterns of a round that find a fault are held out in the next
 SLICE_ECO_DIFF_ROUNDS ?= 5
 
-.PHONY: slice-eco slice-eco-source slice-eco-synth slice-eco-patch slice-eco-repair \
+.PHONY: eco-source eco-cases eco-function eco-function-slice eco-function-top slice-eco slice-eco-synth slice-eco-patch slice-eco-repair \
 	slice-eco-final slice-eco-routed-def slice-eco-count slice-eco-routed-timing slice-eco-views slice-eco-clean \
 	slice-eco-diff slice-eco-edit slice-eco-equiv
 
@@ -49,17 +50,39 @@ slice-eco:
 	$(MAKE) slice-eco-routed-timing
 	$(MAKE) slice-eco-views
 
-slice-eco-source:
+# The copy is a repository of its own, so that git apply can fall back to a three-way merge against the
+# frozen blobs, which it finds in this repository's objects, once the frozen sources have moved on
+eco-source:
 	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(PROJECT_ROOT)/tests $(PROJECT_ROOT)/model $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	mkdir -p $(ECO_SOURCE)/flow/filter_slice $(ECO_SOURCE)/flow/snoop_filter $(ECO_SOURCE)/doc
+	cd $(PROJECT_ROOT) && cp -r rtl tb tests model designs constraints signoff $(ECO_SOURCE)/
+	cp $(PROJECT_ROOT)/flow/filter_slice/config.mk $(ECO_SOURCE)/flow/filter_slice/
+	cp $(PROJECT_ROOT)/flow/snoop_filter/config.mk $(ECO_SOURCE)/flow/snoop_filter/
+	cp $(PROJECT_ROOT)/doc/plan.rst $(ECO_SOURCE)/doc/
+	cd $(ECO_SOURCE) && git init -q && git add -A \
+	  && git -c user.name=eco -c user.email=eco@localhost commit -q -m "frozen sources"
+	cd $(ECO_SOURCE) && GIT_ALTERNATE_OBJECT_DIRECTORIES=$$(cd $(PROJECT_ROOT) && git rev-parse --path-format=absolute --git-common-dir)/objects \
+	  git apply --3way $(ECO_PATCH)
 
-# The slice's own synthesis script and constraints, on the changed RTL. Where eco/ brings its own make
-# target for the copy (eco-source), that one makes it.
-ECO_SOURCE_TARGET ?= $(if $(wildcard $(PROJECT_ROOT)/eco/eco.mk),eco-source,slice-eco-source)
+# The patched copy's cases generated again, which must equal those that the patch carries
+eco-cases: eco-source
+	cd $(ECO_SOURCE) && python3 tests/gen_slice_cases.py --late-change && python3 tests/cases/top/make_filter_cases.py --late-change
+	cd $(ECO_SOURCE) && git diff --quiet -- tests/cases || { echo "eco-cases: the patch's cases differ from the generator's"; exit 1; }
 
-slice-eco-synth: $(ECO_SOURCE_TARGET)
+# Function checks of the ECO design. The slice's configuration reads the patched copy's RTL and bench by
+# path; the top's is the frozen one, run in the copy, since only the slice's RTL and the benches change.
+eco-function: eco-function-slice eco-function-top
+
+eco-function-slice: eco-source
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/filter_slice_eco.toml -j $(ECO_JOBS) --only design,bench,coverage,mutants \
+	  --out build/signoff/slice_eco_fn
+
+eco-function-top: eco-source
+	cd $(ECO_SOURCE) && $(SIGNOFF) run signoff/snoop_filter.toml -j $(ECO_JOBS) --only design,bench \
+	  --out $(PROJECT_ROOT)/build/signoff/top_eco_fn
+
+# The slice's own synthesis script and constraints, on the changed RTL
+slice-eco-synth: eco-source
 	mkdir -p $(dir $(SLICE_ECO_NETLIST))
 	$(SYNTHESIS) $(PROJECT_ROOT)/tools/synth.tcl filter_slice $(SLICE_SDC) $(SLICE_ECO_NETLIST) $(ECO_SLICE_SOURCES) \
 	  > $(SLICE_ECO_BUILD)/synth/filter_slice.log 2>&1 || (tail -30 $(SLICE_ECO_BUILD)/synth/filter_slice.log; false)
