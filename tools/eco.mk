@@ -50,10 +50,20 @@ slice-eco:
 	$(MAKE) slice-eco-routed-timing
 	$(MAKE) slice-eco-views
 
-# The copy is a repository of its own, so that git apply can fall back to a three-way merge against the
-# frozen blobs, which it finds in this repository's objects, once the frozen sources have moved on
-eco-source:
-	rm -rf $(ECO_SOURCE)
+# The copy is made again only when the patch or a frozen source that it copies changes, so that runs
+# beside each other read the same copy. It is a repository of its own, so that git apply can fall back
+# to a three-way merge against the frozen blobs, which it finds in this repository's objects, once the
+# frozen sources have moved on.
+ECO_SOURCE_STAMP = $(PROJECT_ROOT)/build/eco/source.sha256
+ECO_SOURCE_DONE = $(PROJECT_ROOT)/build/eco/source.done
+ECO_SOURCE_INPUTS = $(ECO_PATCH) $(addprefix $(PROJECT_ROOT)/,$(shell cd $(PROJECT_ROOT) && git ls-files rtl tb tests \
+	model designs constraints signoff flow/filter_slice/config.mk flow/snoop_filter/config.mk doc/plan.rst))
+
+$(ECO_SOURCE_STAMP): $(ECO_SOURCE_INPUTS) FORCE
+	$(content_stamp)
+
+$(ECO_SOURCE_DONE): $(ECO_SOURCE_STAMP)
+	rm -rf $(ECO_SOURCE) $@
 	mkdir -p $(ECO_SOURCE)/flow/filter_slice $(ECO_SOURCE)/flow/snoop_filter $(ECO_SOURCE)/doc
 	cd $(PROJECT_ROOT) && cp -r rtl tb tests model designs constraints signoff $(ECO_SOURCE)/
 	cp $(PROJECT_ROOT)/flow/filter_slice/config.mk $(ECO_SOURCE)/flow/filter_slice/
@@ -63,6 +73,9 @@ eco-source:
 	  && git -c user.name=eco -c user.email=eco@localhost commit -q -m "frozen sources"
 	cd $(ECO_SOURCE) && GIT_ALTERNATE_OBJECT_DIRECTORIES=$$(cd $(PROJECT_ROOT) && git rev-parse --path-format=absolute --git-common-dir)/objects \
 	  git apply --3way $(ECO_PATCH)
+	touch $@
+
+eco-source: $(ECO_SOURCE_DONE)
 
 # The patched copy's cases generated again, which must equal those that the patch carries
 eco-cases: eco-source
