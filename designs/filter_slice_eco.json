@@ -42,12 +42,12 @@
   "seconds": 10,
   "plusargs": [
    "+test=workload",
-   "+test=ordering",
-   "+test=pending",
-   "+test=system_queue",
-   "+test=backpressure",
-   "+test=reset",
-   "+test=late_change",
+   "+test=ordering +cases=build/eco/src/tests/cases/slice",
+   "+test=pending +cases=build/eco/src/tests/cases/slice",
+   "+test=system_queue +cases=build/eco/src/tests/cases/slice",
+   "+test=backpressure +cases=build/eco/src/tests/cases/slice",
+   "+test=reset +cases=build/eco/src/tests/cases/slice",
+   "+test=late_change +cases=build/eco/src/tests/cases/slice",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ],

@@ -43,7 +43,10 @@ file                                      change
                                           core whose compare misses
 ``rtl/slice/filter_slice.sv``             wiring of the evicting flags and ways
 ``tb/slice_tb.sv``,                       the bench's own checker follows the ECO
-``tb/slice_case_player.svh``              design's rule, and the run late_change
+``tb/slice_case_player.svh``              design's rule, the run late_change, and
+                                          ``+cases=DIR``, by which the ECO design's
+                                          sign-off reads the copy's cases from the
+                                          project's root
 ``tb/top_tb.sv``                          the top bench accepts state 11 for a core
                                           with a dirty EVICT of the line
 ``model/reference/*.py``                  ``late_change`` switch of the slice and top
