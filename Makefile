@@ -70,6 +70,14 @@ signoff-own-checks:
 	$(MAKE) xcheck drc-nested-macros check-targets handoff
 	$(MAKE) -j 4 flat-timing clock-report
 
+# The late change as an ECO on the slice's routed database, then the ECO design's own sign-off. It starts
+# from what the slice's steps of signoff leave, so it runs after them.
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) slice-eco
+	$(MAKE) eco-function-top
+	$(SIGNOFF) run signoff/filter_slice_eco.toml -j $(JOBS) --out build/signoff/filter_slice_eco
+
 # Every landing: the function checks of both levels beside the slice's layout to placement
 CI_STATUS = build/ci
 ci:
