@@ -11,6 +11,7 @@ database is proved against the changed RTL before layout.
 """
 
 import argparse
+import fnmatch
 import gzip
 import heapq
 import hashlib
@@ -364,6 +365,8 @@ def main():
                         help='further held-out seeds, such as those whose patterns found a fault before')
     parser.add_argument('--validate', nargs='*', default=[],
                         help='fresh seeds on which the patched database is simulated; a fault ends with exit 3')
+    parser.add_argument('--exact', nargs='*', default=[],
+                        help='registers (patterns) whose inputs are rebuilt down to registers, RAMs and ports only')
     parser.add_argument('--layout-ports', nargs='*', default=['scan_out'],
                         help='output ports that the layout drives, such as the scan chains\' ends')
     arguments = parser.parse_args()
@@ -599,27 +602,35 @@ def main():
     gates = []
     made = {}
 
-    def lookup(net, existing):
+    def lookup(net, existing, made, made_key):
         source = new.source(net)
         if source[0] != 'gate':
             return source
         if new_key(net) in existing:
             return existing[new_key(net)]
-        return made[new_key(net)]
+        return made[made_key(net)]
 
-    def reference(net, existing):
+    # A new gate serves every net of its values, unless those values say too little or by_name is given:
+    # it then serves only its own net of the new netlist, since two nets whose values no pattern tells
+    # apart need not be the same function.
+    def reference(net, existing, made=made, by_name=False):
+        def made_key(current):
+            if by_name or not telling(new_values[current]):
+                return ('net', current)
+            return new_key(current)
+
         stack = [net]
         while stack:
             current = stack[-1]
             source = new.source(current)
-            if source[0] != 'gate' or new_key(current) in existing or new_key(current) in made:
+            if source[0] != 'gate' or new_key(current) in existing or made_key(current) in made:
                 stack.pop()
                 continue
             complement = tuple(part ^ ALL for part in new_key(current))
             if complement in existing and telling(complement[0]):
                 name = f'eco_{len(gates)}'
                 gates.append((name, 'INVx1_ASAP7_75t_R', 'Y', [('A', existing[complement])]))
-                made[new_key(current)] = ('eco', name, 'Y')
+                made[made_key(current)] = ('eco', name, 'Y')
                 stack.pop()
                 continue
             master, connections = new.instances[source[1]]
@@ -627,16 +638,16 @@ def main():
                       if directions[master].get(pin) == 'INPUT']
             waiting = [input_net for _, input_net in inputs
                        if new.source(input_net)[0] == 'gate' and new_key(input_net) not in existing
-                       and new_key(input_net) not in made]
+                       and made_key(input_net) not in made]
             if waiting:
                 stack.extend(waiting)
                 continue
             name = f'eco_{len(gates)}'
             gates.append((name, master, source[2],
-                          [(pin, lookup(input_net, existing)) for pin, input_net in inputs]))
-            made[new_key(current)] = ('eco', name, source[2])
+                          [(pin, lookup(input_net, existing, made, made_key)) for pin, input_net in inputs]))
+            made[made_key(current)] = ('eco', name, source[2])
             stack.pop()
-        return lookup(net, existing)
+        return lookup(net, existing, made, made_key)
 
     def inverter(source):
         name = f'eco_{len(gates)}'
@@ -662,12 +673,27 @@ def main():
             gates.append((name, joins[kind], 'Y', [('A', ('original',) + driver[1:]), ('B', source)]))
             source = ('eco', name, 'Y')
         substituted.append((start.source(net), source))
-    reconnections = [(key, reference(new_sinks[key], everything)) for key in sorted(wrong)]
+
+    # Simulation can take a rare function, such as a compare of two wide fields, for a net that only
+    # agrees with it on random values. The inputs of the registers named by --exact are therefore copied
+    # from the new netlist gate for gate, down to registers, RAMs and ports.
+    exact_leaves = {key: source for key, source in everything.items() if source[0] != 'gate'}
+    exact_made = {}
+
+    def is_exact(register):
+        return any(fnmatch.fnmatchcase(register, pattern) for pattern in arguments.exact)
+
+    def sink_reference(register, net):
+        if is_exact(register):
+            return reference(net, exact_leaves, exact_made, by_name=True)
+        return reference(net, everything)
+
+    reconnections = [(key, sink_reference(key[1], new_sinks[key])) for key in sorted(wrong)]
     added = []
     for register in added_registers:
         name = new_registers[register]
         master, connections = new.instances[name]
-        pins = [(pin, reference(net, everything)) for pin, net in sorted(connections.items())
+        pins = [(pin, sink_reference(register, net)) for pin, net in sorted(connections.items())
                 if pin not in LAYOUT_PINS and directions[master].get(pin) == 'INPUT']
         added.append((name, master, new.source(connections['CLK']), pins))
 
