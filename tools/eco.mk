@@ -29,18 +29,23 @@ SLICE_ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.le
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 SLICE_ECO_ROUNDS ?= 3
+# Registers whose inputs the patch search builds from registers, RAMs and ports alone. The stage B
+# correction of the evicting flags compares the update's line with stage B's, which random values almost
+# never make equal, and a net that only agreed with it on them failed the paired proof.
+SLICE_ECO_EXACT ?= assembly.stage_c_evict*
 # Rounds of the patch search: the fresh patterns of a round that find a fault are held out in the next
 SLICE_ECO_DIFF_ROUNDS ?= 5
 
 .PHONY: eco-source eco-cases eco-function eco-function-slice eco-function-top slice-eco slice-eco-synth slice-eco-patch slice-eco-repair \
 	slice-eco-final slice-eco-routed-def slice-eco-count slice-eco-routed-timing slice-eco-views slice-eco-clean \
-	slice-eco-diff slice-eco-edit slice-eco-equiv
+	slice-eco-diff slice-eco-edit slice-eco-paired slice-eco-equiv
 
 # Each stage reads what the one before left, and never starts it
 slice-eco:
 	$(MAKE) slice-eco-synth
 	$(MAKE) slice-eco-diff
 	$(MAKE) slice-eco-edit
+	$(MAKE) slice-eco-paired
 	$(MAKE) slice-eco-equiv
 	$(MAKE) slice-eco-patch
 	$(MAKE) slice-eco-repair
@@ -119,7 +124,7 @@ slice-eco-diff:
 	  fresh="$$((100 + 2 * round)) $$((101 + 2 * round))"; \
 	  python3 $(SLICE_ECO_DIR)/cone_diff.py --start $(SLICE_ECO_BUILD)/verify/start.v --new $(SLICE_ECO_NETLIST) \
 	    --database $(SLICE_ECO_REPORTS)/start_instances.txt --lef $(SLICE_ECO_LEFS) --liberty $(SLICE_ECO_LIBERTY) \
-	    --held-out $$held_out --validate $$fresh \
+	    --held-out $$held_out --validate $$fresh --exact $(SLICE_ECO_EXACT) \
 	    --patch $(SLICE_ECO_BUILD)/patch.tcl --report $(SLICE_ECO_REPORTS)/cone_diff.txt; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ]; then break; fi; \
@@ -136,14 +141,31 @@ slice-eco-edit:
 	  || (tail -20 $(SLICE_ECO_BUILD)/edit.log; false)
 	test -f $(SLICE_ECO_RESULTS)/5_eco_1_edit.odb
 
-# The edited netlist against the changed RTL, with the scan outputs taken off as for the placed slice
+# The edited netlist, register by register against the changed RTL's netlist, which names the inputs
+# that differ, and then as a whole against the changed RTL. The scan outputs are taken off as for the
+# placed slice.
 SLICE_ECO_EDIT_NETLIST = $(SLICE_ECO_BUILD)/verify/edit.v
+SLICE_ECO_PAIRED = $(SLICE_ECO_BUILD)/verify/paired
 
-slice-eco-equiv:
+slice-eco-paired:
 	mkdir -p $(dir $(SLICE_ECO_EDIT_NETLIST))
 	PLACED_DB=$(SLICE_ECO_RESULTS)/5_eco_1_edit.odb PLACED_NETLIST=$(SLICE_ECO_EDIT_NETLIST) \
 	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/write_placed_netlist.tcl \
 	  > $(dir $(SLICE_ECO_EDIT_NETLIST))netlist.log 2>&1 || (tail -20 $(dir $(SLICE_ECO_EDIT_NETLIST))netlist.log; false)
+	rm -rf $(SLICE_ECO_PAIRED)
+	mkdir -p $(SLICE_ECO_PAIRED)/in
+	python3 $(PROJECT_ROOT)/tools/strip_ports.py $(SLICE_ECO_NETLIST) $(SLICE_ECO_PAIRED)/in/new.v --top filter_slice --port scan_out
+	python3 $(PROJECT_ROOT)/tools/strip_ports.py $(SLICE_ECO_EDIT_NETLIST) $(SLICE_ECO_PAIRED)/in/edit.v --top filter_slice --port scan_out
+	{ echo "input_paths: [in/new.v, in/edit.v]"; \
+	  echo "verilog_design1_top: filter_slice"; echo "verilog_design2_top: filter_slice"; \
+	  echo "liberty_files: [$$(echo $(VERIFY_LIBERTY) | sed 's/ /, /g')]"; \
+	  echo "registers: paired"; echo "mode: strict"; echo "clock: [clk]"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; echo "control_rule: off"; \
+	  echo "threads: $(NUM_CORES)"; echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: report.json"; echo "log_file: eqcheck.log"; } > $(SLICE_ECO_PAIRED)/job.yaml
+	cd $$(realpath $(SLICE_ECO_PAIRED)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { head -20 eqcheck.out; false; }
+
+slice-eco-equiv:
 	EQUIV_LIBERTY="$(VERIFY_LIBERTY)" EQUIV_CLOCKS="clk" EQUIV_CONSTANTS="scan_en=0 test_mode=0" \
 	  EQUIV_REMOVED_PORTS="scan_out" EQUIV_WALL_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(NUM_CORES) \
 	  $(PROJECT_ROOT)/tools/equiv.sh filter_slice $(SLICE_ECO_EDIT_NETLIST) $(SLICE_ECO_BUILD)/verify/equiv \
