@@ -74,6 +74,14 @@ signoff-own-checks:
 	$(MAKE) -j 1 xcheck drc-nested-macros check-targets handoff
 	$(MAKE) -j 4 flat-timing clock-report
 
+# The late change as an ECO on the slice's routed database, then the ECO design's own sign-off. It starts
+# from what the slice's steps of signoff leave, so it runs after them.
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) slice-eco
+	$(MAKE) eco-function-top
+	$(SIGNOFF) run signoff/filter_slice_eco.toml -j $(JOBS) --out build/signoff/filter_slice_eco
+
 # Every landing: the function checks of both levels beside the slice's layout to placement
 CI_STATUS = build/ci
 ci:
@@ -106,6 +114,7 @@ ci-summary:
 include tools/top.mk
 include tools/verify.mk
 include tools/handoff.mk
+include tools/eco.mk
 include flow/targets.mk
 include flow/flat/flat.mk
 

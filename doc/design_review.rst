@@ -79,10 +79,11 @@ snoop_rate, and the Murphi models model:messages and model:pipeline with the swi
      - serious
      - Rule fixed in the specification. State 11 is reported only where that
        core's tag compare misses, so a live hit wins, and a core's own
-       lookups still wait on its own EVICT entry. Not built, since the late
-       change comes after closure.
-     - None yet. Slice and top runs on the ECO design are planned with the
-       ECO.
+       lookups still wait on its own EVICT entry. Built in the ECO design's
+       RTL patch only, since the late change comes after closure.
+     - slice:late_change on the ECO design (a live hit of the evicting core
+       in another way and in the entry's own way), which fails with the
+       priority reversed
    * - R6
      - Credits that the slice returned took 5 to 8 cycles to reach the top,
        so a core that kept the contract still waited and set the sticky
@@ -361,7 +362,7 @@ This review read the requirements, the specification, the interface and the
 table above as they stood after the first full pass, with parts of the
 pending table, reset synchronizer and register block RTL. It looked for faults
 in the restructured top and in the late change. R14 and R15 concern the late
-change, whose ECO on the slice is still to come, and R16 and R17 the resets.
+change, fixed in the ECO design's patch, and R16 and R17 the resets.
 
 .. list-table::
    :header-rows: 1
@@ -381,12 +382,14 @@ change, whose ECO on the slice is still to come, and R16 and R17 the resets.
        accepted in C-1 still looks like an open entry to stage A, so core 1
        is reported in state 11, against the next-cycle rule.
      - serious
-     - To be built with the ECO on the slice. The evicting flag and way are
-       carried from stage A and corrected in stage B by its line match
-       against the update register. Another core's dirty EVICT sets them,
-       with that update's way, and that core's EVICT_DONE clears them. Not
-       built.
-     - None yet. The ECO's tests do not exist yet and are still to be named.
+     - Fixed in the ECO design. Stage A carries an evicting flag and way per
+       core, and stage B corrects them by its line match against the update
+       register: another core's dirty EVICT sets them, that core's
+       EVICT_DONE clears them.
+     - slice:late_change on the ECO design (EVICT and EVICT_DONE at offsets
+       -3 to +3 against a core lookup and a system snoop, and against a
+       replay), model:pipeline_late and its ``FIX_EVICTING_IN_STAGE_B``
+       counterexample
    * - R15
      - Late change. Core 1 evicts dirty X and reads it again, so its READ
        waits on its own EVICT entry for a whole write-back. Core 2's READ of
@@ -395,10 +398,12 @@ change, whose ECO on the slice is still to come, and R16 and R17 the resets.
        every cycle, ``lk_ready`` falls, and the system port stops for every
        slice.
      - serious
-     - To be built with the ECO on the slice. A slot that waits on its own
-       core's EVICT entry does not count as an older waiter for lookups of
-       other sources. Not built.
-     - None yet. The ECO's tests do not exist yet and are still to be named.
+     - Fixed in the ECO design. A waiting slot counts as an older waiter only
+       while it is woken or being woken, so one that sleeps on its own EVICT
+       entry holds no other source.
+     - slice:late_change on the ECO design (core 1 re-reads its evicted line
+       beside cores 2 and 3 and a system snoop), model:pipeline_late and its
+       ``FIX_OWN_EVICT_NOT_OLDER`` counterexample
    * - R16
      - ``rst_n`` is low for less than a fabric period, between two fabric
        edges. The core domain resets and sweeps, but the fabric domain's

@@ -641,3 +641,25 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - n/a
      - n/a
      - `slice mutant proofs <slice_mutant_proofs.rst>`_
+   * - eco-f2
+     - top
+     - c8737be
+     - function checks of the ECO design on a patched copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_
+   * - eco-f4
+     - slice
+     - 94eb33d
+     - function checks of the ECO design on a patched copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_

@@ -139,3 +139,22 @@ sign-off bound of 63,000, and three times the specification's estimate of 14,000
 top misses the clock by 353 ps before layout (334 ps in cells-1). Only cells were read from this run.
 The top has not been laid out on this RTL, and the sign-off's size check, which leaves buffers and
 ties out, has not counted this netlist.
+
+The ECO design
+--------------
+
+The late change's patch (commit 94eb33d) was synthesized with the slice's
+synthesis script and constraints, beside the frozen RTL of the same commit,
+on two cores:
+
+==========  ========  =========  ==========  ======================================
+RTL         cells     registers  area (um2)  layout estimate of synthesis
+==========  ========  =========  ==========  ======================================
+frozen      23,942    4,276      6,965.4     period met with 2 ps to spare
+ECO         24,247    4,324      6,967.8     period met with 1 ps to spare
+==========  ========  =========  ==========  ======================================
+
+The 48 added registers are the evicting flags and ways of stages B and C.
+The frozen count equals that of run slice-p8. The net growth of 305 cells is
+no count of the cells that a database ECO adds and removes, which sign-off
+judges against 2% of the routed slice.
