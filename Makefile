@@ -7,7 +7,7 @@ JOBS ?= 4
 # The top's mutants are the longest step of CI, so they get the cores that the slice's flow leaves
 TOP_FUNCTION_JOBS ?= 6
 
-.PHONY: help model model-flaws drc-nested-macros exception-endpoints function function-slice function-top early early-slice early-top \
+.PHONY: help model model-flaws drc-nested-macros drc-nested-macros-eco exception-endpoints function function-slice function-top early early-slice early-top \
 	ci ci-function ci-layout ci-summary signoff
 
 help:
@@ -115,6 +115,7 @@ include tools/top.mk
 include tools/verify.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/top_eco.mk
 include flow/targets.mk
 include flow/flat/flat.mk
 
@@ -124,6 +125,12 @@ drc-nested-macros:
 	python3 flow/drc_nested_macros.py --violations build/signoff/snoop_filter/drc/violations.txt --rule M4.W.3 \
 	  --top-def build/flow_top/routed.def --slice-def build/flow_slice/routed.def \
 	  --slice-lef build/flow_top/slice/filter_slice.lef --ram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+# The same for the top with the ECO slice
+drc-nested-macros-eco:
+	python3 flow/drc_nested_macros.py --violations build/signoff/snoop_filter_eco/drc/violations.txt --rule M4.W.3 \
+	  --top-def build/flow_top_eco/routed.def --slice-def build/flow_slice_eco/routed.def \
+	  --slice-lef build/flow_top_eco/slice/filter_slice.lef --ram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
 # The top's excepted endpoints by exception, each placed on a reset pin or a clock crossing, from the
 # sign-off report

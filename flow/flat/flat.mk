@@ -64,3 +64,10 @@ clock-report: $(FLAT_OUT)/func_SS/done $(FLAT_OUT)/func_FF/done
 	$(PYTHON) $(FLAT_FLOW_DIR)/flat_summary.py clock --out $(FLAT_OUT)/clock_report.txt \
 	  --slice $(SLICE_SIGNOFF_OUT) --top $(TOP_SIGNOFF_OUT) \
 	  $(FLAT_OUT)/func_SS $(FLAT_OUT)/func_FF
+
+# The same sessions for the ECO design: the ECO slice's netlist and parasitics in the frozen top, from
+# both ECO sign-off runs
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	$(MAKE) flat-timing clock-report SLICE_SIGNOFF_OUT=build/signoff/filter_slice_eco \
+	  TOP_SIGNOFF_OUT=build/signoff/snoop_filter_eco FLAT_OUT=build/flat_eco
