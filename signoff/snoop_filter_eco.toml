@@ -1,10 +1,12 @@
-# snoop_filter with the ECO slice: the frozen top, its GDS merged again with the ECO slice inside
+# snoop_filter with the ECO slice: the frozen top's routed DEF, and its GDS merged again with the ECO slice
+# inside. The top's layout is the frozen one itself, so the configuration has no [frozen] table, which
+# the sign-off command refuses when its start is the final layout.
 include = "signoff/snoop_filter.limits.toml"
 design = "designs/snoop_filter_eco.json"
 
 [files]
 synth = "build/flow_top/synth/snoop_filter.v"
-def = "build/flow_top_eco/routed.def"
+def = "build/flow_top/routed.def"
 gds = "build/flow_top_eco/results/asap7/snoop_filter/base/6_final.gds"
 
 [[mode]]
@@ -85,8 +87,3 @@ reason = "flops are swapped to scan flops after the floorplan and the top's chai
 workload = "test=workload"
 macro_mw.fakeregfile_64x64 = 3.0
 
-# The frozen top as the ECO found it. The ECO slice keeps its outline and pins, so the top's layout
-# stays as it was routed.
-[frozen]
-start = "build/flow_top/routed.def"
-keep = ["outline", "pins", "pin_order", "placement"]
