@@ -1,5 +1,5 @@
 # Tool bindings of the top with the ECO slice. laypnr writes the ECO slice's views for the top, and the
-# frozen top's routed layout is streamed to GDS again with the ECO slice's GDS merged in.
+# frozen top's final DEF is streamed to GDS again with the ECO slice's GDS merged in.
 
 TOP_ECO_BUILD = $(PROJECT_ROOT)/build/flow_top_eco
 TOP_ECO_RESULTS = $(TOP_ECO_BUILD)/results/asap7/snoop_filter/base
@@ -12,12 +12,11 @@ TOP_ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK
 	OPENROAD_EXE=$(LAYOUT) SYNTH_NETLIST_FILES=$(TOP_NETLIST) NUM_CORES=$(NUM_CORES) \
 	SLICE_VIEW_DIR=$(TOP_ECO_VIEWS) ADDITIONAL_GDS=$(TOP_ECO_SLICE_GDS)
 
-.PHONY: top-eco top-eco-slice-views top-eco-layout top-eco-gds top-eco-same-abstract
+.PHONY: top-eco top-eco-slice-views top-eco-gds top-eco-same-abstract
 
 top-eco:
 	$(MAKE) top-eco-slice-views
 	$(MAKE) top-eco-same-abstract
-	$(MAKE) top-eco-layout
 	$(MAKE) top-eco-gds
 
 # Abstract and one timing view per corner of the ECO slice, by the rules that wrote the frozen slice's,
@@ -33,16 +32,11 @@ top-eco-slice-views:
 top-eco-same-abstract:
 	cmp $(SLICE_LEF) $(TOP_ECO_VIEWS)/filter_slice.lef
 
-# The frozen top's routed layout, as it was signed off
-top-eco-layout:
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_BUILD)/routed.def $(TOP_ECO_BUILD)/routed.def
-	cp $(TOP_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.def
-
-# GDS of the top with the ECO slice inside, streamed from the final DEF in the ECO top's own folder,
-# since the stream finds its LEFs relative to the DEF
+# GDS of the frozen top with the ECO slice inside. The frozen top's final DEF is streamed from a copy in
+# the ECO top's own folder, since the stream finds its LEFs relative to the DEF.
 top-eco-gds:
 	rm -f $(TOP_ECO_RESULTS)/6_1_merged.gds $(TOP_ECO_RESULTS)/6_final.gds
-	mkdir -p $(TOP_ECO_BUILD)/logs/asap7/snoop_filter/base
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_BUILD)/logs/asap7/snoop_filter/base
+	cp $(TOP_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.def
 	$(TOP_ECO_ORFS) do-gds > $(TOP_ECO_BUILD)/gds.log 2>&1 || (tail -20 $(TOP_ECO_BUILD)/gds.log; false)
 	test -f $(TOP_ECO_RESULTS)/6_final.gds
