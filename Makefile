@@ -129,7 +129,7 @@ drc-nested-macros:
 # The same for the top with the ECO slice
 drc-nested-macros-eco:
 	python3 flow/drc_nested_macros.py --violations build/signoff/snoop_filter_eco/drc/violations.txt --rule M4.W.3 \
-	  --top-def build/flow_top_eco/routed.def --slice-def build/flow_slice_eco/routed.def \
+	  --top-def build/flow_top/routed.def --slice-def build/flow_slice_eco/routed.def \
 	  --slice-lef build/flow_top_eco/slice/filter_slice.lef --ram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
 # The top's excepted endpoints by exception, each placed on a reset pin or a clock crossing, from the
