@@ -674,3 +674,25 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - n/a
      - goal failed as it should, 3,947 against at least 3,960
      - `top throughput window <top_throughput_window.rst>`_
+   * - eco-f2
+     - top
+     - c8737be
+     - function checks of the ECO design on a patched copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_
+   * - eco-f4
+     - slice
+     - 94eb33d
+     - function checks of the ECO design on a patched copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_
