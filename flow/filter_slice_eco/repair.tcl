@@ -35,18 +35,16 @@ proc slack {} {
   list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
 
+proc report_round {name} {
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $::reports/repair_${name}_setup.txt
+  report_checks -path_delay min -group_path_count 10 > $::reports/repair_${name}_hold.txt
+}
+
 source [file join [file dirname [info script]] route_until_clean.tcl]
 
-extract_for_timing
-lassign [slack] setup hold
-puts "ECO round 0: setup $setup, hold $hold"
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/repair_round_0_setup.txt
-report_checks -path_delay min -group_path_count 10 > $reports/repair_round_0_hold.txt
-
-set setup_margin 10
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-for {set round 1} {$round <= $::env(SLICE_ECO_ROUNDS)} {incr round} {
-  if {$setup >= $setup_margin && $hold >= $hold_margin} break
+# One round: repair, legalize the ECO's cells with the rest held, route what changed, time it again
+proc repair_round {round} {
+  set block $::block
 
   # Cells and places before the round
   set before [dict create]
@@ -55,12 +53,12 @@ for {set round 1} {$round <= $::env(SLICE_ECO_ROUNDS)} {incr round} {
   }
 
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $::setup_margin
+  repair_timing -hold -hold_margin $::hold_margin
 
   # Only the ECO's cells and this round's buffers may move
   set held {}
-  foreach name $held_cells {
+  foreach name $::held_cells {
     set inst [$block findInst $name]
     $inst setPlacementStatus LOCKED
     lappend held $inst
@@ -92,14 +90,68 @@ for {set round 1} {$round <= $::env(SLICE_ECO_ROUNDS)} {incr round} {
     }
   }
   puts "ECO round $round: $changed cells new, resized or moved, [dict size $nets] nets routed again"
-  global_route -end_incremental -congestion_report_file $reports/congestion_round_$round.rpt
-  route_until_clean $reports/repair_round_${round}_drc.rpt
+  global_route -end_incremental -congestion_report_file $::reports/congestion_round_$round.rpt
+  set ::violations [route_until_clean $::reports/repair_round_${round}_drc.rpt]
 
   extract_for_timing
+  lassign [slack] ::setup ::hold
+  puts "ECO round $round: setup $::setup, hold $::hold, $::violations routing violations"
+  report_round round_$round
+}
+
+extract_for_timing
+lassign [slack] setup hold
+set violations 0
+puts "ECO round 0: setup $setup, hold $hold"
+report_round round_0
+
+set setup_margin 10
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+for {set round 1} {$round <= $::env(SLICE_ECO_ROUNDS)} {incr round} {
+  if {$setup >= $setup_margin && $hold >= $hold_margin} break
+  repair_round $round
+}
+
+# Threshold round. The ECO's logic lengthens paths of the closed slice that its own cells can't make up
+# for, so the start cells on those paths may take another threshold voltage. The kit's threshold
+# variants share footprint and pins, so no cell moves and no wire changes. Registers and the clock tree
+# stay as they are.
+if {$setup < 0} {
+  set swappable {}
+  foreach name $held_cells {
+    set inst [$block findInst $name]
+    if {[regexp {^(SDF|ICG|fakeregfile|TAPCELL|TIE)} [[$inst getMaster] getName]]} continue
+    if {[string match clkbuf* $name] || [string match clkload* $name]} continue
+    lappend swappable $name
+  }
+  set masters [dict create]
+  foreach name $swappable {
+    dict set masters $name [[[$block findInst $name] getMaster] getName]
+  }
+  unset_dont_touch [get_cells $swappable]
+  repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint
+  set_dont_touch [get_cells $swappable]
+  set swapped 0
+  dict for {name master} $masters {
+    if {[[[$block findInst $name] getMaster] getName] ne $master} {
+      incr swapped
+    }
+  }
+  extract_for_timing
   lassign [slack] setup hold
-  puts "ECO round $round: setup $setup, hold $hold"
-  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $reports/repair_round_${round}_setup.txt
-  report_checks -path_delay min -group_path_count 10 > $reports/repair_round_${round}_hold.txt
+  puts "ECO threshold round: $swapped start cells swapped, setup $setup, hold $hold"
+  report_round threshold
+
+  # Faster cells can take hold slack, which only the ECO's own cells then repair
+  if {$hold < $hold_margin || $setup < 0} {
+    repair_round [incr round]
+  }
+}
+
+# The database goes on only with a clean route
+if {$violations > 0} {
+  set violations [route_until_clean $reports/repair_final_drc.rpt 8]
+  puts "ECO final route: $violations violations"
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -1,9 +1,11 @@
 # Detailed route of the touched nets, then again for the nets left with violations
 #
 # An incremental call routes around the wires that are there, and on the patched slice it stopped with
-# thousands of violations once its count no longer fell (run slice-eco-1). Each further call first
+# thousands of violations once its count no longer fell (7,172 in run eco-r1). Each further call first
 # takes the wires off every net in the last report, global route included, so that those nets and their
-# neighbours are routed afresh. It stops when the route is clean or the count stops falling.
+# neighbours are routed afresh. It stops when the route is clean or two calls in a row find no fewer
+# violations than the best so far: one call that found more (204 to 1,503 in run eco-r1) can still
+# be followed by a clean one.
 proc violation_count {report} {
   if {![file exists $report]} {
     return 0
@@ -19,6 +21,8 @@ proc route_until_clean {report {calls 4}} {
   detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   set violations [violation_count $report]
   puts "ECO route, call 1: $violations violations"
+  set best $violations
+  set stalled 0
   for {set call 2} {$call <= $calls && $violations > 0} {incr call} {
     set file [open $report]
     set text [read $file]
@@ -39,10 +43,14 @@ proc route_until_clean {report {calls 4}} {
     global_route -end_incremental
     detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
-    set previous $violations
     set violations [violation_count $report]
     puts "ECO route, call $call: $cleared nets routed afresh, $violations violations"
-    if {$violations >= $previous} break
+    if {$violations < $best} {
+      set best $violations
+      set stalled 0
+    } elseif {[incr stalled] >= 2} {
+      break
+    }
   }
   return $violations
 }
