@@ -641,3 +641,25 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - n/a
      - n/a
      - `ECO function checks <eco_function.rst>`_
+   * - eco-f5
+     - slice
+     - 08e9683
+     - function checks of the ECO design, patch rebased
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_
+   * - eco-f6
+     - top
+     - 08e9683
+     - function checks of the ECO design, patch rebased
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_

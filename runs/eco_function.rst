@@ -1,14 +1,15 @@
-Function checks of the ECO design, runs eco-f1 to eco-f4
+Function checks of the ECO design, runs eco-f1 to eco-f6
 ========================================================
 
 The late change is a patch on the frozen sources (``eco/late_change.patch``).
 ``make eco-function`` applies it to a copy in ``build/eco/src`` and runs the
-sign-off command there with ``--only``: design, bench, coverage and mutants
-for the slice (with the draft configuration ``eco/filter_slice_eco.toml``,
-whose bench adds the run late_change), design and bench for the top (with the
-frozen configuration, since only the slice's RTL changes). No layout, timing,
-equivalence or gate-level check was run, because the ECO database does not
-exist yet.
+sign-off command with ``--only``: design, bench, coverage and mutants for the
+slice, and design and bench for the top (with the frozen configuration, run in
+the copy, since only the slice's RTL and the benches change). Runs eco-f1 to
+eco-f4 ran the slice's checks in the copy too, with a draft configuration
+whose bench adds the run late_change. From eco-f5 on they run from the
+project's root with ``signoff/filter_slice_eco.toml``. No layout, timing,
+equivalence or gate-level check is part of these runs.
 
 =======  ============  =========================================  ==============================================
 run      level         patch                                      result
@@ -23,7 +24,40 @@ eco-f4   slice         commit 94eb33d                             design, bench 
                                                                   98.6% of branches) pass; mutants 28 of 30 and
                                                                   19 of 20; latency 5 cycles, 1,000 lookups and
                                                                   1,000 updates per 1,000 cycles
+eco-f5   slice         commit 08e9683, rebased on the frozen      design, bench (9 runs), coverage (98.2% of lines,
+                       sources of 6d03985                         98.6% of branches) pass; mutants 28 of 30 and
+                                                                  19 of 20; latency 5 cycles, 1,000 lookups and
+                                                                  1,000 updates per 1,000 cycles
+eco-f6   top           as eco-f5                                  design, bench (16 runs) pass; 3,987 lookups per
+                                                                  1,000 cycles, snoop latency 9 cycles
 =======  ============  =========================================  ==============================================
+
+Rebased patch, runs eco-f5 and eco-f6
+-------------------------------------
+
+The frozen sources moved on after eco-f4: the top's reset and ready logic
+changed, and with it the top's reference model (a CONTROL register and a
+broadcast hold after a core reset) and its bench. The patch's hunk of the top
+model no longer applied, so it was made again with the late change's
+``late_change`` switch on the new model. The other hunks applied as they were,
+and ``make eco-cases`` gives the patch's cases again from its generators.
+
+The first slice run from the project's root failed six of its nine runs, for
+example::
+
+    run/test=ordering  BENCH FAIL cycle 650: source 8 id 7 line 000020117c: got 0:0 0:0 0:0 0:0 0:0 3:1 0:0 0:0 ,
+                       reference model gives 0:0 0:0 0:0 0:0 0:0 0:0 0:0 0:0
+    run/test=late_change  BENCH FAIL cycle 0: case file tests/cases/slice/late_change_stimulus.hex is missing or empty
+
+The sign-off command runs a bench from the project's root, where the frozen
+cases lie, so the patched bench read the closed design's expected results. The
+patched case player now takes the case folder from ``+cases=DIR``, and the ECO
+design's description gives it the copy's folder for each case run. eco-f5 then
+passed with the figures in the table. Its survivors are the three of eco-f4:
+the inverted clock of tag macro 12's write gate, ``!stage_a_system`` stuck at 0
+on a slot of a core other than 0, and ``stage_b_wait & stage_b_system`` stuck
+at 0. The top's bench has 16 runs from the frozen sources' reset tests on, and
+all pass on the patched copy (eco-f6).
 
 Mutants
 -------
