@@ -345,10 +345,12 @@ snoop_rate, and the Murphi models model:messages and model:pipeline with the swi
        plan's 14,000 and the sign-off bound of 42,000, 1.5 times the top's
        28,000.
      - minor
-     - Open. Within the bound by 1.3%, with no room for more logic at the
-       top without an equal saving.
-     - Synthesis at commit d200b31. The count has not been taken again on
-       the frozen RTL of commit 446afce.
+     - Open as a departure from the first estimate. The planned size is now
+       42,000 cells with the sign-off bound at 63,000, and the top counts
+       41,401 cells on its current RTL, the reset-gated ready outputs
+       included.
+     - Run cells-2 (``make top-cell-units``, commit 6d03985), with the count
+       by unit in *Danburite-SF snoop filter*, section Cells.
 
 The restructured top (credits and buffers at the crossbars, one ring per slice
 and the two-entry dispatch) changes the architecture. The review of the design

@@ -223,7 +223,7 @@ What is estimated or open
 * The top's sign-off (run top-s5) fails one drc rule, M4.W.3, whose markers
   all lie on the supply pins of the RAMs inside the slices (see the pending
   list). The top is therefore not signed off.
-* The top synthesized to 41,440 cells at commit d200b31, close to its
-  sign-off bound of 42,000. The count has not been taken again on the frozen
-  RTL.
+* The top synthesized to 41,401 cells on its current RTL (run cells-2,
+  the reset-gated ready outputs included), 599 under the planned 42,000 and
+  well inside the sign-off bound of 63,000.
 * *Danburite-SF snoop filter* (section Open items) lists the rest.

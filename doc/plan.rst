@@ -937,7 +937,7 @@ four dispatchers, the snoop queue beside its two stacked macros (pins facing
 west) and the register block, each in a fence.
 
 Both channels between the slices keep their rows, inside one fence that takes
-repeaters only. A wire from strip to strip otherwise runs 250 um over two
+repeaters only (and the clock tree's buffers, see `Clocking`_). A wire from strip to strip otherwise runs 250 um over two
 slices with nowhere to put a repeater, and with rows only in the channel
 between the slice rows, placement repair built such chains round the east
 strip (*Top clock tree and routing, runs top-p11 to top-r6*). Both channels
@@ -987,8 +987,16 @@ macro clock gates, which sit beside their macros in the strips. The port
 budgets count from the tree's mean arrival at the port registers, and the
 slice's Liberty gives that insertion delay to the top. At the top, ``clk``
 enters on the east edge and feeds the east strip, the north and south strips
-and the four slice ``clk`` pins, and the top's tree balances its own registers
-against the slices' insertion delay. ``fabric_clk`` enters on the east edge
+and the four slice ``clk`` pins. The channel fence is lifted while the tree is
+built, so that its first branch sits where the channels cross and the north
+and south halves hang off it alike; the fence takes back the tree's buffers
+that lie in it. Each slice pin is then buffered until the mean arrival at the
+slice's flops, which the slice's view step measures on the routed slice for
+each corner, meets the mean arrival at the top's own flops (late at SS, early
+at FF). The slice's Liberty insertion delay ends at its latest sink, a RAM
+clock pin, and would have put every slice's flops 47 to 55 ps (SS) ahead of
+the top's (*Top clock tree balance, runs top-c2 to top-c4*). The groups are
+held to the 40 ps skew bound that the top's tree is built to. ``fabric_clk`` enters on the east edge
 and reaches only the register block and the fabric half of its crossings.
 Every path between the two clocks, and from either reset pin, is bounded to
 one core period (888.8 ps) for setup, and only its hold check is cut, since
@@ -1147,7 +1155,8 @@ crossbar crosses the slices on M7 and on the reserved M6 bands. A repeated M7
 wire costs about 0.5 ps per um at SS (the kit's 12.5 ohm and 0.147 fF per um),
 so a hop of 250 um over two slices needs repeaters on the way. Both channels
 keep rows for them, the column channel as well as the row channel, inside a
-fence that takes repeaters only (run top-r16).
+fence that takes repeaters only (run top-r16), and the clock tree's buffers
+that the tree stage puts there while the fence is lifted.
 
 Each slice column is crossed by about 135 wires on M6, against about 1,230
 tracks that the slice keeps. The reserved third, about 615 tracks per slice
