@@ -15,17 +15,22 @@ filter_slice,synth_cells,23926
 filter_slice,timed_endpoints,19588
 filter_slice,wire_length_um,214074
 snoop_filter,bench_snoop_latency_cycles,9
-snoop_filter,bench_total_lookups_per_kcycle,3967
-snoop_filter,cell_area_um2,9738.55
+snoop_filter,bench_system_snoops_per_kcycle_alone,1000
+snoop_filter,bench_system_snoops_per_kcycle_busy_core_every_slice,1000
+snoop_filter,bench_system_snoops_per_kcycle_busy_core_same_slice,889
+snoop_filter,bench_system_snoops_per_kcycle_fill_held,199
+snoop_filter,bench_system_snoops_per_kcycle_write_back_held,168
+snoop_filter,bench_total_lookups_per_kcycle,3982
+snoop_filter,cell_area_um2,9513.86
 snoop_filter,core_area_um2,89230.8
 snoop_filter,die_area_um2,90526.2
-snoop_filter,excepted_endpoints,3022
+snoop_filter,excepted_endpoints,3140
 snoop_filter,exceptions,20
-snoop_filter,hold_slack_ns,0.007645
+snoop_filter,hold_slack_ns,0.009687
 snoop_filter,max_delays_ns,10.8888
 snoop_filter,period_ns,0.8888
-snoop_filter,power_mw,500.027
-snoop_filter,setup_slack_ns,0.016485
-snoop_filter,synth_cells,41408
-snoop_filter,timed_endpoints,51596
-snoop_filter,wire_length_um,1.24641e+06
+snoop_filter,power_mw,505.976
+snoop_filter,setup_slack_ns,0.022943
+snoop_filter,synth_cells,41401
+snoop_filter,timed_endpoints,51604
+snoop_filter,wire_length_um,1.2293e+06
