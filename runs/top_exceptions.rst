@@ -1,5 +1,5 @@
-Timing exceptions of the top, run top-s5
-========================================
+Timing exceptions of the top, runs top-s5 and top-s7
+=====================================================
 
 The exceptions check of run top-s5 passed with 20 exceptions and 3,022 excepted endpoints. Twenty is
 the eight path exceptions of each mode's constraints (lines 77 to 96 of both SDC files) and the two
@@ -112,3 +112,19 @@ pins reach 1,274 and 55 synchronous resets directly through the synchronizers' b
 check is cut with the reason that the pins are asynchronous, which in shift also asks the tester to
 hold both reset pins still while it shifts. The constraints have not changed since commit 4465488, so
 the line numbers hold at the current commit.
+
+Run top-s7
+----------
+
+Run top-s7 is the top's sign-off on the reset-gated RTL of commit 2cbc65a (layout and sign-off of
+commit 83951e3, see *Whole sign-off runs*). Its exceptions check passed with the same 20 exceptions
+and 3,140 excepted endpoints, and ``make exception-endpoints`` on its outputs gave::
+
+    PASS 16 exceptions cover 3140 endpoints, every one from a reset pin or across the clocks
+
+Every functional count and every crossing count is as in top-s5, and so is the table of crossing
+endpoints. Only the two reset pins in shift cover more: ``rst_n`` 1,332 endpoints on each of lines 77
+and 79 (1,274 before) and ``fabric_rst_n`` 56 on lines 82 and 84 (55 before), 118 in all. The gated
+ready outputs and the broadcast hold of commit 2cbc65a add registers and outputs that the synchronized
+resets reach, and in shift the pins reach them through the synchronizers' bypass. They are known by
+count only, as above.
