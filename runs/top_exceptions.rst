@@ -124,7 +124,8 @@ and 3,140 excepted endpoints, and ``make exception-endpoints`` on its outputs ga
 
 Every functional count and every crossing count is as in top-s5, and so is the table of crossing
 endpoints. Only the two reset pins in shift cover more: ``rst_n`` 1,332 endpoints on each of lines 77
-and 79 (1,274 before) and ``fabric_rst_n`` 56 on lines 82 and 84 (55 before), 118 in all. The gated
-ready outputs and the broadcast hold of commit 2cbc65a add registers and outputs that the synchronized
-resets reach, and in shift the pins reach them through the synchronizers' bypass. They are known by
-count only, as above.
+and 79 (1,274 before) and ``fabric_rst_n`` 56 on lines 82 and 84 (55 before), 118 in all. The audit
+names no endpoint of a reset exception, so the 118 were not traced one by one. The RTL change between
+the two runs is the reset-gated ready outputs and the broadcast hold of commit 2cbc65a, which put the
+synchronized core reset on more paths, and the new endpoints are taken to be those; every one lies
+under a ``-from`` of a reset pin in any case.
