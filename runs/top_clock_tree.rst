@@ -195,3 +195,35 @@ Not run and open
   slightly from theirs.
 - The grep that drops ``set_driving_cell`` from the view constraints matches the command only at the
   start of a line.
+
+After: the routed top at its sign-off, run top-s7
+-------------------------------------------------
+
+The whole layout of commit 83951e3, with the tree of top-c4's scripts, went on through the route ECO
+stages to sign-off (run top-s7, see *Whole sign-off runs*). ``make clock-report`` on both levels'
+sign-off outputs (OpenSTA, each netlist with its sign-off SPEF, one session per corner) gives the
+arrival at each group's flops. Offsets are from the mean over the top's own flops:
+
+=============  ===============  ===============
+group          flat-3, before   top-s7, after
+=============  ===============  ===============
+SS top flops   629.1            457.8
+SS slice_0     613.9 (-15.1)    458.1 (+0.3)
+SS slice_1     616.3 (-12.8)    452.9 (-4.9)
+SS slice_2     565.7 (-63.4)    462.4 (+4.6)
+SS slice_3     541.6 (-87.5)    460.1 (+2.3)
+FF top flops   367.5            264.7
+FF slice_0     377.3 (+9.8)     269.1 (+4.4)
+FF slice_1     382.5 (+15.0)    267.3 (+2.6)
+FF slice_2     319.3 (-48.1)    267.8 (+3.1)
+FF slice_3     305.9 (-61.6)    264.5 (-0.2)
+=============  ===============  ===============
+
+Every slice's flops lie within 5 ps of the top's at both corners, against 87.5 ps before, and the
+south slices are no longer early. The top's own flops span 27.6 ps at SS (444.7 to 472.3 ps) and 34.3
+ps at FF (252.8 to 287.1 ps), and all 29,377 flops of both levels span the same, inside the 40 ps that
+the tree is built to. The port budgets count from 458.2 ps (SS) and 266.2 ps (FF), the mean over the
+flops of both levels and the macros' read clocks. The insertion is lower than top-c4's routed
+reading because the sign-off's extraction differs from the flow's, as noted above. Flat timing of the
+same outputs passes in both modes at SS and FF (worst setup +22.95 ps at SS, worst hold +9.69 ps at
+FF).
