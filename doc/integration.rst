@@ -8,10 +8,13 @@ slice ``filter_slice`` and the two macros of the system snoop queue, so the
 chip sees one layout, one abstract and one timing model. The slice views are
 delivered too, for flat timing across both levels.
 
-The views below come from the routed slice of run slice-r4, which signs off
-(run slice-s4), and the routed top of run top-r16, whose sign-off (run
-top-s5) passes every check but one drc rule on the RAM pins inside the slices. *Danburite-SF snoop
-filter* (section Targets) and the README give the figures measured so far.
+The views below come from run clean3, one ``make signoff`` from a clean
+checkout of commit 25955df, which built both levels from RTL. The slice signs
+off (SIGNOFF PASS). The top's sign-off is OPEN on one drc rule whose markers
+all lie on the supply pins of the RAMs inside the slices, a limit of the
+sign-off command (see the pending list), so the top is not signed off.
+*Danburite-SF snoop filter* (section Targets) and the README give the
+figures.
 
 
 Hand-off views
@@ -63,6 +66,15 @@ written from the functional constraints without their ``set_driving_cell``
 lines, which would otherwise add the driver's delay to every arc. The writer
 leaves out path exceptions given with ``-to`` or ``-through``, such as the
 bounds on the clock crossings, so a model can be tighter than sign-off there.
+
+Which views to use: the chip takes ``snoop_filter.gds``, ``snoop_filter.lef``
+and the three ``snoop_filter_*.lib`` as one hard block, with the two SDC files
+as the block's own constraints. For timing across the block's pins with its
+parasitics, read ``snoop_filter.v`` and ``snoop_filter.spef``, with each slice
+instance as ``filter_slice.v`` and ``filter_slice.spef`` by path (the way
+``make flat-timing`` reads them), since the block's Liberty leaves out the
+exceptions given with ``-to`` or ``-through``. The slice's own LEF, Liberty
+and GDS are needed only to rebuild the top.
 
 The top's LEF also blocks M8 and M9, because the top's own straps run on M8
 and are not pins. The chip's grid must meet the M9 pins where they are.
@@ -133,7 +145,11 @@ ports                             external delay allowed (``func``)
 ================================  =================================
 
 The block meets its side of these budgets, and the chip's paths to and from
-the pins must fit in the rest of the period. Every port, field and encoding is
+the pins must fit in the rest of the period. Inside the block, the slice is
+signed off with 560 ps of external delay on every port (``lk_*``, ``up_*``,
+``rs_*`` and ``credit_valid``), counted from the mean clock arrival at the
+registers, and flat timing of both levels times the paths between the
+top's registers and the slice's. Every port, field and encoding is
 in *Danburite-SF interface*.
 
 Without contention a core request gives its filtered snoops 9 cycles after it
@@ -161,8 +177,10 @@ the pin reset through, and ``scan_en`` forces every clock gate on and holds
 the macros' read and write enables low, so scan never disturbs the tag
 memories. Every scan output is 0 while ``scan_en`` is 0. The macros themselves
 are not tested by scan, and the block has no memory self-test. Each slice
-chain holds 1,069 flops in the routed slice (run slice-r4). The lengths of
-the top's own chains, 16 to 19, are not yet in a run record.
+chain holds 1,069 flops in the routed slice (run slice-r4), and the scan
+shift of the routed top (``make top-scan-shift``, run clean3) shifts all
+29,452 flops of its 20 chains. The lengths of the top's own chains, 16 to 19,
+are not in a run record.
 
 
 Contracts
@@ -205,11 +223,14 @@ measured from its M9 pins, split into 1% in the slices and 2% at the top. The
 chip's own drop to the pins is outside this budget. Sign-off analyses each
 memory macro at no less than 3 mW. In the slice's sign-off (run slice-s4) the
 macros drew 6.10 to 6.39 mW each under the sustained workload, and the slice's
-drop was 0.56%. The top's drop is 1.53% on VDD and 1.58% on VSS (run top-s5), against its
-2%, worst at the slices' own nodes. The macro power and the
-drops rest on a typical-only macro model and are estimates (see
-*Danburite-SF snoop filter*, section Power grid and IR drop). The block's
-total power is not yet in a run record.
+drop was 0.56% (run clean3). The top's drop is 1.53% on VDD and 1.58% on VSS
+(run clean3), against its 2%, worst at the slices' own nodes, and 2.13% on
+VSS with the slice's own, against 3%. The block draws 506.0 mW at TT over the
+top bench's sustained workload (run clean3), of which the sign-off's power
+check gives 469.6 mW to the four slices and the two RAMs and 36.3 mW to the
+top's own cells. The macro power and the drops rest on a typical-only macro
+model and are estimates (see *Danburite-SF snoop filter*, section Power grid
+and IR drop).
 
 
 What is estimated or open
@@ -218,11 +239,19 @@ What is estimated or open
 * Macro timing, power and area come from a typical-only Liberty and an
   abstract LEF, so the stage B margin, the macro power and the IR figures are
   estimates, and the memory layout is not part of the GDS.
-* Flat timing of both levels (run flat-3) meets setup and hold in both
-  modes at SS and FF.
-* The top's sign-off (run top-s5) fails one drc rule, M4.W.3, whose markers
-  all lie on the supply pins of the RAMs inside the slices (see the pending
-  list). The top is therefore not signed off.
+* Flat timing of both levels (``make flat-timing``, run clean3) meets setup
+  and hold in both modes at SS and FF: worst setup +22.95 ps at SS, worst
+  hold +9.69 ps at FF, and +26.3 ps of hold at FF on paths that cross a
+  slice's boundary.
+* The top's sign-off (run clean3) is OPEN on one drc rule, M4.W.3, whose
+  1,286 markers all lie on the M4 supply pins of the RAMs inside the slices
+  (see the pending list), and ``make drc-nested-macros`` places every one on
+  those pins. The top is therefore not signed off.
+* The sign-off command runs its drc deck on a drawn sample of 10 um windows:
+  36 of the slice's 156 and 186 of the top's 930 in run clean3. The other
+  windows have had no deck run at either level.
+* The chip must still run drc with the RAMs' real layout, which the views
+  leave out, and LVS of the whole chip with it.
 * The top synthesized to 41,401 cells on its current RTL (run cells-2,
   the reset-gated ready outputs included), 599 under the planned 42,000 and
   well inside the sign-off bound of 63,000.
