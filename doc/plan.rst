@@ -996,7 +996,10 @@ each corner, meets the mean arrival at the top's own flops (late at SS, early
 at FF). The slice's Liberty insertion delay ends at its latest sink, a RAM
 clock pin, and would have put every slice's flops 47 to 55 ps (SS) ahead of
 the top's (*Top clock tree balance, runs top-c2 to top-c4*). The groups are
-held to the 40 ps skew bound that the top's tree is built to. ``fabric_clk`` enters on the east edge
+held to the 40 ps skew bound that the top's tree is built to. In run clean3
+every slice's flops get the clock within 5 ps of the mean over the top's own
+flops at SS and at FF, and all flops of both levels lie within 27.6 ps at SS
+and 34.3 ps at FF (``make clock-report``). ``fabric_clk`` enters on the east edge
 and reaches only the register block and the fabric half of its crossings.
 Every path between the two clocks, and from either reset pin, is bounded to
 one core period (888.8 ps) for setup, and only its hold check is cut, since
@@ -1454,35 +1457,35 @@ Targets
 -------
 
 The table gives each target with the figure of the latest run that measured
-it. The slice signs off (run slice-s4). The top's sign-off (run top-s5)
-passes every check but one drc rule, whose markers all lie on the pins of the
-RAMs inside the slices (see `Open items`_).
+it. Run clean3 is one ``make signoff`` from a clean checkout of commit
+25955df. The slice signs off in it, and the top's sign-off is OPEN on one drc
+rule, whose markers all lie on the pins of the RAMs inside the slices (see
+`Open items`_).
 
 ===================================  =====================  ===========================================
 target                               limit                  measured
 ===================================  =====================  ===========================================
-setup at SS, slice                   0 ps slack             +19.6 ps (slice-s4)
-hold at FF, slice                    0 ps slack             +8.4 ps (slice-s4)
-setup at SS, top                     0 ps slack             +16.5 ps (top-s5)
-hold at FF, top                      0 ps slack             +7.6 ps (top-s5)
-flat timing, both levels             0 ps slack             setup +26.2 ps at SS, hold +7.65 ps at FF
-                                                            (flat-3)
-slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, commit
-                                     1,000 cycles each      a8bcca6)
-lookups into the whole filter        at least 3,960 per     3,982 with seed 1, 3,979 to 3,987 over
-                                     1,000 cycles           seeds 1 to 6, each the mean of 16 windows
-                                                            from empty caches (top bench, workload,
-                                                            commit a33402f)
-slice input to result port           at most 7 cycles       5 (slice:workload, commit a8bcca6)
-core request to filtered snoop       at most 12 cycles      9 (top bench, workload, seeds 1 to 6,
-                                                            commit 9d51eb7)
+setup at SS, slice                   0 ps slack             +19.6 ps (clean3)
+hold at FF, slice                    0 ps slack             +8.4 ps (clean3)
+setup at SS, top                     0 ps slack             +22.9 ps (clean3)
+hold at FF, top                      0 ps slack             +9.7 ps (clean3)
+flat timing, both levels             0 ps slack             setup +22.95 ps at SS, hold +9.69 ps at FF
+                                                            (clean3)
+slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, clean3)
+                                     1,000 cycles each
+lookups into the whole filter        at least 3,960 per     3,982 with seed 1 (top:workload, clean3);
+                                     1,000 cycles           3,979 to 3,987 over seeds 1 to 6, each the
+                                                            mean of 16 windows from empty caches
+                                                            (run thru-1, commit a33402f)
+slice input to result port           at most 7 cycles       5 (slice:workload, clean3)
+core request to filtered snoop       at most 12 cycles      9 (top:workload, clean3)
 next-cycle rule                      N+1 visibility         holds in slice:ordering and every slice run,
                                                             and in model:pipeline
-slice utilization                    53%                    52.96% routed (slice-s4)
-channels between slices              at most 12 um          10.8 um (targets-3)
-SLVT share                           at most 28% per level  slice 1.0%, top 14.9% of cells (targets-3)
-static IR drop                       1% slice, 2% top       slice 0.56% (slice-s4), top 1.53% on VDD and
-                                                            1.58% on VSS (top-s5)
+slice utilization                    53%                    52.96% routed (clean3)
+channels between slices              at most 12 um          10.8 um (clean3, ``make check-targets``)
+SLVT share                           at most 28% per level  slice 1.0%, top 12.7% of cells (clean3)
+static IR drop                       1% slice, 2% top       slice 0.56%, top 1.53% on VDD and 1.58% on
+                                                            VSS (clean3)
 ===================================  =====================  ===========================================
 
 
@@ -1528,34 +1531,33 @@ specification, departs from a rule, or has a known weakness.
   their age kept apart, so that a core within its contracts never fills it.
   The first trial already added about 200 cells to each core port, and the top
   would have to be laid out and signed off again.
-* Workload activity. The top's power and drop (run top-s5) were analysed with
-  the activity of the earlier workload run, of which about half was the
-  latency measurement with the filter nearly idle. The run now spends about
-  five sixths of its cycles under load, so the next sign-off will analyse
-  more power, and its drop and power figures must be read again. Its
-  gate-level runs are about nine times longer and have not been timed.
+* Workload length. The workload run now spends about five sixths of its
+  cycles under load. The top's power under it rose from 500.0 mW (run
+  top-s5) to 506.0 mW (run clean3), and its drop stayed at 1.53% and 1.58%.
+  Its gate-level runs all pass, but the top's mutant check took 4,171 s of
+  the top's sign-off (run top-s7) against 922 s for the whole mutant check in
+  the CI trial of commit eb29ad6. *CI trials* gives CI's time with it.
 * Cell count. The top has 41,401 synthesized cells on the current RTL, with
   the reset-gated ready outputs and the broadcast hold (run cells-2), three
   times the specification's estimate of 14,000 and 599 under its planned
   42,000, with the sign-off bound at 63,000. The whole filter is 137,105
   synthesized cells against the specification's estimate of about 110,000.
-  The top has not been laid out on this RTL.
+  Laid out on this RTL, the top places 57,260 cells (run clean3).
 * Surviving mutants. ``make mutant-proofs`` leaves both provable survivors
   of slice-s4 undecided within 900 s each (run mutants-2). The equivalence
   checker found no run in which the designs part, and no relation between
   their registers, because each proof needs a fact about reachable states
   (that a slot is free, or what stage B holds) that a pairing of registers
   does not give. Both stay unproved, and the third survivor has no proof.
-* Top sign-off. The top is routed again on the new grid (run top-r16), and
-  its sign-off (run top-s5) passes every check but drc's rule M4.W.3. Its
-  1,305 markers all lie on the M4 supply pins of the tag RAMs inside the
-  slices, which have no layout. The slice's own sign-off masks those pins and
+* Top sign-off. The top's sign-off (run clean3) passes every check but drc's
+  rule M4.W.3. Its 1,286 markers all lie on the M4 supply pins of the tag
+  RAMs inside the slices, which have no layout. The slice's own sign-off masks those pins and
   the top's does not, so the miss stands in the pending list as a limit of
   the sign-off command, with ``make drc-nested-macros`` as the project's own
   check in its place.
-* Clock arrival. The south slices' registers receive the clock 50 to 75 ps
-  before the north slices' (run flat-3). Hold is met everywhere, and the
-  cause in the top's tree was not traced.
+* Design rule check coverage. The sign-off command runs its drc deck on a
+  drawn sample of 10 um windows, 36 of the slice's 156 and 186 of the top's
+  930 (run clean3). The other windows have had no deck run.
 * Counterexample tests. The specification asks that each counterexample of
   the models becomes a test. S1 and S5 are slice cases. The two write-back
   traces (*Protocol models*, section Counterexamples) are not in the top
