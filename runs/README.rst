@@ -718,3 +718,36 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - n/a
      - n/a
      - `ECO function checks <eco_function.rst>`_
+   * - slice-s5
+     - slice
+     - 83951e3
+     - sign-off, slice built from RTL in an empty build folder
+     - +19.6
+     - 0
+     - +8.35
+     - n/a
+     - 0
+     - 52.96%
+     - `whole sign-off runs <whole_signoff.rst>`_
+   * - top-s7
+     - top
+     - 83951e3
+     - sign-off with ``--record``, top built from RTL beside slice-s5
+     - +22.9
+     - 0
+     - +9.7
+     - n/a
+     - 1,286 markers of M4.W.3, on the pending list: SIGNOFF OPEN
+     - 90,526 um2 die
+     - `whole sign-off runs <whole_signoff.rst>`_
+   * - clean3
+     - both
+     - 25955df
+     - ``make signoff`` from a clean checkout: both levels, sign-off and own checks
+     - +19.6 slice, +22.9 top
+     - 0
+     - +8.35 slice, +9.7 top
+     - n/a
+     - slice 0; top 1,286 markers of M4.W.3, on the pending list
+     - as slice-s5 and top-s7
+     - `whole sign-off runs <whole_signoff.rst>`_

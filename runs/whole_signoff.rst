@@ -1,0 +1,152 @@
+Whole sign-off runs, slice-s5, top-s7 and clean3
+================================================
+
+These runs took both levels from RTL to GDS and through the sign-off command and the project's own
+checks in one pass, with no stage taken from an earlier build. Both sessions ran on one machine of 15
+cores, with other work beside them.
+
+Runs slice-s5 and top-s7
+------------------------
+
+The build folder of commit 83951e3 was empty at the start, on a machine that had just been replaced.
+The stages were those of ``make signoff``, started by hand so that the top's sign-off could write the
+record: the slice from RTL to GDS (3 min 8 s), then the slice's sign-off with its equivalence proof and
+scan shift (28 min 42 s, ``-j 4``) beside the top's layout with its scan shift (33 min 29 s, eight
+threads), then the top's sign-off with ``--record`` (78 min 31 s, ``-j 8``), then ``make
+signoff-own-checks`` (18 min 16 s). The verdict lines::
+
+    SIGNOFF PASS filter_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN snoop_filter (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slice's figures are those of slice-s4 to the last digit: setup +19.6 ps at SS, hold +8.35 ps at
+FF, 52.96% utilization, 0.556% drop, 114.6 mW, mutants 93.3% and 95%. The top's layout is the first on
+the reset-gated RTL of commit 2cbc65a and the first with the clock tree of run top-c4: setup +22.9 ps
+(SS), hold +9.7 ps (FF), 0 router violations, 57,260 placed cells. Its only open item is the drc rule
+M4.W.3, 1,286 markers on the pending list, and ``make drc-nested-macros`` placed all 1,286 on the M4
+pins of the RAMs inside the slices. Its mutant check took 4,171 s of the run, against 922 s in the CI
+trial of commit eb29ad6, because the workload now runs 16 windows.
+
+The record check compared nothing, since ``--record`` wrote the top's figures instead. Commit 25955df
+holds them. Against the record of top-s5, two figures had moved by more than the check's 2%: the
+excepted endpoints (3,022 to 3,140, all on the reset pins in shift, see *Timing exceptions of the
+top*) and the system port's rates from top:snoop_rate, which top-s5's record did not have. Power went
+from 500.0 to 506.0 mW with the workload's new activity, the lookups per 1,000 cycles from 3,967 to
+3,982.
+
+The own checks all passed: the four-state reset runs (``make xcheck``), the nested-RAM drc check,
+``make check-targets`` (SLVT share 1.0% and 12.7%, channels 10.8 um, drop 0.556% and 1.582%, summed
+2.134%), the hand-off views, flat timing of both levels (worst setup +22.95 ps at SS, worst hold +9.69
+ps at FF, both modes) and the clock report (*Top clock tree balance*, section After).
+
+Run clean3
+----------
+
+Run clean3 is ``make signoff NUM_CORES=8 JOBS=4 TOP_SIGNOFF_JOBS=10`` in a fresh clone of commit 25955df
+with an empty build folder, and with only PATH, HOME and the kit's variables in the environment. It
+started at 13:45:24 and ended at 15:57:06 UTC, 7,902 s (2 h 11 min 42 s), with exit status 0. The
+slice reached GDS at 13:47:42, its sign-off ended at 14:17:50, the top reached its routed DEF at
+14:24:41, the top's sign-off ended at 15:40:02, and the own checks took the rest. A CI trial ran beside
+it at the lowest priority, and the slice ECO's runs beside both. The verdict lines::
+
+    SIGNOFF PASS filter_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN snoop_filter (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
+
+Both routed DEFs are the same, byte for byte, as those of slice-s5 and top-s7, and so are the
+figures. The top's record check now passed against the rows that top-s7 wrote (22 items). Its one
+open check::
+
+    OPEN  drc          3 of 4 items passed, 4469 s
+
+is the rule M4.W.3 on the pending list (1,286 markers). The equivalence proof of the placed slice
+against its RTL (``make slice-equiv``) ended equivalent with exit status 0 (its line is in
+``tools/excerpts/clean3_slice_equiv.txt``), and the other own checks that followed gave::
+
+    SCAN SHIFT PASS: 4276 flops on 4 chains
+    TOP SCAN SHIFT PASS: 29452 flops on 20 chains
+    XCHECK PASS                             (five runs: slice RTL, netlist and placed; top RTL and netlist)
+    PASS  all 1286 M4.W.3 markers lie on M4 pins of the 16 RAMs in each of 4 slices
+    PASS  0 of 15 target items failed
+    FLAT TIMING PASS
+    CLOCK REPORT COMPLETE
+
+The hand-off views of both levels were written, each manifest naming commit 25955df. The slice's and
+the top's checks, as the command printed them:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  grid         7 of 7 items passed, 46 s
+    PASS  size         2 of 2 items passed, 55 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  lvs          7 of 7 items passed, 182 s
+    PASS  macros       7 of 7 items passed, 412 s
+    PASS  crossings    2 of 2 items passed, 418 s
+    PASS  equiv        6 of 6 items passed, 662 s
+    PASS  electrical   13 of 13 items passed, 816 s
+    PASS  parasitics   3 of 3 items passed, 819 s
+    PASS  coverage     3 of 3 items passed, 820 s
+    PASS  corners      11 of 11 items passed, 821 s
+    PASS  slack        33 of 33 items passed, 821 s
+    PASS  routing      6 of 6 items passed, 993 s
+    PASS  exceptions   3 of 3 items passed, 1177 s
+    PASS  constrained  19 of 19 items passed, 1177 s
+    PASS  clocks       10 of 10 items passed, 1177 s
+    PASS  sdc          20 of 20 items passed, 1178 s
+    PASS  bench        11 of 11 items passed, 1318 s
+    PASS  power        3 of 3 items passed, 1324 s
+    PASS  ir           2 of 2 items passed, 1459 s
+    PASS  gatesim      16 of 16 items passed, 1629 s
+    PASS  rtl          6 of 6 items passed, 1669 s
+    PASS  drc          3 of 3 items passed, 1698 s
+    PASS  mutants      2 of 2 items passed, 1786 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+
+and the top's:
+
+.. code-block:: text
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 71 s
+    PASS  placement    4 of 4 items passed, 71 s
+    PASS  structure    7 of 7 items passed, 78 s
+    PASS  design       14 of 14 items passed, 91 s
+    PASS  grid         7 of 7 items passed, 130 s
+    PASS  crossings    6 of 6 items passed, 191 s
+    PASS  equiv        6 of 6 items passed, 730 s
+    PASS  lvs          7 of 7 items passed, 1444 s
+    PASS  electrical   13 of 13 items passed, 1474 s
+    PASS  parasitics   3 of 3 items passed, 1474 s
+    PASS  slack        36 of 36 items passed, 1479 s
+    PASS  corners      11 of 11 items passed, 1479 s
+    PASS  bench        16 of 16 items passed, 1847 s
+    PASS  rtl          6 of 6 items passed, 1977 s
+    PASS  power        4 of 4 items passed, 2126 s
+    PASS  coverage     3 of 3 items passed, 2220 s
+    PASS  routing      6 of 6 items passed, 2307 s
+    PASS  ir           2 of 2 items passed, 2477 s
+    PASS  macros       11 of 11 items passed, 2508 s
+    PASS  gatesim      24 of 24 items passed, 2587 s
+    PASS  exceptions   3 of 3 items passed, 3144 s
+    PASS  constrained  19 of 19 items passed, 3146 s
+    PASS  clocks       16 of 16 items passed, 3146 s
+    PASS  sdc          21 of 21 items passed, 3148 s
+    PASS  mutants      2 of 2 items passed, 3997 s
+    OPEN  drc          3 of 4 items passed, 4469 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+
+Not run in clean3: the ECO design's steps, which ``make signoff`` did not hold at commit 25955df, the
+Murphi models (``make model``) and ``make mutant-proofs``.
