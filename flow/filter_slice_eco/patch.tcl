@@ -3,7 +3,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_0_start.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-source $::env(SLICE_ECO_PATCH)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $::env(SLICE_ECO_REPORTS)
@@ -27,7 +26,6 @@ foreach inst [$block getInsts] {
 
 set touched [dict create]
 set created [dict create]
-set swept_nets {}
 
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -110,209 +108,215 @@ proc chain_successor {inst} {
   return NULL
 }
 
-# New gates and their output nets
-set eco_nets [dict create]
-foreach gate $eco_gates {
-  lassign $gate name master output pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_$output]
-  [$inst findITerm $output] connect $net
-  dict set eco_nets $name $net
-  dict set created $name $inst
-}
+# Each patch is made on the netlist that the ones before it left, so they are applied in order
+foreach patch_file $::env(SLICE_ECO_PATCH) {
+  source $patch_file
+  set swept_nets {}
 
-# New registers, as the scan flops that the layout swaps every register for
-set register_count 0
-foreach register $eco_added_registers {
-  lassign $register name master clock pins
-  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size threshold]} {
-    utl::error FLW 965 "new register $name is a $master, which has no scan twin"
+  # New gates and their output nets
+  set eco_nets [dict create]
+  foreach gate $eco_gates {
+    lassign $gate name master output pins
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_$output]
+    [$inst findITerm $output] connect $net
+    dict set eco_nets $name $net
+    dict set created $name $inst
   }
-  set database_name [string map {[ \\[ ] \\]} $name]
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$threshold] $database_name]
-  [$inst findITerm QN] connect [odb::dbNet_create $block eco_register_$register_count]
-  incr register_count
-  dict set registers [register_key $name] $inst
-  dict set created $database_name $inst
-}
 
-set substituted [dict create]
-foreach substitution $eco_substitutions {
-  lassign $substitution name pin target
-  dict set substituted $name/$pin $target
-}
-
-# Gate inputs
-foreach gate $eco_gates {
-  lassign $gate name master output pins
-  foreach connection $pins {
-    lassign $connection pin reference
-    [[dict get $created $name] findITerm $pin] connect [reference_net $reference]
-  }
-}
-
-# Register inputs, clock and scan. A new register takes the clock net and scan enable of the existing
-# register whose name it shares most of, is placed beside it and follows it in its scan chain.
-foreach register $eco_added_registers {
-  lassign $register name master clock pins
-  set inst [dict get $registers [register_key $name]]
-  foreach connection $pins {
-    lassign $connection pin reference
-    [$inst findITerm $pin] connect [reference_net $reference]
-  }
-  if {[lindex $clock 0] ne "port" || [lindex $clock 1] ne "clk"} {
-    utl::error FLW 966 "new register $name is clocked by $clock, not by clk"
-  }
-  set key [register_key $name]
-  set best ""
-  set best_length -1
-  dict for {other other_inst} $registers {
-    if {[dict exists $created [$other_inst getName]]} continue
-    set length 0
-    while {$length < [string length $key] && [string index $key $length] eq [string index $other $length]} {
-      incr length
+  # New registers, as the scan flops that the layout swaps every register for
+  set register_count 0
+  foreach register $eco_added_registers {
+    lassign $register name master clock pins
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size threshold]} {
+      utl::error FLW 965 "new register $name is a $master, which has no scan twin"
     }
-    if {$length > $best_length} {
-      set best $other_inst
-      set best_length $length
+    set database_name [string map {[ \\[ ] \\]} $name]
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$threshold] $database_name]
+    [$inst findITerm QN] connect [odb::dbNet_create $block eco_register_$register_count]
+    incr register_count
+    dict set registers [register_key $name] $inst
+    dict set created $database_name $inst
+  }
+
+  set substituted [dict create]
+  foreach substitution $eco_substitutions {
+    lassign $substitution name pin target
+    dict set substituted $name/$pin $target
+  }
+
+  # Gate inputs
+  foreach gate $eco_gates {
+    lassign $gate name master output pins
+    foreach connection $pins {
+      lassign $connection pin reference
+      [[dict get $created $name] findITerm $pin] connect [reference_net $reference]
     }
   }
-  [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
-  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
-  set successor [chain_successor $best]
-  [$inst findITerm SI] connect [output_net $best QN]
-  if {$successor ne "NULL"} {
-    $successor disconnect
-    $successor connect [[$inst findITerm QN] getNet]
-  }
-  lassign [$best getLocation] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  touch [[$inst findITerm CLK] getNet]
-  touch [[$inst findITerm SE] getNet]
-  touch [[$best findITerm QN] getNet]
-}
 
-# Removed registers leave their chain closed behind them
-foreach name $eco_removed_registers {
-  set inst [find_inst $name]
-  set successor [chain_successor $inst]
-  set scan_input [[$inst findITerm SI] getNet]
-  if {$successor ne "NULL"} {
-    $successor disconnect
-    $successor connect $scan_input
-    touch $scan_input
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend swept_nets [$net getName]
-      touch $net
+  # Register inputs, clock and scan. A new register takes the clock net and scan enable of the existing
+  # register whose name it shares most of, is placed beside it and follows it in its scan chain.
+  foreach register $eco_added_registers {
+    lassign $register name master clock pins
+    set inst [dict get $registers [register_key $name]]
+    foreach connection $pins {
+      lassign $connection pin reference
+      [$inst findITerm $pin] connect [reference_net $reference]
     }
-  }
-  odb::dbInst_destroy $inst
-}
-
-# Substitutions: the loads of a net of the database move to its new function
-foreach substitution $eco_substitutions {
-  lassign $substitution name pin target
-  set old_net [output_net [find_inst $name] $pin]
-  set new_net [reference_net $target]
-  if {[llength [$old_net getBTerms]] > 0} {
-    utl::error FLW 967 "substitution at $name/$pin would move a port"
-  }
-  foreach iterm [$old_net getITerms] {
-    if {[$iterm isOutputSignal] || [dict exists $created [[$iterm getInst] getName]]} continue
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  lappend swept_nets [$old_net getName]
-  touch $old_net
-  touch $new_net
-}
-
-# Changed inputs of registers, RAMs, clock gates and output ports
-foreach reconnection $eco_reconnections {
-  lassign $reconnection kind name pin reference
-  if {$kind eq "port"} {
-    set driver ""
-    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+    if {[lindex $clock 0] ne "port" || [lindex $clock 1] ne "clk"} {
+      utl::error FLW 966 "new register $name is clocked by $clock, not by clk"
+    }
+    set key [register_key $name]
+    set best ""
+    set best_length -1
+    dict for {other other_inst} $registers {
+      if {[dict exists $created [$other_inst getName]]} continue
+      set length 0
+      while {$length < [string length $key] && [string index $key $length] eq [string index $other $length]} {
+        incr length
+      }
+      if {$length > $best_length} {
+        set best $other_inst
+        set best_length $length
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      utl::error FLW 968 "output port $name has no port buffer to rewire"
+    [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+    [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+    set successor [chain_successor $best]
+    [$inst findITerm SI] connect [output_net $best QN]
+    if {$successor ne "NULL"} {
+      $successor disconnect
+      $successor connect [[$inst findITerm QN] getNet]
     }
-    set iterm [$driver findITerm A]
-  } else {
-    set iterm [[find_inst $name] findITerm $pin]
+    lassign [$best getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    touch [[$inst findITerm CLK] getNet]
+    touch [[$inst findITerm SE] getNet]
+    touch [[$best findITerm QN] getNet]
   }
-  set old_net [$iterm getNet]
-  set new_net [reference_net $reference]
-  $iterm disconnect
-  $iterm connect $new_net
-  if {$old_net ne "NULL"} {
+
+  # Removed registers leave their chain closed behind them
+  foreach name $eco_removed_registers {
+    set inst [find_inst $name]
+    set successor [chain_successor $inst]
+    set scan_input [[$inst findITerm SI] getNet]
+    if {$successor ne "NULL"} {
+      $successor disconnect
+      $successor connect $scan_input
+      touch $scan_input
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend swept_nets [$net getName]
+        touch $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+
+  # Substitutions: the loads of a net of the database move to its new function
+  foreach substitution $eco_substitutions {
+    lassign $substitution name pin target
+    set old_net [output_net [find_inst $name] $pin]
+    set new_net [reference_net $target]
+    if {[llength [$old_net getBTerms]] > 0} {
+      utl::error FLW 967 "substitution at $name/$pin would move a port"
+    }
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal] || [dict exists $created [[$iterm getInst] getName]]} continue
+      $iterm disconnect
+      $iterm connect $new_net
+    }
     lappend swept_nets [$old_net getName]
     touch $old_net
+    touch $new_net
   }
-  touch $new_net
-}
 
-# Dead gates: a gate whose output reaches nothing goes, and so, in turn, may its drivers
-set removed 0
-while {[llength $swept_nets] > 0} {
-  set net [$block findNet [lindex $swept_nets end]]
-  set swept_nets [lrange $swept_nets 0 end-1]
-  if {$net eq "NULL"} continue
-  set loads 0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  # Changed inputs of registers, RAMs, clock gates and output ports
+  foreach reconnection $eco_reconnections {
+    lassign $reconnection kind name pin reference
+    if {$kind eq "port"} {
+      set driver ""
+      foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        utl::error FLW 968 "output port $name has no port buffer to rewire"
+      }
+      set iterm [$driver findITerm A]
     } else {
-      incr loads
+      set iterm [[find_inst $name] findITerm $pin]
     }
+    set old_net [$iterm getNet]
+    set new_net [reference_net $reference]
+    $iterm disconnect
+    $iterm connect $new_net
+    if {$old_net ne "NULL"} {
+      lappend swept_nets [$old_net getName]
+      touch $old_net
+    }
+    touch $new_net
   }
-  if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
-  if {$driver ne ""} {
-    set master [[$driver getMaster] getName]
-    if {[regexp {^(SDF|ICG|fakeregfile|TAPCELL)} $master]} continue
-    # A full or half adder stays while its other output is read
-    set read 0
-    foreach iterm [$driver getITerms] {
-      set output [$iterm getNet]
-      if {[$iterm isOutputSignal] && $output ne "NULL" && $output ne $net} {
-        foreach other [$output getITerms] {
-          if {![$other isOutputSignal]} {
+
+  # Dead gates: a gate whose output reaches nothing goes, and so, in turn, may its drivers
+  set removed 0
+  while {[llength $swept_nets] > 0} {
+    set net [$block findNet [lindex $swept_nets end]]
+    set swept_nets [lrange $swept_nets 0 end-1]
+    if {$net eq "NULL"} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+    if {$driver ne ""} {
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(SDF|ICG|fakeregfile|TAPCELL)} $master]} continue
+      # A full or half adder stays while its other output is read
+      set read 0
+      foreach iterm [$driver getITerms] {
+        set output [$iterm getNet]
+        if {[$iterm isOutputSignal] && $output ne "NULL" && $output ne $net} {
+          foreach other [$output getITerms] {
+            if {![$other isOutputSignal]} {
+              set read 1
+            }
+          }
+          if {[llength [$output getBTerms]] > 0} {
             set read 1
           }
         }
-        if {[llength [$output getBTerms]] > 0} {
-          set read 1
+      }
+      if {$read} continue
+      foreach iterm [$driver getITerms] {
+        set input [$iterm getNet]
+        if {$input ne "NULL" && ![$iterm isOutputSignal] && [$input getSigType] ni {POWER GROUND}} {
+          lappend swept_nets [$input getName]
+          touch $input
         }
       }
+      dict unset created [$driver getName]
+      odb::dbInst_destroy $driver
+      incr removed
     }
-    if {$read} continue
-    foreach iterm [$driver getITerms] {
-      set input [$iterm getNet]
-      if {$input ne "NULL" && ![$iterm isOutputSignal] && [$input getSigType] ni {POWER GROUND}} {
-        lappend swept_nets [$input getName]
-        touch $input
-      }
-    }
-    dict unset created [$driver getName]
-    odb::dbInst_destroy $driver
-    incr removed
+    odb::dbNet_destroy $net
   }
-  odb::dbNet_destroy $net
+  puts "ECO patch [file tail $patch_file]: [llength $eco_gates] gates and [llength $eco_added_registers] registers added,\
+    [llength $eco_removed_registers] registers and $removed gates removed"
 }
-puts "ECO patch: [llength $eco_gates] gates and [llength $eco_added_registers] registers added,\
-  [llength $eco_removed_registers] registers and $removed gates removed"
 
 # The edit alone, for the proof against the changed RTL ahead of any layout work
 if {[info exists ::env(SLICE_ECO_EDIT_ONLY)]} {
-  write_db $::env(RESULTS_DIR)/5_eco_1_edit.odb
+  write_db $::env(RESULTS_DIR)/$::env(SLICE_ECO_EDIT_DB)
   exit
 }
 

@@ -1,11 +1,12 @@
-# Detailed route of the touched nets, then again for the nets left with violations
+# Detailed route after an edit, then again for the nets left with violations
 #
-# An incremental call routes around the wires that are there, and on the patched slice it stopped with
-# thousands of violations once its count no longer fell (7,172 in run eco-r1). Each further call first
-# takes the wires off every net in the last report, global route included, so that those nets and their
-# neighbours are routed afresh. It stops when the route is clean or two calls in a row find no fewer
-# violations than the best so far: one call that found more (204 to 1,503 in run eco-r1) can still
-# be followed by a clean one.
+# A detailed route over the wires that are there repairs around them, which on the patched slice took
+# minutes a call and stalled with thousands of violations (7,172 in run eco-r1, 2,993 after the last
+# round of run eco-r2, whose extraction then refused the layout). Every signal wire is therefore taken
+# off first and the whole slice is routed again along the global route's guides, which keeps every cell
+# where it is and took seconds in the slice's own flow. Each further call takes the wires off every net
+# in the last report, global route included, so that those nets and their neighbours are routed afresh.
+# It stops when the route is clean or two calls in a row find no fewer violations than the best so far.
 proc violation_count {report} {
   if {![file exists $report]} {
     return 0
@@ -18,9 +19,15 @@ proc violation_count {report} {
 
 proc route_until_clean {report {calls 4}} {
   set block [ord::get_db_block]
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
   detailed_route -output_drc $report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   set violations [violation_count $report]
-  puts "ECO route, call 1: $violations violations"
+  puts "ECO route, call 1: $cleared nets routed afresh, $violations violations"
   set best $violations
   set stalled 0
   for {set call 2} {$call <= $calls && $violations > 0} {incr call} {

@@ -1,0 +1,833 @@
+#!/usr/bin/env python3
+"""Hand-made part of the late change's patch, at the closed slice's own gates.
+
+The late change alters the lookup's wait decision in stage A and the re-wait decision in stage B, which
+lie on the slice's latest paths. Copying their new logic from the changed RTL's netlist put a dozen gates
+behind the line compares (run eco-r2, -362 ps). Here the closed slice's own gates stay, and only inputs of
+them that come early from registers are rewired:
+
+- in the entry decision, another core's EVICT slot reads as a free slot, and the update's dirty EVICT
+  counts only for the lookup's own core;
+- a waiting slot counts as an older waiter only while it is woken or being woken by the update;
+- stage B sends a lookup to wait only on its own core's dirty EVICT, never a system snoop.
+
+Bits 1:0 of a slot's id take the update's way where its line takes the update's line, by the line's own
+hold term and one gate a bit. Stage B's new registers (each core's evicting flag and way) are built from
+the slots' lookup matches and retire terms, which the patch search could only match on random values.
+
+Nets of the start are found by their values over random patterns, where the RTL gives their function
+from registers alone; a seldom true function is checked on several sets of patterns. The edited netlist
+is simulated against the changed RTL's netlist, every register input that still differs is listed, and
+the patch search (cone_diff.py) runs on the result. The whole patch is proved before layout.
+"""
+
+import argparse
+import heapq
+import sys
+from collections import ChainMap, defaultdict
+
+import cone_diff
+from cone_diff import ALL, Netlist
+
+SLOTS = 40
+PENDING_PER_CORE = 5
+CORES = 8
+
+# Bit positions in the packed update and lookup registers (sf_pkg)
+UPDATE_CORE = (0, 1, 2)
+UPDATE_OP = (3, 4)
+UPDATE_WAY = (5, 6)
+UPDATE_DIRTY = 9
+UPDATE_LINE = range(12, 48)
+LOOKUP_SOURCE = (0, 1, 2, 3)
+LOOKUP_LINE = range(16, 52)
+
+# Slot states and update operations
+FREE, FILL, EVICT, WAIT = 0, 1, 2, 3
+UP_FILL, UP_EVICT, UP_EVICT_DONE = 0, 1, 2
+
+TABLE = 'table_unit.'
+
+
+def AND(*values):
+    result = ALL
+    for value in values:
+        result &= value
+    return result
+
+
+def OR(*values):
+    result = 0
+    for value in values:
+        result |= value
+    return result
+
+
+def NOT(value):
+    return ALL ^ value
+
+
+def EQUAL(first, second):
+    return AND(*[NOT(a ^ b) for a, b in zip(first, second)])
+
+
+def decode(bits, value):
+    return AND(*[bit if (value >> index) & 1 else NOT(bit) for index, bit in enumerate(bits)])
+
+
+class Signals:
+    """Signals of the closed and the changed pending table, as functions of register values."""
+
+    def __init__(self, leaf):
+        def register(name):
+            return NOT(leaf(('flop', name, 'QN')))
+
+        def registers(name, indexes):
+            return [register(f'{name}[{index}]') for index in indexes]
+
+        update = {index: register(f'inputs.update[{index}]')
+                  for index in list(UPDATE_CORE) + list(UPDATE_OP) + list(UPDATE_WAY) + [UPDATE_DIRTY] + list(UPDATE_LINE)}
+        update_valid = AND(register('inputs.update_pin_valid'), register('inputs.update_ready_seen'))
+        operation = [update[index] for index in UPDATE_OP]
+        self.update_fill = AND(update_valid, decode(operation, UP_FILL))
+        self.update_done = AND(update_valid, decode(operation, UP_EVICT_DONE))
+        self.update_creates = AND(update_valid, decode(operation, UP_EVICT), update[UPDATE_DIRTY])
+        self.update_wakes = OR(self.update_fill, self.update_done)
+        self.update_core = [update[index] for index in UPDATE_CORE]
+        update_line = [update[index] for index in UPDATE_LINE]
+        compare_line = registers(f'{TABLE}stage_a_compare_line', range(2, 38))
+        self.same_line = EQUAL(update_line, compare_line)
+
+        stage_a = registers(f'{TABLE}stage_a_lookup', LOOKUP_SOURCE)
+        self.stage_a_system = stage_a[3]
+        self.own = [AND(NOT(stage_a[3]), decode(stage_a[:3], core)) for core in range(CORES)]
+        self.own_update = AND(NOT(stage_a[3]), EQUAL(self.update_core, stage_a[:3]))
+
+        stage_b = registers(f'{TABLE}stage_b_lookup', list(LOOKUP_SOURCE) + list(LOOKUP_LINE))
+        self.stage_b_system = stage_b[3]
+        self.stage_b_core = stage_b[:3]
+        stage_b_slot = OR(*registers(f'{TABLE}stage_b_slot', range(SLOTS)))
+        self.stage_b_system_or_slot = OR(self.stage_b_system, stage_b_slot)
+        update_on_stage_b = EQUAL(update_line, stage_b[4:])
+        self.stage_b_wait = AND(register(f'{TABLE}stage_b_valid'), self.update_creates, update_on_stage_b,
+                                self.stage_b_system_or_slot)
+
+        self.state = []
+        self.woken = []
+        self.older = []
+        self.lookup_match = []
+        self.entry_hit = []
+        self.retire = []
+        self.retire_kind = []
+        self.evict_hit = []
+        self.slot_id = []
+        for slot in range(SLOTS):
+            bits = registers(f'{TABLE}slot_status[{slot}]', (0, 1))
+            state = [decode(bits, value) for value in (FREE, FILL, EVICT, WAIT)]
+            self.state.append(state)
+            self.woken.append(register(f'{TABLE}slot_woken[{slot}]'))
+            self.older.append(register(f'{TABLE}stage_a_older[{slot}]'))
+            line = registers(f'{TABLE}slot_line[{slot}]', range(2, 38))
+            lookup_match = EQUAL(line, compare_line)
+            self.lookup_match.append(lookup_match)
+            retire_kind = AND(decode(self.update_core, slot // PENDING_PER_CORE),
+                              OR(AND(self.update_fill, state[FILL]), AND(self.update_done, state[EVICT])))
+            self.entry_hit.append(AND(lookup_match, NOT(AND(self.same_line, retire_kind)),
+                                      OR(state[FILL], state[EVICT])))
+            self.retire.append(AND(EQUAL(line, update_line), retire_kind))
+            self.retire_kind.append(retire_kind)
+            self.evict_hit.append(AND(lookup_match, NOT(AND(self.same_line, retire_kind)), state[EVICT]))
+            self.slot_id.append(registers(f'{TABLE}slot_id[{slot}]', (0, 1)))
+        self.entry_present = OR(*self.entry_hit, AND(self.update_creates, self.same_line))
+
+        # Slot writes: a dirty EVICT takes its core's highest free slot and a new lookup the lowest other one
+        self.update_way = [update[index] for index in UPDATE_WAY]
+        new_core = AND(register(f'{TABLE}stage_a_valid'), NOT(stage_a[3]), NOT(register(f'{TABLE}stage_a_replay')))
+        self.hold = []
+        self.create = []
+        for core in range(CORES):
+            slots = range(core * PENDING_PER_CORE, (core + 1) * PENDING_PER_CORE)
+            free = [self.state[slot][FREE] for slot in slots]
+            evict_slot = [AND(decode(self.update_core, core), free[index], *[NOT(other) for other in free[index + 1:]])
+                          for index in range(PENDING_PER_CORE)]
+            open_slot = [AND(free[index], NOT(AND(self.update_creates, evict_slot[index])))
+                         for index in range(PENDING_PER_CORE)]
+            allocate = [AND(decode(stage_a[:3], core), open_slot[index], *[NOT(other) for other in open_slot[:index]])
+                        for index in range(PENDING_PER_CORE)]
+            for index in range(PENDING_PER_CORE):
+                self.hold.append(NOT(AND(new_core, allocate[index])))
+                self.create.append(AND(self.update_creates, evict_slot[index]))
+        self.entry_present_new = OR(*[AND(hit, OR(state[FILL], self.own[slot // PENDING_PER_CORE]))
+                                      for slot, (hit, state) in enumerate(zip(self.entry_hit, self.state))],
+                                    AND(self.update_creates, self.same_line, self.own_update))
+
+
+class Patch:
+    """New gates and rewired pins, kept as patch data and applied to a copy of the netlist."""
+
+    def __init__(self, start):
+        self.start = start
+        self.gates = []
+        self.reconnections = []
+        self.registers = []
+        self.register_nets = {}
+        self.instances = {name: (master, dict(connections))
+                          for name, (master, connections) in start.instances.items()}
+
+    def gate(self, master, output, pins):
+        name = f'eco_decision_{len(self.gates)}'
+        net = f'{name}_{output}'
+        self.gates.append((name, master, output, pins))
+        self.instances[name] = (master, dict(pins, **{output: net}))
+        return net
+
+    def register(self, name, master, data):
+        """A new register of the changed RTL's netlist, by its name there; returns its QN net."""
+        net = f'{cone_diff.register_name(name)}.QN'
+        self.registers.append((name, master, data))
+        self.instances[name] = (master, {'CLK': 'clk', 'D': data, 'QN': net})
+        self.register_nets[net] = cone_diff.register_name(name)
+        return net
+
+    def sink(self, key, net):
+        """Rewire a register's input, found by the register's name."""
+        for name, (master, connections) in self.start.instances.items():
+            if cone_diff.FLOP.match(master) and cone_diff.register_name(name) == key[1]:
+                self.reconnect(name, key[2], net)
+                return
+        raise SystemExit(f'no register {key[1]}')
+
+    def reconnect(self, instance, pin, net):
+        self.reconnections.append((instance, pin, net))
+        self.instances[instance][1][pin] = net
+
+    def netlist(self):
+        edited = Netlist.__new__(Netlist)
+        edited.instances = self.instances
+        edited.inputs = self.start.inputs
+        edited.outputs = self.start.outputs
+        edited.directions = self.start.directions
+        edited.driver = {port: ('port', port, None) for port in edited.inputs}
+        for name, (master, connections) in edited.instances.items():
+            for pin, net in connections.items():
+                if edited.directions[master].get(pin) == 'OUTPUT':
+                    edited.driver[net] = ('inst', name, pin)
+        return edited
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--start', required=True, help='netlist of the start database')
+    parser.add_argument('--new', required=True, help='netlist of the changed RTL, from the same synthesis')
+    parser.add_argument('--database', required=True, help='instances of the start database, name and master')
+    parser.add_argument('--lef', nargs='+', required=True)
+    parser.add_argument('--liberty', nargs='+', required=True)
+    parser.add_argument('--patch', required=True, help='Tcl data for the database edit')
+    parser.add_argument('--report', required=True)
+    parser.add_argument('--seed', default='1')
+    parser.add_argument('--search-seeds', nargs='*', default=['2', '5', '6'])
+    parser.add_argument('--check-seeds', nargs='+', default=['1:held-out', '3', '4'])
+    arguments = parser.parse_args()
+
+    directions = cone_diff.read_lef_directions(arguments.lef)
+    functions = cone_diff.read_liberty_functions(arguments.liberty)
+    start = Netlist(arguments.start, directions)
+    new = Netlist(arguments.new, directions)
+    database = cone_diff.read_database(arguments.database)
+
+    leaf = cone_diff.leaf_values(arguments.seed)
+    values = start.simulate(leaf, functions)
+    signals = Signals(leaf)
+    by_value = defaultdict(list)
+    for net in sorted(values):
+        if start.source(net)[0] in ('gate', 'flop'):
+            by_value[values[net]].append(net)
+
+    # Every reader of every net, registers and RAMs included
+    readers = defaultdict(list)
+    outputs = {}
+    for name, (master, connections) in start.instances.items():
+        for pin, net in connections.items():
+            if directions[master].get(pin) == 'INPUT':
+                readers[net].append((name, pin))
+            elif directions[master].get(pin) == 'OUTPUT':
+                outputs[name] = net
+
+    patch = Patch(start)
+    log = []
+    outputs_driver = {net: name for name, net in outputs.items()}
+    start_registers = {}
+    for name, (master, connections) in start.instances.items():
+        if cone_diff.FLOP.match(master):
+            start_registers[cone_diff.register_name(name)] = connections['QN']
+
+    def find(value, what):
+        """A net of the start with this value, else its complement behind a new inverter."""
+        if by_value.get(value):
+            return by_value[value][0]
+        if by_value.get(NOT(value)):
+            return inverter(by_value[NOT(value)][0])
+        raise SystemExit(f'no net of the start carries {what}')
+
+    inverters = {}
+
+    def inverter(net):
+        if net not in inverters:
+            inverters[net] = patch.gate('INVx1_ASAP7_75t_R', 'Y', [('A', net)])
+        return inverters[net]
+
+    def equal_bits(first, second, what):
+        """Nets of an equality of two words, one XNOR a bit."""
+        return [patch.gate('XNOR2x1_ASAP7_75t_R', 'Y', [('A', find(a, f'{what} bit {index}')),
+                                                       ('B', find(b, f'{what} bit {index}'))])
+                for index, (a, b) in enumerate(zip(first, second))]
+
+    def cone_gates(root):
+        found = set()
+        stack = [root]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            kind, name, _ = start.driver.get(net, (None, None, None))
+            if kind != 'inst' or start.is_sequential(name):
+                continue
+            found.add(name)
+            master, connections = start.instances[name]
+            stack += [input_net for pin, input_net in connections.items()
+                      if directions[master].get(pin) == 'INPUT']
+        return found
+
+    # Register inputs as the changed RTL's netlist gives them, and the start's nets that feed them. The
+    # search judges each change on two sets of patterns, since one set alone missed rare waiters.
+    start_sinks = start.sinks()
+    new_sinks = new.sinks()
+    sinks_of = defaultdict(list)
+    for key, net in start_sinks.items():
+        if key in new_sinks:
+            sinks_of[net].append(key)
+    fanout = start.fanout()
+
+    class Context:
+        def __init__(self, seed, leaf, values, signals):
+            self.seed = seed
+            self.leaf = leaf
+            self.values = values
+            self.signals = signals
+            new_values = new.simulate(leaf, functions)
+            self.new_values = new_values
+            self.expected = {key: new_values[new_sinks[key]] for key in start_sinks if key in new_sinks}
+            self.overrides = {}
+            self.targets = {}
+
+    contexts = [Context(arguments.seed, leaf, values, signals)]
+    for seed in arguments.search_seeds:
+        search_leaf = cone_diff.leaf_values(seed)
+        contexts.append(Context(seed, search_leaf, start.simulate(search_leaf, functions), Signals(search_leaf)))
+
+    def evaluate(gate, current, overrides):
+        master, connections = start.instances[gate]
+        cell = cone_diff.KIT_SUFFIX.sub('', master)
+        pins = {pin: overrides[gate, pin] if (gate, pin) in overrides else current[net]
+                for pin, net in connections.items() if directions[master].get(pin) == 'INPUT'}
+        return {net: functions[cell][pin](pins) for pin, net in connections.items()
+                if directions[master].get(pin) == 'OUTPUT'}
+
+    def propagate(gates, context):
+        overlay = {}
+        current = ChainMap(overlay, context.values)
+        waiting = [(start.order[gate], gate) for gate in gates]
+        heapq.heapify(waiting)
+        seen = set()
+        while waiting:
+            _, name = heapq.heappop(waiting)
+            if name in seen:
+                continue
+            seen.add(name)
+            for net, value in evaluate(name, current, context.overrides).items():
+                if value != current[net]:
+                    overlay[net] = value
+                    for reader in fanout[net]:
+                        heapq.heappush(waiting, (start.order[reader], reader))
+        return overlay
+
+    strict = True
+
+    def try_pin(gate, pins, value_of, by_target=False):
+        return try_pins([(gate, pins)], value_of, by_target)
+
+    def try_pins(assignments, value_of, by_target=False, neutral=False):
+        """Take a new value at pins of one gate if it puts more register input values right than wrong.
+
+        Changes of several slots interact through the decision, so one alone can turn a value wrong that
+        was right only because two faults cancelled. The whole patch is checked at the end. A net with a
+        known function of the changed RTL must never move away from it, and where a change is judged by
+        such nets alone, it must move some values towards it.
+        """
+        mended = spoiled = target_mended = target_spoiled = 0
+        trials = []
+        for context in contexts:
+            before = {(gate, pin): context.overrides.get((gate, pin)) for gate, pins in assignments for pin in pins}
+            value = value_of(context)
+            for key in before:
+                context.overrides[key] = value
+            overlay = propagate([gate for gate, _ in assignments], context)
+            trials.append((context, before, overlay))
+            for net, net_value in overlay.items():
+                for sink in sinks_of.get(net, ()):
+                    right_before = NOT(context.values[net] ^ context.expected[sink])
+                    right_after = NOT(net_value ^ context.expected[sink])
+                    spoiled += bin(right_before & NOT(right_after)).count('1')
+                    mended += bin(right_after & NOT(right_before)).count('1')
+                if net in context.targets:
+                    off = context.values[net] ^ context.targets[net]
+                    moved = overlay[net] ^ context.values[net]
+                    target_spoiled += bin(NOT(off) & moved).count('1')
+                    target_mended += bin(off & moved).count('1')
+        if by_target:
+            mended, spoiled = target_mended, target_spoiled
+        if target_spoiled or (mended <= spoiled and not (neutral and not spoiled)) or (strict and spoiled):
+            for context, before, _ in trials:
+                for key, old in before.items():
+                    if old is None:
+                        del context.overrides[key]
+                    else:
+                        context.overrides[key] = old
+            return False
+        for context, _, overlay in trials:
+            context.values.update(overlay)
+        return True
+
+    def gate_inputs(gate):
+        master, connections = start.instances[gate]
+        return [(pin, net) for pin, net in sorted(connections.items()) if directions[master].get(pin) == 'INPUT']
+
+    def state_table(net, slot):
+        """The net's value for each state of one slot, where it depends on that state alone."""
+        value = values[net]
+        table = []
+        for state in signals.state[slot]:
+            if value & state == state:
+                table.append(1)
+            elif value & state == 0:
+                table.append(0)
+            else:
+                return None
+        return table
+
+    def state_net(slot, state, inverted=False):
+        """A net that is 1 in one state of a slot (or in every other state), built from its bits if need be."""
+        value = signals.state[slot][state]
+        value = NOT(value) if inverted else value
+        if by_value.get(value) or by_value.get(NOT(value)):
+            return find(value, f'slot {slot} state {state}')
+        bits = [NOT(leaf(('flop', f'{TABLE}slot_status[{slot}][{bit}]', 'QN'))) for bit in (0, 1)]
+        literals = [bit if (state >> index) & 1 else NOT(bit) for index, bit in enumerate(bits)]
+        master = 'NAND2x1_ASAP7_75t_R' if inverted else 'AND2x2_ASAP7_75t_R'
+        return patch.gate(master, 'Y', [('A', find(literals[0], f'slot {slot} state bit 0')),
+                                        ('B', find(literals[1], f'slot {slot} state bit 1'))])
+
+    # Stage A's own core, for every core. The woken-now term is the update's wake of the lookup's line.
+    stage_a_bits = [NOT(leaf(('flop', f'{TABLE}stage_a_lookup[{index}]', 'QN'))) for index in LOOKUP_SOURCE]
+    own = []
+    for core in range(CORES):
+        literals = [bit if (core >> index) & 1 else NOT(bit) for index, bit in enumerate(stage_a_bits[:3])]
+        literals.append(NOT(stage_a_bits[3]))
+        own.append(patch.gate('AND4x1_ASAP7_75t_R', 'Y', [
+            (pin, find(literal, f'stage A source bit {index}'))
+            for pin, (index, literal) in zip('ABCD', enumerate(literals))]))
+    not_own = [inverter(net) for net in own]
+    not_woken_now = None
+    woken_now = None
+
+    # Slot state at the pins of the stage A decision. Another core's EVICT slot reads as a free slot where
+    # the entry compare meets it, and a waiting slot that is neither woken nor woken now reads as a free
+    # slot where the waiter compare meets it. Each change is taken only where the simulation shows that it
+    # mends register inputs and spoils none.
+    decision = set()
+    for root in set(by_value[signals.entry_present] + by_value[NOT(signals.entry_present)]):
+        decision |= cone_gates(root)
+    for slot in range(SLOTS):
+        for value in (signals.state[slot][WAIT], signals.older[slot], NOT(signals.older[slot])):
+            for net in by_value.get(value, []):
+                decision |= {gate for gate, _ in readers[net] if gate in start.order}
+    log.append(f'stage A decision: {len(decision)} gates searched')
+    # Nets that depend on one slot's state alone, from its two state registers on
+    state_nets = {}
+    for slot in range(SLOTS):
+        for bit in (0, 1):
+            state_nets[start_registers[f'{TABLE}slot_status[{slot}][{bit}]']] = slot
+    for _ in range(3):
+        for net, slot in list(state_nets.items()):
+            for gate, _pin in readers[net]:
+                if gate not in start.order or outputs[gate] in state_nets:
+                    continue
+                if all(state_nets.get(input_net) == slot for _p, input_net in gate_inputs(gate)):
+                    state_nets[outputs[gate]] = slot
+    grouped = defaultdict(list)
+    for net in state_nets:
+        for gate, pin in readers[net]:
+            if gate in decision and outputs[gate] not in state_nets:
+                grouped[gate, net].append(pin)
+    candidates = sorted(((gate, pins, net) for (gate, net), pins in grouped.items()),
+                        key=lambda item: (start.order[item[0]], item[2]))
+    log.append(f'stage A decision: {len(candidates)} pins of slot state tried')
+    made = {}
+
+    def rewire_state(gate, pins, net, kinds):
+        """One slot's state at pins of one gate, as the entry or the waiter compare must see it."""
+        nonlocal not_woken_now, woken_now
+        slot = state_nets[net]
+        table = state_table(net, slot)
+        if table is None or len(set(table)) == 1:
+            return False
+        core = slot // PENDING_PER_CORE
+        state = signals.state[slot]
+        # Entry: another core's EVICT as FREE
+        if 'entry' in kinds and table[EVICT] != table[FREE]:
+            def value_of(context):
+                evict = context.signals.state[slot][EVICT]
+                foreign = AND(evict, NOT(context.signals.own[core]))
+                return AND(context.values[net], NOT(foreign)) if table[EVICT] else OR(context.values[net], foreign)
+            if try_pin(gate, pins, value_of, by_target=True):
+                key = ('entry', net)
+                if key not in made:
+                    evict = state[EVICT]
+                    if table[EVICT] and values[net] == evict:
+                        made[key] = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', own[core])])
+                    elif table[EVICT]:
+                        made[key] = patch.gate('OA21x2_ASAP7_75t_R', 'Y', [
+                            ('A1', own[core]), ('A2', state_net(slot, EVICT, inverted=True)), ('B', net)])
+                    elif values[net] == NOT(evict):
+                        made[key] = patch.gate('OR2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', not_own[core])])
+                    else:
+                        made[key] = patch.gate('AO21x1_ASAP7_75t_R', 'Y', [
+                            ('A1', state_net(slot, EVICT)), ('A2', not_own[core]), ('B', net)])
+                for pin in pins:
+                    patch.reconnect(gate, pin, made[key])
+                log.append(f'  entry slot {slot}: {gate}/{",".join(pins)} from {net}')
+                return True
+        # Waiter: WAIT, neither woken nor woken now, as FREE
+        if 'waiter' in kinds and table[WAIT] != table[FREE]:
+            def value_of(context):
+                here = context.signals
+                idle = AND(here.state[slot][WAIT], NOT(here.woken[slot]),
+                           NOT(AND(here.update_wakes, here.same_line)))
+                return AND(context.values[net], NOT(idle)) if table[WAIT] else OR(context.values[net], idle)
+            if try_pin(gate, pins, value_of):
+                if not_woken_now is None:
+                    not_woken_now = patch.gate('NAND2x1_ASAP7_75t_R', 'Y', [
+                        ('A', find(signals.update_wakes, 'update wakes')),
+                        ('B', find(signals.same_line, 'update same line'))])
+                key = ('wait', net)
+                if key not in made:
+                    wait = state[WAIT]
+                    not_woken = find(NOT(signals.woken[slot]), f'slot {slot} not woken')
+                    eligible = AND(wait, signals.woken[slot])
+                    if table[WAIT] and values[net] == wait and by_value.get(eligible):
+                        if woken_now is None:
+                            woken_now = inverter(not_woken_now)
+                        made[key] = patch.gate('AO21x1_ASAP7_75t_R', 'Y', [
+                            ('A1', net), ('A2', woken_now), ('B', by_value[eligible][0])])
+                    elif table[WAIT] and values[net] == wait and by_value.get(NOT(wait)):
+                        made[key] = patch.gate('AOI21x1_ASAP7_75t_R', 'Y', [
+                            ('A1', not_woken), ('A2', not_woken_now), ('B', by_value[NOT(wait)][0])])
+                    elif table[WAIT] and values[net] == wait:
+                        made[key] = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', patch.gate(
+                            'NAND2x1_ASAP7_75t_R', 'Y', [('A', not_woken), ('B', not_woken_now)]))])
+                    elif table[WAIT]:
+                        made[key] = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', patch.gate(
+                            'NAND3x1_ASAP7_75t_R', 'Y', [('A', state_net(slot, WAIT)), ('B', not_woken),
+                                                         ('C', not_woken_now)]))])
+                    elif values[net] == NOT(wait):
+                        made[key] = patch.gate('AO21x1_ASAP7_75t_R', 'Y', [
+                            ('A1', not_woken), ('A2', not_woken_now), ('B', net)])
+                    else:
+                        made[key] = patch.gate('AO31x2_ASAP7_75t_R', 'Y', [
+                            ('A1', state_net(slot, WAIT)), ('A2', not_woken), ('A3', not_woken_now), ('B', net)])
+                for pin in pins:
+                    patch.reconnect(gate, pin, made[key])
+                log.append(f'  waiter slot {slot}: {gate}/{",".join(pins)} from {net}')
+                return True
+        return False
+
+    # Changes of one slot can wait for those of another, so the search sweeps until nothing is taken:
+    # first where no value turns wrong, then where more turn right than wrong. The entry decision's own
+    # nets never move away from the changed RTL's function.
+    for context in contexts:
+        for root in set(by_value[signals.entry_present]):
+            context.targets[root] = context.signals.entry_present_new
+        for root in set(by_value[NOT(signals.entry_present)]):
+            context.targets[root] = NOT(context.signals.entry_present_new)
+    for kinds, strict in (('entry', True), ('waiter', True), ('waiter', False)):
+        for sweep in range(4):
+            left = [candidate for candidate in candidates if not rewire_state(*candidate, kinds)]
+            log.append(f'stage A decision, {kinds}, {"strict" if strict else "net gain"} sweep {sweep + 1}: '
+                       f'{len(candidates) - len(left)} pins rewired')
+            if len(left) == len(candidates):
+                break
+            candidates = left
+
+    # The update's dirty EVICT enters the entry decision for the lookup's own core only
+    own_update = None
+    for gate in sorted(decision, key=lambda name: start.order[name]):
+        for pin, net in gate_inputs(gate):
+            if values[net] not in (signals.update_creates, NOT(signals.update_creates)):
+                continue
+            creates = values[net] == signals.update_creates
+
+            def value_of(context):
+                own_update = context.signals.own_update
+                if creates:
+                    return AND(context.values[net], own_update)
+                return OR(context.values[net], NOT(own_update))
+            if not try_pin(gate, [pin], value_of):
+                continue
+            if own_update is None:
+                same = equal_bits(signals.update_core, stage_a_bits[:3], 'update and stage A core')
+                own_update = patch.gate('AND4x1_ASAP7_75t_R', 'Y', [
+                    ('A', find(NOT(signals.stage_a_system), 'stage A not system')),
+                    ('B', same[0]), ('C', same[1]), ('D', same[2])])
+            if values[net] == signals.update_creates:
+                term = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', own_update)])
+            else:
+                term = patch.gate('OR2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', inverter(own_update))])
+            patch.reconnect(gate, pin, term)
+            log.append(f'  update EVICT: {gate}/{pin} from {net}')
+
+    # Stage B: the system-or-slot term becomes own core and no system snoop, and what reads stage B's
+    # wait together with the system flag reads 0. The patterns seldom make that wait true, so the tie is
+    # taken wherever it turns no value wrong.
+    same_b = None
+
+    def stage_b_term(context):
+        here = context.signals
+        return AND(here.stage_b_system_or_slot, NOT(here.stage_b_system), EQUAL(here.update_core, here.stage_b_core))
+    for net in by_value.get(signals.stage_b_system_or_slot, []):
+        for gate, pin in list(readers[net]):
+            if gate not in start.order or not try_pin(gate, [pin], stage_b_term):
+                continue
+            if same_b is None:
+                same_b = equal_bits(signals.update_core, signals.stage_b_core, 'update and stage B core')
+            term = patch.gate('AND5x1_ASAP7_75t_R', 'Y', [
+                ('A', net), ('B', find(NOT(signals.stage_b_system), 'stage B not system')),
+                ('C', same_b[0]), ('D', same_b[1]), ('E', same_b[2])])
+            patch.reconnect(gate, pin, term)
+            log.append(f'  stage B wait: {gate}/{pin} from {net}')
+    low = None
+    for net in by_value.get(AND(signals.stage_b_wait, signals.stage_b_system), []):
+        loads = [(gate, [pin]) for gate, pin in readers[net] if gate in start.order]
+        if not loads or not try_pins(loads, lambda context: 0, neutral=True):
+            log.append(f'  stage B system wait: {net} kept')
+            continue
+        if low is None:
+            low = patch.gate('TIELOx1_ASAP7_75t_R', 'L', [])
+        for gate, pins in loads:
+            patch.reconnect(gate, pins[0], low)
+            log.append(f'  stage B system wait: {gate}/{pins[0]} from {net} tied low')
+
+    for root in set(by_value.get(signals.entry_present, [])):
+        off = values[root] ^ signals.entry_present_new
+        log.append(f'entry net {root}: {bin(off).count("1")} values off the changed RTL')
+
+    def find_checked(getter, what, required=True):
+        """A net that carries a signal on every set of patterns, or its complement behind an inverter;
+        a seldom true signal can agree with another net on one set alone."""
+        for inverted in (False, True):
+            for net in by_value.get(NOT(getter(signals)) if inverted else getter(signals), []):
+                if all(context.values[net] == (NOT(getter(context.signals)) if inverted else getter(context.signals))
+                       for context in contexts):
+                    return inverter(net) if inverted else net
+        if required:
+            raise SystemExit(f'no net of the start carries {what} on every set of patterns')
+        return None
+
+    # Slot contents: a new EVICT entry keeps its way in bits 1:0 of the slot's id. Each of these bits
+    # holds, takes the lookup's id bit or now takes the update's way, in the way that the slot's line
+    # takes the update's line. Its hold term becomes the line's (hold and no EVICT), and one gate adds
+    # the way where the line takes the update's.
+    id_bits = 0
+    keep_nets = {}
+
+    def keep_net(slot, inverted):
+        """The line's hold term of a slot (hold and no EVICT), or its complement, built if the start lacks it."""
+        keep = AND(signals.hold[slot], NOT(signals.create[slot]))
+        value = NOT(keep) if inverted else keep
+        if by_value.get(value) or by_value.get(NOT(value)):
+            return find(value, f'slot {slot} line hold')
+        if (slot, inverted) not in keep_nets:
+            writes = patch.gate('OR2x2_ASAP7_75t_R', 'Y', [
+                ('A', find(NOT(signals.hold[slot]), f'slot {slot} lookup write')),
+                ('B', find_checked(lambda here: here.create[slot], f'slot {slot} EVICT write'))])
+            keep_nets[slot, True] = writes
+            keep_nets[slot, False] = inverter(writes)
+        return keep_nets[slot, inverted]
+
+    for slot in range(SLOTS):
+        hold = signals.hold[slot]
+        for bit in (0, 1):
+            key = ('flop', f'{TABLE}slot_id[{slot}][{bit}]', 'D')
+            gate = outputs_driver.get(start_sinks[key])
+            found = None
+            # The pin that selects the held value takes the line's hold term, of the same polarity
+            for pin, net in gate_inputs(gate) if gate else []:
+                if values[net] not in (hold, NOT(hold)):
+                    continue
+                inverted = values[net] != hold
+                right = True
+                for context in contexts:
+                    here = context.signals
+                    keep_value = AND(here.hold[slot], NOT(here.create[slot]))
+                    master, connections = start.instances[gate]
+                    pins = {other: context.values[other_net] for other, other_net in connections.items()
+                            if directions[master].get(other) == 'INPUT'}
+                    pins[pin] = NOT(keep_value) if inverted else keep_value
+                    kept = functions[cone_diff.KIT_SUFFIX.sub('', master)]['Y'](pins)
+                    value = OR(kept, AND(here.update_way[bit], here.hold[slot], NOT(keep_value)))
+                    right &= value == context.expected[key]
+                if right:
+                    found = (pin, inverted)
+                    break
+            if found is None:
+                log.append(f'  slot {slot} id bit {bit}: left to the patch search')
+                continue
+            pin, inverted = found
+            patch.reconnect(gate, pin, keep_net(slot, inverted))
+            way = patch.gate('AO31x2_ASAP7_75t_R', 'Y', [
+                ('A1', find(signals.update_way[bit], f'update way bit {bit}')),
+                ('A2', find(hold, f'slot {slot} hold')), ('A3', keep_net(slot, True)), ('B', outputs[gate])])
+            patch.sink(key, way)
+            id_bits += 1
+    log.append(f'slot id bits rebuilt: {id_bits}')
+
+    # Stage B's new registers: each core's evicting flag and the way of its highest EVICT entry that the
+    # lookup hits, else the update's way. The flag also takes the update's own dirty EVICT of the line.
+    # A slot's EVICT hit is its lookup match and EVICT state, unless the update retires the entry, which
+    # takes the retire kind and the update's compare with stage A's line. The second complement of that
+    # compare takes the load, since the entry decision reads the first.
+    gate_values = {}
+
+    def net_value(net, context):
+        if net in patch.register_nets:
+            return NOT(context.leaf(('flop', patch.register_nets[net], 'QN')))
+        if not net.startswith('eco_decision_'):
+            return context.values[net]
+        if (net, context.seed) not in gate_values:
+            name = net.rsplit('_', 1)[0]
+            master, connections = patch.instances[name]
+            pins = {pin: net_value(input_net, context) for pin, input_net in connections.items()
+                    if directions[master].get(pin) == 'INPUT'}
+            output = [pin for pin in connections if directions[master].get(pin) == 'OUTPUT'][0]
+            gate_values[net, context.seed] = functions[cone_diff.KIT_SUFFIX.sub('', master)][output](pins)
+        return gate_values[net, context.seed]
+
+    new_registers = {cone_diff.register_name(name): (name, master) for name, (master, _) in new.instances.items()
+                     if cone_diff.FLOP.match(master)}
+    hits = []
+    for slot in range(SLOTS):
+        no_kind = find_checked(lambda here: NOT(here.retire_kind[slot]), f'slot {slot} no retire kind', False)
+        if no_kind is None:
+            kind = patch.gate('AO22x1_ASAP7_75t_R', 'Y', [
+                ('A1', find_checked(lambda here: here.update_fill, 'update fill')), ('A2', state_net(slot, FILL)),
+                ('B1', find_checked(lambda here: here.update_done, 'update EVICT_DONE')), ('B2', state_net(slot, EVICT))])
+            no_kind = patch.gate('NAND2x1_ASAP7_75t_R', 'Y', [
+                ('A', kind), ('B', find(decode(signals.update_core, slot // PENDING_PER_CORE), 'update core'))])
+        no_retire = patch.gate('OR2x2_ASAP7_75t_R', 'Y', [('A', by_value[NOT(signals.same_line)][-1]), ('B', no_kind)])
+        operands = [('A', find(signals.lookup_match[slot], f'slot {slot} lookup match')),
+                    ('B', state_net(slot, EVICT)), ('C', no_retire)]
+        hits.append((patch.gate('AND3x1_ASAP7_75t_R', 'Y', operands),
+                     patch.gate('NAND3x1_ASAP7_75t_R', 'Y', operands)))
+    creates_here = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [
+        ('A', find_checked(lambda here: here.update_creates, 'update creates')),
+        ('B', find(signals.same_line, 'update same line'))])
+    stage_b_registers = 0
+    for core in range(CORES):
+        slots = range(core * PENDING_PER_CORE, (core + 1) * PENDING_PER_CORE)
+        update_core = find(decode(signals.update_core, core), f'update core {core}')
+        any_hit = patch.gate('OR5x1_ASAP7_75t_R', 'Y', [(pin, hits[slot][0]) for pin, slot in zip('ABCDE', slots)])
+        flag = patch.gate('AO21x1_ASAP7_75t_R', 'Y', [('A1', creates_here), ('A2', update_core), ('B', any_hit)])
+        data = {f'{TABLE}stage_b_evicting[{core}]': flag}
+        for bit in (0, 1):
+            way = find(signals.update_way[bit], f'update way bit {bit}')
+            for slot in slots:
+                way = patch.gate('AO22x1_ASAP7_75t_R', 'Y', [
+                    ('A1', hits[slot][0]), ('A2', find(signals.slot_id[slot][bit], f'slot {slot} id bit {bit}')),
+                    ('B1', hits[slot][1]), ('B2', way)])
+            data[f'{TABLE}stage_b_evict_way[{core}][{bit}]'] = way
+        for register, net in data.items():
+            name, master = new_registers[register]
+            key = ('flop', register, 'D')
+            wrong = [context.seed for context in contexts
+                     if net_value(net, context) != context.new_values[new_sinks[key]]]
+            if wrong:
+                raise SystemExit(f'{register}: the new gates do not give the changed RTL on seeds {wrong}')
+            patch.register(name, master, net)
+            stage_b_registers += 1
+    log.append(f'stage B registers added: {stage_b_registers}')
+
+    model_wrong = defaultdict(int)
+    for key, net in start_sinks.items():
+        if key in contexts[0].expected and values[net] != contexts[0].expected[key]:
+            model_wrong[cone_diff.REGISTER_SUFFIX.sub('', key[1]).split('[')[0]] += 1
+    log.append('still differing in the search: ' + ', '.join(f'{group} {count}' for group, count in sorted(model_wrong.items())))
+
+    # Register inputs that still differ from the changed RTL's netlist, on patterns that no choice saw
+    edited = patch.netlist()
+    edited_sinks = edited.sinks()
+    new_sinks = new.sinks()
+    common = sorted(key for key in new_sinks if key in edited_sinks)
+    remaining = defaultdict(set)
+    for seed in [arguments.seed] + arguments.check_seeds:
+        check_leaf = cone_diff.leaf_values(seed)
+        edited_values = edited.simulate(check_leaf, functions)
+        new_values = new.simulate(check_leaf, functions)
+        for key in common:
+            if edited_values[edited_sinks[key]] != new_values[new_sinks[key]]:
+                remaining[key].add(seed)
+    groups = defaultdict(int)
+    for key in remaining:
+        groups[cone_diff.REGISTER_SUFFIX.sub('', key[1]).split('[')[0]] += 1
+
+    def reference(net):
+        if net in patch.register_nets:
+            return f'flop {{{patch.register_nets[net]}}} {{QN}}'
+        if net.startswith('eco_decision_'):
+            name, output = net.rsplit('_', 1)
+            return f'eco {{{name}}} {{{output}}}'
+        kind, name, pin = start.source(net)
+        if kind == 'gate':
+            return f'gate {{{database[name.replace(chr(92), "")][0]}}} {pin}'
+        return f'{kind} {{{name}}} {{{pin or ""}}}'
+
+    def instance_name(name):
+        return database[name.replace('\\', '')][0]
+
+    with open(arguments.patch, 'w') as output:
+        output.write('# Generated by flow/filter_slice_eco/decision_patch.py\n')
+        output.write('set eco_gates {\n')
+        for name, master, out, pins in patch.gates:
+            pin_text = ' '.join(f'{{{pin} {{{reference(net)}}}}}' for pin, net in pins)
+            output.write(f'  {{{name} {master} {out} {{{pin_text}}}}}\n')
+        output.write('}\nset eco_substitutions {\n}\nset eco_reconnections {\n')
+        for gate, pin, net in patch.reconnections:
+            output.write(f'  {{gate {{{instance_name(gate)}}} {pin} {{{reference(net)}}}}}\n')
+        output.write('}\nset eco_added_registers {\n')
+        for name, master, data in patch.registers:
+            output.write(f'  {{{{{name}}} {master} {{port {{clk}} {{}}}} {{{{D {{{reference(data)}}}}}}}}}\n')
+        output.write('}\nset eco_removed_registers {\n}\n')
+
+    log.append(f'new gates: {len(patch.gates)}, pins rewired: {len(patch.reconnections)}')
+    log.append(f'register inputs and outputs still differing: {len(remaining)}')
+    log += [f'  {group}: {count}' for group, count in sorted(groups.items())]
+    with open(arguments.report, 'w') as report:
+        report.write('\n'.join(log) + '\n\n')
+        for key in sorted(remaining):
+            report.write(f'differs  {key[0]} {key[1]} {key[2] or ""} seeds {" ".join(sorted(remaining[key]))}\n')
+    print('\n'.join(line for line in log if not line.startswith('  slot') and not line.startswith('  waiter')))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
