@@ -40,7 +40,8 @@ SLICE_ECO_DIFF_ROUNDS ?= 5
 	slice-eco-final slice-eco-routed-def slice-eco-count slice-eco-routed-timing slice-eco-views slice-eco-clean \
 	slice-eco-diff slice-eco-edit slice-eco-paired slice-eco-equiv
 
-# Each stage reads what the one before left, and never starts it
+# Each stage reads what the one before left, and never starts it. The instance count is a check of a
+# target, so it comes last and leaves the views built when it fails.
 slice-eco:
 	$(MAKE) slice-eco-synth
 	$(MAKE) slice-eco-diff
@@ -51,9 +52,9 @@ slice-eco:
 	$(MAKE) slice-eco-repair
 	$(MAKE) slice-eco-final
 	$(MAKE) slice-eco-routed-def
-	$(MAKE) slice-eco-count
 	$(MAKE) slice-eco-routed-timing
 	$(MAKE) slice-eco-views
+	$(MAKE) slice-eco-count
 
 # The copy is made again only when the patch or a frozen source that it copies changes, so that runs
 # beside each other read the same copy. It is a repository of its own, so that git apply can fall back
@@ -111,6 +112,11 @@ SLICE_ECO_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p
 	asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
 	asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz)
 
+# The stage A and B decisions are mended first, at the start's own gates (decision_patch.py), and the
+# patch search then runs on the netlist that this edit leaves
+SLICE_ECO_DECISION = $(SLICE_ECO_BUILD)/decision.tcl
+SLICE_ECO_PATCHES = $(SLICE_ECO_DECISION) $(SLICE_ECO_BUILD)/patch.tcl
+
 slice-eco-diff:
 	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO_REPORTS) $(SLICE_ECO_BUILD)/verify
 	LIST_DB=$(SLICE_ECO_START) LIST_FILE=$(SLICE_ECO_REPORTS)/start_instances.txt \
@@ -119,11 +125,26 @@ slice-eco-diff:
 	PLACED_DB=$(SLICE_ECO_START) PLACED_NETLIST=$(SLICE_ECO_BUILD)/verify/start.v \
 	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/write_placed_netlist.tcl \
 	  > $(SLICE_ECO_REPORTS)/start_netlist.log 2>&1 || (tail -20 $(SLICE_ECO_REPORTS)/start_netlist.log; false)
+	cp $(SLICE_ECO_START) $(SLICE_ECO_RESULTS)/5_eco_0_start.odb
+	cp $(dir $(SLICE_ECO_START))6_final.sdc $(SLICE_ECO_RESULTS)/5_route.sdc
+	cd $(SLICE_ECO_DIR) && python3 decision_patch.py --start $(SLICE_ECO_BUILD)/verify/start.v --new $(SLICE_ECO_NETLIST) \
+	  --database $(SLICE_ECO_REPORTS)/start_instances.txt --lef $(SLICE_ECO_LEFS) --liberty $(SLICE_ECO_LIBERTY) \
+	  --patch $(SLICE_ECO_DECISION) --report $(SLICE_ECO_REPORTS)/decision.txt
+	rm -f $(SLICE_ECO_RESULTS)/5_eco_0_decision.odb
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_ECO_DIR)/patch.tcl RUN_LOG_NAME_STEM=5_eco_0_decision \
+	  SLICE_ECO_PATCH=$(SLICE_ECO_DECISION) SLICE_ECO_EDIT_ONLY=1 SLICE_ECO_EDIT_DB=5_eco_0_decision.odb \
+	  > $(SLICE_ECO_BUILD)/decision.log 2>&1 || (tail -20 $(SLICE_ECO_BUILD)/decision.log; false)
+	LIST_DB=$(SLICE_ECO_RESULTS)/5_eco_0_decision.odb LIST_FILE=$(SLICE_ECO_REPORTS)/decision_instances.txt \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(SLICE_ECO_DIR)/list_instances.tcl \
+	  > $(SLICE_ECO_REPORTS)/decision_instances.log 2>&1 || (tail -20 $(SLICE_ECO_REPORTS)/decision_instances.log; false)
+	PLACED_DB=$(SLICE_ECO_RESULTS)/5_eco_0_decision.odb PLACED_NETLIST=$(SLICE_ECO_BUILD)/verify/decision.v \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/write_placed_netlist.tcl \
+	  > $(SLICE_ECO_REPORTS)/decision_netlist.log 2>&1 || (tail -20 $(SLICE_ECO_REPORTS)/decision_netlist.log; false)
 	held_out=""; round=1; \
 	while true; do \
 	  fresh="$$((100 + 2 * round)) $$((101 + 2 * round))"; \
-	  python3 $(SLICE_ECO_DIR)/cone_diff.py --start $(SLICE_ECO_BUILD)/verify/start.v --new $(SLICE_ECO_NETLIST) \
-	    --database $(SLICE_ECO_REPORTS)/start_instances.txt --lef $(SLICE_ECO_LEFS) --liberty $(SLICE_ECO_LIBERTY) \
+	  python3 $(SLICE_ECO_DIR)/cone_diff.py --start $(SLICE_ECO_BUILD)/verify/decision.v --new $(SLICE_ECO_NETLIST) \
+	    --database $(SLICE_ECO_REPORTS)/decision_instances.txt --lef $(SLICE_ECO_LEFS) --liberty $(SLICE_ECO_LIBERTY) \
 	    --held-out $$held_out --validate $$fresh --exact $(SLICE_ECO_EXACT) \
 	    --patch $(SLICE_ECO_BUILD)/patch.tcl --report $(SLICE_ECO_REPORTS)/cone_diff.txt; \
 	  status=$$?; \
@@ -131,13 +152,12 @@ slice-eco-diff:
 	  if [ $$status -ne 3 ] || [ $$round -ge $(SLICE_ECO_DIFF_ROUNDS) ]; then exit 1; fi; \
 	  held_out="$$held_out $$fresh"; round=$$((round + 1)); \
 	done
-	cp $(SLICE_ECO_START) $(SLICE_ECO_RESULTS)/5_eco_0_start.odb
-	cp $(dir $(SLICE_ECO_START))6_final.sdc $(SLICE_ECO_RESULTS)/5_route.sdc
 
 slice-eco-edit:
 	rm -f $(SLICE_ECO_RESULTS)/5_eco_1_edit.odb
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_ECO_DIR)/patch.tcl RUN_LOG_NAME_STEM=5_eco_1_edit \
-	  SLICE_ECO_PATCH=$(SLICE_ECO_BUILD)/patch.tcl SLICE_ECO_EDIT_ONLY=1 > $(SLICE_ECO_BUILD)/edit.log 2>&1 \
+	  SLICE_ECO_PATCH="$(SLICE_ECO_PATCHES)" SLICE_ECO_EDIT_ONLY=1 SLICE_ECO_EDIT_DB=5_eco_1_edit.odb \
+	  > $(SLICE_ECO_BUILD)/edit.log 2>&1 \
 	  || (tail -20 $(SLICE_ECO_BUILD)/edit.log; false)
 	test -f $(SLICE_ECO_RESULTS)/5_eco_1_edit.odb
 
@@ -174,7 +194,7 @@ slice-eco-equiv:
 slice-eco-patch:
 	rm -f $(SLICE_ECO_RESULTS)/5_eco_1_patch.odb
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(SLICE_ECO_DIR)/patch.tcl RUN_LOG_NAME_STEM=5_eco_1_patch \
-	  SLICE_ECO_PATCH=$(SLICE_ECO_BUILD)/patch.tcl > $(SLICE_ECO_BUILD)/patch.log 2>&1 \
+	  SLICE_ECO_PATCH="$(SLICE_ECO_PATCHES)" > $(SLICE_ECO_BUILD)/patch.log 2>&1 \
 	  || (tail -20 $(SLICE_ECO_BUILD)/patch.log; false)
 	test -f $(SLICE_ECO_RESULTS)/5_eco_1_patch.odb
 

@@ -6,13 +6,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))top.mk
 endif
 
 HANDOFF = $(PROJECT_ROOT)/build/handoff
+comma := ,
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 
-.PHONY: handoff slice-handoff top-handoff
+.PHONY: handoff slice-handoff top-handoff eco-handoff
 
-handoff: slice-handoff top-handoff
+handoff: slice-handoff top-handoff eco-handoff
 
 # Input checks. Every input is a prerequisite without a rule here, so a missing one stops make. An input
 # older than its level's final database is left from an earlier run, so it stops the view as well.
@@ -34,6 +35,8 @@ define write_manifest
 	@{ echo "level $(1)"; \
 	  echo "database $(patsubst $(PROJECT_ROOT)/%,%,$(2)) sha256 $$(sha256sum < $(2) | cut -d' ' -f1)"; \
 	  echo "commit $$(git -C $(PROJECT_ROOT) describe --always --dirty)"; \
+	  $(if $(HANDOFF_RUN),echo "made by $(HANDOFF_RUN)";) \
+	  $(if $(HANDOFF_SIGNOFF),echo "sign-off $(HANDOFF_SIGNOFF)/report.json: $$(python3 -c 'import json$(comma)sys; print(json.load(open(sys.argv[1]))["verdict"])' $(PROJECT_ROOT)/$(HANDOFF_SIGNOFF)/report.json)";) \
 	  echo; \
 	  printf '%-28s %12s  %-64s  %s\n' file bytes sha256 source; \
 	  for entry in $(3); do \
@@ -193,3 +196,18 @@ HANDOFF_TOP_SOURCES = $(subst $(PROJECT_ROOT)/,, \
 
 $(HANDOFF_TOP)/MANIFEST.txt: $(HANDOFF_TOP_VIEWS)
 	$(call write_manifest,snoop_filter,$(HANDOFF_TOP_DB),$(HANDOFF_TOP_SOURCES))
+
+# The ECO design: the ECO slice from its own final database, and the frozen top's layout with the ECO
+# slice merged into its GDS and timed by the ECO slice's views. The same rules write them into a folder
+# of their own, and each manifest names the make step that built its database and the sign-off run that
+# judged it.
+HANDOFF_ECO = $(PROJECT_ROOT)/build/handoff/eco
+
+eco-handoff:
+	$(MAKE) -j 1 slice-handoff HANDOFF=$(HANDOFF_ECO) HANDOFF_SLICE_DB=$(SLICE_ECO_RESULTS)/6_final.odb \
+	  HANDOFF_SLICE_GDS=$(SLICE_ECO_RESULTS)/6_final.gds HANDOFF_SLICE_NETLIST=$(SLICE_ECO_RESULTS)/6_final.v \
+	  HANDOFF_SLICE_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef HANDOFF_SLICE_DEF=$(SLICE_ECO_BUILD)/routed.def \
+	  HANDOFF_RUN="make slice-eco" HANDOFF_SIGNOFF=build/signoff/filter_slice_eco
+	$(MAKE) -j 1 top-handoff HANDOFF=$(HANDOFF_ECO) HANDOFF_SLICE_DEF=$(SLICE_ECO_BUILD)/routed.def \
+	  HANDOFF_TOP_GDS=$(TOP_ECO_RESULTS)/6_final.gds HANDOFF_TOP_SLICE_DEF=$(TOP_ECO_VIEWS)/filter_slice.def \
+	  HANDOFF_RUN="make top (layout) and make top-eco (GDS with the ECO slice)" HANDOFF_SIGNOFF=build/signoff/snoop_filter_eco
