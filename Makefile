@@ -50,13 +50,23 @@ TOP_TO_GDS = top-slice-views top-place top-place-repair top-placed-def top-check
 	top-route top-route-eco top-route-margin-eco top-route-slew-eco top-final top-routed-def top-unique-vias
 TOP_SIGNOFF_JOBS ?= 10
 
-.PHONY: signoff-slice signoff-top-layout signoff-top signoff-own-checks
+# The late change follows as an ECO on the slice's routed database, with the ECO slice's sign-off, the
+# frozen top with the ECO slice and its sign-off, and the ECO design's own checks.
+SLICE_ECO_STAGES = slice-eco-synth slice-eco-diff slice-eco-edit slice-eco-paired slice-eco-equiv slice-eco-patch \
+	slice-eco-repair slice-eco-final slice-eco-routed-def slice-eco-routed-timing slice-eco-views slice-eco-count
+TOP_ECO_STAGES = top-eco-slice-views top-eco-same-abstract top-eco-gds
+
+.PHONY: signoff-slice signoff-top-layout signoff-top signoff-own-checks signoff-eco-slice signoff-eco-top \
+	signoff-eco-checks
 signoff:
 	$(MAKE) -j 1 $(SLICE_TO_GDS)
 	status=0; \
 	$(MAKE) -k -j 2 signoff-slice signoff-top-layout || status=1; \
 	$(MAKE) -k signoff-top || status=1; \
 	$(MAKE) -k signoff-own-checks || status=1; \
+	$(MAKE) -k signoff-eco-slice || status=1; \
+	$(MAKE) -k signoff-eco-top || status=1; \
+	$(MAKE) -k signoff-eco-checks || status=1; \
 	exit $$status
 
 signoff-slice:
@@ -71,16 +81,37 @@ signoff-top:
 	$(SIGNOFF) run signoff/snoop_filter.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/snoop_filter
 
 signoff-own-checks:
-	$(MAKE) -j 1 xcheck drc-nested-macros check-targets handoff
+	$(MAKE) -j 1 xcheck drc-nested-macros check-targets slice-handoff top-handoff
 	$(MAKE) -j 4 flat-timing clock-report
 
-# The late change as an ECO on the slice's routed database, then the ECO design's own sign-off. It starts
-# from what the slice's steps of signoff leave, so it runs after them.
+# The ECO's instance count is its last stage, and a count over the target leaves the sign-off to run
+signoff-eco-slice:
+	status=0; \
+	$(MAKE) -j 1 $(SLICE_ECO_STAGES) || status=1; \
+	$(SIGNOFF) run signoff/filter_slice_eco.toml -j $(JOBS) --out build/signoff/filter_slice_eco || status=1; \
+	exit $$status
+
+signoff-eco-top:
+	status=0; \
+	$(MAKE) -j 1 $(TOP_ECO_STAGES) || status=1; \
+	$(SIGNOFF) run signoff/snoop_filter_eco.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/snoop_filter_eco || status=1; \
+	exit $$status
+
+signoff-eco-checks:
+	status=0; \
+	$(MAKE) -k -j 1 eco-function-top drc-nested-macros-eco check-targets-eco eco-handoff || status=1; \
+	$(MAKE) -k -j 4 flat-timing-eco || status=1; \
+	exit $$status
+
+# The ECO design alone, from the frozen design's routed databases and sign-off: every step runs, and the
+# run fails at the end if any did
 .PHONY: signoff-eco
 signoff-eco:
-	$(MAKE) slice-eco
-	$(MAKE) eco-function-top
-	$(SIGNOFF) run signoff/filter_slice_eco.toml -j $(JOBS) --out build/signoff/filter_slice_eco
+	status=0; \
+	$(MAKE) -k signoff-eco-slice || status=1; \
+	$(MAKE) -k signoff-eco-top || status=1; \
+	$(MAKE) -k signoff-eco-checks || status=1; \
+	exit $$status
 
 # Every landing: the function checks of both levels beside the slice's layout to placement
 CI_STATUS = build/ci
