@@ -602,32 +602,37 @@ def main():
     gates = []
     made = {}
 
-    def lookup(net, existing, made, made_key):
+    def lookup(net, existing, made, made_key, by_name=False):
         source = new.source(net)
         if source[0] != 'gate':
             return source
-        if new_key(net) in existing:
+        if not by_name and new_key(net) in existing:
             return existing[new_key(net)]
         return made[made_key(net)]
 
     # A new gate serves every net of its values, unless those values say too little or by_name is given:
     # it then serves only its own net of the new netlist, since two nets whose values no pattern tells
-    # apart need not be the same function.
+    # apart need not be the same function. With by_name, a gate's net is never taken for a leaf of the
+    # same values either: stage C's evicting flag equals stage B's register on all but rare patterns, and
+    # was taken for it once that register stood in the start (run eco-r6).
     def reference(net, existing, made=made, by_name=False):
         def made_key(current):
             if by_name or not telling(new_values[current]):
                 return ('net', current)
             return new_key(current)
 
+        def held(current):
+            return not by_name and new_key(current) in existing
+
         stack = [net]
         while stack:
             current = stack[-1]
             source = new.source(current)
-            if source[0] != 'gate' or new_key(current) in existing or made_key(current) in made:
+            if source[0] != 'gate' or held(current) or made_key(current) in made:
                 stack.pop()
                 continue
             complement = tuple(part ^ ALL for part in new_key(current))
-            if complement in existing and telling(complement[0]):
+            if not by_name and complement in existing and telling(complement[0]):
                 name = f'eco_{len(gates)}'
                 gates.append((name, 'INVx1_ASAP7_75t_R', 'Y', [('A', existing[complement])]))
                 made[made_key(current)] = ('eco', name, 'Y')
@@ -637,17 +642,17 @@ def main():
             inputs = [(pin, input_net) for pin, input_net in sorted(connections.items())
                       if directions[master].get(pin) == 'INPUT']
             waiting = [input_net for _, input_net in inputs
-                       if new.source(input_net)[0] == 'gate' and new_key(input_net) not in existing
+                       if new.source(input_net)[0] == 'gate' and not held(input_net)
                        and made_key(input_net) not in made]
             if waiting:
                 stack.extend(waiting)
                 continue
             name = f'eco_{len(gates)}'
             gates.append((name, master, source[2],
-                          [(pin, lookup(input_net, existing, made, made_key)) for pin, input_net in inputs]))
+                          [(pin, lookup(input_net, existing, made, made_key, by_name)) for pin, input_net in inputs]))
             made[made_key(current)] = ('eco', name, source[2])
             stack.pop()
-        return lookup(net, existing, made, made_key)
+        return lookup(net, existing, made, made_key, by_name)
 
     def inverter(source):
         name = f'eco_{len(gates)}'

@@ -767,6 +767,38 @@ def main():
             stage_b_registers += 1
     log.append(f'stage B registers added: {stage_b_registers}')
 
+    # Drive strength by fanout. Repair sizes these gates where it can, but each buffer that it adds
+    # counts as an added instance: in run eco-r7 an INVx1 that drove the woken-now term into 33 waiter
+    # gates (278 ps) came before 453 buffers.
+    stronger = {'INVx1': ((6, 'INVx1'), (12, 'INVx3'), (24, 'INVx5'), (None, 'INVx8')),
+                'NAND2x1': ((6, 'NAND2x1'), (None, 'NAND2x2')),
+                'AND2x2': ((8, 'AND2x2'), (16, 'AND2x4'), (None, 'AND2x6')),
+                'OR2x2': ((8, 'OR2x2'), (16, 'OR2x4'), (None, 'OR2x6')),
+                'AND4x1': ((6, 'AND4x1'), (None, 'AND4x2')),
+                'AND3x1': ((6, 'AND3x1'), (None, 'AND3x2')),
+                'NAND3x1': ((6, 'NAND3x1'), (None, 'NAND3x2')),
+                'AO21x1': ((6, 'AO21x1'), (None, 'AO21x2')),
+                'AO22x1': ((6, 'AO22x1'), (None, 'AO22x2')),
+                'XNOR2x1': ((6, 'XNOR2x1'), (None, 'XNOR2x2')),
+                'OR5x1': ((6, 'OR5x1'), (None, 'OR5x2'))}
+    loads = defaultdict(int)
+    for name, (master, connections) in patch.instances.items():
+        for pin, net in connections.items():
+            if directions[master].get(pin) == 'INPUT':
+                loads[net] += 1
+    resized = 0
+    for index, (name, master, output, pins) in enumerate(patch.gates):
+        cell, suffix = master.split('_ASAP7', 1)
+        for limit, choice in stronger.get(cell, ()):
+            if limit is None or loads[f'{name}_{output}'] <= limit:
+                break
+        else:
+            continue
+        if choice != cell:
+            patch.gates[index] = (name, f'{choice}_ASAP7{suffix}', output, pins)
+            resized += 1
+    log.append(f'new gates sized up by their fanout: {resized}')
+
     model_wrong = defaultdict(int)
     for key, net in start_sinks.items():
         if key in contexts[0].expected and values[net] != contexts[0].expected[key]:

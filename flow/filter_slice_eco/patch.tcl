@@ -108,7 +108,9 @@ proc chain_successor {inst} {
   return NULL
 }
 
-# Each patch is made on the netlist that the ones before it left, so they are applied in order
+# Each patch is made on the netlist that the ones before it left, so they are applied in order. New
+# registers' nets are numbered across the patches.
+set register_count 0
 foreach patch_file $::env(SLICE_ECO_PATCH) {
   source $patch_file
   set swept_nets {}
@@ -125,7 +127,6 @@ foreach patch_file $::env(SLICE_ECO_PATCH) {
   }
 
   # New registers, as the scan flops that the layout swaps every register for
-  set register_count 0
   foreach register $eco_added_registers {
     lassign $register name master clock pins
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size threshold]} {
@@ -320,11 +321,29 @@ if {[info exists ::env(SLICE_ECO_EDIT_ONLY)]} {
   exit
 }
 
-# New cells start at the middle of what they connect to, then are legalized with every other cell held
+# New cells start at the middle of what they connect to, then are legalized with every other cell held.
+# A gate that feeds a register's data pin starts at that register: placed at the middle of its inputs,
+# the slot id gates of run eco-r6 drove 18 fF of wire into their registers and missed by 64 ps.
 set dbu [$block getDbUnitsPerMicron]
 for {set pass 0} {$pass < 3} {incr pass} {
   dict for {name inst} $created {
     if {![string match eco_* $name]} continue
+    set register ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [string match SDF* [[[$load getInst] getMaster] getName]]
+            && [[$load getInst] getPlacementStatus] ne "NONE"} {
+          set register [$load getInst]
+        }
+      }
+    }
+    if {$register ne ""} {
+      lassign [$register getLocation] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      continue
+    }
     set x 0
     set y 0
     set count 0

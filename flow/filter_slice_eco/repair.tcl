@@ -55,12 +55,14 @@ proc repair_round {round} {
   # Sizes first, buffers only for what sizing leaves, so that few instances are added. Hold is repaired
   # only where it misses: the closed slice's own ends that meet hold by less than the flow's margin
   # (5.4 ps at worst before any change, run eco-r4) are left as they were signed off.
+  # Repair moves cells of its own accord, the held ones too: one closed-slice cell moved by a site in run
+  # eco-r7, which the frozen placement forbids.
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::setup_margin -skip_buffering -skip_gate_cloning
+  repair_timing -setup -setup_margin $::setup_margin -skip_buffering -skip_gate_cloning -skip_cell_moves -skip_placing_again
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_gate_cloning
+    repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_cell_moves -skip_placing_again
   }
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_timing -hold -hold_margin $::hold_margin -skip_cell_moves -skip_placing_again
 
   # Only the ECO's cells and this round's buffers may move
   set held {}
@@ -70,8 +72,15 @@ proc repair_round {round} {
     lappend held $inst
   }
   detailed_placement
+  set moved 0
   foreach inst $held {
     $inst setPlacementStatus PLACED
+    if {[lindex [dict get $before [$inst getName]] 1] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    utl::error FLW 970 "ECO round $round: $moved cells of the closed slice moved"
   }
 
   # Nets of every cell that is new, resized or moved are routed again
@@ -114,7 +123,9 @@ report_round round_0
 set setup_margin 10
 set hold_margin 0
 for {set round 1} {$round <= $::env(SLICE_ECO_ROUNDS)} {incr round} {
-  if {$setup >= $setup_margin && $hold >= $hold_margin} break
+  # Every round routes the whole slice again, which moves slack on untouched paths too (run eco-r6 went
+  # from +3.7 to -64 ps in a round that sized 31 cells), so the rounds stop once both checks are met
+  if {$setup >= 0 && $hold >= $hold_margin} break
   repair_round $round
 }
 
@@ -135,7 +146,7 @@ if {$setup < 0} {
     dict set masters $name [[[$block findInst $name] getMaster] getName]
   }
   unset_dont_touch [get_cells $swappable]
-  repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint
+  repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint -skip_placing_again
   set_dont_touch [get_cells $swappable]
   set swapped 0
   dict for {name master} $masters {
