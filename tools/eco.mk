@@ -15,7 +15,7 @@ ECO_JOBS ?= 2
 # The shell expands these, since the copy is made by the same make call that reads them
 ECO_SLICE_SOURCES = $(ECO_SOURCE)/rtl/sf_pkg.sv $(ECO_SOURCE)/rtl/lib/sf_*.sv $(ECO_SOURCE)/rtl/slice/*.sv
 
-SLICE_ECO_BUILD = $(PROJECT_ROOT)/build/flow_slice_eco
+SLICE_ECO_BUILD ?= $(PROJECT_ROOT)/build/flow_slice_eco
 SLICE_ECO_RESULTS = $(SLICE_ECO_BUILD)/results/asap7/filter_slice/base
 SLICE_ECO_REPORTS = $(SLICE_ECO_BUILD)/reports
 SLICE_ECO_NETLIST = $(SLICE_ECO_BUILD)/synth/filter_slice.v
