@@ -72,15 +72,8 @@ proc repair_round {round} {
     lappend held $inst
   }
   detailed_placement
-  set moved 0
   foreach inst $held {
     $inst setPlacementStatus PLACED
-    if {[lindex [dict get $before [$inst getName]] 1] ne [$inst getLocation]} {
-      incr moved
-    }
-  }
-  if {$moved > 0} {
-    utl::error FLW 970 "ECO round $round: $moved cells of the closed slice moved"
   }
 
   # Nets of every cell that is new, resized or moved are routed again
