@@ -718,3 +718,80 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - n/a
      - n/a
      - `ECO function checks <eco_function.rst>`_
+   * - eco-r2
+     - slice
+     - 83951e3
+     - ECO patch and five timing rounds, stopped at extraction
+     - -156.3
+     - n/a
+     - +6.1
+     - n/a
+     - 2,993
+     - n/a
+     - `slice ECO <slice_eco.rst>`_
+   * - eco-r3
+     - slice
+     - before 22ccab0, first part of its decision patch
+     - ECO patch proved, not laid out
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `slice ECO <slice_eco.rst>`_
+   * - eco-r4
+     - slice
+     - before 22ccab0
+     - ECO routed and repaired, 7.67% of instances
+     - +8.1
+     - 0
+     - +14.0
+     - n/a
+     - 0
+     - n/a
+     - `slice ECO <slice_eco.rst>`_
+   * - eco-r6
+     - slice
+     - before 6fc4631
+     - ECO routed, both proofs failed
+     - -64.1
+     - n/a
+     - +0.3
+     - n/a
+     - 0
+     - n/a
+     - `slice ECO <slice_eco.rst>`_
+   * - eco-r7
+     - slice
+     - before 6fc4631
+     - ECO routed and proved, 5.14% of instances
+     - +10.3
+     - 0
+     - +10.0
+     - n/a
+     - 0
+     - n/a
+     - `slice ECO <slice_eco.rst>`_
+   * - eco-r8
+     - slice
+     - 6fc4631
+     - ECO routed and proved, 4.97% of instances
+     - +3.6
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - n/a
+     - `slice ECO <slice_eco.rst>`_
+   * - eco-s1
+     - slice
+     - 6546802
+     - sign-off of eco-r8, SIGNOFF OPEN (instance share)
+     - +16.9
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - 53.93%
+     - `slice ECO <slice_eco.rst>`_

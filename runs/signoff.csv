@@ -14,6 +14,22 @@ filter_slice,setup_slack_ns,0.029563
 filter_slice,synth_cells,23926
 filter_slice,timed_endpoints,19588
 filter_slice,wire_length_um,214074
+filter_slice_eco,bench_lookups_per_kcycle,1000
+filter_slice_eco,bench_result_latency_cycles,5
+filter_slice_eco,bench_updates_per_kcycle,1000
+filter_slice_eco,cell_area_um2,4048.31
+filter_slice_eco,core_area_um2,14612.7
+filter_slice_eco,die_area_um2,15139.9
+filter_slice_eco,eco_instance_share,0.0474973
+filter_slice_eco,excepted_endpoints,0
+filter_slice_eco,exceptions,4
+filter_slice_eco,hold_slack_ns,0.008694
+filter_slice_eco,period_ns,0.8888
+filter_slice_eco,power_mw,115.228
+filter_slice_eco,setup_slack_ns,0.016885
+filter_slice_eco,synth_cells,24231
+filter_slice_eco,timed_endpoints,19780
+filter_slice_eco,wire_length_um,247791
 snoop_filter,bench_snoop_latency_cycles,9
 snoop_filter,bench_total_lookups_per_kcycle,3967
 snoop_filter,cell_area_um2,9738.55
