@@ -1590,8 +1590,14 @@ specification, departs from a rule, or has a known weakness.
 * The restructured top (credits and buffers at the crossbars, one ring per
   slice, the two-entry dispatch) changes the architecture, and it has not had
   a review like the plan's two.
-* The late change is built as an RTL patch for the ECO design (see `Late
-  change`_). Its database ECO, sign-off configuration and layout figures are
-  not made yet.
+* The late change's ECO on the slice's routed database (see `Late change`_)
+  keeps the closed slice's outline, pins, pin order and placement, meets
+  timing and the latency bounds and passes every check of its sign-off but
+  one (run eco-s1): it adds 1,304 instances and removes 34, 4.75% of the
+  slice by the sign-off command's count and 4.97% by the project's, against
+  the specification's fewer than 2%. The patch itself adds 823 and timing
+  repair 481, most of them behind the waiter's woken-now term, which the
+  late change puts after the update's line compare (*Slice ECO layout and
+  sign-off*). The ECO design is therefore not signed off.
 * The power, IR and stage B figures rest on the typical-only macro model and
   are estimates.
