@@ -392,7 +392,8 @@ change, fixed in the ECO design's patch, and R16 and R17 the resets.
      - slice:late_change on the ECO design (EVICT and EVICT_DONE at offsets
        -3 to +3 against a core lookup and a system snoop, and against a
        replay), model:pipeline_late and its ``FIX_EVICTING_IN_STAGE_B``
-       counterexample
+       counterexample. The run passes in the ECO slice's sign-off (run
+       eco-s1) on the RTL and on the ECO's routed netlist.
    * - R15
      - Late change. Core 1 evicts dirty X and reads it again, so its READ
        waits on its own EVICT entry for a whole write-back. Core 2's READ of
@@ -406,7 +407,9 @@ change, fixed in the ECO design's patch, and R16 and R17 the resets.
        entry holds no other source.
      - slice:late_change on the ECO design (core 1 re-reads its evicted line
        beside cores 2 and 3 and a system snoop), model:pipeline_late and its
-       ``FIX_OWN_EVICT_NOT_OLDER`` counterexample
+       ``FIX_OWN_EVICT_NOT_OLDER`` counterexample. The run passes in the ECO
+       slice's sign-off (run eco-s1) on the RTL and on the ECO's routed
+       netlist.
    * - R16
      - ``rst_n`` is low for less than a fabric period, between two fabric
        edges. The core domain resets and sweeps, but the fabric domain's
