@@ -301,7 +301,7 @@ def main():
         return found
 
     # Register inputs as the changed RTL's netlist gives them, and the start's nets that feed them. The
-    # search judges each change on two sets of patterns, since one set alone missed rare waiters.
+    # search judges each change on four sets of patterns, since one set alone missed rare waiters.
     start_sinks = start.sinks()
     new_sinks = new.sinks()
     sinks_of = defaultdict(list)
