@@ -74,11 +74,14 @@ older than its level's final database. It also stops when the copy of the
 slice that the top was laid out against differs from the routed slice that is
 delivered, so the two folders always describe one design.
 
-The late change will be delivered as a second set from the ECO database, with
-the same pins and outline. ``make handoff`` writes only the frozen design's
-set so far. The ECO design's RTL, bench and case changes stand as a patch on
-the frozen sources, which ``make eco-source`` applies to a copy in
-``build/eco/src``. Its result lanes and snoops can carry state 11, which the
+The late change is delivered as a second set from the ECO database, with the
+same pins and outline, in ``build/handoff/eco/``: the ECO slice from its own
+final database, and the frozen top's layout with the ECO slice in its GDS and
+timed by the ECO slice's views. ``make handoff`` writes both sets, and each
+manifest of the second set also names the make step that built its database
+and the verdict of the sign-off run that judged it. The ECO design's RTL,
+bench and case changes stand as a patch on the frozen sources, which
+``make eco-source`` applies to a copy in ``build/eco/src``. Its result lanes and snoops can carry state 11, which the
 coherence controller must count as a holder (*Danburite-SF interface*,
 section Contracts). Nothing in these views is committed to the repository.
 

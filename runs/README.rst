@@ -795,3 +795,36 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - 0
      - 53.93%
      - `slice ECO <slice_eco.rst>`_
+   * - eco-t1
+     - top
+     - 30c5592
+     - sign-off of the frozen top with the ECO slice, SIGNOFF OPEN (drc tool row, slice open)
+     - +16.7
+     - 0
+     - +9.7
+     - n/a
+     - 1,286 (M4.W.3, tool)
+     - 79.2% with slices
+     - `top with the ECO slice <top_eco.rst>`_
+   * - flat-e1
+     - both
+     - 68a1352
+     - flat timing of eco-s1 and eco-t1, PASS
+     - +16.9
+     - 0
+     - +8.7
+     - n/a
+     - n/a
+     - n/a
+     - `top with the ECO slice <top_eco.rst>`_
+   * - targets-e1
+     - both
+     - 68a1352
+     - targets of eco-s1 and eco-t1, slice utilization 53.93% missed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53.93% (slice)
+     - `top with the ECO slice <top_eco.rst>`_

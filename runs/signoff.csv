@@ -45,3 +45,23 @@ snoop_filter,setup_slack_ns,0.016485
 snoop_filter,synth_cells,41408
 snoop_filter,timed_endpoints,51596
 snoop_filter,wire_length_um,1.24641e+06
+snoop_filter_eco,bench_snoop_latency_cycles,9
+snoop_filter_eco,bench_system_snoops_per_kcycle_alone,1000
+snoop_filter_eco,bench_system_snoops_per_kcycle_busy_core_every_slice,1000
+snoop_filter_eco,bench_system_snoops_per_kcycle_busy_core_same_slice,889
+snoop_filter_eco,bench_system_snoops_per_kcycle_fill_held,199
+snoop_filter_eco,bench_system_snoops_per_kcycle_write_back_held,999
+snoop_filter_eco,bench_total_lookups_per_kcycle,3982
+snoop_filter_eco,cell_area_um2,9513.86
+snoop_filter_eco,core_area_um2,89230.8
+snoop_filter_eco,die_area_um2,90526.2
+snoop_filter_eco,excepted_endpoints,3140
+snoop_filter_eco,exceptions,20
+snoop_filter_eco,hold_slack_ns,0.009687
+snoop_filter_eco,max_delays_ns,10.8888
+snoop_filter_eco,period_ns,0.8888
+snoop_filter_eco,power_mw,508.463
+snoop_filter_eco,setup_slack_ns,0.016686
+snoop_filter_eco,synth_cells,41401
+snoop_filter_eco,timed_endpoints,51604
+snoop_filter_eco,wire_length_um,1.2293e+06

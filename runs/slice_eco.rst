@@ -161,7 +161,7 @@ figure                         closed slice,         ECO slice, eco-s1
 =============================  ====================  ====================
 setup, func, SS                +19.6 ps              +16.9 ps
 hold, func, FF                 +8.4 ps               +8.7 ps
-utilization                    52.96%                53.93%
+utilization (target 53%)       52.96%                53.93%, missed
 cell area                      3,905.8 um2           4,048.3 um2
 static drop (VDD)              0.56%                 0.56%
 power, workload                114.7 mW              115.2 mW

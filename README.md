@@ -30,7 +30,7 @@ ready logic (ready outputs gated by their synchronized reset, and a broadcast ho
 so the top's layout and sign-off figures below come from the RTL before it, and the top must be laid
 out and signed off again. The slice's RTL did not change. The late change is specified and
 model-checked, and its RTL, bench and case changes stand as a patch in `eco/` for the ECO design, whose
-function checks run on a patched copy. Every known miss stands in [signoff/pending](signoff/pending).
+function checks run on a patched copy. The late change went into the slice as an ECO on its routed database (run eco-r8, commit 6fc4631): its sign-off, run eco-s1, is SIGNOFF OPEN on one goal alone, the instance share (4.97% of the slice's instances added or removed, against fewer than 2%), and the frozen top with the ECO slice, run eco-t1, is SIGNOFF OPEN on the nested RAM drc row and on that open slice. Flat timing of the ECO design passes at SS and FF (run flat-e1), and the ECO slice's utilization, 53.93%, misses 53% (run targets-e1), so **the ECO design is not signed off either** ([runs/slice_eco.rst](runs/slice_eco.rst), [runs/top_eco.rst](runs/top_eco.rst)). Every known miss stands in [signoff/pending](signoff/pending).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -85,8 +85,11 @@ What is open:
 - The top's supply grid was designed to the drop analysis, which draws each macro's current at the
   middle of its supply pins. The slices' own nodes set the top's worst drop (1.58%), and a grid for a
   real current map of the slice was not studied.
-- The late change's database ECO on the slice, and the ECO design's sign-off. The RTL patch and its
-  function checks are in `eco/` (see eco/README.rst).
+- The late change's ECO: the ECO slice adds or removes 4.97% of the slice's instances (run eco-r8,
+  1,304 added and 34 removed), against fewer than 2%, so its sign-off (eco-s1) is SIGNOFF OPEN on that
+  goal alone. The patch itself adds 823 instances and timing repair 481 buffers; what is left to try is
+  in [runs/slice_eco.rst](runs/slice_eco.rst). The top with the ECO slice (run eco-t1) is recorded in
+  [runs/top_eco.rst](runs/top_eco.rst).
 
 ## Using the repository
 
@@ -112,7 +115,12 @@ Other targets:
 | `make model` | the Murphi models of the closed design and of the late change, about ten minutes on two threads |
 | `make eco-source` | applies the late change's patch to a copy of the sources in `build/eco/src` |
 | `make eco-function` | the ECO design's slice checks (design, bench, coverage, mutants) and top checks (design, bench) on that copy |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks below and the hand-off views (about four hours on eight to ten cores, from the run times of runs slice-s4, top-r16 and top-s5) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the project's own checks below and the hand-off views, then the same for the ECO design (about four hours on eight to ten cores for the frozen design, from the run times of runs slice-s4, top-r16 and top-s5, and about 1 hour 40 minutes more for the ECO, from runs eco-r8, eco-s1 and eco-t1) |
+| `make slice-eco` | the late change as an ECO on the slice's routed database: synthesis of the patched copy, the logic patch and its proofs, the edit, timing rounds, the final stage, the views and the instance count |
+| `make top-eco` | the ECO slice's views for the top, the check that its abstract equals the frozen one, and the GDS of the frozen top with the ECO slice |
+| `make signoff-eco` | the ECO steps and sign-off of both levels and the ECO design's own checks, from the frozen design's databases |
+| `make -j 4 flat-timing-eco`, `make drc-nested-macros-eco`, `make check-targets-eco` | the project's own checks on the ECO design |
+| `make eco-handoff` | the ECO design's hand-off views in `build/handoff/eco`, with manifests naming their run and sign-off verdict |
 | `make slice-place slice-cts slice-grt slice-route slice-final slice-routed-def` | the slice from RTL to GDS |
 | `make top-slice-views top-place top-place-repair top-placed-def top-check-floorplan top-cts top-grt top-route top-route-eco top-route-margin-eco top-route-slew-eco top-final top-routed-def top-unique-vias` | the top from RTL to GDS; tools/README.rst lists every stage |
 | `make top-scan-shift` | a scan shift through all 20 chains of the placed top, slices included |
