@@ -115,7 +115,7 @@ Other targets:
 | `make model` | the Murphi models of the closed design and of the late change, about ten minutes on two threads |
 | `make eco-source` | applies the late change's patch to a copy of the sources in `build/eco/src` |
 | `make eco-function` | the ECO design's slice checks (design, bench, coverage, mutants) and top checks (design, bench) on that copy |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the project's own checks below and the hand-off views, then the same for the ECO design (about four hours on eight to ten cores for the frozen design, from the run times of runs slice-s4, top-r16 and top-s5, and about 2 hours 20 minutes more for the ECO on a shared machine: 9 minutes for the slice ECO without its synthesis (eco-r8), 34 for its sign-off (eco-s1), 2 for the top's views and GDS (eco-t0), 79 for the top's sign-off (eco-t1) and 16 for flat timing (flat-e1)) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the project's own checks below and the hand-off views, then the same for the ECO design (about four hours on eight to ten cores for the frozen design, from the run times of runs slice-s4, top-r16 and top-s5, and about 2 hours 20 minutes more for the ECO, with other runs on the machine: 9 minutes for the slice ECO without its synthesis (eco-r8), 34 for its sign-off (eco-s1), 2 for the top's views and GDS (eco-t0), 79 for the top's sign-off (eco-t1) and 16 for flat timing (flat-e1)) |
 | `make slice-eco` | the late change as an ECO on the slice's routed database: synthesis of the patched copy, the logic patch and its proofs, the edit, timing rounds, the final stage, the views and the instance count |
 | `make top-eco` | the ECO slice's views for the top, the check that its abstract equals the frozen one, and the GDS of the frozen top with the ECO slice |
 | `make signoff-eco` | the ECO steps and sign-off of both levels and the ECO design's own checks, from the frozen design's databases |
