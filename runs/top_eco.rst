@@ -77,8 +77,9 @@ netlist and parasitics in each of the four places, from the outputs of eco-s1 an
 
 Across the slice boundary the worst setup is +25.7 ps at SS and the worst hold +27.7 ps at FF.
 
-Not run here: ``make eco-function-top`` (the frozen top's configuration in the patched copy), whose
-design and bench checks eco-t1 also ran on the patched RTL (16 bench runs, all passed).
+``make eco-function-top`` (the frozen top's configuration run in the patched copy, design and bench
+only) ended SIGNOFF PARTIAL with both checks passed, as eco-t1's own design and bench checks on the
+patched RTL did (16 bench runs).
 
 Targets and hand-off (targets-e1)
 ---------------------------------
