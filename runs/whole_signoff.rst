@@ -150,3 +150,18 @@ and the top's:
 
 Not run in clean3: the ECO design's steps, which ``make signoff`` did not hold at commit 25955df, the
 Murphi models (``make model``) and ``make mutant-proofs``.
+
+Further drc draws, slice-d2 and slice-d3
+----------------------------------------
+
+The sign-off command runs its drc deck on 36 of the slice's 156 windows of 10 um and on 186 of the
+top's 930, drawn from the run's seed. On the slice of slice-s5 (the same layout as clean3's), ``signoff
+run signoff/filter_slice.toml --only drc --seed N`` with N = 2 (slice-d2) and 3 (slice-d3) drew 36
+windows each, and both passed::
+
+    PASS  drc          3 of 3 items passed, 750 s
+    PASS  drc          3 of 3 items passed, 792 s
+
+The windows that each draw took were not read, so how many of the 156 the three draws cover together
+is not known. A draw of the top with seed 2 was started beside them and had not ended when this record
+was written; seeds 4 and 5 of the slice were not run.
