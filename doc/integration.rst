@@ -258,4 +258,14 @@ What is estimated or open
 * The top synthesized to 41,401 cells on its current RTL (run cells-2,
   the reset-gated ready outputs included), 599 under the planned 42,000 and
   well inside the sign-off bound of 63,000.
+* The ECO design is built from the closed slice's routed database (runs
+  eco-r8 and eco-t0) and is not signed off. Its slice's sign-off (run
+  eco-s1) passes every check but the instance share, 4.75% of the slice's
+  instances added or removed against fewer than 2%, and its utilization is
+  53.93% against 53% (run targets-e1). The top with the ECO slice (run
+  eco-t1) is OPEN on the same M4.W.3 row and on that slice. Its timing meets
+  at both levels and flat (run flat-e1: setup +16.91 ps at SS, hold +8.69 ps
+  at FF), and its pins, outline and abstract are those of the closed design,
+  so the chip's floorplan and wiring need no change for it. Use the closed
+  design's views until the ECO design is signed off.
 * *Danburite-SF snoop filter* (section Open items) lists the rest.
