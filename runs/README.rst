@@ -861,3 +861,25 @@ slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
      - n/a
      - 53.93% (slice)
      - `top with the ECO slice <top_eco.rst>`_
+   * - slice-d2
+     - slice
+     - 83951e3
+     - drc alone, another draw of 36 windows (seed 2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (PASS)
+     - n/a
+     - `whole sign-off runs <whole_signoff.rst>`_
+   * - slice-d3
+     - slice
+     - 83951e3
+     - drc alone, another draw of 36 windows (seed 3)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (PASS)
+     - n/a
+     - `whole sign-off runs <whole_signoff.rst>`_
