@@ -9,7 +9,8 @@ run), and a sign-off row gives the sign-off command's own figures for the run it
 
 ``signoff.csv`` holds the main figures of each level's last recorded sign-off run. The sign-off command
 writes it when run with ``--record``, and its record check holds every later run to it within 2%. The
-slice's rows come from run slice-s3, to which slice-s4 kept within that margin.
+slice's rows come from run slice-s3, to which slice-s4, slice-s5 and clean3 kept within that margin,
+the top's from run top-s7, which clean3 matched, and the ECO design's from runs eco-s1 and eco-t1.
 
 .. list-table::
    :header-rows: 1
