@@ -1053,8 +1053,8 @@ slice's 1%. The top's drop was 12.5% on VDD and 9.8% on VSS in run top-s3,
 against the top's 2%, because the analysis draws each macro's current at the
 middle of its thin supply pins. On the grid that now runs straps of both nets
 over those middles (*Top supply grid*, run grid-1) it is 1.53% on VDD and
-1.58% on VSS (run top-s5), worst at the slices' own nodes, and 2.09% and
-2.13% with the slice's own drop. All of these figures rest on the
+1.58% on VSS (runs top-s5 and clean3), worst at the slices' own nodes, and
+2.09% and 2.13% with the slice's own drop. All of these figures rest on the
 typical-only macro Liberty and are estimates.
 
 
@@ -1081,8 +1081,8 @@ whole filter  about                          137,105      4 x 23,926 + 41,401
 The top's figure counts its standard cells without the slices and the two
 snoop queue RAMs, as the slice's counts its own. The size check of sign-off
 leaves buffers and ties out as well. It gave 41,305 for the netlist of the
-frozen RTL in run top-s5, a third under the bound, and has not counted the
-current one. The top grew as it was restructured: 25,442 cells at its first
+frozen RTL in run top-s5 and 41,315 for the current one in run clean3, a
+third under the bound. The top grew as it was restructured: 25,442 cells at its first
 synthesis (commit 80dd07d, mostly the eight lookup queues), 38,493 once every
 strip-crossing signal left a register (commit a39f98b), 41,440 with the snoop
 rings (commit d200b31), and 41,408 on the frozen RTL of commit 446afce (run
