@@ -884,3 +884,14 @@ the top's from run top-s7, which clean3 matched, and the ECO design's from runs 
      - 0 (PASS)
      - n/a
      - `whole sign-off runs <whole_signoff.rst>`_
+   * - top-d2
+     - top
+     - 83951e3
+     - drc alone, another draw of 186 windows (seed 2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,016 markers of M4.W.3, all on the nested RAM pins; no other rule
+     - n/a
+     - `whole sign-off runs <whole_signoff.rst>`_

@@ -151,8 +151,8 @@ and the top's:
 Not run in clean3: the ECO design's steps, which ``make signoff`` did not hold at commit 25955df, the
 Murphi models (``make model``) and ``make mutant-proofs``.
 
-Further drc draws, slice-d2 and slice-d3
-----------------------------------------
+Further drc draws, slice-d2, slice-d3 and top-d2
+------------------------------------------------
 
 The sign-off command runs its drc deck on 36 of the slice's 156 windows of 10 um and on 186 of the
 top's 930, drawn from the run's seed. On the slice of slice-s5 (the same layout as clean3's), ``signoff
@@ -163,5 +163,14 @@ windows each, and both passed::
     PASS  drc          3 of 3 items passed, 792 s
 
 The windows that each draw took were not read, so how many of the 156 the three draws cover together
-is not known. A draw of the top with seed 2 was started beside them and had not ended when this record
-was written; seeds 4 and 5 of the slice were not run.
+is not known. Seeds 4 and 5 of the slice were not run.
+
+On the top of top-s7, the same with seed 2 (top-d2, ``-j 6``, 3,382 s) drew another 186 windows. Only
+rule M4.W.3 failed, with 1,016 markers, and every other rule passed::
+
+    OPEN  drc          3 of 4 items passed, 3382 s
+
+``flow/drc_nested_macros.py`` (the script of ``make drc-nested-macros``), pointed at that run's
+markers, placed all of them on the M4 pins of the RAMs inside the slices::
+
+    PASS  all 1016 M4.W.3 markers lie on M4 pins of the 16 RAMs in each of 4 slices

@@ -78,7 +78,8 @@ What is open (each in [the plan's open items](doc/plan.rst) with its cause, and 
   block.
 - The sign-off command runs its drc deck on a drawn sample of 10 um windows: 36 of the slice's 156
   and 186 of the top's 930 in clean3. Two more draws of the slice (`--seed 2` and `3`, 36 windows
-  each) passed as well; their overlap with the first was not read, and the rest of the die had no deck
+  each) passed as well, and one more of the top (`--seed 2`, 186 windows) found only M4.W.3 markers,
+  all on the nested RAM pins; the draws' overlap was not read, and the rest of the die had no deck
   run. The RAMs have no layout, so the chip must run drc with their real layout.
 - Throughput: every seed from 1 to 6 meets 3,960 lookups per kcycle by 19 to 27, as the mean of 16
   windows from empty caches, and the seeds agree within 8, not within a few;
