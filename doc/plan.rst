@@ -1557,7 +1557,9 @@ specification, departs from a rule, or has a known weakness.
   check in its place.
 * Design rule check coverage. The sign-off command runs its drc deck on a
   drawn sample of 10 um windows, 36 of the slice's 156 and 186 of the top's
-  930 (run clean3). The other windows have had no deck run.
+  930 (run clean3). Further draws (runs slice-d2, slice-d3 and top-d2) found
+  nothing but the top's M4.W.3 markers on the nested RAM pins. How far the
+  draws overlap was not read, and the other windows have had no deck run.
 * Counterexample tests. The specification asks that each counterexample of
   the models becomes a test. S1 and S5 are slice cases. The two write-back
   traces (*Protocol models*, section Counterexamples) are not in the top
