@@ -53,20 +53,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Tag RAM grid
-#
-# The RAMs have no layout, so in the merged GDS the M4 pad of every via onto a 96 nm rail stands alone,
-# and its height must be an odd multiple of 24 nm (M4.W.3). A legal 72 nm pad holds one row of cuts, so
-# ram_rail_vias.tcl redraws each rail via with one row. To keep the rails' cuts, the straps over the RAMs
-# come twice as often as the core grid's: seven VDD and six VSS straps cross each 8.17 um rail, which gives
-# 3,840 cuts on the rails, against 3,696 in two rows under the core grid's straps alone. The offset keeps
-# every strap either wholly on a rail, with 11 nm of M4 beyond the cut on both sides, or wholly off it.
-# With no halo in y the core straps run up to the RAMs' top and bottom edges, so the rows beside a RAM
-# keep their vias.
-define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.08 0 1.08 0}
-add_pdn_stripe -grid rams -layer M5 -width 0.216 -spacing 0.096 -pitch 1.296 -offset 0.3 -starts_with POWER
+# Tag RAMs: their M4 rails join the M5 straps that cross them
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.08 0.54 1.08 0.54}
 add_pdn_connect -grid rams -layers {M4 M5}
-add_pdn_connect -grid rams -layers {M5 M6}
 
 # Keep the slice's own wires out of the bands
 set m6 [[ord::get_db_tech] findLayer M6]
