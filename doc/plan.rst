@@ -1015,7 +1015,14 @@ supply pins are. The top's grid takes its M1 and M2 rails up to M7 by stacked
 vias and uses M7 to M9 above them, with M8 and M9 carrying power only. Its M7
 straps land on the slices' M6 pins, and M5 and M6 straps across each of the
 two snoop queue RAMs take that RAM's M4 rails up to M7. The tag RAMs' supply
-pins are on M4 and are tied to the slice grid.
+pins are 96 nm M4 rails, and the slice's M5 straps cross them. The RAMs have
+no layout, so a via pad on a rail stands alone in the top's GDS, where its
+height must be an odd multiple of 24 nm (*ASAP7 PDK Design Rule Manual*,
+section 3.14). Each rail via is therefore drawn with one row of cuts in a 72
+nm pad, and every strap pair over a RAM has a twin pair half a pitch away over
+that RAM alone, so that the rails keep their count of cuts (3,768 against 3,696
+with two rows, run pads-3, *Slice grid pads on the RAM rails, runs pads-1
+to pads-3*).
 
 The specification allows a static drop of 3% per rail. It is split into 1% in
 the slice and 2% at the top, since the drops of the two levels add. Each

@@ -1,5 +1,5 @@
-Slice grid pads on the RAM rails, runs pads-1 and pads-s1
-=========================================================
+Slice grid pads on the RAM rails, runs pads-1 to pads-3
+=======================================================
 
 The top's sign-off fails drc rule M4.W.3 on 1,305 markers (run top-s5), every one on the M4 pad of a
 via that joins the slice's M5 straps to an M4 supply rail of a tag RAM. The RAM rails are 96 nm tall,
@@ -130,3 +130,50 @@ The top's GDS was not merged again with the trial's slice, and the top's drc was
 top's M4.W.3 count with these pads is not known from a run. The trial's timing and the other checks of
 the slice's sign-off were not run. The diagnostic ran only the deck's M4, M5 and V4 sections, on the
 whole slice, and the sign-off's drc ran the whole deck on 36 of the 156 windows.
+
+
+Twin straps (pads-2 and pads-3)
+-------------------------------
+
+The one-row pads came back with more M5 over the RAMs, so that every rail is crossed twice as often and
+keeps its cuts. Both runs took the slice from floorplan to the views (``make slice-place`` through
+``slice-views``, four threads, about four minutes) from the synthesized netlist of the closed slice.
+
+Run pads-2 (commit ea225b3) gave the RAM grid straps of its own at 1.296 um, half the core grid's pitch,
+and connected them to M4 and M6. The rails held 3,840 cuts and the deck found no M4.W.3 marker, but the
+grid cuts the core grid's straps wherever a macro grid has straps, and it then drew a short M6 strap pair
+above each RAM of the top row. These became four more supply pins a net in the slice's abstract, and the
+top's grid step stopped on them::
+
+    [ERROR FLW-0961] expected 3 macro columns and 56 slice pins a net, found 3, 72 and 72
+
+Run pads-3 (commit b447654) keeps the closed slice's grid as it was. The step after the grid
+(``ram_rail_vias.tcl``) redraws the rail vias in one row, as pads-1 did, and then gives every core strap
+pair that crosses a RAM a twin pair 1.344 um further east, half the core pitch rounded to the 24 nm grid,
+over that RAM's height only. A twin is drawn only where it lies wholly on the rails with 11 nm of M4
+beyond its cut on both sides (V4.M4.EN.1), and it gets a one-row via on every rail of its net and a via
+onto every M6 strap of its net that it crosses. The step fails when the rails end with fewer V4 cuts than
+the grid gave them. It reported::
+
+    RAM rail vias: 1776 of 96 nm replaced on 592 rails, 96 twin straps, V4 cuts 3696 before and 3768 after
+
+Six twins cross each RAM, three of each net, so each rail takes six one-row vias where it had three of two
+rows. The diagnostic of pads-1, the M4, M5, V4 and V5 sections of the flow's KLayout deck run flat on the
+whole slice GDS, gave:
+
+====================================  ========================  ========================
+rule                                  closed slice (clean3)     pads-3
+====================================  ========================  ========================
+M4.W.3                                3,552, all on the rails   0
+V4.M5.AUX.2 (24 x 24 nm cuts at the   288                       288
+ends of rails)
+V5.M6.AUX.2                           5                         5
+M4.S.3, M4.S.4, M4.S.5, M5.S.5        49, 29, 2,988 and 622     79, 43, 3,386 and 612
+(router's own wires)
+====================================  ========================  ========================
+
+The rules in the last three rows are among those that the sign-off counts as broken by stock blocks too.
+The router finished with no violation, the flow's final report gave +17.4 ps of setup (+14.0 ps on the
+closed slice) and no hold miss, and the slice's abstract is byte for byte that of the closed slice, so
+the top sees the same pins and obstructions.
+
