@@ -58,7 +58,8 @@ FLAW_CASES := \
   pipeline,FIX_REPLAY_BY_AGE,sent_back_to_wait_too_often \
   messages_late,EVICTING_COUNTS_AS_HOLDER,valid_copies_hold_the_latest_data \
   pipeline_late,FIX_EVICTING_IN_STAGE_B,compare_gave_a_state_other_than \
-  pipeline_late,FIX_OWN_EVICT_NOT_OLDER,lookup_held_behind_a_waiter
+  pipeline_late,FIX_OWN_EVICT_NOT_OLDER,lookup_held_behind_a_waiter \
+  pipeline_late,FIX_EXEMPTION_SEES_EVICT_DONE,lookup_passed_an_older_waiter
 
 model-flaws: $(BUILD)/messages_late.m $(BUILD)/pipeline_late.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }

@@ -13,9 +13,10 @@ const
   LATE_CHANGE : false;
   FIRST_CORE_SLOTS : 1;
 
-  -- Second-review fixes of the late change (R14, R15)
+  -- Review fixes of the late change (R14, R15, R18)
   FIX_EVICTING_IN_STAGE_B : true;
   FIX_OWN_EVICT_NOT_OLDER : true;
+  FIX_EXEMPTION_SEES_EVICT_DONE : true;
 
   CORES : 2;
   LINES : 2;
@@ -266,16 +267,25 @@ begin
     & evicting_at_a(c, slots[c][s].line);
 end;
 
--- With the late change a waiting slot is an older waiter only while it is
--- woken or being woken. One that sleeps waits on a FILL entry, which the new
--- lookup finds itself, or on its own core's EVICT entry, which must not hold
--- other sources (R15).
+function evict_done_of(c : Core) : boolean;
+begin
+  return update.valid & update.op = UP_EVICT_DONE & update.core = c;
+end;
+
+-- With the late change a waiting slot is no older waiter while its core has
+-- an EVICT entry on its line in the table and the update register holds no
+-- EVICT_DONE of that core (R15, R18). Stage A reads this without the update's
+-- line compare, so an EVICT_DONE of the core for another line makes the slot
+-- count for that cycle.
 function counts_as_older(c : Core; s : Slot) : boolean;
 begin
-  if !LATE_CHANGE | !FIX_OWN_EVICT_NOT_OLDER | slots[c][s].kind = SLOT_REPLAY | slots[c][s].woken then
+  if !LATE_CHANGE | !FIX_OWN_EVICT_NOT_OLDER then
     return true;
   endif;
-  return update.valid & (update.op = UP_FILL | update.op = UP_EVICT_DONE) & update.line = slots[c][s].line;
+  return !((exists other : Slot do
+              slots[c][other].kind = SLOT_EVICT & slots[c][other].line = slots[c][s].line
+            endexists)
+           & !(FIX_EXEMPTION_SEES_EVICT_DONE & evict_done_of(c)));
 end;
 
 function lookup_outstanding(c : Core) : boolean;
@@ -569,6 +579,8 @@ var
   present : boolean;
   older : boolean;
   older_awake : boolean;
+  older_passed : boolean;
+  aged : boolean;
   a_waits : boolean;
   b_waits : boolean;
   evict_takes : boolean;
@@ -597,29 +609,34 @@ begin
   old_results := results;
   returns := 0;
 
-  -- Stage A match, on the table as registered
+  -- Stage A match, on the table as registered. A waiter that holds the lookup
+  -- only because of an EVICT_DONE of its core for another line is the cost
+  -- that R18 accepts, so it counts as awake for the R15 check.
   present := false;
   older := false;
   older_awake := false;
+  older_passed := false;
   if old_a.valid then
     present := entry_present(old_a.line, requester_of(old_a));
     if FIX_REPLAY_BY_AGE & !(old_a.system & old_a.replay & !FIX_CREDIT_AFTER_COMPARE) then
       for c : Core do
         for s : Slot do
-          if is_waiting(slots[c][s].kind) & slots[c][s].line = old_a.line & counts_as_older(c, s) then
+          aged := false;
+          if is_waiting(slots[c][s].kind) & slots[c][s].line = old_a.line then
             if !old_a.replay then
-              older := true;
-              older_awake := older_awake | !sleeps_on_own_evict(c, s);
+              aged := true;
             elsif old_a.system then
-              if slots[c][s].age < head_age then
-                older := true;
-                older_awake := older_awake | !sleeps_on_own_evict(c, s);
-              endif;
+              aged := slots[c][s].age < head_age;
             elsif !(c = old_a.core & s = old_a.slot) then
-              if slots[c][s].age < slots[old_a.core][old_a.slot].age then
-                older := true;
-                older_awake := older_awake | !sleeps_on_own_evict(c, s);
-              endif;
+              aged := slots[c][s].age < slots[old_a.core][old_a.slot].age;
+            endif;
+          endif;
+          if aged then
+            if counts_as_older(c, s) then
+              older := true;
+              older_awake := older_awake | !sleeps_on_own_evict(c, s) | evict_done_of(c);
+            elsif !evicting_at_a(c, old_a.line) then
+              older_passed := true;
             endif;
           endif;
         endfor;
@@ -644,6 +661,9 @@ begin
 
   if LATE_CHANGE & older & !present & !older_awake then
     error "lookup held behind a waiter that sleeps on its own EVICT entry";
+  endif;
+  if LATE_CHANGE & !older & !present & older_passed then
+    error "lookup passed an older waiter whose EVICT entry retires in this cycle";
   endif;
 
   -- Retirement wakes every slot that waits on the line
