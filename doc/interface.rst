@@ -343,8 +343,8 @@ bits               field       meaning
 
 For every core k the state is the result of its tag compare, the requester's
 own copy included. A core whose compare misses reports state I and way 0. In
-the ECO design such a core can instead report state 11 with the way of its
-EVICT entry (see `Late change`_). The
+the ECO design such a core can instead report state 11, always with way 0
+(see `Late change`_). The
 hit mask is the set of cores whose state is not I. The lane carries no line
 address, so the coherence controller matches a lane to its request by source
 and id.
@@ -523,8 +523,8 @@ accept both.
    * - A woken lookup and a new lookup to one line
      - The new lookup waits behind the older waiting slot, and the older one
        is replayed first. Replays go oldest first. In the ECO design a slot
-       that sleeps on its own core's EVICT entry is not an older waiter (see
-       `Late change`_).
+       whose own core has an EVICT entry on the line is not an older waiter,
+       except in the cycle given in `Late change`_.
    * - A system snoop and a core lookup to one line
      - A core lookup waits behind the system head of its line, but not
        behind system snoops queued behind the head. A system snoop takes no
@@ -590,12 +590,14 @@ The rules of this section hold for the ECO design only, the slice after the
 late change. The closed design keeps every rule above.
 
 A lookup does not wait on the EVICT entry of a core other than its requester.
-For such a core k whose compare misses, the result reports state 11 and the
-way of k's EVICT entry. A core whose compare hits reports its hit as before.
-The requester's own lookups still wait on its own EVICT entries, so its own
-field never shows 11. The snoop rule is unchanged, and state 11 is never S,
-so every lookup snoops a core that it reports as 11, and the snoop carries
-state 11 and that way to the core's port.
+For such a core k whose compare misses, the result reports state 11 in way 0.
+The way is 0 whatever way the line left, and a core matches a snoop with
+state 11 to its write-back buffer by the line address and ignores the way. A
+core whose compare hits reports its hit as before. The requester's own
+lookups still wait on its own EVICT entries, so its own field never shows 11.
+The snoop rule is unchanged, and state 11 is never S, so every lookup snoops
+a core that it reports as 11, and the snoop carries state 11 and way 0 to the
+core's port.
 
 .. list-table::
    :header-rows: 1
@@ -606,10 +608,10 @@ state 11 and that way to the core's port.
    * - A lookup of core j or a system snoop, and a dirty EVICT of the line by
        core k (k not j), accepted at ``up_`` in N, with the lookup accepted
        at ``lk_`` in M and not held
-     - With N <= M+2 the lookup does not wait, and reports core k as 11 with
-       the EVICT's way, unless core k's compare hits. With N >= M+3 the
-       result is as before the EVICT. For example, an EVICT in M+2 gives 11,
-       and one in M+3 leaves core k as it was.
+     - With N <= M+2 the lookup does not wait, and reports core k as 11 in
+       way 0, unless core k's compare hits. With N >= M+3 the result is as
+       before the EVICT. For example, an EVICT from way 2 in M+2 gives 11 in
+       way 0, and one in M+3 leaves core k in way 2 as it was.
    * - The EVICT_DONE of that entry, accepted in N
      - With N <= M+2 the result shows core k as I, and with N >= M+3 as 11.
    * - A lookup that waited, on a FILL entry or behind an older waiter
@@ -618,11 +620,26 @@ state 11 and that way to the core's port.
      - It waits until its EVICT_DONE, as in the closed design, and is then
        compared. Every FILL or EVICT_DONE of another core on the line wakes
        it meanwhile, and its replay goes back to wait.
-   * - A lookup and a waiting slot of another core that sleeps on that core's
-       own EVICT entry
-     - The slot is not an older waiter. The lookup goes on unless a FILL
-       entry or another waiter holds it, and it may take its FILL entry
-       before the sleeping slot.
+   * - A lookup in stage A in cycle T (T = M+2 for a lookup accepted at
+       ``lk_`` in M and not held), and a waiting slot of core k on its line,
+       with core k's EVICT entry of the line in the table during T
+     - The slot is not an older waiter, woken or not, unless the update
+       register holds an EVICT_DONE of core k during T (accepted at ``up_``
+       in T-1), for any line. The lookup then goes on unless a FILL entry or
+       another waiter holds it, and it may take its FILL entry before core
+       k's slot. An entry is in the table from two cycles after its dirty
+       EVICT is accepted up to the cycle after its EVICT_DONE is accepted.
+   * - The same, with core k's EVICT_DONE of the line accepted in T-1
+     - The slot is an older waiter, so the lookup waits with its woken bit
+       set and core k's slot goes first. For example, with the EVICT_DONE
+       accepted in 200, a READ_UNIQUE of core 4 in stage A in 201 does not
+       pass core 1's slot, and its result shows core 1's FILL.
+   * - The same, with an EVICT_DONE of core k for another line accepted in
+       T-1
+     - The slot counts as an older waiter during T alone. The lookup waits
+       with its woken bit set and is replayed two cycles later. Unless
+       something else holds it then, it goes on, and its result comes two
+       cycles late with core k in state 11.
    * - Core k's compare hits and core k has an EVICT entry on the line
      - The hit is reported (way and state from the compare), not 11. With
        the contracts kept this does not happen.
@@ -673,8 +690,9 @@ these rules.
    the coherence controller has dropped or completed the write-back, and it
    does not wait for any of its own lookups before it does so, because its
    lookups of that line wait on the EVICT entry. In the ECO design these
-   snoops also come with state 11, until the core's EVICT_DONE is accepted
-   (see `Late change`_).
+   snoops also come with state 11 and way 0, until the core's EVICT_DONE is
+   accepted, and the core finds its write-back buffer by the snoop's line
+   address (see `Late change`_).
 9. A core sends its updates in the order in which its cache changes, with the
    way that the cache uses. A FILL grants S or EM, and a SNOOP_ACK reports I,
    S or EM. A snoop that finds the line in I, or that leaves its state as it

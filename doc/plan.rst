@@ -365,10 +365,10 @@ keeps the rules above unchanged.
 
 In the ECO design a lookup no longer waits on the EVICT entry of a core other
 than its own requester. Its compare reports that core as a hit with state 11
-(EVICTING) and the way stored in the entry, and the top snoops it like any
-other core that is not I. The lookups that can report state 11 are READ and
-READ_UNIQUE for every core but the requester, and SNOOP_SHARED and
-SNOOP_INVALIDATE for all eight cores. Three rules stay as they were:
+(EVICTING) in way 0, and the top snoops it like any other core that is not I.
+The lookups that can report state 11 are READ and READ_UNIQUE for every core
+but the requester, and SNOOP_SHARED and SNOOP_INVALIDATE for all eight cores.
+Three rules stay as they were:
 
 * A live hit in the same core wins. When that core's tag compare hits, the
   result carries the compare's way and state, and the EVICT entry is not
@@ -377,27 +377,33 @@ SNOOP_INVALIDATE for all eight cores. Three rules stay as they were:
   stage A, and in stage B on its own dirty EVICT in the update register.
 * FILL entries make every lookup wait, as before.
 
+The way of state 11 is always 0, whatever way the line was evicted from. A
+dirty victim's way is usually the one that its core is refilling, so the way
+would name the wrong line, and the core finds the evicting line in its
+write-back buffer by the snoop's line address instead. The way therefore
+needs no storage in the table and no register in the pipeline (R19).
+
 For example, core 1 evicts a dirty X from way 2, and its EVICT is accepted in
 cycle 10. Core 4's READ of X is accepted in cycle 12 and compared in 15. It
-does not wait. Its result shows core 1 as 11 in way 2, it takes its FILL entry,
-and the top sends core 1 a snoop with state 11. Core 1's write-back buffer
-answers it and supplies the data, and the coherence controller grants core 4
-the line in S, because its hit mask shows core 1. Core 1's own READ of X, sent
-after the EVICT, waits until core 1's EVICT_DONE.
+does not wait. Its result shows core 1 as 11 in way 0, it takes its FILL
+entry, and the top sends core 1 a snoop with state 11 and way 0. Core 1's
+write-back buffer matches the snoop's line, answers it and supplies the data,
+and the coherence controller grants core 4 the line in S, because its hit
+mask shows core 1. Core 1's own READ of X, sent after the EVICT, waits until
+core 1's EVICT_DONE.
 
-Evicting flag and way
-^^^^^^^^^^^^^^^^^^^^^
+Evicting flag
+^^^^^^^^^^^^^
 
 Stage A finds, for each core, whether that core has an EVICT entry on the
-lookup's line and in which way, on the table and the update register as for
-the wait decision: an EVICT_DONE in the update register counts its entry as
-gone, and a dirty EVICT there counts its entry as present with the update's
-way. Stage B carries this evicting flag and way for all eight cores and
-corrects them by its own line match against the update register (R14). A
-dirty EVICT of the line by another core sets that core's flag and takes the
-update's way, and an EVICT_DONE of the line by a core clears its flag. Stage C
-reports the lowest hitting way of a core when there is one, else state 11 and
-the flag's way when the flag is set, else I and way 0.
+lookup's line, on the table and the update register as for the wait
+decision: an EVICT_DONE in the update register counts its entry as gone, and
+a dirty EVICT there counts its entry as present. Stage B carries this
+evicting flag for all eight cores and corrects it by its own line match
+against the update register (R14). A dirty EVICT of the line by another core
+sets that core's flag, and an EVICT_DONE of the line by a core clears it.
+Stage C reports the lowest hitting way of a core when there is one, else
+state 11 in way 0 when the flag is set, else I in way 0.
 
 The flag thus follows the next-cycle rule exactly. A lookup accepted at
 ``lk_`` in cycle M and compared in M+3 reports core k as 11 exactly when core
@@ -408,10 +414,10 @@ an EVICT accepted in M+d, with core k holding the line before it.
 =======  ===============================================  =======================
 d        where the lookup finds the EVICT                 result for core k
 =======  ===============================================  =======================
-0 or     the table, at stage A                            11, way of the entry
+0 or     the table, at stage A                            11, way 0
 less
-+1       the update register, at stage A                  11, way of the update
-+2       the update register, at stage B, which sets the  11, way of the update
++1       the update register, at stage A                  11, way 0
++2       the update register, at stage B, which sets the  11, way 0
          flag
 +3       nowhere, the compare comes first                 the copy as before the
                                                           EVICT
@@ -446,40 +452,58 @@ find core 1's READ of X, which waits for core 1's write-back, as an older
 waiter, and would be replayed every other cycle until that write-back ended,
 while a second such source would hold stage A in every cycle.
 
-The slice counts a waiting core slot as an older waiter only while its woken
-bit is set, or is being set by the FILL or EVICT_DONE in the update register.
-A slot whose woken bit is clear waits either on a FILL entry, which the new
-lookup finds itself and waits on, or on its own core's EVICT entry. The
-narrower rule therefore sends the same lookups to wait as the closed design's
-rule, apart from those behind a slot that sleeps on its own EVICT entry. The
-system head counts as an older waiter as before, since it never waits on an
-EVICT entry in the ECO design.
+Stage A decides the rule from the table and from a decode of the update
+register, without the update's line compare, which is already stage A's
+longest path. A waiting core slot on the lookup's line is not an older waiter
+while both of these hold:
+
+* its core has an EVICT entry on the lookup's line in the table, and
+* the update register holds no EVICT_DONE of that core, for any line.
+
+The woken bit plays no part. A woken slot whose core still has the EVICT
+entry is replayed only to wait again, so it holds nobody either. Every other
+waiting core slot counts as an older waiter as in the closed design, and so
+does the system head, which never waits on an EVICT entry in the ECO design.
+
+The second condition keeps the older-waiter order at the cycle in which the
+entry retires (R18). Core 1 waits on its own dirty EVICT of X, and core 1's
+EVICT_DONE of X is accepted in cycle 200. Core 4's READ_UNIQUE of X is in
+stage A in 201, with the EVICT_DONE in the update register, so the wait
+decision and the evicting flag already take the entry as gone while the table
+still holds it. Core 1's slot counts as an older waiter, and core 4 waits with
+its woken bit set. Core 1's slot is woken at the end of 201, both are eligible
+in 203, and core 1 goes first as the older. It takes its FILL entry, and
+core 4's replay waits on that entry. Reading the table alone, core 4 would
+pass core 1's slot in 201, take its own FILL entry first, and core 1 would
+wait a whole miss of core 4.
+
+Because the decode compares no line, an EVICT_DONE of core 1 for another line
+Y, accepted in 200, also makes core 1's slot count in 201. Core 4 then waits
+with its woken bit set, is replayed in 203, finds core 1's slot exempt again
+and goes on, so its result comes two cycles late, after one replay. A replay
+can be held again only by another EVICT_DONE of core 1 in the cycle before its
+stage A, and core 1 has at most ``PENDING_PER_CORE`` entries, so this costs
+one replay for each such EVICT_DONE at most.
 
 What the ECO adds
 ^^^^^^^^^^^^^^^^^
-
-The EVICT entry keeps its way in the slot's request-id field, which a slot
-uses only while it holds a lookup, so the table gains no storage for it.
 
 ===========================  ====  =======================================
 added register               bits  content
 ===========================  ====  =======================================
 ``stage_b_evicting``         8     evicting flag of each core, from stage A
-``stage_b_evict_way``        16    way of each core's EVICT entry
 ``stage_c_evicting``         8     flag after stage B's correction
-``stage_c_evict_way``        16    way after stage B's correction
 ===========================  ====  =======================================
 
-Synthesis of the patched RTL with the frozen synthesis script gives 24,247
-cells, 4,324 registers and 6,967.8 um2 of cell area, against 23,942 cells,
-4,276 registers and 6,965.4 um2 for the frozen RTL in the same run
-(*Cell counts at first synthesis*, section The ECO design). The 48 added
-registers are the four above, and no register is removed. The net growth of
-305 cells is an estimate of what the ECO adds, and the database ECO will
-count added and removed cells separately against the specification's 2%
-(537 of the routed slice's 26,900 instances). Synthesis's layout estimate
-meets the period with 1 ps to spare, against 2 ps for the frozen RTL, and its
-latest path is now the result port's ``rs_ready``.
+No way register and no write of the way into the table are added. The first
+form of the patch reported the EVICT entry's way, kept it in the slot's
+request-id field and carried it in 32 more registers at stages B and C, and
+it decided the older-waiter rule from the woken bit and the update's line
+compare. Its synthesis gave 24,247 cells and 4,324 registers against 23,942
+and 4,276 for the frozen RTL (*Cell counts at first synthesis*, section The
+ECO design), and its database ECO missed the specification's 2% (see `Open
+items`_). No cell count of the rebuilt patch is recorded in this
+specification.
 
 The snoop to a core with state 11 is answered by that core's write-back buffer
 (*Danburite-SF interface*, section Contracts). A snoop that reaches the core
@@ -1252,24 +1276,31 @@ model:pipeline, ``FIX_CREDIT_AFTER_COMPARE`` off (S1)   14,640      1 s     coun
 model:pipeline, ``FIX_REPLAY_BY_AGE`` off (S5)          207,591     13 s    counterexample, waiter
                                                                             sent back too often
 model:messages_late                                     3,086,332   163 s   pass
-model:pipeline_late                                     729,693     207 s   pass
+model:pipeline_late                                     718,773     132 s   pass
 model:messages_late, ``EVICTING_COUNTS_AS_HOLDER``      986,763     21 s    counterexample, stale data
 off
 model:pipeline_late, ``FIX_EVICTING_IN_STAGE_B`` off    13,677      1 s     counterexample, wrong
 (R14)                                                                       state at the compare
-model:pipeline_late, ``FIX_OWN_EVICT_NOT_OLDER`` off    46,121      3 s     counterexample, lookup
+model:pipeline_late, ``FIX_OWN_EVICT_NOT_OLDER`` off    46,243      3 s     counterexample, lookup
 (R15)                                                                       held behind a sleeping
                                                                             own-EVICT waiter
+model:pipeline_late, ``FIX_EXEMPTION_SEES_EVICT_DONE``  46,255      3 s     counterexample, lookup
+off (R18)                                                                   passes an older waiter
+                                                                            whose entry retires
 ======================================================  ==========  ======  ==========================
 
 The figures come from ``make model`` and ``make model-flaws`` at commit
-6d03985.
+6d03985, and those of the late models from the same targets at commit
+fb4811d, after the older-waiter rule was rebuilt (R18).
 
 The late models are the same files with the late change switched on, and the
 pipeline's gives core 0 a second slot so that its own lookup can wait on its
 own EVICT entry. The closed design's models give the same states as before
-the switch was added. The late models were run on two threads (the closed
-design's figures above on four), under load, so their times are rough. The
+the switch was added. The late models were run on three threads (the closed
+design's figures above on four), under load, so their times are rough. A
+copy of pipeline_late with a third slot for core 0, run once by hand, reaches
+the cycle in which an EVICT_DONE for another line holds a lookup for one
+cycle, and passed (1,180,515 states in 287 s on two threads). The
 message model found that the coherence controller must count a core in state
 11 as a holder and grant S to a READ that finds one, which *Danburite-SF
 interface* states as a contract.
@@ -1329,11 +1360,17 @@ slice:random               constrained random traffic, ``+seed=1`` and
                            ``+seed=2``
 slice:late_change          ECO design only: the EVICT and the EVICT_DONE at
                            offsets -3 to +3 against a core lookup and a system
-                           snoop, a replay compared with another core's EVICT
-                           or EVICT_DONE in the update register, a core
+                           snoop, from every way, each giving state 11 in way 0
+                           (R14, R19), a replay compared with another core's
+                           EVICT or EVICT_DONE in the update register, a core
                            re-reading its evicted line beside other sources
-                           (R15), a core's own EVICT in its lookup's stage B,
-                           and a live hit beside an EVICT entry (R5)
+                           (R15), a woken slot on its own EVICT entry beside a
+                           new READ, the EVICT_DONE of a waiter's own entry in
+                           the update register at a READ_UNIQUE's and at a
+                           system snoop's stage A, and one for another line
+                           with its one replay (R18), a core's own EVICT in
+                           its lookup's stage B, and a live hit beside an
+                           EVICT entry (R5)
 top:workload               all cores and the system port every cycle, in 16
                            windows that each start from empty caches, and each
                            core's lookups to one slice in the order sent. Fails
