@@ -35,20 +35,23 @@ file                                      change
 ========================================  ==============================================
 ``rtl/sf_pkg.sv``                         state 11 is named ``STATE_EVICTING``
 ``rtl/slice/slice_pending_table.sv``      waits on FILL and own EVICT entries only,
-                                          evicting flag and way per core from stage A,
-                                          the stage B correction, the older-waiter rule
-                                          of R15, the way of an EVICT entry kept in the
-                                          slot's id field
-``rtl/slice/slice_result_assembly.sv``    state 11 and the entry's way for an evicting
-                                          core whose compare misses
-``rtl/slice/filter_slice.sv``             wiring of the evicting flags and ways
+                                          evicting flag per core from stage A, the
+                                          stage B correction, the older-waiter
+                                          exemption of R15 and R18 from the table and
+                                          a decode of the update's core and op
+``rtl/slice/slice_result_assembly.sv``    state 11 in way 0 for an evicting core
+                                          whose compare misses
+``rtl/slice/filter_slice.sv``             wiring of the evicting flags
 ``tb/slice_tb.sv``,                       the bench's own checker follows the ECO
-``tb/slice_case_player.svh``              design's rule, the run late_change, and
+``tb/slice_case_player.svh``              design's rule (state 11 in way 0, the
+                                          older-waiter exemption at the lookup's
+                                          stage A), the run late_change, and
                                           ``+cases=DIR``, by which the ECO design's
                                           sign-off reads the copy's cases from the
                                           project's root
-``tb/top_tb.sv``                          the top bench accepts state 11 for a core
-                                          with a dirty EVICT of the line
+``tb/top_tb.sv``                          the top bench accepts state 11 in way 0 for
+                                          a core with a dirty EVICT of the line, and
+                                          reads its filter cases from ``+cases=DIR``
 ``model/reference/*.py``                  ``late_change`` switch of the slice and top
                                           reference models
 ``tests/gen_slice_cases.py``,             ``--late-change``, which the ECO design's
