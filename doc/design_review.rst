@@ -7,8 +7,9 @@ case, its severity, the fix and its state, and the tests or runs that cover
 it. R1 to R13 come from the first review of the plan and S1 to S6 from the
 second, both made before design work. P1 to P9 are faults that the project's
 own runs, benches and models found since. R14 to R17 and the smaller points
-M1 to M5 come from a later review of the design as built, and have a table
-of their own at the end. A test named in the last column is one that exists
+M1 to M5 come from a later review of the design as built, and R18 and R19
+from a review of the late change as rebuilt for the ECO's budget. Both have
+tables of their own at the end. A test named in the last column is one that exists
 and drives the case. A figure names the run or commit that made it.
 
 Test names are those of *Danburite-SF snoop filter* (section Verification):
@@ -385,15 +386,19 @@ change, fixed in the ECO design's patch, and R16 and R17 the resets.
        accepted in C-1 still looks like an open entry to stage A, so core 1
        is reported in state 11, against the next-cycle rule.
      - serious
-     - Fixed in the ECO design. Stage A carries an evicting flag and way per
-       core, and stage B corrects them by its line match against the update
-       register: another core's dirty EVICT sets them, that core's
-       EVICT_DONE clears them.
+     - Fixed in the ECO design. Stage A carries an evicting flag per core,
+       and stage B corrects it by its line match against the update
+       register: another core's dirty EVICT sets it, that core's EVICT_DONE
+       clears it. The first patch carried the way as well, which the rebuilt
+       patch drops (R19).
      - slice:late_change on the ECO design (EVICT and EVICT_DONE at offsets
        -3 to +3 against a core lookup and a system snoop, and against a
        replay), model:pipeline_late and its ``FIX_EVICTING_IN_STAGE_B``
-       counterexample. The run passes in the ECO slice's sign-off (run
-       eco-s1) on the RTL and on the ECO's routed netlist.
+       counterexample. The run passed in the ECO slice's sign-off (run
+       eco-s1) on the first patch's RTL and routed netlist. The same cases,
+       generated again on the rebuilt rule with state 11 in way 0, are rerun
+       on the rebuilt patch in runs eco-f7 and eco-f8, and the model at
+       commit fb4811d.
    * - R15
      - Late change. Core 1 evicts dirty X and reads it again, so its READ
        waits on its own EVICT entry for a whole write-back. Core 2's READ of
@@ -402,14 +407,17 @@ change, fixed in the ECO design's patch, and R16 and R17 the resets.
        every cycle, ``lk_ready`` falls, and the system port stops for every
        slice.
      - serious
-     - Fixed in the ECO design. A waiting slot counts as an older waiter only
-       while it is woken or being woken, so one that sleeps on its own EVICT
-       entry holds no other source.
+     - Fixed in the ECO design. In the first patch a waiting slot counted as
+       an older waiter only while it was woken or being woken, which needed
+       the update's line compare. In the rebuilt patch a slot is no older
+       waiter while its core has an EVICT entry on the line in the table and
+       the update register holds no EVICT_DONE of that core (R18).
      - slice:late_change on the ECO design (core 1 re-reads its evicted line
-       beside cores 2 and 3 and a system snoop), model:pipeline_late and its
-       ``FIX_OWN_EVICT_NOT_OLDER`` counterexample. The run passes in the ECO
-       slice's sign-off (run eco-s1) on the RTL and on the ECO's routed
-       netlist.
+       beside cores 2 and 3 and a system snoop, and a woken slot on its own
+       EVICT entry beside a new READ), model:pipeline_late and its
+       ``FIX_OWN_EVICT_NOT_OLDER`` counterexample. The run passed in the ECO
+       slice's sign-off (run eco-s1) on the first patch. The cases are rerun
+       on the rebuilt rule in run eco-f7, and the model at commit fb4811d.
    * - R16
      - ``rst_n`` is low for less than a fabric period, between two fabric
        edges. The core domain resets and sweeps, but the fabric domain's
@@ -513,3 +521,65 @@ change, fixed in the ECO design's patch, and R16 and R17 the resets.
      - minor
      - Open, for the ECO, whose interface change rewrites them.
      - None yet.
+
+
+Review of the rebuilt late change
+=================================
+
+This review read the requirements and the plan after the late change was
+rebuilt to fit the ECO's limits: state 11 in way 0, the older-waiter rule of
+R15 decided without the update's line compare, and eight evicting flags at
+stage B and at stage C. It showed no serious fault. It worked through, with
+no fault found, the evicting flag with a dirty EVICT or EVICT_DONE at every
+offset from -3 to +3 around a core lookup, a system snoop and a replay, a
+FILL retiring a waiter's entry beside a new lookup, two cores with EVICT
+entries on one line, a core's own re-read, and deadlock and starvation. It
+could not settle the rebuilt patch's instance count from the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix and state
+     - covered by
+   * - R18
+     - Core 1 waits on its own dirty EVICT of X. Core 1's EVICT_DONE of X is
+       accepted in cycle 200, and core 4's READ_UNIQUE of X is in stage A in
+       201 with the EVICT_DONE in the update register. The wait decision and
+       the evicting flag take the entry as gone, but an exemption read from
+       the table alone still sees it, so core 4 passes core 1's slot, which
+       is woken at the end of 201. Core 1 then waits a whole miss of core 4,
+       against the older-waiter order that the interface gives and the slice
+       bench checks.
+     - moderate
+     - Fixed in the rebuilt patch's specification. The slot is exempt only
+       while its core has an EVICT entry on the line and the update register
+       holds no EVICT_DONE of that core, a decode of the update's core and op
+       with no line compare. An EVICT_DONE for another line makes the slot
+       count for one cycle, which costs the lookup one replay.
+     - slice:late_change (the case of the review, with core 4's READ_UNIQUE
+       and with a system snoop in stage A in N+1, and core 1's EVICT_DONE of
+       another line with core 4's one replay). The slice bench's own order
+       check now applies the rule at the lookup's stage A. model:pipeline_late
+       and its ``FIX_EXEMPTION_SEES_EVICT_DONE`` counterexample (commit
+       fb4811d). Run eco-f7 on the rebuilt patch. A copy of its RTL with the
+       exemption read from the table alone fails slice:late_change.
+   * - R19
+     - Core 1 evicts dirty X from way 2, and core 4's READ of X is compared
+       while the write-back is pending. The interface, the plan's example,
+       the reference model and the benches' checkers of the first patch
+       expect core 1 in state 11 and way 2, and the rebuilt rule reports way
+       0. No function is lost: the top copies the way through, the snoop
+       carries the line address, and no SNOOP_ACK names a line that is I in
+       the cache.
+     - minor
+     - Fixed. The interface rows, the example, the reference models and the
+       checkers give state 11 in way 0, and the core matches such a snoop by
+       its line and ignores the way. The rebuilt RTL keeps no way in the
+       slot's id field and has no way registers.
+     - slice:late_change (EVICTs from every way, each reported in way 0), the
+       slice bench's own checker in every run, top:filter (state 11 in way 0
+       at the core ports). Runs eco-f7 and eco-f8.
