@@ -524,18 +524,19 @@ the sign-off command's function checks there. The slice bench's own checker
 and the reference model's cases both follow the rules of this section, and
 the run slice:late_change drives the cases that they name.
 
-With the patch of commit 94eb33d all nine slice runs pass, coverage reaches
-98.2% of the lines and 98.6% of the branches, and the mutant draws catch 28
-of 30 and 19 of 20, as in the closed design (run eco-f4). The latency stays
-at 5 cycles and the workload at 1,000 lookups and 1,000 updates per 1,000
-cycles. All nine top runs pass with the frozen top configuration, with
-3,967 lookups per 1,000 cycles and 9 cycles from request to snoop, the
-closed design's figures (run eco-f2). The top's filter run sends state 11 to
-a core's port from a system snoop, a READ and a READ_UNIQUE, and fails on the
-frozen RTL. *Function checks of the ECO design* (runs eco-f1 to eco-f4)
-gives the survivors and the broken copies that each check was seen to fail
-on. No gate-level, equivalence, timing or layout check has run on the ECO
-design, since its database does not exist yet.
+With the rebuilt patch of commit be52409 all nine slice runs pass, coverage
+reaches 98.2% of the lines and 98.5% of the branches, and the mutant draws
+catch 29 of 30 and 20 of 20, with the closed design's known survivor alone
+(runs eco-f7 and eco-f9). The latency stays at 5 cycles and the workload at
+1,000 lookups and 1,000 updates per 1,000 cycles. All sixteen top runs pass
+with the frozen top configuration, with 3,982 lookups per 1,000 cycles and 9
+cycles from request to snoop (run eco-f8). The top's filter run sends state
+11 in way 0 to a core's port from a system snoop, a READ and a READ_UNIQUE.
+A copy of the rebuilt RTL with the exemption read from the table alone, one
+with the first patch's older-waiter rule and the first patch's RTL each fail
+slice:late_change (*Function checks of the ECO design*, runs eco-f7 to
+eco-f9). The first patch's runs are eco-f1 to eco-f6 there. No gate-level,
+equivalence, timing or layout check has run on the rebuilt patch.
 
 The uncovered lines are the system queue's append from stage B, constant in
 the ECO design (see above).
@@ -1644,6 +1645,9 @@ specification, departs from a rule, or has a known weakness.
   the specification's fewer than 2%. The patch itself adds 823 and timing
   repair 481, most of them behind the waiter's woken-now term, which the
   late change puts after the update's line compare (*Slice ECO layout and
-  sign-off*). The ECO design is therefore not signed off.
+  sign-off*). The ECO design is therefore not signed off. These figures are
+  of the first patch. The late change has since been rebuilt without that
+  term and without the way (see `Late change`_), and no database ECO of the
+  rebuilt patch is recorded yet.
 * The power, IR and stage B figures rest on the typical-only macro model and
   are estimates.
