@@ -719,6 +719,39 @@ the top's from run top-s7, which clean3 matched, and the ECO design's from runs 
      - n/a
      - n/a
      - `ECO function checks <eco_function.rst>`_
+   * - eco-f7
+     - slice
+     - be52409, but for two comments of the generators
+     - function checks of the ECO design, late change rebuilt
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_
+   * - eco-f8
+     - top
+     - be52409
+     - function checks of the ECO design, late change rebuilt
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_
+   * - eco-f9
+     - slice
+     - be52409
+     - function checks of the ECO design, late change rebuilt
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_
    * - slice-s5
      - slice
      - 83951e3

@@ -1,4 +1,4 @@
-Function checks of the ECO design, runs eco-f1 to eco-f6
+Function checks of the ECO design, runs eco-f1 to eco-f9
 ========================================================
 
 The late change is a patch on the frozen sources (``eco/late_change.patch``).
@@ -30,7 +30,112 @@ eco-f5   slice         commit 08e9683, rebased on the frozen      design, bench 
                                                                   1,000 updates per 1,000 cycles
 eco-f6   top           as eco-f5                                  design, bench (16 runs) pass; 3,987 lookups per
                                                                   1,000 cycles, snoop latency 9 cycles
+eco-f7   slice         rebuilt late change, as in be52409 but     design, bench (9 runs), coverage (98.2% of lines,
+                       for two comments of the generators         98.5% of branches) pass; mutants 29 of 30 and
+                                                                  20 of 20; latency 5 cycles, 1,000 lookups and
+                                                                  1,000 updates per 1,000 cycles
+eco-f8   top           commit be52409                             design, bench (16 runs) pass; 3,982 lookups per
+                                                                  1,000 cycles, snoop latency 9 cycles
+eco-f9   slice         commit be52409                             as eco-f7, with the same survivor
 =======  ============  =========================================  ==============================================
+
+Rebuilt late change, runs eco-f7 to eco-f9
+------------------------------------------
+
+The late change was rebuilt to fit the ECO's budget. State 11 now comes with
+way 0, so the slot no longer keeps the EVICT entry's way and the pipeline has
+no way registers, and the older-waiter exemption of R15 is decided from the
+table and a decode of the update's core and op (R18 and R19, *Danburite-SF
+snoop filter*, section Late change). The patch's RTL hunks are the rebuilt
+RTL as it was handed over, unchanged. Its other hunks were written again from
+the specification: the reference models and the benches' checkers report
+state 11 in way 0, the slice bench's order check applies the exemption at
+the lookup's stage A, and the case late_change gained the R18 cases (an
+EVICT_DONE of the waiter's own entry in the update register at a
+READ_UNIQUE's and at a system snoop's stage A, one for another line with its
+one replay, and a woken slot on its own EVICT entry beside a new READ). Every
+case was generated again, and ``make eco-cases`` gives the patch's cases.
+
+The runs were ``make eco-function-slice ECO_JOBS=2`` (eco-f7, eco-f9) and
+``make eco-function-top ECO_JOBS=2`` (eco-f8). The lines of eco-f7 and
+eco-f8 were these::
+
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        12 of 12 items passed, 162 s
+    PASS  coverage     3 of 3 items passed, 206 s
+    PASS  mutants      2 of 2 items passed, 313 s
+            note: survivor 11 (all): ...sf_clock_gate.sv:9: tags.g_macro[0].ram.read_gate.clk inverted
+            at pin CLK of tags.g_macro[12].ram.write_gate.gate
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        16 of 16 items passed, 324 s
+    figures: bench_total_lookups_per_kcycle=3982 bench_snoop_latency_cycles=9 ...
+
+==============================  ==================  ==================
+figure                          eco-f5 and eco-f6   eco-f7 and eco-f8
+==============================  ==================  ==================
+slice runs passed               9 of 9              9 of 9
+slice lines covered             98.2%               98.2%
+slice branches covered          98.6%               98.5%
+mutants caught, draw all        28 of 30            29 of 30
+mutants caught, draw control    19 of 20            20 of 20
+slice latency                   5 cycles            5 cycles
+top runs passed                 16 of 16            16 of 16
+top lookups per 1,000 cycles    3,987               3,982
+top snoop latency               9 cycles            9 cycles
+==============================  ==================  ==================
+
+The survivor is the known one of the closed design, the inverted clock of tag
+macro 12's write gate. The other two survivors of eco-f5 were in the first
+patch's logic. The rebuilt RTL decodes the requester's own core from the
+lookup's source bit 3 instead of ``!stage_a_system``, and the draw's
+``stage_b_wait & stage_b_system`` stuck at 0 was proved equivalent this time.
+The uncovered lines are still the system queue's append from stage B,
+constant in the ECO design.
+
+Copies that the new checks were seen to fail on
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three copies of the RTL were run on the patched slice bench, each built with
+the simulator outside the repository and not kept. The first two fail
+late_change and pass the other eight runs. The third was run on late_change
+alone, which stops at its first exact result. Some of their failing lines
+are these.
+
+* The rebuilt RTL with the exemption read from the table alone (R18), which
+  fails at core 4's READ_UNIQUE in the review's case::
+
+    BENCH FAIL cycle 6465: source 4 id 20 accepted 6460 passed source 1 id 20 accepted 6443, both to line 0000709dd0
+    BENCH FAIL cycle 6465: source 4 id 20 line 0000709dd0: got 0:0 0:0 0:0 0:0 0:0 0:0 0:0 0:0 ,
+                           reference model gives 0:0 0:0 0:0 0:0 0:0 0:0 2:1 0:0
+
+* The rebuilt RTL with the first patch's rule (a waiting slot counts only
+  while woken or being woken). Core 4's READ behind an EVICT_DONE for another
+  line passes core 1's slot without its replay, and with the bench's
+  assertions off the woken slot also holds core 3's READ for two cycles::
+
+    BENCH FAIL cycle 6689: source 4 id 21 accepted 6684 passed source 1 id 22 accepted 6668, both to line 0000709fd8
+    BENCH FAIL cycle 6814: source 3 id 20: result after 7 cycles, reference model gives 5
+
+* The first patch's RTL, which reports the EVICT entry's way (R19)::
+
+    BENCH FAIL cycle 143: source 8 id 0 line 0000700220: got 0:0 3:3 0:0 0:0 0:0 0:0 0:0 0:0 ,
+                          reference model gives 0:0 3:0 0:0 0:0 0:0 0:0 0:0 0:0
+
+The patched top bench's filter run, with the first patch's slice RTL, fails
+on its own checker and on the case file at the system snoop that finds core 4
+in state 11::
+
+    ERROR at cycle 6621 (5880000): line 14e114f41c source 8: core 4 shows state 11 way 2 without a dirty EVICT behind it
+    ERROR at cycle 6646 (5902000): case step 189: core 4 got snoop 538453d0738, the model 538453d0730
+
+The Murphi models were run on the rebuilt rule beside these runs. ``make
+model THREADS=3`` passed all four models, with 718,773 states for
+pipeline_late, and ``make model-flaws`` found all eight counterexamples, the
+new one of R18 among them (*Protocol models*, section Late-change runs).
+
+No gate-level, equivalence, timing or layout check, and no instance count,
+has run on the rebuilt patch in these runs. The top runs use the frozen top
+configuration in the copy, as in eco-f6.
 
 Rebased patch, runs eco-f5 and eco-f6
 -------------------------------------
