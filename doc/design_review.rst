@@ -398,7 +398,7 @@ change, fixed in the ECO design's patch, and R16 and R17 the resets.
        eco-s1) on the first patch's RTL and routed netlist. The same cases,
        generated again on the rebuilt rule with state 11 in way 0, are rerun
        on the rebuilt patch in runs eco-f7 and eco-f8, and the model at
-       commit fb4811d.
+       commit 0b3d649.
    * - R15
      - Late change. Core 1 evicts dirty X and reads it again, so its READ
        waits on its own EVICT entry for a whole write-back. Core 2's READ of
@@ -417,7 +417,7 @@ change, fixed in the ECO design's patch, and R16 and R17 the resets.
        EVICT entry beside a new READ), model:pipeline_late and its
        ``FIX_OWN_EVICT_NOT_OLDER`` counterexample. The run passed in the ECO
        slice's sign-off (run eco-s1) on the first patch. The cases are rerun
-       on the rebuilt rule in run eco-f7, and the model at commit fb4811d.
+       on the rebuilt rule in run eco-f7, and the model at commit 0b3d649.
    * - R16
      - ``rst_n`` is low for less than a fabric period, between two fabric
        edges. The core domain resets and sweeps, but the fabric domain's
@@ -565,7 +565,7 @@ could not settle the rebuilt patch's instance count from the documents.
        another line with core 4's one replay). The slice bench's own order
        check now applies the rule at the lookup's stage A. model:pipeline_late
        and its ``FIX_EXEMPTION_SEES_EVICT_DONE`` counterexample (commit
-       fb4811d). Run eco-f7 on the rebuilt patch. A copy of its RTL with the
+       0b3d649). Run eco-f7 on the rebuilt patch. A copy of its RTL with the
        exemption read from the table alone fails slice:late_change.
    * - R19
      - Core 1 evicts dirty X from way 2, and core 4's READ of X is compared

@@ -524,7 +524,7 @@ the sign-off command's function checks there. The slice bench's own checker
 and the reference model's cases both follow the rules of this section, and
 the run slice:late_change drives the cases that they name.
 
-With the rebuilt patch of commit be52409 all nine slice runs pass, coverage
+With the rebuilt patch of commit f9872ae all nine slice runs pass, coverage
 reaches 98.2% of the lines and 98.5% of the branches, and the mutant draws
 catch 29 of 30 and 20 of 20, with the closed design's known survivor alone
 (runs eco-f7 and eco-f9). The latency stays at 5 cycles and the workload at
@@ -1292,7 +1292,7 @@ off (R18)                                                                   pass
 
 The figures come from ``make model`` and ``make model-flaws`` at commit
 6d03985, and those of the late models from the same targets at commit
-fb4811d, after the older-waiter rule was rebuilt (R18).
+0b3d649, after the older-waiter rule was rebuilt (R18).
 
 The late models are the same files with the late change switched on, and the
 pipeline's gives core 0 a second slot so that its own lookup can wait on its

@@ -721,7 +721,7 @@ the top's from run top-s7, which clean3 matched, and the ECO design's from runs 
      - `ECO function checks <eco_function.rst>`_
    * - eco-f7
      - slice
-     - be52409, but for two comments of the generators
+     - f9872ae, but for two comments of the generators
      - function checks of the ECO design, late change rebuilt
      - n/a
      - n/a
@@ -732,7 +732,7 @@ the top's from run top-s7, which clean3 matched, and the ECO design's from runs 
      - `ECO function checks <eco_function.rst>`_
    * - eco-f8
      - top
-     - be52409
+     - f9872ae
      - function checks of the ECO design, late change rebuilt
      - n/a
      - n/a
@@ -743,7 +743,7 @@ the top's from run top-s7, which clean3 matched, and the ECO design's from runs 
      - `ECO function checks <eco_function.rst>`_
    * - eco-f9
      - slice
-     - be52409
+     - f9872ae
      - function checks of the ECO design, late change rebuilt
      - n/a
      - n/a

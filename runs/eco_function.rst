@@ -30,13 +30,13 @@ eco-f5   slice         commit 08e9683, rebased on the frozen      design, bench 
                                                                   1,000 updates per 1,000 cycles
 eco-f6   top           as eco-f5                                  design, bench (16 runs) pass; 3,987 lookups per
                                                                   1,000 cycles, snoop latency 9 cycles
-eco-f7   slice         rebuilt late change, as in be52409 but     design, bench (9 runs), coverage (98.2% of lines,
+eco-f7   slice         rebuilt late change, as in f9872ae but     design, bench (9 runs), coverage (98.2% of lines,
                        for two comments of the generators         98.5% of branches) pass; mutants 29 of 30 and
                                                                   20 of 20; latency 5 cycles, 1,000 lookups and
                                                                   1,000 updates per 1,000 cycles
-eco-f8   top           commit be52409                             design, bench (16 runs) pass; 3,982 lookups per
+eco-f8   top           commit f9872ae                             design, bench (16 runs) pass; 3,982 lookups per
                                                                   1,000 cycles, snoop latency 9 cycles
-eco-f9   slice         commit be52409                             as eco-f7, with the same survivor
+eco-f9   slice         commit f9872ae                             as eco-f7, with the same survivor
 =======  ============  =========================================  ==============================================
 
 Rebuilt late change, runs eco-f7 to eco-f9
