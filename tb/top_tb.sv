@@ -3099,7 +3099,10 @@ module top_tb;
     finish_run();
   end
 
-  // Main
+  // Main. Each test runs in a process of its own once both resets are done. The simulator inlines every
+  // task into its caller, and a single process that called all twelve compiled for about four minutes.
+  bit reset_done = 1'b0;
+
   initial begin
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     for (int core = 0; core < CORES; core++) begin
@@ -3109,22 +3112,109 @@ module top_tb;
       line_counter[core] = core;
     end
     reset_both();
-    case (test_name)
-      "workload": run_workload();
-      "filter": run_filter();
-      "credits": run_credits();
-      "ack_flood": run_ack_flood();
-      "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
-      "registers": run_registers();
-      "random": run_random();
-      "system_priority": run_system_priority();
-      "snoop_rate": run_snoop_rate();
-      "reset_edges": run_reset_edges();
-      "short_resets": run_short_resets();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    reset_done = 1'b1;
+    if (!(test_name inside {"workload", "filter", "credits", "ack_flood", "core_reset", "fabric_reset",
+                            "registers", "random", "system_priority", "snoop_rate", "reset_edges",
+                            "short_resets"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "filter") begin
+      run_filter();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "credits") begin
+      run_credits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "ack_flood") begin
+      run_ack_flood();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "fabric_reset") begin
+      run_fabric_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "registers") begin
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "random") begin
+      run_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "system_priority") begin
+      run_system_priority();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "snoop_rate") begin
+      run_snoop_rate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "reset_edges") begin
+      run_reset_edges();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "short_resets") begin
+      run_short_resets();
+      finish_run();
+    end
   end
 
 endmodule
