@@ -1766,6 +1766,7 @@ module top_tb;
 
   // Runs
   task automatic run_workload();
+    int warmup;
     int window;
     int windows;
     int profile;
@@ -1792,9 +1793,11 @@ module top_tb;
     dirty_percent = 0;
     invalidate_percent = 25;
     fill_delay_max = 0;
+    warmup = WORKLOAD_WARMUP_CYCLES;
     window = WORKLOAD_WINDOW_CYCLES;
     windows = WORKLOAD_WINDOWS;
     profile = 0;
+    void'($value$plusargs("warmup=%d", warmup));
     void'($value$plusargs("window=%d", window));
     void'($value$plusargs("windows=%d", windows));
     void'($value$plusargs("profile=%d", profile));
@@ -1803,7 +1806,7 @@ module top_tb;
     for (int sample = 0; sample < windows; sample++) begin
       cold_restart();
       start_traffic();
-      wait_cycles(WORKLOAD_WARMUP_CYCLES);
+      wait_cycles(warmup);
       measure_window(window, profile, lanes, evictions);
       stop_traffic();
       drain();
