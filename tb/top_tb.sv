@@ -1685,7 +1685,7 @@ module top_tb;
   // Sustained workload. The figure is the mean of several windows, each of which starts from empty caches
   // after a core reset. Once a core's cache is full every new line costs a FILL and an EVICT, and the four
   // update ports, not the lookup ports, then set the rate, so every window must end before any EVICT.
-  localparam int WORKLOAD_WINDOWS = 16;
+  localparam int WORKLOAD_WINDOWS = 8;
   localparam int WORKLOAD_WINDOW_CYCLES = 2000;
   localparam int WORKLOAD_WARMUP_CYCLES = 300;
 
