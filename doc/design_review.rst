@@ -269,10 +269,10 @@ snoop_rate, and the Murphi models model:messages and model:pipeline with the swi
      - Fixed. One 32-entry ring per slice in the two macros, read-ahead, a
        send register per strip, and priority for a ring with 24 or more
        snoops (commit d200b31).
-     - top:workload, 3,982 with seed 1 and 3,979 to 3,987 over seeds 1 to 6,
-       each the mean of 16 windows from empty caches (top bench, workload,
-       seeds 1 to 6, commit a33402f). One window of the bench of commit
-       9d51eb7 gave 3,923 to 3,978, short of 3,960 with four seeds.
+     - top:workload, 3,985 with seed 1 and 3,974 to 3,985 over seeds 1 to 6,
+       each the mean of 8 windows from empty caches (top bench, workload,
+       seeds 1 to 6, run thru-4, commit 97bbaec). One window of the bench of
+       commit 9d51eb7 gave 3,923 to 3,978, short of 3,960 with four seeds.
    * - P3
      - An AHB transfer begun in the first fabric cycle after ``fabric_rst_n``
        rises was lost, because the register block was still held by its

@@ -157,15 +157,15 @@ in *Danburite-SF interface*.
 
 Without contention a core request gives its filtered snoops 9 cycles after it
 is accepted and its result lane after 8 (top bench, workload, seeds 1 to 6,
-commit 9d51eb7). The sustained workload of the top bench gives 3,982 lookups
-per 1,000 cycles with seed 1 and 3,979 to 3,987 over seeds 1 to 6, each the
-mean of 16 windows that start from empty caches, against 3,960 for 4.5 G
-lookups/s (commit a33402f). That rate holds while the cores' caches have free
-ways. Once they are full, every core lookup costs a FILL and an EVICT, and the
-slices' one update per cycle holds the filter to at most 3,000 lookups per
-1,000 cycles, of which the system port may take 1,000. The lanes and the
-snoops of one result travel separately, so the coherence controller must match
-them by slice and order, not by cycle.
+commit 9d51eb7). The sustained workload of the top bench gives 3,985 lookups
+per 1,000 cycles with seed 1 and 3,974 to 3,985 over seeds 1 to 6, each the
+mean of 8 windows that start from empty caches, against 3,960 for 4.5 G
+lookups/s (run thru-4, commit 97bbaec). That rate holds while the cores'
+caches have free ways. Once they are full, every core lookup costs a FILL and
+an EVICT, and the slices' one update per cycle holds the filter to at most
+3,000 lookups per 1,000 cycles, of which the system port may take 1,000. The
+lanes and the snoops of one result travel separately, so the coherence
+controller must match them by slice and order, not by cycle.
 
 
 Scan and modes

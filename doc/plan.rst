@@ -742,48 +742,62 @@ throughput window*, run thru-1).
 
 The workload therefore measures with empty caches. Its cores fill sequential
 lines, so every set fills at the same rate, and the first EVICT came 2,600 to
-2,700 cycles into the load in each of 40 windows that were run past it. A
-window of 2,000 cycles that starts 300 cycles into the load ends 300 cycles
-before that, and the run fails when a window sees any EVICT. The system snoops
-belong in the load, because they are lookups too, and without them the cores
-could offer at most exactly 4 per cycle. A single window varies by about 11
-lookups per 1,000 cycles (3,951 to 4,000 over 128 windows of seeds 1 to 8), so
-the run measures 16 windows and prints their mean. Before each window the core
-domain is reset alone, the cores invalidate their caches as they must after a
-core reset, and software enables the filter again.
+2,700 cycles into the load in each of 40 windows that were run past it. The
+figure is the mean of 8 windows. Before each window the core domain is reset
+alone, the cores invalidate their caches as they must after a core reset, and
+software enables the filter again. The bench then loads the ports for 300
+cycles, counts the result lanes over the next 2,000 cycles, and fails the run
+when a window sees any EVICT. The system snoops belong in the load, because
+they are lookups too, and without them the cores could offer at most exactly
+4 per cycle.
+
+The 300 cycles before the window let the load settle. We profiled 128
+windows of 2,400 cycles every 100 cycles from the start of the load (seeds 1
+to 8, run thru-3). The first 100 cycles gave 3,592 lookups per 1,000 cycles
+while the pipeline filled, and the first 300 carried fewer SNOOP_ACKs (83 and
+154 per 1,000 cycles in the first two hundred, about 300 from then on),
+because a system snoop found few filled lines to hit. From cycle 300 the rate eases from
+about 3,995 to about 3,980 at cycle 1,300 and stays there up to cycle 2,400,
+so a shorter warm-up or a shorter window would raise the figure, not sharpen
+it. One window varies by about 11 lookups per 1,000 cycles, and a window of
+1,000 cycles varies about as much as one of 2,000, so the spread of the mean
+falls with the number of windows and not with their length. Eight windows
+give 11 / sqrt(8) = 3.9 for the mean of one seed, and the run takes 23,400
+cycles, half of what 16 windows took.
 
 The table gives seeds 1 to 6, each as ``bench +test=workload +seed=N`` from
-the bench that the sign-off command builds, at commit a33402f (the frozen RTL
-of commit 446afce with the reset and ready logic of commit 2cbc65a).
-``+windows=N`` and ``+window=N`` set the number and length of the windows, and
-``+profile=N`` prints the requests by kind every N cycles. The bench's
-workload run uses the default seed, 1, and seeds 2 to 6 are not among the
-bench runs.
+the bench that the sign-off command builds, at commit 97bbaec, whose RTL is
+that of commit a33402f (run thru-4). ``+windows=N``, ``+window=N`` and
+``+warmup=N`` set the number and length of the windows and the cycles of load
+before each, and ``+profile=N`` prints the requests by kind every N cycles.
+The bench's workload run uses the default seed, 1, and seeds 2 to 6 are not
+among the bench runs.
 
 ====  ==========================  ==================  ===================  ======
 seed  run                         windows             lookups per 1,000    lowest
                                                       cycles, mean         window
 ====  ==========================  ==================  ===================  ======
-1     ``+test=workload``          16 x 2,000 cycles   3,982                3,967
-2     ``+test=workload +seed=2``  16 x 2,000 cycles   3,987                3,966
-3     ``+test=workload +seed=3``  16 x 2,000 cycles   3,980                3,955
-4     ``+test=workload +seed=4``  16 x 2,000 cycles   3,985                3,963
-5     ``+test=workload +seed=5``  16 x 2,000 cycles   3,985                3,962
-6     ``+test=workload +seed=6``  16 x 2,000 cycles   3,979                3,951
+1     ``+test=workload``          8 x 2,000 cycles    3,985                3,968
+2     ``+test=workload +seed=2``  8 x 2,000 cycles    3,984                3,966
+3     ``+test=workload +seed=3``  8 x 2,000 cycles    3,983                3,978
+4     ``+test=workload +seed=4``  8 x 2,000 cycles    3,985                3,971
+5     ``+test=workload +seed=5``  8 x 2,000 cycles    3,983                3,962
+6     ``+test=workload +seed=6``  8 x 2,000 cycles    3,974                3,954
 ====  ==========================  ==================  ===================  ======
 
-Every seed meets 3,960. The seeds agree within 8, as the spread of single
-windows predicts (11 / sqrt(16) = 2.8 for the mean of one seed). The lanes
-lost, 13 to 21 per 1,000 cycles, fall on all four slices. Every core port
-holds ``coreN_req_ready`` low against an offer in about 2% of the cycles, a
-READ or a FILL in nearly all of them, and ports 0 and 7 a little more often
-than the others. A probe outside the repository looked inside the top in runs
-of seeds 1 to 4. In 965 of the 973 cycles in which a slice took no lookup, a
-lookup for that slice waited in some core port's queue behind a head for
-another slice that could not leave. The loss is therefore the core port's
-in-order lookup queue. A trial queue that sent its oldest lookup whose slice
-could take it gave 3,993 to 4,000 with every seed, but it could deadlock, and
-it is not in the design (see `Open items`_).
+Every seed meets 3,960, the lowest by 14. The seeds agree within 11, about
+what the spread of single windows predicts. With 16 windows the bench of
+commit a33402f gave 3,979 to 3,987 (run thru-1). The lanes lost, 15 to 26 per 1,000 cycles,
+fall on all four slices. Every core port holds ``coreN_req_ready`` low against
+an offer in about 2% of the cycles, a READ or a FILL in nearly all of them,
+and ports 0 and 7 a little more often than the others. A probe outside the
+repository looked inside the top in runs of seeds 1 to 4 (run thru-1). In 965
+of the 973 cycles in which a slice took no lookup, a lookup for that slice
+waited in some core port's queue behind a head for another slice that could
+not leave. The loss is therefore the core port's in-order lookup queue. A
+trial queue that sent its oldest lookup whose slice could take it gave 3,993
+to 4,000 with every seed, but it could deadlock, and it is not in the design
+(see `Open items`_).
 
 Earlier benches measured one window of 2,000 cycles after the latency
 measurement. The bench of commit 9d51eb7 gave 3,923 to 3,978 over seeds 1 to
@@ -1327,7 +1341,7 @@ slice:late_change          ECO design only: the EVICT and the EVICT_DONE at
                            re-reading its evicted line beside other sources
                            (R15), a core's own EVICT in its lookup's stage B,
                            and a live hit beside an EVICT entry (R5)
-top:workload               all cores and the system port every cycle, in 16
+top:workload               all cores and the system port every cycle, in 8
                            windows that each start from empty caches, and each
                            core's lookups to one slice in the order sent. Fails
                            when a window sees an EVICT. Prints
@@ -1473,10 +1487,10 @@ flat timing, both levels             0 ps slack             setup +22.95 ps at S
                                                             (clean3)
 slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, clean3)
                                      1,000 cycles each
-lookups into the whole filter        at least 3,960 per     3,982 with seed 1 (top:workload, clean3);
-                                     1,000 cycles           3,979 to 3,987 over seeds 1 to 6, each the
-                                                            mean of 16 windows from empty caches
-                                                            (run thru-1, commit a33402f)
+lookups into the whole filter        at least 3,960 per     3,985 with seed 1, 3,974 to 3,985 over
+                                     1,000 cycles           seeds 1 to 6, each the mean of 8 windows
+                                                            from empty caches (run thru-4, commit
+                                                            97bbaec)
 slice input to result port           at most 7 cycles       5 (slice:workload, clean3)
 core request to filtered snoop       at most 12 cycles      9 (top:workload, clean3)
 next-cycle rule                      N+1 visibility         holds in slice:ordering and every slice run,
@@ -1510,15 +1524,15 @@ These are places where the design as built misses a figure of the
 specification, departs from a rule, or has a known weakness.
 
 * Throughput. Every seed from 1 to 6 meets the 3,960 lookups per 1,000 cycles
-  as the mean of 16 windows from empty caches, the lowest at 3,979, and seeds
+  as the mean of 8 windows from empty caches, the lowest at 3,974, and seeds
   2 to 6 are not among the bench runs, which the sign-off command limits to
-  twelve (see `Latency and throughput`_). The seeds agree within 8, and single
-  windows of 2,000 cycles go down to 3,951. Four times as many windows would
-  halve the spread, but the run already takes about 44,600 cycles, and the
-  gate-level and mutant runs repeat it. With full caches the update ports hold
-  the filter to at most 3,000 lookups per 1,000 cycles, so the specification's
-  figure holds only while the cores' caches have free ways. The core port's
-  in-order queue costs 13 to 21 lookups per 1,000 cycles. A trial queue that
+  twelve (see `Latency and throughput`_). The seeds agree within 11, and single
+  windows of 2,000 cycles go down to 3,951. Sixteen windows brought the seeds
+  within 8 (run thru-1) but doubled the run, which the gate-level and mutant
+  runs repeat. With full caches the update ports hold the filter to at most
+  3,000 lookups per 1,000 cycles, so the specification's figure holds only
+  while the cores' caches have free ways. The core port's
+  in-order queue costs 15 to 26 lookups per 1,000 cycles. A trial queue that
   let any lookup leave whose slice could take it kept its ring of slots, and a
   lookup that left ahead of an older one left a free slot that was reused only
   once the older one had gone. The ring could then fill with three lookups in
@@ -1531,12 +1545,13 @@ specification, departs from a rule, or has a known weakness.
   their age kept apart, so that a core within its contracts never fills it.
   The first trial already added about 200 cells to each core port, and the top
   would have to be laid out and signed off again.
-* Workload length. The workload run now spends about five sixths of its
-  cycles under load. The top's power under it rose from 500.0 mW (run
-  top-s5) to 506.0 mW (run clean3), and its drop stayed at 1.53% and 1.58%.
-  Its gate-level runs all pass, but the top's mutant check took 4,171 s of
-  the top's sign-off (run top-s7) against 922 s for the whole mutant check in
-  the CI trial of commit eb29ad6. *CI trials* gives CI's time with it.
+* Workload length. The workload run takes 23,400 cycles, 78.5% of them under
+  load, against 44,600 and 82.5% with the 16 windows of run clean3. The
+  top's power and drop in clean3 were read with 16 windows, and no sign-off
+  has read them with 8. When the loaded share rose from about half to five
+  sixths, the power rose from 500.0 mW (run top-s5) to 506.0 mW (run clean3),
+  so we expect the change to stay well inside the record check's 2%, but this
+  is an estimate. The top's gate-level runs have not run with 8 windows.
 * Cell count. The top has 41,401 synthesized cells on the current RTL, with
   the reset-gated ready outputs and the broadcast hold (run cells-2), three
   times the specification's estimate of 14,000 and 599 under its planned

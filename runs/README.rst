@@ -675,6 +675,29 @@ the top's from run top-s7, which clean3 matched, and the ECO design's from runs 
      - n/a
      - goal failed as it should, 3,947 against at least 3,960
      - `top throughput window <top_throughput_window.rst>`_
+   * - thru-3
+     - top
+     - 97bbaec
+     - top bench, workload, 16 windows of 2,400 cycles from the start of the load, lanes every 100 cycles,
+       seeds 1 to 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,592 in the first 100 cycles, about 3,995 at cycle 300 and 3,980 from cycle 1,300; no EVICT
+     - `top throughput window <top_throughput_window.rst>`_
+   * - thru-4
+     - top
+     - 97bbaec
+     - top bench, workload, mean of 8 windows of 2,000 cycles from empty caches, seeds 1 to 6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,974 to 3,985 lookups per 1,000 cycles, every seed over 3,960
+     - `top throughput window <top_throughput_window.rst>`_
    * - eco-f2
      - top
      - c8737be

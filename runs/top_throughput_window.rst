@@ -1,4 +1,4 @@
-Top throughput window, runs thru-0 to thru-2
+Top throughput window, runs thru-0 to thru-4
 ============================================
 
 The specification's 4.5 G lookups/s is 3,960 lookups per 1,000 cycles over the four slices. The top
@@ -140,3 +140,62 @@ gives the activity for power. About half of the earlier run was the latency meas
 nearly idle, while the latency measurement and the restarts take about a sixth of the new one, so the
 power and drop of run top-s5 rest on a lighter activity, and the next sign-off must read them again.
 Seeds 2 to 6 are not among the bench runs, which the sign-off command limits to twelve.
+
+Eight windows, runs thru-3 and thru-4
+-------------------------------------
+
+The workload's 16 windows made it the longest bench run of either level, 12.6 s of the top's 18.0 s
+at RTL, and the gate-level, coverage and mutant runs repeat it. We looked for load that measures
+nothing.
+
+Run thru-3 is the bench of commit 97bbaec with ``+windows=16 +warmup=0 +window=2400 +profile=100``,
+seeds 1 to 8, which counts the lanes every 100 cycles from the start of the load in 128 windows. No
+window saw an EVICT. The mean over the windows, per 1,000 cycles::
+
+    cycles         lookups out  READ   FILL   SNOOP_ACK
+    0-100          3,592        3,307  3,166   83
+    100-200        4,000        3,142  3,478  154
+    200-300        3,998        2,785  3,057  290
+    300-400        3,995        2,682  2,995  301
+    1,300-1,400    3,976        2,680  2,981  293
+    2,300-2,400    3,981        2,690  2,992  304
+
+The first 100 cycles fill the pipeline. Until cycle 300 the cores send more READs and fewer
+SNOOP_ACKs, because a system snoop finds few filled lines to hit after a restart. The warm-up of 300
+cycles keeps that mix out of the window, and it stays. From cycle 300 the rate eases to about 3,980 by cycle 1,300 and holds there
+to cycle 2,400, so a window cut short at its end would read high. From the same bins:
+
+===========================  ==========  =============================
+window                       mean        standard deviation of one
+===========================  ==========  =============================
+cycles 300 to 2,300          3,984.5     11.2
+cycles 300 to 1,300          3,988.6     12.6
+cycles 100 to 1,100          3,991.7      9.4
+cycles 1,300 to 2,300        3,980.4     17.1
+===========================  ==========  =============================
+
+A window of 1,000 cycles from cycle 300 varies as much as one of 2,000, so most of a window's
+offset lasts the whole window, and only more windows narrow the mean. The bench keeps the window of cycles 300 to 2,300
+and measures 8 of them, for a spread of about 11 / sqrt(8) = 3.9 in the mean of one seed.
+
+Run thru-4 is the bench of commit 97bbaec, whose RTL is that of a33402f, as
+``bench +test=workload +seed=N`` from the build of the sign-off command's bench check:
+
+====  =========  ======  =======  ==========================  ==================================
+seed  mean       lowest  highest  lanes lost by slice         refused offers by core
+====  =========  ======  =======  ==========================  ==================================
+1     **3,985**  3,968   3,998    66, 74, 57, 36              377 318 330 318 282 291 253 372
+2     **3,984**  3,966   3,997    90, 45, 57, 57              397 290 302 285 295 291 264 308
+3     **3,983**  3,978   3,993    13, 102, 68, 76             358 292 294 331 301 263 276 344
+4     **3,985**  3,971   3,992    28, 36, 96, 71              397 327 314 279 273 274 279 378
+5     **3,983**  3,962   3,997    78, 66, 27, 100             414 346 316 264 263 286 278 424
+6     **3,974**  3,954   3,991    67, 119, 93, 132            386 283 313 268 288 282 263 396
+====  =========  ======  =======  ==========================  ==================================
+
+The windows are the first 8 of the 16 of the same seed, so each mean follows from thru-1's windows.
+Every seed meets 3,960, the lowest by 14, and the seeds agree within 11 against 8 with 16 windows.
+The run takes 23,438 cycles with seed 1 against 44,598, and 6.6 s against 12.6 s in the sign-off
+command's bench check (``-j 2``, beside other work on the machine). The figures of the other runs
+and their cycle counts did not change. The loaded share of the run falls from 82.5% to 78.5%, and the
+power and IR drop have not been read with it (see the plan's open item on the workload's length).
+

@@ -61,7 +61,7 @@ project's own checks (see [runs/whole_signoff.rst](runs/whole_signoff.rst)).
 | core request to filtered snoop | at most 12 cycles | 9 cycles | clean3 (top bench), 25955df | 9 cycles | eco-t1, 30c5592 |
 | next-cycle rule | an update accepted in N is seen by every snoop compared in N+1 | holds (assertion, directed cases, pipeline model) | clean3 (slice bench) | holds, with the stage B correction of review finding R14 (slice:late_change, offsets -3 to +3) | eco-s1, 6546802 |
 | slice throughput | one lookup and one update per cycle | 1,000 and 1,000 per kcycle | clean3 (slice bench), 25955df | 1,000 and 1,000 per kcycle | eco-s1, 6546802 |
-| total throughput | 4.5 G lookups/s (3,960 per kcycle) | 3,982 per kcycle (seed 1); 3,979 to 3,987 over seeds 1 to 6, each the mean of 16 windows from empty caches | clean3; thru-1, a33402f | 3,982 per kcycle (seed 1) | eco-t1, 30c5592 |
+| total throughput | 4.5 G lookups/s (3,960 per kcycle) | 3,985 per kcycle (seed 1); 3,974 to 3,985 over seeds 1 to 6, each the mean of 8 windows of 2,000 cycles from empty caches | thru-4, 97bbaec | 3,982 per kcycle (seed 1, mean of 16 windows) | eco-t1, 30c5592 |
 | size | planned 24,000 cells per slice, 42,000 at the top | slice 23,926 synthesized, 26,900 placed; top 41,401 synthesized, 57,260 placed | clean3, 25955df | slice 24,231 synthesized; 1,304 instances added and 34 removed by the ECO, **4.75% against fewer than 2%** | eco-s1, 6546802 |
 | power (no limit) | | 506.0 mW at TT over the workload, 469.6 mW of it in slices and RAMs | clean3, 25955df | slice 115.2 mW; block 508.5 mW | eco-s1; eco-t1 |
 
@@ -81,10 +81,10 @@ What is open (each in [the plan's open items](doc/plan.rst) with its cause, and 
   each) passed as well, and one more of the top (`--seed 2`, 186 windows) found only M4.W.3 markers,
   all on the nested RAM pins; the draws' overlap was not read, and the rest of the die had no deck
   run. The RAMs have no layout, so the chip must run drc with their real layout.
-- Throughput: every seed from 1 to 6 meets 3,960 lookups per kcycle by 19 to 27, as the mean of 16
-  windows from empty caches, and the seeds agree within 8, not within a few;
-  single windows go down to 3,951. The in-order lookup queue of each core port costs 13 to 21 per
-  kcycle. With full caches every lookup costs a FILL and an EVICT, and the slices' one update per
+- Throughput: every seed from 1 to 6 meets 3,960 lookups per kcycle by 14 to 25, as the mean of 8
+  windows of 2,000 cycles from empty caches (run thru-4), and the seeds agree within 11, not within
+  a few; single windows go down to 3,951. The in-order lookup queue of each core port costs 15 to 26
+  per kcycle. With full caches every lookup costs a FILL and an EVICT, and the slices' one update per
   cycle holds the filter to about 3,000 per kcycle, so the specification's figure holds only while the
   caches have free ways.
 - The ECO design misses two targets: the ECO adds and removes 4.75% of the slice's instances (4.97%
