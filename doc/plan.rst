@@ -1552,6 +1552,7 @@ specification, departs from a rule, or has a known weakness.
   sixths, the power rose from 500.0 mW (run top-s5) to 506.0 mW (run clean3),
   so we expect the change to stay well inside the record check's 2%, but this
   is an estimate. The top's gate-level runs have not run with 8 windows.
+  *CI trials* gives CI's time with it (trial ci8, 11 min 44 s).
 * Cell count. The top has 41,401 synthesized cells on the current RTL, with
   the reset-gated ready outputs and the broadcast hold (run cells-2), three
   times the specification's estimate of 14,000 and 599 under its planned

@@ -18,6 +18,10 @@ d0cf529     11 of 11  33 min 7 s       the first with the 16-window workload; ru
                                        priority beside the whole sign-off of run clean3 (top
                                        sign-off on ten cores) and the slice ECO's runs, so the
                                        time is an upper bound; the top's mutants took 1,974 s
+cc1772e     11 of 11  11 min 44 s      trial ci8, with the top bench's tests in processes of their
+                                       own and the workload's 8 windows; at normal priority beside
+                                       other layout and verification jobs on 4 to 7 of the 15
+                                       cores, so not idle; the top's mutants took 698 s
 ==========  ========  ===============  ===========================================================
 
 The 1004898 trial's log was not kept. From the eb29ad6 trial::
@@ -43,3 +47,108 @@ The top's mutant check is CI's longest step. Its 1,974 s against 922 s in the eb
 the workload run, which now measures 16 windows and runs about nine times as many cycles, and from the
 load beside it. CI has not been timed on an idle machine with this workload, and it is expected to stay
 over its 20 minutes.
+
+Trial ci8 of commit cc1772e
+---------------------------
+
+CI's longest step is the top's function check, one sign-off run of lock, design, bench, coverage and
+mutants at ``-j 6``, and in it the mutant check. We timed each part of it on the RTL of commit
+6e93eb3 (before) and of commit 97bbaec (after), with ``signoff run signoff/snoop_filter.toml --only
+design,bench -j 2`` and ``--only mutants -j 2``, each with its own ``--out`` and at ``nice -n 5``, beside
+other jobs that kept the 1-minute load at 2 to 15 on the 15 cores, so single seconds are not
+comparable between the columns. The slice's RTL and bench did not change, so its runs were timed
+once.
+
+Two things took the time. The first was the top bench's build. Its main process called all twelve
+tests, and the simulator inlines every task into its caller, so the generated C++ held one function
+of about 80,000 lines (5.4 MB) that one compiler process built in about four minutes, whatever ``-j``
+the build had. It was 311 s of the bench check's 356 s, and every group of the sign-off run that
+simulates the bench builds it again. The second was the workload run, 12.6 s of the 18.0 s that the
+top's twelve runs took at RTL, which the gate-level check repeats from four starts on each of two
+netlists and the mutant check ten times.
+
+===========================  ===============  ===========  ===============  ===========
+top run                      cycles, before   s, before    cycles, after    s, after
+===========================  ===============  ===========  ===============  ===========
+workload                     44,598           12.58        23,438           6.59
+random, seed 1               13,981           1.46         13,981           1.78
+snoop_rate                   9,767            0.99         9,767            1.23
+filter                       6,801            0.62         6,801            0.57
+core_reset                   3,526            0.41         3,526            0.41
+short_resets                 3,785            0.38         3,785            0.43
+fabric_reset                 2,416            0.36         2,416            0.27
+credits                      3,517            0.33         3,517            0.33
+system_priority              2,166            0.31         2,166            0.30
+ack_flood                    2,702            0.23         2,702            0.25
+reset_edges                  1,844            0.20         1,844            0.16
+registers                    1,792            0.14         1,792            0.20
+all twelve                                    18.0                          12.5
+bench build                                   21 + 311                      24 + 122
+bench check                                   356                           162
+===========================  ===============  ===========  ===============  ===========
+
+The seconds are those that the simulator reports for each run, and the build is its conversion plus
+the C++ compile.
+The slice's eight runs took 1.97 s together: pending 0.96 s (38,146 cycles), workload 0.30, random
+seeds 1 and 2 0.22 and 0.21, reset 0.15, backpressure 0.08, ordering 0.03 and system_queue 0.02. Its
+build took 7 + 42 s, its bench check 62 s and its mutant check 259 s, so nothing in the slice was
+changed.
+
+The mutant check tries each mutant's runs in the order of the unmutated runs' length and stops at
+the first that fails. Of the top's 52 mutants, 36 fell to the registers run, and the workload ran
+only for the six survivors and the two mutants that a proof then found equivalent, besides the
+check's two clean passes. Each run ran for this many mutants, in the check's order::
+
+    before  registers 52, system_priority 16, ack_flood 16, fabric_reset 15, reset_edges 12,
+            credits 10, core_reset 9, short_resets 9, filter 9, snoop_rate 9, random 9, workload 8
+    after   registers 52, fabric_reset 16, system_priority 12, ack_flood 12, reset_edges 12,
+            credits 10, short_resets 9, core_reset 9, filter 9, snoop_rate 9, random 9, workload 8
+
+Each mutant also gets its proof of about 20 s of processor time, and each survivor a longer analysis,
+so the runs are a small part of the check:
+
+==============================  ============  ===========
+top mutant check, ``-j 2``      before        after
+==============================  ============  ===========
+RTL read and mutated design     76 s          74 s
+bench build, then its C++       142 + 265 s   144 + 127 s
+two clean passes                46 s          35 s
+52 mutants                      963 s         932 s
+whole check                     1,490 s       1,310 s
+workload, mutated               13.3 s        6.2 s
+==============================  ============  ===========
+
+We made two changes. Commit 7924481 starts each test in a process of its own once both resets are
+done, so the build compiles twelve smaller functions in parallel. In a copy of the bench with this
+change, all twelve runs printed the same lines as before, cycle counts included, and an unknown test
+still fails. Commit 97bbaec measures the throughput figure over 8 windows instead of 16, with the
+same warm-up, window and start state, because a window's figure varies by about 11 and 8 windows
+already leave every seed of 1 to 6 at least 14 above 3,960 (runs thru-3 and thru-4 in *Top
+throughput window*). Shorter
+windows or a shorter warm-up were not taken, since they would have raised the figure. No check, run
+or mutant was dropped. Coverage of the top stayed at 98.66% of the lines and 98.017% of the
+branches, with the same uncovered lines as trial ci7, and the mutant check caught 28 of 30 and 16 of
+20 with the same six survivors and the same two equivalents. The slice's mutants were 28 of 30 and 19
+of 20. The late change's patch still applies to both benches without a conflict (``make
+eco-source``), and the patched copy's top bench passes all twelve runs with 3,985 lookups per 1,000
+cycles (``make eco-function-top``).
+
+The trial ran ``env -i PATH="$PATH" bash -c 'HOME= .ci/run'`` in a fresh clone at normal priority,
+from 18:56 to 19:08 on the machine's clock::
+
+    PASS  bench        16 of 16 items passed, 180 s
+    PASS  coverage     3 of 3 items passed, 212 s
+    PASS  mutants      2 of 2 items passed, 698 s
+    11 passed, 0 failed
+    ci rc=0 elapsed=704 s
+
+The slice's function check took 290 s of mutants and the layout steps ended after 7 min 50 s, so the
+top's mutant check alone decided the time. In it the bench build took 82 + 79 s and the 52 mutants
+373 s. The trial was not idle. A routing ECO ran on 8 threads at normal priority through the whole
+trial (about 3.5 cores), with an equivalence check (2 to 3 cores), a bench build and an ECO script
+at lower priority beside it for part of the time. The 1-minute load, the trial's own jobs
+included, went from 7.4 to 18.3 with a mean of 13.6. CI has still not been timed on an idle machine,
+and no trial of commit 6e93eb3 ran beside the same jobs, so the gain over trial ci7 is partly the
+lighter load. The top's gate-level runs, its power and drop with 8 windows, and a whole sign-off's
+mutant time have not been measured.
+

@@ -92,9 +92,11 @@ What is open (each in [the plan's open items](doc/plan.rst) with its cause, and 
   53%. The patch alone adds 823 instances and timing repair 481 buffers, most of them behind the
   waiter's woken-now term, which the late change puts after the update's line compare; what is left
   to try is in [runs/slice_eco.rst](runs/slice_eco.rst). Both stand in the pending list.
-- The workload run is now nine times longer than before. The top's mutant check took 3,997 s of its
-  sign-off in clean3, and the CI trial of commit d0cf529 passed all 11 steps in 33 min 7 s beside a
-  whole sign-off ([runs/ci_trials.rst](runs/ci_trials.rst)), past CI's aim of 20 minutes.
+- CI: the trial of commit cc1772e passed all 11 steps in 11 min 44 s, within CI's aim of 20 minutes,
+  at normal priority beside other jobs that kept 4 to 7 of the 15 cores busy, so not on an idle
+  machine ([runs/ci_trials.rst](runs/ci_trials.rst), trial ci8). The top's mutant check decides it
+  (698 s). The top's mutant check took 3,997 s of its whole sign-off in clean3, with the workload's
+  16 windows, and no whole sign-off has run with 8.
 - The slice's `lk_ready` and `up_ready` are not gated by the slice's reset (review finding R17):
   they are still 1 at the edge that first samples `rst_n` low, and a transfer there is dropped. At the
   top the sender resets on the same edge, so nothing is lost, but the gating that the review asks for at the
