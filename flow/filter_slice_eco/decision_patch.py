@@ -8,12 +8,14 @@ them that come early from registers are rewired:
 
 - in the entry decision, another core's EVICT slot reads as a free slot, and the update's dirty EVICT
   counts only for the lookup's own core;
-- a waiting slot counts as an older waiter only while it is woken or being woken by the update;
+- a waiting slot reads as a free slot to the waiter decision while its core has an EVICT entry on the
+  lookup's line and the update register holds no EVICT_DONE of that core;
 - stage B sends a lookup to wait only on its own core's dirty EVICT, never a system snoop.
 
-Bits 1:0 of a slot's id take the update's way where its line takes the update's line, by the line's own
-hold term and one gate a bit. Stage B's new registers (each core's evicting flag and way) are built from
-the slots' lookup matches and retire terms, which the patch search could only match on random values.
+The sixteen new registers (each core's evicting flag at stage B and at stage C) are built by rule from
+the slots' lookup matches and EVICT states, the update's core decode and the two line compares against
+the update register, which the patch search could only match on random values. Each result state bit of
+a core takes 11 where the stage C flag is set and no way hits, with one gate at the bit's own gate.
 
 Nets of the start are found by their values over random patterns, where the RTL gives their function
 from registers alone; a seldom true function is checked on several sets of patterns. The edited netlist
@@ -36,7 +38,6 @@ CORES = 8
 # Bit positions in the packed update and lookup registers (sf_pkg)
 UPDATE_CORE = (0, 1, 2)
 UPDATE_OP = (3, 4)
-UPDATE_WAY = (5, 6)
 UPDATE_DIRTY = 9
 UPDATE_LINE = range(12, 48)
 LOOKUP_SOURCE = (0, 1, 2, 3)
@@ -86,13 +87,12 @@ class Signals:
             return [register(f'{name}[{index}]') for index in indexes]
 
         update = {index: register(f'inputs.update[{index}]')
-                  for index in list(UPDATE_CORE) + list(UPDATE_OP) + list(UPDATE_WAY) + [UPDATE_DIRTY] + list(UPDATE_LINE)}
+                  for index in list(UPDATE_CORE) + list(UPDATE_OP) + [UPDATE_DIRTY] + list(UPDATE_LINE)}
         update_valid = AND(register('inputs.update_pin_valid'), register('inputs.update_ready_seen'))
         operation = [update[index] for index in UPDATE_OP]
         self.update_fill = AND(update_valid, decode(operation, UP_FILL))
         self.update_done = AND(update_valid, decode(operation, UP_EVICT_DONE))
         self.update_creates = AND(update_valid, decode(operation, UP_EVICT), update[UPDATE_DIRTY])
-        self.update_wakes = OR(self.update_fill, self.update_done)
         self.update_core = [update[index] for index in UPDATE_CORE]
         update_line = [update[index] for index in UPDATE_LINE]
         compare_line = registers(f'{TABLE}stage_a_compare_line', range(2, 38))
@@ -108,24 +108,18 @@ class Signals:
         self.stage_b_core = stage_b[:3]
         stage_b_slot = OR(*registers(f'{TABLE}stage_b_slot', range(SLOTS)))
         self.stage_b_system_or_slot = OR(self.stage_b_system, stage_b_slot)
-        update_on_stage_b = EQUAL(update_line, stage_b[4:])
-        self.stage_b_wait = AND(register(f'{TABLE}stage_b_valid'), self.update_creates, update_on_stage_b,
+        self.update_on_stage_b = EQUAL(update_line, stage_b[4:])
+        self.stage_b_wait = AND(register(f'{TABLE}stage_b_valid'), self.update_creates, self.update_on_stage_b,
                                 self.stage_b_system_or_slot)
 
         self.state = []
-        self.woken = []
         self.older = []
         self.lookup_match = []
         self.entry_hit = []
-        self.retire = []
-        self.retire_kind = []
-        self.evict_hit = []
-        self.slot_id = []
         for slot in range(SLOTS):
             bits = registers(f'{TABLE}slot_status[{slot}]', (0, 1))
             state = [decode(bits, value) for value in (FREE, FILL, EVICT, WAIT)]
             self.state.append(state)
-            self.woken.append(register(f'{TABLE}slot_woken[{slot}]'))
             self.older.append(register(f'{TABLE}stage_a_older[{slot}]'))
             line = registers(f'{TABLE}slot_line[{slot}]', range(2, 38))
             lookup_match = EQUAL(line, compare_line)
@@ -134,32 +128,19 @@ class Signals:
                               OR(AND(self.update_fill, state[FILL]), AND(self.update_done, state[EVICT])))
             self.entry_hit.append(AND(lookup_match, NOT(AND(self.same_line, retire_kind)),
                                       OR(state[FILL], state[EVICT])))
-            self.retire.append(AND(EQUAL(line, update_line), retire_kind))
-            self.retire_kind.append(retire_kind)
-            self.evict_hit.append(AND(lookup_match, NOT(AND(self.same_line, retire_kind)), state[EVICT]))
-            self.slot_id.append(registers(f'{TABLE}slot_id[{slot}]', (0, 1)))
         self.entry_present = OR(*self.entry_hit, AND(self.update_creates, self.same_line))
 
-        # Slot writes: a dirty EVICT takes its core's highest free slot and a new lookup the lowest other one
-        self.update_way = [update[index] for index in UPDATE_WAY]
-        new_core = AND(register(f'{TABLE}stage_a_valid'), NOT(stage_a[3]), NOT(register(f'{TABLE}stage_a_replay')))
-        self.hold = []
-        self.create = []
-        for core in range(CORES):
-            slots = range(core * PENDING_PER_CORE, (core + 1) * PENDING_PER_CORE)
-            free = [self.state[slot][FREE] for slot in slots]
-            evict_slot = [AND(decode(self.update_core, core), free[index], *[NOT(other) for other in free[index + 1:]])
-                          for index in range(PENDING_PER_CORE)]
-            open_slot = [AND(free[index], NOT(AND(self.update_creates, evict_slot[index])))
-                         for index in range(PENDING_PER_CORE)]
-            allocate = [AND(decode(stage_a[:3], core), open_slot[index], *[NOT(other) for other in open_slot[:index]])
-                        for index in range(PENDING_PER_CORE)]
-            for index in range(PENDING_PER_CORE):
-                self.hold.append(NOT(AND(new_core, allocate[index])))
-                self.create.append(AND(self.update_creates, evict_slot[index]))
         self.entry_present_new = OR(*[AND(hit, OR(state[FILL], self.own[slot // PENDING_PER_CORE]))
                                       for slot, (hit, state) in enumerate(zip(self.entry_hit, self.state))],
                                     AND(self.update_creates, self.same_line, self.own_update))
+
+        # Older-waiter exemption, by core
+        self.update_core_decode = [decode(self.update_core, core) for core in range(CORES)]
+        self.core_done = [AND(self.update_done, self.update_core_decode[core]) for core in range(CORES)]
+        self.evict_on_line = [OR(*[AND(self.lookup_match[slot], self.state[slot][EVICT])
+                                   for slot in range(core * PENDING_PER_CORE, (core + 1) * PENDING_PER_CORE)])
+                              for core in range(CORES)]
+        self.exempt = [AND(self.evict_on_line[core], NOT(self.core_done[core])) for core in range(CORES)]
 
 
 class Patch:
@@ -255,7 +236,12 @@ def main():
 
     patch = Patch(start)
     log = []
-    outputs_driver = {net: name for name, net in outputs.items()}
+    counted = [0]
+
+    def step_done(step):
+        """Gates that the step added, with the per-core terms that it built first."""
+        log.append(f'gates of step {step}: {len(patch.gates) - counted[0]}')
+        counted[0] = len(patch.gates)
     start_registers = {}
     for name, (master, connections) in start.instances.items():
         if cone_diff.FLOP.match(master):
@@ -429,7 +415,19 @@ def main():
         return patch.gate(master, 'Y', [('A', find(literals[0], f'slot {slot} state bit 0')),
                                         ('B', find(literals[1], f'slot {slot} state bit 1'))])
 
-    # Stage A's own core, for every core. The woken-now term is the update's wake of the lookup's line.
+    def find_checked(getter, what, required=True):
+        """A net that carries a signal on every set of patterns, or its complement behind an inverter;
+        a seldom true signal can agree with another net on one set alone."""
+        for inverted in (False, True):
+            for net in by_value.get(NOT(getter(signals)) if inverted else getter(signals), []):
+                if all(context.values[net] == (NOT(getter(context.signals)) if inverted else getter(context.signals))
+                       for context in contexts):
+                    return inverter(net) if inverted else net
+        if required:
+            raise SystemExit(f'no net of the start carries {what} on every set of patterns')
+        return None
+
+    # Stage A's own core, for every core
     stage_a_bits = [NOT(leaf(('flop', f'{TABLE}stage_a_lookup[{index}]', 'QN'))) for index in LOOKUP_SOURCE]
     own = []
     for core in range(CORES):
@@ -438,14 +436,47 @@ def main():
         own.append(patch.gate('AND4x1_ASAP7_75t_R', 'Y', [
             (pin, find(literal, f'stage A source bit {index}'))
             for pin, (index, literal) in zip('ABCD', enumerate(literals))]))
-    not_own = [inverter(net) for net in own]
-    not_woken_now = None
-    woken_now = None
+    step_done("stage A's own core")
+
+    # Per-core terms, built when first read. A core's EVICT entry on the lookup's line is an AO222 and an
+    # AO22 over its five slots, and the exemption leaves out only the update's core and operation, so
+    # that the waiter decision gets no gate behind the update's line compare.
+    per_core = {}
+
+    def core_net(kind, core):
+        key = (kind, core)
+        if key in per_core:
+            return per_core[key]
+        slots = range(core * PENDING_PER_CORE, (core + 1) * PENDING_PER_CORE)
+        if kind == 'not own':
+            net = inverter(own[core])
+        elif kind == 'evict on line':
+            pairs = [(find(signals.lookup_match[slot], f'slot {slot} lookup match'), state_net(slot, EVICT))
+                     for slot in slots]
+            first = patch.gate('AO222x2_ASAP7_75t_R', 'Y', [
+                ('A1', pairs[0][0]), ('A2', pairs[0][1]), ('B1', pairs[1][0]), ('B2', pairs[1][1]),
+                ('C1', pairs[2][0]), ('C2', pairs[2][1])])
+            net = patch.gate('AO221x1_ASAP7_75t_R', 'Y', [
+                ('A1', pairs[3][0]), ('A2', pairs[3][1]), ('B1', pairs[4][0]), ('B2', pairs[4][1]), ('C', first)])
+        elif kind == 'decode':
+            net = find_checked(lambda here: here.update_core_decode[core], f'update core {core}')
+        elif kind == 'not decode':
+            net = find_checked(lambda here: NOT(here.update_core_decode[core]), f'not update core {core}')
+        elif kind == 'not exempt':
+            net = patch.gate('OAI21x1_ASAP7_75t_R', 'Y', [
+                ('A1', find_checked(lambda here: NOT(here.update_done), 'no update EVICT_DONE')),
+                ('A2', core_net('not decode', core)), ('B', core_net('evict on line', core))])
+        elif kind == 'exempt':
+            net = inverter(core_net('not exempt', core))
+        else:
+            raise ValueError(kind)
+        per_core[key] = net
+        return net
 
     # Slot state at the pins of the stage A decision. Another core's EVICT slot reads as a free slot where
-    # the entry compare meets it, and a waiting slot that is neither woken nor woken now reads as a free
-    # slot where the waiter compare meets it. Each change is taken only where the simulation shows that it
-    # mends register inputs and spoils none.
+    # the entry compare meets it, and an exempt waiting slot reads as a free slot where the waiter compare
+    # meets it. Each change is taken only where the simulation shows that it mends register inputs and
+    # spoils none.
     decision = set()
     for root in set(by_value[signals.entry_present] + by_value[NOT(signals.entry_present)]):
         decision |= cone_gates(root)
@@ -478,7 +509,6 @@ def main():
 
     def rewire_state(gate, pins, net, kinds):
         """One slot's state at pins of one gate, as the entry or the waiter compare must see it."""
-        nonlocal not_woken_now, woken_now
         slot = state_nets[net]
         table = state_table(net, slot)
         if table is None or len(set(table)) == 1:
@@ -501,52 +531,35 @@ def main():
                         made[key] = patch.gate('OA21x2_ASAP7_75t_R', 'Y', [
                             ('A1', own[core]), ('A2', state_net(slot, EVICT, inverted=True)), ('B', net)])
                     elif values[net] == NOT(evict):
-                        made[key] = patch.gate('OR2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', not_own[core])])
+                        made[key] = patch.gate('OR2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', core_net('not own', core))])
                     else:
                         made[key] = patch.gate('AO21x1_ASAP7_75t_R', 'Y', [
-                            ('A1', state_net(slot, EVICT)), ('A2', not_own[core]), ('B', net)])
+                            ('A1', state_net(slot, EVICT)), ('A2', core_net('not own', core)), ('B', net)])
                 for pin in pins:
                     patch.reconnect(gate, pin, made[key])
                 log.append(f'  entry slot {slot}: {gate}/{",".join(pins)} from {net}')
                 return True
-        # Waiter: WAIT, neither woken nor woken now, as FREE
+        # Waiter: an exempt WAIT as FREE
         if 'waiter' in kinds and table[WAIT] != table[FREE]:
             def value_of(context):
-                here = context.signals
-                idle = AND(here.state[slot][WAIT], NOT(here.woken[slot]),
-                           NOT(AND(here.update_wakes, here.same_line)))
+                idle = AND(context.signals.state[slot][WAIT], context.signals.exempt[core])
                 return AND(context.values[net], NOT(idle)) if table[WAIT] else OR(context.values[net], idle)
             if try_pin(gate, pins, value_of):
-                if not_woken_now is None:
-                    not_woken_now = patch.gate('NAND2x1_ASAP7_75t_R', 'Y', [
-                        ('A', find(signals.update_wakes, 'update wakes')),
-                        ('B', find(signals.same_line, 'update same line'))])
                 key = ('wait', net)
                 if key not in made:
                     wait = state[WAIT]
-                    not_woken = find(NOT(signals.woken[slot]), f'slot {slot} not woken')
-                    eligible = AND(wait, signals.woken[slot])
-                    if table[WAIT] and values[net] == wait and by_value.get(eligible):
-                        if woken_now is None:
-                            woken_now = inverter(not_woken_now)
-                        made[key] = patch.gate('AO21x1_ASAP7_75t_R', 'Y', [
-                            ('A1', net), ('A2', woken_now), ('B', by_value[eligible][0])])
-                    elif table[WAIT] and values[net] == wait and by_value.get(NOT(wait)):
-                        made[key] = patch.gate('AOI21x1_ASAP7_75t_R', 'Y', [
-                            ('A1', not_woken), ('A2', not_woken_now), ('B', by_value[NOT(wait)][0])])
-                    elif table[WAIT] and values[net] == wait:
-                        made[key] = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', patch.gate(
-                            'NAND2x1_ASAP7_75t_R', 'Y', [('A', not_woken), ('B', not_woken_now)]))])
+                    if table[WAIT] and values[net] == wait:
+                        made[key] = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [
+                            ('A', net), ('B', core_net('not exempt', core))])
                     elif table[WAIT]:
                         made[key] = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', patch.gate(
-                            'NAND3x1_ASAP7_75t_R', 'Y', [('A', state_net(slot, WAIT)), ('B', not_woken),
-                                                         ('C', not_woken_now)]))])
+                            'NAND2x1_ASAP7_75t_R', 'Y', [('A', state_net(slot, WAIT)),
+                                                         ('B', core_net('exempt', core))]))])
                     elif values[net] == NOT(wait):
-                        made[key] = patch.gate('AO21x1_ASAP7_75t_R', 'Y', [
-                            ('A1', not_woken), ('A2', not_woken_now), ('B', net)])
+                        made[key] = patch.gate('OR2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', core_net('exempt', core))])
                     else:
-                        made[key] = patch.gate('AO31x2_ASAP7_75t_R', 'Y', [
-                            ('A1', state_net(slot, WAIT)), ('A2', not_woken), ('A3', not_woken_now), ('B', net)])
+                        made[key] = patch.gate('AO21x1_ASAP7_75t_R', 'Y', [
+                            ('A1', state_net(slot, WAIT)), ('A2', core_net('exempt', core)), ('B', net)])
                 for pin in pins:
                     patch.reconnect(gate, pin, made[key])
                 log.append(f'  waiter slot {slot}: {gate}/{",".join(pins)} from {net}')
@@ -569,6 +582,7 @@ def main():
             if len(left) == len(candidates):
                 break
             candidates = left
+    step_done('entry and waiter pins')
 
     # The update's dirty EVICT enters the entry decision for the lookup's own core only
     own_update = None
@@ -596,6 +610,7 @@ def main():
                 term = patch.gate('OR2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', inverter(own_update))])
             patch.reconnect(gate, pin, term)
             log.append(f'  update EVICT: {gate}/{pin} from {net}')
+    step_done("update's dirty EVICT")
 
     # Stage B: the system-or-slot term becomes own core and no system snoop, and what reads stage B's
     # wait together with the system flag reads 0. The patterns seldom make that wait true, so the tie is
@@ -627,91 +642,17 @@ def main():
         for gate, pins in loads:
             patch.reconnect(gate, pins[0], low)
             log.append(f'  stage B system wait: {gate}/{pins[0]} from {net} tied low')
+    step_done('stage B wait')
 
     for root in set(by_value.get(signals.entry_present, [])):
         off = values[root] ^ signals.entry_present_new
         log.append(f'entry net {root}: {bin(off).count("1")} values off the changed RTL')
 
-    def find_checked(getter, what, required=True):
-        """A net that carries a signal on every set of patterns, or its complement behind an inverter;
-        a seldom true signal can agree with another net on one set alone."""
-        for inverted in (False, True):
-            for net in by_value.get(NOT(getter(signals)) if inverted else getter(signals), []):
-                if all(context.values[net] == (NOT(getter(context.signals)) if inverted else getter(context.signals))
-                       for context in contexts):
-                    return inverter(net) if inverted else net
-        if required:
-            raise SystemExit(f'no net of the start carries {what} on every set of patterns')
-        return None
-
-    # Slot contents: a new EVICT entry keeps its way in bits 1:0 of the slot's id. Each of these bits
-    # holds, takes the lookup's id bit or now takes the update's way, in the way that the slot's line
-    # takes the update's line. Its hold term becomes the line's (hold and no EVICT), and one gate adds
-    # the way where the line takes the update's.
-    id_bits = 0
-    keep_nets = {}
-
-    def keep_net(slot, inverted):
-        """The line's hold term of a slot (hold and no EVICT), or its complement, built if the start lacks it."""
-        keep = AND(signals.hold[slot], NOT(signals.create[slot]))
-        value = NOT(keep) if inverted else keep
-        if by_value.get(value) or by_value.get(NOT(value)):
-            return find(value, f'slot {slot} line hold')
-        if (slot, inverted) not in keep_nets:
-            writes = patch.gate('OR2x2_ASAP7_75t_R', 'Y', [
-                ('A', find(NOT(signals.hold[slot]), f'slot {slot} lookup write')),
-                ('B', find_checked(lambda here: here.create[slot], f'slot {slot} EVICT write'))])
-            keep_nets[slot, True] = writes
-            keep_nets[slot, False] = inverter(writes)
-        return keep_nets[slot, inverted]
-
-    for slot in range(SLOTS):
-        hold = signals.hold[slot]
-        for bit in (0, 1):
-            key = ('flop', f'{TABLE}slot_id[{slot}][{bit}]', 'D')
-            gate = outputs_driver.get(start_sinks[key])
-            found = None
-            # The pin that selects the held value takes the line's hold term, of the same polarity
-            for pin, net in gate_inputs(gate) if gate else []:
-                if values[net] not in (hold, NOT(hold)):
-                    continue
-                inverted = values[net] != hold
-                right = True
-                for context in contexts:
-                    here = context.signals
-                    keep_value = AND(here.hold[slot], NOT(here.create[slot]))
-                    master, connections = start.instances[gate]
-                    pins = {other: context.values[other_net] for other, other_net in connections.items()
-                            if directions[master].get(other) == 'INPUT'}
-                    pins[pin] = NOT(keep_value) if inverted else keep_value
-                    kept = functions[cone_diff.KIT_SUFFIX.sub('', master)]['Y'](pins)
-                    value = OR(kept, AND(here.update_way[bit], here.hold[slot], NOT(keep_value)))
-                    right &= value == context.expected[key]
-                if right:
-                    found = (pin, inverted)
-                    break
-            if found is None:
-                log.append(f'  slot {slot} id bit {bit}: left to the patch search')
-                continue
-            pin, inverted = found
-            patch.reconnect(gate, pin, keep_net(slot, inverted))
-            way = patch.gate('AO31x2_ASAP7_75t_R', 'Y', [
-                ('A1', find(signals.update_way[bit], f'update way bit {bit}')),
-                ('A2', find(hold, f'slot {slot} hold')), ('A3', keep_net(slot, True)), ('B', outputs[gate])])
-            patch.sink(key, way)
-            id_bits += 1
-    log.append(f'slot id bits rebuilt: {id_bits}')
-
-    # Stage B's new registers: each core's evicting flag and the way of its highest EVICT entry that the
-    # lookup hits, else the update's way. The flag also takes the update's own dirty EVICT of the line.
-    # A slot's EVICT hit is its lookup match and EVICT state, unless the update retires the entry, which
-    # takes the retire kind and the update's compare with stage A's line. The second complement of that
-    # compare takes the load, since the entry decision reads the first.
     gate_values = {}
 
     def net_value(net, context):
         if net in patch.register_nets:
-            return NOT(context.leaf(('flop', patch.register_nets[net], 'QN')))
+            return context.leaf(('flop', patch.register_nets[net], 'QN'))
         if not net.startswith('eco_decision_'):
             return context.values[net]
         if (net, context.seed) not in gate_values:
@@ -725,47 +666,174 @@ def main():
 
     new_registers = {cone_diff.register_name(name): (name, master) for name, (master, _) in new.instances.items()
                      if cone_diff.FLOP.match(master)}
-    hits = []
-    for slot in range(SLOTS):
-        no_kind = find_checked(lambda here: NOT(here.retire_kind[slot]), f'slot {slot} no retire kind', False)
-        if no_kind is None:
-            kind = patch.gate('AO22x1_ASAP7_75t_R', 'Y', [
-                ('A1', find_checked(lambda here: here.update_fill, 'update fill')), ('A2', state_net(slot, FILL)),
-                ('B1', find_checked(lambda here: here.update_done, 'update EVICT_DONE')), ('B2', state_net(slot, EVICT))])
-            no_kind = patch.gate('NAND2x1_ASAP7_75t_R', 'Y', [
-                ('A', kind), ('B', find(decode(signals.update_core, slot // PENDING_PER_CORE), 'update core'))])
-        no_retire = patch.gate('OR2x2_ASAP7_75t_R', 'Y', [('A', by_value[NOT(signals.same_line)][-1]), ('B', no_kind)])
-        operands = [('A', find(signals.lookup_match[slot], f'slot {slot} lookup match')),
-                    ('B', state_net(slot, EVICT)), ('C', no_retire)]
-        hits.append((patch.gate('AND3x1_ASAP7_75t_R', 'Y', operands),
-                     patch.gate('NAND3x1_ASAP7_75t_R', 'Y', operands)))
-    creates_here = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [
-        ('A', find_checked(lambda here: here.update_creates, 'update creates')),
-        ('B', find(signals.same_line, 'update same line'))])
-    stage_b_registers = 0
+
+    def add_register(register, net):
+        """A new register of the changed RTL, once its data net gives that netlist's values on every set."""
+        name, master = new_registers[register]
+        key = ('flop', register, 'D')
+        wrong = [context.seed for context in contexts
+                 if net_value(net, context) != context.new_values[new_sinks[key]]]
+        if wrong:
+            raise SystemExit(f'{register}: the new gates do not give the changed RTL on seeds {wrong}')
+        return patch.register(name, master, net)
+
+    # Stage B's evicting flags: the core's EVICT entry on the line unless the update retires it, or the
+    # update's own dirty EVICT of the line. The second complement of the update's line compare takes the
+    # load, since the entry decision reads the first.
+    not_same_line = by_value[NOT(signals.same_line)][-1]
+    not_same_done = patch.gate('OR2x2_ASAP7_75t_R', 'Y', [
+        ('A', not_same_line), ('B', find_checked(lambda here: NOT(here.update_done), 'no update EVICT_DONE'))])
+    same_creates = patch.gate('NOR2x1_ASAP7_75t_R', 'Y', [
+        ('A', not_same_line), ('B', find_checked(lambda here: NOT(here.update_creates), 'no dirty EVICT'))])
+    stage_b_flags = []
     for core in range(CORES):
-        slots = range(core * PENDING_PER_CORE, (core + 1) * PENDING_PER_CORE)
-        update_core = find(decode(signals.update_core, core), f'update core {core}')
-        any_hit = patch.gate('OR5x1_ASAP7_75t_R', 'Y', [(pin, hits[slot][0]) for pin, slot in zip('ABCDE', slots)])
-        flag = patch.gate('AO21x1_ASAP7_75t_R', 'Y', [('A1', creates_here), ('A2', update_core), ('B', any_hit)])
-        data = {f'{TABLE}stage_b_evicting[{core}]': flag}
+        kept = patch.gate('OA21x2_ASAP7_75t_R', 'Y', [
+            ('A1', not_same_done), ('A2', core_net('not decode', core)), ('B', core_net('evict on line', core))])
+        flag = patch.gate('AO21x1_ASAP7_75t_R', 'Y', [
+            ('A1', same_creates), ('A2', core_net('decode', core)), ('B', kept)])
+        stage_b_flags.append(add_register(f'{TABLE}stage_b_evicting[{core}]', flag))
+    step_done('stage B evicting flags')
+
+    # The update's compare with stage B's line. The start has it only joined with the dirty EVICT, the
+    # slot term and a few bits of the stage B wait, so it is put together again from the nets of that
+    # wait which hold, or whose complements hold, on every pattern where the lines are equal.
+    def and_gate(nets):
+        masters = {2: 'AND2x2', 3: 'AND3x1', 4: 'AND4x1', 5: 'AND5x1'}
+        while len(nets) > 1:
+            group, nets = nets[:5], nets[5:]
+            nets.append(patch.gate(f'{masters[len(group)]}_ASAP7_75t_R', 'Y', list(zip('ABCDE', group))))
+        return nets[0]
+
+    def line_compare_b():
+        found = find_checked(lambda here: here.update_on_stage_b, 'update on stage B', required=False)
+        if found:
+            return found
+        wait_nets = by_value.get(signals.stage_b_wait, []) + by_value.get(NOT(signals.stage_b_wait), [])
+        if not wait_nets:
+            raise SystemExit('no net of the start carries the stage B wait')
+        cone = set()
+        for root in wait_nets:
+            cone |= cone_gates(root)
+        candidates = []
+        for net in sorted(outputs[gate] for gate in cone if gate in outputs):
+            for inverted in (False, True):
+                if all(AND(context.signals.update_on_stage_b,
+                           context.values[net] if inverted else NOT(context.values[net])) == 0
+                       for context in contexts):
+                    candidates.append((net, inverted))
+        wanted = signals.update_on_stage_b
+        chosen = []
+        current = ALL
+        while current != wanted:
+            def left(candidate):
+                net, inverted = candidate
+                return bin(current & (NOT(values[net]) if inverted else values[net])).count('1'), inverted
+            best = min(candidates, key=left, default=None)
+            if best is None or left(best)[0] == bin(current).count('1'):
+                raise SystemExit('the nets of the stage B wait do not give the line compare')
+            chosen.append(best)
+            current &= NOT(values[best[0]]) if best[1] else values[best[0]]
+
+        def combined(context):
+            return AND(*[NOT(context.values[net]) if inverted else context.values[net] for net, inverted in chosen])
+        if not all(combined(context) == context.signals.update_on_stage_b for context in contexts):
+            raise SystemExit('the nets chosen for the stage B line compare differ on other patterns')
+        log.append('stage B line compare from ' + ', '.join(('!' if inverted else '') + net for net, inverted in chosen))
+        parts = [net for net, inverted in chosen if not inverted]
+        negated = [net for net, inverted in chosen if inverted]
+        if len(negated) == 1:
+            parts.append(inverter(negated[0]))
+        elif negated:
+            masters = {2: 'OR2x2', 3: 'OR3x1', 4: 'OR4x1', 5: 'OR5x1'}
+            if len(negated) > 5:
+                raise SystemExit(f'the stage B line compare takes {len(negated)} complements')
+            parts.append(inverter(patch.gate(f'{masters[len(negated)]}_ASAP7_75t_R', 'Y',
+                                             list(zip('ABCDE', negated)))))
+        return and_gate(parts)
+
+    # Stage C's evicting flags: stage B's flag unless the update register holds that core's EVICT_DONE of
+    # the line, or the update's dirty EVICT of the line
+    same_b = line_compare_b()
+    same_b_done = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [
+        ('A', same_b), ('B', find_checked(lambda here: here.update_done, 'update EVICT_DONE'))])
+    same_b_creates = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [
+        ('A', same_b), ('B', find_checked(lambda here: here.update_creates, 'update creates'))])
+    stage_c_flags = []
+    for core in range(CORES):
+        kept = patch.gate('AOI21x1_ASAP7_75t_R', 'Y', [
+            ('A1', same_b_done), ('A2', core_net('decode', core)), ('B', stage_b_flags[core])])
+        flag = patch.gate('AO21x1_ASAP7_75t_R', 'Y', [
+            ('A1', same_b_creates), ('A2', core_net('decode', core)), ('B', kept)])
+        stage_c_flags.append(add_register(f'assembly.stage_c_evicting[{core}]', flag))
+    step_done('stage C evicting flags')
+    log.append('stage B and stage C registers added: 16')
+
+    # Result state bits: a core that no way hits reads 11 while its stage C flag is set. Each root of a
+    # bit's value, or of its complement, takes one gate, and the root's loads move to it. The flag and the
+    # hits come from registers, whose QN pins give their complements.
+    def register_value(name, context=None):
+        return NOT((context.leaf if context else leaf)(('flop', name, 'QN')))
+
+    def result_bit(core, bit, context=None):
+        hits = [register_value(f'assembly.stage_c_hit[{4 * core + way}]', context) for way in range(4)]
+        value = 0
+        for way in range(4):
+            state = register_value(f'assembly.stage_c_state[{core}][{way}][{bit}]', context)
+            value = OR(value, AND(hits[way], *[NOT(hit) for hit in hits[:way]], state))
+        return value
+
+    def hit_pairs(core):
+        """Nets of hits in ways 0 or 1 and in ways 2 or 3, from the start or from a NAND2 of the registers."""
+        pairs = []
+        for first in (0, 2):
+            names = [f'assembly.stage_c_hit[{4 * core + way}]' for way in (first, first + 1)]
+            found = [net for net in by_value.get(OR(*[register_value(name) for name in names]), [])
+                     if all(context.values[net] == OR(*[register_value(name, context) for name in names])
+                            for context in contexts)]
+            if found:
+                pairs.append(found[0])
+            else:
+                pairs.append(patch.gate('NAND2x1_ASAP7_75t_R', 'Y', [
+                    (pin, start_registers[name]) for pin, name in zip('AB', names)]))
+        return pairs
+
+    result_gates = 0
+    for core in range(CORES):
+        # The bit reads 11 unless the flag's complement or a hit
+        terms = [stage_c_flags[core]] + hit_pairs(core)
+        evicting = None
         for bit in (0, 1):
-            way = find(signals.update_way[bit], f'update way bit {bit}')
-            for slot in slots:
-                way = patch.gate('AO22x1_ASAP7_75t_R', 'Y', [
-                    ('A1', hits[slot][0]), ('A2', find(signals.slot_id[slot][bit], f'slot {slot} id bit {bit}')),
-                    ('B1', hits[slot][1]), ('B2', way)])
-            data[f'{TABLE}stage_b_evict_way[{core}][{bit}]'] = way
-        for register, net in data.items():
-            name, master = new_registers[register]
-            key = ('flop', register, 'D')
-            wrong = [context.seed for context in contexts
-                     if net_value(net, context) != context.new_values[new_sinks[key]]]
-            if wrong:
-                raise SystemExit(f'{register}: the new gates do not give the changed RTL on seeds {wrong}')
-            patch.register(name, master, net)
-            stage_b_registers += 1
-    log.append(f'stage B registers added: {stage_b_registers}')
+            old = result_bit(core, bit)
+            roots = []
+            for value in (old, NOT(old)):
+                for net in by_value.get(value, []):
+                    kind, name, _ = start.driver.get(net, (None, None, None))
+                    if kind != 'inst' or start.is_sequential(name):
+                        continue
+                    master, connections = start.instances[name]
+                    if any(values[input_net] in (old, NOT(old)) for pin, input_net in connections.items()
+                           if directions[master].get(pin) == 'INPUT'):
+                        continue
+                    if all(context.values[net] == (result_bit(core, bit, context) if value == old
+                                                   else NOT(result_bit(core, bit, context))) for context in contexts):
+                        roots.append((net, value == old))
+            if not roots:
+                raise SystemExit(f'no root of core {core} result state bit {bit} in the start')
+            for net, positive in roots:
+                if positive:
+                    if evicting is None:
+                        evicting = patch.gate('NOR3x1_ASAP7_75t_R', 'Y', list(zip('ABC', terms)))
+                    term = patch.gate('OR2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', evicting)])
+                else:
+                    term = patch.gate('OA31x2_ASAP7_75t_R', 'Y', [('A1', terms[0]), ('A2', terms[1]),
+                                                                  ('A3', terms[2]), ('B1', net)])
+                result_gates += 1
+                for gate, pin in readers[net]:
+                    if gate in start.instances:
+                        patch.reconnect(gate, pin, term)
+                log.append(f'  result core {core} state bit {bit}: {len(readers[net])} loads of {net}')
+    log.append(f'result state bits rebuilt: {result_gates} gates')
+    step_done('result state bits')
 
     # Drive strength by fanout. Repair sizes these gates where it can, but each buffer that it adds
     # counts as an added instance: in run eco-r7 an INVx1 that drove the woken-now term into 33 waiter
@@ -780,6 +848,9 @@ def main():
                 'AO21x1': ((6, 'AO21x1'), (None, 'AO21x2')),
                 'AO22x1': ((6, 'AO22x1'), (None, 'AO22x2')),
                 'XNOR2x1': ((6, 'XNOR2x1'), (None, 'XNOR2x2')),
+                'AO221x1': ((6, 'AO221x1'), (None, 'AO221x2')),
+                'OR3x1': ((6, 'OR3x1'), (None, 'OR3x2')),
+                'OR4x1': ((6, 'OR4x1'), (None, 'OR4x2')),
                 'OR5x1': ((6, 'OR5x1'), (None, 'OR5x2'))}
     loads = defaultdict(int)
     for name, (master, connections) in patch.instances.items():
