@@ -38,7 +38,7 @@ SLICE_ECO_DIFF_ROUNDS ?= 5
 
 .PHONY: eco-source eco-cases eco-function eco-function-slice eco-function-top slice-eco slice-eco-synth slice-eco-patch slice-eco-repair \
 	slice-eco-final slice-eco-routed-def slice-eco-count slice-eco-routed-timing slice-eco-views slice-eco-clean \
-	slice-eco-diff slice-eco-edit slice-eco-paired slice-eco-equiv
+	slice-eco-diff slice-eco-edit slice-eco-paired slice-eco-equiv slice-eco-logic-count
 
 # Each stage reads what the one before left, and never starts it. The instance count is a check of a
 # target, so it comes last and leaves the views built when it fails.
@@ -190,6 +190,17 @@ slice-eco-equiv:
 	  EQUIV_REMOVED_PORTS="scan_out" EQUIV_WALL_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(NUM_CORES) \
 	  $(PROJECT_ROOT)/tools/equiv.sh filter_slice $(SLICE_ECO_EDIT_NETLIST) $(SLICE_ECO_BUILD)/verify/equiv \
 	  $(ECO_SLICE_SOURCES)
+
+# The logic patch's own count before layout: instances of the edit against the start, and its cells and
+# area by the register groups that they reach
+slice-eco-logic-count:
+	LIST_DB=$(SLICE_ECO_RESULTS)/5_eco_1_edit.odb LIST_FILE=$(SLICE_ECO_REPORTS)/edit_instances.txt \
+	  $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(SLICE_ECO_DIR)/list_instances.tcl \
+	  > $(SLICE_ECO_REPORTS)/edit_instances.log 2>&1 || (tail -20 $(SLICE_ECO_REPORTS)/edit_instances.log; false)
+	python3 $(SLICE_ECO_DIR)/count_instances.py --start $(SLICE_ECO_REPORTS)/start_instances.txt \
+	  --final $(SLICE_ECO_REPORTS)/edit_instances.txt --report $(SLICE_ECO_REPORTS)/edit_share.txt
+	python3 $(SLICE_ECO_DIR)/patch_cones.py --start $(SLICE_ECO_BUILD)/verify/start.v --patch $(SLICE_ECO_PATCHES) \
+	  --lef $(SLICE_ECO_LEFS) --report $(SLICE_ECO_REPORTS)/patch_cones.txt
 
 slice-eco-patch:
 	rm -f $(SLICE_ECO_RESULTS)/5_eco_1_patch.odb
