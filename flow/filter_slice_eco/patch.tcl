@@ -80,7 +80,7 @@ proc reference_net {reference} {
       # An input port's own net feeds only its port buffer, so new loads go behind the buffer
       set net [[$::block findBTerm $name] getNet]
       set loads [$net getITerms]
-      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         return [output_net [[lindex $loads 0] getInst] Y]
       }
       return $net
