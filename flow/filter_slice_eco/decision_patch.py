@@ -411,9 +411,11 @@ def main():
             return find(value, f'slot {slot} state {state}')
         bits = [NOT(leaf(('flop', f'{TABLE}slot_status[{slot}][{bit}]', 'QN'))) for bit in (0, 1)]
         literals = [bit if (state >> index) & 1 else NOT(bit) for index, bit in enumerate(bits)]
-        master = 'NAND2x1_ASAP7_75t_R' if inverted else 'AND2x2_ASAP7_75t_R'
-        return patch.gate(master, 'Y', [('A', find(literals[0], f'slot {slot} state bit 0')),
-                                        ('B', find(literals[1], f'slot {slot} state bit 1'))])
+        if inverted:
+            return patch.gate('OR2x2_ASAP7_75t_R', 'Y', [('A', find(NOT(literals[0]), f'slot {slot} state bit 0')),
+                                                         ('B', find(NOT(literals[1]), f'slot {slot} state bit 1'))])
+        return patch.gate('AND2x2_ASAP7_75t_R', 'Y', [('A', find(literals[0], f'slot {slot} state bit 0')),
+                                                      ('B', find(literals[1], f'slot {slot} state bit 1'))])
 
     def find_checked(getter, what, required=True):
         """A net that carries a signal on every set of patterns, or its complement behind an inverter;
@@ -438,10 +440,30 @@ def main():
             for pin, (index, literal) in zip('ABCD', enumerate(literals))]))
     step_done("stage A's own core")
 
-    # Per-core terms, built when first read. A core's EVICT entry on the lookup's line is an AO222 and an
-    # AO22 over its five slots, and the exemption leaves out only the update's core and operation, so
-    # that the waiter decision gets no gate behind the update's line compare.
+    # Per-core terms, built when first read. The slots' line compares are as late as the update's, so a
+    # core's EVICT entry on the lookup's line takes each slot's last compare gate again with the EVICT
+    # state as one more input (an AND5 takes it through an AND2 on one of its own inputs), and one OR5
+    # over the core's slots, which the waiter pins read through one gate each. The update's part of the
+    # exemption is its core and operation alone, which come early. Built as an AO222 and an AO221 behind
+    # the compares, with two more gates to the pins, the term missed setup by 340 ps before repair.
     per_core = {}
+    and_masters = {'AND2': 'AND3x1', 'AND3': 'AND4x1', 'AND4': 'AND5x1'}
+
+    def evict_match(slot):
+        """The slot's lookup match and EVICT state, at about the level of the match itself."""
+        match = find(signals.lookup_match[slot], f'slot {slot} lookup match')
+        evict = state_net(slot, EVICT)
+        kind, name, _ = start.driver.get(match, (None, None, None))
+        if kind == 'inst' and not start.is_sequential(name):
+            master, connections = start.instances[name]
+            inputs = [net for pin, net in sorted(connections.items()) if directions[master].get(pin) == 'INPUT']
+            if cone_diff.family(master) in and_masters:
+                return patch.gate(f'{and_masters[cone_diff.family(master)]}_ASAP7_75t_R', 'Y',
+                                  list(zip('ABCDE', inputs + [evict])))
+            if cone_diff.family(master) == 'AND5':
+                last = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [('A', inputs[-1]), ('B', evict)])
+                return patch.gate('AND5x1_ASAP7_75t_R', 'Y', list(zip('ABCDE', inputs[:-1] + [last])))
+        return patch.gate('AND2x2_ASAP7_75t_R', 'Y', [('A', match), ('B', evict)])
 
     def core_net(kind, core):
         key = (kind, core)
@@ -451,23 +473,14 @@ def main():
         if kind == 'not own':
             net = inverter(own[core])
         elif kind == 'evict on line':
-            pairs = [(find(signals.lookup_match[slot], f'slot {slot} lookup match'), state_net(slot, EVICT))
-                     for slot in slots]
-            first = patch.gate('AO222x2_ASAP7_75t_R', 'Y', [
-                ('A1', pairs[0][0]), ('A2', pairs[0][1]), ('B1', pairs[1][0]), ('B2', pairs[1][1]),
-                ('C1', pairs[2][0]), ('C2', pairs[2][1])])
-            net = patch.gate('AO221x1_ASAP7_75t_R', 'Y', [
-                ('A1', pairs[3][0]), ('A2', pairs[3][1]), ('B1', pairs[4][0]), ('B2', pairs[4][1]), ('C', first)])
+            net = patch.gate('OR5x1_ASAP7_75t_R', 'Y', list(zip('ABCDE', [evict_match(slot) for slot in slots])))
         elif kind == 'decode':
             net = find_checked(lambda here: here.update_core_decode[core], f'update core {core}')
         elif kind == 'not decode':
             net = find_checked(lambda here: NOT(here.update_core_decode[core]), f'not update core {core}')
-        elif kind == 'not exempt':
-            net = patch.gate('OAI21x1_ASAP7_75t_R', 'Y', [
-                ('A1', find_checked(lambda here: NOT(here.update_done), 'no update EVICT_DONE')),
-                ('A2', core_net('not decode', core)), ('B', core_net('evict on line', core))])
-        elif kind == 'exempt':
-            net = inverter(core_net('not exempt', core))
+        elif kind == 'not done':
+            net = patch.gate('NAND2x1_ASAP7_75t_R', 'Y', [
+                ('A', find_checked(lambda here: here.update_done, 'update EVICT_DONE')), ('B', core_net('decode', core))])
         else:
             raise ValueError(kind)
         per_core[key] = net
@@ -548,18 +561,21 @@ def main():
                 key = ('wait', net)
                 if key not in made:
                     wait = state[WAIT]
+                    evict_on_line = core_net('evict on line', core)
+                    not_done = core_net('not done', core)
                     if table[WAIT] and values[net] == wait:
-                        made[key] = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [
-                            ('A', net), ('B', core_net('not exempt', core))])
+                        made[key] = patch.gate('AOI21x1_ASAP7_75t_R', 'Y', [
+                            ('A1', evict_on_line), ('A2', not_done), ('B', state_net(slot, WAIT, inverted=True))])
                     elif table[WAIT]:
-                        made[key] = patch.gate('AND2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', patch.gate(
-                            'NAND2x1_ASAP7_75t_R', 'Y', [('A', state_net(slot, WAIT)),
-                                                         ('B', core_net('exempt', core))]))])
+                        made[key] = patch.gate('AOI21x1_ASAP7_75t_R', 'Y', [
+                            ('A1', evict_on_line), ('A2', patch.gate('AND2x2_ASAP7_75t_R', 'Y', [
+                                ('A', state_net(slot, WAIT)), ('B', not_done)])), ('B', inverter(net))])
                     elif values[net] == NOT(wait):
-                        made[key] = patch.gate('OR2x2_ASAP7_75t_R', 'Y', [('A', net), ('B', core_net('exempt', core))])
-                    else:
                         made[key] = patch.gate('AO21x1_ASAP7_75t_R', 'Y', [
-                            ('A1', state_net(slot, WAIT)), ('A2', core_net('exempt', core)), ('B', net)])
+                            ('A1', evict_on_line), ('A2', not_done), ('B', net)])
+                    else:
+                        made[key] = patch.gate('AO31x2_ASAP7_75t_R', 'Y', [
+                            ('A1', state_net(slot, WAIT)), ('A2', evict_on_line), ('A3', not_done), ('B', net)])
                 for pin in pins:
                     patch.reconnect(gate, pin, made[key])
                 log.append(f'  waiter slot {slot}: {gate}/{",".join(pins)} from {net}')
@@ -848,10 +864,9 @@ def main():
                 'AO21x1': ((6, 'AO21x1'), (None, 'AO21x2')),
                 'AO22x1': ((6, 'AO22x1'), (None, 'AO22x2')),
                 'XNOR2x1': ((6, 'XNOR2x1'), (None, 'XNOR2x2')),
-                'AO221x1': ((6, 'AO221x1'), (None, 'AO221x2')),
                 'OR3x1': ((6, 'OR3x1'), (None, 'OR3x2')),
                 'OR4x1': ((6, 'OR4x1'), (None, 'OR4x2')),
-                'OR5x1': ((6, 'OR5x1'), (None, 'OR5x2'))}
+                'OR5x1': ((3, 'OR5x1'), (None, 'OR5x2'))}
     loads = defaultdict(int)
     for name, (master, connections) in patch.instances.items():
         for pin, net in connections.items():
