@@ -1,9 +1,11 @@
 # Timing rounds on the patched slice
 #
 # Each round repairs setup and hold on extracted wires and routes the changed nets again. Every cell of
-# the closed slice is held as it is (dont_touch, and LOCKED while the new cells are legalized), so the
-# rounds size only the ECO's own cells and add buffers. A round that leaves the worst slack lower than
-# before is reported and kept, because taking it back would need the whole database again.
+# the closed slice is held in its place (dont_touch, and LOCKED while the new cells are legalized). Setup
+# is mended first by threshold swaps of the closed slice's cells, which keep footprint and pins, then by
+# sizes of the ECO's own cells, and only then by buffers, because every buffer counts as an added
+# instance. A round that leaves the worst slack lower than before is reported and kept, because taking
+# it back would need the whole database again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_1_patch.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -42,6 +44,35 @@ proc report_round {name} {
 
 source [file join [file dirname [info script]] route_until_clean.tcl]
 
+# Threshold swaps. The ECO's logic lengthens paths of the closed slice that its own cells can't make up
+# for, so the start cells on those paths may take another threshold voltage. The kit's threshold
+# variants share footprint and pins, so no cell moves and no wire changes. Registers and the clock tree
+# stay as they are.
+set swappable {}
+foreach name $held_cells {
+  set inst [$block findInst $name]
+  if {[regexp {^(SDF|ICG|fakeregfile|TAPCELL|TIE)} [[$inst getMaster] getName]]} continue
+  if {[string match clkbuf* $name] || [string match clkload* $name]} continue
+  lappend swappable $name
+}
+
+proc threshold_pass {} {
+  set masters [dict create]
+  foreach name $::swappable {
+    dict set masters $name [[[$::block findInst $name] getMaster] getName]
+  }
+  unset_dont_touch [get_cells $::swappable]
+  repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint -skip_placing_again
+  set_dont_touch [get_cells $::swappable]
+  set swapped 0
+  dict for {name master} $masters {
+    if {[[[$::block findInst $name] getMaster] getName] ne $master} {
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 # One round: repair, legalize the ECO's cells with the rest held, route what changed, time it again
 proc repair_round {round} {
   set block $::block
@@ -58,6 +89,9 @@ proc repair_round {round} {
   # Repair moves cells of its own accord, the held ones too: one closed-slice cell moved by a site in run
   # eco-r7, which the frozen placement forbids.
   global_route -start_incremental
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    puts "ECO round $round: [threshold_pass] start cells swapped"
+  }
   repair_timing -setup -setup_margin $::setup_margin -skip_buffering -skip_gate_cloning -skip_cell_moves -skip_placing_again
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
     repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_cell_moves -skip_placing_again
@@ -115,47 +149,20 @@ report_round round_0
 
 set setup_margin 10
 set hold_margin 0
+
+if {$setup < 0} {
+  set swapped [threshold_pass]
+  extract_for_timing
+  lassign [slack] setup hold
+  puts "ECO threshold round: $swapped start cells swapped, setup $setup, hold $hold"
+  report_round threshold
+}
+
 for {set round 1} {$round <= $::env(SLICE_ECO_ROUNDS)} {incr round} {
   # Every round routes the whole slice again, which moves slack on untouched paths too (run eco-r6 went
   # from +3.7 to -64 ps in a round that sized 31 cells), so the rounds stop once both checks are met
   if {$setup >= 0 && $hold >= $hold_margin} break
   repair_round $round
-}
-
-# Threshold round. The ECO's logic lengthens paths of the closed slice that its own cells can't make up
-# for, so the start cells on those paths may take another threshold voltage. The kit's threshold
-# variants share footprint and pins, so no cell moves and no wire changes. Registers and the clock tree
-# stay as they are.
-if {$setup < 0} {
-  set swappable {}
-  foreach name $held_cells {
-    set inst [$block findInst $name]
-    if {[regexp {^(SDF|ICG|fakeregfile|TAPCELL|TIE)} [[$inst getMaster] getName]]} continue
-    if {[string match clkbuf* $name] || [string match clkload* $name]} continue
-    lappend swappable $name
-  }
-  set masters [dict create]
-  foreach name $swappable {
-    dict set masters $name [[[$block findInst $name] getMaster] getName]
-  }
-  unset_dont_touch [get_cells $swappable]
-  repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint -skip_placing_again
-  set_dont_touch [get_cells $swappable]
-  set swapped 0
-  dict for {name master} $masters {
-    if {[[[$block findInst $name] getMaster] getName] ne $master} {
-      incr swapped
-    }
-  }
-  extract_for_timing
-  lassign [slack] setup hold
-  puts "ECO threshold round: $swapped start cells swapped, setup $setup, hold $hold"
-  report_round threshold
-
-  # Faster cells can take hold slack, which only the ECO's own cells then repair
-  if {$hold < $hold_margin || $setup < 0} {
-    repair_round [incr round]
-  }
 }
 
 # The database goes on only with a clean route
