@@ -48,8 +48,8 @@ macro_mw.fakeregfile_64x64 = 3.0
 [frozen]
 start = "build/flow_slice/routed.def"
 keep = ["outline", "pins", "pin_order", "placement"]
-except = ["_27791_", "_27834_", "_27840_", "_27846_", "_27852_", "_27860_", "_27866_", "_27872_", "_27878_", "_27886_", "_27892_", "_27898_", "_27904_", "_27912_", "_27918_", "_27924_", "_27930_", "_27938_", "_27944_", "_27950_", "_27956_", "_27964_", "_27970_", "_27976_", "_27982_", "_27990_", "_27996_", "_28002_", "_28008_", "_28016_", "_28022_", "_28028_", "_28034_", "rebuffer3620"]
-reason = "the late change replaces each core's result state and way in stage C and stage B's system wait, so the 33 gates that only computed the old ones and a buffer that fed only them are removed"
+except = ["_27791_"]
+reason = "the late change sends no system snoop to wait in stage B, so the gate that only joined stage B's wait with the system flag is removed"
 
 # Fewer than 2% of the slice's instances added or removed
 [[goal]]
