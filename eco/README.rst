@@ -34,14 +34,15 @@ The patch changes these sources:
 file                                      change
 ========================================  ==============================================
 ``rtl/sf_pkg.sv``                         state 11 is named ``STATE_EVICTING``
-``rtl/slice/slice_pending_table.sv``      waits on FILL and own EVICT entries only,
-                                          evicting flag and way per core from stage A,
-                                          the stage B correction, the older-waiter rule
-                                          of R15, the way of an EVICT entry kept in the
-                                          slot's id field
-``rtl/slice/slice_result_assembly.sv``    state 11 and the entry's way for an evicting
-                                          core whose compare misses
-``rtl/slice/filter_slice.sv``             wiring of the evicting flags and ways
+``rtl/slice/slice_pending_table.sv``      waits on FILL and own EVICT entries only, an
+                                          evicting flag per core from stage A and its
+                                          correction in stage B, no older waiter in a
+                                          slot whose core has an EVICT entry on the line
+                                          unless the update register holds that core's
+                                          EVICT_DONE
+``rtl/slice/slice_result_assembly.sv``    stage C's evicting flags, and state 11 in way 0
+                                          for an evicting core whose compare misses
+``rtl/slice/filter_slice.sv``             wiring of the evicting flags
 ``tb/slice_tb.sv``,                       the bench's own checker follows the ECO
 ``tb/slice_case_player.svh``              design's rule, the run late_change, and
                                           ``+cases=DIR``, by which the ECO design's
