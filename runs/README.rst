@@ -829,6 +829,61 @@ the top's from run top-s7, which clean3 matched, and the ECO design's from runs 
      - 0
      - 53.93%
      - `slice ECO <slice_eco.rst>`_
+   * - eco-r9
+     - slice
+     - 5655024
+     - rebuilt ECO (eco-l1) routed, threshold swaps and one round
+     - -154.7
+     - n/a
+     - +0.97
+     - n/a
+     - 0
+     - n/a
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-r10
+     - slice
+     - before f266500
+     - rebuilt ECO (eco-l2) routed, threshold swaps and one round
+     - -112.3
+     - n/a
+     - +6.1
+     - n/a
+     - 0
+     - n/a
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-r11
+     - slice
+     - before f266500
+     - rebuilt ECO (eco-l3) routed, threshold swaps and one round
+     - -135.3
+     - n/a
+     - +5.2
+     - n/a
+     - 0
+     - n/a
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-r12
+     - slice
+     - f266500
+     - rebuilt ECO (eco-l4) routed, threshold swaps and one round
+     - -69.6
+     - n/a
+     - +2.8
+     - n/a
+     - 0
+     - n/a
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-r13
+     - slice
+     - c5818fe
+     - rebuilt ECO (eco-l4) routed and repaired, 1.68% of instances
+     - +2.22
+     - 0
+     - +10.65
+     - n/a
+     - 0
+     - cell area +49.2 um2
+     - `rebuilt late change <slice_eco_rtl.rst>`_
    * - eco-t1
      - top
      - 30c5592

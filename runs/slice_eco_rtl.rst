@@ -1,0 +1,182 @@
+Late change rebuilt for the instance budget, runs eco-l1 to eco-l4, eco-g1, eco-r9 to eco-r13, eco-f6, eco-f7
+=============================================================================================================
+
+These runs took the rebuilt RTL of the late change (``eco/late_change.patch`` from commit 9d2486b) through
+the slice's own synthesis, the logic patch on the closed slice (``make slice-eco-diff`` to
+``slice-eco-equiv``, then ``slice-eco-logic-count``) and, once the count was well inside the target, the
+layout stages. The start is the closed slice's routed database of the main tree (26,916 instances that
+are neither fill nor taps). The share counts instances added or removed by name against the start
+(``flow/filter_slice_eco/count_instances.py``), and the area is the cells' LEF outline
+(``patch_cones.py`` for the logic patch, the instance lists for the routed slice).
+
+The rebuilt RTL
+---------------
+
+State 11 is reported in way 0, so the patch keeps no way and writes no slot id. Stage A now finds an
+EVICT entry only for the lookup's own core: the entry compare of each slot takes one more term, the
+update's dirty EVICT counts only when its core is the lookup's, and stage B sends a lookup to wait only on
+its own core's dirty EVICT, never a system snoop. A waiting slot is no older waiter while its core has an
+EVICT entry on the lookup's line and the update register holds no EVICT_DONE of that core. That term reads
+the slots' own lookup matches and states and a decode of the update's core and operation, and no line
+compare against the update. Each core's evicting flag is the same OR of its slots' EVICT matches, with the
+update in the register applied as in the wait decision (its dirty EVICT of the line sets the flag, its
+EVICT_DONE clears it), and it is registered at stage B (``stage_b_evicting``). Stage B corrects it by its
+own line compare against the update register, and stage C registers the result (``stage_c_evicting``).
+A core whose compare misses then reads 11 in place of I. No existing register is renamed, and the two
+line compares, the update decode and the slot matches are the closed design's own.
+
+The changed RTL synthesizes to 24,152 cells and 4,292 registers (the frozen RTL: 23,942 and 4,276).
+
+Logic patch
+-----------
+
+The decision patch (``decision_patch.py``) makes every change at the closed slice's own nets, and the
+patch search behind it found no register input left to change in any run. Its report gives the gates of
+each step, here for eco-l4::
+
+    gates of step stage A's own core: 8
+    gates of step entry and waiter pins: 201
+    gates of step update's dirty EVICT: 6
+    gates of step stage B wait: 5
+    gates of step stage B evicting flags: 18
+    gates of step stage C evicting flags: 22
+    gates of step result state bits: 24
+
+The sixteen registers come on top. The edit sweeps one gate (``_27791_``, which joined stage B's wait with
+the system flag). By the register groups that they reach, the 300 new cells of eco-l4 sit in these cones:
+
+=====  ==========  =========================================================
+cells  area (um2)  cone
+=====  ==========  =========================================================
+157    14.35       stage A wait decision (slot states, woken bits, stage B
+                   valid, system queue, result reservations)
+63     6.91        stage A wait decision and stage B flags (each core's
+                   EVICT term on the lookup's line)
+26     4.02        stage B evicting flags, registers included
+30     4.49        stage C evicting flags, registers included
+24     4.20        result state bits (result store and port register)
+=====  ==========  =========================================================
+
+Every run was proved register by register against the changed RTL's netlist and as a whole against the
+changed RTL (``slice-eco-paired``, ``slice-eco-equiv``), which ``tools/excerpts/slice_eco_rtl.txt`` quotes
+for eco-l4.
+
+Timing of the exemption
+-----------------------
+
+In eco-l1 the exemption was an AO222 and an AO221 over each core's matches, an OAI21 with the update's
+decode and one gate at each waiter pin. Laid out (eco-r9), that term missed setup by 340 ps before any
+repair, on the waiter paths into ``slot_woken`` and the system queue's head. The same timer gives the
+start +30.8 ps at ``slot_woken[12]``::
+
+    _26966_/Y (AND3x2_ASAP7_75t_L)          722.76 ^   slot 12's lookup match
+    eco_decision_79/Y (AO222x2_ASAP7_75t_R)  782.08 ^
+    eco_decision_80/Y (AO221x1_ASAP7_75t_R)  840.68 ^
+    eco_decision_81/Y (OAI21x1_ASAP7_75t_R)  898.12 v
+    eco_decision_82/Y (INVx1_ASAP7_75t_R)    956.12 ^
+    eco_decision_88/Y (OR2x2_ASAP7_75t_R)   1003.16 ^   waiter pin
+    table_unit.slot_woken[12]/D             1386.77     slack -339.66
+
+The slots' line compares come as late as the update's, so taking the term off the update's line compare
+does not take it off stage A's longest path. From eco-l2 each slot's EVICT match copies the last gate of
+its lookup match with the EVICT state as one more input, so it comes at the level of the match, and one
+OR5 per core feeds the waiter pins. From eco-l3 each pin takes that OR5 in one AOI21 or AO21, and in eco-l4
+the OR5 is sized for its six loads. Repair then mends setup first by threshold swaps of the closed slice's
+cells, which keep footprint and pins, then by sizes of the ECO's own cells, and only then by buffers, in
+every round (``repair.tcl`` from commit c5818fe). Runs eco-r9 to eco-r12 had the older repair, with the
+threshold swaps once ahead of one round.
+
+======  ========================  ==========  =========  =================  ================  ==========
+logic   exemption                 patch       layout     setup, before      after threshold   after the
+patch                             share                  repair             swaps             rounds
+======  ========================  ==========  =========  =================  ================  ==========
+eco-l1  AO222, AO221, OAI21       229, 0.85%  eco-r9     -339.7 ps          -339.7 ps (22)    -154.7 ps
+eco-l2  compare copies, NAND2     265, 0.98%  eco-r10    -238.8 ps          -111.5 ps (80)    -112.3 ps
+eco-l3  as eco-l2, AOI21 at pins  299, 1.11%  eco-r11    -253.0 ps          -130.7 ps (37)    -135.3 ps
+eco-l4  as eco-l3, OR5x2          301, 1.12%  eco-r12    -221.4 ps          -76.7 ps (89)     -69.6 ps
+eco-l4  as eco-l3, OR5x2          301, 1.12%  eco-r13    -221.4 ps          -76.7 ps (89)     +2.6 ps
+======  ========================  ==========  =========  =================  ================  ==========
+
+The number in parentheses is the closed slice's cells that the first threshold pass swapped. Every route
+over the whole slice moves slack by some 20 ps, so eco-l3 against eco-l2 is within that noise.
+
+Routed ECO slice (eco-r13)
+--------------------------
+
+Run eco-r13 took two rounds: the first swapped 121 more cells, sized 92 of the ECO's own and added 108
+setup buffers and 10 hold buffers (-19.6 ps), the second swapped 12 cells and added 32 hold buffers. Every
+route was clean in one call. The count of the final database::
+
+    added                                    450
+    removed                                  1
+    resized (not counted)                    204
+    added and removed                        451
+    share of the start                       1.68%
+    limit                                    below 2.00%
+    instance share PASS
+
+=====================================  ====================  ====================
+figure                                 start                 eco-r13
+=====================================  ====================  ====================
+setup, func, SS, routed timing script  +13.97 ps             +2.22 ps
+hold, func, FF, routed timing script   +7.50 ps              +10.65 ps
+instances, without fill and taps       26,916                27,365
+cell area, macros left out             3,905.76 um2          3,954.99 um2 (+49.23)
+SLVT cells                             266 (0.99%)           505 (1.85%)
+cells moved                            n/a                   none
+=====================================  ====================  ====================
+
+The start's timing is the same script on the closed slice's own database and parasitics.
+
+The sign-off command's frozen, equivalence and slack checks ran on eco-r13 (``signoff run
+signoff/filter_slice_eco.toml --only``, each with its own output folder). Equivalence passed, and so did
+slack, with 33 of 33 items and figures of +13.3 ps setup and +10.4 ps hold. The frozen check passed four
+of five items and failed the fifth on the 33 exceptions that eco-r8's removed gates had needed, because
+the rebuilt patch removes only ``_27791_``. With that one name left in the exceptions, the frozen check
+passed all five items. It counts 450 cells added, 1 removed, 204 resized and none moved.
+
+Reset gating at the slice's ports (R17)
+---------------------------------------
+
+Run eco-g1 added R17's gating to eco-l1 (``lk_ready`` and ``up_ready`` as their registers and the pin's
+reset). By the count it fits: two AND2 gates, 231 instances (0.86%) and 27.69 um2. It cannot meet the
+port budgets, though, because ``rst_n`` has 560 ps of input delay and both readies 560 ps of output delay,
+so a path from pin to pin would need 1,120 ps of an 888.8 ps period. Synthesis reported it 290 ps short. The gating is therefore not in the patch, and R17 stays open at the slice's ports.
+
+Function
+--------
+
+The ECO design's bench as it stands in ``eco/late_change.patch`` ran on the rebuilt RTL in the simulator
+(run eco-f6), with the bench's stop after ten failures raised in a scratch copy outside the project so
+that every mismatch was seen. The workload passed. Every other run failed only where that bench, built
+for the first ECO design, expects the EVICT entry's way with state 11, and on two credit windows that
+follow such a mismatch.
+
+=================  ============================  ===========================================
+run                mismatches in the way of 11   other failures
+=================  ============================  ===========================================
+workload           0                             none (PASS)
+ordering           10                            none
+pending            514                           none
+system_queue       24                            none
+backpressure       12                            one of those shown against its window's last
+                                                 cycle, one credit window after it
+reset              6                             none
+late_change        34                            none
+random, seed 1     6                             none
+random, seed 2     8                             two credit windows after them
+=================  ============================  ===========================================
+
+The benches, cases and reference models that expect state 11 in way 0, which are not yet in
+``eco/late_change.patch``, were then applied with this RTL in another scratch copy (run eco-f7), unchanged.
+All nine slice runs of the ECO design's description and all twelve runs of the top's description passed
+in the simulator, the slice's workload with 1,000 lookups and 1,000 updates per kcycle and a result
+latency of 5 cycles, and the top's filter run with a snoop latency of 9 cycles.
+
+Not run
+-------
+
+The layout ran on the closed slice as it stands, whose power grid is about to change, so the layout
+stages are to run again on the new closed slice. On this database the sign-off ran only its frozen,
+equivalence and slack checks, and the ECO top, the flat timing and the slice's views were not run. The
+runs of eco-f6 and eco-f7 were simulations of the RTL alone, with no coverage, mutants or netlist runs.
