@@ -40,15 +40,20 @@ early-slice:
 early-top:
 	$(SIGNOFF) run signoff/snoop_filter.toml -j $(JOBS) --early build/flow_top/synth/snoop_filter.v
 
-# Every level from a clean checkout to GDS, then sign-off and the project's own checks. The top's layout
-# needs only the slice's routed database and parasitics, so it runs beside the slice's sign-off. Every
-# step runs even when an earlier one fails, and the run fails at the end if any did. The stage lists name
-# no prerequisites of each other, so each list runs one stage at a time.
+# Every level from a clean checkout to GDS, then sign-off and the project's own checks, then the ECO.
+# After the slice's GDS the work runs in four phases of steps that need only what earlier phases left:
+# the slice's sign-off beside the top's layout and the ECO's slice layout, then the top's sign-off beside
+# the ECO slice's, then the top with the ECO slice and its sign-off beside the closed design's own checks,
+# and last the ECO design's own checks. Every step runs even when an earlier one fails, and the run fails
+# at the end if any did. The stage lists name no prerequisites of each other, so each list runs one
+# stage at a time.
 SLICE_TO_GDS = slice-place slice-cts slice-grt slice-route slice-final slice-routed-def slice-check-routed \
 	slice-views
 TOP_TO_GDS = top-slice-views top-place top-place-repair top-placed-def top-check-floorplan top-cts top-grt \
 	top-route top-route-eco top-route-margin-eco top-route-slew-eco top-final top-routed-def top-unique-vias
 TOP_SIGNOFF_JOBS ?= 10
+# Threads of the ECO slice's layout, which runs beside the top's layout and the slice's sign-off
+ECO_CORES ?= 4
 
 # The late change follows as an ECO on the slice's routed database, with the ECO slice's sign-off, the
 # frozen top with the ECO slice and its sign-off, and the ECO design's own checks.
@@ -56,16 +61,14 @@ SLICE_ECO_STAGES = slice-eco-synth slice-eco-diff slice-eco-edit slice-eco-paire
 	slice-eco-repair slice-eco-final slice-eco-routed-def slice-eco-routed-timing slice-eco-views slice-eco-count
 TOP_ECO_STAGES = top-eco-slice-views top-eco-same-abstract top-eco-gds
 
-.PHONY: signoff-slice signoff-top-layout signoff-top signoff-own-checks signoff-eco-slice signoff-eco-top \
-	signoff-eco-checks
+.PHONY: signoff-slice signoff-top-layout signoff-top signoff-own-checks signoff-eco-slice signoff-eco-slice-layout \
+	signoff-eco-slice-run signoff-eco-top signoff-eco-checks
 signoff:
 	$(MAKE) -j 1 $(SLICE_TO_GDS)
 	status=0; \
-	$(MAKE) -k -j 2 signoff-slice signoff-top-layout || status=1; \
-	$(MAKE) -k signoff-top || status=1; \
-	$(MAKE) -k signoff-own-checks || status=1; \
-	$(MAKE) -k signoff-eco-slice || status=1; \
-	$(MAKE) -k signoff-eco-top || status=1; \
+	$(MAKE) -k -j 3 signoff-slice signoff-top-layout signoff-eco-slice-layout || status=1; \
+	$(MAKE) -k -j 2 signoff-top signoff-eco-slice-run || status=1; \
+	$(MAKE) -k -j 2 signoff-eco-top signoff-own-checks || status=1; \
 	$(MAKE) -k signoff-eco-checks || status=1; \
 	exit $$status
 
@@ -87,9 +90,15 @@ signoff-own-checks:
 # The ECO's instance count is its last stage, and a count over the target leaves the sign-off to run
 signoff-eco-slice:
 	status=0; \
-	$(MAKE) -j 1 $(SLICE_ECO_STAGES) || status=1; \
-	$(SIGNOFF) run signoff/filter_slice_eco.toml -j $(JOBS) --out build/signoff/filter_slice_eco || status=1; \
+	$(MAKE) signoff-eco-slice-layout || status=1; \
+	$(MAKE) signoff-eco-slice-run || status=1; \
 	exit $$status
+
+signoff-eco-slice-layout:
+	$(MAKE) -j 1 $(SLICE_ECO_STAGES) NUM_CORES=$(ECO_CORES)
+
+signoff-eco-slice-run:
+	$(SIGNOFF) run signoff/filter_slice_eco.toml -j $(JOBS) --out build/signoff/filter_slice_eco
 
 signoff-eco-top:
 	status=0; \
