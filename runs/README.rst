@@ -587,6 +587,40 @@ the top's from run top-s7, which clean3 matched, and the ECO design's from runs 
      - 0 judged, 29,722 stock markers
      - n/a
      - `slice grid pads <slice_grid_pads.rst>`_
+   * - pads-2
+     - slice
+     - ea225b3
+     - GDS, RAM grid with its own M5 straps at 1.296 um and one-row rail vias (dropped: four more
+       supply pins a net, the top's grid step stopped)
+     - +9.8
+     - 0
+     - n/a
+     - n/a
+     - 0; deck M4.W.3 on the slice GDS 0
+     - 53%
+     - `slice grid pads <slice_grid_pads.rst>`_
+   * - pads-3
+     - slice
+     - b447654
+     - GDS, one-row rail vias and 96 twin straps over the RAMs, 3,768 cuts on the rails
+     - +17.4
+     - 0
+     - n/a
+     - n/a
+     - 0; deck M4.W.3 on the slice GDS 0, against 3,552 on clean3's
+     - 53%
+     - `slice grid pads <slice_grid_pads.rst>`_
+   * - slice-s6
+     - slice
+     - b447654
+     - sign-off of pads-3 with ``--record``
+     - +25.2
+     - 0
+     - +6.6
+     - n/a
+     - 0 judged, 30,705 stock markers
+     - 53.25% (sign-off's count)
+     - `slice grid pads <slice_grid_pads.rst>`_
    * - top-c2
      - top
      - a0323f0
