@@ -165,6 +165,16 @@ for {set round 1} {$round <= $::env(SLICE_ECO_ROUNDS)} {incr round} {
   repair_round $round
 }
 
+# The rounds can end short of setup once their buffers have moved the worst paths onto start cells that
+# no pass has seen yet. Swaps keep footprint and pins, so this last pass needs no routing.
+if {$setup < 0} {
+  set swapped [threshold_pass]
+  extract_for_timing
+  lassign [slack] setup hold
+  puts "ECO last threshold pass: $swapped start cells swapped, setup $setup, hold $hold"
+  report_round threshold_last
+}
+
 # The database goes on only with a clean route
 if {$violations > 0} {
   set violations [route_until_clean $reports/repair_final_drc.rpt 8]
