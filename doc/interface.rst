@@ -171,8 +171,8 @@ so a slice whose results leave at once takes at least 8 system snoops in
 every 9 cycles while its ring stays that full, whatever the cores send. The
 port slows further only when a slice's results cannot leave
 (its lane held, see `Held result lanes`_, or its snoops held by a core within
-contract 1), or when a system snoop waits on a FILL or EVICT entry. System
-snoops keep their order in each slice, so every later snoop for that slice
+contract 1), or when a system snoop waits on a FILL entry or, in the closed
+design, on an EVICT entry. System snoops keep their order in each slice, so every later snoop for that slice
 waits behind the waiting one. The slice takes no more once its 8 system
 credits are held, its ring fills, and the port stops until the entry retires.
 
@@ -210,6 +210,13 @@ after the waiting one, when ring 2 was full, and stayed low until the entry
 retired. With snoops spread evenly, any FILL or write-back that keeps a
 system snoop waiting for more than about 170 cycles therefore stops the
 system port for every slice.
+
+The table is the closed design's. In the ECO design a system snoop never
+waits on an EVICT entry, so a held EVICT_DONE does not stop the port. A
+system snoop there waits on FILL entries, and for a few cycles behind an
+older waiter on its line (see `Late change`_). The top bench's snoop_rate run
+passed on the ECO design in run eco-f8, but its figures were not recorded,
+so the last row has no ECO figure.
 
 
 Encodings
@@ -567,13 +574,16 @@ accept both.
    * - A write-back cancelled by an invalidating snoop (contract 8)
      - The filter cannot tell it from any other write-back. The dirty EVICT's
        entry stays open until that core's EVICT_DONE is accepted at the
-       slice, and until then every lookup of the line in that slice waits,
-       the evicting core's own lookups included, and the entry holds one of
-       the core's pending credits for the slice. A waiting system snoop holds
-       up every later system snoop of the slice (see `System port rate`_).
-       The EVICT_DONE writes no tag. It retires the entry and wakes the
-       waiters, whose results show the evicting core in I in that way.
-       Without the EVICT_DONE the waiters never get a result.
+       slice, and holds one of the core's pending credits for the slice
+       until then. The EVICT_DONE writes no tag. It retires the entry and
+       wakes the waiters, whose results show the evicting core in I in that
+       way. Without the EVICT_DONE the waiters never get a result. In the
+       closed design every lookup of the line in that slice waits on the
+       entry, the evicting core's own lookups included, and a waiting system
+       snoop holds up every later system snoop of the slice (see `System
+       port rate`_). In the ECO design only the evicting core's own lookups
+       wait. Every other lookup goes on and reports the core as 11 in way 0
+       (see `Late change`_), so no system snoop waits on the entry.
    * - A FILL or EVICT_DONE that finds no entry of its own core on the line
      - It retires nothing, and never another core's entry. A FILL still
        writes its tag word, and either update wakes the waiters on its line,
@@ -594,7 +604,12 @@ For such a core k whose compare misses, the result reports state 11 in way 0.
 The way is 0 whatever way the line left, and a core matches a snoop with
 state 11 to its write-back buffer by the line address and ignores the way. A
 core whose compare hits reports its hit as before. The requester's own
-lookups still wait on its own EVICT entries, so its own field never shows 11.
+lookups still wait on its own EVICT entries, so with the contracts kept its
+own field never shows 11. A core lookup that finds no free slot of its own
+core goes on without waiting (*Danburite-SF snoop filter*, section Entries).
+With the credits bypassed, as in the slice bench, a core whose slots are all
+in use, one of them an EVICT entry on X, can thus send a READ of X whose
+result shows the core itself as 11.
 The snoop rule is unchanged, and state 11 is never S, so every lookup snoops
 a core that it reports as 11, and the snoop carries state 11 and way 0 to the
 core's port.
@@ -636,10 +651,35 @@ core's port.
        pass core 1's slot, and its result shows core 1's FILL.
    * - The same, with an EVICT_DONE of core k for another line accepted in
        T-1
-     - The slot counts as an older waiter during T alone. The lookup waits
-       with its woken bit set and is replayed two cycles later. Unless
-       something else holds it then, it goes on, and its result comes two
-       cycles late with core k in state 11.
+     - The slot counts as an older waiter during T alone, and the lookup
+       waits with its woken bit set. A core lookup is replayed two cycles
+       later, in T+2. A system snoop that finds the system queue empty
+       becomes the head in T and is replayed three cycles later, in T+3,
+       because the rule for a new head takes precedence over the rule for a
+       woken lookup (*Danburite-SF snoop filter*, section Woken bits and
+       replay). Unless something else holds the replay, it goes on with core
+       k in state 11, and the result comes two cycles late for a core lookup
+       and three for a system snoop. Every EVICT_DONE of core k accepted in
+       the cycle before a stage A holds that lookup or replay once more.
+       Their number is bounded by core k's write-backs alone, not by
+       ``PENDING_PER_CORE``, because core k reuses its entries.
+   * - A system snoop held as head in this way, and the lookups that reach
+       stage A while it is head
+     - The head holds the system queue until its replay passes stage B, in
+       T+4. Every system snoop of the slice that reaches stage A meanwhile
+       joins the queue, whatever its line. Each following head is replayed
+       three cycles after the one in front passes stage B and passes one
+       cycle later, so these snoops are compared 4 cycles apart until the
+       queue is empty. A core lookup of the head's line waits behind the
+       head with its woken bit set, goes back to wait on a replay while the
+       head's replay is in flight, and passes on its first replay after T+4.
+       For example, with core 1's EVICT_DONE of Y accepted in 199, system
+       snoop S1 of X in stage A in 200 and S2 and S3, to lines with nothing
+       pending, in 201 and 202, the three are compared in 204, 208 and 212
+       instead of 201, 202 and 203, so S3 is 9 cycles late. With core 4's
+       READ of X in stage A in 201 instead of S2, core 4 is replayed in 204,
+       after the head's replay in 203, waits again and passes on its replay
+       in 206. It is compared in 207, 5 cycles late.
    * - Core k's compare hits and core k has an EVICT entry on the line
      - The hit is reported (way and state from the compare), not 11. With
        the contracts kept this does not happen.

@@ -247,7 +247,9 @@ The slice bench checks the following cycle rules exactly.
 3. A system snoop that becomes head in cycle T enters stage A in T+3 at the
    earliest, and its age is T. It becomes head by going to wait in stage A or
    B while the queue is empty, or by being next in the queue when the head's
-   replay passes stage B in T.
+   replay passes stage B in T. For a system snoop that goes to wait in stage
+   A with its woken bit set and becomes head, this rule takes precedence over
+   rule 2, so it is replayed in T+3 and not in T+2.
 4. An in-flight head keeps its slot. Until the end of the cycle in which its
    replay passes stage B, the head counts as occupying the queue and as an
    older waiting slot on its line. A core lookup on that line that reaches
@@ -438,7 +440,8 @@ A core's READ of a line on which it has an EVICT entry waits with its woken
 bit clear, and its own EVICT_DONE wakes it. Until then every FILL and
 EVICT_DONE of another core on the line also wakes it, as every retirement
 does, and its replay goes back to wait. It is never compared while its own
-EVICT entry is open, so the requester's own field never shows state 11.
+EVICT entry is open, so with the contracts kept the requester's own field
+never shows state 11 (see `Entries`_ for a lookup that finds no free slot).
 The contracts keep a core from sending a dirty EVICT of a line while its own
 lookup of the line is in flight, but stage B still sends such a lookup to
 wait.
@@ -465,25 +468,36 @@ entry is replayed only to wait again, so it holds nobody either. Every other
 waiting core slot counts as an older waiter as in the closed design, and so
 does the system head, which never waits on an EVICT entry in the ECO design.
 
-The second condition keeps the older-waiter order at the cycle in which the
-entry retires (R18). Core 1 waits on its own dirty EVICT of X, and core 1's
-EVICT_DONE of X is accepted in cycle 200. Core 4's READ_UNIQUE of X is in
-stage A in 201, with the EVICT_DONE in the update register, so the wait
-decision and the evicting flag already take the entry as gone while the table
-still holds it. Core 1's slot counts as an older waiter, and core 4 waits with
-its woken bit set. Core 1's slot is woken at the end of 201, both are eligible
-in 203, and core 1 goes first as the older. It takes its FILL entry, and
-core 4's replay waits on that entry. Reading the table alone, core 4 would
-pass core 1's slot in 201, take its own FILL entry first, and core 1 would
-wait a whole miss of core 4.
+The second condition keeps the older-waiter order when the EVICT_DONE is
+accepted in the cycle before the lookup's stage A (R18). Core 1 waits on its
+own dirty EVICT of X, and core 1's EVICT_DONE of X is accepted in cycle 200.
+Core 4's READ_UNIQUE of X is in stage A in 201, with the EVICT_DONE in the
+update register, so the wait decision and the evicting flag already take the
+entry as gone while the table still holds it. Core 1's slot counts as an older
+waiter, and core 4 waits with its woken bit set. Core 1's slot is woken at the
+end of 201, both are eligible in 203, and core 1 goes first as the older. It
+takes its FILL entry, and core 4's replay waits on that entry. Reading the
+table alone, core 4 would pass core 1's slot in 201, take its own FILL entry
+first, and core 1 would wait a whole miss of core 4.
+
+The order is kept in that cycle only. An EVICT_DONE accepted in the cycle of
+the lookup's stage A is not yet in the update register, so the slot is still
+exempt. With core 1's EVICT_DONE of X accepted in 200 and core 4's
+READ_UNIQUE of X in stage A in 200, core 4 goes on and takes its FILL entry
+at the end of 200. Its compare in 201 reports core 1 as I, since stage B's
+correction sees the EVICT_DONE. Core 1 is woken at the end of 201, is
+replayed in 203, finds core 4's FILL entry and waits for the whole of core
+4's miss. The interface leaves this order free, and the ECO's RTL keeps it.
 
 Because the decode compares no line, an EVICT_DONE of core 1 for another line
-Y, accepted in 200, also makes core 1's slot count in 201. Core 4 then waits
-with its woken bit set, is replayed in 203, finds core 1's slot exempt again
-and goes on, so its result comes two cycles late, after one replay. A replay
-can be held again only by another EVICT_DONE of core 1 in the cycle before its
-stage A, and core 1 has at most ``PENDING_PER_CORE`` entries, so this costs
-one replay for each such EVICT_DONE at most.
+Y, accepted in 200, also makes core 1's slot count in 201. Core 4's READ of X
+in stage A in 201 then waits with its woken bit set, is replayed in 203, finds
+core 1's slot exempt again and goes on, two cycles late. A system snoop of X
+costs more. With the system queue empty it becomes the head in 201 and is
+replayed in 204 (rule 3 of `Woken bits and replay`_). Until it passes stage B,
+every later system snoop of the slice queues behind it, and the core lookups
+of X wait behind it. *Danburite-SF interface* (section Late change) gives
+these costs cycle by cycle, with what bounds them.
 
 What the ECO adds
 ^^^^^^^^^^^^^^^^^
