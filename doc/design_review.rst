@@ -7,9 +7,10 @@ case, its severity, the fix and its state, and the tests or runs that cover
 it. R1 to R13 come from the first review of the plan and S1 to S6 from the
 second, both made before design work. P1 to P9 are faults that the project's
 own runs, benches and models found since. R14 to R17 and the smaller points
-M1 to M5 come from a later review of the design as built, and R18 and R19
-from a review of the late change as rebuilt for the ECO's budget. Both have
-tables of their own at the end. A test named in the last column is one that exists
+M1 to M5 come from a later review of the design as built, R18 and R19
+from a review of the late change as rebuilt for the ECO's budget, and L1 to
+L5 from a further review of the rebuilt late change. Each has a table of its
+own at the end. A test named in the last column is one that exists
 and drives the case. A figure names the run or commit that made it.
 
 Test names are those of *Danburite-SF snoop filter* (section Verification):
@@ -519,8 +520,11 @@ change, fixed in the ECO design's patch, and R16 and R17 the resets.
      - The interface rows that make a lookup wait on any EVICT entry change
        with the late change.
      - minor
-     - Open, for the ECO, whose interface change rewrites them.
-     - None yet.
+     - Closed. Every such row of the interface now says which design it
+       holds for, and gives the ECO design's outcome beside the closed
+       design's (L4 below).
+     - The rows' ECO outcomes are those that slice:late_change drives (runs
+       eco-f7 and eco-f10). The closed design's rows keep their own tests.
 
 
 Review of the rebuilt late change
@@ -558,8 +562,11 @@ could not settle the rebuilt patch's instance count from the documents.
      - Fixed in the rebuilt patch's specification. The slot is exempt only
        while its core has an EVICT entry on the line and the update register
        holds no EVICT_DONE of that core, a decode of the update's core and op
-       with no line compare. An EVICT_DONE for another line makes the slot
-       count for one cycle, which costs the lookup one replay.
+       with no line compare. The order is thus kept only when the EVICT_DONE
+       is accepted in the cycle before the lookup's stage A, and not when it
+       is accepted in the cycle of that stage A (L3). An EVICT_DONE for
+       another line makes the slot count for one cycle, which costs a core
+       lookup one replay and a system snoop more (L1).
      - slice:late_change (the case of the review, with core 4's READ_UNIQUE
        and with a system snoop in stage A in N+1, and core 1's EVICT_DONE of
        another line with core 4's one replay). The slice bench's own order
@@ -583,3 +590,98 @@ could not settle the rebuilt patch's instance count from the documents.
      - slice:late_change (EVICTs from every way, each reported in way 0), the
        slice bench's own checker in every run, top:filter (state 11 in way 0
        at the core ports). Runs eco-f7 and eco-f8.
+
+
+Further review of the rebuilt late change
+=========================================
+
+A further review read the requirements and the changed specification and
+interface only, after the R18 and R19 fixes. It showed no serious fault. Its
+points are all about what the documents claim. The ECO's RTL and its instance
+budget are settled, so none of them changes the RTL. Where the fix is a rule
+stated again, the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix and state
+     - covered by
+   * - L1
+     - Core 1 waits on its own EVICT entry on X, and its EVICT_DONE of Y is
+       accepted in 199. System snoop S1 of X is in stage A in 200 with the
+       system queue empty, counts core 1's slot as an older waiter and
+       becomes the head. S2 and S3, to lines with nothing pending, reach
+       stage A in 201 and 202 and queue behind it. S1 is replayed in 203, so
+       the three are compared in 204, 208 and 212 instead of 201, 202 and
+       203, and S3 is 9 cycles late. Core 4's READ of X in stage A in 201
+       instead waits behind the head, finds it still in flight on its replay
+       in 204 and passes only in 206, 5 cycles late. The specification
+       bounded this by one replay per EVICT_DONE and by
+       ``PENDING_PER_CORE``, but core 1 reuses its entries.
+     - moderate
+     - Rule stated again, no RTL change. The interface (section Late change)
+       gives the cost exactly: the held system snoop becomes the head, later
+       system snoops of the slice are compared 4 cycles apart behind it, and
+       core lookups of its line replay behind it. The wrong bound is out of
+       the specification.
+     - slice:late_change, the review's two cases with exact result cycles
+       (S1, S2 and S3 compared 3, 6 and 9 cycles late, core 4's READ 5
+       cycles late), which the case generator also holds the reference model
+       to. Run eco-f10.
+   * - L2
+     - The interface said that a lookup held for one cycle is replayed two
+       cycles later and its result comes two cycles late, but a system snoop
+       that becomes the head is replayed three cycles later by the
+       specification's rule for a new head.
+     - minor
+     - Rule stated again. The interface gives two cycles for a core lookup
+       and three for a system snoop, and the specification's rule for a new
+       head says that it takes precedence over the rule for a woken lookup.
+     - slice:late_change (S1 of L1, compared 3 cycles late). Run eco-f10.
+   * - L3
+     - Core 1's EVICT_DONE of X is accepted in 200, and core 4's READ_UNIQUE
+       of X is in stage A in 200. The table still holds the entry and the
+       update register holds no EVICT_DONE, so core 1's slot is exempt. Core
+       4 takes its FILL entry at the end of 200 and is compared in 201 with
+       core 1 in I. Core 1 is woken at the end of 201, is replayed in 203,
+       finds core 4's FILL entry and waits for core 4's whole miss. The
+       interface allows this, but the specification claimed the order was
+       kept at the cycle in which the entry retires.
+     - minor
+     - Rule stated again. The specification and R18 above now say that the
+       order is kept only when the EVICT_DONE is accepted in the cycle before
+       the lookup's stage A, with this case as the example of the cycle in
+       which it is not.
+     - slice:late_change (the review's case: core 4 first, exact, with core 1
+       in I, and core 1's result showing core 4's FILL). Run eco-f10.
+   * - L4
+     - The interface still stated closed-design rules without saying so. The
+       row on a write-back cancelled by an invalidating snoop had every
+       lookup of the line wait and a waiting system snoop hold up the later
+       ones, and section System port rate had system snoops wait on EVICT
+       entries, with the row for core 0's held EVICT_DONE. In the ECO design
+       a system snoop never waits on an EVICT entry. M5 was still open.
+     - minor
+     - Fixed in the interface. The row on the cancelled write-back gives the
+       closed design's outcome and the ECO design's beside it, and section
+       System port rate says that its table is the closed design's and that a
+       held EVICT_DONE does not stop the port in the ECO design. M5 is
+       closed.
+     - slice:late_change (system snoops that report an EVICT entry as 11
+       without waiting, at every offset). The top bench's snoop_rate run
+       passed on the ECO design in run eco-f8, but its figures were not
+       recorded, so the held EVICT_DONE has no ECO figure.
+   * - L5
+     - With the credits bypassed, as in the slice bench, a core whose slots
+       are all in use, one of them an EVICT entry on X, sends a READ of X.
+       The READ finds no free slot, goes on without an entry, and its own
+       field shows 11, against the interface's claim that it never does.
+     - minor
+     - Rule stated again. The interface says "with the contracts kept" and
+       gives this exception.
+     - None. The reference model treats a lookup without a free slot as a
+       broken contract and gives no result, so no case drives it.
