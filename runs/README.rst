@@ -775,6 +775,17 @@ the top's from run top-s7, which clean3 matched, and the ECO design's from runs 
      - n/a
      - n/a
      - `ECO function checks <eco_function.rst>`_
+   * - eco-f10
+     - slice
+     - c995f07
+     - function checks of the ECO design, cases of the further review added
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ECO function checks <eco_function.rst>`_
    * - slice-s5
      - slice
      - 83951e3

@@ -1,5 +1,5 @@
-Function checks of the ECO design, runs eco-f1 to eco-f9
-========================================================
+Function checks of the ECO design, runs eco-f1 to eco-f10
+=========================================================
 
 The late change is a patch on the frozen sources (``eco/late_change.patch``).
 ``make eco-function`` applies it to a copy in ``build/eco/src`` and runs the
@@ -37,7 +37,78 @@ eco-f7   slice         rebuilt late change, as in f9872ae but     design, bench 
 eco-f8   top           commit f9872ae                             design, bench (16 runs) pass; 3,982 lookups per
                                                                   1,000 cycles, snoop latency 9 cycles
 eco-f9   slice         commit f9872ae                             as eco-f7, with the same survivor
+eco-f10  slice         commit c995f07, the L1 and L3 cases added  design, bench (9 runs), coverage (98.2% of lines,
+                                                                  98.5% of branches) pass; mutants 29 of 30 and
+                                                                  20 of 20; latency 5 cycles, 1,000 lookups and
+                                                                  1,000 updates per 1,000 cycles
 =======  ============  =========================================  ==============================================
+
+Cases of the further review, run eco-f10
+----------------------------------------
+
+A further review of the rebuilt late change found that an EVICT_DONE of a
+core for another line costs a system snoop more than the one replay that the
+specification gave (L1 of the design review), and that the older-waiter
+order is not kept for an EVICT_DONE accepted in the cycle of the lookup's
+stage A (L3). Neither changes the RTL. The specification and the interface
+now state both, and the case late_change gained three directed parts, which
+the case generator holds the reference model to:
+
+* core 1's EVICT_DONE of Y in N, a system snoop of X in stage A in N+1 with
+  the queue empty, and two system snoops to lines with nothing pending behind
+  it, compared 3, 6 and 9 cycles late,
+* the same held head with core 4's READ of X in stage A in N+2, compared 5
+  cycles late, and
+* core 1's EVICT_DONE of X accepted in the cycle of core 4's READ_UNIQUE's
+  stage A, where core 4 goes first with core 1 in I and core 1's result shows
+  core 4's FILL.
+
+The reference model gave the review's cycles for all three, so no expected
+result disagrees with the restated specification. The generator now keeps,
+for each result, its delay past the contention-free latency where every
+timing agrees, and the bench checks each result's cycle as before. The patch
+was made again in the copy with ``git diff --full-index`` against its first
+commit. That also moved the top bench's hunk onto the frozen top bench as it
+now stands, with its lines unchanged. ``make eco-cases`` passes, and ``make
+eco-function-slice ECO_JOBS=2`` gave::
+
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        12 of 12 items passed, 136 s
+    PASS  coverage     3 of 3 items passed, 141 s
+    PASS  mutants      2 of 2 items passed, 313 s
+            note: survivor 11 (all): ...sf_clock_gate.sv:9: tags.g_macro[0].ram.read_gate.clk inverted
+            at pin CLK of tags.g_macro[12].ram.write_gate.gate
+    figures: bench_result_latency_cycles=5 bench_lookups_per_kcycle=1000 bench_updates_per_kcycle=1000
+
+==============================  ==================  ==================
+figure                          eco-f7              eco-f10
+==============================  ==================  ==================
+late_change results checked     253                 269
+slice runs passed               9 of 9              9 of 9
+slice lines covered             98.2%               98.2%
+slice branches covered          98.5%               98.5%
+mutants caught, draw all        29 of 30            29 of 30
+mutants caught, draw control    20 of 20            20 of 20
+==============================  ==================  ==================
+
+The new checks were seen to fail twice, outside the repository and not
+kept. The case file with S2's result cycle moved by one fails the bench
+(``result in case cycle 6899, reference model gives 6900``). A copy of the
+RTL whose exemption also compares the EVICT_DONE's line, built with the
+simulator and its assertions off, fails the held head at its result
+cycles::
+
+    BENCH FAIL cycle 6963: source 8 id 41 line 000070a2e4: result in case cycle 6892, reference model gives 6895
+    BENCH FAIL cycle 6964: source 8 id 42 line 000070a4ec: result in case cycle 6893, reference model gives 6899
+    BENCH FAIL cycle 6965: source 8 id 43 line 000070a5f0: result in case cycle 6894, reference model gives 6903
+
+That copy stops at ten errors before core 4's READ behind the head, and no
+copy was run that keeps the order for an EVICT_DONE in the cycle of stage A,
+so the L3 case was not seen to fail in the bench. The reference model with
+core 1's slot made an older waiter there fails the generator, whose
+stimulus then gives core 4's FILL before its READ's result. The top runs were
+not repeated, since the top's cases did not change, and no gate-level,
+equivalence, timing or layout check ran.
 
 Rebuilt late change, runs eco-f7 to eco-f9
 ------------------------------------------
