@@ -627,7 +627,8 @@ stated again, the table says so.
        gives the cost exactly: the held system snoop becomes the head, later
        system snoops of the slice are compared 4 cycles apart behind it, and
        core lookups of its line replay behind it. The wrong bound is out of
-       the specification.
+       the specification. The comment at the exemption in the ECO's RTL
+       still gives it, and stays, since the RTL does not change.
      - slice:late_change, the review's two cases with exact result cycles
        (S1, S2 and S3 compared 3, 6 and 9 cycles late, core 4's READ 5
        cycles late), which the case generator also holds the reference model

@@ -549,8 +549,10 @@ cycles from request to snoop (run eco-f8). The top's filter run sends state
 A copy of the rebuilt RTL with the exemption read from the table alone, one
 with the first patch's older-waiter rule and the first patch's RTL each fail
 slice:late_change (*Function checks of the ECO design*, runs eco-f7 to
-eco-f9). The first patch's runs are eco-f1 to eco-f6 there. No gate-level,
-equivalence, timing or layout check has run on the rebuilt patch.
+eco-f9). The first patch's runs are eco-f1 to eco-f6 there. With the cases
+of L1 and L3 added to slice:late_change (commit c995f07), the slice's checks
+pass again with the same coverage and mutant figures (run eco-f10). No
+gate-level, equivalence, timing or layout check has run on the rebuilt patch.
 
 The uncovered lines are the system queue's append from stage B, constant in
 the ECO design (see above).
@@ -1397,9 +1399,13 @@ slice:late_change          ECO design only: the EVICT and the EVICT_DONE at
                            new READ, the EVICT_DONE of a waiter's own entry in
                            the update register at a READ_UNIQUE's and at a
                            system snoop's stage A, and one for another line
-                           with its one replay (R18), a core's own EVICT in
-                           its lookup's stage B, and a live hit beside an
-                           EVICT entry (R5)
+                           with its one replay (R18), the same held system
+                           snoop with two snoops queued behind it and with a
+                           core READ of its line, and the EVICT_DONE in the
+                           cycle of a READ_UNIQUE's stage A (L1, L3), with
+                           exact result cycles, a core's own EVICT in its
+                           lookup's stage B, and a live hit beside an EVICT
+                           entry (R5)
 top:workload               all cores and the system port every cycle, in 8
                            windows that each start from empty caches, and each
                            core's lookups to one slice in the order sent. Fails
