@@ -167,14 +167,15 @@ rings have room.
 
 A busy core costs the port little. While a ring holds 24 or more snoops, the
 crossbar gives the system at least 8 of every 9 lookups that its slice takes,
-so a slice whose results leave at once takes at least 8 system snoops in
-every 9 cycles while its ring stays that full, whatever the cores send. The
-port slows further only when a slice's results cannot leave
-(its lane held, see `Held result lanes`_, or its snoops held by a core within
-contract 1), or when a system snoop waits on a FILL entry or, in the closed
-design, on an EVICT entry. System snoops keep their order in each slice, so every later snoop for that slice
-waits behind the waiting one. The slice takes no more once its 8 system
-credits are held, its ring fills, and the port stops until the entry retires.
+so a slice whose results leave at once takes at least 8 system snoops in every
+9 cycles while its ring stays that full, whatever the cores send. The port
+slows further only when a slice's results cannot leave (its lane held, see
+`Held result lanes`_, or its snoops held by a core within contract 1), or when
+a system snoop waits on a FILL entry or, in the closed design, on an EVICT
+entry. System snoops keep their order in each slice, so every later snoop for
+that slice waits behind the waiting one. The slice takes no more once its 8
+system credits are held, its ring fills, and the port stops until the entry
+retires.
 
 The top bench's run snoop_rate measures this with one busy core. Core 0 sends
 READs to slice 1 as fast as its credits allow, and the system port offers a
@@ -211,12 +212,11 @@ retired. With snoops spread evenly, any FILL or write-back that keeps a
 system snoop waiting for more than about 170 cycles therefore stops the
 system port for every slice.
 
-The table is the closed design's. In the ECO design a system snoop never
-waits on an EVICT entry, so a held EVICT_DONE does not stop the port. A
-system snoop there waits on FILL entries, and for a few cycles behind an
-older waiter on its line (see `Late change`_). The top bench's snoop_rate run
-passed on the ECO design in run eco-f8, but its figures were not recorded,
-so the last row has no ECO figure.
+The table is the closed design's. In the ECO design a system snoop never waits
+on an EVICT entry, so a held EVICT_DONE does not stop the port. A system snoop
+there waits on FILL entries and behind older waiters on its line (see `Late
+change`_). The top bench's snoop_rate run passed on the ECO design in run
+eco-f8, but its figures were not recorded, so the last row has no ECO figure.
 
 
 Encodings
