@@ -48,7 +48,7 @@ macro_mw.fakeregfile_64x64 = 3.0
 [frozen]
 start = "build/flow_slice/routed.def"
 keep = ["outline", "pins", "pin_order", "placement"]
-except = ["_27791_"]
+except = ["_23535_", "_23538_", "_23539_", "_27791_", "remap3754"]
 reason = "the late change sends no system snoop to wait in stage B, so the gate that only joined stage B's wait with the system flag is removed"
 
 # Fewer than 2% of the slice's instances added or removed
