@@ -32,6 +32,10 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $held_cells]
+set held_places [dict create]
+foreach name $held_cells {
+  dict set held_places $name [[$block findInst $name] getLocation]
+}
 
 proc slack {} {
   list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -86,8 +90,15 @@ proc repair_round {round} {
   # Sizes first, buffers only for what sizing leaves, so that few instances are added. Hold is repaired
   # only where it misses: the closed slice's own ends that meet hold by less than the flow's margin
   # (5.4 ps at worst before any change, run eco-r4) are left as they were signed off.
-  # Repair moves cells of its own accord, the held ones too: one closed-slice cell moved by a site in run
-  # eco-r7, which the frozen placement forbids.
+  # Repair moves cells of its own accord, the held ones too: one closed-slice cell moved by a site in runs
+  # eco-r7 and eco-r14, which the frozen placement forbids. So the held cells stay LOCKED through the
+  # whole round, and only the ECO's cells and this round's buffers may move.
+  set held {}
+  foreach name $::held_cells {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
   global_route -start_incremental
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
     puts "ECO round $round: [threshold_pass] start cells swapped"
@@ -98,13 +109,6 @@ proc repair_round {round} {
   }
   repair_timing -hold -hold_margin $::hold_margin -skip_cell_moves -skip_placing_again
 
-  # Only the ECO's cells and this round's buffers may move
-  set held {}
-  foreach name $::held_cells {
-    set inst [$block findInst $name]
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -180,6 +184,15 @@ if {$violations > 0} {
   set violations [route_until_clean $reports/repair_final_drc.rpt 8]
   puts "ECO final route: $violations violations"
 }
+
+set moved 0
+dict for {name place} $held_places {
+  if {[[$block findInst $name] getLocation] ne $place} {
+    puts "ECO held cell moved: $name from $place to [[$block findInst $name] getLocation]"
+    incr moved
+  }
+}
+puts "ECO held cells moved: $moved"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
