@@ -90,15 +90,6 @@ proc repair_round {round} {
   # Sizes first, buffers only for what sizing leaves, so that few instances are added. Hold is repaired
   # only where it misses: the closed slice's own ends that meet hold by less than the flow's margin
   # (5.4 ps at worst before any change, run eco-r4) are left as they were signed off.
-  # Repair moves cells of its own accord, the held ones too: one closed-slice cell moved by a site in runs
-  # eco-r7 and eco-r14, which the frozen placement forbids. So the held cells stay LOCKED through the
-  # whole round, and only the ECO's cells and this round's buffers may move.
-  set held {}
-  foreach name $::held_cells {
-    set inst [$block findInst $name]
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
   global_route -start_incremental
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
     puts "ECO round $round: [threshold_pass] start cells swapped"
@@ -109,6 +100,20 @@ proc repair_round {round} {
   }
   repair_timing -hold -hold_margin $::hold_margin -skip_cell_moves -skip_placing_again
 
+  # Repair moves cells of its own accord, the held ones too: one closed-slice cell moved by a site in runs
+  # eco-r7 and eco-r14, which the frozen placement forbids. Held cells go back to their places, and only
+  # the ECO's cells and this round's buffers may move while they are legalized. Holding the cells through
+  # the whole repair instead cost 39 more buffers and 30 ps of setup (run eco-r15).
+  set held {}
+  foreach name $::held_cells {
+    set inst [$block findInst $name]
+    set place [dict get $::held_places $name]
+    if {[$inst getLocation] ne $place} {
+      $inst setLocation {*}$place
+    }
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
