@@ -1,4 +1,4 @@
-Late change rebuilt for the instance budget, runs eco-l1 to eco-l4, eco-g1, eco-r9 to eco-r13, eco-f6, eco-f7
+Late change rebuilt for the instance budget, runs eco-l1 to eco-l4, eco-g1, eco-r9 to eco-r13, eco-b1, eco-b2
 =============================================================================================================
 
 These runs took the rebuilt RTL of the late change (``eco/late_change.patch`` from commit 9d2486b) through
@@ -147,7 +147,7 @@ Function
 --------
 
 The ECO design's bench as it stands in ``eco/late_change.patch`` ran on the rebuilt RTL in the simulator
-(run eco-f6), with the bench's stop after ten failures raised in a scratch copy outside the project so
+(run eco-b1), with the bench's stop after ten failures raised in a scratch copy outside the project so
 that every mismatch was seen. The workload passed. Every other run failed only where that bench, built
 for the first ECO design, expects the EVICT entry's way with state 11, and on two credit windows that
 follow such a mismatch.
@@ -167,8 +167,8 @@ random, seed 1     6                             none
 random, seed 2     8                             two credit windows after them
 =================  ============================  ===========================================
 
-The benches, cases and reference models that expect state 11 in way 0, which are not yet in
-``eco/late_change.patch``, were then applied with this RTL in another scratch copy (run eco-f7), unchanged.
+The benches, cases and reference models that expect state 11 in way 0, which were not yet in
+``eco/late_change.patch`` then, were applied with this RTL in another scratch copy (run eco-b2), unchanged.
 All nine slice runs of the ECO design's description and all twelve runs of the top's description passed
 in the simulator, the slice's workload with 1,000 lookups and 1,000 updates per kcycle and a result
 latency of 5 cycles, and the top's filter run with a snoop latency of 9 cycles.
@@ -179,4 +179,4 @@ Not run
 The layout ran on the closed slice as it stands, whose power grid is about to change, so the layout
 stages are to run again on the new closed slice. On this database the sign-off ran only its frozen,
 equivalence and slack checks, and the ECO top, the flat timing and the slice's views were not run. The
-runs of eco-f6 and eco-f7 were simulations of the RTL alone, with no coverage, mutants or netlist runs.
+runs of eco-b1 and eco-b2 were simulations of the RTL alone, with no coverage, mutants or netlist runs.
