@@ -81,11 +81,7 @@ proc threshold_pass {} {
 proc repair_round {round} {
   set block $::block
 
-  # Cells and places before the round
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  set before [cell_places]
 
   # Sizes first, buffers only for what sizing leaves, so that few instances are added. Hold is repaired
   # only where it misses: the closed slice's own ends that meet hold by less than the flow's margin
@@ -99,6 +95,21 @@ proc repair_round {round} {
     repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_cell_moves -skip_placing_again
   }
   repair_timing -hold -hold_margin $::hold_margin -skip_cell_moves -skip_placing_again
+  finish_round $round $before
+}
+
+# Cells and places, to find what a round changed
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# End of a round: legalize the ECO's cells with the rest held, route what changed, time it again
+proc finish_round {round before} {
+  set block $::block
 
   # Repair moves cells of its own accord, the held ones too: one closed-slice cell moved by a site in runs
   # eco-r7 and eco-r14, which the frozen placement forbids. Held cells go back to their places, and only
@@ -182,6 +193,18 @@ if {$setup < 0} {
   lassign [slack] setup hold
   puts "ECO last threshold pass: $swapped start cells swapped, setup $setup, hold $hold"
   report_round threshold_last
+}
+
+# Slew and capacitance. The rounds repair timing alone, and a new register can drive its wires past the
+# slew limit (run eco-r16: four pins up to 331.6 ps against 320 ps). The margin covers the gap between
+# this estimate and the sign-off's, small so that the closed slice's own nets stay as they were.
+set before [cell_places]
+global_route -start_incremental
+repair_design -slew_margin 2
+if {[cell_places] ne $before} {
+  finish_round electrical $before
+} else {
+  global_route -end_incremental
 }
 
 # The database goes on only with a clean route
