@@ -7,7 +7,7 @@ JOBS ?= 4
 # The top's mutants are the longest step of CI, so they get the cores that the slice's flow leaves
 TOP_FUNCTION_JOBS ?= 6
 
-.PHONY: help model model-flaws drc-nested-macros drc-nested-macros-eco exception-endpoints function function-slice function-top early early-slice early-top \
+.PHONY: help model model-flaws exception-endpoints function function-slice function-top early early-slice early-top \
 	ci ci-function ci-layout ci-summary signoff
 
 help:
@@ -84,7 +84,7 @@ signoff-top:
 	$(SIGNOFF) run signoff/snoop_filter.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/snoop_filter
 
 signoff-own-checks:
-	$(MAKE) -j 1 xcheck drc-nested-macros check-targets slice-handoff top-handoff
+	$(MAKE) -j 1 xcheck check-targets slice-handoff top-handoff
 	$(MAKE) -j 4 flat-timing clock-report
 
 # The ECO's instance count is its last stage, and a count over the target leaves the sign-off to run
@@ -108,7 +108,7 @@ signoff-eco-top:
 
 signoff-eco-checks:
 	status=0; \
-	$(MAKE) -k -j 1 eco-function-top drc-nested-macros-eco check-targets-eco eco-handoff || status=1; \
+	$(MAKE) -k -j 1 eco-function-top check-targets-eco eco-handoff || status=1; \
 	$(MAKE) -k -j 4 flat-timing-eco || status=1; \
 	exit $$status
 
@@ -158,19 +158,6 @@ include tools/eco.mk
 include tools/top_eco.mk
 include flow/targets.mk
 include flow/flat/flat.mk
-
-# The top's drc markers of M4.W.3 against the M4 pins of the RAMs inside the slices, which the top's
-# sign-off does not mask (see signoff/pending)
-drc-nested-macros:
-	python3 flow/drc_nested_macros.py --violations build/signoff/snoop_filter/drc/violations.txt --rule M4.W.3 \
-	  --top-def build/flow_top/routed.def --slice-def build/flow_slice/routed.def \
-	  --slice-lef build/flow_top/slice/filter_slice.lef --ram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
-
-# The same for the top with the ECO slice
-drc-nested-macros-eco:
-	python3 flow/drc_nested_macros.py --violations build/signoff/snoop_filter_eco/drc/violations.txt --rule M4.W.3 \
-	  --top-def build/flow_top/routed.def --slice-def build/flow_slice_eco/routed.def \
-	  --slice-lef build/flow_top_eco/slice/filter_slice.lef --ram-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
 # The top's excepted endpoints by exception, each placed on a reset pin or a clock crossing, from the
 # sign-off report

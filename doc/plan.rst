@@ -1630,17 +1630,14 @@ specification, departs from a rule, or has a known weakness.
   their registers, because each proof needs a fact about reachable states
   (that a slot is free, or what stage B holds) that a pairing of registers
   does not give. Both stay unproved, and the third survivor has no proof.
-* Top sign-off. The top's sign-off (run clean3) passes every check but drc's
-  rule M4.W.3. Its 1,286 markers all lie on the M4 supply pins of the tag
-  RAMs inside the slices, which have no layout. The slice's own sign-off masks those pins and
-  the top's does not, so the miss stands in the pending list as a limit of
-  the sign-off command, with ``make drc-nested-macros`` as the project's own
-  check in its place.
 * Design rule check coverage. The sign-off command runs its drc deck on a
   drawn sample of 10 um windows, 36 of the slice's 156 and 186 of the top's
-  930 (run clean3). Further draws (runs slice-d2, slice-d3 and top-d2) found
-  nothing but the top's M4.W.3 markers on the nested RAM pins. How far the
-  draws overlap was not read, and the other windows have had no deck run.
+  930 (runs slice-s6 and top-s8). Further draws on the earlier layout (runs
+  slice-d2, slice-d3 and top-d2) found nothing but the top's M4.W.3 markers
+  on the nested RAM pins, which the twin straps have since removed. How far
+  the draws overlap was not read, and the other windows have had no deck
+  run. The flat run of the deck's M4 to V5 sections on the whole slice GDS
+  (run pads-3) found no marker beyond the rules that stock blocks break.
 * Counterexample tests. The specification asks that each counterexample of
   the models becomes a test. S1 and S5 are slice cases. The two write-back
   traces (*Protocol models*, section Counterexamples) are not in the top

@@ -9,8 +9,8 @@ run), and a sign-off row gives the sign-off command's own figures for the run it
 
 ``signoff.csv`` holds the main figures of each level's last recorded sign-off run. The sign-off command
 writes it when run with ``--record``, and its record check holds every later run to it within 2%. The
-slice's rows come from run slice-s3, to which slice-s4, slice-s5 and clean3 kept within that margin,
-the top's from run top-s7, which clean3 matched, and the ECO design's from runs eco-s1 and eco-t1.
+slice's rows come from run slice-s6 and the top's from run top-s8, both on the slice with twin straps
+over its RAMs, and the ECO design's from runs eco-s1 and eco-t1.
 
 .. list-table::
    :header-rows: 1
@@ -620,6 +620,17 @@ the top's from run top-s7, which clean3 matched, and the ECO design's from runs 
      - n/a
      - 0 judged, 30,705 stock markers
      - 53.25% (sign-off's count)
+     - `slice grid pads <slice_grid_pads.rst>`_
+   * - top-s8
+     - top
+     - ec0643f
+     - layout on slice-s6's views and sign-off with ``--record``
+     - +18.8
+     - 0
+     - +8.9
+     - n/a
+     - 0 judged (no M4.W.3 marker), 335,983 stock markers: SIGNOFF PASS
+     - 90,526 um2 die
      - `slice grid pads <slice_grid_pads.rst>`_
    * - top-c2
      - top

@@ -2,18 +2,18 @@ name,figure,value
 filter_slice,bench_lookups_per_kcycle,1000
 filter_slice,bench_result_latency_cycles,5
 filter_slice,bench_updates_per_kcycle,1000
-filter_slice,cell_area_um2,3910.9
-filter_slice,core_area_um2,14411.1
-filter_slice,die_area_um2,14934.6
+filter_slice,cell_area_um2,3948.02
+filter_slice,core_area_um2,14612.7
+filter_slice,die_area_um2,15139.9
 filter_slice,excepted_endpoints,0
 filter_slice,exceptions,4
-filter_slice,hold_slack_ns,0.01045
+filter_slice,hold_slack_ns,0.006603
 filter_slice,period_ns,0.8888
-filter_slice,power_mw,114.689
-filter_slice,setup_slack_ns,0.029563
+filter_slice,power_mw,114.719
+filter_slice,setup_slack_ns,0.025197
 filter_slice,synth_cells,23926
 filter_slice,timed_endpoints,19588
-filter_slice,wire_length_um,214074
+filter_slice,wire_length_um,215175
 filter_slice_eco,bench_lookups_per_kcycle,1000
 filter_slice_eco,bench_result_latency_cycles,5
 filter_slice_eco,bench_updates_per_kcycle,1000
@@ -36,20 +36,20 @@ snoop_filter,bench_system_snoops_per_kcycle_busy_core_every_slice,1000
 snoop_filter,bench_system_snoops_per_kcycle_busy_core_same_slice,889
 snoop_filter,bench_system_snoops_per_kcycle_fill_held,199
 snoop_filter,bench_system_snoops_per_kcycle_write_back_held,168
-snoop_filter,bench_total_lookups_per_kcycle,3982
-snoop_filter,cell_area_um2,9513.86
+snoop_filter,bench_total_lookups_per_kcycle,3985
+snoop_filter,cell_area_um2,9877.7
 snoop_filter,core_area_um2,89230.8
 snoop_filter,die_area_um2,90526.2
 snoop_filter,excepted_endpoints,3140
 snoop_filter,exceptions,20
-snoop_filter,hold_slack_ns,0.009687
+snoop_filter,hold_slack_ns,0.008886
 snoop_filter,max_delays_ns,10.8888
 snoop_filter,period_ns,0.8888
-snoop_filter,power_mw,505.976
-snoop_filter,setup_slack_ns,0.022943
+snoop_filter,power_mw,506.226
+snoop_filter,setup_slack_ns,0.018832
 snoop_filter,synth_cells,41401
 snoop_filter,timed_endpoints,51604
-snoop_filter,wire_length_um,1.2293e+06
+snoop_filter,wire_length_um,1.26887e+06
 snoop_filter_eco,bench_snoop_latency_cycles,9
 snoop_filter_eco,bench_system_snoops_per_kcycle_alone,1000
 snoop_filter_eco,bench_system_snoops_per_kcycle_busy_core_every_slice,1000

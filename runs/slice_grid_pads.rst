@@ -112,8 +112,8 @@ sign-off's drc takes the RAMs as their LEF pins and masks markers on them, so it
 pads as well, and only the diagnostic above shows the change on the rails. The timing figures are the
 flow's own, since the sign-off's timing checks were not run.
 
-Outcome
--------
+Outcome of the trial
+--------------------
 
 The trial is not kept: every two-row via on a rail loses one of its cuts, and no legal pad inside the
 rail can hold both. Commit e628e1b takes the step out again, so the slice's scripts are those of run
@@ -176,4 +176,46 @@ The rules in the last three rows are among those that the sign-off counts as bro
 The router finished with no violation, the flow's final report gave +17.4 ps of setup (+14.0 ps on the
 closed slice) and no hold miss, and the slice's abstract is byte for byte that of the closed slice, so
 the top sees the same pins and obstructions.
+
+Sign-off with the twin straps (slice-s6 and top-s8)
+---------------------------------------------------
+
+Run slice-s6 is ``signoff run signoff/filter_slice.toml -j 4 --record`` on pads-3 (commit b447654), and
+run top-s8 the top laid out again on pads-3's views (``make signoff-top-layout``, eight threads, 55
+minutes) and signed off with ``-j 8 --record`` (62 minutes), at commit ec0643f, which also carries the
+top bench's workload of 8 windows. Both levels sign off::
+
+    SIGNOFF PASS filter_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  drc          3 of 3 items passed, 3726 s
+            note: 335983 markers lie in 16 rules that stock blocks break too, and are not judged
+    SIGNOFF PASS snoop_filter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's drc ran on the same number of windows as before, 186 of 930, and none holds an M4.W.3 marker,
+against 1,286 in run clean3. The pending rows of M4.W.3 and the project's stand-in check
+``make drc-nested-macros`` are therefore gone. The slice's own scan shift and equivalence proof passed
+beside slice-s6 (``make slice-equiv slice-scan-shift``), and the top's scan shift passed after its layout.
+
+=====================================  ======================  ======================
+figure                                 clean3                  slice-s6 and top-s8
+=====================================  ======================  ======================
+slice setup, SS / hold, FF             +19.6 / +8.35 ps        +25.2 / +6.6 ps
+slice static drop                      0.56%                   0.36% (2.49 mV)
+slice power, workload                  114.7 mW                114.7 mW
+top setup, SS / hold, FF               +22.9 / +9.7 ps         +18.8 / +8.9 ps
+top static drop                        1.58% (worse rail)      1.58%
+top power, workload                    506.0 mW (16 windows)   506.2 mW (8 windows)
+top drc, M4.W.3 markers                1,286                   0
+top placed cells                       57,260                  60,881
+=====================================  ======================  ======================
+
+The twin straps carry part of each RAM's current from the rails to M6, which shows in the slice's drop.
+The slice's timing views changed with its new routing, and the top's repair after routing took 48
+rounds where clean3's took 25. The top places 3,621 more cells than in clean3, most of them from that
+repair. Both runs renewed their rows of ``runs/signoff.csv``.
+
+Outcome
+-------
+
+The twin straps are kept. The slice and the top both sign off, and the rails keep more cuts than the
+two-row vias gave them.
 
