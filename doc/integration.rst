@@ -8,13 +8,13 @@ slice ``filter_slice`` and the two macros of the system snoop queue, so the
 chip sees one layout, one abstract and one timing model. The slice views are
 delivered too, for flat timing across both levels.
 
-The views below come from run clean3, one ``make signoff`` from a clean
-checkout of commit 25955df, which built both levels from RTL. The slice signs
-off (SIGNOFF PASS). The top's sign-off is OPEN on one drc rule whose markers
-all lie on the supply pins of the RAMs inside the slices, a limit of the
-sign-off command (see the pending list), so the top is not signed off.
+The views below come from runs slice-s6 and top-s8, which laid out and
+signed off both levels on commit ec0643f with the slice's twin straps over its
+RAMs, and from the project's own checks on that build (runs flat-4 and
+targets-4, commit 41c8a10). Both levels sign off (SIGNOFF PASS).
 *Danburite-SF snoop filter* (section Targets) and the README give the
-figures.
+figures. The last ``make signoff`` from a clean checkout (run clean3, commit
+25955df) predates the twin straps.
 
 
 Hand-off views
@@ -242,17 +242,13 @@ What is estimated or open
 * Macro timing, power and area come from a typical-only Liberty and an
   abstract LEF, so the stage B margin, the macro power and the IR figures are
   estimates, and the memory layout is not part of the GDS.
-* Flat timing of both levels (``make flat-timing``, run clean3) meets setup
-  and hold in both modes at SS and FF: worst setup +22.95 ps at SS, worst
-  hold +9.69 ps at FF, and +26.3 ps of hold at FF on paths that cross a
+* Flat timing of both levels (``make flat-timing``, run flat-4) meets setup
+  and hold in both modes at SS and FF: worst setup +18.83 ps at SS, worst
+  hold +8.89 ps at FF, and +27.36 ps of hold at FF on paths that cross a
   slice's boundary.
-* The top's sign-off (run clean3) is OPEN on one drc rule, M4.W.3, whose
-  1,286 markers all lie on the M4 supply pins of the RAMs inside the slices
-  (see the pending list), and ``make drc-nested-macros`` places every one on
-  those pins. The top is therefore not signed off.
 * The sign-off command runs its drc deck on a drawn sample of 10 um windows:
-  36 of the slice's 156 and 186 of the top's 930 in run clean3. The other
-  windows have had no deck run at either level.
+  36 of the slice's 156 and 186 of the top's 930 in runs slice-s6 and top-s8.
+  The other windows have had no deck run at either level.
 * The chip must still run drc with the RAMs' real layout, which the views
   leave out, and LVS of the whole chip with it.
 * The top synthesized to 41,401 cells on its current RTL (run cells-2,

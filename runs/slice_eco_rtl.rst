@@ -1,4 +1,4 @@
-Late change rebuilt for the instance budget, runs eco-l1 to eco-l4, eco-g1, eco-r9 to eco-r13, eco-b1, eco-b2
+Late change rebuilt for the instance budget, runs eco-l1 to eco-l4, eco-g1, eco-r9 to eco-r17, eco-b1, eco-b2
 =============================================================================================================
 
 These runs took the rebuilt RTL of the late change (``eco/late_change.patch`` from commit 9d2486b) through
@@ -180,3 +180,57 @@ The layout ran on the closed slice as it stands, whose power grid is about to ch
 stages are to run again on the new closed slice. On this database the sign-off ran only its frozen,
 equivalence and slack checks, and the ECO top, the flat timing and the slice's views were not run. The
 runs of eco-b1 and eco-b2 were simulations of the RTL alone, with no coverage, mutants or netlist runs.
+
+
+On the slice with twin straps (eco-r14 to eco-r17)
+--------------------------------------------------
+
+The closed slice was then built again with its twin straps over the RAMs (run pads-3, *Slice grid pads
+on the RAM rails*), and ``make slice-eco`` ran on it unchanged. Its netlist and placement are those of the
+first closed slice, but its routing and the names of its layout repair cells differ, and the patch search
+now finds 36 gates to add and 4 to remove behind the decision patch, where it found none on the old
+start (``_23535_``, ``_23538_`` and ``_23539_`` of the slice's synthesis and ``remap3754`` of its layout
+repair). The frozen check's exceptions list these with ``_27791_``. The start has 27,149 instances
+without fill and taps.
+
+=======  ==========================================  ==============  ============  =========  ========
+run      repair                                      routed setup,   held cells    share      sign-off
+                                                     flow's timer    moved
+=======  ==========================================  ==============  ============  =========  ========
+eco-r14  three rounds                                -18.9 ps        1             1.92%      slack
+                                                                                             -0.87 ps
+eco-r14  as above, and a last threshold pass         +1.6 ps         1             1.92%      frozen
+                                                                                             fails
+eco-r15  held cells LOCKED through every round       -14.4 ps        0             2.06%      not run
+eco-r16  held cells put back before legalizing       +0.8 ps         0             1.93%      slew
+                                                                                             fails
+eco-r17  as eco-r16, and a last round for slew       -9.1 ps         0             1.93%      eco-s2
+=======  ==========================================  ==============  ============  =========  ========
+
+Three rounds left the flow's own timer at -18.9 ps on a path from a slot's line register through the
+patch's waiter term to the system queue's count, and the sign-off's slack check missed by 0.87 ps on one
+endpoint (``table_unit.system_queue.count[1]``). A last threshold pass after the rounds swapped 37 more
+start cells and brought the flow's timer to +1.6 ps, but repair had moved one closed-slice cell
+(``_35220_``) by a site, which the frozen placement check failed. Holding the closed slice's cells LOCKED
+through the whole round (eco-r15) kept them in place, but repair then needed 39 more buffers and missed
+the share (2.06%). From eco-r16 the cells that repair moved go back to their places before the ECO's cells
+are legalized. The sign-off of eco-r16 then failed on slew: the new register
+``assembly.stage_c_evicting[7]`` drove its wire to 328.7 ps at two pins against 320 ps. Run eco-r17 ends
+with a round of ``repair_design`` at a 2% slew margin, which added one buffer and routed two nets again::
+
+    ECO last threshold pass: 4 start cells swapped, setup 0.7614364624023438, hold 9.105327606201172
+    ECO round electrical: 1 cells new, resized or moved, 2 nets routed again
+    ECO round electrical: setup -9.137840270996094, hold 5.955879211425781, 0 routing violations
+    ECO held cells moved: 0
+
+    added                                    519
+    removed                                  5
+    resized (not counted)                    240
+    added and removed                        524
+    share of the start                       1.93%
+
+The final route moved setup by 9.9 ps on the flow's timer, as every route over the whole slice does.
+The sign-off's own extraction reads it 18 ps better (+9.0 ps, run eco-s2 below). Of the 519 added
+instances, 16 are the new registers, 318 the patch's gates (282 of the decision patch and 36 of the
+patch search) and 185 come from repair.
+
