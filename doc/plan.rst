@@ -1536,35 +1536,36 @@ Targets
 -------
 
 The table gives each target with the figure of the latest run that measured
-it. Run clean3 is one ``make signoff`` from a clean checkout of commit
-25955df. The slice signs off in it, and the top's sign-off is OPEN on one drc
-rule, whose markers all lie on the pins of the RAMs inside the slices (see
-`Open items`_).
+it. Runs slice-s6 and top-s8 laid out and signed off both levels on commit
+ec0643f, with the slice's twin straps over its RAMs, and both sign off. Runs
+flat-4 and targets-4 are the project's own checks on that build. The last
+``make signoff`` from a clean checkout (run clean3, commit 25955df) predates
+the twin straps.
 
 ===================================  =====================  ===========================================
 target                               limit                  measured
 ===================================  =====================  ===========================================
-setup at SS, slice                   0 ps slack             +19.6 ps (clean3)
-hold at FF, slice                    0 ps slack             +8.4 ps (clean3)
-setup at SS, top                     0 ps slack             +22.9 ps (clean3)
-hold at FF, top                      0 ps slack             +9.7 ps (clean3)
-flat timing, both levels             0 ps slack             setup +22.95 ps at SS, hold +9.69 ps at FF
-                                                            (clean3)
-slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, clean3)
+setup at SS, slice                   0 ps slack             +25.2 ps (slice-s6)
+hold at FF, slice                    0 ps slack             +6.6 ps (slice-s6)
+setup at SS, top                     0 ps slack             +18.8 ps (top-s8)
+hold at FF, top                      0 ps slack             +8.9 ps (top-s8)
+flat timing, both levels             0 ps slack             setup +18.83 ps at SS, hold +8.89 ps at FF
+                                                            (flat-4)
+slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, slice-s6)
                                      1,000 cycles each
 lookups into the whole filter        at least 3,960 per     3,985 with seed 1, 3,974 to 3,985 over
                                      1,000 cycles           seeds 1 to 6, each the mean of 8 windows
                                                             from empty caches (run thru-4, commit
-                                                            97bbaec)
-slice input to result port           at most 7 cycles       5 (slice:workload, clean3)
-core request to filtered snoop       at most 12 cycles      9 (top:workload, clean3)
+                                                            97bbaec; 3,985 in top-s8)
+slice input to result port           at most 7 cycles       5 (slice:workload, slice-s6)
+core request to filtered snoop       at most 12 cycles      9 (top:workload, top-s8)
 next-cycle rule                      N+1 visibility         holds in slice:ordering and every slice run,
                                                             and in model:pipeline
-slice utilization                    53%                    52.96% routed (clean3)
-channels between slices              at most 12 um          10.8 um (clean3, ``make check-targets``)
-SLVT share                           at most 28% per level  slice 1.0%, top 12.7% of cells (clean3)
-static IR drop                       1% slice, 2% top       slice 0.56%, top 1.53% on VDD and 1.58% on
-                                                            VSS (clean3)
+slice utilization                    53%                    53.25% routed (targets-4)
+channels between slices              at most 12 um          10.8 um (targets-4, ``make check-targets``)
+SLVT share                           at most 28% per level  slice 0.7%, top 12.4% of cells (targets-4)
+static IR drop                       1% slice, 2% top       slice 0.36%, top 1.53% on VDD and 1.58% on
+                                                            VSS (slice-s6, top-s8)
 ===================================  =====================  ===========================================
 
 
@@ -1612,18 +1613,15 @@ specification, departs from a rule, or has a known weakness.
   would have to be laid out and signed off again.
 * Workload length. The workload run takes 23,400 cycles, 78.5% of them under
   load, against 44,600 and 82.5% with the 16 windows of run clean3. The
-  top's power and drop in clean3 were read with 16 windows, and no sign-off
-  has read them with 8. When the loaded share rose from about half to five
-  sixths, the power rose from 500.0 mW (run top-s5) to 506.0 mW (run clean3),
-  so we expect the change to stay well inside the record check's 2%, but this
-  is an estimate. The top's gate-level runs have not run with 8 windows.
+  top's sign-off with 8 windows (run top-s8) read 506.2 mW, against 506.0 mW
+  with 16 in clean3, and its gate-level runs passed.
   *CI trials* gives CI's time with it (trial ci8, 11 min 44 s).
 * Cell count. The top has 41,401 synthesized cells on the current RTL, with
   the reset-gated ready outputs and the broadcast hold (run cells-2), three
   times the specification's estimate of 14,000 and 599 under its planned
   42,000, with the sign-off bound at 63,000. The whole filter is 137,105
   synthesized cells against the specification's estimate of about 110,000.
-  Laid out on this RTL, the top places 57,260 cells (run clean3).
+  Laid out on this RTL, the top places 60,881 cells (run top-s8).
 * Surviving mutants. ``make mutant-proofs`` leaves both provable survivors
   of slice-s4 undecided within 900 s each (run mutants-2). The equivalence
   checker found no run in which the designs part, and no relation between
