@@ -185,16 +185,6 @@ for {set round 1} {$round <= $::env(SLICE_ECO_ROUNDS)} {incr round} {
   repair_round $round
 }
 
-# The rounds can end short of setup once their buffers have moved the worst paths onto start cells that
-# no pass has seen yet. Swaps keep footprint and pins, so this last pass needs no routing.
-if {$setup < 0} {
-  set swapped [threshold_pass]
-  extract_for_timing
-  lassign [slack] setup hold
-  puts "ECO last threshold pass: $swapped start cells swapped, setup $setup, hold $hold"
-  report_round threshold_last
-}
-
 # Slew and capacitance. The rounds repair timing alone, and a new register can drive its wires past the
 # slew limit (run eco-r16: four pins up to 331.6 ps against 320 ps). The margin covers the gap between
 # this estimate and the sign-off's, small so that the closed slice's own nets stay as they were.
@@ -205,6 +195,18 @@ if {[cell_places] ne $before} {
   finish_round electrical $before
 } else {
   global_route -end_incremental
+}
+
+# The rounds can end short of setup once their buffers have moved the worst paths onto start cells that
+# no pass has seen yet, and the slew round's route moves slack by some 10 ps (run eco-r17, whose slice
+# view then gave the top a minimum period 9.6 ps over the clock's). Swaps keep footprint and pins, so
+# this last pass needs no routing.
+if {$setup < 0} {
+  set swapped [threshold_pass]
+  extract_for_timing
+  lassign [slack] setup hold
+  puts "ECO last threshold pass: $swapped start cells swapped, setup $setup, hold $hold"
+  report_round threshold_last
 }
 
 # The database goes on only with a clean route
