@@ -1,4 +1,4 @@
-Late change rebuilt for the instance budget, runs eco-l1 to eco-l4, eco-g1, eco-r9 to eco-r17, eco-b1, eco-b2
+Late change rebuilt for the instance budget, runs eco-l1 to eco-l4, eco-g1, eco-r9 to eco-r18, eco-b1, eco-b2
 =============================================================================================================
 
 These runs took the rebuilt RTL of the late change (``eco/late_change.patch`` from commit 9d2486b) through
@@ -182,7 +182,7 @@ equivalence and slack checks, and the ECO top, the flat timing and the slice's v
 runs of eco-b1 and eco-b2 were simulations of the RTL alone, with no coverage, mutants or netlist runs.
 
 
-On the slice with twin straps (eco-r14 to eco-r17)
+On the slice with twin straps (eco-r14 to eco-r18)
 --------------------------------------------------
 
 The closed slice was then built again with its twin straps over the RAMs (run pads-3, *Slice grid pads
@@ -204,7 +204,11 @@ eco-r14  as above, and a last threshold pass         +1.6 ps         1          
 eco-r15  held cells LOCKED through every round       -14.4 ps        0             2.06%      not run
 eco-r16  held cells put back before legalizing       +0.8 ps         0             1.93%      slew
                                                                                              fails
-eco-r17  as eco-r16, and a last round for slew       -9.1 ps         0             1.93%      eco-s2
+eco-r17  as eco-r16, and a last round for slew       -9.1 ps         0             1.93%      top's
+                                                                                             minimum
+                                                                                             period
+eco-r18  the slew round before the last threshold    +1.5 ps         0             1.93%      eco-s3,
+         pass                                                                                eco-t3
 =======  ==========================================  ==============  ============  =========  ========
 
 Three rounds left the flow's own timer at -18.9 ps on a path from a slot's line register through the
@@ -229,8 +233,21 @@ with a round of ``repair_design`` at a 2% slew margin, which added one buffer an
     added and removed                        524
     share of the start                       1.93%
 
-The final route moved setup by 9.9 ps on the flow's timer, as every route over the whole slice does.
-The sign-off's own extraction reads it 18 ps better (+9.0 ps, run eco-s2 below). Of the 519 added
+The slew round's route moved setup by 9.9 ps on the flow's timer, as every route over the whole slice
+does. The slice's own sign-off reads it 18 ps better and passed its slack check (+9.0 ps, run eco-s2),
+but the slice's timing views are written with the flow's timer, and the top with the ECO slice (run
+eco-t2) failed a minimum period of the slice's clock pin by 9.6 ps::
+
+    fail min_period/func/SS: -0.009553 ns (at least 0), slice_0/clk; 4 of 4 endpoints miss, by 0.03821 ns in all
+
+Run eco-s2 itself ended ``SIGNOFF FAIL`` on its goals check alone, because it had read the pending
+list before the row of the instance share was removed, and nothing failed under that row::
+
+    fail pending/eco_instance_share: nothing fails under the pending row filter_slice_eco:goals:eco_instance_share: remove the row
+
+Run eco-r18 therefore puts the slew round before the last threshold pass, which swapped 9 more start
+cells and left the flow's timer at +1.5 ps (+1.28 ps on the slice's routed timing script, hold +5.02 ps
+at FF), with 1.93% of the start's instances added and removed, as in eco-r17. Of the 519 added
 instances, 16 are the new registers, 318 the patch's gates (282 of the decision patch and 36 of the
 patch search) and 185 come from repair.
 
