@@ -515,9 +515,11 @@ request-id field and carried it in 32 more registers at stages B and C, and
 it decided the older-waiter rule from the woken bit and the update's line
 compare. Its synthesis gave 24,247 cells and 4,324 registers against 23,942
 and 4,276 for the frozen RTL (*Cell counts at first synthesis*, section The
-ECO design), and its database ECO missed the specification's 2% (see `Open
-items`_). No cell count of the rebuilt patch is recorded in this
-specification.
+ECO design), and its database ECO missed the specification's 2%. The rebuilt
+patch synthesizes to 24,152 cells and 4,292 registers, and its ECO on the
+closed slice with twin straps adds 519 instances and removes 5, 1.90% of the
+slice by the sign-off command's count (runs eco-r18 and eco-s3, *Late change
+rebuilt for the instance budget*).
 
 The snoop to a core with state 11 is answered by that core's write-back buffer
 (*Danburite-SF interface*, section Contracts). A snoop that reaches the core
@@ -551,8 +553,9 @@ with the first patch's older-waiter rule and the first patch's RTL each fail
 slice:late_change (*Function checks of the ECO design*, runs eco-f7 to
 eco-f9). The first patch's runs are eco-f1 to eco-f6 there. With the cases
 of L1 and L3 added to slice:late_change (commit c995f07), the slice's checks
-pass again with the same coverage and mutant figures (run eco-f10). No
-gate-level, equivalence, timing or layout check has run on the rebuilt patch.
+pass again with the same coverage and mutant figures (run eco-f10). The ECO
+slice's own sign-off on the routed database of run eco-r18 passes every check,
+gate-level runs, equivalence and timing included (run eco-s3).
 
 The uncovered lines are the system queue's append from stage B, constant in
 the ECO design (see above).
@@ -1670,15 +1673,14 @@ specification, departs from a rule, or has a known weakness.
   a review like the plan's two.
 * The late change's ECO on the slice's routed database (see `Late change`_)
   keeps the closed slice's outline, pins, pin order and placement, meets
-  timing and the latency bounds and passes every check of its sign-off but
-  one (run eco-s1): it adds 1,304 instances and removes 34, 4.75% of the
-  slice by the sign-off command's count and 4.97% by the project's, against
-  the specification's fewer than 2%. The patch itself adds 823 and timing
-  repair 481, most of them behind the waiter's woken-now term, which the
-  late change puts after the update's line compare (*Slice ECO layout and
-  sign-off*). The ECO design is therefore not signed off. These figures are
-  of the first patch. The late change has since been rebuilt without that
-  term and without the way (see `Late change`_), and no database ECO of the
-  rebuilt patch is recorded yet.
+  timing and the latency bounds, and adds and removes 1.90% of the slice's
+  instances by the sign-off command's count (runs eco-r18 and eco-s3). Its
+  slice's utilization is 53.63% against 53% to the whole percent (run
+  targets-e2). The twin straps over the RAMs cost the closed slice 42 um2 of
+  repair cells at global route (53.25% where run clean3 had 52.96%), which
+  left the ECO 36 um2 below 53.5% where the plan had allowed 79, and the ECO
+  adds 55.5 um2: 40.7 um2 in the patch's 334 cells and 15.2 um2 in 185 repair
+  cells. The utilization stands in the pending list, so the ECO design is not
+  signed off against every target. The first patch (run eco-s1) had added 4.75%.
 * The power, IR and stage B figures rest on the typical-only macro model and
   are estimates.

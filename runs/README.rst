@@ -1062,3 +1062,113 @@ over its RAMs, and the ECO design's from runs eco-s1 and eco-t1.
      - 1,016 markers of M4.W.3, all on the nested RAM pins; no other rule
      - n/a
      - `whole sign-off runs <whole_signoff.rst>`_
+   * - flat-4
+     - both
+     - 41c8a10
+     - flat timing of slice-s6 and top-s8, both modes, SS and FF
+     - +18.83
+     - 0
+     - +8.89
+     - n/a
+     - n/a
+     - n/a
+     - `slice grid pads <slice_grid_pads.rst>`_
+   * - targets-4
+     - both
+     - 41c8a10
+     - ``make check-targets`` on slice-s6 and top-s8, 15 of 15
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53.25% (slice)
+     - `slice grid pads <slice_grid_pads.rst>`_
+   * - eco-r14
+     - slice
+     - c007cc0
+     - rebuilt ECO on the slice with twin straps; a closed-slice cell moved
+     - -18.9, then +1.6 after a last threshold pass
+     - n/a
+     - +0.76
+     - n/a
+     - 0
+     - 1.92% of instances
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-r15
+     - slice
+     - d55ce19
+     - held cells LOCKED through every round
+     - -14.4
+     - n/a
+     - +4.3
+     - n/a
+     - 0
+     - 2.06% of instances, missed
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-r16
+     - slice
+     - aa6d3f5
+     - held cells put back before legalizing; slew over the limit at 4 pins
+     - +0.76
+     - n/a
+     - +9.1
+     - n/a
+     - 0
+     - 1.93% of instances
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-r17
+     - slice
+     - d8d1aba
+     - a last round for slew after the threshold pass
+     - -9.1
+     - n/a
+     - +5.96
+     - n/a
+     - 0
+     - 1.93% of instances
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-s2
+     - slice
+     - d8d1aba
+     - sign-off of eco-r17: FAIL on a stale pending row alone
+     - +9.0
+     - 0
+     - +5.1
+     - n/a
+     - 0 judged
+     - 1.93%
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-t2
+     - top
+     - 41c8a10
+     - top with eco-r17: slack fails, the slice view's minimum period 9.6 ps over
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-r18
+     - slice
+     - 3b02e61
+     - the slew round before the last threshold pass
+     - +1.28
+     - 0
+     - +5.02
+     - n/a
+     - 0
+     - 1.93% of instances, cell area +55.5 um2
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-s3
+     - slice
+     - 3b02e61
+     - sign-off of eco-r18 with ``--record``: SIGNOFF PASS
+     - +15.1
+     - 0
+     - +4.9
+     - n/a
+     - 0 judged
+     - 1.90% by the sign-off's count
+     - `rebuilt late change <slice_eco_rtl.rst>`_
