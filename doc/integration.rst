@@ -255,13 +255,13 @@ What is estimated or open
   the reset-gated ready outputs included), 599 under the planned 42,000 and
   well inside the sign-off bound of 63,000.
 * The ECO design is built from the closed slice's routed database (runs
-  eco-r8 and eco-t0) and is not signed off. Its slice's sign-off (run
-  eco-s1) passes every check but the instance share, 4.75% of the slice's
-  instances added or removed against fewer than 2%, and its utilization is
-  53.93% against 53% (run targets-e1). The top with the ECO slice (run
-  eco-t1) is OPEN on the same M4.W.3 row and on that slice. Its timing meets
-  at both levels and flat (run flat-e1: setup +16.91 ps at SS, hold +8.69 ps
-  at FF), and its pins, outline and abstract are those of the closed design,
-  so the chip's floorplan and wiring need no change for it. Use the closed
-  design's views until the ECO design is signed off.
+  eco-r18 and ``make top-eco``, commit 3b02e61). Both its levels sign off:
+  the ECO slice in run eco-s3 (SIGNOFF PASS, 1.90% of the slice's instances
+  added or removed, no start cell moved) and the top with the ECO slice in
+  run eco-t4 (SIGNOFF PASS). Its timing meets flat (run flat-e2: setup
+  +9.96 ps at SS, hold +4.90 ps at FF), and its pins, outline and abstract
+  are those of the closed design, so the chip's floorplan and wiring need no
+  change for it. The ECO slice's utilization, 53.63%, misses the 53% target
+  (run targets-e2), so the ECO design is not signed off against every target.
+  Its hand-off set (``make eco-handoff``) was not written in these runs.
 * *Danburite-SF snoop filter* (section Open items) lists the rest.

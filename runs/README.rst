@@ -10,7 +10,7 @@ run), and a sign-off row gives the sign-off command's own figures for the run it
 ``signoff.csv`` holds the main figures of each level's last recorded sign-off run. The sign-off command
 writes it when run with ``--record``, and its record check holds every later run to it within 2%. The
 slice's rows come from run slice-s6 and the top's from run top-s8, both on the slice with twin straps
-over its RAMs, and the ECO design's from runs eco-s1 and eco-t1.
+over its RAMs, and the ECO design's from runs eco-s4 and eco-t4, on the rebuilt late change.
 
 .. list-table::
    :header-rows: 1
@@ -1171,4 +1171,59 @@ over its RAMs, and the ECO design's from runs eco-s1 and eco-t1.
      - n/a
      - 0 judged
      - 1.90% by the sign-off's count
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-s4
+     - slice
+     - 3b02e61
+     - eco-s3 again with its own output folder, for the record: SIGNOFF PASS
+     - +15.1
+     - 0
+     - +4.9
+     - n/a
+     - 0 judged
+     - 1.90% by the sign-off's count
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-t3
+     - top
+     - 3b02e61
+     - top with eco-r18 beside eco-s3: power, ir and levels could not read the slice's report
+     - slack check passed
+     - 0
+     - n/a
+     - n/a
+     - 0 judged
+     - n/a
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - eco-t4
+     - top
+     - 3b02e61
+     - top with eco-r18 after eco-s3, with ``--record``: SIGNOFF PASS
+     - +15.0
+     - 0
+     - +8.9
+     - n/a
+     - 0 judged, 336,518 stock markers
+     - 90,526 um2 die
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - flat-e2
+     - both
+     - 3b02e61
+     - flat timing of eco-s3 and eco-t3, both modes, SS and FF
+     - +9.96
+     - 0
+     - +4.90
+     - n/a
+     - n/a
+     - n/a
+     - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - targets-e2
+     - both
+     - 3b02e61
+     - ``make check-targets-eco``, 14 of 15: slice utilization 53.63% missed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53.63% (slice)
      - `rebuilt late change <slice_eco_rtl.rst>`_

@@ -17,19 +17,19 @@ filter_slice,wire_length_um,215175
 filter_slice_eco,bench_lookups_per_kcycle,1000
 filter_slice_eco,bench_result_latency_cycles,5
 filter_slice_eco,bench_updates_per_kcycle,1000
-filter_slice_eco,cell_area_um2,4048.31
+filter_slice_eco,cell_area_um2,4003.52
 filter_slice_eco,core_area_um2,14612.7
 filter_slice_eco,die_area_um2,15139.9
-filter_slice_eco,eco_instance_share,0.0474973
+filter_slice_eco,eco_instance_share,0.0189532
 filter_slice_eco,excepted_endpoints,0
 filter_slice_eco,exceptions,4
-filter_slice_eco,hold_slack_ns,0.008694
+filter_slice_eco,hold_slack_ns,0.0049
 filter_slice_eco,period_ns,0.8888
-filter_slice_eco,power_mw,115.228
-filter_slice_eco,setup_slack_ns,0.016885
-filter_slice_eco,synth_cells,24231
-filter_slice_eco,timed_endpoints,19780
-filter_slice_eco,wire_length_um,247791
+filter_slice_eco,power_mw,114.958
+filter_slice_eco,setup_slack_ns,0.015111
+filter_slice_eco,synth_cells,24136
+filter_slice_eco,timed_endpoints,19652
+filter_slice_eco,wire_length_um,234871
 snoop_filter,bench_snoop_latency_cycles,9
 snoop_filter,bench_system_snoops_per_kcycle_alone,1000
 snoop_filter,bench_system_snoops_per_kcycle_busy_core_every_slice,1000
@@ -56,17 +56,17 @@ snoop_filter_eco,bench_system_snoops_per_kcycle_busy_core_every_slice,1000
 snoop_filter_eco,bench_system_snoops_per_kcycle_busy_core_same_slice,889
 snoop_filter_eco,bench_system_snoops_per_kcycle_fill_held,199
 snoop_filter_eco,bench_system_snoops_per_kcycle_write_back_held,999
-snoop_filter_eco,bench_total_lookups_per_kcycle,3982
-snoop_filter_eco,cell_area_um2,9513.86
+snoop_filter_eco,bench_total_lookups_per_kcycle,3985
+snoop_filter_eco,cell_area_um2,9877.7
 snoop_filter_eco,core_area_um2,89230.8
 snoop_filter_eco,die_area_um2,90526.2
 snoop_filter_eco,excepted_endpoints,3140
 snoop_filter_eco,exceptions,20
-snoop_filter_eco,hold_slack_ns,0.009687
+snoop_filter_eco,hold_slack_ns,0.008886
 snoop_filter_eco,max_delays_ns,10.8888
 snoop_filter_eco,period_ns,0.8888
-snoop_filter_eco,power_mw,508.463
-snoop_filter_eco,setup_slack_ns,0.016686
+snoop_filter_eco,power_mw,507.186
+snoop_filter_eco,setup_slack_ns,0.014988
 snoop_filter_eco,synth_cells,41401
 snoop_filter_eco,timed_endpoints,51604
-snoop_filter_eco,wire_length_um,1.2293e+06
+snoop_filter_eco,wire_length_um,1.26887e+06

@@ -251,3 +251,56 @@ at FF), with 1.93% of the start's instances added and removed, as in eco-r17. Of
 instances, 16 are the new registers, 318 the patch's gates (282 of the decision patch and 36 of the
 patch search) and 185 come from repair.
 
+Sign-off of eco-r18 (eco-s3, eco-s4, eco-t3, eco-t4, flat-e2, targets-e2)
+-------------------------------------------------------------------------
+
+Run eco-s3 is ``signoff run signoff/filter_slice_eco.toml -j 4 --record`` on the routed database of
+eco-r18, at commit 3b02e61. Every check passes::
+
+    PASS  frozen       5 of 5 items passed, 210 s
+            note: placement: frozen.except allows 5 changes
+    PASS  slack        33 of 33 items passed
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS filter_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its record rows were lost from the working copy before they were committed, so run eco-s4 is the same
+sign-off again on the same database, with its own output folder, and its rows are those of
+``runs/signoff.csv``: ``SIGNOFF PASS filter_slice_eco: 29 passed``.
+
+The top with the ECO slice was laid out by ``make top-eco`` (the ECO slice's views and GDS in the
+frozen top's layout) and signed off beside eco-s3 in run eco-t3. Its power, drop and levels checks
+could not run, because they read the ECO slice's sign-off report, which eco-s3 had not yet written::
+
+    ERROR power        0 of 1 items passed, 1371 s
+            error run: macro.report: there is no file build/signoff/filter_slice_eco/report.json
+
+Run eco-t4 is the same sign-off after eco-s3 had ended: every check passes::
+
+    PASS  power        4 of 4 items passed, 1232 s
+    PASS  ir           2 of 2 items passed, 1626 s
+    PASS  drc          3 of 3 items passed, 3447 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS snoop_filter_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing of the ECO design (run flat-e2, ``make -j 4 flat-timing-eco`` on eco-s3 and eco-t3's
+parasitics) passes in both modes at SS and FF, with +9.96 ps of setup at SS and +4.90 ps of hold at
+FF. ``make check-targets-eco`` (run targets-e2): 14 of 15 items pass. The slice's utilization is 53.63% (7,837 um2 of
+cells, taps and RAMs), against 53% to the whole percent, and stands in the pending list. The closed slice
+with twin straps has 53.25% (run targets-4), so the outline left the ECO 36 um2, and the ECO adds 55.5
+um2: 40.7 um2 in the patch's 334 cells and 15.2 um2 in the 185 repair cells. SLVT is 1.6% of the slice's
+cells, the channels stay at 10.8 um and the summed drop is 1.93% on VSS.
+
+The ECO design's hand-off views (``make eco-handoff``) were not written in these runs.
+
+=====================================  ======================  ======================
+figure                                 eco-s1 (first patch)    eco-s3 and eco-t4
+=====================================  ======================  ======================
+instances added and removed, sign-off  4.75%                   1.90%
+slice setup, SS / hold, FF             +16.9 / +8.7 ps         +15.1 / +4.9 ps
+slice utilization                      53.93%                  53.63%
+slice static drop                      0.56%                   0.36%
+slice power, workload                  115.2 mW                115.0 mW
+top setup, SS / hold, FF               +16.7 / +9.7 ps         +15.0 / +8.9 ps
+flat setup, SS / hold, FF              +16.91 / +8.69 ps       +9.96 / +4.90 ps
+=====================================  ======================  ======================
+
