@@ -152,3 +152,24 @@ and no trial of commit 6e93eb3 ran beside the same jobs, so the gain over trial 
 lighter load. The top's gate-level runs, its power and drop with 8 windows, and a whole sign-off's
 mutant time have not been measured.
 
+
+Idle trial (ci9)
+----------------
+
+Trial ci9 ran ``env -i PATH="$PATH" bash -c 'HOME= .ci/run'`` in a fresh clone of commit 1396da2, which
+carries the slice's twin straps and the rebuilt late change's patch, from 23:26 to 23:39 on the
+machine's clock. No other job ran on the machine, so the load was the trial's own: the 1-minute load,
+read every 15 s, went from 0.8 to 12.2 with a mean of 7.3 on 15 cores::
+
+    PASS  bench        16 of 16 items passed, 189 s
+    PASS  coverage     3 of 3 items passed, 234 s
+    PASS  mutants      2 of 2 items passed, 720 s
+    11 passed, 0 failed
+    ci rc=0 elapsed=727 s
+
+All 11 steps passed in 12 min 7 s, within CI's aim of 20 minutes. The top's mutant check still sets the
+time (720 s), and the slice's mutant check took 289 s beside it. Since trial ci8, the top's sign-off
+with 8 windows has run whole (run top-s8 in *Slice grid pads on the RAM rails*): its gate-level runs
+passed, its power read 506.2 mW against 506.0 mW with 16 windows, and its mutant check took 3,106 s
+beside other runs.
+
