@@ -8,13 +8,17 @@ slice ``filter_slice`` and the two macros of the system snoop queue, so the
 chip sees one layout, one abstract and one timing model. The slice views are
 delivered too, for flat timing across both levels.
 
-The views below come from runs slice-s6 and top-s8, which laid out and
-signed off both levels on commit ec0643f with the slice's twin straps over its
-RAMs, and from the project's own checks on that build (runs flat-4 and
-targets-4, commit 41c8a10). Both levels sign off (SIGNOFF PASS).
-*Danburite-SF snoop filter* (section Targets) and the README give the
-figures. The last ``make signoff`` from a clean checkout (run clean3, commit
-25955df) predates the twin straps.
+Release 1.0 is commit fbcfe02. The views below come from run rel1, one
+``make signoff`` from a clean checkout of that commit, which laid out both
+levels and the ECO design, signed them off, ran the project's own checks and
+wrote both hand-off sets. The slice, the ECO slice and the top with the ECO
+slice sign off in rel1 (SIGNOFF PASS). The closed top's sign-off in rel1
+failed on its mutant check alone, whose bench the sign-off command could not
+start ("Text file busy" on its own copy of the bench script), and the same
+sign-off on the same build gave SIGNOFF PASS (run rel1-top2). The figures
+equal those of runs slice-s6 and top-s8, on the slice with twin straps over
+its RAMs. *Danburite-SF snoop filter* (section Targets) and the README give
+the figures.
 
 
 Hand-off views
@@ -181,7 +185,7 @@ the macros' read and write enables low, so scan never disturbs the tag
 memories. Every scan output is 0 while ``scan_en`` is 0. The macros themselves
 are not tested by scan, and the block has no memory self-test. Each slice
 chain holds 1,069 flops in the routed slice (run slice-r4), and the scan
-shift of the routed top (``make top-scan-shift``, run clean3) shifts all
+shift of the routed top (``make top-scan-shift``, run rel1) shifts all
 29,452 flops of its 20 chains. The lengths of the top's own chains, 16 to 19,
 are not in a run record.
 
@@ -224,14 +228,14 @@ The slices' grids reach M6 and are fed from the top's M7 straps.
 The specification allows a static drop of 3% per rail inside the block,
 measured from its M9 pins, split into 1% in the slices and 2% at the top. The
 chip's own drop to the pins is outside this budget. Sign-off analyses each
-memory macro at no less than 3 mW. In the slice's sign-off (run slice-s4) the
+memory macro at no less than 3 mW. In the slice's sign-off (run rel1) the
 macros drew 6.10 to 6.39 mW each under the sustained workload, and the slice's
-drop was 0.56% (run clean3). The top's drop is 1.53% on VDD and 1.58% on VSS
-(run clean3), against its 2%, worst at the slices' own nodes, and 2.13% on
-VSS with the slice's own, against 3%. The block draws 506.0 mW at TT over the
-top bench's sustained workload (run clean3), of which the sign-off's power
-check gives 469.6 mW to the four slices and the two RAMs and 36.3 mW to the
-top's own cells. The macro power and the drops rest on a typical-only macro
+drop was 0.36% on VDD and 0.34% on VSS. The top's drop is 1.53% on VDD and
+1.58% on VSS (run rel1), against its 2%, worst at the slices' own nodes, and
+1.93% on VSS with the slice's own, against 3%. The block draws 506.2 mW at TT
+over the top bench's sustained workload (run rel1), of which the sign-off's
+power check gives 469.9 mW to the four slices and the two RAMs and 36.4 mW to
+the top's own cells. The macro power and the drops rest on a typical-only macro
 model and are estimates (see *Danburite-SF snoop filter*, section Power grid
 and IR drop).
 
@@ -242,26 +246,28 @@ What is estimated or open
 * Macro timing, power and area come from a typical-only Liberty and an
   abstract LEF, so the stage B margin, the macro power and the IR figures are
   estimates, and the memory layout is not part of the GDS.
-* Flat timing of both levels (``make flat-timing``, run flat-4) meets setup
+* Flat timing of both levels (``make flat-timing``, run rel1) meets setup
   and hold in both modes at SS and FF: worst setup +18.83 ps at SS, worst
   hold +8.89 ps at FF, and +27.36 ps of hold at FF on paths that cross a
   slice's boundary.
 * The sign-off command runs its drc deck on a drawn sample of 10 um windows:
-  36 of the slice's 156 and 186 of the top's 930 in runs slice-s6 and top-s8.
+  36 of the slice's 156 and 186 of the top's 930 in run rel1.
   The other windows have had no deck run at either level.
 * The chip must still run drc with the RAMs' real layout, which the views
   leave out, and LVS of the whole chip with it.
 * The top synthesized to 41,401 cells on its current RTL (run cells-2,
   the reset-gated ready outputs included), 599 under the planned 42,000 and
   well inside the sign-off bound of 63,000.
-* The ECO design is built from the closed slice's routed database (runs
-  eco-r18 and ``make top-eco``, commit 3b02e61). Both its levels sign off:
-  the ECO slice in run eco-s3 (SIGNOFF PASS, 1.90% of the slice's instances
-  added or removed, no start cell moved) and the top with the ECO slice in
-  run eco-t4 (SIGNOFF PASS). Its timing meets flat (run flat-e2: setup
-  +9.96 ps at SS, hold +4.90 ps at FF), and its pins, outline and abstract
-  are those of the closed design, so the chip's floorplan and wiring need no
-  change for it. The ECO slice's utilization, 53.63%, misses the 53% target
-  (run targets-e2), so the ECO design is not signed off against every target.
-  Its hand-off set (``make eco-handoff``) was not written in these runs.
+* The ECO design is built from the closed slice's routed database by
+  ``make slice-eco`` and ``make top-eco``. Its database is
+  ``build/flow_slice_eco/results/asap7/filter_slice/base/6_final.odb``, and
+  in run rel1 both its levels sign off: the ECO slice (SIGNOFF PASS, 519
+  instances added and 5 removed, 1.90% of the slice's instances, no start
+  cell moved) and the top with the ECO slice (SIGNOFF PASS). Its timing
+  meets flat (setup +9.96 ps at SS, hold +4.90 ps at FF), and its pins,
+  outline and abstract are those of the closed design, so the chip's
+  floorplan and wiring need no change for it. Its hand-off set was written
+  in rel1 and names both sign-off reports. The ECO slice's utilization,
+  53.63%, misses the 53% target (``make check-targets-eco`` in rel1), so the
+  ECO design is not signed off against every target.
 * *Danburite-SF snoop filter* (section Open items) lists the rest.

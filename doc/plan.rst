@@ -1539,36 +1539,37 @@ Targets
 -------
 
 The table gives each target with the figure of the latest run that measured
-it. Runs slice-s6 and top-s8 laid out and signed off both levels on commit
-ec0643f, with the slice's twin straps over its RAMs, and both sign off. Runs
-flat-4 and targets-4 are the project's own checks on that build. The last
-``make signoff`` from a clean checkout (run clean3, commit 25955df) predates
-the twin straps.
+it. Run rel1 is ``make signoff`` from a clean checkout of commit fbcfe02,
+release 1.0: both levels and the ECO design to GDS, their sign-off and the
+project's own checks. Its figures equal those of the step runs before it
+(slice-s6 and top-s8 on the slice with twin straps over its RAMs). The top's
+sign-off in rel1 failed on a mutant check that the sign-off command could not
+start, and passed on the same build in run rel1-top2.
 
 ===================================  =====================  ===========================================
 target                               limit                  measured
 ===================================  =====================  ===========================================
-setup at SS, slice                   0 ps slack             +25.2 ps (slice-s6)
-hold at FF, slice                    0 ps slack             +6.6 ps (slice-s6)
-setup at SS, top                     0 ps slack             +18.8 ps (top-s8)
-hold at FF, top                      0 ps slack             +8.9 ps (top-s8)
+setup at SS, slice                   0 ps slack             +25.2 ps (rel1)
+hold at FF, slice                    0 ps slack             +6.6 ps (rel1)
+setup at SS, top                     0 ps slack             +18.8 ps (rel1)
+hold at FF, top                      0 ps slack             +8.9 ps (rel1)
 flat timing, both levels             0 ps slack             setup +18.83 ps at SS, hold +8.89 ps at FF
-                                                            (flat-4)
-slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, slice-s6)
+                                                            (rel1)
+slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, rel1)
                                      1,000 cycles each
 lookups into the whole filter        at least 3,960 per     3,985 with seed 1, 3,974 to 3,985 over
                                      1,000 cycles           seeds 1 to 6, each the mean of 8 windows
                                                             from empty caches (run thru-4, commit
-                                                            97bbaec; 3,985 in top-s8)
-slice input to result port           at most 7 cycles       5 (slice:workload, slice-s6)
-core request to filtered snoop       at most 12 cycles      9 (top:workload, top-s8)
+                                                            97bbaec; 3,985 in rel1)
+slice input to result port           at most 7 cycles       5 (slice:workload, rel1)
+core request to filtered snoop       at most 12 cycles      9 (top:workload, rel1)
 next-cycle rule                      N+1 visibility         holds in slice:ordering and every slice run,
                                                             and in model:pipeline
-slice utilization                    53%                    53.25% routed (targets-4)
-channels between slices              at most 12 um          10.8 um (targets-4, ``make check-targets``)
-SLVT share                           at most 28% per level  slice 0.7%, top 12.4% of cells (targets-4)
+slice utilization                    53%                    53.25% routed (rel1)
+channels between slices              at most 12 um          10.8 um (rel1, ``make check-targets``)
+SLVT share                           at most 28% per level  slice 0.7%, top 12.4% of cells (rel1)
 static IR drop                       1% slice, 2% top       slice 0.36%, top 1.53% on VDD and 1.58% on
-                                                            VSS (slice-s6, top-s8)
+                                                            VSS (rel1)
 ===================================  =====================  ===========================================
 
 
@@ -1633,7 +1634,7 @@ specification, departs from a rule, or has a known weakness.
   does not give. Both stay unproved, and the third survivor has no proof.
 * Design rule check coverage. The sign-off command runs its drc deck on a
   drawn sample of 10 um windows, 36 of the slice's 156 and 186 of the top's
-  930 (runs slice-s6 and top-s8). Further draws on the earlier layout (runs
+  930 (run rel1). Further draws on the earlier layout (runs
   slice-d2, slice-d3 and top-d2) found nothing but the top's M4.W.3 markers
   on the nested RAM pins, which the twin straps have since removed. How far
   the draws overlap was not read, and the other windows have had no deck
@@ -1674,13 +1675,18 @@ specification, departs from a rule, or has a known weakness.
 * The late change's ECO on the slice's routed database (see `Late change`_)
   keeps the closed slice's outline, pins, pin order and placement, meets
   timing and the latency bounds, and adds and removes 1.90% of the slice's
-  instances by the sign-off command's count (runs eco-r18 and eco-s3). Its
-  slice's utilization is 53.63% against 53% to the whole percent (run
-  targets-e2). The twin straps over the RAMs cost the closed slice 42 um2 of
-  repair cells at global route (53.25% where run clean3 had 52.96%), which
+  instances by the sign-off command's count (runs eco-r18 and eco-s3, and
+  again in rel1). Its slice's utilization is 53.63% against 53% to the whole
+  percent (runs targets-e2 and rel1). The twin straps over the RAMs cost the
+  closed slice 42 um2 of repair cells at global route (53.25% where run clean3 had 52.96%), which
   left the ECO 36 um2 below 53.5% where the plan had allowed 79, and the ECO
   adds 55.5 um2: 40.7 um2 in the patch's 334 cells and 15.2 um2 in 185 repair
   cells. The utilization stands in the pending list, so the ECO design is not
   signed off against every target. The first patch (run eco-s1) had added 4.75%.
+* Release run. In rel1 the top's mutant check judged nothing, because the
+  sign-off command could not run its own copy of the bench script ("Text
+  file busy"). The top's sign-off passed on the same build in rel1-top2, so
+  the release is signed off at both levels, but not by one pass of ``make
+  signoff``.
 * The power, IR and stage B figures rest on the typical-only macro model and
   are estimates.

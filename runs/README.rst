@@ -1227,3 +1227,26 @@ over its RAMs, and the ECO design's from runs eco-s4 and eco-t4, on the rebuilt 
      - n/a
      - 53.63% (slice)
      - `rebuilt late change <slice_eco_rtl.rst>`_
+   * - rel1
+     - both
+     - fbcfe02
+     - ``make signoff`` from a clean checkout, release 1.0: slice, ECO slice and top with the ECO slice
+       SIGNOFF PASS, top SIGNOFF FAIL on a mutant check whose bench the sign-off command could not start
+     - +25.2 slice, +18.8 top; ECO +15.1 slice, +15.0 top
+     - 0
+     - +6.6 slice, +8.9 top; ECO +4.9 slice, +8.9 top
+     - n/a
+     - 0 judged at every level
+     - 53.25% slice; ECO slice 53.63%, missed
+     - `whole sign-off runs <whole_signoff.rst>`_
+   * - rel1-top2
+     - top
+     - fbcfe02
+     - the top's sign-off again on rel1's build: SIGNOFF PASS, 30 passed
+     - +18.8
+     - 0
+     - +8.9
+     - n/a
+     - 0 judged
+     - as rel1
+     - `whole sign-off runs <whole_signoff.rst>`_

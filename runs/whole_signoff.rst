@@ -1,5 +1,5 @@
-Whole sign-off runs, slice-s5, top-s7 and clean3
-================================================
+Whole sign-off runs, slice-s5, top-s7, clean3 and rel1
+======================================================
 
 These runs took both levels from RTL to GDS and through the sign-off command and the project's own
 checks in one pass, with no stage taken from an earlier build. Both sessions ran on one machine of 15
@@ -150,6 +150,97 @@ and the top's:
 
 Not run in clean3: the ECO design's steps, which ``make signoff`` did not hold at commit 25955df, the
 Murphi models (``make model``) and ``make mutant-proofs``.
+
+Run rel1, release 1.0
+---------------------
+
+Run rel1 is ``make signoff NUM_CORES=8 JOBS=4 TOP_SIGNOFF_JOBS=10`` in a fresh clone of commit fbcfe02
+with an empty build folder, and with only PATH, HOME and the kit's variables in the environment, on a
+machine with nothing else running. It is the first run of the four phases of ``make signoff``, which
+take the ECO design beside the closed one. It started at 23:54:17 and ended at 03:13:01 UTC, 11,924 s
+(3 h 18 min 44 s), with exit status 2, as expected from the ECO slice's utilization and, beyond that,
+from the closed top's mutant check (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended (UTC)
+   * - slice to GDS
+     - 23:57:20
+   * - ECO slice layout, beside the next two
+     - 00:06:39
+   * - slice sign-off, then its equivalence proof and scan shift
+     - 00:27:22 (verdict)
+   * - top to its routed DEF, then its scan shift
+     - 00:58:24 (DEF)
+   * - ECO slice sign-off
+     - 01:28:33
+   * - top sign-off
+     - 02:00:35
+   * - closed design's own checks (reset runs, targets, hand-off, flat timing, clock report)
+     - about 02:25
+   * - top with the ECO slice and its sign-off
+     - 02:53:14
+   * - ECO design's own checks and hand-off
+     - 03:13:01
+
+The verdict lines::
+
+    SIGNOFF PASS filter_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL snoop_filter (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS filter_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS snoop_filter_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's mutant check did not judge the design. Its bench did not start, and the sign-off command
+gave this item::
+
+    the bench did not start: prlimit: failed to execute
+    /var/cache/danburite/rel1/signoff/snoop_filter/mutants/bench0/test=workload.sh: Text file busy
+
+The file is the command's own copy of the bench script in its output folder. "Text file busy" is
+the system's refusal to run a file that a process still holds open for writing, which points to a race
+inside the command's mutant runner. It was seen once, in this run, and no earlier run record mentions
+it. Every other check of the top passed, and its figures equal top-s8's to the last digit: setup +18.8 ps (SS), hold +8.9 ps (FF), 506.2 mW, drop 1.58%, 60,881 placed cells, 0 router
+and 0 drc violations.
+
+Run rel1-top2 is the top's sign-off again on the same build, as ``make signoff-top`` runs it but with
+its own output folder (``signoff run signoff/snoop_filter.toml -j 10 --out
+build/signoff/snoop_filter_rerun``, 02:53:25 to 03:40:20 UTC), started when rel1's last phase
+began, beside it. It gave::
+
+    PASS  mutants      2 of 2 items passed, 2186 s
+    PASS  drc          3 of 3 items passed, 2804 s
+    SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its mutant check caught 28 of 30 mutants (93.3%, at least 85%) and 16 of 20 control mutants (80%,
+at least 70%, two more proved equivalent), and its record check held 22 figures to the rows of top-s8
+in ``runs/signoff.csv``. The run took 2,815 s beside the last phase of rel1.
+
+The figures of both levels and of the ECO design in rel1 equal those of slice-s6, top-s8, eco-s3 and
+eco-t4. The ECO on the rebuilt closed slice added 519 instances and removed 5 (1.90% by the sign-off's
+count, against fewer than 2%), and the ECO slice's frozen check found 0 changes in each of its items. The own checks
+gave::
+
+    SCAN SHIFT PASS: 4276 flops on 4 chains
+    TOP SCAN SHIFT PASS: 29452 flops on 20 chains
+    XCHECK PASS                             (five runs: slice RTL, netlist and placed; top RTL and netlist)
+    PASS  0 of 15 target items failed       (closed design)
+    FLAT TIMING PASS                        (closed design: setup +18.83 ps at SS, hold +8.89 ps at FF)
+    CLOCK REPORT COMPLETE
+    FAIL  1 of 15 target items failed       (ECO design)
+    FLAT TIMING PASS                        (ECO design: setup +9.96 ps at SS, hold +4.90 ps at FF)
+
+The ECO design's one missed target is its slice's utilization, 53.63% against 53% to the whole
+percent, which stands in the pending list with its cause. The equivalence proof of the placed slice
+(``make slice-equiv``) ended equivalent. The top bench run on the ECO's RTL (``make
+eco-function-top``, design and bench checks) passed. The hand-off sets of both designs were written
+(``build/handoff/`` and ``build/handoff/eco/``), each manifest naming commit fbcfe02, and the ECO's
+manifests name their sign-off reports, both PASS.
+
+Not run in rel1: the Murphi models (``make model``, ``make model-flaws``), ``make mutant-proofs``,
+and drc draws on other windows than those of the sign-off's own seed. The ECO slice's design, bench,
+coverage and mutant checks (``make eco-function-slice``) ran inside its sign-off.
 
 Further drc draws, slice-d2, slice-d3 and top-d2
 ------------------------------------------------
