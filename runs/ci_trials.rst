@@ -173,3 +173,22 @@ with 8 windows has run whole (run top-s8 in *Slice grid pads on the RAM rails*):
 passed, its power read 506.2 mW against 506.0 mW with 16 windows, and its mutant check took 3,106 s
 beside other runs.
 
+
+
+Trial of the release records (ci10)
+-----------------------------------
+
+Trial ci10 ran the same command in a fresh clone of commit cff4f03, the release records on top of
+release 1.0 (commit fbcfe02), from 03:41 to 03:52 on the machine's clock, after run rel1 and its
+rerun of the top's sign-off had ended. No other job ran, and the 1-minute load, read every 15 s, went
+from 2.7 to 10.9 with a mean of 7.1 on 15 cores::
+
+    PASS  bench        16 of 16 items passed, 146 s
+    PASS  coverage     3 of 3 items passed, 174 s
+    PASS  mutants      2 of 2 items passed, 635 s
+    11 passed, 0 failed
+    ci rc=0 elapsed=640 s
+
+All 11 steps passed in 10 min 40 s. The top's mutant check still sets the time. The 87 s gained on
+ci9 were not traced to a cause. The commits between them change only the ECO's rows in
+``runs/signoff.csv``, the pending list's text, one comment of the late change's patch and documents.

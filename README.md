@@ -50,9 +50,9 @@ from RTL to GDS, signed them off, ran the project's own checks and wrote both ha
   the ECO adds 55.5 um2. It stands in [signoff/pending](signoff/pending) with this cause, so the ECO
   design is not signed off against every target and `make signoff` ends failed on
   `make check-targets-eco`.
-- CI: an idle trial of commit 1396da2 passed all 11 steps in 12 min 7 s, within CI's aim of 20
-  minutes, with nothing else on the machine ([runs/ci_trials.rst](runs/ci_trials.rst), trial ci9).
-  The top's mutant check sets the time (720 s).
+- CI: an idle trial of commit cff4f03 passed all 11 steps in 10 min 40 s, within CI's aim of 20
+  minutes, with nothing else on the machine ([runs/ci_trials.rst](runs/ci_trials.rst), trial ci10).
+  The top's mutant check sets the time (635 s).
 
 | target | specification | closed design | run, commit | ECO design | run, commit |
 |---|---|---|---|---|---|
