@@ -1619,7 +1619,8 @@ specification, departs from a rule, or has a known weakness.
   load, against 44,600 and 82.5% with the 16 windows of run clean3. The
   top's sign-off with 8 windows (run top-s8) read 506.2 mW, against 506.0 mW
   with 16 in clean3, and its gate-level runs passed.
-  *CI trials* gives CI's time with it (trial ci10, 10 min 40 s with nothing else running).
+  *CI trials* gives CI's time with it (trial ci10, 10 min 40 s with nothing
+  else running).
 * Cell count. The top has 41,401 synthesized cells on the current RTL, with
   the reset-gated ready outputs and the broadcast hold (run cells-2), three
   times the specification's estimate of 14,000 and 599 under its planned
