@@ -251,8 +251,10 @@ What is estimated or open
   hold +8.89 ps at FF, and +27.36 ps of hold at FF on paths that cross a
   slice's boundary.
 * The sign-off command runs its drc deck on a drawn sample of 10 um windows:
-  36 of the slice's 156 and 186 of the top's 930 in run rel1.
-  The other windows have had no deck run at either level.
+  36 of the slice's 156 and 186 of the top's 930 in run rel1. Further draws
+  on the same layout (seeds 4 and 5 on the slice, seed 3 on the top, runs
+  rel1-d4, rel1-d5 and rel1-d3) passed. How far the draws overlap was not
+  read, and the other windows have had no deck run at either level.
 * The chip must still run drc with the RAMs' real layout, which the views
   leave out, and LVS of the whole chip with it.
 * The top synthesized to 41,401 cells on its current RTL (run cells-2,

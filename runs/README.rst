@@ -1250,3 +1250,14 @@ over its RAMs, and the ECO design's from runs eco-s4 and eco-t4, on the rebuilt 
      - 0 judged
      - as rel1
      - `whole sign-off runs <whole_signoff.rst>`_
+   * - rel1-d3, rel1-d4, rel1-d5
+     - top, slice
+     - fbcfe02
+     - drc alone on rel1's layout with seeds 3 (top), 4 and 5 (slice): all passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged in 186 and 2 x 36 windows
+     - as rel1
+     - `whole sign-off runs <whole_signoff.rst>`_

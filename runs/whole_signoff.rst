@@ -265,3 +265,15 @@ rule M4.W.3 failed, with 1,016 markers, and every other rule passed::
 markers, placed all of them on the M4 pins of the RAMs inside the slices::
 
     PASS  all 1016 M4.W.3 markers lie on M4 pins of the 16 RAMs in each of 4 slices
+
+On rel1's layout, which has the twin straps, three more draws ran after the release run with
+``--only drc`` and their own output folders: seed 3 on the top (rel1-d3, ``-j 8``) and seeds 4 and 5 on
+the slice (rel1-d4 and rel1-d5, ``-j 3``), side by side. All three passed::
+
+    PASS  drc          3 of 3 items passed, 2593 s      (top, seed 3, 186 of 930 windows)
+    PASS  drc          3 of 3 items passed, 1000 s      (slice, seed 4, 36 of 156 windows)
+    PASS  drc          3 of 3 items passed, 874 s       (slice, seed 5, 36 of 156 windows)
+
+The release's layout has thus had three draws on the slice (rel1's own, and seeds 4 and 5) and two
+on the top (rel1's own, which rel1-top2 repeated without ``--seed``, and seed 3). How far the draws
+overlap was not read, so the share of windows that the deck has seen is not known.

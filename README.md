@@ -86,9 +86,10 @@ What is open (each in [the plan's open items](doc/plan.rst) with its cause, and 
   A narrower twin strap, which would keep the count of cuts with fewer M5 tracks over the RAMs, was
   not tried.
 - The sign-off command runs its drc deck on a drawn sample of 10 um windows: 36 of the slice's 156
-  and 186 of the top's 930 in rel1. Earlier draws of other windows on the layout
-  before the twin straps found only the M4.W.3 markers that the twin straps removed; the rest of the
-  die had no deck run. The RAMs have no layout, so the chip must run drc with their real layout.
+  and 186 of the top's 930 in rel1. Further draws on the release's layout (seeds 4 and 5 on the slice,
+  seed 3 on the top, runs rel1-d4, rel1-d5 and rel1-d3) passed, and earlier draws on the layout before
+  the twin straps found only the M4.W.3 markers that the twin straps removed. How far the draws overlap
+  was not read, and the rest of the die had no deck run. The RAMs have no layout, so the chip must run drc with their real layout.
 - Throughput: every seed from 1 to 6 meets 3,960 lookups per kcycle by 14 to 25, as the mean of 8
   windows of 2,000 cycles from empty caches (run thru-4), and the seeds agree within 11, not within
   a few; single windows go down to 3,951. The in-order lookup queue of each core port costs 15 to 26
