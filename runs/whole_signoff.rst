@@ -217,8 +217,9 @@ Its mutant check caught 28 of 30 mutants (93.3%, at least 85%) and 16 of 20 cont
 at least 70%, two more proved equivalent), and its record check held 22 figures to the rows of top-s8
 in ``runs/signoff.csv``. The run took 2,815 s beside the last phase of rel1.
 
-The figures of both levels and of the ECO design in rel1 equal those of slice-s6, top-s8, eco-s3 and
-eco-t4. The ECO on the rebuilt closed slice added 519 instances and removed 5 (1.90% by the sign-off's
+The routed DEFs of the slice, the top and the ECO slice in rel1 are the same, byte for byte, as those
+that the step runs built on the twin-strap slice (pads-3, top-s8 and eco-r18), and the figures of both
+levels and of the ECO design equal those of slice-s6, top-s8, eco-s3 and eco-t4. The ECO on the rebuilt closed slice added 519 instances and removed 5 (1.90% by the sign-off's
 count, against fewer than 2%), and the ECO slice's frozen check found 0 changes in each of its items. The own checks
 gave::
 

@@ -10,7 +10,8 @@ and an AHB-Lite register port.
 
 <img src="doc/top_routed.png" width="320" alt="The routed top: four slices, core-port strips north and south, east strip">
 
-*The routed top of run top-s8 (`make top-picture`, PICTURE_STAGE=routed, scaled to 640 pixels).*
+*The routed top of run top-s8, whose routed DEF is byte for byte that of release run rel1 (`make
+top-picture`, PICTURE_STAGE=routed, scaled to 640 pixels).*
 
 The specification is [Danburite-SF snoop filter](doc/plan.rst), the ports and registers are in
 [Danburite-SF interface](doc/interface.rst), the review table is [Design review](doc/design_review.rst)
