@@ -43,7 +43,7 @@ SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) WORK
 SLICE_SYNTH_STAMP = $(SLICE_BUILD)/stamps/synthesis.sha256
 SLICE_LAYOUT_STAMP = $(SLICE_BUILD)/stamps/layout.sha256
 SLICE_READERS = picture.tcl placed_timing.tcl write_placed_def.tcl write_routed_def.tcl routed_timing.tcl
-SLICE_LAYOUT_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(SLICE_NETLIST) \
+SLICE_LAYOUT_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(SLICE_NETLIST) $(PROJECT_ROOT)/tools/area_recovery.tcl \
 	$(filter-out $(addprefix $(PROJECT_ROOT)/flow/filter_slice/,$(SLICE_READERS)), \
 	  $(wildcard $(PROJECT_ROOT)/flow/filter_slice/*.tcl $(PROJECT_ROOT)/flow/filter_slice/*.sdc))
 
