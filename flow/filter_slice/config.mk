@@ -73,8 +73,12 @@ export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_FLOW_SDC = $(SLICE_FLOW_DIR)/flow.sdc
 
-# Timing repair, at both corners in every stage
+# Timing repair, at both corners in every stage, and area recovery after the clock tree and global route
 export HOLD_SLACK_MARGIN = 10
+export AREA_RECOVERY_TCL = $(SLICE_ROOT)/tools/area_recovery.tcl
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/post_grt.tcl
 
 # Routing, M2 to M6 with the M6 bands of pdn.tcl closed
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -30,6 +30,13 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
+# Area back from paths with slack, keeping 20 ps of setup in hand for the longer wires of global route
+estimate_parasitics -placement
+source $::env(AREA_RECOVERY_TCL)
+recover_area 20 $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

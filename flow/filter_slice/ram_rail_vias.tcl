@@ -4,8 +4,10 @@
 # pad breaks M4.W.3 once it stands alone in the GDS, since the RAMs have no layout. Each one is replaced
 # by a via with the same columns of cuts in a single row, in a 72 nm pad flush with the rail's lower edge,
 # which keeps both pad edges on the 24 nm M4 grid. To win back the second row, every strap pair of the
-# core grid that crosses a RAM gets a twin halfway to the next pair, over that RAM only, with one-row vias
-# onto its rails and vias onto the M6 straps that it crosses.
+# core grid that crosses a RAM gets a twin halfway to the next pair, over that RAM only, with one-cut vias
+# onto its rails and vias onto the M6 straps that it crosses. A twin is one M5 track wide, 24 nm, with one
+# 24 nm V4 cut on each rail, because the RAMs' own wires cross the RAMs on M5 alone. The kit's M5 widths
+# and V4 cut classes allow no width between 24 and 120 nm.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m4 [$tech findLayer M4]
@@ -179,7 +181,34 @@ if {$rail_via eq "" || $strap_via eq ""} {
   utl::error PDN 9003 "no one-row rail via or M5 to M6 via to copy"
 }
 
-# Twins: half the core pitch of 2.7 um on, rounded to the 24 nm grid
+# Twin vias: the rail via and the strap via cut down to the twin's width, with one V4 cut and one V5 cut
+set twin_width $grid
+set half [expr {$twin_width / 2}]
+set v4 [$tech findLayer V4]
+set twin_rail_via [odb::dbVia_create $block twin_rail]
+set twin_rail_cut 0
+foreach box [$rail_via getBoxes] {
+  set layer [$box getTechLayer]
+  if {$layer ne $v4} {
+    odb::dbBox_create $twin_rail_via $layer -$half [$box yMin] $half [$box yMax]
+  } elseif {!$twin_rail_cut} {
+    odb::dbBox_create $twin_rail_via $v4 -$half [$box yMin] $half [$box yMax]
+    set twin_rail_cut 1
+  }
+}
+set v5 [$tech findLayer V5]
+set twin_strap_via [odb::dbVia_create $block twin_strap]
+foreach box [$strap_via getBoxes] {
+  set layer [$box getTechLayer]
+  if {$layer ne $v5} {
+    odb::dbBox_create $twin_strap_via $layer -$half [$box yMin] $half [$box yMax]
+  } elseif {[$box xMin] < 0 && [$box xMax] > -$grid} {
+    odb::dbBox_create $twin_strap_via $v5 [expr {-$grid / 2}] [$box yMin] [expr {$grid / 2}] [$box yMax]
+  }
+}
+
+# Twins: half the core pitch of 2.7 um on, each on the nearest M5 track, so that it takes that track alone
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] track_x0 track_count track_pitch
 set shift [expr {round(1.344 * $dbu)}]
 set enclosure [expr {round(0.011 * $dbu)}]
 set clearance [expr {round(0.3 * $dbu)}]
@@ -193,8 +222,10 @@ foreach ram $rams {
       if {$x1 < $ram_x0 - $shift || $x0 > $ram_x1 || $y0 >= $ram_y1 || $y1 <= $ram_y0} {
         continue
       }
-      set twin_x0 [expr {$x0 + $shift}]
-      set twin_x1 [expr {$x1 + $shift}]
+      set twin_center [expr {($x0 + $x1) / 2 + $shift}]
+      set twin_center [expr {$track_x0 + round(double($twin_center - $track_x0) / $track_pitch) * $track_pitch}]
+      set twin_x0 [expr {$twin_center - $half}]
+      set twin_x1 [expr {$twin_x0 + $twin_width}]
 
       # Wholly on the rails, and clear of every other strap
       set on_rails 0
@@ -226,14 +257,14 @@ foreach ram $rams {
           continue
         }
         if {$rail_x0 + $enclosure <= $twin_x0 && $twin_x1 <= $rail_x1 - $enclosure} {
-          odb::dbSBox_create $home($net_name) $rail_via $x [expr {($rail_y0 + $rail_y1) / 2}] STRIPE
+          odb::dbSBox_create $home($net_name) $twin_rail_via $x [expr {($rail_y0 + $rail_y1) / 2}] STRIPE
           incr twin_cuts
         }
       }
       foreach m6_strap $m6_straps($net_name) {
         lassign $m6_strap m6_x0 m6_y0 m6_x1 m6_y1
         if {$m6_x0 <= $twin_x0 && $twin_x1 <= $m6_x1 && $ram_y0 <= $m6_y0 && $m6_y1 <= $ram_y1} {
-          odb::dbSBox_create $home($net_name) $strap_via $x [expr {($m6_y0 + $m6_y1) / 2}] STRIPE
+          odb::dbSBox_create $home($net_name) $twin_strap_via $x [expr {($m6_y0 + $m6_y1) / 2}] STRIPE
         }
       }
     }
