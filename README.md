@@ -82,10 +82,13 @@ What is open (each in [the plan's open items](doc/plan.rst) with its cause, and 
   the command). The same sign-off on the same build passed (rel1-top2), but one `make signoff` did
   not give SIGNOFF PASS for both levels in one pass. It has no pending row, because the check passes
   when it runs and a row with nothing failing under it fails the run.
-- The ECO slice's utilization, 53.63% against 53% (above), stands in the pending list. The ECO
-  adds 55.5 um2, 40.7 um2 of them the patch's own cells, and the twin straps left it 36 um2 of room.
-  A narrower twin strap, which would keep the count of cuts with fewer M5 tracks over the RAMs, was
-  not tried.
+- The ECO slice's utilization, 53.63% against 53% (above), stands in the pending list for release
+  1.0. Main after acf83df has one-track twin straps and an area recovery step after the clock tree and
+  global route: the closed slice's flow ends at 52.95% and the ECO slice's at 53.27% with a 1.55%
+  share (runs area-5 and area-5e, [runs/area_recovery.rst](runs/area_recovery.rst)). These come from
+  the flow's own reports. No sign-off, target check, flat timing or top layout has run on them yet,
+  so release 1.0's figures above still stand, and release 1.1 is not made. The top's growth in cells
+  since clean3 is not traced yet.
 - The sign-off command runs its drc deck on a drawn sample of 10 um windows: 36 of the slice's 156
   and 186 of the top's 930 in rel1. Further draws on the release's layout (seeds 4 and 5 on the slice,
   seed 3 on the top, runs rel1-d4, rel1-d5 and rel1-d3) passed, and earlier draws on the layout before
