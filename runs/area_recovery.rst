@@ -155,11 +155,23 @@ threshold pass on start cells brought it back to +2.32 ps (hold +10.52 ps), with
 The ECO's own cells keep the sizes that synthesis gave them: the third attempt (smallest drive for the
 patch's gates) was not tried.
 
+Sign-off items on area-5
+------------------------
+
+The sign-off command's slack and electrical items on area-5's closed slice (``--only
+slack,electrical -j 4``, run area-5s, 3 min 33 s) pass, against +25.2 ps of setup and +6.6 ps of hold
+in release 1.0::
+
+   PASS  electrical   13 of 13 items passed, 212 s
+   PASS  slack        33 of 33 items passed, 213 s
+   figures: period_ns=0.8888 setup_slack_ns=0.039053 hold_slack_ns=0.008685
+
 Not run or not checked
 ----------------------
 
-- No sign-off has run on area-5: not the slice's slack and electrical items, not its DRC deck (whose
-  V4 and M5 rules the new twins were drawn to), not its IR drop with one cut per twin rail.
+- The sign-off's other items have not run on area-5: not its DRC deck (whose V4 and M5 rules the new
+  twins were drawn to), not its IR drop with one cut per twin rail, not the rest. Nothing of the
+  sign-off has run on the ECO slice of area-5e.
 - Flat timing, the top with these views, and the bench figures were not run.
 - Power before and after was not reported.
 - The ECO slice's utilization was not read by the project's target check, nor its share by the

@@ -85,8 +85,9 @@ What is open (each in [the plan's open items](doc/plan.rst) with its cause, and 
 - The ECO slice's utilization, 53.63% against 53% (above), stands in the pending list for release
   1.0. Main after acf83df has one-track twin straps and an area recovery step after the clock tree and
   global route: the closed slice's flow ends at 52.95% and the ECO slice's at 53.27% with a 1.55%
-  share (runs area-5 and area-5e, [runs/area_recovery.rst](runs/area_recovery.rst)). These come from
-  the flow's own reports. No sign-off, target check, flat timing or top layout has run on them yet,
+  share (runs area-5 and area-5e, [runs/area_recovery.rst](runs/area_recovery.rst)), from the flow's
+  own reports. The sign-off's slack and electrical items pass on area-5's closed slice (setup +39.1 ps,
+  hold +8.7 ps, run area-5s). No other sign-off item, target check, flat timing or top layout has run,
   so release 1.0's figures above still stand, and release 1.1 is not made. The top's growth in cells
   since clean3 is not traced yet.
 - The sign-off command runs its drc deck on a drawn sample of 10 um windows: 36 of the slice's 156
