@@ -1261,3 +1261,25 @@ over its RAMs, and the ECO design's from runs eco-s4 and eco-t4, on the rebuilt 
      - 0 judged in 186 and 2 x 36 windows
      - as rel1
      - `whole sign-off runs <whole_signoff.rst>`_
+   * - top-r17
+     - top
+     - 9eb34e2 with the route ECO of a54e55c
+     - layout from RTL to GDS, route ECO without the repair's rounds for limits
+     - +14.6
+     - 0
+     - +9.5
+     - n/a
+     - 0
+     - 56,788 placed cells, 9,532.7 um2
+     - `top repair after routing <top_repair.rst>`_
+   * - top-s9
+     - top
+     - as top-r17
+     - slack and electrical checks alone on top-r17: both passed
+     - +17.2
+     - 0
+     - +8.9
+     - n/a
+     - n/a
+     - as top-r17
+     - `top repair after routing <top_repair.rst>`_
