@@ -36,7 +36,7 @@ SLICE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) WORK
 
 .PHONY: slice-synth slice-floorplan slice-place slice-placed-def slice-picture slice-placed-timing slice-early \
 	slice-cts slice-grt slice-route slice-final slice-gds slice-routed-def slice-check-routed slice-routed-timing \
-	slice-views slice-clean-floorplan slice-clean-cts slice-clean-route slice-clean-final
+	slice-views slice-clean-floorplan slice-clean-cts slice-clean-route slice-clean-final area-by-class slice-m5-map
 
 # Stamps of the slice: synthesis, and every layout stage. The scripts that only read a finished stage
 # are left out of the layout stamp.
@@ -160,3 +160,64 @@ slice-views:
 	    $(LAYOUT) -exit -no_init -threads $(NUM_CORES) $(SLICE_VIEW_SCRIPTS)/slice_timing_view.tcl \
 	    > $(SLICE_HANDOFF)/view_$$corner.log 2>&1 || { tail -20 $(SLICE_HANDOFF)/view_$$corner.log; exit 1; }; \
 	done
+
+# Cells and area by class and by the stage that added them, for one or more runs (name=build folder)
+AREA_BUILD = $(PROJECT_ROOT)/build/area
+AREA_RUNS ?= build=$(PROJECT_ROOT)/build
+AREA_SLICE_RUNS ?= $(AREA_RUNS)
+AREA_ECO_RUNS ?= $(AREA_RUNS)
+AREA_TOP_RUNS ?= $(AREA_RUNS)
+
+area-by-class:
+	python3 $(PROJECT_ROOT)/flow/area_by_class.py --layout "$(LAYOUT) -exit -no_init -no_splash -threads 1" \
+	  --lister $(PROJECT_ROOT)/flow/area_by_class.tcl --work $(AREA_BUILD) --jobs $(NUM_CORES) \
+	  --report $(AREA_BUILD)/area.rst $(addprefix --slice ,$(AREA_SLICE_RUNS)) \
+	  $(addprefix --eco ,$(AREA_ECO_RUNS)) $(addprefix --top ,$(AREA_TOP_RUNS))
+
+# M5 use of the slice's global route in two runs, the base first (name=build folder)
+M5_MAP_RUNS ?=
+M5_MAP_PNG ?= $(PROJECT_ROOT)/doc/slice_m5_use.png
+M5_MAP_RESULTS = flow_slice/results/asap7/filter_slice/base
+m5_map_name = $(firstword $(subst =, ,$(1)))
+m5_map_build = $(patsubst $(call m5_map_name,$(1))=%,%,$(1))
+
+slice-m5-map:
+	mkdir -p $(AREA_BUILD)/m5
+	$(foreach run,$(M5_MAP_RUNS),M5_DB=$(call m5_map_build,$(run))/$(M5_MAP_RESULTS)/5_1_grt.odb \
+	  M5_GEOMETRY=$(AREA_BUILD)/m5/$(call m5_map_name,$(run)).txt \
+	  $(LAYOUT) -exit -no_init -no_splash -threads 1 $(PROJECT_ROOT)/flow/slice_m5_geometry.tcl \
+	  > $(AREA_BUILD)/m5/$(call m5_map_name,$(run)).log 2>&1 \
+	  || { tail -5 $(AREA_BUILD)/m5/$(call m5_map_name,$(run)).log; exit 1; };)
+	python3 $(PROJECT_ROOT)/flow/slice_m5_map.py --out $(M5_MAP_PNG) $(foreach run,$(M5_MAP_RUNS),--run \
+	  $(call m5_map_name,$(run))=$(AREA_BUILD)/m5/$(call m5_map_name,$(run)).txt,$(call m5_map_build,$(run))/$(M5_MAP_RESULTS)/route.guide)
+
+# Power of the final slice, ECO slice and top at SS and FF, each design and corner in a session of its
+# own, from the flow's constraints with propagated clocks and the default activity
+POWER_FROM ?= $(PROJECT_ROOT)/build
+POWER_BUILD = $(PROJECT_ROOT)/build/power
+POWER_SLICE_RESULTS = $(POWER_FROM)/flow_slice/results/asap7/filter_slice/base
+POWER_ECO_RESULTS = $(POWER_FROM)/flow_slice_eco/results/asap7/filter_slice/base
+POWER_TOP_RESULTS = $(POWER_FROM)/flow_top/results/asap7/snoop_filter/base
+POWER_DESIGNS = slice:filter_slice:$(POWER_SLICE_RESULTS) eco:filter_slice:$(POWER_ECO_RESULTS) \
+	top:snoop_filter:$(POWER_TOP_RESULTS)
+
+.PHONY: power-report
+power-report:
+	rm -rf $(POWER_BUILD)
+	mkdir -p $(POWER_BUILD)
+	for entry in $(POWER_DESIGNS); do \
+	  IFS=: read design level results <<< "$$entry"; \
+	  for corner in slow fast; do \
+	    POWER_DESIGN=$$design POWER_LEVEL=$$level POWER_CORNER=$$corner POWER_DB=$$results/6_final.odb \
+	      POWER_SPEF=$$results/6_final.spef POWER_SLICE_VIEWS=$(POWER_FROM)/flow_top/slice \
+	      POWER_REPORT=$(POWER_BUILD)/$${design}_$$corner.rpt POWER_ROW=$(POWER_BUILD)/$${design}_$$corner.tsv \
+	      $(LAYOUT) -exit -no_init -no_splash -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/power_report.tcl \
+	      > $(POWER_BUILD)/$${design}_$$corner.log 2>&1 \
+	      && test -s $(POWER_BUILD)/$${design}_$$corner.tsv \
+	      || { tail -5 $(POWER_BUILD)/$${design}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	{ printf 'design\tcorner\tinternal mW\tswitching mW\tleakage mW\tmacros mW\ttotal mW\n'; \
+	  for entry in $(POWER_DESIGNS); do for corner in slow fast; do \
+	    cat $(POWER_BUILD)/$${entry%%:*}_$$corner.tsv; done; done; } > $(POWER_BUILD)/power.tsv
+	column -t -s $$'\t' $(POWER_BUILD)/power.tsv
