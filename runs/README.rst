@@ -1261,3 +1261,15 @@ over its RAMs, and the ECO design's from runs eco-s4 and eco-t4, on the rebuilt 
      - 0 judged in 186 and 2 x 36 windows
      - as rel1
      - `whole sign-off runs <whole_signoff.rst>`_
+   * - before-c3, before-r1
+     - both
+     - 25955df, fbcfe02
+     - layout rebuilds to GDS without sign-off (before-r1 with the ECO slice), for the area by class and
+       stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 52.96% and 53.25% slice; ECO slice 53.63%
+     - `area before the recovery <area_before.rst>`_
