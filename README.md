@@ -88,8 +88,11 @@ What is open (each in [the plan's open items](doc/plan.rst) with its cause, and 
   share (runs area-5 and area-5e, [runs/area_recovery.rst](runs/area_recovery.rst)), from the flow's
   own reports. The sign-off's slack and electrical items pass on area-5's closed slice (setup +39.1 ps,
   hold +8.7 ps, run area-5s). No other sign-off item, target check, flat timing or top layout has run,
-  so release 1.0's figures above still stand, and release 1.1 is not made. The top's growth in cells
-  since clean3 is not traced yet.
+  so release 1.0's figures above still stand, and release 1.1 is not made. The top's growth since
+  clean3 is traced to the route ECO's own rounds for limits. Without them the top places 56,788 cells
+  (release 1.0: 60,881) and the sign-off's slack and electrical items pass (runs top-r17 and top-s9,
+  [runs/top_repair.rst](runs/top_repair.rst)). Area by class and stage of release 1.0 and clean3 is in
+  [runs/area_before.rst](runs/area_before.rst).
 - The sign-off command runs its drc deck on a drawn sample of 10 um windows: 36 of the slice's 156
   and 186 of the top's 930 in rel1. Further draws on the release's layout (seeds 4 and 5 on the slice,
   seed 3 on the top, runs rel1-d4, rel1-d5 and rel1-d3) passed, and earlier draws on the layout before
