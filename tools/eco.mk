@@ -101,6 +101,13 @@ eco-function-top: eco-source
 	  --out $(PROJECT_ROOT)/build/signoff/top_eco_fn
 
 # The slice's own synthesis script and constraints, on the changed RTL
+# Slice ports at the edges that sample rst_n low, on the ECO design's RTL, its synthesized netlist and the
+# edited netlist of its database
+.PHONY: eco-port-reset
+eco-port-reset: eco-source
+	$(MAKE) -j 1 port-reset PORT_RESET_LOG=port_reset_slice_eco SLICE_SOURCES="$(ECO_SLICE_SOURCES)" \
+	  XCHECK_SLICE_NETLIST=$(SLICE_ECO_NETLIST) XCHECK_SLICE_PLACED_NETLIST=$(SLICE_ECO_EDIT_NETLIST)
+
 slice-eco-synth: eco-source
 	mkdir -p $(dir $(SLICE_ECO_NETLIST))
 	$(SYNTHESIS) $(PROJECT_ROOT)/tools/synth.tcl filter_slice $(SLICE_SDC) $(SLICE_ECO_NETLIST) $(ECO_SLICE_SOURCES) \

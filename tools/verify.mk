@@ -134,6 +134,25 @@ xcheck-top-netlist: $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_NETLIST) $(KIT_MODELS_O
 	$(call simulate,xcheck_top_netlist,top_xcheck,$(PROJECT_ROOT)/rtl/sf_pkg.sv $(MACRO_MODEL) \
 	  $(KIT_MODELS) $(XCHECK_SLICE_NETLIST) $(XCHECK_TOP_NETLIST) $(TOP_XCHECK))
 
+# Slice ports at the edges that sample rst_n low, on the RTL and on the synthesized and placed netlists
+SLICE_PORT_RESET = $(PROJECT_ROOT)/tests/port_reset/slice_port_reset.sv
+PORT_RESET_LOG ?= port_reset_slice
+
+.PHONY: port-reset port-reset-slice-rtl port-reset-slice-netlist port-reset-slice-placed
+port-reset: port-reset-slice-rtl port-reset-slice-netlist port-reset-slice-placed
+
+port-reset-slice-rtl:
+	$(call simulate,$(PORT_RESET_LOG)_rtl,slice_port_reset,$(SLICE_SOURCES) $(MACRO_MODEL) $(CLOCK_GATE_MODEL) \
+	  $(SLICE_PORT_RESET))
+
+port-reset-slice-netlist: $(XCHECK_SLICE_NETLIST) $(KIT_MODELS_OTHER)
+	$(call simulate,$(PORT_RESET_LOG)_netlist,slice_port_reset,$(PROJECT_ROOT)/rtl/sf_pkg.sv $(MACRO_MODEL) \
+	  $(KIT_MODELS) $(XCHECK_SLICE_NETLIST) $(SLICE_PORT_RESET))
+
+port-reset-slice-placed: $(XCHECK_SLICE_PLACED_NETLIST) $(KIT_MODELS_OTHER)
+	$(call simulate,$(PORT_RESET_LOG)_placed,slice_port_reset,$(PROJECT_ROOT)/rtl/sf_pkg.sv $(MACRO_MODEL) \
+	  $(KIT_MODELS) $(XCHECK_SLICE_PLACED_NETLIST) $(SLICE_PORT_RESET))
+
 # Scan shift through every chain of the placed slice
 SLICE_SCAN_NETLIST ?= $(SLICE_PLACED_NETLIST)
 
