@@ -84,7 +84,7 @@ signoff-top:
 	$(SIGNOFF) run signoff/snoop_filter.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/snoop_filter
 
 signoff-own-checks:
-	$(MAKE) -j 1 xcheck check-targets slice-handoff top-handoff
+	$(MAKE) -j 1 xcheck port-reset check-targets slice-handoff top-handoff
 	$(MAKE) -j 4 flat-timing clock-report
 
 # The ECO's instance count is its last stage, and a count over the target leaves the sign-off to run
@@ -108,7 +108,7 @@ signoff-eco-top:
 
 signoff-eco-checks:
 	status=0; \
-	$(MAKE) -k -j 1 eco-function-top check-targets-eco eco-handoff || status=1; \
+	$(MAKE) -k -j 1 eco-function-top eco-port-reset check-targets-eco eco-handoff || status=1; \
 	$(MAKE) -k -j 4 flat-timing-eco || status=1; \
 	exit $$status
 
@@ -137,7 +137,7 @@ ci-function-top:
 	$(MAKE) function-top && touch $(CI_STATUS)/function-top.pass || touch $(CI_STATUS)/function-top.fail
 
 CI_LAYOUT_STEPS = slice-place slice-placed-def slice-check-floorplan slice-equiv slice-scan-shift \
-	early-slice top-synth early-top xcheck
+	early-slice top-synth early-top xcheck port-reset
 CI_STEPS = function-slice function-top $(CI_LAYOUT_STEPS)
 
 ci-layout:

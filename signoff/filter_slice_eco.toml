@@ -20,6 +20,13 @@ name = "fakeregfile_64x64"
 model = ["rtl/lib/fakeregfile_64x64.sv"]
 
 # Port budgets, as for the closed slice
+# The reset gates the ready pins inside one period with them, so its budget is 150 ps (constraints)
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.56]

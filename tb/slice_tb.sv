@@ -665,6 +665,11 @@ module slice_tb;
     // Drive this cycle's inputs
     drive_inputs();
 
+    // No transfer at an edge that samples rst_n low
+    if (!rst_n && ((lk_valid && lk_ready === 1'b1) || (up_valid && up_ready === 1'b1))) begin
+      fail($sformatf("lk %b/%b up %b/%b at an edge that samples rst_n low", lk_valid, lk_ready, up_valid, up_ready));
+    end
+
     // Handshakes
     lookup_taken = lk_valid && lk_ready === 1'b1 && rst_n && !in_reset && !sweeping;
     update_taken = up_valid && up_ready === 1'b1 && rst_n && !in_reset && !sweeping;

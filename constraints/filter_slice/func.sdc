@@ -27,8 +27,8 @@ set_load 5 [all_outputs]
 # away. With repeaters on M7 (12.5 ohm and 0.147 fF per um in the platform's figures) that wire costs
 # about 0.5 ps/um at SS, so the hop takes some 300 ps with clock to output and the 5% derate, and the top
 # may need up to 260 ps more for the arbiter or pop logic behind lk_ready and rs_valid. The top therefore
-# keeps 560 ps at every port. The slice registers each port with at most a buffer, so its side needs
-# about 150 ps of the 888.8 - 25 - 560 = 303.8 ps left. Minimum delays are 0, so hold at the pins is
+# keeps 560 ps at every port but the reset. The slice registers each port with at most a buffer, so its side
+# needs about 150 ps of the 888.8 - 25 - 560 = 303.8 ps left. Minimum delays are 0, so hold at the pins is
 # covered inside the slice.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -56,7 +56,14 @@ set_output_delay {*}$outside -max 560 [get_ports credit_valid]
 set_output_delay {*}$outside -min 0 [get_ports credit_valid]
 
 # Reset, from the top's synchronizer
-set_input_delay {*}$outside -max 560 [get_ports rst_n]
+#
+# rst_n gates lk_ready and up_ready, so that no port takes a transfer at an edge that samples it low. That
+# path runs from the top's reset register through the slice to the crossbar register behind each ready
+# within one cycle, so the reset's budget and the 560 ps kept at the ready pins share one period, leaving
+# 888.8 - 25 - 560 = 303.8 ps for the reset's hop to the pin and the slice's part. The hop gets 150 ps
+# (clock to output and about 200 um of repeated wire). The slice keeps 153.8 ps for the derate on its own
+# clock tree, about 35 ps at SS, and for its input buffer, the gate and its output buffer, about 65 ps.
+set_input_delay {*}$outside -max 150 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan chains

@@ -42,7 +42,8 @@ module filter_slice
 
   // Reset register
   // The pin drives this one flop, and every reset in the slice fans out from it. The port flops also
-  // reset from the pin itself, so that the ports still drop at the first edge of a reset.
+  // reset from the pin itself, so that the ports still drop at the first edge of a reset, and the pin gates
+  // lk_ready and up_ready, so that no transfer is taken at an edge that samples rst_n low.
   logic reset_n;
   logic port_reset_n;
 

@@ -34,6 +34,9 @@ module slice_input_registers
   logic    update_pin_valid;
   logic    update_ready_seen;
 
+  logic    lookup_ready_q;
+  logic    update_ready_q;
+
   logic [1:0] skid_valid;
   lookup_t    skid_data [2];
   logic [1:0] skid_valid_next;
@@ -102,12 +105,18 @@ module slice_input_registers
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
-      lk_ready <= 1'b0;
-      up_ready <= 1'b0;
+      lookup_ready_q <= 1'b0;
+      update_ready_q <= 1'b0;
     end else begin
-      lk_ready <= sweep_done & !skid_valid_next[1] & !(skid_valid_next[0] & lk_ready);
-      up_ready <= sweep_done;
+      lookup_ready_q <= sweep_done & !skid_valid_next[1] & !(skid_valid_next[0] & lookup_ready_q);
+      update_ready_q <= sweep_done;
     end
   end
+
+  // No port takes a transfer at an edge that samples rst_n low: the ready registers fall only one edge after
+  // it, so the pin gates them. This is the slice's one path from an input pin to an output pin; its budget is
+  // in the slice's constraints.
+  assign lk_ready = lookup_ready_q & port_rst_n;
+  assign up_ready = update_ready_q & port_rst_n;
 
 endmodule
