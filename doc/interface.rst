@@ -266,7 +266,8 @@ bits     READ, READ_UNIQUE            EVICT         FILL, EVICT_DONE, SNOOP_ACK
 42:41    id[1:0]                      way           way
 43       id[2]                        dirty         FILL and SNOOP_ACK: state[0]
 44       ignored                      ignored       FILL and SNOOP_ACK: state[1]
-47:45    reserved, ignored            reserved      reserved
+47:45    reserved, ignored            reserved,     reserved, ignored
+                                      ignored
 =======  ===========================  ============  =================================
 
 A READ or READ_UNIQUE carries the core's 3-bit request id in bits 43:41. A
@@ -392,9 +393,9 @@ Without contention, a lookup accepted at a slice's ``lk_`` pins in cycle M
 gives ``rs_valid`` in cycle M+5, against the specification's 7. A core request
 accepted at the core port in cycle T gives its lane in cycle T+8 and its
 snoops at the core ports in cycle T+9, against the specification's 12. A
-system snoop accepted at ``sys_snp`` in cycle T gives its lane in T+12 by
-the count of registers on its path. The specification does not bound it, and
-no bench measures it.
+system snoop accepted at ``sys_snp`` in cycle T gives its lane in T+12 and
+its snoops at the core ports in T+13, by the count of registers on its path.
+The specification does not bound it, and no bench measures it.
 
 The top takes a result from its slice while the slice's dispatch holds at
 most one lane and the snoops of at most one result (see ``rs_ready`` in
@@ -509,6 +510,19 @@ accept both.
        its EVICT_DONE, and one in M+3 or later leaves the result as before
        the EVICT. The ECO design changes this for the dirty EVICT of another
        core (see `Late change`_).
+   * - An update of one core and a lookup of another core to one line, at the
+       core ports (update accepted at its core port in T)
+     - The update is accepted at its slice's ``up_`` pins in T+2 without
+       contention and by T+17 at most, for a core that keeps contract 6. The
+       core port sends it only once the core's one-entry update buffer for
+       that slice in the crossbar is free, which takes until T+8 when the
+       core's previous update to the slice waits behind the seven other
+       cores, and the round-robin over the eight cores can then hold it for 7
+       cycles more. A lookup accepted at its core port in T+13 or later
+       reaches ``lk_`` in T+15 or later, so it sees the update, with the
+       outcome of the row above. For a lookup accepted before T+13 the order
+       is free, and the cycles at ``up_`` and ``lk_`` decide it by the row
+       above.
    * - A lookup finds a FILL or EVICT entry on its line
      - It waits and is compared only after the FILL or EVICT_DONE that
        retires the entry, so its result shows that FILL, or I in the evicted
@@ -715,10 +729,10 @@ these rules.
 5. Every READ or READ_UNIQUE is later followed by that core's FILL of the
    line, and every dirty EVICT by its EVICT_DONE.
 6. A core keeps at most ``PENDING_PER_CORE`` entries outstanding per slice,
-   counting each READ or READ_UNIQUE until its FILL and each dirty EVICT until
-   its EVICT_DONE. It counts a miss as two entries until it has sent its
-   victim's EVICT or knows that the victim is clean. ID[7:0] gives
-   ``PENDING_PER_CORE``.
+   counting each READ or READ_UNIQUE until its FILL, and each dirty EVICT
+   until its EVICT_DONE, is accepted at the core port. It counts a miss as
+   two entries until it has sent its victim's EVICT or knows that the victim
+   is clean. ID[7:0] gives ``PENDING_PER_CORE``.
 7. A core has at most one READ or READ_UNIQUE outstanding per request id, so
    at most eight, and reuses an id only after the FILL of the lookup that last
    used it.
@@ -734,9 +748,11 @@ these rules.
    accepted, and the core finds its write-back buffer by the snoop's line
    address (see `Late change`_).
 9. A core sends its updates in the order in which its cache changes, with the
-   way that the cache uses. A FILL grants S or EM, and a SNOOP_ACK reports I,
-   S or EM. A snoop that finds the line in I, or that leaves its state as it
-   was, gets no SNOOP_ACK.
+   way that the cache uses. A core reports every line that leaves its cache,
+   clean or dirty, with an EVICT or a SNOOP_ACK, and never drops one silently.
+   A FILL grants S or EM, and a SNOOP_ACK reports I, S or EM. A snoop that
+   finds the line in I, or that leaves its state as it was, gets no
+   SNOOP_ACK.
 10. A core accepts a snoop to a line that it no longer holds, or holds in a
     lower state than the snoop shows, and answers from its current state.
 11. A reset of the core domain alone loses every transaction in flight (see
@@ -787,10 +803,12 @@ reset                    effect
                          ``PENDING_PER_CORE``, the buffer sizes and 8),
                          ERROR and the counters are cleared. The slices
                          sweep I into every copy. CONTROL.FILTER_ENABLE is
-                         cleared through the crossing and held clear while
-                         the core domain is in reset, and the core domain
-                         restarts in broadcast mode (see `Broadcast
-                         mode`_). The fabric domain keeps running.
+                         cleared through the crossing and held clear up to
+                         the second ``fabric_clk`` edge after ``rst_n``
+                         rises, not through the sweep (see `Registers`_),
+                         and the core domain restarts in
+                         broadcast mode (see `Broadcast mode`_). The fabric
+                         domain keeps running.
 ``fabric_rst_n`` alone   ID, CONTROL and STATUS return to their defaults
                          and both halves of every register crossing reset.
                          CONTROL.FILTER_ENABLE becomes 0, and the core
@@ -883,15 +901,36 @@ CONTROL.FILTER_ENABLE is 0 after either reset, so the filter starts in
 broadcast mode, in which every lookup snoops every other core (see `Results
 and snoops`_). Software sets the bit once the caches are known to be empty or
 have been invalidated. STATUS.FILTER_ACTIVE shows the mode as the core domain
-holds it, a few cycles after the write.
+holds it.
+
+A write that changes the mode takes effect in the core domain through a
+two-flop synchronizer and the mode register, and reaches STATUS through a
+second two-flop synchronizer. Let W be the ``fabric_clk`` edge that ends the
+write's data phase, at which CONTROL takes the new value, and count the edges
+of each clock after W from 1. The first synchronizer flop samples the new
+value at the first ``clk`` edge, or at the second when the change falls
+within its setup and hold window, so the mode register changes at the third
+or the fourth ``clk`` edge. Every result that the top takes from a slice at
+the fifth ``clk`` edge or later is dispatched in the new mode, none taken at
+the third or earlier is, and one taken at the fourth may be either. The mode
+register has changed by 4 ``clk`` periods (3.56 ns) after W, before the second
+``fabric_clk`` edge, so the status synchronizer holds the new mode from the
+third ``fabric_clk`` edge at the latest. A read of STATUS whose address phase
+is sampled at the third ``fabric_clk`` edge or later returns it, one sampled
+at the first returns the old mode, and one at the second may return either.
 
 After a core reset the core domain stays in broadcast mode until it has seen
 FILTER_ENABLE at 0 through its synchronizer with the sweep done, whatever
 CONTROL reads. A reset of the minimum length clears the bit, so the core
-domain sees the 0 as its sweep ends and then follows CONTROL. If software
-sets the bit again before STATUS.CORE_READY reads 1, or the fabric domain
-missed a short pulse, STATUS.FILTER_ACTIVE stays 0 while CONTROL reads 1,
-and software writes 0 and then 1.
+domain sees the 0 as its sweep ends and then follows CONTROL. The core
+domain looks for the 0 at the ``clk`` edge at which ``coreN_req_ready``
+rises (the 70th, counting C1 as in `Core domain`_). If software sets the bit
+again before that edge, or the fabric domain missed a short pulse,
+STATUS.FILTER_ACTIVE stays 0 while CONTROL reads 1, and software writes 0 and
+then 1. With the synchronizer counted as above, a 1 whose W comes before the
+67th ``clk`` edge is caught in this way, and one whose W comes after the 68th
+is not. A 1 written after STATUS.CORE_READY has read 1 therefore selects
+filter mode.
 
 
 Registers
@@ -922,10 +961,19 @@ ID.PENDING_PER_CORE     7:0      core slots per slice
 ID.SLICES               11:8     4
 ID.CORES                15:12    8
 ID.VERSION              31:16    0x0001
-CONTROL.FILTER_ENABLE   0        1 selects filter mode. Reset 0, cleared by a
-                                 core-domain reset and held clear while it
-                                 lasts. See `Broadcast mode`_ for the mode
-                                 after a core reset.
+CONTROL.FILTER_ENABLE   0        1 selects filter mode. Reset 0. A core-domain
+                                 reset, synchronized into the fabric domain,
+                                 clears it at the second ``fabric_clk`` edge
+                                 after ``rst_n`` falls and holds it clear up to
+                                 the second edge after ``rst_n`` rises, each
+                                 one edge later when the pin changes within the
+                                 synchronizer's setup and hold window. A write
+                                 whose data phase ends at any edge in that
+                                 time has no effect. A write after it is kept,
+                                 during the sweep too, but a 1 written during
+                                 the sweep leaves the core domain in broadcast
+                                 mode until 0 and then 1 are written.
+                                 `Broadcast mode`_ gives the edges.
 STATUS.CORE_READY       0        the core domain is out of reset and its sweep
                                  is done
 STATUS.FILTER_ACTIVE    1        the mode as the core domain holds it, 1 for
@@ -964,6 +1012,6 @@ Only word accesses are defined. Other sizes act as word accesses, and
   within the same 8 fabric cycles, with OKAY if the core half had answered
   and with ERROR otherwise.
 * The fabric-domain registers answer normally during a core-domain reset. A
-  write of 1 to CONTROL.FILTER_ENABLE then has no effect, because the bit is
-  held clear.
+  write to CONTROL.FILTER_ENABLE has no effect while the reset holds the bit
+  clear (see `Registers`_).
 * After a fabric reset, the first edges follow `Fabric domain`_.
