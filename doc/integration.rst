@@ -165,11 +165,15 @@ commit 9d51eb7). The sustained workload of the top bench gives 3,985 lookups
 per 1,000 cycles with seed 1 and 3,974 to 3,985 over seeds 1 to 6, each the
 mean of 8 windows that start from empty caches, against 3,960 for 4.5 G
 lookups/s (run thru-4, commit 97bbaec). That rate holds while the cores'
-caches have free ways. Once they are full, every core lookup costs a FILL and
-an EVICT, and the slices' one update per cycle holds the filter to at most
-3,000 lookups per 1,000 cycles, of which the system port may take 1,000. The
-lanes and the snoops of one result travel separately, so the coherence
-controller must match them by slice and order, not by cycle.
+caches have free ways and the load keeps every slice offered a lookup, as the
+workload does with each core's lines in address order. With each core's lines
+in another order, its 8 request ids and the in-order lookup queue of its core
+port limit what the cores offer, and the rate is then not bound. Once the
+caches are full, every core lookup costs a FILL and an EVICT, and the slices'
+one update per cycle holds the filter to at most 3,000 lookups per 1,000
+cycles, of which the system port may take 1,000. The lanes and the snoops of
+one result travel separately, so the coherence controller must match them by
+slice and order, not by cycle.
 
 
 Scan and modes

@@ -769,7 +769,12 @@ The specification asks for 4.5 G lookups/s, or 3,960 lookups per 1,000
 cycles. That is the capacity of the slices' lookup ports, one lookup per slice
 per cycle, and a workload measures it only while it offers more lookups than
 that. Each slice also takes one update per cycle, and that decides how long a
-workload can do so.
+workload can do so. The figure is reached while the load keeps every slice
+offered a lookup, as the workload does with each core's lines in address
+order, so that each core's lookups rotate over the four slices. With each
+core's lines in another order, its 8 request ids and the in-order lookup
+queue of its core port limit what the cores offer, and the rate is then not
+bound.
 
 While a core's cache has a free way, a new line costs a READ and a FILL, one
 lookup and one update. The eight cores can then offer up to 4 lookups per
@@ -783,6 +788,17 @@ one window of 20,000 cycles (seed 1), cycles 10,000 to 20,000 gave 2,860
 lookups with 1,860 FILLs, 1,781 EVICTs and 295 SNOOP_ACKs per 1,000 cycles, so
 the update ports carried 3,936 and each core port only 724 requests (*Top
 throughput window*, run thru-1).
+
+The crossbar sets a floor for each slice's update port, because ``up_ready``
+is 1 after the sweep and a core's one-entry update buffer for a slice is
+empty only in the cycle after its own update leaves it. A slice therefore
+takes an update in every cycle in which two or more cores have one for it
+waiting, in their buffers or next in line at their core ports, and one in
+every two cycles while only one core has. The four ports carry 4,000 updates
+per 1,000 cycles while every slice has two such cores. The structure sets no
+floor for the four together with full caches, because that depends on how
+the cores' next updates fall on the slices (all on one slice gives 1,000).
+The one full-cache figure for the update ports is that of run thru-1 above.
 
 The workload therefore measures with empty caches. Its cores fill sequential
 lines, so every set fills at the same rate, and the first EVICT came 2,600 to
@@ -831,9 +847,10 @@ seed  run                         windows             lookups per 1,000    lowes
 
 Every seed meets 3,960, the lowest by 14. The seeds agree within 11, about
 what the spread of single windows predicts. With 16 windows the bench of
-commit a33402f gave 3,979 to 3,987 (run thru-1). The lanes lost, 15 to 26 per 1,000 cycles,
-fall on all four slices. Every core port holds ``coreN_req_ready`` low against
-an offer in about 2% of the cycles, a READ or a FILL in nearly all of them,
+commit a33402f gave 3,979 to 3,987 (run thru-1). The lanes lost with lines in
+address order, 15 to 26 per 1,000 cycles, fall on all four slices. Every core
+port holds ``coreN_req_ready`` low against an offer in about 2% of the
+cycles, a READ or a FILL in nearly all of them,
 and ports 0 and 7 a little more often than the others. A probe outside the
 repository looked inside the top in runs of seeds 1 to 4 (run thru-1). In 965
 of the 973 cycles in which a slice took no lookup, a lookup for that slice
@@ -1559,8 +1576,11 @@ slice lookups and updates            at least 990 per       1,000 and 1,000 (sli
                                      1,000 cycles each
 lookups into the whole filter        at least 3,960 per     3,985 with seed 1, 3,974 to 3,985 over
                                      1,000 cycles           seeds 1 to 6, each the mean of 8 windows
-                                                            from empty caches (run thru-4, commit
-                                                            97bbaec; 3,985 in rel1)
+                                                            from empty caches with each core's lines
+                                                            in address order (run thru-4, commit
+                                                            97bbaec; 3,985 in rel1). In another order
+                                                            the rate is not bound (see `Latency and
+                                                            throughput`_)
 slice input to result port           at most 7 cycles       5 (slice:workload, rel1)
 core request to filtered snoop       at most 12 cycles      9 (top:workload, rel1)
 next-cycle rule                      N+1 visibility         holds in slice:ordering and every slice run,
@@ -1601,8 +1621,12 @@ specification, departs from a rule, or has a known weakness.
   within 8 (run thru-1) but doubled the run, which the gate-level and mutant
   runs repeat. With full caches the update ports hold the filter to at most
   3,000 lookups per 1,000 cycles, so the specification's figure holds only
-  while the cores' caches have free ways. The core port's
-  in-order queue costs 15 to 26 lookups per 1,000 cycles. A trial queue that
+  while the cores' caches have free ways. It is reached while the load keeps
+  every slice offered a lookup, as the workload does with each core's lines
+  in address order. With each core's lines in another order, its 8 request
+  ids and the in-order lookup queue limit what the cores offer, and the rate
+  is then not bound. The core port's in-order queue costs 15 to 26 lookups
+  per 1,000 cycles with lines in address order. A trial queue that
   let any lookup leave whose slice could take it kept its ring of slots, and a
   lookup that left ahead of an older one left a free slot that was reused only
   once the older one had gone. The ring could then fill with three lookups in

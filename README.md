@@ -69,7 +69,7 @@ from RTL to GDS, signed them off, ran the project's own checks and wrote both ha
 | core request to filtered snoop | at most 12 cycles | 9 cycles | rel1 (top bench), fbcfe02 | 9 cycles | rel1, fbcfe02 |
 | next-cycle rule | an update accepted in N is seen by every snoop compared in N+1 | holds (assertion, directed cases, pipeline model) | rel1 (slice bench) | holds, with the stage B correction of review finding R14 (slice:late_change, offsets -3 to +3) | rel1, fbcfe02 |
 | slice throughput | one lookup and one update per cycle | 1,000 and 1,000 per kcycle | rel1 (slice bench), fbcfe02 | 1,000 and 1,000 per kcycle | rel1, fbcfe02 |
-| total throughput | 4.5 G lookups/s (3,960 per kcycle) | 3,985 per kcycle (seed 1, rel1); 3,974 to 3,985 over seeds 1 to 6, each the mean of 8 windows of 2,000 cycles from empty caches | thru-4, 97bbaec | 3,985 per kcycle (seed 1, mean of 8 windows) | rel1, fbcfe02 |
+| total throughput | 4.5 G lookups/s (3,960 per kcycle) | 3,985 per kcycle (seed 1, rel1); 3,974 to 3,985 over seeds 1 to 6, each the mean of 8 windows of 2,000 cycles from empty caches with each core's lines in address order; in another order the rate is not bound | thru-4, 97bbaec | 3,985 per kcycle (seed 1, mean of 8 windows, lines in address order) | rel1, fbcfe02 |
 | ECO instance share | fewer than 2% of the slice's instances added or removed | | | 519 added and 5 removed, 1.90% by the sign-off's count, 1.93% by the project's | rel1, fbcfe02 |
 | size | planned 24,000 cells per slice, 42,000 at the top | slice 23,926 synthesized, 27,133 placed; top 41,401 synthesized, 60,881 placed | rel1 | slice 24,136 synthesized, 27,647 placed | rel1, fbcfe02 |
 | power (no limit) | | 506.2 mW at TT over the workload | rel1, fbcfe02 | slice 115.0 mW; block 507.2 mW | rel1 |
@@ -99,11 +99,14 @@ What is open (each in [the plan's open items](doc/plan.rst) with its cause, and 
   the twin straps found only the M4.W.3 markers that the twin straps removed. How far the draws overlap
   was not read, and the rest of the die had no deck run. The RAMs have no layout, so the chip must run drc with their real layout.
 - Throughput: every seed from 1 to 6 meets 3,960 lookups per kcycle by 14 to 25, as the mean of 8
-  windows of 2,000 cycles from empty caches (run thru-4), and the seeds agree within 11, not within
-  a few; single windows go down to 3,951. The in-order lookup queue of each core port costs 15 to 26
-  per kcycle. With full caches every lookup costs a FILL and an EVICT, and the slices' one update per
-  cycle holds the filter to about 3,000 per kcycle, so the specification's figure holds only while the
-  caches have free ways.
+  windows of 2,000 cycles from empty caches (run thru-4), and the seeds agree within 11, not within a
+  few; single windows go down to 3,951. The figure is reached while the load keeps every slice offered
+  a lookup, as the workload does with each core's lines in address order. With each core's lines in
+  another order, its 8 request ids and the in-order lookup queue limit what the cores offer, and the
+  rate is then not bound. The in-order lookup queue of each core port costs 15 to 26 per kcycle with
+  lines in address order. With full caches every lookup costs a FILL and an EVICT, and the slices' one
+  update per cycle holds the filter to about 3,000 per kcycle, so the specification's figure holds
+  only while the caches have free ways.
 - The slice's `lk_ready` and `up_ready` are not gated by the slice's reset (review finding R17):
   they are still 1 at the edge that first samples `rst_n` low, and a transfer there is dropped. At the
   top the sender resets on the same edge, so nothing is lost. The gating did not go into the ECO
