@@ -50,13 +50,21 @@ reason = "flops are swapped to scan flops after the floorplan and the chains are
 workload = "test=workload"
 macro_mw.fakeregfile_64x64 = 3.0
 
-# The closed slice as the ECO found it. Only new cells are placed, and no start cell moves. The removed
-# gates are those that slice-eco-count lists in build/flow_slice_eco/reports/instance_share.txt.
+# The closed slice as the ECO found it. Only new cells are placed, and no start cell moves. The names
+# under except are the cells that slice-eco-count lists as removed in
+# build/flow_slice_eco/reports/instance_share.txt for this start database, and nothing else.
 [frozen]
 start = "build/flow_slice/routed.def"
 keep = ["outline", "pins", "pin_order", "placement"]
-except = ["_23535_", "_23538_", "_23539_", "_27791_", "remap3754"]
-reason = "the late change sends no system snoop to wait in stage B, so the gate that only joined stage B's wait with the system flag is removed"
+except = [
+  # AND3 of stage B's line and entry match with the system flag, whose one load is stage B's system wait;
+  # the ECO ties that input low, so the gate is left without a load
+  "_36334_",
+  # AND4 of stage B's line match, the system flag and a lookup behind the head, the same wait for a snoop
+  # that is not the head; the patch search finds it 0 on every pattern of the changed RTL and ties it low
+  "remap3873",
+]
+reason = "the late change sends no system snoop to wait in stage B, so the two gates that joined stage B's wait with the system flag are removed"
 
 # Fewer than 2% of the slice's instances added or removed
 [[goal]]
