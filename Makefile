@@ -52,6 +52,8 @@ SLICE_TO_GDS = slice-place slice-cts slice-grt slice-route slice-final slice-rou
 TOP_TO_GDS = top-slice-views top-place top-place-repair top-placed-def top-check-floorplan top-cts top-grt \
 	top-route top-route-eco top-route-margin-eco top-route-slew-eco top-final top-routed-def top-unique-vias
 TOP_SIGNOFF_JOBS ?= 10
+# --record here makes each level's sign-off write its figures to runs/signoff.csv instead of comparing them
+SIGNOFF_RECORD ?=
 # Threads of the ECO slice's layout, which runs beside the top's layout and the slice's sign-off
 ECO_CORES ?= 4
 
@@ -73,7 +75,7 @@ signoff:
 	exit $$status
 
 signoff-slice:
-	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --out build/signoff/filter_slice
+	$(SIGNOFF) run signoff/filter_slice.toml -j $(JOBS) --out build/signoff/filter_slice $(SIGNOFF_RECORD)
 	$(MAKE) -j 1 slice-equiv slice-scan-shift
 
 signoff-top-layout:
@@ -81,7 +83,7 @@ signoff-top-layout:
 	$(MAKE) -j 1 top-scan-shift
 
 signoff-top:
-	$(SIGNOFF) run signoff/snoop_filter.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/snoop_filter
+	$(SIGNOFF) run signoff/snoop_filter.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/snoop_filter $(SIGNOFF_RECORD)
 
 signoff-own-checks:
 	$(MAKE) -j 1 xcheck port-reset check-targets slice-handoff top-handoff
@@ -98,12 +100,12 @@ signoff-eco-slice-layout:
 	$(MAKE) -j 1 $(SLICE_ECO_STAGES) NUM_CORES=$(ECO_CORES)
 
 signoff-eco-slice-run:
-	$(SIGNOFF) run signoff/filter_slice_eco.toml -j $(JOBS) --out build/signoff/filter_slice_eco
+	$(SIGNOFF) run signoff/filter_slice_eco.toml -j $(JOBS) --out build/signoff/filter_slice_eco $(SIGNOFF_RECORD)
 
 signoff-eco-top:
 	status=0; \
 	$(MAKE) -j 1 $(TOP_ECO_STAGES) || status=1; \
-	$(SIGNOFF) run signoff/snoop_filter_eco.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/snoop_filter_eco || status=1; \
+	$(SIGNOFF) run signoff/snoop_filter_eco.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/snoop_filter_eco $(SIGNOFF_RECORD) || status=1; \
 	exit $$status
 
 signoff-eco-checks:

@@ -442,21 +442,24 @@ change, fixed in the ECO design's patch, and R16 and R17 the resets.
      - Fixed at the top's ports at commit 2cbc65a: ``coreN_req_ready`` and
        ``sys_snp_ready`` are their ready registers gated by the synchronized
        core reset, and the register block answers ERROR to any transfer
-       sampled while its synchronized reset is asserted. Not built at the
-       slice's ports. There ``lk_ready`` and ``up_ready`` fall one edge after
-       the slice's ``rst_n`` is sampled low, and a transfer at that edge is
-       dropped. The crossbar and the lookup buffers that send it reset at
-       the same edge from the same register, so nothing that the top still
-       owns is lost, but the ready is not gated as the fix asks. Gating it
-       changes the frozen slice and is left open.
+       sampled while its synchronized reset is asserted. Fixed at the
+       slice's ports at commit 9425b67, in the closed design and so in the
+       ECO design: ``lk_ready`` and ``up_ready`` are their ready registers
+       ANDed with ``rst_n`` and the slice's reset register. The path from
+       ``rst_n`` to the ready pins gets a budget of 150 ps of the period (see
+       *Danburite-SF snoop filter*, section Slice port budgets).
      - top:reset_edges (a READ and a SNOOP_ACK at two core ports, a system
        snoop and an AHB read of a core-domain register, each offered at the
        first edge of the synchronized reset; the run fails on the RTL before
        the fix). slice:reset offers a READ and a dirty EVICT from the first
-       edge that samples ``rst_n`` low. A kept READ would return a result
-       that the bench does not expect, and a kept EVICT would leave an entry
-       that holds later lookups of its line. No bad copy of the slice was
-       run against it.
+       edge that samples ``rst_n`` low and fails any run in which a ready is
+       1 there, but it reads the readies in the time step in which it drives
+       ``rst_n`` low, before the gate has seen the new value, so it fails on
+       the fixed slice too and stands in signoff/pending. ``make port-reset``
+       and ``make eco-port-reset`` (tests/port_reset) read the readies at the
+       edge itself: they pass on the RTL, the synthesized and the placed
+       netlists of both designs and fail on the RTL before the fix, with 12
+       transfers taken at 12 resets.
    * - M1
      - No contract bounded ``result_ready``. A controller that holds a lane
        low until the system port takes its next snoop deadlocks once that

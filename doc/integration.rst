@@ -154,9 +154,10 @@ ports                             external delay allowed (``func``)
 The block meets its side of these budgets, and the chip's paths to and from
 the pins must fit in the rest of the period. Inside the block, the slice is
 signed off with 560 ps of external delay on every port (``lk_*``, ``up_*``,
-``rs_*`` and ``credit_valid``), counted from the mean clock arrival at the
-registers, and flat timing of both levels times the paths between the
-top's registers and the slice's. Every port, field and encoding is
+``rs_*`` and ``credit_valid``) and 150 ps on its ``rst_n``, which gates
+``lk_ready`` and ``up_ready`` within the cycle, counted from the mean clock
+arrival at the registers, and flat timing of both levels times the paths
+between the top's registers and the slice's. Every port, field and encoding is
 in *Danburite-SF interface*.
 
 Without contention a core request gives its filtered snoops 9 cycles after it

@@ -95,10 +95,12 @@ port               dir   width  content
 ``credit_valid``   out   1      one system-snoop credit returned this cycle
 =================  ====  =====  ============================================
 
-Every slice output comes from a flop, and ``lk_valid``, ``lk_data``,
-``up_valid`` and ``up_data`` go straight into flops. ``rs_ready`` passes one
-mux level, which selects the next value of the ``rs_`` register, and
-``rst_n`` also gates the reset of the port flops.
+Every slice output but the two readies comes from a flop, and ``lk_valid``,
+``lk_data``, ``up_valid`` and ``up_data`` go straight into flops.
+``lk_ready`` and ``up_ready`` are their flops ANDed with ``rst_n`` and the
+slice's reset register, so both are 0 at every edge that samples ``rst_n``
+low. ``rs_ready`` passes one mux level, which selects the next value of the
+``rs_`` register, and ``rst_n`` also gates the reset of the port flops.
 
 
 Handshakes and flow control
@@ -839,11 +841,11 @@ normally.
 
 The slice takes ``rst_n`` as a synchronous reset, driven by the top's
 synchronized core reset, so a transfer at an edge at which ``rst_n`` is low
-has no effect. ``lk_ready`` and ``up_ready`` are 0 from the first such edge,
-because their flops reset from the pin, and the rest of the slice resets from
-its own reset register one edge later. At the top the crossbar resets from
-the same synchronized reset, so nothing that the slice drops this way was
-still owned by the top. ``lk_ready`` and ``up_ready`` are 1 together from the
+has no effect. ``lk_ready`` and ``up_ready`` are 0 at every such edge, because
+the pin gates them. Their flops reset from the pin at the first such edge,
+and the rest of the slice resets from its own reset register one edge later,
+so no transfer is taken while the logic behind a port is in reset.
+``lk_ready`` and ``up_ready`` are 1 together from the
 66th rising edge on, counting as the first the edge at which ``rst_n`` is
 first sampled high. The bound that the slice bench checks is 64 to 72 cycles.
 

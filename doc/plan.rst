@@ -599,8 +599,9 @@ update register. The result queue keeps its occupancy as a thermometer code,
 so ``rs_ready`` only selects between two ready-made values.
 
 ``rst_n`` enters one flop inside the slice, and every reset in the slice fans
-out from it. The port registers also reset from the pin itself, so the ready
-outputs drop at the first edge of a reset. After reset the slice sweeps I into
+out from it. The port registers also reset from the pin itself, and the pin
+gates ``lk_ready`` and ``up_ready``, so both are 0 at every edge that samples
+it low and no transfer is taken while the logic behind a port is in reset. After reset the slice sweeps I into
 all 64 sets of all 16 macros, one set per cycle. ``lk_ready`` and
 ``up_ready`` rise together 66 cycles after ``rst_n`` rises (one for the reset
 flop, 64 for the sweep and one for the ready register).
@@ -1292,15 +1293,26 @@ Every slice port meets a register of the top's crossbar, dispatch or snoop
 queue, up to about 500 um away. With repeaters on M7 that hop costs some
 300 ps with clock to output and the 5% derate, and the top may need up to
 260 ps more for the logic in front of its register. The top therefore keeps
-560 ps at every slice port, and the slice has 888.8 - 25 - 560 = 303.8 ps
-(commit 4465488).
+560 ps at every slice port but ``rst_n``, and the slice has 888.8 - 25 - 560
+= 303.8 ps (commit 4465488).
 
 Every slice input goes into a flop and every output comes from a flop, with
-two exceptions. ``rs_ready`` selects the load of the ``rs_`` port register,
+three exceptions. ``rs_ready`` selects the load of the ``rs_`` port register,
 through one mux level, because the register must reload in the cycle in
 which it is taken. ``rst_n`` also gates the reset of the port registers, so
 that they drop at the first edge of a reset. At the placement of run slice-p8
 the ``rs_ready`` path has +56.3 ps of slack.
+
+The third is ``rst_n`` to ``lk_ready`` and ``up_ready``, which must be 0 at
+every edge that samples the reset low. That path runs from the top's reset
+register through the slice to the crossbar register behind each ready in one
+cycle, so the reset's budget shares the 303.8 ps with the slice. We give the
+hop from the top's register to the pin 150 ps (clock to output and about
+200 um of repeated wire), and the slice keeps 153.8 ps. Inside the slice the
+derate on its clock tree takes about 35 ps at SS, and the input buffer, the
+AND gate and the output buffer take 65 ps, which left +29.3 ps in the flow's
+final report of run reset-1. The top's sign-off times the whole path through
+the slice's timing view.
 
 
 Verification
@@ -1690,12 +1702,6 @@ specification, departs from a rule, or has a known weakness.
   near such a pulse may then end with stale data or be repeated in the core
   domain (*Danburite-SF interface*, section Resets). top:short_resets keeps
   its accesses clear of that window, so this is stated and not tested.
-* The slice's ``lk_ready`` and ``up_ready`` are still 1 in the cycle in which
-  ``rst_n`` first falls, so the slice takes a transfer at the edge that
-  samples it low and drops it. Gating them with the pin would need a path
-  from ``rst_n`` to ``lk_ready`` inside one cycle against the 560 ps that the
-  top keeps at both pins. At the top the crossbar resets at the same edge, so
-  nothing is lost.
 * The restructured top (credits and buffers at the crossbars, one ring per
   slice, the two-entry dispatch) changes the architecture, and it has not had
   a review like the plan's two.

@@ -107,11 +107,6 @@ What is open (each in [the plan's open items](doc/plan.rst) with its cause, and 
   lines in address order. With full caches every lookup costs a FILL and an EVICT, and the slices' one
   update per cycle holds the filter to about 3,000 per kcycle, so the specification's figure holds
   only while the caches have free ways.
-- The slice's `lk_ready` and `up_ready` are not gated by the slice's reset (review finding R17):
-  they are still 1 at the edge that first samples `rst_n` low, and a transfer there is dropped. At the
-  top the sender resets on the same edge, so nothing is lost. The gating did not go into the ECO
-  either: it fits the instance budget, but a path from the `rst_n` pin to the ready pins would need
-  1,120 ps of port budgets in an 888.8 ps period (run eco-g1). The top's ports are gated.
 - The late change as rebuilt costs a held lookup more than one replay when another core's EVICT_DONE
   for another line arrives just before it (review finding L1): held system snoops come 3, 6 and 9
   cycles late in slice:late_change. The interface states the cost.
