@@ -1295,3 +1295,80 @@ over its RAMs, and the ECO design's from runs eco-s4 and eco-t4, on the rebuilt 
      - n/a
      - 52.96% and 53.25% slice; ECO slice 53.63%
      - `area before the recovery <area_before.rst>`_
+   * - reset-1
+     - slice
+     - 9425b67
+     - routed, the readies gated by rst_n, eight threads
+     - +29.3
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 52.93% (7,734 um2)
+     - `slice ports at reset edges <port_reset.rst>`_
+   * - reset-s1
+     - slice
+     - 9425b67
+     - whole sign-off of reset-1 before the pending rows: 25 passed; bench, coverage, mutants and gatesim failed on run test=reset
+     - +35.4
+     - 0
+     - +9.9
+     - n/a
+     - n/a
+     - as reset-1
+     - `slice ports at reset edges <port_reset.rst>`_
+   * - reset-e1
+     - slice (ECO)
+     - 9425b67
+     - the late change as an ECO on reset-1, four threads: 536 cells added, 2 removed, 1.99%
+     - -1.2
+     - -1.8
+     - +8.8
+     - n/a
+     - 0
+     - 53.31% (7,790 um2)
+     - `slice ports at reset edges <port_reset.rst>`_
+   * - reset-es1
+     - slice (ECO)
+     - 9425b67
+     - slack and electrical checks alone on reset-e1: both passed
+     - +1.5
+     - 0
+     - +9.0
+     - n/a
+     - n/a
+     - as reset-e1
+     - `slice ports at reset edges <port_reset.rst>`_
+   * - reset-f1
+     - slice (ECO)
+     - de5caa2
+     - frozen check alone on reset-e1, with the two removed cells excused: passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as reset-e1
+     - `slice ports at reset edges <port_reset.rst>`_
+   * - reset-t1
+     - top
+     - 9425b67
+     - routed on reset-1's views, eight threads
+     - +24.1
+     - 0
+     - +10.1
+     - n/a
+     - 0
+     - 79% (flow)
+     - `slice ports at reset edges <port_reset.rst>`_
+   * - reset-ts1
+     - top
+     - 9425b67
+     - slack and electrical checks alone on reset-t1: both passed
+     - +34.0
+     - 0
+     - +8.9
+     - n/a
+     - n/a
+     - as reset-t1
+     - `slice ports at reset edges <port_reset.rst>`_
