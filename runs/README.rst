@@ -1372,3 +1372,16 @@ over its RAMs, and the ECO design's from runs eco-s4 and eco-t4, on the rebuilt 
      - n/a
      - as reset-t1
      - `slice ports at reset edges <port_reset.rst>`_
+   * - rel2
+     - both
+     - a9e1c87
+     - ``make signoff`` from a clean checkout, stopped after the top's sign-off: slice OPEN, ECO slice
+       OPEN on its second sign-off at 39b931e, top FAIL on drc M4.W.5 (906 markers on the twin straps'
+       M4 pads)
+     - +35.5 (slice), +34.0 (top)
+     - 0
+     - +8.9
+     - n/a
+     - 906 (top)
+     - 52.92% slice; 56,837 placed cells at the top
+     - `whole sign-off runs <whole_signoff.rst>`_

@@ -1,5 +1,5 @@
-Whole sign-off runs, slice-s5, top-s7, clean3 and rel1
-======================================================
+Whole sign-off runs, slice-s5, top-s7, clean3, rel1 and rel2
+============================================================
 
 These runs took both levels from RTL to GDS and through the sign-off command and the project's own
 checks in one pass, with no stage taken from an earlier build. Both sessions ran on one machine of 15
@@ -278,3 +278,53 @@ the slice (rel1-d4 and rel1-d5, ``-j 3``), side by side. All three passed::
 The release's layout has thus had three draws on the slice (rel1's own, and seeds 4 and 5) and two
 on the top (rel1's own, which rel1-top2 repeated without ``--seed``, and seed 3). How far the draws
 overlap was not read, so the share of windows that the deck has seen is not known.
+
+Run rel2, the readies gated by rst_n
+------------------------------------
+
+Run rel2 is ``make signoff NUM_CORES=8 JOBS=4 TOP_SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`` in a fresh
+clone of commit a9e1c87 with an empty build folder and only PATH, HOME and the kit's variables in the
+environment. It started at 03:20:48 UTC and was stopped at 04:57, after the top's sign-off and the
+closed design's own checks, once the top's drc had failed on the slice's grid. The ECO top's sign-off
+was stopped before its verdict, and the ECO design's own checks did not run. The clone has no lock
+beside it, so the lock check had nothing to compare (``signoff lock`` passes in the project), and with
+``--record`` the record check wrote the figures instead of comparing them. The verdicts::
+
+    SIGNOFF OPEN filter_slice (not signed off): 23 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF FAIL filter_slice_eco (not signed off): 24 passed; failed: bench, gatesim; open: coverage, mutants
+    SIGNOFF FAIL snoop_filter (not signed off): 26 passed; failed: drc; open: levels
+
+The slice and the ECO slice are open on the locked bench's check of reset edges alone (see *Slice ports
+at reset edges*). The ECO slice failed because its bench and netlist runs carry ``cases=slice`` in their
+names, which the pending rows did not match. With the rows widened (commit 39b931e), its sign-off ran
+again on rel2's build with the same command and gave::
+
+    SIGNOFF OPEN filter_slice_eco (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+
+The top's drc failed on one rule in its drawn windows::
+
+    rule/M4.W.5 fail 906 of 'Min. horizontal width of M4 : 44nm' at (146.14, 66.26) in snoop_filter, ...
+
+Each marker is the M4 pad of a twin strap's rail via inside a slice, 24 nm wide, which the one-track
+twins of the area recovery brought in. The RAM's rail is only in its abstract, so in the GDS the pad
+stands alone. The slice's own drc, on 36 of its 156 windows, drew none of them. The M4 and V4 rules of
+the flow's KLayout deck run flat on the whole slice GDS found 3,552 M4.W.5 markers on rel2's slice and
+none on the slice of commit 7934557, whose pads are 72 nm square.
+
+The closed design's own checks passed in rel2: the four-state runs (5), ``make port-reset`` (3),
+``make check-targets`` (15 of 15) and flat timing (setup +32.82 ps at SS, hold +8.86 ps at FF, both
+modes).
+
+=====================================  ==============  ==============  ==============
+figure (sign-off)                      slice           ECO slice       top
+=====================================  ==============  ==============  ==============
+setup, SS (ps)                         +35.45          +1.46           +34.00
+hold, FF (ps)                          +9.91           +8.97           +8.86
+placed cells                           27,057          27,591          56,837
+cell area (um2)                        3,900.7         3,957.0         9,459.1
+ECO instance share                     n/a             1.95%           n/a
+power, workload (mW)                   114.6           114.9           505.2
+=====================================  ==============  ==============  ==============
+
+From check-targets: slice utilization 52.92%, SLVT share 2.1% in the slice and 18.4% at the top,
+static drop 0.513% and 0.504% in the slice and 1.528% and 1.582% at the top (VDD and VSS).
