@@ -82,3 +82,5 @@ export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/post_grt.tcl
 
 # Routing, M2 to M6 with the M6 bands of pdn.tcl closed
 export DETAILED_ROUTE_END_ITERATION = 30
+# The twin straps' M4 pads take their full width once routing is done
+export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW_DIR)/twin_pads.tcl

@@ -181,9 +181,7 @@ if {$rail_via eq "" || $strap_via eq ""} {
   utl::error PDN 9003 "no one-row rail via or M5 to M6 via to copy"
 }
 
-# Twin vias: the rail via and the strap via cut down to the twin's width, with one V4 cut and one V5 cut.
-# The M4 pad stays square at the rail via's 72 nm: the RAM's rail is only in its abstract, so in the GDS the
-# pad stands alone, and at the twin's 24 nm it broke M4's minimum horizontal width of 44 nm.
+# Twin vias: the rail via and the strap via cut down to the twin's width, with one V4 cut and one V5 cut
 set twin_width $grid
 set half [expr {$twin_width / 2}]
 set v4 [$tech findLayer V4]
@@ -191,10 +189,7 @@ set twin_rail_via [odb::dbVia_create $block twin_rail]
 set twin_rail_cut 0
 foreach box [$rail_via getBoxes] {
   set layer [$box getTechLayer]
-  if {$layer eq $m4} {
-    set pad_half [expr {([$box yMax] - [$box yMin]) / 2}]
-    odb::dbBox_create $twin_rail_via $layer -$pad_half [$box yMin] $pad_half [$box yMax]
-  } elseif {$layer ne $v4} {
+  if {$layer ne $v4} {
     odb::dbBox_create $twin_rail_via $layer -$half [$box yMin] $half [$box yMax]
   } elseif {!$twin_rail_cut} {
     odb::dbBox_create $twin_rail_via $v4 -$half [$box yMin] $half [$box yMax]
