@@ -516,10 +516,12 @@ it decided the older-waiter rule from the woken bit and the update's line
 compare. Its synthesis gave 24,247 cells and 4,324 registers against 23,942
 and 4,276 for the frozen RTL (*Cell counts at first synthesis*, section The
 ECO design), and its database ECO missed the specification's 2%. The rebuilt
-patch synthesizes to 24,152 cells and 4,292 registers, and its ECO on the
-closed slice with twin straps adds 519 instances and removes 5, 1.90% of the
-slice by the sign-off command's count (runs eco-r18 and eco-s3, *Late change
-rebuilt for the instance budget*).
+patch synthesizes to 24,152 cells and 4,292 registers. Its ECO on the closed
+slice with the area recovery and the gated readies adds 536 instances and
+removes 2, 1.95% of the slice by the sign-off command's count (run rel2, *Whole
+sign-off runs*), where the same patch on release 1.0's slice added 519 and
+removed 5, 1.90% (runs eco-r18 and eco-s3, *Late change rebuilt for the
+instance budget*).
 
 The snoop to a core with state 11 is answered by that core's write-back buffer
 (*Danburite-SF interface*, section Contracts). A snoop that reaches the core
@@ -1095,10 +1097,15 @@ pins are 96 nm M4 rails, and the slice's M5 straps cross them. The RAMs have
 no layout, so a via pad on a rail stands alone in the top's GDS, where its
 height must be an odd multiple of 24 nm (*ASAP7 PDK Design Rule Manual*,
 section 3.14). Each rail via is therefore drawn with one row of cuts in a 72
-nm pad, and every strap pair over a RAM has a twin pair half a pitch away over
-that RAM alone, so that the rails keep their count of cuts (3,768 against 3,696
-with two rows, run pads-3, *Slice grid pads on the RAM rails, runs pads-1
-to pads-3*).
+nm pad, and every strap over a RAM has a twin half a pitch away over that RAM
+alone, so that the rails keep their count of cuts (3,768 against 3,696 with two
+rows, run pads-3, *Slice grid pads on the RAM rails, runs pads-1 to pads-3*).
+A twin is one M5 track, 24 nm wide, with one 24 x 24 nm V4 cut on each rail
+(*Slice area recovery*). Its M4 pad must still be 44 nm wide at least, so a step
+after detailed routing makes each one a 72 nm square. The pads sit on the
+RAMs' rails, where no route comes, and the grid step draws them at 24 nm, so
+the layout up to routing, and the ECO's patch found on it, are those of run
+rel2 (*Whole sign-off runs*, section Run rel2).
 
 The specification allows a static drop of 3% per rail. It is split into 1% in
 the slice and 2% at the top, since the drops of the two levels add. Each
@@ -1707,15 +1714,12 @@ specification, departs from a rule, or has a known weakness.
   a review like the plan's two.
 * The late change's ECO on the slice's routed database (see `Late change`_)
   keeps the closed slice's outline, pins, pin order and placement, meets
-  timing and the latency bounds, and adds and removes 1.90% of the slice's
-  instances by the sign-off command's count (runs eco-r18 and eco-s3, and
-  again in rel1). Its slice's utilization is 53.63% against 53% to the whole
-  percent (runs targets-e2 and rel1). The twin straps over the RAMs cost the
-  closed slice 42 um2 of repair cells at global route (53.25% where run clean3 had 52.96%), which
-  left the ECO 36 um2 below 53.5% where the plan had allowed 79, and the ECO
-  adds 55.5 um2: 40.7 um2 in the patch's 334 cells and 15.2 um2 in 185 repair
-  cells. The utilization stands in the pending list, so the ECO design is not
-  signed off against every target. The first patch (run eco-s1) had added 4.75%.
+  timing and the latency bounds, and adds and removes 1.95% of the slice's
+  instances by the sign-off command's count, close to the 2% (run rel2). Its
+  setup margin at SS is +1.5 ps, the least of the design, on ``rs_ready``
+  into the result queue. Its utilization is 53.31% against 53% to the whole
+  percent (run rel2), after the area recovery. The first patch (run eco-s1)
+  had added 4.75%.
 * Release run. In rel1 the top's mutant check judged nothing, because the
   sign-off command could not run its own copy of the bench script ("Text
   file busy"). The top's sign-off passed on the same build in rel1-top2, so

@@ -309,7 +309,12 @@ Each marker is the M4 pad of a twin strap's rail via inside a slice, 24 nm wide,
 twins of the area recovery brought in. The RAM's rail is only in its abstract, so in the GDS the pad
 stands alone. The slice's own drc, on 36 of its 156 windows, drew none of them. The M4 and V4 rules of
 the flow's KLayout deck run flat on the whole slice GDS found 3,552 M4.W.5 markers on rel2's slice and
-none on the slice of commit 7934557, whose pads are 72 nm square.
+none on the slice of commit 0fe9e24, whose pads are widened to 72 nm squares after detailed routing.
+Drawn at 72 nm in the grid step instead (commit 7934557), the pads changed the global router's view and
+so the repairs after it, and the ECO's patch search then found a patch on that slice that its paired
+proof rejected (``NOT VERIFIED (INCONCLUSIVE: unmatched-registers)``), so that form was dropped. With
+the widening after routing, the slice's routed DEF differs from rel2's only in those vias, and the
+same deck rules find M4.S.3, M4.S.4 and M4.S.5 markers in the same numbers on both (70, 46 and 3,244).
 
 The closed design's own checks passed in rel2: the four-state runs (5), ``make port-reset`` (3),
 ``make check-targets`` (15 of 15) and flat timing (setup +32.82 ps at SS, hold +8.86 ps at FF, both
