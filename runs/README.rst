@@ -8,9 +8,9 @@ tree on, the overflow is that of the flow's global route, hold is the worse corn
 run), and a sign-off row gives the sign-off command's own figures for the run it judged.
 
 ``signoff.csv`` holds the main figures of each level's last recorded sign-off run. The sign-off command
-writes it when run with ``--record``, and its record check holds every later run to it within 2%. The
-slice's rows come from run slice-s6 and the top's from run top-s8, both on the slice with twin straps
-over its RAMs, and the ECO design's from runs eco-s4 and eco-t4, on the rebuilt late change.
+writes it when run with ``--record``, and its record check holds every later run to it within 2%. Every
+row comes from run rel3 (``make signoff SIGNOFF_RECORD=--record``), on the slice with gated readies and
+the area recovery.
 
 .. list-table::
    :header-rows: 1
@@ -1384,4 +1384,16 @@ over its RAMs, and the ECO design's from runs eco-s4 and eco-t4, on the rebuilt 
      - n/a
      - 906 (top)
      - 52.92% slice; 56,837 placed cells at the top
+     - `whole sign-off runs <whole_signoff.rst>`_
+   * - rel3
+     - both
+     - 0fe9e24
+     - ``make signoff`` from a clean checkout (2 h 29 min 34 s): every level OPEN, the slices on the
+       locked bench's reset-edge check, the tops on levels; own checks and both hand-off sets passed
+     - +35.5 (slice), +1.5 (ECO slice), +34.0 (top)
+     - 0
+     - +8.9
+     - n/a
+     - 0
+     - 52.92% slice, 53.31% ECO slice; 56,837 placed cells at the top
      - `whole sign-off runs <whole_signoff.rst>`_

@@ -1,5 +1,5 @@
-Whole sign-off runs, slice-s5, top-s7, clean3, rel1 and rel2
-============================================================
+Whole sign-off runs, slice-s5, top-s7, clean3, rel1, rel2 and rel3
+===================================================================
 
 These runs took both levels from RTL to GDS and through the sign-off command and the project's own
 checks in one pass, with no stage taken from an earlier build. Both sessions ran on one machine of 15
@@ -333,3 +333,48 @@ power, workload (mW)                   114.6           114.9           505.2
 
 From check-targets: slice utilization 52.92%, SLVT share 2.1% in the slice and 18.4% at the top,
 static drop 0.513% and 0.504% in the slice and 1.528% and 1.582% at the top (VDD and VSS).
+
+Run rel3, the twin pads widened after routing
+---------------------------------------------
+
+Run rel3 is ``make signoff NUM_CORES=8 JOBS=4 TOP_SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`` in a fresh
+clone of commit 0fe9e24 with an empty build folder and only PATH, HOME and the kit's variables in the
+environment, on a machine with nothing else running. It started at 05:12:40 UTC and ended at 07:42:14,
+8,974 s (2 h 29 min 34 s), with exit status 0. It is shorter than rel1 because the slice's coverage and
+mutant checks stop at once on run test=reset. As in rel2, the lock check had nothing to compare in the
+clone, and ``--record`` wrote the figures, which ``runs/signoff.csv`` now holds. The hand-off manifests
+name ``0fe9e24-dirty``, because the record had changed that file in the clone. The verdicts::
+
+    SIGNOFF OPEN filter_slice (not signed off): 23 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN filter_slice_eco (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN snoop_filter (not signed off): 27 passed; open: levels
+    SIGNOFF OPEN snoop_filter_eco (not signed off): 27 passed; open: levels
+
+Each slice is open on the locked bench's check of reset edges alone, and each top on its levels check,
+which is open because its slice's run is. Every other check passed, the top's drc among them, on its
+186 windows. The sign-off command's "Text file busy" did not occur. The top's mutants caught 28 of 30
+and 16 of 20, the ECO top's 28 of 30 and 18 of 20.
+
+The project's own checks all passed: the four-state runs (5), ``make port-reset`` (3) and ``make
+eco-port-reset`` (3), ``make check-targets`` and ``make check-targets-eco`` (15 of 15 each), flat
+timing of both designs, the clock report, the ECO top's design and bench checks in the patched copy,
+and both hand-off sets. Flat timing gives setup +32.82 ps at SS and hold +8.86 ps at FF for the closed
+design and +20.00 and +8.86 ps for the ECO design, both modes. The ECO's layout removed the same two
+cells as in rel2, so the frozen check passed on its list.
+
+=====================================  ==============  ==============  ==============  ==============
+figure                                 slice           ECO slice       top             ECO top
+=====================================  ==============  ==============  ==============  ==============
+setup, SS (ps)                         +35.45          +1.46           +34.00          +34.00
+hold, FF (ps)                          +9.91           +8.97           +8.86           +8.86
+placed cells                           27,057          27,591          56,837          56,837
+cell area (um2)                        3,900.7         3,957.0         9,459.1         9,459.1
+utilization                            52.92%          53.31%          n/a             n/a
+SLVT share                             2.1%            3.0%            18.4%           18.4%
+static drop VDD, VSS                   0.513%, 0.504%  0.513%, 0.504%  1.528%, 1.582%  1.531%, 1.585%
+ECO instance share                     n/a             1.95%           n/a             n/a
+power, workload (mW)                   114.6           114.9           505.2           506.1
+=====================================  ==============  ==============  ==============  ==============
+
+Every figure of rel3 that rel2 also measured equals rel2's. The top's excepted endpoints are 4,004,
+against 3,140 in release 1.0's record; the rise was not traced.
