@@ -8,17 +8,15 @@ slice ``filter_slice`` and the two macros of the system snoop queue, so the
 chip sees one layout, one abstract and one timing model. The slice views are
 delivered too, for flat timing across both levels.
 
-Release 1.0 is commit fbcfe02. The views below come from run rel1, one
-``make signoff`` from a clean checkout of that commit, which laid out both
-levels and the ECO design, signed them off, ran the project's own checks and
-wrote both hand-off sets. The slice, the ECO slice and the top with the ECO
-slice sign off in rel1 (SIGNOFF PASS). The closed top's sign-off in rel1
-failed on its mutant check alone, whose bench the sign-off command could not
-start ("Text file busy" on its own copy of the bench script), and the same
-sign-off on the same build gave SIGNOFF PASS (run rel1-top2). The figures
-equal those of runs slice-s6 and top-s8, on the slice with twin straps over
-its RAMs. *Danburite-SF snoop filter* (section Targets) and the README give
-the figures.
+The views below come from run rel3, one ``make signoff`` from a clean
+checkout of commit 0fe9e24, which laid out both levels and the ECO design,
+signed them off, ran the project's own checks and wrote both hand-off sets.
+Every level ends SIGNOFF OPEN there, on the locked slice bench's check of
+reset edges and the checks that need it, and every other check passes (see
+*Danburite-SF snoop filter*, section Open items), so these views are not
+signed off. Release 1.0 (commit fbcfe02, run rel1) is the last set signed
+off at both levels. *Danburite-SF snoop filter* (section Targets) and the
+README give the figures.
 
 
 Hand-off views
@@ -233,14 +231,13 @@ The slices' grids reach M6 and are fed from the top's M7 straps.
 The specification allows a static drop of 3% per rail inside the block,
 measured from its M9 pins, split into 1% in the slices and 2% at the top. The
 chip's own drop to the pins is outside this budget. Sign-off analyses each
-memory macro at no less than 3 mW. In the slice's sign-off (run rel1) the
+memory macro at no less than 3 mW. In the slice's sign-off (run rel3) the
 macros drew 6.10 to 6.39 mW each under the sustained workload, and the slice's
-drop was 0.36% on VDD and 0.34% on VSS. The top's drop is 1.53% on VDD and
-1.58% on VSS (run rel1), against its 2%, worst at the slices' own nodes, and
-1.93% on VSS with the slice's own, against 3%. The block draws 506.2 mW at TT
-over the top bench's sustained workload (run rel1), of which the sign-off's
-power check gives 469.9 mW to the four slices and the two RAMs and 36.4 mW to
-the top's own cells. The macro power and the drops rest on a typical-only macro
+drop was 0.513% on VDD and 0.504% on VSS. The top's drop is 1.528% on VDD and
+1.582% on VSS (run rel3), against its 2%, and 2.09% on VSS with the slice's
+own, against 3%. The block draws 505.2 mW at TT over the top bench's
+sustained workload (run rel3), of which the sign-off's power check gives
+469.5 mW to the four slices and the two RAMs. The macro power and the drops rest on a typical-only macro
 model and are estimates (see *Danburite-SF snoop filter*, section Power grid
 and IR drop).
 
@@ -251,15 +248,16 @@ What is estimated or open
 * Macro timing, power and area come from a typical-only Liberty and an
   abstract LEF, so the stage B margin, the macro power and the IR figures are
   estimates, and the memory layout is not part of the GDS.
-* Flat timing of both levels (``make flat-timing``, run rel1) meets setup
-  and hold in both modes at SS and FF: worst setup +18.83 ps at SS, worst
-  hold +8.89 ps at FF, and +27.36 ps of hold at FF on paths that cross a
+* Flat timing of both levels (``make flat-timing``, run rel3) meets setup
+  and hold in both modes at SS and FF: worst setup +32.82 ps at SS, worst
+  hold +8.86 ps at FF, and +28.86 ps of hold at FF on paths that cross a
   slice's boundary.
 * The sign-off command runs its drc deck on a drawn sample of 10 um windows:
-  36 of the slice's 156 and 186 of the top's 930 in run rel1. Further draws
-  on the same layout (seeds 4 and 5 on the slice, seed 3 on the top, runs
-  rel1-d4, rel1-d5 and rel1-d3) passed. How far the draws overlap was not
-  read, and the other windows have had no deck run at either level.
+  36 of the slice's 156 and 186 of the top's 930 in run rel3, with the run's
+  own seed only. How far the draws overlap was not read, and the other
+  windows have had no deck run at either level. The M4 and V4 rules of the
+  flow's KLayout deck, run flat on the whole slice GDS, find no marker of a
+  class that stock blocks lack.
 * The chip must still run drc with the RAMs' real layout, which the views
   leave out, and LVS of the whole chip with it.
 * The top synthesized to 41,401 cells on its current RTL (run cells-2,
@@ -268,13 +266,11 @@ What is estimated or open
 * The ECO design is built from the closed slice's routed database by
   ``make slice-eco`` and ``make top-eco``. Its database is
   ``build/flow_slice_eco/results/asap7/filter_slice/base/6_final.odb``, and
-  in run rel1 both its levels sign off: the ECO slice (SIGNOFF PASS, 519
-  instances added and 5 removed, 1.90% of the slice's instances, no start
-  cell moved) and the top with the ECO slice (SIGNOFF PASS). Its timing
-  meets flat (setup +9.96 ps at SS, hold +4.90 ps at FF), and its pins,
-  outline and abstract are those of the closed design, so the chip's
-  floorplan and wiring need no change for it. Its hand-off set was written
-  in rel1 and names both sign-off reports. The ECO slice's utilization,
-  53.63%, misses the 53% target (``make check-targets-eco`` in rel1), so the
-  ECO design is not signed off against every target.
+  in run rel3 both its levels end SIGNOFF OPEN on the same rows as the
+  closed design: the ECO slice (536 instances added and 2 removed, 1.95% of
+  the slice's instances, no start cell moved, 53.31% utilization) and the
+  top with the ECO slice. Its timing meets flat (setup +20.00 ps at SS, hold
+  +8.86 ps at FF), and its pins, outline and abstract are those of the
+  closed design, so the chip's floorplan and wiring need no change for it.
+  Its hand-off set was written in rel3.
 * *Danburite-SF snoop filter* (section Open items) lists the rest.

@@ -1575,40 +1575,42 @@ Targets
 -------
 
 The table gives each target with the figure of the latest run that measured
-it. Run rel1 is ``make signoff`` from a clean checkout of commit fbcfe02,
-release 1.0: both levels and the ECO design to GDS, their sign-off and the
-project's own checks. Its figures equal those of the step runs before it
-(slice-s6 and top-s8 on the slice with twin straps over its RAMs). The top's
-sign-off in rel1 failed on a mutant check that the sign-off command could not
-start, and passed on the same build in run rel1-top2.
+it. Run rel3 is ``make signoff`` from a clean checkout of commit 0fe9e24: both
+levels and the ECO design to GDS, their sign-off and the project's own checks.
+Every level ends SIGNOFF OPEN there, on the locked slice bench's check of reset
+edges alone (see `Open items`_), and every target below is met. Release 1.0
+(run rel1, commit fbcfe02) had +25.2 ps and +18.8 ps of setup at the slice and
+the top and 53.25% slice utilization.
 
 ===================================  =====================  ===========================================
 target                               limit                  measured
 ===================================  =====================  ===========================================
-setup at SS, slice                   0 ps slack             +25.2 ps (rel1)
-hold at FF, slice                    0 ps slack             +6.6 ps (rel1)
-setup at SS, top                     0 ps slack             +18.8 ps (rel1)
-hold at FF, top                      0 ps slack             +8.9 ps (rel1)
-flat timing, both levels             0 ps slack             setup +18.83 ps at SS, hold +8.89 ps at FF
-                                                            (rel1)
-slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, rel1)
+setup at SS, slice                   0 ps slack             +35.4 ps (rel3), ECO slice +1.5 ps
+hold at FF, slice                    0 ps slack             +9.9 ps (rel3), ECO slice +9.0 ps
+setup at SS, top                     0 ps slack             +34.0 ps (rel3)
+hold at FF, top                      0 ps slack             +8.9 ps (rel3)
+flat timing, both levels             0 ps slack             setup +32.82 ps at SS, hold +8.86 ps at FF
+                                                            (rel3); ECO design +20.00 and +8.86 ps
+slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, rel3)
                                      1,000 cycles each
 lookups into the whole filter        at least 3,960 per     3,985 with seed 1, 3,974 to 3,985 over
                                      1,000 cycles           seeds 1 to 6, each the mean of 8 windows
                                                             from empty caches with each core's lines
                                                             in address order (run thru-4, commit
-                                                            97bbaec; 3,985 in rel1). In another order
+                                                            97bbaec; 3,985 in rel3). In another order
                                                             the rate is not bound (see `Latency and
                                                             throughput`_)
-slice input to result port           at most 7 cycles       5 (slice:workload, rel1)
-core request to filtered snoop       at most 12 cycles      9 (top:workload, rel1)
+slice input to result port           at most 7 cycles       5 (slice:workload, rel3)
+core request to filtered snoop       at most 12 cycles      9 (top:workload, rel3)
 next-cycle rule                      N+1 visibility         holds in slice:ordering and every slice run,
                                                             and in model:pipeline
-slice utilization                    53%                    53.25% routed (rel1)
-channels between slices              at most 12 um          10.8 um (rel1, ``make check-targets``)
-SLVT share                           at most 28% per level  slice 0.7%, top 12.4% of cells (rel1)
-static IR drop                       1% slice, 2% top       slice 0.36%, top 1.53% on VDD and 1.58% on
-                                                            VSS (rel1)
+slice utilization                    53%                    52.92% routed, ECO slice 53.31% (rel3)
+channels between slices              at most 12 um          10.8 um (rel3, ``make check-targets``)
+SLVT share                           at most 28% per level  slice 2.1%, ECO slice 3.0%, top 18.4% of
+                                                            cells (rel3)
+static IR drop                       1% slice, 2% top       slice 0.513% on VDD and 0.504% on VSS, top
+                                                            1.528% and 1.582% (rel3)
+ECO instance share                   under 2%               1.95% (536 added, 2 removed, rel3)
 ===================================  =====================  ===========================================
 
 
@@ -1720,10 +1722,14 @@ specification, departs from a rule, or has a known weakness.
   into the result queue. Its utilization is 53.31% against 53% to the whole
   percent (run rel2), after the area recovery. The first patch (run eco-s1)
   had added 4.75%.
-* Release run. In rel1 the top's mutant check judged nothing, because the
-  sign-off command could not run its own copy of the bench script ("Text
-  file busy"). The top's sign-off passed on the same build in rel1-top2, so
-  the release is signed off at both levels, but not by one pass of ``make
-  signoff``.
+* Reset-edge check. The locked slice bench fails any run in which a ready
+  is 1 at an edge that samples ``rst_n`` low, but it reads the readies in
+  the time step in which it drives ``rst_n`` low, before the gate in the
+  slice has seen the new value. Its run test=reset therefore fails on the
+  gated slice, and coverage, mutants and the netlist runs, which need that
+  run, fail with it. They stand in the pending list, so every level ends
+  SIGNOFF OPEN in rel3 and the slice's coverage and mutant scores are not
+  measured. ``make port-reset`` and ``make eco-port-reset`` read the readies
+  at the edge and stand in (*Slice ports at reset edges*).
 * The power, IR and stage B figures rest on the typical-only macro model and
   are estimates.

@@ -10,8 +10,7 @@ and an AHB-Lite register port.
 
 <img src="doc/top_routed.png" width="320" alt="The routed top: four slices, core-port strips north and south, east strip">
 
-*The routed top of run top-s8, whose routed DEF is byte for byte that of release run rel1 (`make
-top-picture`, PICTURE_STAGE=routed, scaled to 640 pixels).*
+*The routed top of run rel3 (`make top-picture`, PICTURE_STAGE=routed, scaled to 640 pixels).*
 
 The specification is [Danburite-SF snoop filter](doc/plan.rst), the ports and registers are in
 [Danburite-SF interface](doc/interface.rst), the review table is [Design review](doc/design_review.rst)
@@ -19,85 +18,88 @@ and the hand-off notes are [Integration notes](doc/integration.rst).
 
 ## Status
 
-Release 1.0 is commit fbcfe02. Its figures come from run rel1, one `make signoff` from a clean checkout
-of that commit with an empty build folder (3 h 18 min 44 s), which took both levels and the ECO design
-from RTL to GDS, signed them off, ran the project's own checks and wrote both hand-off sets
-([runs/whole_signoff.rst](runs/whole_signoff.rst)). They equal those of the step runs before it
-(slice-s6, top-s8, eco-s3, eco-t4, flat-4, flat-e2) to the last digit.
+Main at commit 0fe9e24 is not signed off. One `make signoff` from a clean checkout of that commit with
+an empty build folder (run rel3, 2 h 29 min 34 s, [runs/whole_signoff.rst](runs/whole_signoff.rst))
+ends with every level SIGNOFF OPEN, on the locked slice bench's check of reset edges and the checks
+that follow from it, and on nothing else. Release 1.0, commit fbcfe02, is the last release signed off
+at both levels (run rel1), and it still builds from its commit.
 
-- **`filter_slice` is signed off**: `SIGNOFF PASS filter_slice: 29 passed` (run rel1).
-- **`snoop_filter` is signed off on the release build**: `SIGNOFF PASS snoop_filter: 30 passed` (run
-  rel1-top2, the top's sign-off again on rel1's build). In rel1 itself the top's sign-off ended `SIGNOFF FAIL
-  snoop_filter (not signed off): 29 passed; failed: mutants`, because the sign-off command could not
-  start its own copy of the bench script ("Text file busy"), so that check judged nothing. Every other
-  check of the top passed there. The error is the command's and was seen once.
-- The own checks of the closed design pass in rel1: flat timing of both levels (setup +18.83 ps at SS,
-  hold +8.89 ps at FF, both modes), `make check-targets` (15 of 15), the four-state reset runs, the
-  clock report, the hand-off views, and the scan shift and equivalence proof of the slice and the scan
-  shift of the top.
-- **The ECO design's slice is signed off**: `SIGNOFF PASS filter_slice_eco: 30 passed` (run rel1). The
-  late change was rebuilt for the ECO's budget (state 11 with way 0, the older-waiter exemption decided
-  from the table and a decode of the update's core and op, sixteen new registers), and the ECO on the
-  closed slice's routed database adds 519 instances and removes 5, 1.90% of the slice by the sign-off
-  command's count (1.93% by the project's) against fewer than 2%. Outline, pins, pin order and
-  placement are kept (the frozen check: no start cell moved), and the latency bounds hold.
-- **The top with the ECO slice is signed off**: `SIGNOFF PASS snoop_filter_eco: 30 passed` (run rel1).
-  It is the frozen top's layout with the ECO slice, whose abstract is byte for byte the closed one.
-  Flat timing of the ECO design passes at SS and FF in both modes, with setup +9.96 ps and hold
-  +4.90 ps, and its hand-off set names both sign-off reports (run rel1).
-- **The ECO slice's utilization misses the 53% target**: 53.63% (run rel1, `make check-targets-eco`,
-  14 of 15) against 53% to the whole percent. With the twin straps, the closed slice's repair at global
-  route added 42 um2 more (53.25% where clean3 had 52.96%), which leaves the ECO 36 um2 below 53.5%, and
-  the ECO adds 55.5 um2. It stands in [signoff/pending](signoff/pending) with this cause, so the ECO
-  design is not signed off against every target and `make signoff` ends failed on
-  `make check-targets-eco`.
-- CI: an idle trial of commit cff4f03 passed all 11 steps in 10 min 40 s, within CI's aim of 20
-  minutes, with nothing else on the machine ([runs/ci_trials.rst](runs/ci_trials.rst), trial ci10).
-  The top's mutant check sets the time (635 s).
+- **`filter_slice`**: `SIGNOFF OPEN filter_slice (not signed off): 23 passed; open: bench, coverage,
+  mutants, gatesim` (rel3). The slice's `lk_ready` and `up_ready` are gated by `rst_n`, so no port
+  takes a transfer at an edge that samples the reset low (review finding R17, fixed at the slice at
+  commit 9425b67). The locked bench checks this, but it reads the readies in the time step in which
+  it drives `rst_n` low, before the simulator has evaluated the gate, so its run test=reset fails on
+  any slice that gates them. Coverage, mutants and the netlist runs need that run to pass. All four
+  stand in [signoff/pending](signoff/pending), and `make port-reset` stands in for them: it reads the
+  readies at the clock edge, passes on the RTL and the synthesized and placed netlists, and fails on
+  the RTL before the gate ([runs/port_reset.rst](runs/port_reset.rst)). The slice's coverage and
+  mutant scores are therefore not measured.
+- **`filter_slice_eco`**: `SIGNOFF OPEN filter_slice_eco (not signed off): 24 passed; open: bench,
+  coverage, mutants, gatesim` (rel3), on the same rows, and `make eco-port-reset` passes. The ECO on
+  the closed slice's routed database adds 536 instances and removes 2, 1.95% of the slice by the
+  sign-off command's count (1.99% by the project's) against fewer than 2%. Outline, pins, pin order
+  and placement are kept, and the frozen check excuses exactly the two removed cells, each with its
+  reason. Its setup margin, +1.46 ps at SS, is the least of the design.
+- **`snoop_filter`** and **`snoop_filter_eco`**: `SIGNOFF OPEN snoop_filter (not signed off): 27
+  passed; open: levels` and the same for `snoop_filter_eco` (rel3). The levels check is open because
+  the slice's run is. Every other check passed, drc among them.
+- The project's own checks all pass in rel3: flat timing of both designs in both modes, `make
+  check-targets` and `make check-targets-eco` (15 of 15 each, the ECO slice's utilization now
+  53.31%), the four-state reset runs, the port reset runs, the clock report and both hand-off sets.
+- The slice's area recovery (one-track twin straps over the RAMs and a recovery step after the clock
+  tree and after global route, [runs/area_recovery.rst](runs/area_recovery.rst)) and the top's route
+  ECO without its own rounds for limits ([runs/top_repair.rst](runs/top_repair.rst)) are in this
+  build. The twin straps' M4 pads, which rel2 found at 24 nm against M4's minimum of 44 nm (906 drc
+  markers at the top), are widened to 72 nm squares after detailed routing (commit 0fe9e24).
+- CI: CI_LINE
 
-| target | specification | closed design | run, commit | ECO design | run, commit |
-|---|---|---|---|---|---|
-| core clock, SS and FF with 5% OCV, slice | 888.8 ps, setup and hold met | setup +25.2 ps (SS), hold +6.6 ps (FF) | rel1, fbcfe02 | setup +15.1 ps (SS), hold +4.9 ps (FF) | rel1, fbcfe02 |
-| core clock, top, both modes | 888.8 ps, setup and hold met | setup +18.8 ps (SS), hold +8.9 ps (FF), shift mode met | rel1 and rel1-top2, fbcfe02 | setup +15.0 ps (SS), hold +8.9 ps (FF), shift mode met | rel1, fbcfe02 |
-| flat timing across both levels | met at SS and FF, extracted | setup +18.83 ps (SS), hold +8.89 ps (FF), both modes | rel1, fbcfe02 | setup +9.96 ps (SS), hold +4.90 ps (FF), both modes | rel1, fbcfe02 |
-| port budgets | 360 ps core, 445 ps system and result, 900 ps AHB-Lite | held by the sdc and slack checks of both levels | rel1 | held by the sdc and slack checks of both levels | rel1 |
-| SLVT share | at most 28% of cells | slice 0.7%, top 12.4% | rel1, fbcfe02 | slice 1.6%, top 12.4% | rel1, fbcfe02 |
-| slice utilization | 53% | 53.25% in 127.44 x 118.8 um | rel1, fbcfe02 | **53.63%, missed**, same outline | rel1, fbcfe02 |
-| channels between slices | at most 12 um | 10.8 um | rel1, fbcfe02 | 10.8 um, same layout | rel1, fbcfe02 |
-| static IR drop | 3% per rail: 1% slice, 2% top | slice 0.36%; top 1.53% (VDD), 1.58% (VSS); summed 1.93% (VSS) | rel1 | slice 0.36%; top 1.53% (VDD), 1.59% (VSS); summed 1.93% (VSS) | rel1 |
-| slice input to result port | at most 7 cycles | 5 cycles | rel1 (slice bench), fbcfe02 | 5 cycles | rel1, fbcfe02 |
-| core request to filtered snoop | at most 12 cycles | 9 cycles | rel1 (top bench), fbcfe02 | 9 cycles | rel1, fbcfe02 |
-| next-cycle rule | an update accepted in N is seen by every snoop compared in N+1 | holds (assertion, directed cases, pipeline model) | rel1 (slice bench) | holds, with the stage B correction of review finding R14 (slice:late_change, offsets -3 to +3) | rel1, fbcfe02 |
-| slice throughput | one lookup and one update per cycle | 1,000 and 1,000 per kcycle | rel1 (slice bench), fbcfe02 | 1,000 and 1,000 per kcycle | rel1, fbcfe02 |
-| total throughput | 4.5 G lookups/s (3,960 per kcycle) | 3,985 per kcycle (seed 1, rel1); 3,974 to 3,985 over seeds 1 to 6, each the mean of 8 windows of 2,000 cycles from empty caches with each core's lines in address order; in another order the rate is not bound | thru-4, 97bbaec | 3,985 per kcycle (seed 1, mean of 8 windows, lines in address order) | rel1, fbcfe02 |
-| ECO instance share | fewer than 2% of the slice's instances added or removed | | | 519 added and 5 removed, 1.90% by the sign-off's count, 1.93% by the project's | rel1, fbcfe02 |
-| size | planned 24,000 cells per slice, 42,000 at the top | slice 23,926 synthesized, 27,133 placed; top 41,401 synthesized, 60,881 placed | rel1 | slice 24,136 synthesized, 27,647 placed | rel1, fbcfe02 |
-| power (no limit) | | 506.2 mW at TT over the workload | rel1, fbcfe02 | slice 115.0 mW; block 507.2 mW | rel1 |
+Against release 1.0 (run rel1, commit fbcfe02), from the sign-off command's figures unless named:
+
+| figure | release 1.0 (rel1) | main (rel3) |
+|---|---|---|
+| verdicts | PASS at every level (the closed top in rel1-top2) | OPEN at every level, on the locked bench's reset-edge check |
+| slice utilization, closed and ECO (check-targets) | 53.25%, 53.63% (missed) | 52.92%, 53.31% |
+| slice placed cells, closed and ECO | 27,133, 27,647 | 27,057, 27,591 |
+| top placed cells | 60,881 | 56,837 |
+| ECO instances added and removed | 519 and 5, 1.90% | 536 and 2, 1.95% |
+| setup at SS: slice, ECO slice, top, ECO top | +25.2, +15.1, +18.8, +15.0 ps | +35.4, +1.5, +34.0, +34.0 ps |
+| hold at FF: slice, ECO slice, top, ECO top | +6.6, +4.9, +8.9, +8.9 ps | +9.9, +9.0, +8.9, +8.9 ps |
+| flat timing, closed and ECO (setup, hold) | +18.83 and +8.89, +9.96 and +4.90 ps | +32.82 and +8.86, +20.00 and +8.86 ps |
+| power over the workload: slice, ECO slice, block, ECO block | 114.7, 115.0, 506.2, 507.2 mW | 114.6, 114.9, 505.2, 506.1 mW |
+| SLVT share: slice, ECO slice, top | 0.7%, 1.6%, 12.4% | 2.1%, 3.0%, 18.4% |
+| static drop, slice and top, worse rail | 0.36%, 1.58% | 0.51%, 1.58% |
+
+| target | specification | closed design (rel3, 0fe9e24) | ECO design (rel3, 0fe9e24) |
+|---|---|---|---|
+| core clock, SS and FF with 5% OCV, slice | 888.8 ps, setup and hold met | setup +35.4 ps (SS), hold +9.9 ps (FF) | setup +1.5 ps (SS), hold +9.0 ps (FF) |
+| core clock, top, both modes | 888.8 ps, setup and hold met | setup +34.0 ps (SS), hold +8.9 ps (FF), shift mode met | setup +34.0 ps (SS), hold +8.9 ps (FF), shift mode met |
+| flat timing across both levels | met at SS and FF, extracted | setup +32.82 ps (SS), hold +8.86 ps (FF), both modes | setup +20.00 ps (SS), hold +8.86 ps (FF), both modes |
+| port budgets | 360 ps core, 445 ps system and result, 900 ps AHB-Lite | held by the sdc and slack checks of both levels | held by the sdc and slack checks of both levels |
+| SLVT share | at most 28% of cells | slice 2.1%, top 18.4% | slice 3.0%, top 18.4% |
+| slice utilization | 53% | 52.92% in 127.44 x 118.8 um | 53.31%, same outline |
+| channels between slices | at most 12 um | 10.8 um | 10.8 um, same layout |
+| static IR drop | 3% per rail: 1% slice, 2% top | slice 0.513% (VDD), 0.504% (VSS); top 1.528%, 1.582%; summed 2.09% (VSS) | slice 0.513%, 0.504%; top 1.531%, 1.585%; summed 2.09% (VSS) |
+| slice input to result port | at most 7 cycles | 5 cycles (slice bench) | 5 cycles |
+| core request to filtered snoop | at most 12 cycles | 9 cycles (top bench) | 9 cycles |
+| next-cycle rule | an update accepted in N is seen by every snoop compared in N+1 | holds (assertion, directed cases, pipeline model) | holds, with the stage B correction of review finding R14 (slice:late_change, offsets -3 to +3) |
+| slice throughput | one lookup and one update per cycle | 1,000 and 1,000 per kcycle (slice bench) | 1,000 and 1,000 per kcycle |
+| total throughput | 4.5 G lookups/s (3,960 per kcycle) | 3,985 per kcycle (seed 1, rel3); 3,974 to 3,985 over seeds 1 to 6 (run thru-4, 97bbaec), each the mean of 8 windows of 2,000 cycles from empty caches with each core's lines in address order; in another order the rate is not bound | 3,985 per kcycle (seed 1, mean of 8 windows, lines in address order) |
+| ECO instance share | fewer than 2% of the slice's instances added or removed | | 536 added and 2 removed, 1.95% by the sign-off's count, 1.99% by the project's |
+| size | planned 24,000 cells per slice, 42,000 at the top | slice 24,002 synthesized, 27,057 placed; top 41,401 synthesized, 56,837 placed | slice 24,003 synthesized, 27,591 placed |
+| power (no limit) | | slice 114.6 mW, block 505.2 mW at TT over the workload | slice 114.9 mW, block 506.1 mW |
 
 What is open (each in [the plan's open items](doc/plan.rst) with its cause, and the sign-off's in
 [signoff/pending](signoff/pending)):
 
-- The closed top's sign-off in release run rel1 failed on its mutant check, which judged nothing:
-  the sign-off command could not run its own copy of the bench script ("Text file busy", a race in
-  the command). The same sign-off on the same build passed (rel1-top2), but one `make signoff` did
-  not give SIGNOFF PASS for both levels in one pass. It has no pending row, because the check passes
-  when it runs and a row with nothing failing under it fails the run.
-- The ECO slice's utilization, 53.63% against 53% (above), stands in the pending list for release
-  1.0. Main after acf83df has one-track twin straps and an area recovery step after the clock tree and
-  global route: the closed slice's flow ends at 52.95% and the ECO slice's at 53.27% with a 1.55%
-  share (runs area-5 and area-5e, [runs/area_recovery.rst](runs/area_recovery.rst)), from the flow's
-  own reports. The sign-off's slack and electrical items pass on area-5's closed slice (setup +39.1 ps,
-  hold +8.7 ps, run area-5s). No other sign-off item, target check, flat timing or top layout has run,
-  so release 1.0's figures above still stand, and release 1.1 is not made. The top's growth since
-  clean3 is traced to the route ECO's own rounds for limits. Without them the top places 56,788 cells
-  (release 1.0: 60,881) and the sign-off's slack and electrical items pass (runs top-r17 and top-s9,
-  [runs/top_repair.rst](runs/top_repair.rst)). Area by class and stage of release 1.0 and clean3 is in
-  [runs/area_before.rst](runs/area_before.rst).
+- The locked slice bench's check of reset edges (above) leaves every level open, and the slice's
+  coverage and mutants unmeasured, until the check reads the readies after the drive has settled.
+- The ECO slice's setup margin (+1.46 ps at SS) and its instance share (1.95% against 2%) are close to
+  their limits.
 - The sign-off command runs its drc deck on a drawn sample of 10 um windows: 36 of the slice's 156
-  and 186 of the top's 930 in rel1. Further draws on the release's layout (seeds 4 and 5 on the slice,
-  seed 3 on the top, runs rel1-d4, rel1-d5 and rel1-d3) passed, and earlier draws on the layout before
-  the twin straps found only the M4.W.3 markers that the twin straps removed. How far the draws overlap
-  was not read, and the rest of the die had no deck run. The RAMs have no layout, so the chip must run drc with their real layout.
+  and 186 of the top's 930. On rel3's layout only the run's own seed was drawn. The slice's own draw
+  missed the narrow twin pads that the top's found in rel2, and the flat run of the deck's M4 and V4
+  rules on the whole slice GDS finds none now. How far the draws overlap was not read, and the rest of
+  the die had no deck run. The RAMs have no layout, so the chip must run drc with their real layout.
 - Throughput: every seed from 1 to 6 meets 3,960 lookups per kcycle by 14 to 25, as the mean of 8
   windows of 2,000 cycles from empty caches (run thru-4), and the seeds agree within 11, not within a
   few; single windows go down to 3,951. The figure is reached while the load keeps every slice offered
@@ -115,6 +117,7 @@ What is open (each in [the plan's open items](doc/plan.rst) with its cause, and 
 - Two of the slice's surviving mutants have proofs that `make mutant-proofs` leaves undecided in
   900 s each, so the target fails and neither is proved; the third has no proof.
 - Repeated replay behind an older waiter is not fixed, and its throughput cost is not measured alone.
+- The top's excepted endpoints rose from 3,140 (release 1.0) to 4,004 (rel3); the cause was not traced.
 - Macro timing, power and IR rest on a typical-only RAM model and an abstract LEF, so they are
   estimates.
 
@@ -132,14 +135,15 @@ Test command, as CI runs it on every landing:
 
 It runs the lock, design, bench, coverage and mutant checks of both levels, the slice's flow through
 placement, the floorplan and scan check, an equivalence proof of the placed slice against its RTL, the
-scan shift and four-state reset simulations, and the early sign-off of both levels, and ends with one
-line of passed and failed steps.
+scan shift, four-state reset and port reset simulations, and the early sign-off of both levels, and ends
+with one line of passed and failed steps. The slice's function checks end SIGNOFF OPEN on the pending
+rows of the locked bench's reset-edge check, which counts as passed.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the project's own checks and the hand-off views, then the ECO design's steps, sign-offs and own checks, in four phases that run the ECO beside the closed design (3 h 19 min in run rel1 on 15 cores with NUM_CORES=8 JOBS=4 TOP_SIGNOFF_JOBS=10; it ends failed while the ECO slice misses its utilization) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the project's own checks and the hand-off views, then the ECO design's steps, sign-offs and own checks, in four phases that run the ECO beside the closed design (2 h 30 min in run rel3 on 15 cores with NUM_CORES=8 JOBS=4 TOP_SIGNOFF_JOBS=10; SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv; every level ends open on the locked bench's reset-edge check) |
 | `make signoff-eco` | the ECO steps and sign-offs of both levels and the ECO design's own checks, from the frozen design's databases |
 | `make slice-eco`, `make top-eco` | the late change as an ECO on the slice's routed database, and the frozen top with the ECO slice |
 | `make -j 4 flat-timing-eco`, `make check-targets-eco`, `make eco-handoff` | the project's own checks and hand-off views of the ECO design |
@@ -148,6 +152,7 @@ Other targets:
 | `make slice-place slice-cts slice-grt slice-route slice-final slice-routed-def` | the slice from RTL to GDS |
 | `make top-slice-views top-place ... top-unique-vias` | the top from RTL to GDS; tools/README.rst lists every stage |
 | `make slice-scan-shift top-scan-shift` | a scan shift through every chain of the placed slice and top |
+| `make port-reset`, `make eco-port-reset` | the slice's readies at every edge that samples `rst_n` low, on the RTL and the synthesized and placed netlists of each design |
 | `make -j 4 flat-timing clock-report` | flat timing of both levels in both modes at SS and FF, and the clock arrival at each level's registers |
 | `make check-targets` | SLVT share, slice utilization, channel widths and the IR split, from the sign-off outputs |
 | `make exception-endpoints` | the top's excepted endpoints by exception, each on a reset pin or a clock crossing |
