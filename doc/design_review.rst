@@ -272,7 +272,8 @@ snoop_rate, and the Murphi models model:messages and model:pipeline with the swi
        send register per strip, and priority for a ring with 24 or more
        snoops (commit d200b31).
      - top:workload, 3,985 with seed 1 and 3,974 to 3,985 over seeds 1 to 6,
-       each the mean of 8 windows from empty caches (top bench, workload,
+       each the mean of 8 windows from empty caches with each core's lines
+       in address order (top bench, workload,
        seeds 1 to 6, run thru-4, commit 97bbaec). One window of the bench of
        commit 9d51eb7 gave 3,923 to 3,978, short of 3,960 with four seeds.
    * - P3
