@@ -192,3 +192,14 @@ from 2.7 to 10.9 with a mean of 7.1 on 15 cores::
 All 11 steps passed in 10 min 40 s. The top's mutant check still sets the time. The 87 s gained on
 ci9 were not traced to a cause. The commits between them change only the ECO's rows in
 ``runs/signoff.csv``, the pending list's text, one comment of the late change's patch and documents.
+
+Trial ci11 ran ``.ci/run`` in a fresh clone of commit ac3cf4f, the slice with gated readies and the
+widened twin pads, with an empty HOME, after run rel3 had ended and with nothing else running. The
+slice's function checks end open on the locked bench's reset-edge rows, which ``make ci`` counts as
+passed, and its coverage and mutant checks stop at once on run test=reset::
+
+    SIGNOFF PARTIAL filter_slice (not signed off): 1 passed; open: bench, coverage, mutants; not applicable: lock; ...
+    12 passed, 0 failed
+    rc=0 seconds=701
+
+All 12 steps passed in 11 min 41 s, the new one being ``port-reset``.

@@ -51,7 +51,8 @@ at both levels (run rel1), and it still builds from its commit.
   ECO without its own rounds for limits ([runs/top_repair.rst](runs/top_repair.rst)) are in this
   build. The twin straps' M4 pads, which rel2 found at 24 nm against M4's minimum of 44 nm (906 drc
   markers at the top), are widened to 72 nm squares after detailed routing (commit 0fe9e24).
-- CI: CI_LINE
+- CI: a trial of commit ac3cf4f passed all 12 steps in 11 min 41 s, within CI's aim of 20 minutes
+  ([runs/ci_trials.rst](runs/ci_trials.rst), trial ci11).
 
 Against release 1.0 (run rel1, commit fbcfe02), from the sign-off command's figures unless named:
 
