@@ -18,11 +18,13 @@ and the hand-off notes are [Integration notes](doc/integration.rst).
 
 ## Status
 
-Main at commit 0fe9e24 is not signed off. One `make signoff` from a clean checkout of that commit with
-an empty build folder (run rel3, 2 h 29 min 34 s, [runs/whole_signoff.rst](runs/whole_signoff.rst))
-ends with every level SIGNOFF OPEN, on the locked slice bench's check of reset edges and the checks
-that follow from it, and on nothing else. Release 1.0, commit fbcfe02, is the last release signed off
-at both levels (run rel1), and it still builds from its commit.
+Main is not signed off. Its design and flow are those of commit 0fe9e24 (later commits change only
+documents and run records), and one `make signoff` from a clean checkout of that commit with an empty
+build folder (run rel3, 2 h 29 min 34 s, [runs/whole_signoff.rst](runs/whole_signoff.rst)) ends with
+every level SIGNOFF OPEN, on the locked slice bench's check of reset edges and the checks that follow
+from it, and on nothing else. Release 1.0, commit fbcfe02, is the last release signed off at both
+levels (run rel1). Its layout was last rebuilt from its commit in run before-r1; its sign-off would
+now meet the lock's newer slice bench.
 
 - **`filter_slice`**: `SIGNOFF OPEN filter_slice (not signed off): 23 passed; open: bench, coverage,
   mutants, gatesim` (rel3). The slice's `lk_ready` and `up_ready` are gated by `rst_n`, so no port
