@@ -665,11 +665,6 @@ module slice_tb;
     // Drive this cycle's inputs
     drive_inputs();
 
-    // No transfer at an edge that samples rst_n low
-    if (!rst_n && ((lk_valid && lk_ready === 1'b1) || (up_valid && up_ready === 1'b1))) begin
-      fail($sformatf("lk %b/%b up %b/%b at an edge that samples rst_n low", lk_valid, lk_ready, up_valid, up_ready));
-    end
-
     // Handshakes
     lookup_taken = lk_valid && lk_ready === 1'b1 && rst_n && !in_reset && !sweeping;
     update_taken = up_valid && up_ready === 1'b1 && rst_n && !in_reset && !sweeping;
@@ -748,6 +743,15 @@ module slice_tb;
   // none accepted in it or later
   next_cycle_rule: assert property (@(posedge clk) next_cycle_checked |-> next_cycle_held)
     else $error("next-cycle rule broken");
+
+  // No transfer at an edge that samples rst_n low
+  // The readies are read at the rising edge, after the inputs driven at the falling edge have settled, so a
+  // ready that the slice gates with rst_n is judged as the edge sees it.
+  always @(posedge clk) begin
+    if (!rst_n && ((lk_valid && lk_ready === 1'b1) || (up_valid && up_ready === 1'b1))) begin
+      fail($sformatf("lk %b/%b up %b/%b at an edge that samples rst_n low", lk_valid, lk_ready, up_valid, up_ready));
+    end
+  end
 
   // Reset pulse from the bench
   function automatic void start_reset(int length);
