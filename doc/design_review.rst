@@ -454,13 +454,14 @@ change, fixed in the ECO design's patch, and R16 and R17 the resets.
        first edge of the synchronized reset; the run fails on the RTL before
        the fix). slice:reset offers a READ and a dirty EVICT from the first
        edge that samples ``rst_n`` low and fails any run in which a ready is
-       1 there, but it reads the readies in the time step in which it drives
-       ``rst_n`` low, before the gate has seen the new value, so it fails on
-       the fixed slice too and stands in signoff/pending. ``make port-reset``
-       and ``make eco-port-reset`` (tests/port_reset) read the readies at the
-       edge itself: they pass on the RTL, the synthesized and the placed
-       netlists of both designs and fail on the RTL before the fix, with 12
-       transfers taken at 12 resets.
+       1 at such an edge, reading the readies at the rising edge. It passes
+       on the RTL and the netlists of both designs in run rel4 and fails on
+       the closed slice's RTL before the fix (run reset-old: run
+       test=reset fails at cycle 1548, "lk 1/0 up 1/1"). ``make port-reset``
+       and ``make eco-port-reset`` (tests/port_reset) check the same around
+       twelve resets of one to six edges: they pass on the RTL, the
+       synthesized and the placed netlists of both designs and fail on the
+       RTL before the fix, with 12 transfers taken at 12 resets.
    * - M1
      - No contract bounded ``result_ready``. A controller that holds a lane
        low until the system port takes its next snoop deadlocks once that

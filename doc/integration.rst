@@ -8,14 +8,12 @@ slice ``filter_slice`` and the two macros of the system snoop queue, so the
 chip sees one layout, one abstract and one timing model. The slice views are
 delivered too, for flat timing across both levels.
 
-The views below come from run rel3, one ``make signoff`` from a clean
-checkout of commit 0fe9e24, which laid out both levels and the ECO design,
+The views below come from run rel4, one ``make signoff`` from a clean
+checkout of commit b51b778, which laid out both levels and the ECO design,
 signed them off, ran the project's own checks and wrote both hand-off sets.
-Every level ends SIGNOFF OPEN there, on the locked slice bench's check of
-reset edges and the checks that need it, and every other check passes (see
-*Danburite-SF snoop filter*, section Open items), so these views are not
-signed off. Release 1.0 (commit fbcfe02, run rel1) is the last set signed
-off at both levels. *Danburite-SF snoop filter* (section Targets) and the
+Every level ends SIGNOFF PASS there and every own check passes, so these
+views are signed off. Their layout is that of commit 0fe9e24, which rel4
+rebuilt unchanged. *Danburite-SF snoop filter* (section Targets) and the
 README give the figures.
 
 
@@ -231,12 +229,12 @@ The slices' grids reach M6 and are fed from the top's M7 straps.
 The specification allows a static drop of 3% per rail inside the block,
 measured from its M9 pins, split into 1% in the slices and 2% at the top. The
 chip's own drop to the pins is outside this budget. Sign-off analyses each
-memory macro at no less than 3 mW. In the slice's sign-off (run rel3) the
+memory macro at no less than 3 mW. In the slice's sign-off (run rel4) the
 macros drew 6.10 to 6.39 mW each under the sustained workload, and the slice's
 drop was 0.513% on VDD and 0.504% on VSS. The top's drop is 1.528% on VDD and
-1.582% on VSS (run rel3), against its 2%, and 2.09% on VSS with the slice's
+1.582% on VSS (run rel4), against its 2%, and 2.09% on VSS with the slice's
 own, against 3%. The block draws 505.2 mW at TT over the top bench's
-sustained workload (run rel3), of which the sign-off's power check gives
+sustained workload (run rel4), of which the sign-off's power check gives
 469.5 mW to the four slices and the two RAMs. The macro power and the drops rest on a typical-only macro
 model and are estimates (see *Danburite-SF snoop filter*, section Power grid
 and IR drop).
@@ -248,12 +246,12 @@ What is estimated or open
 * Macro timing, power and area come from a typical-only Liberty and an
   abstract LEF, so the stage B margin, the macro power and the IR figures are
   estimates, and the memory layout is not part of the GDS.
-* Flat timing of both levels (``make flat-timing``, run rel3) meets setup
+* Flat timing of both levels (``make flat-timing``, run rel4) meets setup
   and hold in both modes at SS and FF: worst setup +32.82 ps at SS, worst
   hold +8.86 ps at FF, and +28.86 ps of hold at FF on paths that cross a
   slice's boundary.
 * The sign-off command runs its drc deck on a drawn sample of 10 um windows:
-  36 of the slice's 156 and 186 of the top's 930 in run rel3, with the run's
+  36 of the slice's 156 and 186 of the top's 930 in run rel4, with the run's
   own seed only. How far the draws overlap was not read, and the other
   windows have had no deck run at either level. The M4 and V4 rules of the
   flow's KLayout deck, run flat on the whole slice GDS, find no marker of a
@@ -266,11 +264,10 @@ What is estimated or open
 * The ECO design is built from the closed slice's routed database by
   ``make slice-eco`` and ``make top-eco``. Its database is
   ``build/flow_slice_eco/results/asap7/filter_slice/base/6_final.odb``, and
-  in run rel3 both its levels end SIGNOFF OPEN on the same rows as the
-  closed design: the ECO slice (536 instances added and 2 removed, 1.95% of
+  in run rel4 both its levels end SIGNOFF PASS: the ECO slice (536 instances added and 2 removed, 1.95% of
   the slice's instances, no start cell moved, 53.31% utilization) and the
   top with the ECO slice. Its timing meets flat (setup +20.00 ps at SS, hold
   +8.86 ps at FF), and its pins, outline and abstract are those of the
   closed design, so the chip's floorplan and wiring need no change for it.
-  Its hand-off set was written in rel3.
+  Its hand-off set was written in rel4.
 * *Danburite-SF snoop filter* (section Open items) lists the rest.

@@ -1504,11 +1504,13 @@ twelve top runs pass at commit a33402f, whose RTL is the frozen RTL of commit
 command's design and bench checks (run thru-1).
 
 Mutation testing of the slice bench kills 28 of 30 mutants over all modules
-and 19 of 20 in the control logic in the slice's sign-off (run slice-s4), as
-it did at commit a30430c (29 of 30 and 18 of 20 with another draw there). We
-looked at each of the three survivors of slice-s4. The bench reaches every
-mutated point (a probe counted the hits), but none of the three can change an
-output, so no test kills them and the bench was left as it is.
+and 19 of 20 in the control logic in the slice's sign-off (run slice-s4, and
+again in run rel4 with the same three survivors), as it did at commit a30430c
+(29 of 30 and 18 of 20 with another draw there). The bench covers all lines
+and branches of the slice's RTL (rel4). Each of the three survivors of
+slice-s4 was read against the RTL. The bench reaches every mutated point (a
+probe counted the hits), but none of the three can change an output, so no
+test kills them and the bench was left as it is.
 
 =======  ==========================================  ==============================
 draw     survivor (run slice-s4)                     why no test kills it
@@ -1575,42 +1577,43 @@ Targets
 -------
 
 The table gives each target with the figure of the latest run that measured
-it. Run rel3 is ``make signoff`` from a clean checkout of commit 0fe9e24: both
+it. Run rel4 is ``make signoff`` from a clean checkout of commit b51b778: both
 levels and the ECO design to GDS, their sign-off and the project's own checks.
-Every level ends SIGNOFF OPEN there, on the locked slice bench's check of reset
-edges alone (see `Open items`_), and every target below is met. Release 1.0
-(run rel1, commit fbcfe02) had +25.2 ps and +18.8 ps of setup at the slice and
-the top and 53.25% slice utilization.
+Every level ends SIGNOFF PASS there, and every target below is met, so commit
+b51b778 is signed off. Its layout is that of commit 0fe9e24 (run rel3), which
+rel4 rebuilt unchanged, so the layout figures below are those of both runs.
+Release 1.0 (run rel1, commit fbcfe02) had +25.2 ps and +18.8 ps of setup at
+the slice and the top and 53.25% slice utilization.
 
 ===================================  =====================  ===========================================
 target                               limit                  measured
 ===================================  =====================  ===========================================
-setup at SS, slice                   0 ps slack             +35.4 ps (rel3), ECO slice +1.5 ps
-hold at FF, slice                    0 ps slack             +9.9 ps (rel3), ECO slice +9.0 ps
-setup at SS, top                     0 ps slack             +34.0 ps (rel3)
-hold at FF, top                      0 ps slack             +8.9 ps (rel3)
+setup at SS, slice                   0 ps slack             +35.4 ps (rel4), ECO slice +1.5 ps
+hold at FF, slice                    0 ps slack             +9.9 ps (rel4), ECO slice +9.0 ps
+setup at SS, top                     0 ps slack             +34.0 ps (rel4)
+hold at FF, top                      0 ps slack             +8.9 ps (rel4)
 flat timing, both levels             0 ps slack             setup +32.82 ps at SS, hold +8.86 ps at FF
-                                                            (rel3); ECO design +20.00 and +8.86 ps
-slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, rel3)
+                                                            (rel4); ECO design +20.00 and +8.86 ps
+slice lookups and updates            at least 990 per       1,000 and 1,000 (slice:workload, rel4)
                                      1,000 cycles each
 lookups into the whole filter        at least 3,960 per     3,985 with seed 1, 3,974 to 3,985 over
                                      1,000 cycles           seeds 1 to 6, each the mean of 8 windows
                                                             from empty caches with each core's lines
                                                             in address order (run thru-4, commit
-                                                            97bbaec; 3,985 in rel3). In another order
+                                                            97bbaec; 3,985 in rel4). In another order
                                                             the rate is not bound (see `Latency and
                                                             throughput`_)
-slice input to result port           at most 7 cycles       5 (slice:workload, rel3)
-core request to filtered snoop       at most 12 cycles      9 (top:workload, rel3)
+slice input to result port           at most 7 cycles       5 (slice:workload, rel4)
+core request to filtered snoop       at most 12 cycles      9 (top:workload, rel4)
 next-cycle rule                      N+1 visibility         holds in slice:ordering and every slice run,
                                                             and in model:pipeline
-slice utilization                    53%                    52.92% routed, ECO slice 53.31% (rel3)
-channels between slices              at most 12 um          10.8 um (rel3, ``make check-targets``)
+slice utilization                    53%                    52.92% routed, ECO slice 53.31% (rel4)
+channels between slices              at most 12 um          10.8 um (rel4, ``make check-targets``)
 SLVT share                           at most 28% per level  slice 2.1%, ECO slice 3.0%, top 18.4% of
-                                                            cells (rel3)
+                                                            cells (rel4)
 static IR drop                       1% slice, 2% top       slice 0.513% on VDD and 0.504% on VSS, top
-                                                            1.528% and 1.582% (rel3)
-ECO instance share                   under 2%               1.95% (536 added, 2 removed, rel3)
+                                                            1.528% and 1.582% (rel4)
+ECO instance share                   under 2%               1.95% (536 added, 2 removed, rel4)
 ===================================  =====================  ===========================================
 
 
@@ -1671,7 +1674,7 @@ specification, departs from a rule, or has a known weakness.
   times the specification's estimate of 14,000 and 599 under its planned
   42,000, with the sign-off bound at 63,000. The whole filter is 137,105
   synthesized cells against the specification's estimate of about 110,000.
-  Laid out on this RTL, the top places 60,881 cells (run top-s8).
+  Laid out on this RTL, the top places 56,837 cells (run rel4).
 * Surviving mutants. ``make mutant-proofs`` leaves both provable survivors
   of slice-s4 undecided within 900 s each (run mutants-2). The equivalence
   checker found no run in which the designs part, and no relation between
@@ -1722,14 +1725,5 @@ specification, departs from a rule, or has a known weakness.
   into the result queue. Its utilization is 53.31% against 53% to the whole
   percent (run rel2), after the area recovery. The first patch (run eco-s1)
   had added 4.75%.
-* Reset-edge check. The locked slice bench fails any run in which a ready
-  is 1 at an edge that samples ``rst_n`` low, but it reads the readies in
-  the time step in which it drives ``rst_n`` low, before the gate in the
-  slice has seen the new value. Its run test=reset therefore fails on the
-  gated slice, and coverage, mutants and the netlist runs, which need that
-  run, fail with it. They stand in the pending list, so every level ends
-  SIGNOFF OPEN in rel3 and the slice's coverage and mutant scores are not
-  measured. ``make port-reset`` and ``make eco-port-reset`` read the readies
-  at the edge and stand in (*Slice ports at reset edges*).
 * The power, IR and stage B figures rest on the typical-only macro model and
   are estimates.

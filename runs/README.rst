@@ -10,7 +10,8 @@ run), and a sign-off row gives the sign-off command's own figures for the run it
 ``signoff.csv`` holds the main figures of each level's last recorded sign-off run. The sign-off command
 writes it when run with ``--record``, and its record check holds every later run to it within 2%. Every
 row comes from run rel3 (``make signoff SIGNOFF_RECORD=--record``), on the slice with gated readies and
-the area recovery.
+the area recovery; run rel4 wrote the same figures again and added the slices' coverage and mutant
+figures, which the command does not record.
 
 .. list-table::
    :header-rows: 1
@@ -1390,6 +1391,30 @@ the area recovery.
      - 0fe9e24
      - ``make signoff`` from a clean checkout (2 h 29 min 34 s): every level OPEN, the slices on the
        locked bench's reset-edge check, the tops on levels; own checks and both hand-off sets passed
+     - +35.5 (slice), +1.5 (ECO slice), +34.0 (top)
+     - 0
+     - +8.9
+     - n/a
+     - 0
+     - 52.92% slice, 53.31% ECO slice; 56,837 placed cells at the top
+     - `whole sign-off runs <whole_signoff.rst>`_
+   * - reset-old
+     - slice
+     - b51b778 with the two slice RTL files of 81c209c
+     - bench check alone, the locked bench's reset-edge check on the RTL before the gate: FAIL at run
+       test=reset, cycle 1548, "lk 1/0 up 1/1", the other 10 runs passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `slice ports at reset edges <port_reset.rst>`_
+   * - rel4
+     - both
+     - b51b778
+     - ``make signoff`` from a clean checkout (2 h 35 min 35 s): SIGNOFF PASS at every level, own checks
+       and both hand-off sets passed; layout equal to rel3's
      - +35.5 (slice), +1.5 (ECO slice), +34.0 (top)
      - 0
      - +8.9

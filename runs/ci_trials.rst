@@ -203,3 +203,17 @@ passed, and its coverage and mutant checks stop at once on run test=reset::
     rc=0 seconds=701
 
 All 12 steps passed in 11 min 41 s, the new one being ``port-reset``.
+
+Trial ci12 ran ``.ci/run`` in a fresh clone of commit b51b778, the lock's corrected slice bench with the
+pending list removed, with an empty HOME, after run rel4 had ended and with nothing else running. The
+slice's function checks now run in full and pass, its mutants among them::
+
+    PASS  bench        11 of 11 items passed, 105 s
+    PASS  coverage     3 of 3 items passed, 106 s
+    PASS  mutants      2 of 2 items passed, 268 s
+    SIGNOFF PARTIAL filter_slice (not signed off): 4 passed; not applicable: lock; ...
+    12 passed, 0 failed
+    rc=0 seconds=676
+
+All 12 steps passed in 11 min 16 s, within CI's aim of 20 minutes. The slice's mutant check, which ran
+beside the top's, did not lengthen the run; the top's mutant check (670 s) still sets the time.

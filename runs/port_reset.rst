@@ -12,19 +12,22 @@ snoop filter*, section Slice port budgets).
 Checks
 ------
 
-The locked slice bench checks every reset edge, but it reads the readies at the falling edge in the
-same time step in which it drives ``rst_n`` low, before the simulator has evaluated anything on the new
-value. It therefore sees the readies as they were with ``rst_n`` high, and run test=reset fails on the
-gated slice exactly as on the one before (the same two lines, cycles 1548 and 2135 of seed 1)::
+Until commit b51b778 the locked slice bench checked every reset edge by reading the readies at the
+falling edge, in the same time step in which it drove ``rst_n`` low, before the simulator had evaluated
+anything on the new value. It therefore saw the readies as they were with ``rst_n`` high, and run
+test=reset failed on the gated slice exactly as on the one before (the same two lines, cycles 1548 and
+2135 of seed 1)::
 
     fail run/test=reset: BENCH FAIL cycle 1548: lk 1/0 up 1/1 at an edge that samples rst_n low
 
 A copy of the bench with the same check moved 1 ps after the drive (outside the repository, built for
-this record only) passes run test=reset with seeds 1 to 5 on the gated RTL and fails with seed 1 on the RTL before
-it, at the same two cycles. The locked check stands in ``signoff/pending`` with bench, coverage,
-mutants and the netlist runs of test=reset, which all need that run to pass.
+this record only) passed run test=reset with seeds 1 to 5 on the gated RTL and failed with seed 1 on the
+RTL before it, at the same two cycles. The check then stood in the pending list with bench, coverage,
+mutants and the netlist runs of test=reset. The lock's bench of commit b51b778 makes the check at the
+rising edge, in a block of its own; with it every level signs off in run rel4 (*Whole sign-off runs*),
+and the pending list is gone.
 
-``make port-reset`` and ``make eco-port-reset`` stand in. tests/port_reset offers a system snoop and a
+``make port-reset`` and ``make eco-port-reset`` are the project's own check of the same rule. tests/port_reset offers a system snoop and a
 SNOOP_ACK in every cycle around twelve resets of one to six edges, each entered with both transfers
 taken at the edge before, and reads the readies at the rising edge itself:
 
@@ -73,3 +76,16 @@ ran only the slack and electrical checks, and both passed.
 
 Not run here: the whole sign-off of the ECO slice and of both tops, flat timing, the hand-off views and
 the target checks. Those are in the whole run rel2 (*Whole sign-off runs*).
+
+Run reset-old: the locked check on the RTL before the gate
+-----------------------------------------------------------
+
+Run reset-old is ``signoff run signoff/filter_slice.toml --only bench`` (``-j 2``) in a scratch clone of
+commit b51b778 in which ``rtl/slice/slice_input_registers.sv`` and ``rtl/slice/filter_slice.sv`` were
+taken back to commit 81c209c, before the gate. The lock's corrected check fails there, as it must::
+
+    FAIL  bench        10 of 11 items passed, 77 s
+            fail run/test=reset: BENCH FAIL cycle 1548: lk 1/0 up 1/1 at an edge that samples rst_n low
+
+On the gated RTL the same check passes in run rel4 (*Whole sign-off runs*), on the RTL and in every
+netlist run. The ECO slice's RTL before the gate was not run.

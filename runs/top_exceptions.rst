@@ -1,5 +1,5 @@
-Timing exceptions of the top, runs top-s5 and top-s7
-=====================================================
+Timing exceptions of the top, runs top-s5, top-s7 and rel4
+==========================================================
 
 The exceptions check of run top-s5 passed with 20 exceptions and 3,022 excepted endpoints. Twenty is
 the eight path exceptions of each mode's constraints (lines 77 to 96 of both SDC files) and the two
@@ -129,3 +129,30 @@ names no endpoint of a reset exception, so the 118 were not traced one by one. T
 the two runs is the reset-gated ready outputs and the broadcast hold of commit 2cbc65a, which put the
 synchronized core reset on more paths, and the new endpoints are taken to be those; every one lies
 under a ``-from`` of a reset pin in any case.
+
+Run rel4
+--------
+
+Run rel4's top sign-off (commit b51b778, the layout of commit 0fe9e24, see *Whole sign-off runs*) passed
+its exceptions check with the same 20 exceptions and 4,004 excepted endpoints, as in run rel3. ``make
+exception-endpoints`` on rel3's outputs gave the same functional and crossing counts as top-s7, and
+only the shift-mode ``rst_n`` exceptions grew: 1,764 endpoints on each of lines 77 and 79, against 1,332
+in top-s7, which is the whole rise of 864::
+
+    shift  constraints/snoop_filter/shift.sdc:77   1764  reset pin, from rst_n
+    shift  constraints/snoop_filter/shift.sdc:79   1764  reset pin, from rst_n
+    PASS 16 exceptions cover 4004 endpoints, every one from a reset pin or across the clocks
+
+The cause is the slice's reset-gated readies of commit 9425b67: ``lk_ready`` and ``up_ready`` are now
+ANDed with the slice's ``rst_n`` pin, so in shift, where the top's ``rst_n`` reaches the slices'
+``rst_n`` pins through the synchronizer's bypass, it also reaches every top register that the readies
+feed. This was traced with OpenSTA (``sta``, outside the sign-off command) on rel4's hand-off views:
+the Liberty of the cells at SS, the RAM's, ``filter_slice_slow.lib``, ``snoop_filter.v`` and
+``snoop_filter_shift.sdc``. ``report_checks -from [get_ports rst_n] -group_path_count 100000
+-endpoint_path_count 1 -format end -path_delay max`` lists 1,764 endpoints. With the slice's arcs from
+``rst_n`` to ``lk_ready`` and ``up_ready`` disabled on all four slices (``set_disable_timing -from rst_n
+-to lk_ready`` and ``-to up_ready``) it lists 1,332, and no endpoint appears only in the second list.
+The 432 that the arcs add all lie in the top's per-slice crossbars: 208 in the lookup data registers
+(``slices[*].crossbar.lk_data``), 192 in the update data registers (``crossbar.up_data``) and 32 in the
+core buffers' wait flags (``crossbar.cores[*].lookup_buffer.head_wait``). They sit under the same ``-from [get_ports rst_n]``
+exceptions as the other shift-mode reset endpoints, with the same reasons.

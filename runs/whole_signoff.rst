@@ -1,5 +1,5 @@
-Whole sign-off runs, slice-s5, top-s7, clean3, rel1, rel2 and rel3
-===================================================================
+Whole sign-off runs, slice-s5, top-s7, clean3, rel1, rel2, rel3 and rel4
+========================================================================
 
 These runs took both levels from RTL to GDS and through the sign-off command and the project's own
 checks in one pass, with no stage taken from an earlier build. Both sessions ran on one machine of 15
@@ -378,3 +378,51 @@ power, workload (mW)                   114.6           114.9           505.2    
 
 Every figure of rel3 that rel2 also measured equals rel2's. The top's excepted endpoints are 4,004,
 against 3,140 in release 1.0's record; the rise was not traced.
+
+Run rel4, the locked slice bench's corrected reset-edge check
+--------------------------------------------------------------
+
+Run rel4 is ``make signoff NUM_CORES=8 JOBS=4 TOP_SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record`` in a fresh
+clone of commit b51b778 with an empty build folder and only PATH, HOME and the kit's variables in the
+environment. Commit b51b778 takes the lock's slice bench, whose reset-edge check now reads the readies at
+the rising edge, and removes the four pending rows of that check, and with them the pending list; the
+design, flow and layout scripts are those of commit 0fe9e24 (run rel3). The clone stood beside the
+lock this time, so the lock check compared it. The run started at 08:53:38 UTC and ended at 11:29:13,
+9,335 s (2 h 35 min 35 s), with exit status 0; it is longer than rel3 because the slice's coverage and
+mutant checks now run in full. The verdicts::
+
+    SIGNOFF PASS filter_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS filter_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS snoop_filter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS snoop_filter_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slice's checks that rel3 left open all passed::
+
+    PASS  bench        11 of 11 items passed, 764 s
+    PASS  coverage     3 of 3 items passed, 813 s
+    PASS  gatesim      16 of 16 items passed, 1017 s
+    PASS  mutants      2 of 2 items passed, 1363 s
+            note: survivor 2 (all): rtl/slice/slice_system_queue.sv:95: table_unit.system_queue.after_tail[1] stuck at 1 ...
+            note: survivor 11 (all): rtl/lib/sf_clock_gate.sv:9: tags.g_macro[0].ram.read_gate.clk inverted ...
+            note: survivor 101 (control): rtl/slice/slice_system_queue.sv:93: table_unit.system_queue.write_from_b[2] stuck at 0
+
+The slice bench covers 100% of lines and 100% of branches and catches 28 of 30 mutants (93.3%) and 19
+of 20 in control logic (95%), with the three survivors of run slice-s4 (*Danburite-SF snoop filter*,
+section Verification). The ECO slice's bench covers 98.2% of lines and 98.5% of branches and catches 29
+of 30 and 20 of 20, its one survivor being the inverted clock of tag macro 12's write gate. The tops'
+mutants are 28 of 30 and 16 of 20 (closed) and 28 of 30 and 18 of 20 (ECO), as in rel3. The lock check
+passed at every level (0 of 18 locked files missing or changed, 0 pending rows). The record check had
+nothing to compare, since ``--record`` wrote the figures; they equal those that rel3 wrote, so
+``runs/signoff.csv`` is unchanged and the hand-off manifests name ``b51b778``.
+
+The project's own checks all passed: the four-state runs (5 XCHECK PASS), the scan shift of slice and
+top, ``make port-reset`` (3) and ``make eco-port-reset`` (3), ``make check-targets`` and ``make
+check-targets-eco`` (0 of 15 target items failed, each), flat timing of both designs (FLAT TIMING PASS,
+setup +32.82 ps at SS and hold +8.86 ps at FF closed, +20.00 and +8.86 ps ECO, both modes), the clock
+report, the ECO top's design and bench checks in the patched copy, and both hand-off sets.
+
+The layout is rel3's. The routed DEFs of the slice, the ECO slice and the top equal rel3's byte for
+byte, and their GDS files differ only in the dates of the library and structure headers (a record by
+record comparison with those dates blanked found them equal). Every figure in the four reports equals
+rel3's, save the RTL simulation times and the slice's coverage and mutant figures, which rel3 did not
+measure, so the table under run rel3 holds for rel4 too.

@@ -10,7 +10,7 @@ and an AHB-Lite register port.
 
 <img src="doc/top_routed.png" width="320" alt="The routed top: four slices, core-port strips north and south, east strip">
 
-*The routed top of run rel3 (`make top-picture`, PICTURE_STAGE=routed, scaled to 640 pixels).*
+*The routed top of run rel3 (`make top-picture`, PICTURE_STAGE=routed, scaled to 640 pixels), whose layout run rel4 rebuilt unchanged.*
 
 The specification is [Danburite-SF snoop filter](doc/plan.rst), the ports and registers are in
 [Danburite-SF interface](doc/interface.rst), the review table is [Design review](doc/design_review.rst)
@@ -18,49 +18,43 @@ and the hand-off notes are [Integration notes](doc/integration.rst).
 
 ## Status
 
-Main is not signed off. Its design and flow are those of commit 0fe9e24 (later commits change only
-documents and run records), and one `make signoff` from a clean checkout of that commit with an empty
-build folder (run rel3, 2 h 29 min 34 s, [runs/whole_signoff.rst](runs/whole_signoff.rst)) ends with
-every level SIGNOFF OPEN, on the locked slice bench's check of reset edges and the checks that follow
-from it, and on nothing else. Release 1.0, commit fbcfe02, is the last release signed off at both
-levels (run rel1). Its layout was last rebuilt from its commit in run before-r1; its sign-off would
-now meet the lock's newer slice bench.
+Commit b51b778 is signed off at every level. One `make signoff` from a clean checkout of it with an
+empty build folder (run rel4, [runs/whole_signoff.rst](runs/whole_signoff.rst)) ends with SIGNOFF PASS
+for the closed slice, the ECO slice and both tops, and every one of the project's own checks passes. Its design,
+flow and layout are those of commit 0fe9e24 (run rel3), which rel4 rebuilt unchanged; later commits
+change only documents and run records. Release 1.0 (commit fbcfe02, run rel1) was signed off before it.
 
-- **`filter_slice`**: `SIGNOFF OPEN filter_slice (not signed off): 23 passed; open: bench, coverage,
-  mutants, gatesim` (rel3). The slice's `lk_ready` and `up_ready` are gated by `rst_n`, so no port
-  takes a transfer at an edge that samples the reset low (review finding R17, fixed at the slice at
-  commit 9425b67). The locked bench checks this, but it reads the readies in the time step in which
-  it drives `rst_n` low, before the simulator has evaluated the gate, so its run test=reset fails on
-  any slice that gates them. Coverage, mutants and the netlist runs need that run to pass. All four
-  stand in [signoff/pending](signoff/pending), and `make port-reset` stands in for them: it reads the
-  readies at the clock edge, passes on the RTL and the synthesized and placed netlists, and fails on
-  the RTL before the gate ([runs/port_reset.rst](runs/port_reset.rst)). The slice's coverage and
-  mutant scores are therefore not measured.
-- **`filter_slice_eco`**: `SIGNOFF OPEN filter_slice_eco (not signed off): 24 passed; open: bench,
-  coverage, mutants, gatesim` (rel3), on the same rows, and `make eco-port-reset` passes. The ECO on
-  the closed slice's routed database adds 536 instances and removes 2, 1.95% of the slice by the
-  sign-off command's count (1.99% by the project's) against fewer than 2%. Outline, pins, pin order
-  and placement are kept, and the frozen check excuses exactly the two removed cells, each with its
-  reason. Its setup margin, +1.46 ps at SS, is the least of the design.
-- **`snoop_filter`** and **`snoop_filter_eco`**: `SIGNOFF OPEN snoop_filter (not signed off): 27
-  passed; open: levels` and the same for `snoop_filter_eco` (rel3). The levels check is open because
-  the slice's run is. Every other check passed, drc among them.
-- The project's own checks all pass in rel3: flat timing of both designs in both modes, `make
-  check-targets` and `make check-targets-eco` (15 of 15 each, the ECO slice's utilization now
-  53.31%), the four-state reset runs, the port reset runs, the clock report and both hand-off sets.
+- **`filter_slice`**: `SIGNOFF PASS filter_slice: 28 passed` (rel4). The slice's `lk_ready` and
+  `up_ready` are gated by `rst_n`, so no port takes a transfer at an edge that samples the reset low
+  (review finding R17, fixed at the slice at commit 9425b67); the slice bench's run test=reset checks it
+  at every such edge, on the RTL and the netlists. The bench covers 100% of the slice's RTL lines and
+  branches and catches 28 of 30 mutants and 19 of 20 in control logic; none of the three survivors can
+  change an output (the plan's section Verification).
+- **`filter_slice_eco`**: `SIGNOFF PASS filter_slice_eco: 29 passed` (rel4). The ECO on the closed
+  slice's routed database adds 536 instances and removes 2, 1.95% of the slice by the sign-off command's
+  count (1.99% by the project's) against fewer than 2%. Outline, pins, pin order and placement are kept,
+  and the frozen check excuses exactly the two removed cells, each with its reason. Its bench covers
+  98.2% of lines and 98.5% of branches and catches 29 of 30 mutants and 20 of 20. Its setup margin,
+  +1.46 ps at SS, is the least of the design.
+- **`snoop_filter`** and **`snoop_filter_eco`**: `SIGNOFF PASS snoop_filter: 29 passed` and
+  `SIGNOFF PASS snoop_filter_eco: 29 passed` (rel4), drc among the checks. The top's mutants are
+  28 of 30 and 16 of 20, the ECO top's 28 of 30 and 18 of 20.
+- The project's own checks all pass in rel4: flat timing of both designs in both modes, `make
+  check-targets` and `make check-targets-eco` (15 of 15 each), the scan shift and four-state reset runs,
+  `make port-reset` and `make eco-port-reset`, the clock report and both hand-off sets.
 - The slice's area recovery (one-track twin straps over the RAMs and a recovery step after the clock
   tree and after global route, [runs/area_recovery.rst](runs/area_recovery.rst)) and the top's route
   ECO without its own rounds for limits ([runs/top_repair.rst](runs/top_repair.rst)) are in this
-  build. The twin straps' M4 pads, which rel2 found at 24 nm against M4's minimum of 44 nm (906 drc
-  markers at the top), are widened to 72 nm squares after detailed routing (commit 0fe9e24).
-- CI: a trial of commit ac3cf4f passed all 12 steps in 11 min 41 s, within CI's aim of 20 minutes
-  ([runs/ci_trials.rst](runs/ci_trials.rst), trial ci11).
+  build. The twin straps' M4 pads are 72 nm squares, widened after detailed routing.
+- CI: a trial of commit b51b778 passed all 12 steps in 11 min 16 s, within CI's aim of 20 minutes,
+  with the slice's coverage and mutant checks running in full ([runs/ci_trials.rst](runs/ci_trials.rst),
+  trial ci12).
 
 Against release 1.0 (run rel1, commit fbcfe02), from the sign-off command's figures unless named:
 
-| figure | release 1.0 (rel1) | main (rel3) |
+| figure | release 1.0 (rel1) | b51b778 (rel4) |
 |---|---|---|
-| verdicts | PASS at every level (the closed top in rel1-top2) | OPEN at every level, on the locked bench's reset-edge check |
+| verdicts | PASS at every level (the closed top in rel1-top2) | PASS at every level |
 | slice utilization, closed and ECO (check-targets) | 53.25%, 53.63% (missed) | 52.92%, 53.31% |
 | slice placed cells, closed and ECO | 27,133, 27,647 | 27,057, 27,591 |
 | top placed cells | 60,881 | 56,837 |
@@ -71,8 +65,9 @@ Against release 1.0 (run rel1, commit fbcfe02), from the sign-off command's figu
 | power over the workload: slice, ECO slice, block, ECO block | 114.7, 115.0, 506.2, 507.2 mW | 114.6, 114.9, 505.2, 506.1 mW |
 | SLVT share: slice, ECO slice, top | 0.7%, 1.6%, 12.4% | 2.1%, 3.0%, 18.4% |
 | static drop, slice and top, worse rail | 0.36%, 1.58% | 0.51%, 1.58% |
+| the top's excepted endpoints | 3,140 | 4,004, the 432 more on each of the two shift-mode `rst_n` exceptions being paths through the slices' `rst_n`-to-ready arcs ([runs/top_exceptions.rst](runs/top_exceptions.rst)) |
 
-| target | specification | closed design (rel3, 0fe9e24) | ECO design (rel3, 0fe9e24) |
+| target | specification | closed design (rel4, b51b778) | ECO design (rel4, b51b778) |
 |---|---|---|---|
 | core clock, SS and FF with 5% OCV, slice | 888.8 ps, setup and hold met | setup +35.4 ps (SS), hold +9.9 ps (FF) | setup +1.5 ps (SS), hold +9.0 ps (FF) |
 | core clock, top, both modes | 888.8 ps, setup and hold met | setup +34.0 ps (SS), hold +8.9 ps (FF), shift mode met | setup +34.0 ps (SS), hold +8.9 ps (FF), shift mode met |
@@ -82,27 +77,26 @@ Against release 1.0 (run rel1, commit fbcfe02), from the sign-off command's figu
 | slice utilization | 53% | 52.92% in 127.44 x 118.8 um | 53.31%, same outline |
 | channels between slices | at most 12 um | 10.8 um | 10.8 um, same layout |
 | static IR drop | 3% per rail: 1% slice, 2% top | slice 0.513% (VDD), 0.504% (VSS); top 1.528%, 1.582%; summed 2.09% (VSS) | slice 0.513%, 0.504%; top 1.531%, 1.585%; summed 2.09% (VSS) |
+| slice bench coverage and mutants | lines and branches at least 90%, mutants caught at least 85% of 30 and 70% of 20 in control logic | lines 100%, branches 100%; mutants 28 of 30 and 19 of 20 (rel4) | lines 98.2%, branches 98.5%; mutants 29 of 30 and 20 of 20 (rel4) |
 | slice input to result port | at most 7 cycles | 5 cycles (slice bench) | 5 cycles |
 | core request to filtered snoop | at most 12 cycles | 9 cycles (top bench) | 9 cycles |
 | next-cycle rule | an update accepted in N is seen by every snoop compared in N+1 | holds (assertion, directed cases, pipeline model) | holds, with the stage B correction of review finding R14 (slice:late_change, offsets -3 to +3) |
 | slice throughput | one lookup and one update per cycle | 1,000 and 1,000 per kcycle (slice bench) | 1,000 and 1,000 per kcycle |
-| total throughput | 4.5 G lookups/s (3,960 per kcycle) | 3,985 per kcycle (seed 1, rel3); 3,974 to 3,985 over seeds 1 to 6 (run thru-4, 97bbaec), each the mean of 8 windows of 2,000 cycles from empty caches with each core's lines in address order; in another order the rate is not bound | 3,985 per kcycle (seed 1, mean of 8 windows, lines in address order) |
+| total throughput | 4.5 G lookups/s (3,960 per kcycle) | 3,985 per kcycle (seed 1, rel4); 3,974 to 3,985 over seeds 1 to 6 (run thru-4, 97bbaec), each the mean of 8 windows of 2,000 cycles from empty caches with each core's lines in address order; in another order the rate is not bound | 3,985 per kcycle (seed 1, mean of 8 windows, lines in address order) |
 | ECO instance share | fewer than 2% of the slice's instances added or removed | | 536 added and 2 removed, 1.95% by the sign-off's count, 1.99% by the project's |
 | size | planned 24,000 cells per slice, 42,000 at the top | slice 24,002 synthesized, 27,057 placed; top 41,401 synthesized, 56,837 placed | slice 24,003 synthesized, 27,591 placed |
 | power (no limit) | | slice 114.6 mW, block 505.2 mW at TT over the workload | slice 114.9 mW, block 506.1 mW |
 
-What is open (each in [the plan's open items](doc/plan.rst) with its cause, and the sign-off's in
-[signoff/pending](signoff/pending)):
+What is open or thin (each in [the plan's open items](doc/plan.rst) with its cause; the sign-off
+command has nothing open):
 
-- The locked slice bench's check of reset edges (above) leaves every level open, and the slice's
-  coverage and mutants unmeasured, until the check reads the readies after the drive has settled.
 - The ECO slice's setup margin (+1.46 ps at SS) and its instance share (1.95% against 2%) are close to
   their limits.
 - The sign-off command runs its drc deck on a drawn sample of 10 um windows: 36 of the slice's 156
-  and 186 of the top's 930. On rel3's layout only the run's own seed was drawn. The slice's own draw
-  missed the narrow twin pads that the top's found in rel2, and the flat run of the deck's M4 and V4
-  rules on the whole slice GDS finds none now. How far the draws overlap was not read, and the rest of
-  the die had no deck run. The RAMs have no layout, so the chip must run drc with their real layout.
+  and 186 of the top's 930. On rel4's layout only the run's own seed was drawn. The slice's own draw in
+  rel2 missed the narrow twin pads that the top's found, and the flat run of the deck's M4 and V4 rules
+  on the whole slice GDS finds none now. How far the draws overlap was not read, and the rest of the
+  die had no deck run. The RAMs have no layout, so the chip must run drc with their real layout.
 - Throughput: every seed from 1 to 6 meets 3,960 lookups per kcycle by 14 to 25, as the mean of 8
   windows of 2,000 cycles from empty caches (run thru-4), and the seeds agree within 11, not within a
   few; single windows go down to 3,951. The figure is reached while the load keeps every slice offered
@@ -120,7 +114,6 @@ What is open (each in [the plan's open items](doc/plan.rst) with its cause, and 
 - Two of the slice's surviving mutants have proofs that `make mutant-proofs` leaves undecided in
   900 s each, so the target fails and neither is proved; the third has no proof.
 - Repeated replay behind an older waiter is not fixed, and its throughput cost is not measured alone.
-- The top's excepted endpoints rose from 3,140 (release 1.0) to 4,004 (rel3); the cause was not traced.
 - Macro timing, power and IR rest on a typical-only RAM model and an abstract LEF, so they are
   estimates.
 
@@ -139,14 +132,13 @@ Test command, as CI runs it on every landing:
 It runs the lock, design, bench, coverage and mutant checks of both levels, the slice's flow through
 placement, the floorplan and scan check, an equivalence proof of the placed slice against its RTL, the
 scan shift, four-state reset and port reset simulations, and the early sign-off of both levels, and ends
-with one line of passed and failed steps. The slice's function checks end SIGNOFF OPEN on the pending
-rows of the locked bench's reset-edge check, which counts as passed.
+with one line of passed and failed steps.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the project's own checks and the hand-off views, then the ECO design's steps, sign-offs and own checks, in four phases that run the ECO beside the closed design (2 h 30 min in run rel3 on 15 cores with NUM_CORES=8 JOBS=4 TOP_SIGNOFF_JOBS=10; SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv; every level ends open on the locked bench's reset-edge check) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the project's own checks and the hand-off views, then the ECO design's steps, sign-offs and own checks, in four phases that run the ECO beside the closed design (2 h 36 min in run rel4 on 15 cores with NUM_CORES=8 JOBS=4 TOP_SIGNOFF_JOBS=10; SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv) |
 | `make signoff-eco` | the ECO steps and sign-offs of both levels and the ECO design's own checks, from the frozen design's databases |
 | `make slice-eco`, `make top-eco` | the late change as an ECO on the slice's routed database, and the frozen top with the ECO slice |
 | `make -j 4 flat-timing-eco`, `make check-targets-eco`, `make eco-handoff` | the project's own checks and hand-off views of the ECO design |
@@ -175,6 +167,6 @@ Build outputs go to `build/`, which is never committed. Run records and the tabl
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, pins, scan, clock-tree, repair, routing and ECO scripts, and the project's own checks |
 | `eco/` | the late change as a patch on the frozen sources |
-| `signoff/`, `designs/` | sign-off configurations, locked limits, the pending list and design descriptions |
+| `signoff/`, `designs/` | sign-off configurations, locked limits and design descriptions (a pending list `signoff/pending` stands there only while an item is open) |
 | `tools/` | everything that names the team's tools, with their versions and steps |
 | `doc/`, `runs/` | documents and run records |
