@@ -926,13 +926,13 @@ FILTER_ENABLE at 0 through its synchronizer with the sweep done, whatever
 CONTROL reads. A reset of the minimum length clears the bit, so the core
 domain sees the 0 as its sweep ends and then follows CONTROL. The core
 domain looks for the 0 at the ``clk`` edge at which ``coreN_req_ready``
-rises (the 70th, counting C1 as in `Core domain`_). If software sets the bit
-again before that edge, or the fabric domain missed a short pulse,
-STATUS.FILTER_ACTIVE stays 0 while CONTROL reads 1, and software writes 0 and
-then 1. With the synchronizer counted as above, a 1 whose W comes before the
-67th ``clk`` edge is caught in this way, and one whose W comes after the 68th
-is not. A 1 written after STATUS.CORE_READY has read 1 therefore selects
-filter mode.
+rises (the 70th, counting C1 as in `Core domain`_). If the core domain sees
+the bit set at that edge, STATUS.FILTER_ACTIVE stays 0 while CONTROL reads 1,
+and software writes 0 and then 1. With the synchronizer counted as above, it
+sees a 1 whose W comes before the 67th ``clk`` edge, does not see one whose W
+comes after the 68th, and may see one in between. It also sees the 1 that
+CONTROL kept when the fabric domain missed a short pulse. A 1 written after
+STATUS.CORE_READY has read 1 therefore selects filter mode.
 
 
 Registers
@@ -972,10 +972,10 @@ CONTROL.FILTER_ENABLE   0        1 selects filter mode. Reset 0. A core-domain
                                  synchronizer's setup and hold window. A write
                                  whose data phase ends at any edge in that
                                  time has no effect. A write after it is kept,
-                                 during the sweep too, but a 1 written during
-                                 the sweep leaves the core domain in broadcast
-                                 mode until 0 and then 1 are written.
-                                 `Broadcast mode`_ gives the edges.
+                                 during the sweep too. `Broadcast mode`_ gives
+                                 the edges at which a 1 written in the sweep
+                                 leaves the core domain in broadcast mode until
+                                 0 and then 1 are written.
 STATUS.CORE_READY       0        the core domain is out of reset and its sweep
                                  is done
 STATUS.FILTER_ACTIVE    1        the mode as the core domain holds it, 1 for
