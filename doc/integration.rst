@@ -264,9 +264,9 @@ What is estimated or open
 * The ECO design is built from the closed slice's routed database by
   ``make slice-eco`` and ``make top-eco``. Its database is
   ``build/flow_slice_eco/results/asap7/filter_slice/base/6_final.odb``, and
-  in run rel4 both its levels end SIGNOFF PASS: the ECO slice (536 instances added and 2 removed, 1.95% of
-  the slice's instances, no start cell moved, 53.31% utilization) and the
-  top with the ECO slice. Its timing meets flat (setup +20.00 ps at SS, hold
+  in run rel4 both its levels end SIGNOFF PASS: the ECO slice (536
+  instances added and 2 removed, 1.95% of the slice's instances, no start
+  cell moved, 53.31% utilization) and the top with the ECO slice. Its timing meets flat (setup +20.00 ps at SS, hold
   +8.86 ps at FF), and its pins, outline and abstract are those of the
   closed design, so the chip's floorplan and wiring need no change for it.
   Its hand-off set was written in rel4.
