@@ -251,8 +251,9 @@ What is estimated or open
   hold +8.86 ps at FF, and +28.86 ps of hold at FF on paths that cross a
   slice's boundary.
 * The sign-off command runs its drc deck on a drawn sample of 10 um windows:
-  36 of the slice's 156 and 186 of the top's 930 in run rel4, with the run's
-  own seed only. How far the draws overlap was not read, and the other
+  36 of the slice's 156 and 186 of the top's 930 in run rel4. Three more
+  draws on rel4's layout passed: seeds 4 and 5 on the slice and seed 3 on
+  the top (runs rel4-d4, rel4-d5 and rel4-d3). How far the draws overlap was not read, and the other
   windows have had no deck run at either level. The M4 and V4 rules of the
   flow's KLayout deck, run flat on the whole slice GDS, find no marker of a
   class that stock blocks lack.

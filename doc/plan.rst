@@ -1683,9 +1683,10 @@ specification, departs from a rule, or has a known weakness.
   does not give. Both stay unproved, and the third survivor has no proof.
 * Design rule check coverage. The sign-off command runs its drc deck on a
   drawn sample of 10 um windows, 36 of the slice's 156 and 186 of the top's
-  930 (run rel1). Further draws on the release's layout (seeds 4 and 5 on
-  the slice, seed 3 on the top, runs rel1-d4, rel1-d5 and rel1-d3) passed.
-  Those on the earlier layout (runs slice-d2, slice-d3 and top-d2) found
+  930 (runs rel1 and rel4). Further draws passed on release 1.0's layout
+  and on rel4's, each with seeds 4 and 5 on the slice and seed 3 on the top
+  (runs rel1-d4, rel1-d5, rel1-d3, rel4-d4, rel4-d5 and rel4-d3).
+  Those on a layout before release 1.0 (runs slice-d2, slice-d3 and top-d2) found
   nothing but the top's M4.W.3 markers on the nested RAM pins, which the twin
   straps have since removed. How far
   the draws overlap was not read, and the other windows have had no deck

@@ -1422,3 +1422,14 @@ figures, which the command does not record.
      - 0
      - 52.92% slice, 53.31% ECO slice; 56,837 placed cells at the top
      - `whole sign-off runs <whole_signoff.rst>`_
+   * - rel4-d3, rel4-d4, rel4-d5
+     - top, slice
+     - b51b778
+     - drc alone on rel4's layout with seeds 3 (top), 4 and 5 (slice): all passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged in 186 and 2 x 36 windows
+     - as rel4
+     - `whole sign-off runs <whole_signoff.rst>`_

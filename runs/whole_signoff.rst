@@ -426,3 +426,14 @@ byte, and their GDS files differ only in the dates of the library and structure 
 record comparison with those dates blanked found them equal). Every figure in the four reports equals
 rel3's, save the RTL simulation times and the slice's coverage and mutant figures, which rel3 did not
 measure, so the table under run rel3 holds for rel4 too.
+
+On rel4's layout three more draws ran after the run with ``--only drc``, ``--seed`` and their own
+output folders, side by side in the run's clone: seed 3 on the top (rel4-d3, ``-j 8``) and seeds 4 and
+5 on the slice (rel4-d4 and rel4-d5, ``-j 3``). All three passed::
+
+    PASS  drc          3 of 3 items passed, 3344 s      (top, seed 3, 186 of 930 windows)
+    PASS  drc          3 of 3 items passed, 1161 s      (slice, seed 4, 36 of 156 windows)
+    PASS  drc          3 of 3 items passed, 1103 s      (slice, seed 5, 36 of 156 windows)
+
+These are the seeds drawn on release 1.0's layout, now on the layout with the widened twin pads. How
+far the draws overlap was not read.

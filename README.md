@@ -93,8 +93,8 @@ command has nothing open):
 - The ECO slice's setup margin (+1.46 ps at SS) and its instance share (1.95% against 2%) are close to
   their limits.
 - The sign-off command runs its drc deck on a drawn sample of 10 um windows: 36 of the slice's 156
-  and 186 of the top's 930. On rel4's layout only the run's own seed was drawn. The slice's own draw in
-  rel2 missed the narrow twin pads that the top's found, and the flat run of the deck's M4 and V4 rules
+  and 186 of the top's 930. On rel4's layout, besides each run's own draw, seeds 4 and 5 on the slice
+  and seed 3 on the top passed (runs rel4-d4, rel4-d5 and rel4-d3). The slice's own draw in rel2 missed the narrow twin pads that the top's found, and the flat run of the deck's M4 and V4 rules
   on the whole slice GDS finds none now. How far the draws overlap was not read, and the rest of the
   die had no deck run. The RAMs have no layout, so the chip must run drc with their real layout.
 - Throughput: every seed from 1 to 6 meets 3,960 lookups per kcycle by 14 to 25, as the mean of 8
