@@ -1683,15 +1683,15 @@ specification, departs from a rule, or has a known weakness.
   does not give. Both stay unproved, and the third survivor has no proof.
 * Design rule check coverage. The sign-off command runs its drc deck on a
   drawn sample of 10 um windows, 36 of the slice's 156 and 186 of the top's
-  930 (runs rel1 and rel4). Further draws passed on release 1.0's layout
-  and on rel4's, each with seeds 4 and 5 on the slice and seed 3 on the top
-  (runs rel1-d4, rel1-d5, rel1-d3, rel4-d4, rel4-d5 and rel4-d3).
-  Those on a layout before release 1.0 (runs slice-d2, slice-d3 and top-d2) found
-  nothing but the top's M4.W.3 markers on the nested RAM pins, which the twin
-  straps have since removed. How far
-  the draws overlap was not read, and the other windows have had no deck
-  run. The flat run of the deck's M4 to V5 sections on the whole slice GDS
-  (run pads-3) found no marker beyond the rules that stock blocks break.
+  930 (runs rel1 and rel4). Further draws passed on release 1.0's layout and
+  on rel4's, each with seeds 4 and 5 on the slice and seed 3 on the top (runs
+  rel1-d4, rel1-d5, rel1-d3, rel4-d4, rel4-d5 and rel4-d3). Those on a layout
+  before release 1.0 (runs slice-d2, slice-d3 and top-d2) found nothing but
+  the top's M4.W.3 markers on the nested RAM pins, which the twin straps have
+  since removed. How far the draws overlap was not read, and the other windows
+  have had no deck run. The flat run of the deck's M4 to V5 sections on the
+  whole slice GDS (run pads-3) found no marker beyond the rules that stock
+  blocks break.
 * Counterexample tests. The specification asks that each counterexample of
   the models becomes a test. S1 and S5 are slice cases. The two write-back
   traces (*Protocol models*, section Counterexamples) are not in the top
