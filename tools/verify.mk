@@ -153,6 +153,33 @@ port-reset-slice-placed: $(XCHECK_SLICE_PLACED_NETLIST) $(KIT_MODELS_OTHER)
 	$(call simulate,$(PORT_RESET_LOG)_placed,slice_port_reset,$(PROJECT_ROOT)/rtl/sf_pkg.sv $(MACRO_MODEL) \
 	  $(KIT_MODELS) $(XCHECK_SLICE_PLACED_NETLIST) $(SLICE_PORT_RESET))
 
+# Dirty EVICTs against the pending credits, at the top's ports, on the RTL. The second target plants the
+# fault of tests/faults/dirty_ok_or.patch in a copy of the core port and passes only when the bench
+# reports its failure; a crash or a missing FAIL line fails it.
+TOP_DIRTY_EVICT = $(PROJECT_ROOT)/tests/credits/top_dirty_evict.sv
+TOP_DIRTY_EVICT_RTL = $(PROJECT_ROOT)/rtl/sf_pkg.sv $(MACRO_MODEL) $(wildcard $(PROJECT_ROOT)/rtl/lib/sf_*.sv) \
+	$(SLICE_RTL) $(CLOCK_GATE_MODEL) $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+DIRTY_EVICT_FAULT = $(VERIFY_BUILD)/dirty_evict_fault
+
+.PHONY: dirty-evict dirty-evict-fault
+dirty-evict:
+	$(call simulate,dirty_evict,top_dirty_evict,$(TOP_DIRTY_EVICT_RTL) $(TOP_RTL) $(TOP_DIRTY_EVICT))
+
+dirty-evict-fault:
+	rm -rf $(DIRTY_EVICT_FAULT)
+	mkdir -p $(DIRTY_EVICT_FAULT)/rtl/top $(VERIFY_LOGS)
+	cp $(PROJECT_ROOT)/rtl/top/sf_core_port.sv $(DIRTY_EVICT_FAULT)/rtl/top/
+	patch -p1 -d $(DIRTY_EVICT_FAULT) < $(PROJECT_ROOT)/tests/faults/dirty_ok_or.patch
+	timeout $(VERIFY_TIMEOUT_S) $(SIMULATOR) sim --timescale 1ns/1ps -nospecify --threads $(SIMULATION_THREADS) \
+	  --top top_dirty_evict $(TOP_DIRTY_EVICT_RTL) $(filter-out %/sf_core_port.sv,$(TOP_RTL)) \
+	  $(DIRTY_EVICT_FAULT)/rtl/top/sf_core_port.sv $(TOP_DIRTY_EVICT) > $(VERIFY_LOGS)/dirty_evict_fault.log 2>&1 \
+	  || true
+	! grep -E '^[A-Z ]+ PASS' $(VERIFY_LOGS)/dirty_evict_fault.log \
+	  || { echo "dirty-evict-fault: the bench passed with the fault planted"; false; }
+	grep -E '^ERROR at cycle' $(VERIFY_LOGS)/dirty_evict_fault.log
+	grep -E '^DIRTY EVICT FAIL' $(VERIFY_LOGS)/dirty_evict_fault.log \
+	  || { tail -20 $(VERIFY_LOGS)/dirty_evict_fault.log; echo "dirty-evict-fault: no FAIL line"; false; }
+
 # Scan shift through every chain of the placed slice
 SLICE_SCAN_NETLIST ?= $(SLICE_PLACED_NETLIST)
 
