@@ -139,7 +139,7 @@ ci-function-top:
 	$(MAKE) function-top && touch $(CI_STATUS)/function-top.pass || touch $(CI_STATUS)/function-top.fail
 
 CI_LAYOUT_STEPS = slice-place slice-placed-def slice-check-floorplan slice-equiv slice-scan-shift \
-	early-slice top-synth early-top xcheck port-reset
+	early-slice top-synth early-top xcheck port-reset dirty-evict dirty-evict-fault
 CI_STEPS = function-slice function-top $(CI_LAYOUT_STEPS)
 
 ci-layout:
