@@ -90,7 +90,7 @@ eco-cases: eco-source
 
 # Function checks of the ECO design. The slice's configuration reads the patched copy's RTL and bench by
 # path; the top's is the frozen one, run in the copy, since only the slice's RTL and the benches change.
-eco-function: eco-function-slice eco-function-top
+eco-function: eco-function-slice eco-function-top eco-dirty-evict
 
 eco-function-slice: eco-source
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/filter_slice_eco.toml -j $(ECO_JOBS) --only design,bench,coverage,mutants \
@@ -99,6 +99,14 @@ eco-function-slice: eco-source
 eco-function-top: eco-source
 	cd $(ECO_SOURCE) && $(SIGNOFF) run signoff/snoop_filter.toml -j $(ECO_JOBS) --only design,bench \
 	  --out $(PROJECT_ROOT)/build/signoff/top_eco_fn
+
+# The dirty EVICT bench of the top's ports on the ECO design's RTL: the patched copy's package, library
+# and slice with the top's RTL, which the late change leaves as it is
+.PHONY: eco-dirty-evict
+eco-dirty-evict: eco-source
+	$(MAKE) -j 1 dirty-evict VERIFY_LOGS=$(VERIFY_BUILD)/logs_eco TOP_RTL="$(ECO_SOURCE)/rtl/top/*.sv" \
+	  TOP_DIRTY_EVICT_RTL="$(ECO_SLICE_SOURCES) $(MACRO_MODEL) $(CLOCK_GATE_MODEL) \
+	  $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 
 # The slice's own synthesis script and constraints, on the changed RTL
 # Slice ports at the edges that sample rst_n low, on the ECO design's RTL, its synthesized netlist and the
