@@ -180,6 +180,32 @@ dirty-evict-fault:
 	grep -E '^DIRTY EVICT FAIL' $(VERIFY_LOGS)/dirty_evict_fault.log \
 	  || { tail -20 $(VERIFY_LOGS)/dirty_evict_fault.log; echo "dirty-evict-fault: no FAIL line"; false; }
 
+# Each one-line mutant of tests/faults/dirty_evict_mutants.txt in its own copy of the core port: the
+# expression must change the file, and the bench must fail on it
+DIRTY_EVICT_MUTANTS = $(VERIFY_BUILD)/dirty_evict_mutants
+DIRTY_EVICT_MUTANT_LIST ?= $(PROJECT_ROOT)/tests/faults/dirty_evict_mutants.txt
+
+.PHONY: dirty-evict-mutants
+dirty-evict-mutants:
+	rm -rf $(DIRTY_EVICT_MUTANTS)
+	mkdir -p $(DIRTY_EVICT_MUTANTS)
+	status=0; index=0; \
+	while IFS= read -r expression; do \
+	  case "$$expression" in '#'*|'') continue;; esac; \
+	  index=$$((index + 1)); folder=$(DIRTY_EVICT_MUTANTS)/$$index; mkdir -p $$folder; \
+	  sed -e "$$expression" $(PROJECT_ROOT)/rtl/top/sf_core_port.sv > $$folder/sf_core_port.sv; \
+	  if cmp -s $(PROJECT_ROOT)/rtl/top/sf_core_port.sv $$folder/sf_core_port.sv; then \
+	    echo "mutant $$index: the expression changes nothing: $$expression"; status=1; continue; fi; \
+	  timeout $(VERIFY_TIMEOUT_S) $(SIMULATOR) sim --timescale 1ns/1ps -nospecify --threads $(SIMULATION_THREADS) \
+	    --top top_dirty_evict $(TOP_DIRTY_EVICT_RTL) $(filter-out %/sf_core_port.sv,$(TOP_RTL)) \
+	    $$folder/sf_core_port.sv $(TOP_DIRTY_EVICT) > $$folder/bench.log 2>&1; \
+	  if grep -qE '^[A-Z ]+ PASS' $$folder/bench.log; then echo "mutant $$index: survives: $$expression"; status=1; \
+	  elif grep -qE '^DIRTY EVICT FAIL' $$folder/bench.log; then \
+	    echo "mutant $$index: caught, $$(grep -c '^ERROR at cycle' $$folder/bench.log) errors: $$expression"; \
+	  else echo "mutant $$index: no verdict (see $$folder/bench.log): $$expression"; status=1; fi; \
+	done < $(DIRTY_EVICT_MUTANT_LIST); \
+	echo "dirty-evict-mutants: $$index mutants"; exit $$status
+
 # Scan shift through every chain of the placed slice
 SLICE_SCAN_NETLIST ?= $(SLICE_PLACED_NETLIST)
 
