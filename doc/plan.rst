@@ -1549,6 +1549,23 @@ the slice's surviving mutants, runs mutants-1 and mutants-2*).
 
 The top bench's mutants passed in CI (commit eb29ad6, 922 s).
 
+A directed bench of the top's ports, ``tests/credits/top_dirty_evict.sv``
+(``make dirty-evict``, in CI), holds the core port's rule for dirty EVICTs
+(see `Core credits`_ and `Core port`_), which the top bench sends only with
+one credit left and the queue empty. Five cores each break the credit
+contract on purpose and send a dirty EVICT with no, one or two credits left,
+with the lookup queue empty or its head waiting for the same or another
+slice. The bench checks that ``coreN_req_ready`` stays 0 for 64 cycles where
+the EVICT is held and that the next request is taken where it is sent, reads
+ERROR.CREDIT_WAIT after each case, and expects one result for each READ with
+a credit. It passes on the RTL of both designs, fails on the planted fault of
+``make dirty-evict-fault``, and catches all 15 one-line mutants of the rule
+in ``make dirty-evict-mutants`` (run de-1, *Dirty EVICTs against the pending
+credits*). While the contract is kept no output can show such a fault, by
+the counting argument given there, which no proof checks. The top bench is
+a locked file of the sign-off command, so this bench runs beside it, and the
+command's coverage and mutant checks do not include it.
+
 Two more benches run on netlists. The four-state reset check holds every input
 but the clocks and resets known and fails when any valid, ready, credit, AHB
 response or scan output is unknown after reset. The scan bench shifts a
@@ -1564,11 +1581,12 @@ netlists with coverage and mutants, equivalence, clock-domain crossings,
 setup and hold in every mode at the SS and FF corners with extracted
 parasitics, port budgets and skew at port registers, electrical limits,
 placement, routing, the power grid and IR drop, DRC and LVS. CI runs
-``signoff run --only lock,design,bench``, the flow through global placement
-with equivalence checking of its netlist against the RTL, and
-``signoff run --early`` on every level. ``make signoff`` rebuilds every level
-from a clean checkout and runs the full check. Short project scripts cover
-what the command does not: the scan shift simulation, the four-state reset
+``signoff run --only lock,design,bench,coverage,mutants``, the flow through
+global placement with equivalence checking of its netlist against the RTL,
+``signoff run --early`` on every level, and the dirty EVICT bench with its
+planted fault. ``make signoff`` rebuilds every level from a clean checkout
+and runs the full check. Short project scripts cover what the command does
+not: the scan shift simulation, the four-state reset
 check, flat timing across both levels with extracted parasitics, the SLVT
 share, and the floorplan check that holds the placed design to utilization,
 keep-outs, pin sides, macro orientation, chains and routing layers.
@@ -1698,6 +1716,11 @@ specification, departs from a rule, or has a known weakness.
   bench, because the behaviour is the core's. Only the filter's side of the
   first trace, a snoop to a core whose copy shows EM, is an ordinary case of
   top:filter.
+* Dirty EVICT bench. The bench that holds the core port's dirty EVICT rule
+  runs on RTL only and outside the sign-off command's bench, coverage and
+  mutant checks, whose top bench is locked (run de-1). That a core that
+  keeps its credit contract can never show a fault of the rule at the
+  outputs is an argument from the contract, not a proof.
 * Repeated replay behind an older waiter is not fixed (see `Repeated replay
   behind an older waiter`_). Its throughput cost is not measured on its own.
 * System port. ``sys_snp_ready`` falls when any ring is nearly full, so a

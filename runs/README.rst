@@ -1433,3 +1433,15 @@ figures, which the command does not record.
      - 0 judged in 186 and 2 x 36 windows
      - as rel4
      - `whole sign-off runs <whole_signoff.rst>`_
+   * - de-1
+     - top
+     - f8236de
+     - the dirty EVICT bench on the closed and ECO designs' RTL: PASS on both; the planted fault fails it
+       (9 errors) and 15 of 15 one-line mutants of the dirty EVICT's credit rule are caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `dirty EVICTs against the pending credits <dirty_evict.rst>`_

@@ -22,7 +22,8 @@ Commit b51b778 is signed off at every level. One `make signoff` from a clean che
 empty build folder (run rel4, [runs/whole_signoff.rst](runs/whole_signoff.rst)) ends with SIGNOFF PASS
 for the closed slice, the ECO slice and both tops, and every one of the project's own checks passes. Its design,
 flow and layout are those of commit 0fe9e24 (run rel3), which rel4 rebuilt unchanged; later commits
-change only documents and run records. Release 1.0 (commit fbcfe02, run rel1) was signed off before it.
+change only documents, run records and the project's own checks beside the sign-off (the dirty EVICT
+bench of the top's ports and its CI steps). Release 1.0 (commit fbcfe02, run rel1) was signed off before it.
 
 - **`filter_slice`**: `SIGNOFF PASS filter_slice: 28 passed` (rel4). The slice's `lk_ready` and
   `up_ready` are gated by `rst_n`, so no port takes a transfer at an edge that samples the reset low
@@ -39,6 +40,11 @@ change only documents and run records. Release 1.0 (commit fbcfe02, run rel1) wa
 - **`snoop_filter`** and **`snoop_filter_eco`**: `SIGNOFF PASS snoop_filter: 29 passed` and
   `SIGNOFF PASS snoop_filter_eco: 29 passed` (rel4), drc among the checks. The top's mutants are
   28 of 30 and 16 of 20, the ECO top's 28 of 30 and 18 of 20.
+- The core ports' rule for dirty EVICTs, held or sent by the pending credits left and the lookup queue's
+  head, has a bench of its own at the top's ports (`make dirty-evict`, in CI), since the top bench is
+  locked and sends such an EVICT only where it must be sent. It passes on both designs' RTL, fails on a
+  planted fault of the rule, and catches 15 of 15 one-line mutants of it (run de-1,
+  [runs/dirty_evict.rst](runs/dirty_evict.rst)).
 - The project's own checks all pass in rel4: flat timing of both designs in both modes, `make
   check-targets` and `make check-targets-eco` (15 of 15 each), the scan shift and four-state reset runs,
   `make port-reset` and `make eco-port-reset`, the clock report and both hand-off sets.
@@ -114,6 +120,9 @@ command has nothing open):
 - Two of the slice's surviving mutants have proofs that `make mutant-proofs` leaves undecided in
   900 s each, so the target fails and neither is proved; the third has no proof.
 - Repeated replay behind an older waiter is not fixed, and its throughput cost is not measured alone.
+- The dirty EVICT bench runs on RTL only and outside the sign-off command's coverage and mutant checks.
+  That a core within its credit contract can never show a fault of that rule at the outputs is an
+  argument from the contract, with no proof.
 - Macro timing, power and IR rest on a typical-only RAM model and an abstract LEF, so they are
   estimates.
 
@@ -131,8 +140,9 @@ Test command, as CI runs it on every landing:
 
 It runs the lock, design, bench, coverage and mutant checks of both levels, the slice's flow through
 placement, the floorplan and scan check, an equivalence proof of the placed slice against its RTL, the
-scan shift, four-state reset and port reset simulations, and the early sign-off of both levels, and ends
-with one line of passed and failed steps.
+scan shift, four-state reset and port reset simulations, the dirty EVICT bench of the top's ports and
+the same bench on a planted fault, and the early sign-off of both levels, and ends with one line of
+passed and failed steps.
 
 Other targets:
 
@@ -153,6 +163,8 @@ Other targets:
 | `make exception-endpoints` | the top's excepted endpoints by exception, each on a reset pin or a clock crossing |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/`, with manifests |
 | `make mutant-proofs` | the equivalence proofs of the slice's surviving mutants (fails: both undecided) |
+| `make dirty-evict`, `make eco-dirty-evict` | the dirty EVICT bench of the top's ports on the closed and the ECO design's RTL |
+| `make dirty-evict-fault`, `make dirty-evict-mutants` | the same bench on the planted fault of `tests/faults/dirty_ok_or.patch`, and on each mutant of `tests/faults/dirty_evict_mutants.txt`; each passes only when the bench fails |
 
 Build outputs go to `build/`, which is never committed. Run records and the table of runs are in
 [runs/](runs/README.rst).
