@@ -217,3 +217,28 @@ slice's function checks now run in full and pass, its mutants among them::
 
 All 12 steps passed in 11 min 16 s, within CI's aim of 20 minutes. The slice's mutant check, which ran
 beside the top's, did not lengthen the run; the top's mutant check (670 s) still sets the time.
+
+Trial ci13 ran ``.ci/run`` in a fresh clone of commit a1bcb31, which adds the dirty EVICT bench of the
+top's ports and its planted fault as two CI steps, with an empty HOME and nothing else running::
+
+    PASS  bench        16 of 16 items passed, 143 s
+    PASS  coverage     3 of 3 items passed, 167 s
+    PASS  mutants      2 of 2 items passed, 553 s
+    14 passed, 0 failed
+    rc=0 elapsed=558
+
+All 14 steps passed in 9 min 18 s. The two new steps take seconds each.
+
+Trial ci14 ran ``.ci/run`` in a fresh clone of commit 857697f with ``tests/faults/dirty_ok_or.patch``
+applied to the RTL, the one-line fault of the dirty EVICT's credit rule (*Dirty EVICTs against the
+pending credits*). The top's function checks pass on it as before, and the dirty EVICT bench fails::
+
+    ERROR at cycle 153: core 0: no credit, queue empty: the EVICT was sent, req_ready 1 1 cycles after it
+    DIRTY EVICT FAIL: 9 errors
+    failed: dirty-evict-fault
+    failed: dirty-evict
+    12 passed, 2 failed
+    rc=2 elapsed=572
+
+``dirty-evict-fault`` fails there too, because its patch no longer applies to RTL that already holds
+the fault.
