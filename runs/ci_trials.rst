@@ -242,3 +242,6 @@ pending credits*). The top's function checks pass on it as before, and the dirty
 
 ``dirty-evict-fault`` fails there too, because its patch no longer applies to RTL that already holds
 the fault.
+
+Trial ci15 ran ``.ci/run`` in a fresh clone of commit d1247c2, the last of the dirty EVICT commits,
+with an empty HOME and nothing else running: 14 passed, 0 failed, rc=0 in 584 s (9 min 44 s).

@@ -52,10 +52,10 @@ bench of the top's ports and its CI steps). Release 1.0 (commit fbcfe02, run rel
   tree and after global route, [runs/area_recovery.rst](runs/area_recovery.rst)) and the top's route
   ECO without its own rounds for limits ([runs/top_repair.rst](runs/top_repair.rst)) are in this
   build. The twin straps' M4 pads are 72 nm squares, widened after detailed routing.
-- CI: a trial of commit a1bcb31 passed all 14 steps in 9 min 18 s, within CI's aim of 20 minutes,
+- CI: trials of commits a1bcb31 and d1247c2 passed all 14 steps in 9 min 18 s and 9 min 44 s, within CI's aim of 20 minutes,
   with both levels' coverage and mutant checks running in full; the same checks on a clone with the
   planted dirty EVICT fault end with 12 passed and 2 failed, the dirty EVICT steps
-  ([runs/ci_trials.rst](runs/ci_trials.rst), trials ci13 and ci14).
+  ([runs/ci_trials.rst](runs/ci_trials.rst), trials ci13, ci15 and ci14).
 
 Against release 1.0 (run rel1, commit fbcfe02), from the sign-off command's figures unless named:
 
